@@ -1,0 +1,185 @@
+Sumatra-L2 design review
+========================
+
+The architecture plan was reviewed against the requirements before design
+work began. R1 to R16 are the findings of the plan review, and S1 to S3 came
+from a later reading of the plan. Each row gives the failing case, the fix now
+in the specification, and the bench run or check that covers it. The figures
+in the failing cases are estimates from the kit's views, not results of a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The kit's data macro model ORs each write into an array that starts
+       unknown, so a READ after a FILL returns unknown bits, a WRITE of 0
+       over 1 keeps the 1, and March C- fails at its first read of 0.
+     - The project's own models of both macros overwrite on a write and give
+       an unknown output when chip enable is low. Both levels use them.
+     - ``tb/l2_slice_tb.sv +test=smoke``, ``tb/l2_slice_tb.sv +test=bist``
+   * - R2
+     - serious
+     - With the hit way registered at the end of the tag cycle, beat 1 could
+       be enabled only a cycle later, so a line took 5 cycles, a read stream
+       gave 12.8 GB/s and the port latency reached 16.
+     - Beats 0 and 1 are read from every predicted way, beats 2 and 3 from
+       the hit way alone, every enabled way for all beats with prediction
+       off, and the beats of a response leave back to back.
+     - ``tb/l2_slice_tb.sv +test=latency``,
+       ``tb/sumatra_l2_tb.sv +test=stream_nopred``
+   * - R3
+     - serious
+     - The slice clock gate closed on a stale idle report a cycle after the
+       router woke the slice, so a lone request was lost, and a stopped slice
+       missed BIST starts, forced capacity changes and its reset.
+     - The clock control keeps a slice clock running for outstanding
+       requests, busy, reset, pending controls and pulses, and 4 cycles
+       after the last beat. The router opens the gate a cycle early.
+     - ``tb/sumatra_l2_tb.sv +test=idle``,
+       ``tb/sumatra_l2_tb.sv +test=bist``
+   * - R4
+     - serious
+     - Two INVALIDATEs of different lines of one set in consecutive cycles:
+       the second read the row before the first wrote it and wrote the stale
+       copy back, so the first line became valid again. EVICT then WRITE in
+       one set revived the evicted line the same way.
+     - The input stage holds a request while an older row-writing request or
+       flush operation to the same set is in the enable or tag stage or has
+       its row write pending. No bypass.
+     - ``tb/l2_slice_tb.sv +test=hazards``,
+       ``tb/sumatra_l2_tb.sv +test=hazards``
+   * - R5
+     - serious
+     - Both sides of a slice port registered ready, so a beat sent in the
+       cycle after the input stage filled was dropped, and waiting for
+       confirmation instead halved the write stream to 8 GB/s.
+     - Every valid/ready hop is a two-entry stage whose ready comes from a
+       register and is used directly by the sender.
+     - ``tb/sumatra_l2_tb.sv +test=write_stream``,
+       ``tb/l2_slice_tb.sv +test=random``
+   * - R6
+     - serious
+     - In idle, the top's 8,600 data registers kept clocking, about 18% of
+       full-load cell power against the limit of 15%.
+     - Every register bank that holds data, at both levels, sits behind a
+       clock gate enabled by its load.
+     - ``tb/sumatra_l2_tb.sv +test=idle`` against
+       ``tb/sumatra_l2_tb.sv +test=stream_nopred`` on routed netlists, with
+       the project's idle power script
+   * - R7
+     - moderate
+     - With prediction off, or two awake ways in one pin channel, the first
+       way-mux level had two valid words and only the unregistered compare
+       could choose, about 885 ps at SS.
+     - Each pin channel registers the beats of both its macros, and the 8:1
+       selection uses the registered hit way a cycle later.
+     - sign-off timing of the slice, ``tb/l2_slice_tb.sv +test=stream_nopred``
+   * - R8
+     - moderate
+     - Four-beat return queues could not hold a five-beat response, and the
+       ready loop through the crossing register held a west-column slice to
+       4 beats in 6 cycles.
+     - Six-beat queues with a last-beat flag. The arbiter grants at response
+       boundaries and forwards from the first beat.
+     - ``tb/sumatra_l2_tb.sv +test=random``,
+       ``tb/sumatra_l2_tb.sv +test=capacity``
+   * - R9
+     - moderate
+     - With one line buffer held by a read until its last beat, reads to one
+       slice came one line per 8 cycles.
+     - Line buffer entries are released beat by beat.
+     - ``tb/l2_slice_tb.sv +test=stream_nopred`` at the default of two
+       buffers; one buffer is not yet covered
+   * - R10
+     - moderate
+     - Lines 32 KB apart share a set, and a 64 KB loop alternating two ways
+       per set costs about 2 enables per access under per-set MRU, against
+       1.25.
+     - The half-capacity workload is fixed in doc/workloads.rst before the
+       predictor policy is tuned, and is not shaped to it. A miss stays on
+       the pending list.
+     - ``tb/sumatra_l2_tb.sv +test=half_workload`` with the project's
+       enables script on the routed slice netlist
+   * - R11
+     - moderate
+     - A request could be accepted at the edge at which the synchronous
+       reset took effect, and was dropped.
+     - ``req_ready``, ``rsp_valid`` and ``apb_pready`` are forced low by the
+       synchronized reset, which asserts asynchronously.
+     - ``tb/l2_slice_tb.sv +test=resets``,
+       ``tb/sumatra_l2_tb.sv +test=resets``
+   * - R12
+     - moderate
+     - After a core reset alone the core copies of the controls returned to
+       their defaults while APB read back the old values, and a BIST running
+       at the reset never reported done.
+     - After either reset the control words are sent again, and a core reset
+       clears the BIST status.
+     - ``tb/sumatra_l2_tb.sv +test=resets``
+   * - R13
+     - moderate
+     - BIST overwrote the data macros and invalidated the tags with dirty
+       lines present, and skipped ways 4 to 7 in half capacity.
+     - BIST drains, flushes all eight ways, and tests every way whatever the
+       capacity and prediction settings.
+     - ``tb/l2_slice_tb.sv +test=bist``, ``tb/sumatra_l2_tb.sv +test=bist``
+   * - R14
+     - moderate
+     - A parity error that cleared a dirty line's valid bit gave a MISS, and a
+       later FILL's read-modify-write wrote fresh parity over it, so the
+       error vanished with the data.
+     - Parity is checked on all eight entries. An erroring request writes
+       only the bad entries, and unchanged entries keep their stored parity.
+     - ``tb/l2_slice_tb.sv +test=parity``,
+       ``tb/sumatra_l2_tb.sv +test=parity``
+   * - R15
+     - moderate
+     - A streaming workload misses in both capacities, so the slice shrank
+       and grew every two windows, flushing 256 lines each time.
+     - Grow only when the misses exceed the last full-capacity misses by a
+       margin, and hold each capacity for a minimum number of windows.
+     - ``tb/sumatra_l2_tb.sv +test=capacity``
+   * - R16
+     - moderate
+     - The IR model gave each rail its own 50 um bump array, twice the bumps
+       of one array shared by both rails, and about halved the top drop.
+     - One 50 um array with the rails alternating. The budget is split 0.3%
+       in the slice and 2.1% at the top.
+     - sign-off static IR on both routed levels, with the power of
+       ``tb/sumatra_l2_tb.sv +test=stream_nopred``
+   * - S1
+     - serious
+     - A flush writeback has no outstanding count, so a slice could report
+       idle and have its clock stopped while writeback beats still waited
+       behind a stalled response port. They left only when the next request
+       woke the slice, or never.
+     - ``sts_busy`` covers every valid request, line-buffer entry and
+       response beat, unsolicited ones included. The top stops a slice
+       clock only with busy low and its other conditions met.
+     - ``tb/sumatra_l2_tb.sv +test=capacity``,
+       ``tb/sumatra_l2_tb.sv +test=idle``
+   * - S2
+     - serious
+     - A flush operation that checked the whole row skipped a row with a bad
+       parity entry elsewhere in it, so a good dirty line in way 4 to 7 was
+       not written back and was lost when the ways were disabled.
+     - Flush operations check their target entry alone. A good entry is
+       written back if dirty and invalidated. A bad one is written invalid
+       and counted as a parity error.
+     - ``tb/l2_slice_tb.sv +test=flush``, ``tb/l2_slice_tb.sv +test=parity``
+   * - S3
+     - moderate
+     - After a streaming phase the recorded full-capacity misses are the
+       highest possible, so a slice in half capacity never grew again, even
+       when its workload later needed all eight ways.
+     - After HOLD[15:8] windows in half capacity (0 never) the slice returns
+       to full for the hold period and records the misses again before it
+       decides.
+     - ``tb/sumatra_l2_tb.sv +test=capacity``
