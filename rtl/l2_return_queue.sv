@@ -1,0 +1,162 @@
+module l2_return_queue #(
+  parameter int EXPECT_DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         expect_push,
+  input  logic [1:0]   expect_kind,
+  output logic         expect_pop,
+  output logic         response_done,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [127:0] in_data,
+  input  logic [5:0]   in_id,
+  input  logic [1:0]   in_status,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [136:0] out_beat
+);
+
+  localparam int         ENTRIES       = 6;
+  localparam int         POINTER_BITS  = $clog2(EXPECT_DEPTH);
+  localparam logic [1:0] STATUS_OKAY   = 2'd0;
+  localparam logic [1:0] STATUS_DIRTY  = 2'd2;
+  localparam int         KIND_READ     = 0;
+  localparam int         KIND_FILL     = 1;
+
+  logic [POINTER_BITS:0]   expect_write;
+  logic [POINTER_BITS:0]   expect_read;
+  logic [1:0]              expect_table [EXPECT_DEPTH];
+  logic                    expect_clk;
+  logic                    expect_valid;
+  logic [1:0]              expect_head;
+
+  logic                    in_fire;
+  logic                    first_beat;
+  logic                    unsolicited;
+  logic                    use_expect;
+  logic                    header_dirty;
+  logic [2:0]              beats_left;
+  logic [2:0]              beats_after;
+  logic                    last_beat;
+
+  logic [2:0]              write_index;
+  logic [2:0]              read_index;
+  logic [2:0]              count;
+  logic [2:0]              count_next;
+  logic                    ready_q;
+  logic                    valid_q;
+  logic                    out_fire;
+  logic [136:0]            entry [ENTRIES];
+
+  // expected response kinds, in request order
+  l2_clock_gate u_expect_gate (
+    .clk         (clk),
+    .enable      (expect_push),
+    .test_enable (scan_en),
+    .gated_clk   (expect_clk)
+  );
+
+  always_ff @(posedge expect_clk) begin
+    expect_table[expect_write[POINTER_BITS-1:0]] <= expect_kind;
+  end
+
+  assign expect_valid = expect_write != expect_read;
+  assign expect_head  = expect_table[expect_read[POINTER_BITS-1:0]];
+
+  // response framing
+  assign in_fire      = in_valid && ready_q;
+  assign first_beat   = beats_left == 3'd0;
+  assign unsolicited  = in_id == 6'd63;
+  assign use_expect   = !unsolicited && expect_valid;
+  assign header_dirty = in_data[41] && in_data[40];
+
+  always_comb begin
+    if (!first_beat) begin
+      beats_after = beats_left - 3'd1;
+    end else if (in_status == STATUS_DIRTY) begin
+      beats_after = 3'd3;
+    end else if (in_status == STATUS_OKAY && use_expect && expect_head[KIND_READ]) begin
+      beats_after = 3'd3;
+    end else if (in_status == STATUS_OKAY && header_dirty && (unsolicited || (use_expect && expect_head[KIND_FILL]))) begin
+      beats_after = 3'd4;
+    end else begin
+      beats_after = 3'd0;
+    end
+  end
+
+  assign last_beat = beats_after == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_write  <= '0;
+      expect_read   <= '0;
+      beats_left    <= 3'd0;
+      expect_pop    <= 1'b0;
+      response_done <= 1'b0;
+    end else begin
+      if (expect_push) begin
+        expect_write <= expect_write + 1'b1;
+      end
+      if (in_fire && first_beat && use_expect) begin
+        expect_read <= expect_read + 1'b1;
+      end
+      if (in_fire) begin
+        beats_left <= beats_after;
+      end
+      expect_pop    <= in_fire && first_beat && use_expect;
+      response_done <= in_fire && last_beat && !unsolicited;
+    end
+  end
+
+  // beat entries
+  assign out_fire   = valid_q && out_ready;
+  assign count_next = count + {2'd0, in_fire} - {2'd0, out_fire};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= 3'd0;
+      read_index  <= 3'd0;
+      count       <= 3'd0;
+      ready_q     <= 1'b0;
+      valid_q     <= 1'b0;
+    end else begin
+      if (in_fire) begin
+        write_index <= (write_index == 3'(ENTRIES - 1)) ? 3'd0 : write_index + 3'd1;
+      end
+      if (out_fire) begin
+        read_index <= (read_index == 3'(ENTRIES - 1)) ? 3'd0 : read_index + 3'd1;
+      end
+      count   <= count_next;
+      ready_q <= count_next != 3'(ENTRIES);
+      valid_q <= count_next != 3'd0;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic         entry_clk;
+    logic [136:0] entry_q;
+
+    l2_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (in_fire && write_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {last_beat, in_status, in_id, in_data};
+    end
+
+    assign entry[i] = entry_q;
+  end
+
+  assign in_ready  = ready_q;
+  assign out_valid = valid_q;
+  assign out_beat  = entry[read_index];
+
+endmodule

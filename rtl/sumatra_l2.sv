@@ -1,0 +1,663 @@
+module sumatra_l2 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [39:0]  req_addr,
+  input  logic [3:0]   req_opcode,
+  input  logic [5:0]   req_id,
+  input  logic [127:0] req_data,
+
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [127:0] rsp_data,
+  output logic [5:0]   rsp_id,
+  output logic [1:0]   rsp_status,
+
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [8:0]   scan_out
+);
+
+  logic                 core_rst_n;
+  logic                 apb_rst_n;
+  logic [7:0]           slice_reset_q;
+  logic [7:0]           slice_rst_n;
+  logic [2:0]           init_delay;
+  logic                 init_done;
+
+  logic                 port_ready;
+  logic [7:0]           route_valid;
+  logic [7:0]           route_ready;
+  logic [177:0]         route_beat;
+  logic [7:0]           slice_wake;
+  logic [7:0]           request_sent;
+  logic [7:0]           expect_push;
+  logic [1:0]           expect_kind;
+  logic [7:0]           expect_pop;
+  logic [7:0]           response_done;
+
+  logic [7:0]           crossing_valid;
+  logic [7:0]           edge_valid;
+  logic [7:0][177:0]    edge_beat;
+  logic [7:0]           slice_req_valid;
+  logic [7:0]           slice_req_ready;
+
+  logic [7:0]           slice_rsp_valid;
+  logic [7:0]           slice_rsp_ready;
+  logic [7:0][127:0]    slice_rsp_data;
+  logic [7:0][5:0]      slice_rsp_id;
+  logic [7:0][1:0]      slice_rsp_status;
+  logic [7:0]           queue_valid;
+  logic [7:0]           queue_pop;
+  logic [7:0][136:0]    queue_beat;
+  logic                 arbiter_rsp_valid;
+
+  logic [7:0]           slice_clk;
+  logic [7:0]           request_enable;
+  logic [7:0]           response_enable;
+  logic [7:0]           beat_moved;
+
+  logic                 ctl_pred_enable;
+  logic [1:0]           ctl_capacity_mode;
+  logic [15:0]          ctl_window;
+  logic [15:0]          ctl_shrink_hits;
+  logic [15:0]          ctl_grow_margin;
+  logic [7:0]           ctl_hold_windows;
+  logic [7:0]           ctl_retry_windows;
+  logic [7:0]           ctl_bist_start;
+  logic [7:0]           ctl_parity_inject;
+  logic [2:0]           ctl_parity_way;
+  logic                 cg_force_on;
+  logic [7:0]           control_wake;
+
+  logic [7:0][31:0]     sts_access_count;
+  logic [7:0][31:0]     sts_hit_count;
+  logic [7:0][31:0]     sts_miss_count;
+  logic [7:0][15:0]     sts_parity_errors;
+  logic [7:0]           sts_half;
+  logic [7:0]           sts_busy;
+  logic [7:0]           sts_bist_done;
+  logic [7:0]           sts_bist_fail;
+
+  logic [8:0][7:0]      scan_chain;
+
+  // resets
+  l2_reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_rst_n)
+  );
+
+  l2_reset_sync u_apb_reset_sync (
+    .clk       (pclk),
+    .arst_n    (presetn),
+    .scan_mode (scan_mode),
+    .rst_n     (apb_rst_n)
+  );
+
+  // one register per slice, placed beside it
+  always_ff @(posedge clk) begin
+    slice_reset_q <= {8{core_rst_n}};
+  end
+
+  assign slice_rst_n = slice_reset_q | {8{scan_mode}};
+
+  // the request port stays closed until every slice has finished its tag walk
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      init_delay <= 3'd0;
+      init_done  <= 1'b0;
+    end else if (&slice_reset_q) begin
+      if (init_delay != 3'd7) begin
+        init_delay <= init_delay + 3'd1;
+      end else if (&slice_req_ready && !(|sts_busy)) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // request path
+  l2_req_router u_router (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .req_valid    (req_valid),
+    .req_ready    (port_ready),
+    .req_addr     (req_addr),
+    .req_opcode   (req_opcode),
+    .req_id       (req_id),
+    .req_data     (req_data),
+    .slice_valid  (route_valid),
+    .slice_ready  (route_ready),
+    .slice_beat   (route_beat),
+    .slice_wake   (slice_wake),
+    .request_sent (request_sent),
+    .expect_push  (expect_push),
+    .expect_kind  (expect_kind),
+    .expect_pop   (expect_pop)
+  );
+
+  assign req_ready = port_ready && init_done && core_rst_n;
+
+  // west column: requests reach the slice edge directly, responses cross the east column
+  for (genvar s = 0; s < 4; s++) begin : g_west
+    logic         crossing_out_valid;
+    logic         crossing_out_ready;
+    logic [135:0] crossing_out_beat;
+    logic         crossing_in_ready;
+
+    l2_pipe_stage #(
+      .WIDTH (178)
+    ) u_req_edge (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (route_valid[s]),
+      .in_ready  (route_ready[s]),
+      .in_data   (route_beat),
+      .out_valid (edge_valid[s]),
+      .out_ready (slice_req_ready[s] && request_enable[s]),
+      .out_data  (edge_beat[s])
+    );
+
+    assign crossing_valid[s] = 1'b0;
+
+    l2_pipe_stage #(
+      .WIDTH (136)
+    ) u_rsp_crossing (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (slice_rsp_valid[s] && response_enable[s]),
+      .in_ready  (crossing_in_ready),
+      .in_data   ({slice_rsp_status[s], slice_rsp_id[s], slice_rsp_data[s]}),
+      .out_valid (crossing_out_valid),
+      .out_ready (crossing_out_ready),
+      .out_data  (crossing_out_beat)
+    );
+
+    assign slice_rsp_ready[s] = crossing_in_ready && response_enable[s];
+
+    l2_return_queue u_return_queue (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .expect_push   (expect_push[s]),
+      .expect_kind   (expect_kind),
+      .expect_pop    (expect_pop[s]),
+      .response_done (response_done[s]),
+      .in_valid      (crossing_out_valid),
+      .in_ready      (crossing_out_ready),
+      .in_data       (crossing_out_beat[127:0]),
+      .in_id         (crossing_out_beat[133:128]),
+      .in_status     (crossing_out_beat[135:134]),
+      .out_valid     (queue_valid[s]),
+      .out_ready     (queue_pop[s]),
+      .out_beat      (queue_beat[s])
+    );
+  end
+
+  // east column: requests cross the west column, responses leave the slice edge directly
+  for (genvar s = 4; s < 8; s++) begin : g_east
+    logic         crossing_in_ready;
+    logic [177:0] crossing_beat;
+    logic         crossing_ready;
+    logic         queue_in_ready;
+
+    l2_pipe_stage #(
+      .WIDTH (178)
+    ) u_req_crossing (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (route_valid[s]),
+      .in_ready  (crossing_in_ready),
+      .in_data   (route_beat),
+      .out_valid (crossing_valid[s]),
+      .out_ready (crossing_ready),
+      .out_data  (crossing_beat)
+    );
+
+    assign route_ready[s] = crossing_in_ready;
+
+    l2_pipe_stage #(
+      .WIDTH (178)
+    ) u_req_edge (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (crossing_valid[s]),
+      .in_ready  (crossing_ready),
+      .in_data   (crossing_beat),
+      .out_valid (edge_valid[s]),
+      .out_ready (slice_req_ready[s] && request_enable[s]),
+      .out_data  (edge_beat[s])
+    );
+
+    l2_return_queue u_return_queue (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .expect_push   (expect_push[s]),
+      .expect_kind   (expect_kind),
+      .expect_pop    (expect_pop[s]),
+      .response_done (response_done[s]),
+      .in_valid      (slice_rsp_valid[s] && response_enable[s]),
+      .in_ready      (queue_in_ready),
+      .in_data       (slice_rsp_data[s]),
+      .in_id         (slice_rsp_id[s]),
+      .in_status     (slice_rsp_status[s]),
+      .out_valid     (queue_valid[s]),
+      .out_ready     (queue_pop[s]),
+      .out_beat      (queue_beat[s])
+    );
+
+    assign slice_rsp_ready[s] = queue_in_ready && response_enable[s];
+  end
+
+  // slice ports, qualified with the slice clock enable
+  assign slice_req_valid = edge_valid & request_enable;
+  assign beat_moved      = (slice_req_valid & slice_req_ready) | (slice_rsp_valid & slice_rsp_ready);
+
+  // response path
+  l2_rsp_arbiter u_arbiter (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .queue_valid (queue_valid),
+    .queue_pop   (queue_pop),
+    .queue_beat  (queue_beat),
+    .rsp_valid   (arbiter_rsp_valid),
+    .rsp_ready   (rsp_ready),
+    .rsp_data    (rsp_data),
+    .rsp_id      (rsp_id),
+    .rsp_status  (rsp_status)
+  );
+
+  assign rsp_valid = arbiter_rsp_valid && core_rst_n;
+
+  // slice clocks
+  l2_clock_ctrl u_clock_ctrl (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .force_on         (cg_force_on),
+    .initializing     (!init_done),
+    .slice_in_reset   (~slice_reset_q),
+    .control_wake     (control_wake),
+    .request_wake     (slice_wake),
+    .request_inflight (edge_valid | crossing_valid),
+    .request_sent     (request_sent),
+    .response_done    (response_done),
+    .beat_moved       (beat_moved),
+    .slice_busy       (sts_busy),
+    .slice_rsp_valid  (slice_rsp_valid),
+    .request_enable   (request_enable),
+    .response_enable  (response_enable),
+    .slice_clk        (slice_clk)
+  );
+
+  // registers
+  l2_apb_regs u_apb_regs (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .pclk              (pclk),
+    .prst_n            (apb_rst_n),
+    .scan_en           (scan_en),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start),
+    .ctl_parity_inject (ctl_parity_inject),
+    .ctl_parity_way    (ctl_parity_way),
+    .cg_force_on       (cg_force_on),
+    .control_wake      (control_wake),
+    .sts_access_count  (sts_access_count),
+    .sts_hit_count     (sts_hit_count),
+    .sts_miss_count    (sts_miss_count),
+    .sts_parity_errors (sts_parity_errors),
+    .sts_half          (sts_half),
+    .sts_busy          (sts_busy),
+    .sts_bist_done     (sts_bist_done),
+    .sts_bist_fail     (sts_bist_fail)
+  );
+
+  // scan chains 0 to 7 run through the slices in order; the top flops are stitched after placement
+  assign scan_chain[0] = scan_in[7:0];
+  assign scan_out      = {1'b0, scan_chain[8]};
+
+  // slices
+  l2_slice u_slice0 (
+    .clk               (slice_clk[0]),
+    .rst_n             (slice_rst_n[0]),
+    .req_valid         (slice_req_valid[0]),
+    .req_ready         (slice_req_ready[0]),
+    .req_addr          (edge_beat[0][177:138]),
+    .req_opcode        (edge_beat[0][137:134]),
+    .req_id            (edge_beat[0][133:128]),
+    .req_data          (edge_beat[0][127:0]),
+    .rsp_valid         (slice_rsp_valid[0]),
+    .rsp_ready         (slice_rsp_ready[0]),
+    .rsp_data          (slice_rsp_data[0]),
+    .rsp_id            (slice_rsp_id[0]),
+    .rsp_status        (slice_rsp_status[0]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[0]),
+    .ctl_parity_inject (ctl_parity_inject[0]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[0]),
+    .sts_hit_count     (sts_hit_count[0]),
+    .sts_miss_count    (sts_miss_count[0]),
+    .sts_parity_errors (sts_parity_errors[0]),
+    .sts_half          (sts_half[0]),
+    .sts_busy          (sts_busy[0]),
+    .sts_bist_done     (sts_bist_done[0]),
+    .sts_bist_fail     (sts_bist_fail[0]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[0]),
+    .scan_out          (scan_chain[1])
+  );
+
+  l2_slice u_slice1 (
+    .clk               (slice_clk[1]),
+    .rst_n             (slice_rst_n[1]),
+    .req_valid         (slice_req_valid[1]),
+    .req_ready         (slice_req_ready[1]),
+    .req_addr          (edge_beat[1][177:138]),
+    .req_opcode        (edge_beat[1][137:134]),
+    .req_id            (edge_beat[1][133:128]),
+    .req_data          (edge_beat[1][127:0]),
+    .rsp_valid         (slice_rsp_valid[1]),
+    .rsp_ready         (slice_rsp_ready[1]),
+    .rsp_data          (slice_rsp_data[1]),
+    .rsp_id            (slice_rsp_id[1]),
+    .rsp_status        (slice_rsp_status[1]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[1]),
+    .ctl_parity_inject (ctl_parity_inject[1]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[1]),
+    .sts_hit_count     (sts_hit_count[1]),
+    .sts_miss_count    (sts_miss_count[1]),
+    .sts_parity_errors (sts_parity_errors[1]),
+    .sts_half          (sts_half[1]),
+    .sts_busy          (sts_busy[1]),
+    .sts_bist_done     (sts_bist_done[1]),
+    .sts_bist_fail     (sts_bist_fail[1]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[1]),
+    .scan_out          (scan_chain[2])
+  );
+
+  l2_slice u_slice2 (
+    .clk               (slice_clk[2]),
+    .rst_n             (slice_rst_n[2]),
+    .req_valid         (slice_req_valid[2]),
+    .req_ready         (slice_req_ready[2]),
+    .req_addr          (edge_beat[2][177:138]),
+    .req_opcode        (edge_beat[2][137:134]),
+    .req_id            (edge_beat[2][133:128]),
+    .req_data          (edge_beat[2][127:0]),
+    .rsp_valid         (slice_rsp_valid[2]),
+    .rsp_ready         (slice_rsp_ready[2]),
+    .rsp_data          (slice_rsp_data[2]),
+    .rsp_id            (slice_rsp_id[2]),
+    .rsp_status        (slice_rsp_status[2]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[2]),
+    .ctl_parity_inject (ctl_parity_inject[2]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[2]),
+    .sts_hit_count     (sts_hit_count[2]),
+    .sts_miss_count    (sts_miss_count[2]),
+    .sts_parity_errors (sts_parity_errors[2]),
+    .sts_half          (sts_half[2]),
+    .sts_busy          (sts_busy[2]),
+    .sts_bist_done     (sts_bist_done[2]),
+    .sts_bist_fail     (sts_bist_fail[2]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[2]),
+    .scan_out          (scan_chain[3])
+  );
+
+  l2_slice u_slice3 (
+    .clk               (slice_clk[3]),
+    .rst_n             (slice_rst_n[3]),
+    .req_valid         (slice_req_valid[3]),
+    .req_ready         (slice_req_ready[3]),
+    .req_addr          (edge_beat[3][177:138]),
+    .req_opcode        (edge_beat[3][137:134]),
+    .req_id            (edge_beat[3][133:128]),
+    .req_data          (edge_beat[3][127:0]),
+    .rsp_valid         (slice_rsp_valid[3]),
+    .rsp_ready         (slice_rsp_ready[3]),
+    .rsp_data          (slice_rsp_data[3]),
+    .rsp_id            (slice_rsp_id[3]),
+    .rsp_status        (slice_rsp_status[3]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[3]),
+    .ctl_parity_inject (ctl_parity_inject[3]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[3]),
+    .sts_hit_count     (sts_hit_count[3]),
+    .sts_miss_count    (sts_miss_count[3]),
+    .sts_parity_errors (sts_parity_errors[3]),
+    .sts_half          (sts_half[3]),
+    .sts_busy          (sts_busy[3]),
+    .sts_bist_done     (sts_bist_done[3]),
+    .sts_bist_fail     (sts_bist_fail[3]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[3]),
+    .scan_out          (scan_chain[4])
+  );
+
+  l2_slice u_slice4 (
+    .clk               (slice_clk[4]),
+    .rst_n             (slice_rst_n[4]),
+    .req_valid         (slice_req_valid[4]),
+    .req_ready         (slice_req_ready[4]),
+    .req_addr          (edge_beat[4][177:138]),
+    .req_opcode        (edge_beat[4][137:134]),
+    .req_id            (edge_beat[4][133:128]),
+    .req_data          (edge_beat[4][127:0]),
+    .rsp_valid         (slice_rsp_valid[4]),
+    .rsp_ready         (slice_rsp_ready[4]),
+    .rsp_data          (slice_rsp_data[4]),
+    .rsp_id            (slice_rsp_id[4]),
+    .rsp_status        (slice_rsp_status[4]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[4]),
+    .ctl_parity_inject (ctl_parity_inject[4]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[4]),
+    .sts_hit_count     (sts_hit_count[4]),
+    .sts_miss_count    (sts_miss_count[4]),
+    .sts_parity_errors (sts_parity_errors[4]),
+    .sts_half          (sts_half[4]),
+    .sts_busy          (sts_busy[4]),
+    .sts_bist_done     (sts_bist_done[4]),
+    .sts_bist_fail     (sts_bist_fail[4]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[4]),
+    .scan_out          (scan_chain[5])
+  );
+
+  l2_slice u_slice5 (
+    .clk               (slice_clk[5]),
+    .rst_n             (slice_rst_n[5]),
+    .req_valid         (slice_req_valid[5]),
+    .req_ready         (slice_req_ready[5]),
+    .req_addr          (edge_beat[5][177:138]),
+    .req_opcode        (edge_beat[5][137:134]),
+    .req_id            (edge_beat[5][133:128]),
+    .req_data          (edge_beat[5][127:0]),
+    .rsp_valid         (slice_rsp_valid[5]),
+    .rsp_ready         (slice_rsp_ready[5]),
+    .rsp_data          (slice_rsp_data[5]),
+    .rsp_id            (slice_rsp_id[5]),
+    .rsp_status        (slice_rsp_status[5]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[5]),
+    .ctl_parity_inject (ctl_parity_inject[5]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[5]),
+    .sts_hit_count     (sts_hit_count[5]),
+    .sts_miss_count    (sts_miss_count[5]),
+    .sts_parity_errors (sts_parity_errors[5]),
+    .sts_half          (sts_half[5]),
+    .sts_busy          (sts_busy[5]),
+    .sts_bist_done     (sts_bist_done[5]),
+    .sts_bist_fail     (sts_bist_fail[5]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[5]),
+    .scan_out          (scan_chain[6])
+  );
+
+  l2_slice u_slice6 (
+    .clk               (slice_clk[6]),
+    .rst_n             (slice_rst_n[6]),
+    .req_valid         (slice_req_valid[6]),
+    .req_ready         (slice_req_ready[6]),
+    .req_addr          (edge_beat[6][177:138]),
+    .req_opcode        (edge_beat[6][137:134]),
+    .req_id            (edge_beat[6][133:128]),
+    .req_data          (edge_beat[6][127:0]),
+    .rsp_valid         (slice_rsp_valid[6]),
+    .rsp_ready         (slice_rsp_ready[6]),
+    .rsp_data          (slice_rsp_data[6]),
+    .rsp_id            (slice_rsp_id[6]),
+    .rsp_status        (slice_rsp_status[6]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[6]),
+    .ctl_parity_inject (ctl_parity_inject[6]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[6]),
+    .sts_hit_count     (sts_hit_count[6]),
+    .sts_miss_count    (sts_miss_count[6]),
+    .sts_parity_errors (sts_parity_errors[6]),
+    .sts_half          (sts_half[6]),
+    .sts_busy          (sts_busy[6]),
+    .sts_bist_done     (sts_bist_done[6]),
+    .sts_bist_fail     (sts_bist_fail[6]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[6]),
+    .scan_out          (scan_chain[7])
+  );
+
+  l2_slice u_slice7 (
+    .clk               (slice_clk[7]),
+    .rst_n             (slice_rst_n[7]),
+    .req_valid         (slice_req_valid[7]),
+    .req_ready         (slice_req_ready[7]),
+    .req_addr          (edge_beat[7][177:138]),
+    .req_opcode        (edge_beat[7][137:134]),
+    .req_id            (edge_beat[7][133:128]),
+    .req_data          (edge_beat[7][127:0]),
+    .rsp_valid         (slice_rsp_valid[7]),
+    .rsp_ready         (slice_rsp_ready[7]),
+    .rsp_data          (slice_rsp_data[7]),
+    .rsp_id            (slice_rsp_id[7]),
+    .rsp_status        (slice_rsp_status[7]),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start[7]),
+    .ctl_parity_inject (ctl_parity_inject[7]),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count[7]),
+    .sts_hit_count     (sts_hit_count[7]),
+    .sts_miss_count    (sts_miss_count[7]),
+    .sts_parity_errors (sts_parity_errors[7]),
+    .sts_half          (sts_half[7]),
+    .sts_busy          (sts_busy[7]),
+    .sts_bist_done     (sts_bist_done[7]),
+    .sts_bist_fail     (sts_bist_fail[7]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_chain[7]),
+    .scan_out          (scan_chain[8])
+  );
+
+endmodule
