@@ -1,0 +1,196 @@
+Sumatra-L2 workloads
+====================
+
+The power, throughput, latency, idle and enable figures of Sumatra-L2 come
+from five named runs of the top-level testbench, ``tb/sumatra_l2_tb.sv``,
+which acts as the snoop unit and the APB master. Each run is chosen by its
+``+test=`` argument and ends with the line ``BENCH PASS``. The runs are fixed
+here, the half-capacity workload ahead of the tuning of the way predictor's
+policy, and none of them is changed afterwards to suit the design.
+
+Unless a run says otherwise, ``clk`` runs at 1.0 ns and ``pclk`` at 10 ns,
+``rsp_ready`` is held high, requests are sent as fast as ``req_ready``
+allows, the registers keep their reset values, and write and fill data are
+pseudo-random from a fixed seed so that the switching activity is realistic
+and repeatable. A run starts after the reset sequence of the integration
+notes, when ``req_ready`` is high.
+
+========================  =============================  ====================
+figure                    run                            limit
+========================  =============================  ====================
+``read_gbps``             ``test=stream_nopred``         at least 16
+``write_gbps``            ``test=write_stream``          at least 16
+hit latency, two kinds    ``test=latency``               see doc/interface.rst
+IR drop per rail          ``test=stream_nopred``         see doc/spec.rst
+idle cell power           ``test=idle``                  at most 15% of full
+                                                         load
+enables per access        ``test=half_workload``         at most 1.25
+========================  =============================  ====================
+
+Prediction-off read stream
+--------------------------
+
+``test=stream_nopred`` is the power workload. It writes CTRL with PRED_EN = 0
+and CAP_MODE = 1 (forced full capacity), then fills the 256 KB region at
+address 0 with one FILL per line, 4,096 in all, so that every way of every set
+holds a clean line. The measured phase then reads every line of the region in
+address order, twice, 8,192 READs and 32,768 response beats.
+
+Consecutive lines fall into consecutive slices, so all eight slices read
+together and share the response port, which is busy in every cycle. With
+prediction off every reading slice enables all eight data macros for all four
+beats, which is the highest macro power per access that the design can reach,
+and the full port rate gives the highest cell activity. The IR limit is
+stated at 1.25 times this power.
+
+``FIGURE read_gbps`` is 16 bytes times the response beats of the second pass
+divided by the time in ns from the first to the last of them. The switching
+activity of the whole measured phase is written for power analysis on the
+routed netlists. The slice testbench has a run of the same name that does
+the same on one slice alone (512 FILLs, then its 512 lines read twice), in
+which the slice returns one beat per cycle. Each slice is analysed with the
+power of that run, which is the higher one.
+
+Write stream
+------------
+
+``test=write_stream`` writes CAP_MODE = 1, fills the same 256 KB region with
+FILLs, and then sends a WRITE to every line in address order, 4,096 WRITEs
+and 16,384 request beats, back to back. Every WRITE hits and gets one OKAY
+beat. ``FIGURE write_gbps`` is 16 bytes times the request beats of the WRITEs
+after the first 1,000 beats, divided by the time in ns between the first and
+last of them.
+
+Latency
+-------
+
+``test=latency`` measures single READ hits with nothing else in the cache.
+For each slice and for 16 sets of it, the run sends FILL A and FILL B to two
+lines of the set, then READ B (a predicted hit, since B was filled last),
+READ A (a hit outside the prediction, since the FILL of B left only B awake)
+and READ A again (predicted). Each READ is sent when the previous response
+has ended, half of them after 20 idle cycles, so that the slice's clock has
+stopped and must be started by the request. Latency is counted as
+doc/interface.rst defines it. The run prints ``FIGURE predicted_hit_latency``
+and ``FIGURE unpredicted_hit_latency`` as the largest value of each kind. The
+slice testbench has a run of the same name that measures at the slice port.
+
+Idle
+----
+
+``test=idle`` sends 64 READ and FILL requests spread over the slices, then
+nothing for 20,000 cycles, with no APB access. The clocks run and both resets
+stay released. The standard-cell power over the last 10,000 cycles, divided
+by the standard-cell power of the measured phase of ``test=stream_nopred`` on
+the same routed netlists, is the idle figure. Macro power is left out of both.
+After the quiet period the run sends a single READ to each slice, 50 cycles
+apart, and checks the answers, so that a slice woken from a stopped clock is
+tested as well.
+
+Half-capacity workload
+----------------------
+
+``test=half_workload`` stands for the cluster's normal use when the slices are
+in half capacity. It measures the data-macro enables per access with
+prediction on.
+
+Setup
+~~~~~
+
+The run writes CTRL with PRED_EN = 1 and CAP_MODE = 2 and waits until
+STATUS[7:0] reads 0xFF. Half capacity is forced, so that the figure depends on
+the predictor alone and not on the capacity policy, which ``test=capacity``
+covers. The other registers keep their reset values.
+
+Footprint
+~~~~~~~~~
+
+============  ============================  ========  ======================
+region        address                       size      stands for
+============  ============================  ========  ======================
+S             0x00_0000_0000                32 KB     code and read-mostly
+                                                      data shared by all
+                                                      cores
+P0 to P3      0x00_0001_0000 + 0x4000 c     16 KB     data and stack of
+                                                      core c
+============  ============================  ========  ======================
+
+The footprint is 96 KB, 1,536 lines, which is 75% of the 128 KB half
+capacity, so it fits in four ways with one way per set to spare, as the
+working set of an efficiency cluster in a light phase should. Because the
+regions are aligned to 32 KB, every set of every slice holds exactly three of
+the lines, one of S and one of each of two private regions (P0 and P2 for sets
+0 to 31, P1 and P3 for sets 32 to 63). The set conflicts are therefore certain
+and evenly spread, rather than left to chance.
+
+Request stream
+~~~~~~~~~~~~~~
+
+Four cores issue requests. The run takes 8 requests from core 0, then 8 from
+core 1, and so on in turn, because an L2 cache sees its cores' miss streams
+interleaved in short bursts. Each core chooses its next line as follows.
+
+======  =====================================================================
+share   choice
+======  =====================================================================
+50%     temporal reuse: one of the core's 8 most recently used lines, the k-th
+        most recent (k = 0 to 7) with a weight of 2 to the power -k
+35%     sequential: the line after the core's previous sequential line, in S
+        with a probability of 0.6 and in its own private region otherwise,
+        wrapping at the end of the region
+15%     random: a line drawn evenly from S and the core's private region
+======  =====================================================================
+
+Reuse comes from lines that fall out of a core's first-level cache and are
+fetched again, and from write-backs of lines that the core has just used.
+Sequential lines come from instruction fetch and from walks over arrays, and
+the random share stands for pointer chasing.
+
+A line of S is read (READ). A line of a private region is read with a
+probability of 0.7 and written (WRITE) with a probability of 0.3, because
+only private data is modified. In addition, every 64th request of the whole
+stream is coherence traffic, alternately an INVALIDATE of a random line of S
+(another cluster writes shared data) and an EVICT of a random line of a
+random private region (the snoop unit moves a line out). These keep a low
+rate of misses and refills after the cache has warmed up.
+
+A READ or WRITE that misses is followed, as the same core's next request, by
+a FILL of that line with the data of the testbench's memory image, and a WRITE
+that missed is then sent again. Dirty victims and EVICT data are written back
+to the memory image. The stream has 40,000 requests before the FILLs are
+added. It is generated once with a fixed seed by a script in model/, which
+runs the reference model to place the FILLs, and kept in tests/cases/, so
+that every run and every netlist sees the same requests. The run includes the
+warm-up, since the 1,536 cold misses are under 5% of the accesses.
+
+Counting enables
+~~~~~~~~~~~~~~~~
+
+An enable is a cycle in which a data macro has chip enable high with row bits
+[1:0] = 0, which counts each line access of a way once, read or write. The
+enables of all 64 data macros over the run are summed and divided by the
+accesses, the sum over the slices of the change in ACCESS_s, which counts
+every accepted request, FILLs included. The project's enables script counts
+them at the macro pins of the routed slice netlists, and also reports each
+slice alone. The limit is 1.25.
+
+For reference, the enables of each access are as follows, with |P| the
+number of predicted ways (1, or 2 with the second way awake).
+
+==============  ===========================================================
+request         enables
+==============  ===========================================================
+READ hit        |P|, plus 1 when the hit way is outside P
+READ miss       |P|
+WRITE           1 on a hit, 0 on a miss
+FILL            1, plus 1 to read a dirty victim
+EVICT           1 when the line is dirty, else 0
+INVALIDATE      0
+==============  ===========================================================
+
+The case that the plan review raised is a loop over 64 KB, in which lines
+32 KB apart alternate between two ways of each set. Every access then finds
+its way outside the MRU prediction and costs about 2 enables. This workload
+has three lines per set touched in the order that its reuse pattern gives,
+and whatever figure it yields stands. If per-set MRU prediction cannot meet
+1.25 on it, the figure stays on the pending list with its cause.
