@@ -174,14 +174,14 @@ every accepted request, FILLs included. The project's enables script counts
 them at the macro pins of the routed slice netlists, and also reports each
 slice alone. The limit is 1.25.
 
-For reference, the enables of each access are as follows, with |P| the
-number of predicted ways (1, or 2 with the second way awake).
+For reference, the enables of each access are as follows, with p the number
+of predicted ways (1, or 2 with the second way awake).
 
 ==============  ===========================================================
 request         enables
 ==============  ===========================================================
-READ hit        |P|, plus 1 when the hit way is outside P
-READ miss       |P|
+READ hit        p, plus 1 when the hit way is outside the prediction
+READ miss       p
 WRITE           1 on a hit, 0 on a miss
 FILL            1, plus 1 to read a dirty victim
 EVICT           1 when the line is dirty, else 0
