@@ -190,29 +190,29 @@ let a fill's data arrive while its dirty victim is read out.
 Way prediction
 --------------
 
-``l2_way_pred`` holds for each set the MRU way (3 bits), the second way
-(3 bits), a two-way flag, an alternation count (2 bits), a run count
-(2 bits) and the 7-bit pseudo-LRU. The awake mask is the MRU way, plus the
-second way when the flag is set. P is the awake mask less the disabled ways,
-and may be empty just after a shrink, in which case a hit wakes its way.
+``l2_way_pred`` holds for each set the MRU way (3 bits), the awake mask
+(8 bits) and the 7-bit pseudo-LRU. The awake mask always holds the MRU way
+and at most one other way, the way that was MRU before it. P is the awake
+mask less the disabled ways, and may be empty just after a shrink, in which
+case a hit wakes its way.
 
 The predictor is updated in the tag stage by every READ or WRITE hit and
 every FILL, in acceptance order, with W the way used.
 
-* W is the MRU way. The run count goes up by one (saturating). If the flag is
-  set and the run count reaches ``DROP_AFTER``, the flag and the alternation
-  count are cleared.
-* W is another way. The alternation count goes up by one if W is the second
-  way and is cleared otherwise. The run count is cleared, the MRU way becomes
-  the second way, and W becomes the MRU way. The flag is set when the
-  alternation count reaches ``ADD_AFTER``.
-* A FILL also clears the flag and both counts after the update above, so a
-  set that has just been filled predicts the filled way alone.
+* W is another way than the MRU way. W becomes the MRU way, and the old MRU
+  way stays awake beside it once the set has changed its MRU way
+  ``ADD_AFTER`` times in a row between the same two ways.
+* W is the MRU way. The second way is dropped once ``DROP_AFTER``
+  consecutive uses of the MRU way have been seen.
 
-``ADD_AFTER`` and ``DROP_AFTER`` are parameters of ``l2_way_pred``. The
-first version of this rule uses 2 and 3. The values set in the RTL replace
-these once the half-capacity workload has been run, and this section is then
-brought into line with them.
+A set that alternates between two ways is thus predicted on both, and a run
+of hits on one way puts it back to one enable per access. ``ADD_AFTER`` and
+``DROP_AFTER`` are the thresholds of this rule and belong to the RTL as
+parameters of ``l2_way_pred``. The first version uses 1 for both, which needs
+no count per set: a change of MRU way keeps the old way awake, and one hit on
+the MRU way drops it. The values that the RTL sets after the half-capacity
+workload has been run replace these, and this section is then brought into
+line with them.
 
 Replacement
 ~~~~~~~~~~~
@@ -505,8 +505,8 @@ macro, response pins on the east edge, and ``clk``, ``rst_n``, ``ctl_*``,
 ``sts_*`` and scan pins on the south edge. Side pins use M4 and M6 and south
 pins M5. The slice routes signals on M1 to M6.
 
-Top
-~~~
+Top level
+~~~~~~~~~
 
 The top places two columns of four slices, R0. The west column holds
 ``u_slice0`` to ``u_slice3`` and the east column ``u_slice4`` to
