@@ -65,10 +65,11 @@ Latency
 -------
 
 ``test=latency`` measures single READ hits with nothing else in the cache.
-For each slice and for 16 sets of it, the run sends FILL A and FILL B to two
-lines of the set, then READ B (a predicted hit, since B was filled last),
-READ A (a hit outside the prediction, since the FILL of B left only B awake)
-and READ A again (predicted). Each READ is sent when the previous response
+For each slice and for 16 sets of it, the run sends FILL A, FILL B and
+FILL C to three lines of the set, which take three different ways, then
+READ C (a predicted hit, since C was filled last), READ A (a hit outside the
+prediction, since A is in neither of the last two ways used) and READ A again
+(predicted). Each READ is sent when the previous response
 has ended, half of them after 20 idle cycles, so that the slice's clock has
 stopped and must be started by the request. Latency is counted as
 doc/interface.rst defines it. The run prints ``FIGURE predicted_hit_latency``
