@@ -96,7 +96,7 @@ in the failing cases are estimates from the kit's views, not results of a run.
        slice came one line per 8 cycles.
      - Line buffer entries are released beat by beat.
      - ``tb/l2_slice_tb.sv +test=stream_nopred`` at the default of two
-       buffers; one buffer is not yet covered
+       buffers. One buffer is not yet covered.
    * - R10
      - moderate
      - Lines 32 KB apart share a set, and a 64 KB loop alternating two ways

@@ -422,9 +422,11 @@ ERROR responses carry ``rsp_data`` = 0.
      - header OKAY (victim valid = 0, way = the line's way), line overwritten
        in place and left clean, no data beats
      - header OKAY describing the victim, then 4 beats DIRTY with the
-       victim's data if the victim was valid and dirty; line written clean
+       victim's data if the victim was valid and dirty, and the line written
+       clean
    * - EVICT
-     - 4 beats DIRTY if the line was dirty, else 1 beat OKAY; line invalidated
+     - 4 beats DIRTY if the line was dirty, else 1 beat OKAY, and the line
+       invalidated
      - 1 beat MISS
    * - INVALIDATE
      - 1 beat OKAY, line invalidated, dirty data discarded
@@ -455,7 +457,7 @@ bits           field
 =============  ==========================================================
 [5:0]          zero
 [39:6]         victim line address bits [39:6], slice bits [8:6] equal to
-               this slice; zero when [40] is 0
+               this slice, zero when [40] is 0
 [40]           victim valid
 [41]           victim dirty, zero when [40] is 0
 [44:42]        way filled, or way flushed
@@ -596,12 +598,29 @@ With the line absent before the first request, every opcode but FILL misses
 and changes nothing, and a FILL makes the line present and clean, after which
 the rows above apply.
 
-Requests to different lines of one set interact in three ways, each in
-acceptance order. A FILL may take the way of a line that a later request
-addresses, which then misses. Hits and fills update the pseudo-LRU, so they
-decide the victim of a later FILL. A parity error in the row makes every
-request to the set answer ERROR until it is cleared. Requests to different sets
-of one slice do not interact.
+Requests to different lines X and Y of one set interact only as follows, in
+acceptance order. Requests to different sets of one slice do not interact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - first request, to X
+     - effect on a later request to Y
+   * - READ or WRITE hit
+     - the pseudo-LRU turns away from X's way, which changes the victim of a
+       later FILL of Y
+   * - FILL that misses
+     - may take Y's way as its victim, with Y's dirty data in its response,
+       after which Y misses
+   * - EVICT or INVALIDATE hit
+     - X's way becomes invalid and a later FILL of Y takes it if it is the
+       lowest-numbered invalid way
+   * - any request that meets a parity error
+     - Y's request answers ERROR as well until an INVALIDATE or FILL clears
+       the row
+   * - any request that misses, READ included
+     - none
 
 Different slices
 ~~~~~~~~~~~~~~~~
@@ -850,20 +869,20 @@ both signals synchronized. A handshake that a reset meets ends as follows.
      - ``rst_n`` alone
      - ``presetn`` alone
    * - control word write
-     - if not yet acknowledged, delivered after the reset and the write then
-       completes; if already acknowledged, restored by the refresh
-     - the core side may or may not have taken it; the refresh then sets the
-       reset value
+     - Delivered after the reset if not yet acknowledged, and the write then
+       completes. Restored by the refresh if already acknowledged.
+     - The core side may or may not have taken it. The refresh then sets the
+       reset value.
    * - BIST or PARITY_INJECT write
-     - if not yet acknowledged, delivered after the reset (the BIST then runs
-       after the tag walk); if already acknowledged, lost with the reset
-     - taken or not, and not sent again
+     - Delivered after the reset if not yet acknowledged (the BIST then runs
+       after the tag walk). Lost with the reset if already acknowledged.
+     - Taken or not, and not sent again.
    * - status read
-     - the snapshot is taken after the reset and returns post-reset values
-     - abandoned
+     - The snapshot is taken after the reset and returns post-reset values.
+     - Abandoned.
    * - refresh after ``rst_n``
-     - started again after the new release
-     - the ``pclk`` side sends every word after its own release in any case
+     - Started again after the new release.
+     - The ``pclk`` side sends every word after its own release in any case.
 
 A command delivered twice (the core side acted on it, then was reset before
 the ``pclk`` side saw the acknowledge) acts twice, which is harmless because

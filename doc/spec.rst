@@ -117,27 +117,27 @@ registered at the edge that ends it.
      - work
    * - 0
      - input
-     - request held in ``l2_req_in``; the set's MRU way and awake mask are
-       read and the predicted ways P found; same-set hazard and tag port
-       checks; chip enables and clock-gate enables of the tag macro and of
-       the ways of P registered for row {set, 0}
+     - Request held in ``l2_req_in``. The set's awake mask is read, giving
+       the predicted ways P. Same-set hazard and tag port checks. Chip enables
+       and clock-gate enables of the tag macro and of the ways of P
+       registered for row {set, 0}.
    * - 1
      - enable
-     - tag macro and the data macros of P enabled at row {set, 0}
+     - Tag macro and the data macros of P enabled at row {set, 0}.
    * - 2
      - tag
-     - tag row out; parity on all eight entries; 8-way compare gives the hit
-       way H; wake decision for H if H is not in P; beat 0 of every way of P
-       registered in its pin channel; the ways of P enabled at row {set, 1}
+     - Tag row out. Parity on all eight entries. The 8-way compare gives the
+       hit way H, and H is woken if it is not in P. Beat 0 of every way of P
+       registered in its pin channel. The ways of P enabled at row {set, 1}.
    * - 3
      - mux
-     - 8:1 selection of beat 0 by the registered H into a line buffer; H
-       enabled at row {set, 2}; tag row written back if the request changes
-       it
+     - 8:1 selection of beat 0 by the registered H into a line buffer. H
+       enabled at row {set, 2}. Tag row written back if the request changes
+       it.
    * - 4
      - output
-     - beat moved from the line buffer into ``l2_rsp_out``; it is on the east
-       port from cycle 5
+     - Beat moved from the line buffer into ``l2_rsp_out``, and on the east
+       port from cycle 5.
 
 A predicted hit shows beats 0 to 3 in cycles 5 to 8. Beats 0 and 1 are read
 from every way of P in cycles 1 and 2, because H is known only at the end of
@@ -489,8 +489,8 @@ sqrt((12,792 + A) / 1.08) high and twice as wide.
      - the eight data macros, 84 um tall against the north edge, as four
        facing pairs (MY then R0) from x = 47 um, each pair with a 12 um pin
        channel between its macros and 2 um between pairs, ending near
-       x = 235 um; the pin channels hold the pin-channel registers, the first
-       way-mux level and the duplicated hit and wake registers
+       x = 235 um. The pin channels hold the pin-channel registers, the first
+       way-mux level and the duplicated hit and wake registers.
    * - north-west corner
      - the tag macro, MY, so that its pins face east toward a 13 um column
        with the parity and compare logic
