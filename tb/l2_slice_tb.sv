@@ -1,0 +1,1472 @@
+`timescale 1ns/1ps
+
+module l2_slice_tb;
+
+  localparam int SETS = 64;
+  localparam int WAYS = 8;
+  localparam int BEATS = 4;
+
+  localparam logic [3:0] OP_READ = 4'd0;
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_FILL = 4'd2;
+  localparam logic [3:0] OP_EVICT = 4'd3;
+  localparam logic [3:0] OP_INVALIDATE = 4'd4;
+
+  localparam logic [1:0] ST_OKAY = 2'd0;
+  localparam logic [1:0] ST_MISS = 2'd1;
+  localparam logic [1:0] ST_DIRTY = 2'd2;
+  localparam logic [1:0] ST_ERROR = 2'd3;
+
+  localparam logic [5:0] FLUSH_ID = 6'd63;
+
+  typedef struct {
+    logic [3:0] opcode;
+    logic [39:0] address;
+    logic [5:0] id;
+    logic [127:0] data [BEATS];
+    longint not_before;
+    longint accept_cycle;
+    bit from_file;
+    bit measure;
+    bit predicted;
+  } request_t;
+
+  typedef struct packed {
+    logic [5:0] id;
+    logic [1:0] status;
+    logic [127:0] data;
+  } beat_t;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [39:0] req_addr = '0;
+  logic [3:0] req_opcode = '0;
+  logic [5:0] req_id = '0;
+  logic [127:0] req_data = '0;
+  logic rsp_valid;
+  logic rsp_ready = 1'b0;
+  logic [127:0] rsp_data;
+  logic [5:0] rsp_id;
+  logic [1:0] rsp_status;
+  logic ctl_pred_enable = 1'b1;
+  logic [1:0] ctl_capacity_mode = 2'd1;
+  logic [15:0] ctl_window = 16'd1024;
+  logic [15:0] ctl_shrink_hits = 16'd16;
+  logic [15:0] ctl_grow_margin = 16'd64;
+  logic [7:0] ctl_hold_windows = 8'd4;
+  logic [7:0] ctl_retry_windows = 8'd16;
+  logic ctl_bist_start = 1'b0;
+  logic ctl_parity_inject = 1'b0;
+  logic [2:0] ctl_parity_way = '0;
+  logic [31:0] sts_access_count;
+  logic [31:0] sts_hit_count;
+  logic [31:0] sts_miss_count;
+  logic [15:0] sts_parity_errors;
+  logic sts_half;
+  logic sts_busy;
+  logic sts_bist_done;
+  logic sts_bist_fail;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  l2_slice dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .req_valid         (req_valid),
+    .req_ready         (req_ready),
+    .req_addr          (req_addr),
+    .req_opcode        (req_opcode),
+    .req_id            (req_id),
+    .req_data          (req_data),
+    .rsp_valid         (rsp_valid),
+    .rsp_ready         (rsp_ready),
+    .rsp_data          (rsp_data),
+    .rsp_id            (rsp_id),
+    .rsp_status        (rsp_status),
+    .ctl_pred_enable   (ctl_pred_enable),
+    .ctl_capacity_mode (ctl_capacity_mode),
+    .ctl_window        (ctl_window),
+    .ctl_shrink_hits   (ctl_shrink_hits),
+    .ctl_grow_margin   (ctl_grow_margin),
+    .ctl_hold_windows  (ctl_hold_windows),
+    .ctl_retry_windows (ctl_retry_windows),
+    .ctl_bist_start    (ctl_bist_start),
+    .ctl_parity_inject (ctl_parity_inject),
+    .ctl_parity_way    (ctl_parity_way),
+    .sts_access_count  (sts_access_count),
+    .sts_hit_count     (sts_hit_count),
+    .sts_miss_count    (sts_miss_count),
+    .sts_parity_errors (sts_parity_errors),
+    .sts_half          (sts_half),
+    .sts_busy          (sts_busy),
+    .sts_bist_done     (sts_bist_done),
+    .sts_bist_fail     (sts_bist_fail),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // clock
+  real period_ns = 1.0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // run settings
+  string test_name;
+  int unsigned seed = 1;
+  string cases_dir = "tests/cases";
+  logic [2:0] this_slice = 3'd5;
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+
+  // bench model of the slice state
+  logic [31:0] tag_row [SETS][WAYS];
+  logic [127:0] line_mem [SETS][WAYS][BEATS];
+  logic [6:0] plru [SETS];
+  bit model_half = 1'b0;
+  bit inject_pending = 1'b0;
+  logic [2:0] inject_way = '0;
+  longint model_access = 0;
+  longint model_hits = 0;
+  longint model_misses = 0;
+  longint model_parity = 0;
+
+  // windows in which the order against unsolicited work is free
+  bit capacity_window = 1'b0;
+  bit bist_window = 1'b0;
+  int writebacks = 0;
+
+  // request side
+  request_t send_queue [$];
+  request_t accepted [$];
+  request_t current;
+  bit current_active = 1'b0;
+  int current_beat = 0;
+  int beat_gap_percent = 0;
+  int rsp_stall_percent = 0;
+  bit junk_when_idle = 1'b0;
+  longint last_progress = 0;
+  longint reset_release_cycle = -1;
+  int reset_edges = 0;
+  bit keep_mode_in_reset = 1'b0;
+  bit bist_check_ready = 1'b0;
+
+  // response side
+  beat_t expected [$];
+  bit in_response = 1'b0;
+  bit response_visible = 1'b0;
+  longint visible_cycle = 0;
+  bit prev_rsp_valid = 1'b0;
+  bit prev_rsp_ready = 1'b0;
+  beat_t prev_rsp_beat;
+  beat_t file_expected [$];
+  int responses_done = 0;
+
+  // latency figures
+  int max_predicted = -1;
+  int max_unpredicted = -1;
+  int latency_samples = 0;
+
+  // stream figures
+  bit stream_measure = 1'b0;
+  longint stream_first = -1;
+  longint stream_last = -1;
+  longint stream_beats = 0;
+  bit stream_gap = 1'b0;
+
+  // failures
+  task automatic fail(input string message);
+    $display("BENCH FAIL: test=%s cycle=%0d %s", test_name, cycle, message);
+    $finish;
+  endtask
+
+  function automatic string status_name(input logic [1:0] status);
+    case (status)
+      ST_OKAY: return "OKAY";
+      ST_MISS: return "MISS";
+      ST_DIRTY: return "DIRTY";
+      default: return "ERROR";
+    endcase
+  endfunction
+
+  function automatic string beat_text(input beat_t beat);
+    return $sformatf("id %0d %s %032h", beat.id, status_name(beat.status), beat.data);
+  endfunction
+
+  function automatic string request_text(input request_t request);
+    return $sformatf("opcode %0d addr %010h id %0d", request.opcode, request.address, request.id);
+  endfunction
+
+  // tag entries
+  function automatic logic [31:0] make_entry(input logic [24:0] tag, input bit valid, input bit dirty);
+    logic [26:0] body;
+    body = {dirty, valid, tag};
+    return {4'b0000, ^body, body};
+  endfunction
+
+  function automatic bit entry_ok(input logic [31:0] entry);
+    return entry[27] == ^entry[26:0];
+  endfunction
+
+  // one row write, which also takes a pending parity injection
+  function automatic void write_row(input int set_index, input logic [7:0] mask, input logic [31:0] entries [WAYS]);
+    for (int way = 0; way < WAYS; way++)
+      if (mask[way])
+        tag_row[set_index][way] = entries[way];
+    if (inject_pending) begin
+      tag_row[set_index][inject_way][27] = ~tag_row[set_index][inject_way][27];
+      inject_pending = 1'b0;
+    end
+  endfunction
+
+  function automatic void write_entry(input int set_index, input int way, input logic [31:0] entry);
+    logic [31:0] entries [WAYS];
+    logic [7:0] mask;
+    mask = 8'(1 << way);
+    entries[way] = entry;
+    write_row(set_index, mask, entries);
+  endfunction
+
+  // tree pseudo-LRU, node bit names the less recently used half
+  function automatic logic [6:0] plru_touch(input logic [6:0] bits, input int way);
+    int node;
+    int upper;
+    node = 0;
+    for (int level = 0; level < 3; level++) begin
+      upper = (way >> (2 - level)) & 1;
+      bits[node] = (upper == 0);
+      node = 2 * node + 1 + upper;
+    end
+    return bits;
+  endfunction
+
+  function automatic int plru_victim(input logic [6:0] bits, input bit half);
+    int node;
+    int way;
+    int upper;
+    node = 0;
+    way = 0;
+    for (int level = 0; level < 3; level++) begin
+      upper = bits[node];
+      if (level == 0 && half)
+        upper = 0;
+      way = (way << 1) | upper;
+      node = 2 * node + 1 + upper;
+    end
+    return way;
+  endfunction
+
+  function automatic int lookup(input int set_index, input logic [24:0] tag, input int ignore_way);
+    for (int way = 0; way < WAYS; way++) begin
+      if (way == ignore_way)
+        continue;
+      if (tag_row[set_index][way][25] && tag_row[set_index][way][24:0] == tag)
+        return way;
+    end
+    return -1;
+  endfunction
+
+  function automatic int choose_victim(input int set_index, input bit half, input int ignore_way);
+    int limit;
+    limit = half ? 4 : WAYS;
+    for (int way = 0; way < limit; way++)
+      if (!tag_row[set_index][way][25] || way == ignore_way)
+        return way;
+    return plru_victim(plru[set_index], half);
+  endfunction
+
+  function automatic logic [127:0] fill_header(input logic [39:0] victim, input bit valid, input bit dirty, input int way);
+    logic [127:0] header;
+    header = '0;
+    header[39:6] = victim[39:6];
+    header[40] = valid;
+    header[41] = dirty;
+    header[44:42] = 3'(way);
+    return header;
+  endfunction
+
+  // Steps the bench model by one request. The ignore_way names a clean entry
+  // that a flush walk may already have invalidated, and half chooses the fill
+  // policy while a capacity change is under way.
+  function automatic int model_step(input request_t request, input bit commit, input int ignore_way,
+                                    input bit half, output beat_t beats [5]);
+    logic [24:0] tag;
+    int set_index;
+    int way;
+    int count;
+    logic [7:0] bad;
+    logic [31:0] entries [WAYS];
+    logic [31:0] victim;
+    logic [39:0] victim_address;
+
+    tag = request.address[39:15];
+    set_index = int'(request.address[14:9]);
+    count = 0;
+    for (int index = 0; index < 5; index++)
+      beats[index] = '0;
+
+    if (commit)
+      model_access++;
+
+    if (request.opcode > OP_INVALIDATE) begin
+      beats[0] = {request.id, ST_ERROR, 128'd0};
+      return 1;
+    end
+
+    bad = '0;
+    for (int index = 0; index < WAYS; index++)
+      if (!entry_ok(tag_row[set_index][index]))
+        bad[index] = 1'b1;
+    if (bad != 0) begin
+      if (commit) begin
+        model_parity++;
+        if (request.opcode == OP_INVALIDATE || request.opcode == OP_FILL) begin
+          for (int index = 0; index < WAYS; index++)
+            entries[index] = make_entry('0, 1'b0, 1'b0);
+          write_row(set_index, bad, entries);
+        end
+      end
+      beats[0] = {request.id, ST_ERROR, 128'd0};
+      return 1;
+    end
+
+    if (commit && ignore_way >= 0)
+      write_entry(set_index, ignore_way, make_entry('0, 1'b0, 1'b0));
+    way = lookup(set_index, tag, ignore_way);
+    if (commit) begin
+      if (way < 0)
+        model_misses++;
+      else
+        model_hits++;
+    end
+
+    case (request.opcode)
+      OP_READ: begin
+        if (way < 0) begin
+          beats[0] = {request.id, ST_MISS, 128'd0};
+          return 1;
+        end
+        for (int index = 0; index < BEATS; index++)
+          beats[index] = {request.id, ST_OKAY, line_mem[set_index][way][index]};
+        if (commit)
+          plru[set_index] = plru_touch(plru[set_index], way);
+        return BEATS;
+      end
+
+      OP_WRITE: begin
+        if (way < 0) begin
+          beats[0] = {request.id, ST_MISS, 128'd0};
+          return 1;
+        end
+        beats[0] = {request.id, ST_OKAY, 128'd0};
+        if (commit) begin
+          for (int index = 0; index < BEATS; index++)
+            line_mem[set_index][way][index] = request.data[index];
+          write_entry(set_index, way, make_entry(tag, 1'b1, 1'b1));
+          plru[set_index] = plru_touch(plru[set_index], way);
+        end
+        return 1;
+      end
+
+      OP_FILL: begin
+        if (way >= 0) begin
+          beats[0] = {request.id, ST_OKAY, fill_header('0, 1'b0, 1'b0, way)};
+          count = 1;
+        end else begin
+          way = choose_victim(set_index, half, ignore_way);
+          victim = (way == ignore_way) ? make_entry('0, 1'b0, 1'b0) : tag_row[set_index][way];
+          victim_address = {victim[24:0], 6'(set_index), this_slice, 6'd0};
+          if (victim[25]) begin
+            beats[0] = {request.id, ST_OKAY, fill_header(victim_address, 1'b1, victim[26], way)};
+          end else begin
+            beats[0] = {request.id, ST_OKAY, fill_header('0, 1'b0, 1'b0, way)};
+          end
+          count = 1;
+          if (victim[25] && victim[26]) begin
+            for (int index = 0; index < BEATS; index++)
+              beats[1 + index] = {request.id, ST_DIRTY, line_mem[set_index][way][index]};
+            count = 5;
+          end
+        end
+        if (commit) begin
+          for (int index = 0; index < BEATS; index++)
+            line_mem[set_index][way][index] = request.data[index];
+          write_entry(set_index, way, make_entry(tag, 1'b1, 1'b0));
+          plru[set_index] = plru_touch(plru[set_index], way);
+        end
+        return count;
+      end
+
+      default: begin
+        if (way < 0) begin
+          beats[0] = {request.id, ST_MISS, 128'd0};
+          return 1;
+        end
+        victim = tag_row[set_index][way];
+        if (request.opcode == OP_EVICT && victim[26]) begin
+          for (int index = 0; index < BEATS; index++)
+            beats[index] = {request.id, ST_DIRTY, line_mem[set_index][way][index]};
+          count = BEATS;
+        end else begin
+          beats[0] = {request.id, ST_OKAY, 128'd0};
+          count = 1;
+        end
+        if (commit)
+          write_entry(set_index, way, make_entry('0, 1'b0, 1'b0));
+        return count;
+      end
+    endcase
+  endfunction
+
+  function automatic void model_reset();
+    for (int set_index = 0; set_index < SETS; set_index++) begin
+      for (int way = 0; way < WAYS; way++)
+        tag_row[set_index][way] = make_entry('0, 1'b0, 1'b0);
+      plru[set_index] = '0;
+    end
+    model_half = 1'b0;
+    inject_pending = 1'b0;
+    model_access = 0;
+    model_hits = 0;
+    model_misses = 0;
+    model_parity = 0;
+  endfunction
+
+  function automatic int dirty_lines(input int first_way, input int last_way);
+    int count;
+    count = 0;
+    for (int set_index = 0; set_index < SETS; set_index++)
+      for (int way = first_way; way <= last_way; way++)
+        if (tag_row[set_index][way][25] && tag_row[set_index][way][26] && entry_ok(tag_row[set_index][way]))
+          count++;
+    return count;
+  endfunction
+
+  // end of a flush walk: clean lines go silently, bad target entries count once each
+  function automatic void invalidate_ways(input int first_way, input int last_way);
+    for (int set_index = 0; set_index < SETS; set_index++)
+      for (int way = first_way; way <= last_way; way++) begin
+        if (!entry_ok(tag_row[set_index][way]))
+          model_parity++;
+        tag_row[set_index][way] = make_entry('0, 1'b0, 1'b0);
+      end
+  endfunction
+
+  // first beat of a response: pick the expectation and step the model
+  task automatic start_response(input beat_t beat);
+    beat_t beats [5];
+    beat_t alternative [5];
+    request_t request;
+    int count;
+    int set_index;
+    int way;
+    int hit_way;
+    int chosen_ignore;
+    bit chosen_half;
+    bit matched;
+    logic [24:0] tag;
+
+    if (beat.id == FLUSH_ID && (accepted.size() == 0 || accepted[0].id != FLUSH_ID)) begin
+      if (!capacity_window && !bist_window)
+        fail($sformatf("unsolicited response outside a flush: %s", beat_text(beat)));
+      if (beat.status != ST_OKAY)
+        fail($sformatf("flush writeback header not OKAY: %s", beat_text(beat)));
+      set_index = int'(beat.data[14:9]);
+      way = int'(beat.data[44:42]);
+      tag = beat.data[39:15];
+      if (beat.data[127:45] != 0 || beat.data[5:0] != 0 || beat.data[41:40] != 2'b11 || beat.data[8:6] != this_slice)
+        fail($sformatf("flush writeback header malformed: %s", beat_text(beat)));
+      if (capacity_window && !bist_window && way < 4)
+        fail($sformatf("capacity flush wrote back way %0d: %s", way, beat_text(beat)));
+      if (!tag_row[set_index][way][25] || !tag_row[set_index][way][26] || tag_row[set_index][way][24:0] != tag)
+        fail($sformatf("flush writeback of a line that is not dirty there (entry %08h): %s",
+                       tag_row[set_index][way], beat_text(beat)));
+      expected.push_back(beat);
+      for (int index = 0; index < BEATS; index++)
+        expected.push_back({FLUSH_ID, ST_DIRTY, line_mem[set_index][way][index]});
+      write_entry(set_index, way, make_entry('0, 1'b0, 1'b0));
+      writebacks++;
+      return;
+    end
+
+    if (accepted.size() == 0)
+      fail($sformatf("response with no request outstanding: %s", beat_text(beat)));
+    request = accepted.pop_front();
+
+    chosen_ignore = -1;
+    chosen_half = model_half;
+    count = model_step(request, 1'b0, -1, model_half, beats);
+    matched = (beats[0] == beat);
+
+    // a clean line in ways 4..7 may already be gone, and fills may avoid those ways
+    if (!matched && capacity_window) begin
+      set_index = int'(request.address[14:9]);
+      hit_way = lookup(set_index, request.address[39:15], -1);
+      for (int option = 0; option < 4 && !matched; option++) begin
+        chosen_ignore = option[0] ? hit_way : -1;
+        chosen_half = option[1];
+        if (option[0] && (hit_way < 4 || tag_row[set_index][hit_way][26]))
+          continue;
+        count = model_step(request, 1'b0, chosen_ignore, chosen_half, alternative);
+        if (alternative[0] == beat) begin
+          beats = alternative;
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        chosen_ignore = -1;
+        chosen_half = model_half;
+        count = model_step(request, 1'b0, -1, model_half, beats);
+      end
+    end
+
+    if (!matched)
+      fail($sformatf("%s: expected %s, got %s", request_text(request), beat_text(beats[0]), beat_text(beat)));
+
+    count = model_step(request, 1'b1, chosen_ignore, chosen_half, beats);
+    for (int index = 0; index < count; index++)
+      expected.push_back(beats[index]);
+
+    if (request.from_file) begin
+      for (int index = 0; index < count; index++) begin
+        if (file_expected.size() == 0)
+          fail($sformatf("%s: vector file gives fewer beats than the bench model", request_text(request)));
+        if (file_expected[0] != beats[index])
+          fail($sformatf("%s: vector file expects %s, bench model %s", request_text(request),
+                         beat_text(file_expected[0]), beat_text(beats[index])));
+        void'(file_expected.pop_front());
+      end
+    end
+
+    if (request.measure) begin
+      if (request.predicted) begin
+        if (int'(visible_cycle - 1 - request.accept_cycle) > max_predicted)
+          max_predicted = int'(visible_cycle - 1 - request.accept_cycle);
+      end else begin
+        if (int'(visible_cycle - 1 - request.accept_cycle) > max_unpredicted)
+          max_unpredicted = int'(visible_cycle - 1 - request.accept_cycle);
+      end
+      latency_samples++;
+    end
+  endtask
+
+  // per-cycle driver and monitor
+  always @(posedge clk) begin
+    bit holding;
+    beat_t beat;
+
+    cycle++;
+
+    if (cycle > watchdog_cycles)
+      fail("watchdog: run exceeded its cycle budget");
+    if ((accepted.size() != 0 || in_response || current_active || send_queue.size() != 0) && rst_n &&
+        cycle - last_progress > 5000)
+      fail($sformatf("no progress for 5000 cycles with %0d requests outstanding", accepted.size()));
+
+    // reset behaviour at the ports
+    // The slice registers rst_n once more and then clears its port registers,
+    // so the ports are judged from the third edge of a reset on.
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 3 && req_ready)
+        fail("req_ready high during reset");
+      if (reset_edges >= 3 && rsp_valid)
+        fail("rsp_valid high during reset");
+    end else begin
+      if (reset_edges != 0)
+        reset_release_cycle = cycle;
+      reset_edges = 0;
+      if (reset_release_cycle >= 0 && cycle - reset_release_cycle < 64 && req_ready)
+        fail($sformatf("req_ready high %0d cycles after reset, before the 64-row tag walk could finish",
+                       cycle - reset_release_cycle));
+      if (bist_check_ready && req_ready)
+        fail("req_ready high while BIST runs");
+    end
+
+    // request port
+    if (req_valid && req_ready && rst_n) begin
+      if (!current_active)
+        fail("bench accepted a beat with no request active");
+      current_beat++;
+      last_progress = cycle;
+      if (current.opcode != OP_WRITE && current.opcode != OP_FILL || current_beat == BEATS) begin
+        current.accept_cycle = cycle;
+        accepted.push_back(current);
+        current_active = 1'b0;
+      end
+    end
+
+    holding = req_valid && !req_ready;
+    if (!rst_n) begin
+      current_active = 1'b0;
+      req_valid <= 1'b0;
+    end else if (!holding) begin
+      if (!current_active && send_queue.size() != 0 && send_queue[0].not_before <= cycle) begin
+        current = send_queue.pop_front();
+        current_active = 1'b1;
+        current_beat = 0;
+      end
+      if (current_active && !(current_beat != 0 && beat_gap_percent != 0 && $urandom_range(99) < beat_gap_percent)) begin
+        req_valid <= 1'b1;
+        req_addr <= current.address;
+        req_opcode <= current.opcode;
+        req_id <= current.id;
+        req_data <= (current.opcode == OP_WRITE || current.opcode == OP_FILL) ? current.data[current_beat] : 128'd0;
+      end else begin
+        req_valid <= 1'b0;
+        if (junk_when_idle) begin
+          req_addr <= {$urandom, $urandom};
+          req_opcode <= 4'($urandom);
+          req_id <= 6'($urandom);
+          req_data <= {$urandom, $urandom, $urandom, $urandom};
+        end
+      end
+    end
+
+    // response port
+    beat = {rsp_id, rsp_status, rsp_data};
+    if (!rst_n) begin
+      in_response = 1'b0;
+      response_visible = 1'b0;
+      expected.delete();
+      accepted.delete();
+    end else begin
+      if (prev_rsp_valid && !prev_rsp_ready) begin
+        if (!rsp_valid)
+          fail("rsp_valid dropped before its beat was taken");
+        if (beat != prev_rsp_beat)
+          fail($sformatf("response beat changed while stalled: %s became %s", beat_text(prev_rsp_beat), beat_text(beat)));
+      end
+      if (in_response && !rsp_valid)
+        fail("gap between the beats of one response");
+      if (rsp_valid && !response_visible && !in_response) begin
+        response_visible = 1'b1;
+        visible_cycle = cycle;
+      end
+
+      if (stream_measure && rsp_valid) begin
+        if (stream_first < 0)
+          stream_first = cycle;
+        stream_last = cycle;
+      end
+
+      if (rsp_valid && rsp_ready) begin
+        last_progress = cycle;
+        if ($isunknown(beat))
+          fail($sformatf("unknown bits in a response beat: %s", beat_text(beat)));
+        if (!in_response) begin
+          start_response(beat);
+          in_response = 1'b1;
+        end
+        if (expected.size() == 0)
+          fail($sformatf("extra response beat: %s", beat_text(beat)));
+        if (expected[0] != beat)
+          fail($sformatf("expected %s, got %s", beat_text(expected[0]), beat_text(beat)));
+        void'(expected.pop_front());
+        if (stream_measure)
+          stream_beats++;
+        if (expected.size() == 0) begin
+          in_response = 1'b0;
+          response_visible = 1'b0;
+          responses_done++;
+        end
+      end
+    end
+    prev_rsp_valid = rsp_valid && rst_n;
+    prev_rsp_ready = rsp_ready;
+    prev_rsp_beat = beat;
+
+    rsp_ready <= (rsp_stall_percent == 0) || ($urandom_range(99) >= rsp_stall_percent);
+  end
+
+  // test steps
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(input logic [3:0] opcode, input logic [39:0] address, input logic [5:0] id,
+                      input logic [127:0] data [BEATS] = '{default: 128'd0}, input longint not_before = 0,
+                      input bit measure = 1'b0, input bit predicted = 1'b0);
+    request_t request;
+    request.opcode = opcode;
+    request.address = address;
+    request.id = id;
+    request.data = data;
+    request.not_before = not_before;
+    request.accept_cycle = 0;
+    request.from_file = 1'b0;
+    request.measure = measure;
+    request.predicted = predicted;
+    send_queue.push_back(request);
+  endtask
+
+  function automatic void random_line(output logic [127:0] data [BEATS]);
+    for (int index = 0; index < BEATS; index++)
+      data[index] = {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  task automatic send_fill(input logic [39:0] address, input logic [5:0] id);
+    logic [127:0] data [BEATS];
+    random_line(data);
+    send(OP_FILL, address, id, data);
+  endtask
+
+  task automatic send_write(input logic [39:0] address, input logic [5:0] id);
+    logic [127:0] data [BEATS];
+    random_line(data);
+    send(OP_WRITE, address, id, data);
+  endtask
+
+  task automatic drain(input int limit = 20000);
+    longint start;
+    start = cycle;
+    while (send_queue.size() != 0 || current_active || accepted.size() != 0 || in_response) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("drain timed out with %0d requests outstanding", accepted.size()));
+    end
+  endtask
+
+  task automatic wait_idle(input int limit = 20000);
+    longint start;
+    drain(limit);
+    start = cycle;
+    @(posedge clk);
+    while (sts_busy) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail("sts_busy stayed high after the last response");
+    end
+  endtask
+
+  task automatic check_counters();
+    wait_idle();
+    repeat (4) @(posedge clk);
+    if (sts_access_count != 32'(model_access))
+      fail($sformatf("sts_access_count %0d, expected %0d", sts_access_count, model_access));
+    if (sts_hit_count != 32'(model_hits))
+      fail($sformatf("sts_hit_count %0d, expected %0d", sts_hit_count, model_hits));
+    if (sts_miss_count != 32'(model_misses))
+      fail($sformatf("sts_miss_count %0d, expected %0d", sts_miss_count, model_misses));
+    if (sts_parity_errors != 16'(model_parity > 65535 ? 65535 : model_parity))
+      fail($sformatf("sts_parity_errors %0d, expected %0d", sts_parity_errors, model_parity));
+  endtask
+
+  // The top clears its edge registers with the reset, so req_valid falls with rst_n.
+  task automatic apply_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    send_queue.delete();
+    repeat (length) @(posedge clk);
+    if (ctl_capacity_mode == 2'd2 && !keep_mode_in_reset)
+      ctl_capacity_mode = 2'd1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    model_reset();
+    send_queue.delete();
+    file_expected.delete();
+    capacity_window = 1'b0;
+    bist_window = 1'b0;
+  endtask
+
+  task automatic wait_ready();
+    while (!req_ready) begin
+      @(posedge clk);
+      if (cycle - reset_release_cycle > 100)
+        fail("req_ready still low 100 cycles after reset");
+    end
+  endtask
+
+  function automatic logic [39:0] line_of(input int set_index, input int number);
+    logic [39:0] address;
+    address = '0;
+    address[39:15] = 25'(number * 40503 + 7);
+    address[14:9] = 6'(set_index);
+    address[8:6] = this_slice;
+    return address;
+  endfunction
+
+  // fill every way of every set, set by set
+  task automatic fill_all(input int ways, input bit paced);
+    for (int number = 0; number < ways; number++)
+      for (int set_index = 0; set_index < SETS; set_index++)
+        send_fill(line_of(set_index, number), 6'((set_index + number) % 63));
+    drain(200000);
+  endtask
+
+  // vector files
+  function automatic logic [3:0] opcode_of(input string text);
+    int value;
+    case (text.toupper())
+      "READ": return OP_READ;
+      "WRITE": return OP_WRITE;
+      "FILL": return OP_FILL;
+      "EVICT": return OP_EVICT;
+      "INVALIDATE": return OP_INVALIDATE;
+      default: begin
+        value = text.atoi();
+        return 4'(value);
+      end
+    endcase
+  endfunction
+
+  function automatic logic [1:0] status_of(input string text);
+    case (text.toupper())
+      "OKAY": return ST_OKAY;
+      "MISS": return ST_MISS;
+      "DIRTY": return ST_DIRTY;
+      "ERROR": return ST_ERROR;
+      default: return 2'(text.atoi());
+    endcase
+  endfunction
+
+  task automatic run_file(input string path, output int requests);
+    int descriptor;
+    string line;
+    string word;
+    string status_word;
+    int fields;
+    int cut;
+    logic [39:0] address;
+    int id;
+    logic [127:0] words [5];
+    logic [127:0] data [BEATS];
+    request_t request;
+
+    requests = 0;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return;
+    while ($fgets(line, descriptor) != 0) begin
+      cut = -1;
+      for (int index = 0; index < line.len(); index++)
+        if (line[index] == "#" && cut < 0)
+          cut = index;
+      if (cut >= 0)
+        line = line.substr(0, cut - 1);
+      word = "";
+      fields = $sscanf(line, "%s", word);
+      if (fields < 1 || word == "")
+        continue;
+      for (int index = 0; index < 5; index++)
+        words[index] = '0;
+      if (word.toupper() == "EXPECT") begin
+        fields = $sscanf(line, "%s %d %s %h %h %h %h %h", word, id, status_word,
+                         words[0], words[1], words[2], words[3], words[4]);
+        if (fields < 3)
+          fail($sformatf("%s: bad line '%s'", path, line));
+        if (fields == 3)
+          file_expected.push_back({6'(id), status_of(status_word), 128'd0});
+        for (int index = 0; index < fields - 3; index++)
+          file_expected.push_back({6'(id), status_of(status_word), words[index]});
+      end else begin
+        fields = $sscanf(line, "%s %h %d %h %h %h %h", word, address, id,
+                         words[0], words[1], words[2], words[3]);
+        if (fields < 3)
+          fail($sformatf("%s: bad line '%s'", path, line));
+        for (int index = 0; index < BEATS; index++)
+          data[index] = words[index];
+        request.opcode = opcode_of(word);
+        request.address = address;
+        request.id = 6'(id);
+        request.data = data;
+        request.not_before = 0;
+        request.accept_cycle = 0;
+        request.from_file = 1'b1;
+        request.measure = 1'b0;
+        request.predicted = 1'b0;
+        send_queue.push_back(request);
+        requests++;
+      end
+    end
+    $fclose(descriptor);
+    drain(200000);
+    if (file_expected.size() != 0)
+      fail($sformatf("%s: %0d expected beats never seen", path, file_expected.size()));
+  endtask
+
+  // runs
+  task automatic start_run();
+    rsp_stall_percent = 0;
+    beat_gap_percent = 0;
+    apply_reset(10);
+    wait_ready();
+  endtask
+
+  task automatic test_smoke();
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [127:0] data [BEATS];
+    start_run();
+    line_a = line_of(3, 1);
+    line_b = line_of(3, 2);
+    send(OP_READ, line_a, 1);
+    send_fill(line_a, 2);
+    send(OP_READ, line_a, 3);
+    send_write(line_a, 4);
+    send(OP_READ, line_a, 5);
+    send_fill(line_b, 6);
+    send(OP_EVICT, line_a, 7);
+    send(OP_EVICT, line_a, 8);
+    send(OP_READ, line_a, 9);
+    send(OP_INVALIDATE, line_b, 10);
+    send(OP_INVALIDATE, line_b, 11);
+    send(OP_WRITE, line_b, 12, data);
+    send(4'd7, line_b, 13);
+    send(4'd15, line_b, 14);
+    send_fill(line_b, 15);
+    send_fill(line_b, 16);
+    send(OP_READ, line_b, 17);
+    check_counters();
+  endtask
+
+  task automatic test_stream_nopred();
+    longint start;
+    int lines;
+    int reads;
+    logic [39:0] address;
+    ctl_pred_enable <= 1'b0;
+    start_run();
+    fill_all(WAYS, 1'b0);
+    wait_idle();
+
+    // one read every four cycles over every line, about 14 us of streaming
+    reads = 3500;
+    stream_measure = 1'b1;
+    start = cycle + 2;
+    for (int index = 0; index < reads; index++) begin
+      address = line_of(index % SETS, (index / SETS) % WAYS);
+      send(OP_READ, address, 6'(index % 63), '{default: 128'd0}, start + 4 * index);
+    end
+    drain(100000);
+    stream_measure = 1'b0;
+    $display("stream: %0d beats from cycle %0d to %0d", stream_beats, stream_first, stream_last);
+    if (stream_beats != 4 * reads)
+      fail($sformatf("stream returned %0d beats, expected %0d", stream_beats, 4 * reads));
+    if (stream_last - stream_first + 1 != stream_beats)
+      fail($sformatf("stream took %0d cycles for %0d beats, not one beat a cycle",
+                     stream_last - stream_first + 1, stream_beats));
+    check_counters();
+  endtask
+
+  task automatic measured_read(input logic [39:0] address, input logic [5:0] id, input bit predicted,
+                               input bit measure = 1'b1);
+    drain();
+    wait_cycles(4);
+    send(OP_READ, address, id, '{default: 128'd0}, 0, measure, predicted);
+    drain();
+  endtask
+
+  task automatic test_latency();
+    logic [39:0] lines [4];
+    start_run();
+    for (int set_index = 0; set_index < SETS; set_index += 7) begin
+      for (int number = 0; number < 4; number++)
+        lines[number] = line_of(set_index, number);
+      send_fill(lines[0], 1);
+      send_fill(lines[1], 2);
+      drain();
+
+      // the line last filled, read or written is predicted
+      measured_read(lines[1], 3, 1'b1);
+      measured_read(lines[1], 4, 1'b1);
+      measured_read(lines[0], 5, 1'b0);
+      measured_read(lines[0], 6, 1'b1);
+
+      // a READ right after a FILL of another line of the set is not
+      send_fill(lines[2], 7);
+      measured_read(lines[0], 8, 1'b0);
+      send_fill(lines[3], 9);
+      measured_read(lines[1], 10, 1'b0);
+      send_write(lines[2], 11);
+      measured_read(lines[2], 12, 1'b1);
+      send_fill(lines[0], 13);
+      measured_read(lines[3], 14, 1'b0);
+      measured_read(lines[3], 15, 1'b1);
+
+      // three ways in turn
+      for (int round = 0; round < 3; round++)
+        for (int number = 0; number < 3; number++)
+          measured_read(lines[number], 6'(20 + number), 1'b0, 1'b0);
+    end
+
+    // with prediction off every enabled way is predicted
+    ctl_pred_enable <= 1'b0;
+    wait_cycles(8);
+    for (int number = 0; number < 4; number++) begin
+      send_fill(lines[(number + 1) % 4], 30);
+      measured_read(lines[number], 6'(31 + number), 1'b1);
+    end
+    ctl_pred_enable <= 1'b1;
+
+    $display("FIGURE predicted_hit_latency %0d", max_predicted);
+    $display("FIGURE unpredicted_hit_latency %0d", max_unpredicted);
+    if (max_predicted < 0 || max_unpredicted < 0)
+      fail("no latency samples");
+    if (max_predicted > 6)
+      fail($sformatf("predicted hit latency %0d over the bound of 6", max_predicted));
+    if (max_unpredicted > 8)
+      fail($sformatf("non-predicted hit latency %0d over the bound of 8", max_unpredicted));
+    check_counters();
+  endtask
+
+  // one pair of requests, accepted back to back, from a known start state
+  task automatic hazard_pair(input logic [3:0] first, input logic [3:0] second, input bit same_line,
+                             input int state, input int set_index);
+    logic [39:0] line_x;
+    logic [39:0] line_y;
+    line_x = line_of(set_index, 11);
+    line_y = same_line ? line_x : line_of(set_index, 12);
+
+    // clear both lines, then fill them as the state asks
+    send(OP_INVALIDATE, line_x, 1);
+    send(OP_INVALIDATE, line_y, 2);
+    if (state >= 1) begin
+      send_fill(line_x, 3);
+      if (!same_line)
+        send_fill(line_y, 4);
+    end
+    if (state == 2) begin
+      send_write(line_x, 5);
+      if (!same_line)
+        send_write(line_y, 6);
+    end
+    drain();
+    wait_cycles(3);
+
+    if (first == OP_WRITE || first == OP_FILL)
+      send_write_or_fill(first, line_x, 7);
+    else
+      send(first, line_x, 7);
+    if (second == OP_WRITE || second == OP_FILL)
+      send_write_or_fill(second, line_y, 8);
+    else
+      send(second, line_y, 8);
+
+    // read both back to see the final state
+    send(OP_READ, line_x, 9);
+    send(OP_READ, line_y, 10);
+    drain();
+  endtask
+
+  task automatic send_write_or_fill(input logic [3:0] opcode, input logic [39:0] address, input logic [5:0] id);
+    logic [127:0] data [BEATS];
+    random_line(data);
+    send(opcode, address, id, data);
+  endtask
+
+  task automatic test_hazards();
+    int count;
+    int total;
+    logic [39:0] line_x;
+    logic [39:0] line_y;
+    start_run();
+
+    for (int first = 0; first < 5; first++)
+      for (int second = 0; second < 5; second++)
+        for (int same_line = 0; same_line < 2; same_line++)
+          for (int state = 0; state < 3; state++)
+            hazard_pair(4'(first), 4'(second), same_line[0], state, (first * 5 + second) % SETS);
+
+    // INVALIDATE X then INVALIDATE Y in one set
+    line_x = line_of(20, 1);
+    line_y = line_of(20, 2);
+    send_fill(line_x, 1);
+    send_fill(line_y, 2);
+    send_write(line_x, 3);
+    drain();
+    send(OP_INVALIDATE, line_x, 4);
+    send(OP_INVALIDATE, line_y, 5);
+    send(OP_READ, line_x, 6);
+    send(OP_READ, line_y, 7);
+    send(OP_EVICT, line_x, 8);
+
+    // EVICT then WRITE in one set
+    send_fill(line_x, 9);
+    send_fill(line_y, 10);
+    drain();
+    send(OP_EVICT, line_x, 11);
+    send_write(line_y, 12);
+    send_write(line_x, 13);
+    send(OP_READ, line_x, 14);
+    send(OP_EVICT, line_y, 15);
+    drain();
+
+    // vector files
+    total = 0;
+    foreach (case_files[index]) begin
+      apply_reset(8);
+      wait_ready();
+      run_file({cases_dir, "/", case_files[index]}, count);
+      $display("vector file %s: %0d requests", case_files[index], count);
+      total += count;
+    end
+    if (total == 0)
+      fail($sformatf("no vector file found under %s", cases_dir));
+    check_counters();
+  endtask
+
+  string case_files [] = '{"slice_basic.txt", "slice_hazards.txt", "slice_random.txt"};
+
+  task automatic dirty_some(input int first_way, input int last_way, input int percent);
+    logic [127:0] data [BEATS];
+    for (int set_index = 0; set_index < SETS; set_index++)
+      for (int way = first_way; way <= last_way; way++)
+        if ($urandom_range(99) < percent) begin
+          random_line(data);
+          send(OP_WRITE, line_of(set_index, way), 6'(way), data);
+        end
+    drain(100000);
+  endtask
+
+  task automatic random_traffic(input int count, input int footprint, input bit allow_fill);
+    int choice;
+    logic [3:0] opcode;
+    logic [127:0] data [BEATS];
+    for (int index = 0; index < count; index++) begin
+      choice = $urandom_range(99);
+      if (choice < 45)
+        opcode = OP_READ;
+      else if (choice < 70)
+        opcode = OP_WRITE;
+      else if (choice < 85)
+        opcode = allow_fill ? OP_FILL : OP_READ;
+      else if (choice < 92)
+        opcode = OP_EVICT;
+      else if (choice < 98)
+        opcode = OP_INVALIDATE;
+      else
+        opcode = 4'($urandom_range(15, 5));
+      random_line(data);
+      send(opcode, line_of($urandom_range(SETS - 1), $urandom_range(footprint - 1)), 6'($urandom_range(62)), data);
+    end
+  endtask
+
+  task automatic capacity_change(input logic [1:0] mode, input bit to_half, input int traffic);
+    longint start;
+    capacity_window = 1'b1;
+    ctl_capacity_mode <= mode;
+    random_traffic(traffic, 10, 1'b0);
+    start = cycle;
+    while (sts_half != to_half) begin
+      @(posedge clk);
+      if (cycle - start > 50000)
+        fail($sformatf("sts_half did not become %0d", to_half));
+    end
+    wait_idle(50000);
+    if (to_half) begin
+      if (dirty_lines(4, 7) != 0)
+        fail($sformatf("%0d dirty lines in ways 4..7 were never written back", dirty_lines(4, 7)));
+      invalidate_ways(4, 7);
+    end
+    model_half = to_half;
+    capacity_window = 1'b0;
+  endtask
+
+  task automatic test_flush();
+    int expected_writebacks;
+    start_run();
+    fill_all(WAYS, 1'b0);
+    dirty_some(0, 7, 40);
+    expected_writebacks = dirty_lines(4, 7);
+    writebacks = 0;
+
+    // forced half under traffic
+    capacity_change(2'd2, 1'b1, 600);
+    $display("flush to half: %0d writebacks, %0d dirty lines in ways 4..7 before traffic", writebacks, expected_writebacks);
+    if (writebacks == 0)
+      fail("no flush writeback seen");
+
+    // half capacity: fills stay in ways 0..3
+    random_traffic(800, 12, 1'b1);
+    drain(100000);
+
+    // back to full, ways 4..7 come back invalid
+    writebacks = 0;
+    capacity_change(2'd1, 1'b0, 200);
+    if (writebacks != 0)
+      fail("writebacks while growing");
+    random_traffic(800, 12, 1'b1);
+    drain(100000);
+    check_counters();
+
+    // automatic shrink: a window with no hits in ways 4..7
+    apply_reset(8);
+    wait_ready();
+    ctl_window <= 16'd64;
+    ctl_shrink_hits <= 16'd8;
+    ctl_hold_windows <= 8'd1;
+    ctl_retry_windows <= 8'd0;
+    ctl_grow_margin <= 16'd1000;
+    fill_all(WAYS, 1'b0);
+    dirty_some(4, 7, 30);
+    writebacks = 0;
+    capacity_window = 1'b1;
+    ctl_capacity_mode <= 2'd0;
+    for (int round = 0; round < 6 && !sts_half; round++) begin
+      for (int index = 0; index < 64; index++)
+        send(OP_READ, line_of(index, 0), 6'(index % 63));
+      drain(100000);
+    end
+    if (!sts_half)
+      fail("automatic mode did not shrink with no hits in ways 4..7");
+    wait_idle(50000);
+    if (dirty_lines(4, 7) != 0)
+      fail($sformatf("%0d dirty lines in ways 4..7 were never written back", dirty_lines(4, 7)));
+    invalidate_ways(4, 7);
+    model_half = 1'b1;
+    capacity_window = 1'b0;
+    $display("automatic shrink: %0d writebacks", writebacks);
+    ctl_capacity_mode <= 2'd1;
+    capacity_window = 1'b1;
+    while (sts_half)
+      @(posedge clk);
+    model_half = 1'b0;
+    capacity_window = 1'b0;
+    check_counters();
+  endtask
+
+  task automatic run_bist(input int traffic);
+    longint start;
+    int dirty;
+    dirty = dirty_lines(0, 7);
+    writebacks = 0;
+    random_traffic(traffic, 10, 1'b1);
+    wait_cycles(5);
+    bist_window = 1'b1;
+    @(posedge clk);
+    ctl_bist_start <= 1'b1;
+    @(posedge clk);
+    ctl_bist_start <= 1'b0;
+    start = cycle;
+
+    // a request that waits at the port through the whole test
+    send(OP_READ, line_of(5, 0), 6'd40);
+    wait_cycles(2);
+    bist_check_ready = 1'b1;
+    if (sts_bist_done)
+      fail("sts_bist_done still high two cycles after a new start");
+    while (!sts_bist_done) begin
+      @(posedge clk);
+      if (cycle - start > 100000)
+        fail("BIST never reported done");
+    end
+    bist_check_ready = 1'b0;
+    if (sts_bist_fail)
+      fail("BIST reported a failure");
+    if (accepted.size() != 0 && accepted[0].id != 6'd40)
+      fail("BIST finished with requests from before the start still unanswered");
+    if (dirty_lines(0, 7) != 0)
+      fail($sformatf("%0d dirty lines were not written back before BIST", dirty_lines(0, 7)));
+    invalidate_ways(0, 7);
+    bist_window = 1'b0;
+    $display("BIST done after %0d cycles, %0d writebacks", cycle - start, writebacks);
+    drain();
+  endtask
+
+  task automatic test_bist();
+    start_run();
+    fill_all(WAYS, 1'b0);
+    dirty_some(0, 7, 30);
+    run_bist(40);
+
+    // every line is gone afterwards
+    for (int set_index = 0; set_index < SETS; set_index += 5)
+      send(OP_READ, line_of(set_index, 3), 6'(set_index));
+    drain();
+    if (!sts_bist_done)
+      fail("sts_bist_done not held after the test");
+
+    // a second run in half capacity with prediction off
+    capacity_change(2'd2, 1'b1, 0);
+    ctl_pred_enable <= 1'b0;
+    fill_all(4, 1'b0);
+    dirty_some(0, 3, 50);
+    run_bist(20);
+    ctl_pred_enable <= 1'b1;
+    random_traffic(200, 8, 1'b1);
+    check_counters();
+
+    // reset clears the BIST status
+    apply_reset(8);
+    wait_ready();
+    if (sts_bist_done || sts_bist_fail)
+      fail("BIST status not cleared by reset");
+  endtask
+
+  task automatic test_resets();
+    logic [39:0] address;
+    start_run();
+    rsp_stall_percent = 20;
+    for (int round = 0; round < 12; round++) begin
+      fill_all(2, 1'b0);
+      dirty_some(0, 1, 30);
+      random_traffic(60, 4, 1'b1);
+      wait_cycles(20 + $urandom_range(60));
+
+      // a BIST or a capacity walk under way when the reset comes
+      if (round % 4 == 1) begin
+        @(posedge clk);
+        ctl_bist_start <= 1'b1;
+        @(posedge clk);
+        ctl_bist_start <= 1'b0;
+        bist_window = 1'b1;
+        wait_cycles(30 + $urandom_range(200));
+      end else if (round % 4 == 2) begin
+        fill_all(8, 1'b0);
+        dirty_some(4, 7, 50);
+        ctl_capacity_mode <= 2'd2;
+        capacity_window = 1'b1;
+        wait_cycles(10 + $urandom_range(100));
+      end
+
+      // minimum length, mid-traffic
+      apply_reset(8);
+      ctl_capacity_mode <= 2'd1;
+      address = line_of(round, 0);
+      send(OP_READ, address, 6'(round));
+      wait_ready();
+      drain();
+      if (model_misses != 1)
+        fail("request after reset did not miss");
+      if (sts_bist_done || sts_bist_fail || sts_half)
+        fail("BIST or capacity state not cleared by reset");
+    end
+    rsp_stall_percent = 0;
+    random_traffic(100, 4, 1'b1);
+    check_counters();
+  endtask
+
+  task automatic test_parity();
+    logic [39:0] address;
+    start_run();
+    fill_all(WAYS, 1'b0);
+    dirty_some(0, 7, 50);
+
+    for (int way = 0; way < WAYS; way++) begin
+      // the next row write carries the flipped parity bit
+      @(posedge clk);
+      ctl_parity_way <= 3'(way);
+      ctl_parity_inject <= 1'b1;
+      inject_pending = 1'b1;
+      inject_way = 3'(way);
+      @(posedge clk);
+      ctl_parity_inject <= 1'b0;
+      send_fill(line_of(way * 3, 20 + way), 6'(way));
+      drain();
+
+      // every opcode on the row answers ERROR
+      send(OP_READ, line_of(way * 3, 1), 1);
+      send_write(line_of(way * 3, 2), 2);
+      send(OP_EVICT, line_of(way * 3, 3), 3);
+      send(OP_READ, line_of(way * 3, way), 4);
+      send(OP_READ, line_of(way * 3 + 1, 1), 5);
+      if (way % 2 == 0)
+        send(OP_INVALIDATE, line_of(way * 3, 5), 6);
+      else
+        send_fill(line_of(way * 3, 6), 6);
+
+      // the row answers again, the bad entry now invalid
+      for (int number = 0; number < WAYS; number++)
+        send(OP_READ, line_of(way * 3, number), 6'(10 + number));
+      drain();
+    end
+    check_counters();
+
+    // a bad entry in a row does not stop the flush of a good dirty line
+    for (int way = 0; way < WAYS; way++)
+      send_write(line_of(40, way), 6'(way));
+    send_write(line_of(41, 5), 9);
+    drain();
+    @(posedge clk);
+    ctl_parity_way <= 3'd1;
+    ctl_parity_inject <= 1'b1;
+    inject_pending = 1'b1;
+    inject_way = 3'd1;
+    @(posedge clk);
+    ctl_parity_inject <= 1'b0;
+    send_write(line_of(40, 2), 12);
+    @(posedge clk);
+    drain();
+    @(posedge clk);
+    ctl_parity_way <= 3'd6;
+    ctl_parity_inject <= 1'b1;
+    inject_pending = 1'b1;
+    inject_way = 3'd6;
+    @(posedge clk);
+    ctl_parity_inject <= 1'b0;
+    send_write(line_of(41, 5), 13);
+    drain();
+    writebacks = 0;
+    capacity_change(2'd2, 1'b1, 0);
+    $display("flush with bad entries: %0d writebacks", writebacks);
+    send(OP_READ, line_of(40, 0), 20);
+    send(OP_INVALIDATE, line_of(40, 0), 21);
+    send(OP_READ, line_of(40, 0), 22);
+    send(OP_READ, line_of(41, 0), 23);
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    start_run();
+    rsp_stall_percent = 30;
+    beat_gap_percent = 20;
+    junk_when_idle = 1'b1;
+    fill_all(3, 1'b0);
+    for (int round = 0; round < 8; round++) begin
+      random_traffic(500, 12, 1'b1);
+      if (round == 3)
+        ctl_pred_enable <= 1'b0;
+      if (round == 5)
+        ctl_pred_enable <= 1'b1;
+      drain(100000);
+    end
+    check_counters();
+  endtask
+
+  initial begin : main
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "smoke";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($urandom(seed));
+    model_reset();
+    for (int set_index = 0; set_index < SETS; set_index++)
+      for (int way = 0; way < WAYS; way++)
+        for (int beat = 0; beat < BEATS; beat++)
+          line_mem[set_index][way][beat] = '0;
+
+    case (test_name)
+      "smoke": test_smoke();
+      "stream_nopred": test_stream_nopred();
+      "latency": test_latency();
+      "hazards": test_hazards();
+      "flush": test_flush();
+      "bist": test_bist();
+      "resets": test_resets();
+      "parity": test_parity();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    repeat (20) @(posedge clk);
+    if (rsp_valid)
+      fail("response beat after the last expected one");
+    $display("%0d responses checked in %0d cycles", responses_done, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
