@@ -151,9 +151,10 @@ the previous line's without a gap, normally 4 cycles after the previous one,
 and 2 cycles later when the previous one woke its way. A slice therefore
 returns one line every 4 cycles in a stream of hits.
 
-WRITE and FILL enter the enable stage when their four beats are held in a
-line buffer. After the compare they enable only the way that they use, H for a
-WRITE and the victim V for a FILL. A FILL with a dirty victim reads V at rows
+WRITE and FILL may start their lookup with the first beat, while the other
+beats are collected in a line buffer as they arrive, and each beat is written
+to its macro only once it is held. After the compare they enable only the way
+that they use, H for a WRITE and the victim V for a FILL. A FILL with a dirty victim reads V at rows
 0 to 3 into a second line buffer before writing its own data into V, and its
 header leaves only when the victim's beats can follow it. With one line buffer
 the victim is read and sent before the fill's data is taken. EVICT reads H
