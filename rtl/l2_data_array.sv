@@ -67,6 +67,7 @@ module l2_data_array #(
 );
 
   localparam int LBD = 4 * LINE_BUFFERS + 1;
+  localparam int WBD = 4 * LINE_BUFFERS;
   localparam int JW = 59;
 
   localparam logic [1:0] PH_HEADER = 2'd0;
@@ -192,13 +193,12 @@ module l2_data_array #(
 
   // line buffer credit is taken for the whole response when a job starts
   logic [4:0] claimed_q;
-  logic [3:0] wbuf_count;
+  logic [4:0] wbuf_count;
   logic [1:0] spec_left_q;
 
   assign credit_ok = !use_new || ({2'd0, claimed_q} + {4'd0, new_credit}) <= 7'(LBD);
   assign go = source_valid
             & credit_ok
-            & (src_phase != PH_WRITE || wbuf_count != 4'd0)
             & spec_left_q == 2'd0
             & !bist_active;
   assign start = go & use_new;
@@ -323,7 +323,9 @@ module l2_data_array #(
         PH_HEADER: begin
           slot_kind = LAND_SINGLE;
           slot_status = 2'd0;
-          slot_header = {src_way, src_header_data[29:3], src_set, src_header_data[2:0], 6'd0};
+          slot_header = {src_way, src_header_data[29:28],
+                         src_header_data[28] ? {src_header_data[27:3], src_set, src_header_data[2:0]} : 34'd0,
+                         6'd0};
         end
         PH_READ: begin
           slot_ce = 8'b1 << src_way;
@@ -343,18 +345,18 @@ module l2_data_array #(
     end
   end
 
-  // write buffer from the request port
-  logic [3:0][127:0] wbuf_q;
-  logic [1:0]   wbuf_wr;
-  logic [1:0]   wbuf_rd;
+  // write buffer, filled from the request port before the request is issued
+  logic [WBD-1:0][127:0] wbuf_q;
+  logic [3:0]            wbuf_wr;
+  logic [3:0]            wbuf_rd;
 
-  for (genvar i = 0; i < 4; i++) begin : g_wbuf
+  for (genvar i = 0; i < WBD; i++) begin : g_wbuf
     logic         entry_clk;
     logic [127:0] entry_q;
 
     l2_clock_gate u_gate (
       .clk         (clk),
-      .enable      (wbuf_push && wbuf_wr == 2'(i)),
+      .enable      (wbuf_push && wbuf_wr == 4'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -368,22 +370,22 @@ module l2_data_array #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wbuf_wr <= 2'd0;
-      wbuf_rd <= 2'd0;
-      wbuf_count <= 4'd0;
+      wbuf_wr <= 4'd0;
+      wbuf_rd <= 4'd0;
+      wbuf_count <= 5'd0;
     end else begin
       if (wbuf_push) begin
-        wbuf_wr <= wbuf_wr + 2'd1;
+        wbuf_wr <= wbuf_wr == 4'(WBD - 1) ? 4'd0 : wbuf_wr + 4'd1;
       end
       if (slot_pop) begin
-        wbuf_rd <= wbuf_rd + 2'd1;
+        wbuf_rd <= wbuf_rd == 4'(WBD - 1) ? 4'd0 : wbuf_rd + 4'd1;
       end
-      wbuf_count <= wbuf_count + {3'd0, wbuf_push} - {3'd0, slot_pop};
+      wbuf_count <= wbuf_count + {4'd0, wbuf_push} - {4'd0, slot_pop};
     end
   end
 
   assign wbuf_head = wbuf_q[wbuf_rd];
-  assign wbuf_room = wbuf_count != 4'd4;
+  assign wbuf_room = wbuf_count != 5'(WBD);
 
   // slot registers, one copy per pin channel
   logic [3:0][7:0]  chan_row_q;
@@ -656,6 +658,6 @@ module l2_data_array #(
                     & s1_kind == LAND_NONE
                     & s2_kind == LAND_NONE
                     & owed_q == 2'd0;
-  assign busy = !macro_idle | lb_count != 5'd0 | wbuf_count != 4'd0 | claimed_q != 5'd0;
+  assign busy = !macro_idle | lb_count != 5'd0 | wbuf_count != 5'd0 | claimed_q != 5'd0;
 
 endmodule

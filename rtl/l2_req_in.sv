@@ -57,58 +57,79 @@ module l2_req_in (
   logic          ready_q;
   logic          main_valid;
   logic          skid_valid;
+  logic          skid_data;
   logic [BW-1:0] main_q;
   logic [BW-1:0] skid_q;
   logic [BW-1:0] port_beat;
-  logic [BW-1:0] head_beat;
   logic [1:0]    port_burst_q;
-  logic [1:0]    head_burst_q;
+  logic [2:0]    collected_q;
   logic [2:0]    slice_q;
   logic          flush_first_q;
 
   logic          port_fire;
-  logic          head_valid;
+  logic          port_data;
   logic [39:6]   head_addr;
   logic [3:0]    head_opcode;
   logic [5:0]    head_id;
   logic [127:0]  head_data;
-  logic          head_first;
+  logic [127:0]  skid_beat_data;
   logic          head_read;
   logic          head_multi;
+  logic          head_ready;
   logic          request_ready;
   logic          flush_ready;
   logic          request_go;
   logic          flush_go;
-  logic          drain;
-  logic          taken;
+  logic          push_first;
+  logic          push_skid;
   logic          main_load;
   logic          skid_load;
   logic          main_next;
   logic          skid_next;
+  logic          skid_data_next;
   logic [BW-1:0] main_d;
   logic [1:0]    port_burst_next;
   logic          main_clk;
   logic          skid_clk;
 
-  // port and head of the stage
+  // port
   assign req_ready = ready_q & rst_n;
   assign port_fire = req_valid & req_ready;
+  assign port_data = port_burst_q != 2'd0;
   assign port_beat = {req_addr[39:6], req_opcode, req_id, req_data};
-  assign head_beat = main_valid ? main_q : port_beat;
-  assign head_valid = main_valid | port_fire;
-  assign {head_addr, head_opcode, head_id, head_data} = head_beat;
+
+  always_comb begin
+    port_burst_next = port_burst_q;
+    if (port_fire) begin
+      if (port_data) begin
+        port_burst_next = port_burst_q - 2'd1;
+      end else if (req_opcode == OP_WRITE || req_opcode == OP_FILL) begin
+        port_burst_next = 2'd3;
+      end
+    end
+  end
+
+  // The first beat of a request waits in the main entry. The data beats of a WRITE or
+  // FILL pass through the skid entry into the write buffer, and the request is issued
+  // once its four beats are held, so a request cut off by BIST start stays out of the pipeline.
+  assign {head_addr, head_opcode, head_id, head_data} = main_q;
+  assign skid_beat_data = skid_q[127:0];
   assign head_set = head_addr[14:9];
-  assign head_first = head_burst_q == 2'd0;
   assign head_read = head_opcode == OP_READ;
   assign head_multi = head_opcode == OP_WRITE || head_opcode == OP_FILL;
+  assign head_ready = main_valid & (!head_multi | collected_q == 3'd4);
 
-  // issue checks: tag port, same-set hold, job and buffer room
+  assign push_first = main_valid & head_multi & collected_q == 3'd0 & wbuf_room;
+  assign push_skid = skid_valid & skid_data & collected_q != 3'd0 & wbuf_room;
+  assign wbuf_push = push_first | push_skid;
+  assign wbuf_data = push_first ? head_data : skid_beat_data;
+
+  // issue checks: tag port, same-set hold, job and line buffer room
   assign request_ready = issue_enable
                        & job_room
                        & !t_writes
                        & !(e_valid & e_writes & e_set == head_set)
-                       & (!head_read | (pipe_empty & seq_quiet & lb_room))
-                       & (!head_multi | wbuf_room);
+                       & (!head_read | (pipe_empty & seq_quiet & lb_room));
 
   assign flush_ready = issue_enable
                      & flush_valid
@@ -117,10 +138,8 @@ module l2_req_in (
                      & !(e_valid & e_writes & e_set == flush_set);
 
   // flush operations and requests take turns when both can go
-  assign flush_go = flush_ready & (flush_first_q | !(head_valid & head_first & request_ready));
-  assign request_go = head_valid & head_first & request_ready & !flush_go;
-  assign drain = head_valid & !head_first & wbuf_room;
-  assign taken = request_go | drain;
+  assign flush_go = flush_ready & (flush_first_q | !(head_ready & request_ready));
+  assign request_go = head_ready & request_ready & !flush_go;
 
   assign issue = request_go | flush_go;
   assign issue_flush = flush_go;
@@ -133,34 +152,32 @@ module l2_req_in (
   assign issue_way = flush_way;
   assign flush_taken = flush_go;
 
-  assign wbuf_push = (request_go & head_multi) | drain;
-  assign wbuf_data = head_data;
-
-  // two entries, the head drives issue
+  // two entries
   always_comb begin
     main_next = main_valid;
     skid_next = skid_valid;
+    skid_data_next = skid_data;
     main_load = 1'b0;
     skid_load = 1'b0;
     main_d = port_beat;
-    if (main_valid) begin
-      if (taken) begin
-        if (skid_valid) begin
-          main_load = 1'b1;
-          main_d = skid_q;
-          skid_next = port_fire;
-          skid_load = port_fire;
-        end else begin
-          main_next = port_fire;
-          main_load = port_fire;
-        end
-      end else if (port_fire) begin
-        skid_next = 1'b1;
-        skid_load = 1'b1;
+    if (request_go) begin
+      if (skid_valid) begin
+        main_load = 1'b1;
+        main_d = skid_q;
+        skid_next = port_fire;
+        skid_load = port_fire;
+        skid_data_next = port_data;
+      end else begin
+        main_next = port_fire;
+        main_load = port_fire;
       end
-    end else begin
-      main_next = port_fire & !taken;
-      main_load = port_fire & !taken;
+    end else if (!main_valid) begin
+      main_next = port_fire;
+      main_load = port_fire;
+    end else if (push_skid || !skid_valid) begin
+      skid_next = port_fire;
+      skid_load = port_fire;
+      skid_data_next = port_data;
     end
   end
 
@@ -186,35 +203,25 @@ module l2_req_in (
     skid_q <= port_beat;
   end
 
-  // beats still to come at the port for a write or fill
-  always_comb begin
-    port_burst_next = port_burst_q;
-    if (port_fire) begin
-      if (port_burst_q != 2'd0) begin
-        port_burst_next = port_burst_q - 2'd1;
-      end else if (req_opcode == OP_WRITE || req_opcode == OP_FILL) begin
-        port_burst_next = 2'd3;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_data <= 1'b0;
       ready_q <= 1'b0;
       port_burst_q <= 2'd0;
-      head_burst_q <= 2'd0;
+      collected_q <= 3'd0;
       flush_first_q <= 1'b0;
     end else begin
       main_valid <= main_next;
       skid_valid <= skid_next;
-      ready_q <= !skid_next & (accept_enable | port_burst_next != 2'd0);
+      skid_data <= skid_data_next;
+      ready_q <= !skid_next & accept_enable;
       port_burst_q <= port_burst_next;
-      if (request_go & head_multi) begin
-        head_burst_q <= 2'd3;
-      end else if (drain) begin
-        head_burst_q <= head_burst_q - 2'd1;
+      if (request_go) begin
+        collected_q <= 3'd0;
+      end else if (wbuf_push) begin
+        collected_q <= collected_q + 3'd1;
       end
       if (flush_go) begin
         flush_first_q <= 1'b0;
@@ -234,7 +241,8 @@ module l2_req_in (
     end
   end
 
-  assign stopped = !main_valid & !skid_valid & port_burst_q == 2'd0 & head_burst_q == 2'd0;
-  assign busy = !stopped;
+  // nothing left that could be issued: a request cut off mid-burst is parked
+  assign stopped = !main_valid | (head_multi & collected_q != 3'd4 & !skid_valid & !push_first);
+  assign busy = main_valid | skid_valid | port_burst_q != 2'd0;
 
 endmodule

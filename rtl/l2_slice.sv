@@ -48,23 +48,14 @@ module l2_slice #(
   // control inputs
   logic       pred_enable_q;
   logic [1:0] capacity_mode_q;
-  logic       bist_start_q;
-  logic       parity_inject_q;
-  logic [2:0] parity_way_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pred_enable_q <= 1'b1;
       capacity_mode_q <= 2'd0;
-      bist_start_q <= 1'b0;
-      parity_inject_q <= 1'b0;
-      parity_way_q <= 3'd0;
     end else begin
       pred_enable_q <= ctl_pred_enable;
       capacity_mode_q <= ctl_capacity_mode;
-      bist_start_q <= ctl_bist_start;
-      parity_inject_q <= ctl_parity_inject;
-      parity_way_q <= ctl_parity_way;
     end
   end
 
@@ -282,8 +273,8 @@ module l2_slice #(
     .ev_miss           (ev_miss),
     .ev_hit_upper      (ev_hit_upper),
     .ev_parity         (ev_parity),
-    .parity_inject     (parity_inject_q),
-    .parity_way        (parity_way_q),
+    .parity_inject     (ctl_parity_inject),
+    .parity_way        (ctl_parity_way),
     .walk_start        (bist_walk_start),
     .walk_busy         (walk_busy),
     .bist_active       (bist_active),
@@ -405,7 +396,7 @@ module l2_slice #(
   l2_bist u_bist (
     .clk              (clk),
     .rst_n            (rst_n),
-    .start            (bist_start_q),
+    .start            (ctl_bist_start),
     .requests_stopped (requests_stopped),
     .flush_busy       (flush_busy),
     .drained          (pipe_empty & macro_idle),
@@ -443,7 +434,6 @@ module l2_slice #(
                 | flush_busy
                 | walk_busy
                 | bist_busy
-                | bist_start_q
                 | ctl_bist_start;
     end
   end
