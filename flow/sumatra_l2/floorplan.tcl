@@ -1,0 +1,54 @@
+set build $::env(BUILD_DIR)
+source flow/sumatra_l2/config.tcl
+source flow/sumatra_l2/setup.tcl
+
+read_verilog $::env(TOP_NETLIST)
+link_design sumatra_l2
+
+# die, rows and slice places from the block placement
+read_def -floorplan_initialize $build/floorplan/blocks.def
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend slices $inst }
+}
+foreach inst $slices {
+  if {[$inst getPlacementStatus] ne "FIRM" || [$inst getOrient] ne "R0"} {
+    error "[$inst getName] is not placed FIRM at R0"
+  }
+}
+
+# taps
+# The centre channel's rows are under 12 um long, so each row piece ends in a tap at both ends.
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $row_halo_x \
+  -halo_width_y $row_halo_y
+
+# pins
+# Each bus keeps to the two middle slice rows of its edge, where the router and the arbiter sit.
+set rows_y {}
+foreach inst $slices { lappend rows_y [expr {[[$inst getBBox] yMin] / double($dbu)}] }
+set rows_y [lsort -real -unique $rows_y]
+set slice_height [expr {[[[lindex $slices 0] getMaster] getHeight] / double($dbu)}]
+set bus_low [lindex $rows_y 1]
+set bus_high [expr {[lindex $rows_y 2] + $slice_height}]
+
+set_io_pin_constraint -pin_names [get_ports {req_*}] -region left:$bus_low-$bus_high
+set_io_pin_constraint -pin_names [get_ports {rsp_*}] -region right:$bus_low-$bus_high
+set_io_pin_constraint -pin_names [get_ports {apb_* clk rst_n pclk presetn scan_*}] -region bottom:*
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -corner_avoidance 5 \
+  -min_distance 2 -min_distance_in_tracks
+
+# power grid
+source flow/sumatra_l2/pdn.tcl
+
+# channel capacity
+source flow/sumatra_l2/channels.tcl
+
+write_db $build/floorplan/floorplan.odb
+write_def $build/floorplan/floorplan.def
