@@ -47,7 +47,8 @@ module l2_data_array #(
   output logic         macro_idle,
   output logic         job_room,
   output logic         lb_room,
-  output logic         wbuf_room,
+  output logic         wbuf_full,
+  output logic         wbuf_full_next,
 
   output logic         out_valid,
   output logic [127:0] out_data,
@@ -194,6 +195,7 @@ module l2_data_array #(
   // line buffer credit is taken for the whole response when a job starts
   logic [4:0] claimed_q;
   logic [4:0] wbuf_count;
+  logic [4:0] wbuf_count_next;
   logic [1:0] spec_left_q;
 
   assign credit_ok = !use_new || ({2'd0, claimed_q} + {4'd0, new_credit}) <= 7'(LBD);
@@ -380,12 +382,15 @@ module l2_data_array #(
       if (slot_pop) begin
         wbuf_rd <= wbuf_rd == 4'(WBD - 1) ? 4'd0 : wbuf_rd + 4'd1;
       end
-      wbuf_count <= wbuf_count + {4'd0, wbuf_push} - {4'd0, slot_pop};
+      wbuf_count <= wbuf_count_next;
     end
   end
 
+  assign wbuf_count_next = wbuf_count + {4'd0, wbuf_push} - {4'd0, slot_pop};
+
   assign wbuf_head = wbuf_q[wbuf_rd];
-  assign wbuf_room = wbuf_count != 5'(WBD);
+  assign wbuf_full = wbuf_count == 5'(WBD);
+  assign wbuf_full_next = wbuf_count_next == 5'(WBD);
 
   // slot registers, one copy per pin channel
   logic [3:0][7:0]  chan_row_q;

@@ -23,7 +23,8 @@ module l2_req_in (
   input  logic         seq_quiet,
   input  logic         job_room,
   input  logic         lb_room,
-  input  logic         wbuf_room,
+  input  logic         wbuf_full,
+  input  logic         wbuf_full_next,
 
   input  logic         flush_valid,
   input  logic [5:0]   flush_set,
@@ -52,77 +53,136 @@ module l2_req_in (
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_FILL = 4'd2;
 
-  localparam int BW = 34 + 4 + 6 + 128;
+  localparam int HW = 34 + 4 + 6;
 
+  // port register
   logic          ready_q;
-  logic          main_valid;
-  logic          skid_valid;
-  logic          skid_data;
-  logic [BW-1:0] main_q;
-  logic [BW-1:0] skid_q;
-  logic [BW-1:0] port_beat;
+  logic          in_valid;
+  logic          in_data;
+  logic [HW-1:0] in_header;
+  logic [127:0]  in_beat;
+  logic          in_clk;
   logic [1:0]    port_burst_q;
-  logic [2:0]    collected_q;
-  logic [2:0]    slice_q;
-  logic          flush_first_q;
-
   logic          port_fire;
-  logic          port_data;
+  logic          in_move;
+  logic          in_next;
+  logic          use_in;
+  logic          in_issue;
+  logic          queue_pop;
+
+  // request headers waiting for issue, oldest first
+  logic [1:0][HW-1:0] queue_q;
+  logic [1:0][2:0]    beats_q;
+  logic [1:0]         queue_count;
+  logic               header_push;
+  logic               header_room;
+  logic [1:0]         queue_next;
+  logic               tail_next;
+  logic               tail_now;
+  logic [2:0]         slice_q;
+  logic               flush_first_q;
+
   logic [39:6]   head_addr;
   logic [3:0]    head_opcode;
   logic [5:0]    head_id;
-  logic [127:0]  head_data;
-  logic [127:0]  skid_beat_data;
+  logic          head_valid;
   logic          head_read;
   logic          head_multi;
   logic          head_ready;
+  logic          in_multi;
   logic          request_ready;
   logic          flush_ready;
   logic          request_go;
   logic          flush_go;
-  logic          push_first;
-  logic          push_skid;
-  logic          main_load;
-  logic          skid_load;
-  logic          main_next;
-  logic          skid_next;
-  logic          skid_data_next;
-  logic [BW-1:0] main_d;
-  logic [1:0]    port_burst_next;
-  logic          main_clk;
-  logic          skid_clk;
 
-  // port
-  assign req_ready = ready_q & rst_n;
-  assign port_fire = req_valid & req_ready;
-  assign port_data = port_burst_q != 2'd0;
-  assign port_beat = {req_addr[39:6], req_opcode, req_id, req_data};
+  assign req_ready = ready_q;
+  assign port_fire = req_valid & ready_q;
 
-  always_comb begin
-    port_burst_next = port_burst_q;
-    if (port_fire) begin
-      if (port_data) begin
-        port_burst_next = port_burst_q - 2'd1;
+  l2_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (port_fire),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_header <= {req_addr[39:6], req_opcode, req_id};
+    in_beat <= req_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_burst_q <= 2'd0;
+      in_data <= 1'b0;
+    end else if (port_fire) begin
+      in_data <= port_burst_q != 2'd0;
+      if (port_burst_q != 2'd0) begin
+        port_burst_q <= port_burst_q - 2'd1;
       end else if (req_opcode == OP_WRITE || req_opcode == OP_FILL) begin
-        port_burst_next = 2'd3;
+        port_burst_q <= 2'd3;
       end
     end
   end
 
-  // The first beat of a request waits in the main entry. The data beats of a WRITE or
-  // FILL pass through the skid entry into the write buffer, and the request is issued
-  // once its four beats are held, so a request cut off by BIST start stays out of the pipeline.
-  assign {head_addr, head_opcode, head_id, head_data} = main_q;
-  assign skid_beat_data = skid_q[127:0];
+  // A beat leaves the port register when the header queue and the write buffer can
+  // take their parts. Data beats go to the write buffer only.
+  assign in_multi = in_header[9:6] == OP_WRITE || in_header[9:6] == OP_FILL;
+  // A READ, EVICT or INVALIDATE arriving at an empty queue is issued straight from the
+  // port register, so the predictor is read in the cycle after acceptance.
+  assign use_in = queue_count == 2'd0;
+  assign in_issue = request_go & use_in;
+  assign queue_pop = request_go & !use_in;
+  assign header_room = queue_count != 2'd2 || queue_pop;
+  assign in_move = in_valid
+                 & !in_issue
+                 & (in_data | header_room)
+                 & (!(in_data | in_multi) | !wbuf_full);
+  assign header_push = in_move & !in_data;
+  assign wbuf_push = in_move & (in_data | in_multi);
+  assign wbuf_data = in_beat;
+  assign in_next = port_fire | (in_valid & !in_move & !in_issue);
+  assign queue_next = queue_count + {1'b0, header_push} - {1'b0, queue_pop};
+  assign tail_next = queue_next == 2'd2;
+  assign tail_now = queue_count == 2'd2;
+
+  // Ready stays high while the beat in the port register is sure to move on in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      in_valid <= in_next;
+      ready_q <= accept_enable & (!in_next | (queue_next != 2'd2 & !wbuf_full_next));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      beats_q <= '0;
+    end else begin
+      queue_count <= queue_next;
+      if (queue_pop) begin
+        queue_q[0] <= queue_q[1];
+        beats_q[0] <= beats_q[1];
+        beats_q[1] <= 3'd0;
+      end
+      if (header_push) begin
+        queue_q[tail_next] <= in_header;
+        beats_q[tail_next] <= {2'd0, in_multi};
+      end else if (wbuf_push) begin
+        beats_q[tail_next] <= beats_q[tail_now] + 3'd1;
+      end
+    end
+  end
+
+  // head of the queue
+  assign {head_addr, head_opcode, head_id} = use_in ? in_header : queue_q[0];
+  assign head_valid = use_in ? in_valid & !in_data : 1'b1;
   assign head_set = head_addr[14:9];
   assign head_read = head_opcode == OP_READ;
   assign head_multi = head_opcode == OP_WRITE || head_opcode == OP_FILL;
-  assign head_ready = main_valid & (!head_multi | collected_q == 3'd4);
-
-  assign push_first = main_valid & head_multi & collected_q == 3'd0 & wbuf_room;
-  assign push_skid = skid_valid & skid_data & collected_q != 3'd0 & wbuf_room;
-  assign wbuf_push = push_first | push_skid;
-  assign wbuf_data = push_first ? head_data : skid_beat_data;
+  assign head_ready = head_valid & (!head_multi | (!use_in & beats_q[0] == 3'd4));
 
   // issue checks: tag port, same-set hold, job and line buffer room
   assign request_ready = issue_enable
@@ -152,82 +212,13 @@ module l2_req_in (
   assign issue_way = flush_way;
   assign flush_taken = flush_go;
 
-  // two entries
-  always_comb begin
-    main_next = main_valid;
-    skid_next = skid_valid;
-    skid_data_next = skid_data;
-    main_load = 1'b0;
-    skid_load = 1'b0;
-    main_d = port_beat;
-    if (request_go) begin
-      if (skid_valid) begin
-        main_load = 1'b1;
-        main_d = skid_q;
-        skid_next = port_fire;
-        skid_load = port_fire;
-        skid_data_next = port_data;
-      end else begin
-        main_next = port_fire;
-        main_load = port_fire;
-      end
-    end else if (!main_valid) begin
-      main_next = port_fire;
-      main_load = port_fire;
-    end else if (push_skid || !skid_valid) begin
-      skid_next = port_fire;
-      skid_load = port_fire;
-      skid_data_next = port_data;
-    end
-  end
-
-  l2_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_load),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
-
-  l2_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    main_q <= main_d;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_q <= port_beat;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_data <= 1'b0;
-      ready_q <= 1'b0;
-      port_burst_q <= 2'd0;
-      collected_q <= 3'd0;
       flush_first_q <= 1'b0;
-    end else begin
-      main_valid <= main_next;
-      skid_valid <= skid_next;
-      skid_data <= skid_data_next;
-      ready_q <= !skid_next & accept_enable;
-      port_burst_q <= port_burst_next;
-      if (request_go) begin
-        collected_q <= 3'd0;
-      end else if (wbuf_push) begin
-        collected_q <= collected_q + 3'd1;
-      end
-      if (flush_go) begin
-        flush_first_q <= 1'b0;
-      end else if (request_go) begin
-        flush_first_q <= 1'b1;
-      end
+    end else if (flush_go) begin
+      flush_first_q <= 1'b0;
+    end else if (request_go) begin
+      flush_first_q <= 1'b1;
     end
   end
 
@@ -241,8 +232,8 @@ module l2_req_in (
     end
   end
 
-  // nothing left that could be issued: a request cut off mid-burst is parked
-  assign stopped = !main_valid | (head_multi & collected_q != 3'd4 & !skid_valid & !push_first);
-  assign busy = main_valid | skid_valid | port_burst_q != 2'd0;
+  // nothing left that could be issued; a request cut off mid-burst is parked
+  assign stopped = !in_valid & (use_in | (head_multi & beats_q[0] != 3'd4 & queue_count == 2'd1));
+  assign busy = in_valid | !use_in | port_burst_q != 2'd0;
 
 endmodule

@@ -38,7 +38,7 @@ module l2_rsp_out (
   assign in_beat = {in_data, in_id, in_status};
   assign in_ready = !skid_valid;
   assign in_fire = in_valid & in_ready;
-  assign rsp_valid = main_valid & rst_n;
+  assign rsp_valid = main_valid;
   assign out_fire = rsp_valid & rsp_ready;
   assign {rsp_data, rsp_id, rsp_status} = main_q;
 

@@ -45,12 +45,20 @@ module l2_slice #(
   output logic [7:0]   scan_out
 );
 
+  // The top drives rst_n from a register and forces the port handshakes low itself,
+  // so the slice registers it once more and resets from that copy.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // control inputs
   logic       pred_enable_q;
   logic [1:0] capacity_mode_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pred_enable_q <= 1'b1;
       capacity_mode_q <= 2'd0;
     end else begin
@@ -125,7 +133,8 @@ module l2_slice #(
   logic         macro_idle;
   logic         job_room;
   logic         lb_room;
-  logic         wbuf_room;
+  logic         wbuf_full;
+  logic         wbuf_full_next;
   logic         data_busy;
 
   logic         out_valid;
@@ -166,7 +175,7 @@ module l2_slice #(
 
   l2_req_in u_req_in (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -184,7 +193,8 @@ module l2_slice #(
     .seq_quiet     (seq_quiet),
     .job_room      (job_room),
     .lb_room       (lb_room),
-    .wbuf_room     (wbuf_room),
+    .wbuf_full      (wbuf_full),
+    .wbuf_full_next (wbuf_full_next),
     .flush_valid   (flush_valid),
     .flush_set     (flush_set),
     .flush_way     (flush_way),
@@ -207,7 +217,7 @@ module l2_slice #(
 
   l2_way_pred u_way_pred (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .lookup_set   (head_set),
     .lookup_awake (lookup_awake),
@@ -220,7 +230,7 @@ module l2_slice #(
 
   l2_tag_lookup u_tag_lookup (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .issue             (issue),
     .issue_flush       (issue_flush),
@@ -290,7 +300,7 @@ module l2_slice #(
     .LINE_BUFFERS (LINE_BUFFERS)
   ) u_data_array (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .issue             (issue),
     .issue_read        (issue_read),
@@ -329,7 +339,8 @@ module l2_slice #(
     .macro_idle        (macro_idle),
     .job_room          (job_room),
     .lb_room           (lb_room),
-    .wbuf_room         (wbuf_room),
+    .wbuf_full         (wbuf_full),
+    .wbuf_full_next    (wbuf_full_next),
     .out_valid         (out_valid),
     .out_data          (out_data),
     .out_id            (out_id),
@@ -347,7 +358,7 @@ module l2_slice #(
 
   l2_rsp_out u_rsp_out (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (out_valid),
     .in_ready   (out_ready),
@@ -364,7 +375,7 @@ module l2_slice #(
 
   l2_capacity u_capacity (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .ctl_capacity_mode (capacity_mode_q),
     .ctl_window        (ctl_window),
     .ctl_shrink_hits   (ctl_shrink_hits),
@@ -395,7 +406,7 @@ module l2_slice #(
 
   l2_bist u_bist (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .start            (ctl_bist_start),
     .requests_stopped (requests_stopped),
     .flush_busy       (flush_busy),
@@ -423,7 +434,7 @@ module l2_slice #(
 
   // busy covers every request, beat and walk held in the slice
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sts_busy <= 1'b1;
     end else begin
       sts_busy <= request_busy
