@@ -3,6 +3,7 @@ module l2_apb_regs (
   input  logic            rst_n,
   input  logic            pclk,
   input  logic            prst_n,
+  input  logic            core_reset_seen_n,
   input  logic            scan_en,
 
   input  logic            apb_psel,
@@ -235,7 +236,8 @@ module l2_apb_regs (
   end
 
   // accesses wait while the core side is in reset or takes the control words again
-  assign apb_busy     = resend_active || !core_ready_sync;
+  // the core reset reaches this side at once through its own synchronizer, before the core can report it
+  assign apb_busy     = resend_active || !core_ready_sync || !core_reset_seen_n;
   assign access_start = apb_psel && apb_penable && !pready_q && access_state == ACCESS_IDLE && !apb_busy;
   assign channel_free = !ctl_req_q && !ctl_ack_sync;
 

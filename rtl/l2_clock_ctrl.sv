@@ -2,10 +2,13 @@ module l2_clock_ctrl (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
+  input  logic       scan_mode,
+
+  output logic [7:0] slice_rst_n,
+  output logic       port_open,
+  input  logic [7:0] slice_req_ready,
 
   input  logic       force_on,
-  input  logic       initializing,
-  input  logic [7:0] slice_in_reset,
   input  logic [7:0] control_wake,
   input  logic [7:0] request_wake,
   input  logic [7:0] request_inflight,
@@ -21,6 +24,33 @@ module l2_clock_ctrl (
 );
 
   localparam logic [2:0] HOLD_CYCLES = 3'd4;
+
+  logic [7:0] slice_reset_q;
+  logic [2:0] init_delay;
+  logic       init_done;
+
+  // one reset register per slice, placed beside it
+  always_ff @(posedge clk) begin
+    slice_reset_q <= {8{rst_n}};
+  end
+
+  assign slice_rst_n = slice_reset_q | {8{scan_mode}};
+
+  // the request port stays closed until every slice has finished its tag walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_delay <= 3'd0;
+      init_done  <= 1'b0;
+    end else if (&slice_reset_q) begin
+      if (init_delay != 3'd7) begin
+        init_delay <= init_delay + 3'd1;
+      end else if (&slice_req_ready && !(|slice_busy)) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  assign port_open = init_done;
 
   for (genvar s = 0; s < 8; s++) begin : g_slice
     logic [5:0] outstanding;
@@ -57,8 +87,8 @@ module l2_clock_ctrl (
     end
 
     assign enable_next = force_on
-                      || initializing
-                      || slice_in_reset[s]
+                      || !init_done
+                      || !slice_reset_q[s]
                       || control_wake[s]
                       || request_wake[s]
                       || request_inflight[s]

@@ -1,5 +1,7 @@
 module l2_pipe_stage #(
-  parameter int WIDTH = 8
+  parameter int WIDTH    = 8,
+  parameter bit IN_PORT  = 1'b0,
+  parameter bit OUT_PORT = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,6 +21,8 @@ module l2_pipe_stage #(
   logic             main_open;
   logic             main_load;
   logic             skid_load;
+  logic             main_enable;
+  logic             skid_enable;
   logic             main_clk;
   logic             skid_clk;
   logic [WIDTH-1:0] main_data;
@@ -44,26 +48,51 @@ module l2_pipe_stage #(
   end
 
   // data banks clocked only when loaded
+  // a stage at a block port opens its gates whenever a load is possible and selects the load with a
+  // mux, so that no gate enable follows a port input within the cycle; a testbench that drives the
+  // ports with nonblocking assignments at the clock edge then sees the same cycle in every simulator
+  if (IN_PORT || OUT_PORT) begin : g_port_gates
+    assign main_enable = (!main_valid || OUT_PORT || out_ready) && (skid_valid || IN_PORT || in_valid);
+    assign skid_enable = main_valid && (OUT_PORT || !out_ready) && !skid_valid && (IN_PORT || in_valid);
+  end else begin : g_load_gates
+    assign main_enable = main_load;
+    assign skid_enable = skid_load;
+  end
+
   l2_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (main_enable),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   l2_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
-  end
+  if (IN_PORT || OUT_PORT) begin : g_port_banks
+    always_ff @(posedge main_clk) begin
+      if (main_load) begin
+        main_data <= skid_valid ? skid_data : in_data;
+      end
+    end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    always_ff @(posedge skid_clk) begin
+      if (skid_load) begin
+        skid_data <= in_data;
+      end
+    end
+  end else begin : g_load_banks
+    always_ff @(posedge main_clk) begin
+      main_data <= skid_valid ? skid_data : in_data;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= in_data;
+    end
   end
 
   assign in_ready  = !skid_valid;

@@ -12,11 +12,13 @@ module l2_req_router #(
   input  logic [5:0]   req_id,
   input  logic [127:0] req_data,
 
-  output logic [7:0]   slice_valid,
-  input  logic [7:0]   slice_ready,
-  output logic [177:0] slice_beat,
+  input  logic [7:0]   slice_enable,
+  output logic [7:0]   slice_req_valid,
+  input  logic [7:0]   slice_req_ready,
+  output logic [7:0][177:0] slice_req_beat,
 
   output logic [7:0]   slice_wake,
+  output logic [7:0]   request_inflight,
   output logic [7:0]   request_sent,
   output logic [7:0]   expect_push,
   output logic [1:0]   expect_kind,
@@ -47,11 +49,18 @@ module l2_req_router #(
   logic                  route_in_ready;
   logic                  route_valid;
   logic                  route_ready;
-  logic                  route_first;
+  logic [7:0]            route_out_valid;
+  logic [7:0]            route_out_ready;
+  logic [178:0]          route_beat;
+  logic [7:0]            crossing_valid;
+  logic [7:0]            edge_valid;
+  logic [7:0]            edge_ready;
+  logic [7:0]            edge_first;
 
   // port register
   l2_pipe_stage #(
-    .WIDTH (178)
+    .WIDTH   (178),
+    .IN_PORT (1'b1)
   ) u_port_stage (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -140,11 +149,76 @@ module l2_req_router #(
     .out_data  (route_out)
   );
 
-  assign route_first  = route_out[178];
-  assign slice_beat   = route_out[177:0];
-  assign slice_valid  = route_out[186:179] & {8{route_valid}};
-  assign route_ready  = |(route_out[186:179] & slice_ready);
-  assign slice_wake   = slice_valid;
-  assign request_sent = slice_valid & slice_ready & {8{route_first}};
+  assign route_beat      = route_out[178:0];
+  assign route_out_valid = route_out[186:179] & {8{route_valid}};
+  assign route_ready     = |(route_out[186:179] & route_out_ready);
+  assign slice_wake      = route_out_valid;
+
+  // west column: the router register feeds the slice edge register
+  for (genvar s = 0; s < 4; s++) begin : g_west
+    logic [178:0] edge_beat;
+
+    l2_pipe_stage #(
+      .WIDTH (179)
+    ) u_req_edge (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (route_out_valid[s]),
+      .in_ready  (route_out_ready[s]),
+      .in_data   (route_beat),
+      .out_valid (edge_valid[s]),
+      .out_ready (edge_ready[s]),
+      .out_data  (edge_beat)
+    );
+
+    assign crossing_valid[s] = 1'b0;
+    assign edge_first[s]     = edge_beat[178];
+    assign slice_req_beat[s] = edge_beat[177:0];
+  end
+
+  // east column: one more register in the center channel
+  for (genvar s = 4; s < 8; s++) begin : g_east
+    logic [178:0] crossing_beat;
+    logic         crossing_ready;
+    logic [178:0] edge_beat;
+
+    l2_pipe_stage #(
+      .WIDTH (179)
+    ) u_req_crossing (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (route_out_valid[s]),
+      .in_ready  (route_out_ready[s]),
+      .in_data   (route_beat),
+      .out_valid (crossing_valid[s]),
+      .out_ready (crossing_ready),
+      .out_data  (crossing_beat)
+    );
+
+    l2_pipe_stage #(
+      .WIDTH (179)
+    ) u_req_edge (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (crossing_valid[s]),
+      .in_ready  (crossing_ready),
+      .in_data   (crossing_beat),
+      .out_valid (edge_valid[s]),
+      .out_ready (edge_ready[s]),
+      .out_data  (edge_beat)
+    );
+
+    assign edge_first[s]     = edge_beat[178];
+    assign slice_req_beat[s] = edge_beat[177:0];
+  end
+
+  // a beat moves to the slice only in a cycle in which its clock runs
+  assign slice_req_valid  = edge_valid & slice_enable;
+  assign edge_ready       = slice_req_ready & slice_enable;
+  assign request_inflight = edge_valid | crossing_valid;
+  assign request_sent     = slice_req_valid & slice_req_ready & edge_first;
 
 endmodule

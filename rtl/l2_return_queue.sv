@@ -1,5 +1,6 @@
 module l2_return_queue #(
-  parameter int EXPECT_DEPTH = 16
+  parameter int EXPECT_DEPTH = 16,
+  parameter bit CROSSING     = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,11 +11,12 @@ module l2_return_queue #(
   output logic         expect_pop,
   output logic         response_done,
 
-  input  logic         in_valid,
-  output logic         in_ready,
-  input  logic [127:0] in_data,
-  input  logic [5:0]   in_id,
-  input  logic [1:0]   in_status,
+  input  logic         slice_enable,
+  input  logic         rsp_valid,
+  output logic         rsp_ready,
+  input  logic [127:0] rsp_data,
+  input  logic [5:0]   rsp_id,
+  input  logic [1:0]   rsp_status,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -35,6 +37,13 @@ module l2_return_queue #(
   logic                    expect_valid;
   logic [1:0]              expect_head;
 
+  logic                    slice_valid;
+  logic                    slice_ready;
+  logic                    in_valid;
+  logic [135:0]            in_beat;
+  logic [127:0]            in_data;
+  logic [5:0]              in_id;
+  logic [1:0]              in_status;
   logic                    in_fire;
   logic                    first_beat;
   logic                    unsolicited;
@@ -52,6 +61,34 @@ module l2_return_queue #(
   logic                    valid_q;
   logic                    out_fire;
   logic [136:0]            entry [ENTRIES];
+
+  // a beat leaves the slice only in a cycle in which its clock runs
+  assign slice_valid = rsp_valid && slice_enable;
+  assign rsp_ready   = slice_ready && slice_enable;
+
+  if (CROSSING) begin : g_crossing
+    l2_pipe_stage #(
+      .WIDTH (136)
+    ) u_rsp_crossing (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (slice_valid),
+      .in_ready  (slice_ready),
+      .in_data   ({rsp_status, rsp_id, rsp_data}),
+      .out_valid (in_valid),
+      .out_ready (ready_q),
+      .out_data  (in_beat)
+    );
+  end else begin : g_direct
+    assign in_valid    = slice_valid;
+    assign slice_ready = ready_q;
+    assign in_beat     = {rsp_status, rsp_id, rsp_data};
+  end
+
+  assign in_status = in_beat[135:134];
+  assign in_id     = in_beat[133:128];
+  assign in_data   = in_beat[127:0];
 
   // expected response kinds, in request order
   l2_clock_gate u_expect_gate (
@@ -155,7 +192,6 @@ module l2_return_queue #(
     assign entry[i] = entry_q;
   end
 
-  assign in_ready  = ready_q;
   assign out_valid = valid_q;
   assign out_beat  = entry[read_index];
 

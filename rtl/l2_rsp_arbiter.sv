@@ -87,7 +87,8 @@ module l2_rsp_arbiter (
 
   // output register
   l2_pipe_stage #(
-    .WIDTH (136)
+    .WIDTH    (136),
+    .OUT_PORT (1'b1)
   ) u_output_stage (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -36,33 +36,28 @@ module sumatra_l2 (
 
   logic                 core_rst_n;
   logic                 apb_rst_n;
-  logic [7:0]           slice_reset_q;
+  logic                 core_reset_seen_n;
   logic [7:0]           slice_rst_n;
-  logic [2:0]           init_delay;
-  logic                 init_done;
+  logic                 port_open;
+  logic                 router_req_ready;
 
-  logic                 port_ready;
-  logic [7:0]           route_valid;
-  logic [7:0]           route_ready;
-  logic [177:0]         route_beat;
   logic [7:0]           slice_wake;
+  logic [7:0]           request_inflight;
   logic [7:0]           request_sent;
   logic [7:0]           expect_push;
   logic [1:0]           expect_kind;
   logic [7:0]           expect_pop;
   logic [7:0]           response_done;
 
-  logic [7:0]           crossing_valid;
-  logic [7:0]           edge_valid;
-  logic [7:0][177:0]    edge_beat;
   logic [7:0]           slice_req_valid;
   logic [7:0]           slice_req_ready;
-
+  logic [7:0][177:0]    slice_req_beat;
   logic [7:0]           slice_rsp_valid;
   logic [7:0]           slice_rsp_ready;
   logic [7:0][127:0]    slice_rsp_data;
   logic [7:0][5:0]      slice_rsp_id;
   logic [7:0][1:0]      slice_rsp_status;
+
   logic [7:0]           queue_valid;
   logic [7:0]           queue_pop;
   logic [7:0][136:0]    queue_beat;
@@ -112,90 +107,43 @@ module sumatra_l2 (
     .rst_n     (apb_rst_n)
   );
 
-  // one register per slice, placed beside it
-  always_ff @(posedge clk) begin
-    slice_reset_q <= {8{core_rst_n}};
-  end
-
-  assign slice_rst_n = slice_reset_q | {8{scan_mode}};
-
-  // the request port stays closed until every slice has finished its tag walk
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      init_delay <= 3'd0;
-      init_done  <= 1'b0;
-    end else if (&slice_reset_q) begin
-      if (init_delay != 3'd7) begin
-        init_delay <= init_delay + 3'd1;
-      end else if (&slice_req_ready && !(|sts_busy)) begin
-        init_done <= 1'b1;
-      end
-    end
-  end
+  l2_reset_sync u_core_reset_apb_sync (
+    .clk       (pclk),
+    .arst_n    (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_reset_seen_n)
+  );
 
   // request path
   l2_req_router u_router (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .req_valid    (req_valid),
-    .req_ready    (port_ready),
-    .req_addr     (req_addr),
-    .req_opcode   (req_opcode),
-    .req_id       (req_id),
-    .req_data     (req_data),
-    .slice_valid  (route_valid),
-    .slice_ready  (route_ready),
-    .slice_beat   (route_beat),
-    .slice_wake   (slice_wake),
-    .request_sent (request_sent),
-    .expect_push  (expect_push),
-    .expect_kind  (expect_kind),
-    .expect_pop   (expect_pop)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .req_valid        (req_valid),
+    .req_ready        (router_req_ready),
+    .req_addr         (req_addr),
+    .req_opcode       (req_opcode),
+    .req_id           (req_id),
+    .req_data         (req_data),
+    .slice_enable     (request_enable),
+    .slice_req_valid  (slice_req_valid),
+    .slice_req_ready  (slice_req_ready),
+    .slice_req_beat   (slice_req_beat),
+    .slice_wake       (slice_wake),
+    .request_inflight (request_inflight),
+    .request_sent     (request_sent),
+    .expect_push      (expect_push),
+    .expect_kind      (expect_kind),
+    .expect_pop       (expect_pop)
   );
 
-  assign req_ready = port_ready && init_done && core_rst_n;
+  assign req_ready = router_req_ready && port_open && core_rst_n;
 
-  // west column: requests reach the slice edge directly, responses cross the east column
-  for (genvar s = 0; s < 4; s++) begin : g_west
-    logic         crossing_out_valid;
-    logic         crossing_out_ready;
-    logic [135:0] crossing_out_beat;
-    logic         crossing_in_ready;
-
-    l2_pipe_stage #(
-      .WIDTH (178)
-    ) u_req_edge (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (route_valid[s]),
-      .in_ready  (route_ready[s]),
-      .in_data   (route_beat),
-      .out_valid (edge_valid[s]),
-      .out_ready (slice_req_ready[s] && request_enable[s]),
-      .out_data  (edge_beat[s])
-    );
-
-    assign crossing_valid[s] = 1'b0;
-
-    l2_pipe_stage #(
-      .WIDTH (136)
-    ) u_rsp_crossing (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (slice_rsp_valid[s] && response_enable[s]),
-      .in_ready  (crossing_in_ready),
-      .in_data   ({slice_rsp_status[s], slice_rsp_id[s], slice_rsp_data[s]}),
-      .out_valid (crossing_out_valid),
-      .out_ready (crossing_out_ready),
-      .out_data  (crossing_out_beat)
-    );
-
-    assign slice_rsp_ready[s] = crossing_in_ready && response_enable[s];
-
-    l2_return_queue u_return_queue (
+  // return queues; the west column's responses cross the east column
+  for (genvar s = 0; s < 8; s++) begin : g_queue
+    l2_return_queue #(
+      .CROSSING (s < 4)
+    ) u_return_queue (
       .clk           (clk),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
@@ -203,78 +151,17 @@ module sumatra_l2 (
       .expect_kind   (expect_kind),
       .expect_pop    (expect_pop[s]),
       .response_done (response_done[s]),
-      .in_valid      (crossing_out_valid),
-      .in_ready      (crossing_out_ready),
-      .in_data       (crossing_out_beat[127:0]),
-      .in_id         (crossing_out_beat[133:128]),
-      .in_status     (crossing_out_beat[135:134]),
+      .slice_enable  (response_enable[s]),
+      .rsp_valid     (slice_rsp_valid[s]),
+      .rsp_ready     (slice_rsp_ready[s]),
+      .rsp_data      (slice_rsp_data[s]),
+      .rsp_id        (slice_rsp_id[s]),
+      .rsp_status    (slice_rsp_status[s]),
       .out_valid     (queue_valid[s]),
       .out_ready     (queue_pop[s]),
       .out_beat      (queue_beat[s])
     );
   end
-
-  // east column: requests cross the west column, responses leave the slice edge directly
-  for (genvar s = 4; s < 8; s++) begin : g_east
-    logic         crossing_in_ready;
-    logic [177:0] crossing_beat;
-    logic         crossing_ready;
-    logic         queue_in_ready;
-
-    l2_pipe_stage #(
-      .WIDTH (178)
-    ) u_req_crossing (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (route_valid[s]),
-      .in_ready  (crossing_in_ready),
-      .in_data   (route_beat),
-      .out_valid (crossing_valid[s]),
-      .out_ready (crossing_ready),
-      .out_data  (crossing_beat)
-    );
-
-    assign route_ready[s] = crossing_in_ready;
-
-    l2_pipe_stage #(
-      .WIDTH (178)
-    ) u_req_edge (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (crossing_valid[s]),
-      .in_ready  (crossing_ready),
-      .in_data   (crossing_beat),
-      .out_valid (edge_valid[s]),
-      .out_ready (slice_req_ready[s] && request_enable[s]),
-      .out_data  (edge_beat[s])
-    );
-
-    l2_return_queue u_return_queue (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .expect_push   (expect_push[s]),
-      .expect_kind   (expect_kind),
-      .expect_pop    (expect_pop[s]),
-      .response_done (response_done[s]),
-      .in_valid      (slice_rsp_valid[s] && response_enable[s]),
-      .in_ready      (queue_in_ready),
-      .in_data       (slice_rsp_data[s]),
-      .in_id         (slice_rsp_id[s]),
-      .in_status     (slice_rsp_status[s]),
-      .out_valid     (queue_valid[s]),
-      .out_ready     (queue_pop[s]),
-      .out_beat      (queue_beat[s])
-    );
-
-    assign slice_rsp_ready[s] = queue_in_ready && response_enable[s];
-  end
-
-  // slice ports, qualified with the slice clock enable
-  assign slice_req_valid = edge_valid & request_enable;
-  assign beat_moved      = (slice_req_valid & slice_req_ready) | (slice_rsp_valid & slice_rsp_ready);
 
   // response path
   l2_rsp_arbiter u_arbiter (
@@ -293,17 +180,21 @@ module sumatra_l2 (
 
   assign rsp_valid = arbiter_rsp_valid && core_rst_n;
 
-  // slice clocks
+  // slice clocks and resets
+  assign beat_moved = (slice_req_valid & slice_req_ready) | (slice_rsp_valid & slice_rsp_ready);
+
   l2_clock_ctrl u_clock_ctrl (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .slice_rst_n      (slice_rst_n),
+    .port_open        (port_open),
+    .slice_req_ready  (slice_req_ready),
     .force_on         (cg_force_on),
-    .initializing     (!init_done),
-    .slice_in_reset   (~slice_reset_q),
     .control_wake     (control_wake),
     .request_wake     (slice_wake),
-    .request_inflight (edge_valid | crossing_valid),
+    .request_inflight (request_inflight),
     .request_sent     (request_sent),
     .response_done    (response_done),
     .beat_moved       (beat_moved),
@@ -320,6 +211,7 @@ module sumatra_l2 (
     .rst_n             (core_rst_n),
     .pclk              (pclk),
     .prst_n            (apb_rst_n),
+    .core_reset_seen_n (core_reset_seen_n),
     .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -361,10 +253,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[0]),
     .req_valid         (slice_req_valid[0]),
     .req_ready         (slice_req_ready[0]),
-    .req_addr          (edge_beat[0][177:138]),
-    .req_opcode        (edge_beat[0][137:134]),
-    .req_id            (edge_beat[0][133:128]),
-    .req_data          (edge_beat[0][127:0]),
+    .req_addr          (slice_req_beat[0][177:138]),
+    .req_opcode        (slice_req_beat[0][137:134]),
+    .req_id            (slice_req_beat[0][133:128]),
+    .req_data          (slice_req_beat[0][127:0]),
     .rsp_valid         (slice_rsp_valid[0]),
     .rsp_ready         (slice_rsp_ready[0]),
     .rsp_data          (slice_rsp_data[0]),
@@ -399,10 +291,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[1]),
     .req_valid         (slice_req_valid[1]),
     .req_ready         (slice_req_ready[1]),
-    .req_addr          (edge_beat[1][177:138]),
-    .req_opcode        (edge_beat[1][137:134]),
-    .req_id            (edge_beat[1][133:128]),
-    .req_data          (edge_beat[1][127:0]),
+    .req_addr          (slice_req_beat[1][177:138]),
+    .req_opcode        (slice_req_beat[1][137:134]),
+    .req_id            (slice_req_beat[1][133:128]),
+    .req_data          (slice_req_beat[1][127:0]),
     .rsp_valid         (slice_rsp_valid[1]),
     .rsp_ready         (slice_rsp_ready[1]),
     .rsp_data          (slice_rsp_data[1]),
@@ -437,10 +329,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[2]),
     .req_valid         (slice_req_valid[2]),
     .req_ready         (slice_req_ready[2]),
-    .req_addr          (edge_beat[2][177:138]),
-    .req_opcode        (edge_beat[2][137:134]),
-    .req_id            (edge_beat[2][133:128]),
-    .req_data          (edge_beat[2][127:0]),
+    .req_addr          (slice_req_beat[2][177:138]),
+    .req_opcode        (slice_req_beat[2][137:134]),
+    .req_id            (slice_req_beat[2][133:128]),
+    .req_data          (slice_req_beat[2][127:0]),
     .rsp_valid         (slice_rsp_valid[2]),
     .rsp_ready         (slice_rsp_ready[2]),
     .rsp_data          (slice_rsp_data[2]),
@@ -475,10 +367,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[3]),
     .req_valid         (slice_req_valid[3]),
     .req_ready         (slice_req_ready[3]),
-    .req_addr          (edge_beat[3][177:138]),
-    .req_opcode        (edge_beat[3][137:134]),
-    .req_id            (edge_beat[3][133:128]),
-    .req_data          (edge_beat[3][127:0]),
+    .req_addr          (slice_req_beat[3][177:138]),
+    .req_opcode        (slice_req_beat[3][137:134]),
+    .req_id            (slice_req_beat[3][133:128]),
+    .req_data          (slice_req_beat[3][127:0]),
     .rsp_valid         (slice_rsp_valid[3]),
     .rsp_ready         (slice_rsp_ready[3]),
     .rsp_data          (slice_rsp_data[3]),
@@ -513,10 +405,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[4]),
     .req_valid         (slice_req_valid[4]),
     .req_ready         (slice_req_ready[4]),
-    .req_addr          (edge_beat[4][177:138]),
-    .req_opcode        (edge_beat[4][137:134]),
-    .req_id            (edge_beat[4][133:128]),
-    .req_data          (edge_beat[4][127:0]),
+    .req_addr          (slice_req_beat[4][177:138]),
+    .req_opcode        (slice_req_beat[4][137:134]),
+    .req_id            (slice_req_beat[4][133:128]),
+    .req_data          (slice_req_beat[4][127:0]),
     .rsp_valid         (slice_rsp_valid[4]),
     .rsp_ready         (slice_rsp_ready[4]),
     .rsp_data          (slice_rsp_data[4]),
@@ -551,10 +443,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[5]),
     .req_valid         (slice_req_valid[5]),
     .req_ready         (slice_req_ready[5]),
-    .req_addr          (edge_beat[5][177:138]),
-    .req_opcode        (edge_beat[5][137:134]),
-    .req_id            (edge_beat[5][133:128]),
-    .req_data          (edge_beat[5][127:0]),
+    .req_addr          (slice_req_beat[5][177:138]),
+    .req_opcode        (slice_req_beat[5][137:134]),
+    .req_id            (slice_req_beat[5][133:128]),
+    .req_data          (slice_req_beat[5][127:0]),
     .rsp_valid         (slice_rsp_valid[5]),
     .rsp_ready         (slice_rsp_ready[5]),
     .rsp_data          (slice_rsp_data[5]),
@@ -589,10 +481,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[6]),
     .req_valid         (slice_req_valid[6]),
     .req_ready         (slice_req_ready[6]),
-    .req_addr          (edge_beat[6][177:138]),
-    .req_opcode        (edge_beat[6][137:134]),
-    .req_id            (edge_beat[6][133:128]),
-    .req_data          (edge_beat[6][127:0]),
+    .req_addr          (slice_req_beat[6][177:138]),
+    .req_opcode        (slice_req_beat[6][137:134]),
+    .req_id            (slice_req_beat[6][133:128]),
+    .req_data          (slice_req_beat[6][127:0]),
     .rsp_valid         (slice_rsp_valid[6]),
     .rsp_ready         (slice_rsp_ready[6]),
     .rsp_data          (slice_rsp_data[6]),
@@ -627,10 +519,10 @@ module sumatra_l2 (
     .rst_n             (slice_rst_n[7]),
     .req_valid         (slice_req_valid[7]),
     .req_ready         (slice_req_ready[7]),
-    .req_addr          (edge_beat[7][177:138]),
-    .req_opcode        (edge_beat[7][137:134]),
-    .req_id            (edge_beat[7][133:128]),
-    .req_data          (edge_beat[7][127:0]),
+    .req_addr          (slice_req_beat[7][177:138]),
+    .req_opcode        (slice_req_beat[7][137:134]),
+    .req_id            (slice_req_beat[7][133:128]),
+    .req_data          (slice_req_beat[7][127:0]),
     .rsp_valid         (slice_rsp_valid[7]),
     .rsp_ready         (slice_rsp_ready[7]),
     .rsp_data          (slice_rsp_data[7]),
