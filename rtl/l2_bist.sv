@@ -49,7 +49,7 @@ module l2_bist (
   logic       op_write;
   logic       op_value;
   logic [7:0] op_row;
-  logic [3:0] data_check;
+  logic [4:0] data_check;
   logic [3:0] data_value;
   logic       tag_check;
   logic       tag_value;
@@ -120,7 +120,7 @@ module l2_bist (
         end
         SETTLE: begin
           settle_count <= settle_count + 3'd1;
-          if (settle_count == 3'd4) begin
+          if (settle_count == 3'd5) begin
             state <= CLEAR;
           end
         end
@@ -131,7 +131,7 @@ module l2_bist (
           end
         end
       endcase
-      if (data_check[3] && data_mismatch) begin
+      if (data_check[4] && data_mismatch) begin
         fail <= 1'b1;
       end
       if (tag_check && tag_mismatch) begin
@@ -146,19 +146,19 @@ module l2_bist (
       walk_start <= 1'b0;
     end else begin
       flush_start <= state == STOP && requests_stopped && !flush_busy;
-      walk_start <= state == SETTLE && settle_count == 3'd4;
+      walk_start <= state == SETTLE && settle_count == 3'd5;
     end
   end
 
   // The data macros see an operation one cycle after the tag macro, through the slot registers,
-  // so their compare comes two cycles after the tag compare.
+  // and their compare is registered in the pin channels, so it ends three cycles after the tag compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       op_write <= 1'b0;
       op_value <= 1'b0;
       op_row <= 8'd0;
-      data_check <= 4'd0;
+      data_check <= 5'd0;
       data_value <= 4'd0;
       tag_check <= 1'b0;
       tag_value <= 1'b0;
@@ -167,7 +167,7 @@ module l2_bist (
       op_write <= step_write;
       op_value <= step_write ? element != 3'd0 && !read_value : read_value;
       op_row <= address;
-      data_check <= {data_check[2:0], state == MARCH && !step_write};
+      data_check <= {data_check[3:0], state == MARCH && !step_write};
       data_value <= {data_value[2:0], read_value};
       tag_check <= op_valid && !op_write && op_row[7:6] == 2'd0;
       tag_value <= op_value;

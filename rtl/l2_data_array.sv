@@ -388,7 +388,14 @@ module l2_data_array #(
 
   assign wbuf_count_next = wbuf_count + {4'd0, wbuf_push} - {4'd0, slot_pop};
 
-  assign wbuf_head = wbuf_q[wbuf_rd];
+  always_comb begin
+    wbuf_head = '0;
+    for (int i = 0; i < WBD; i++) begin
+      if (wbuf_rd == 4'(i)) begin
+        wbuf_head = wbuf_q[i];
+      end
+    end
+  end
   assign wbuf_full = wbuf_count == 5'(WBD);
   assign wbuf_full_next = wbuf_count_next == 5'(WBD);
 
@@ -629,8 +636,16 @@ module l2_data_array #(
   end
 
   assign out_valid = lb_count != 5'd0;
-  assign out_data = lb_data[lb_rd];
-  assign {out_id, out_status} = lb_tag[lb_rd];
+  always_comb begin
+    out_data = '0;
+    {out_id, out_status} = '0;
+    for (int i = 0; i < LBD; i++) begin
+      if (lb_rd == 5'(i)) begin
+        out_data = lb_data[i];
+        {out_id, out_status} = lb_tag[i];
+      end
+    end
+  end
 
   // beats landed, in flight or promised
   always_ff @(posedge clk) begin
@@ -647,14 +662,16 @@ module l2_data_array #(
 
   assign lb_room = claimed_q <= 5'(LBD - 4);
 
-  // memory test compare on the pin registers
-  logic [7:0] way_mismatch;
+  // memory test compare on the pin registers, registered in each channel
+  logic [7:0] way_mismatch_q;
 
   for (genvar w = 0; w < 8; w++) begin : g_bist
-    assign way_mismatch[w] = |(pin_q[w] ^ {128{bist_expect}});
+    always_ff @(posedge clk) begin
+      way_mismatch_q[w] <= |(pin_q[w] ^ {128{bist_expect}});
+    end
   end
 
-  assign bist_mismatch = |way_mismatch;
+  assign bist_mismatch = |way_mismatch_q;
 
   assign macro_idle = seq_quiet
                     & slot_ce_q == 8'd0

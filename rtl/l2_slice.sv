@@ -119,6 +119,7 @@ module l2_slice #(
   logic [2:0]   job_credit;
 
   logic [5:0]   pred_set;
+  logic [5:0]   victim_set;
   logic [2:0]   plru_way;
   logic         touch_valid;
   logic [2:0]   touch_way;
@@ -224,6 +225,7 @@ module l2_slice #(
     .update_set   (pred_set),
     .touch_valid  (touch_valid),
     .touch_way    (touch_way),
+    .victim_set   (victim_set),
     .victim_half  (fill_half),
     .victim_way   (plru_way)
   );
@@ -275,6 +277,7 @@ module l2_slice #(
     .job_single_status (job_single_status),
     .job_credit        (job_credit),
     .pred_set          (pred_set),
+    .victim_set        (victim_set),
     .plru_way          (plru_way),
     .touch_valid       (touch_valid),
     .touch_way         (touch_way),

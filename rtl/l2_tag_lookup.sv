@@ -52,6 +52,7 @@ module l2_tag_lookup (
   output logic [2:0]   job_credit,
 
   output logic [5:0]   pred_set,
+  output logic [5:0]   victim_set,
   input  logic [2:0]   plru_way,
   output logic         touch_valid,
   output logic [2:0]   touch_way,
@@ -199,6 +200,27 @@ module l2_tag_lookup (
     assign t_bad[w] = ^tag_rd[32*w+27 -: 28];
   end
 
+  // fill victim: the lowest invalid way allowed, else the tree's choice
+  logic [7:0] free_ways;
+  logic [2:0] free_way;
+  logic [2:0] t_victim;
+  logic [2:0] d_victim;
+
+  for (genvar w = 0; w < 8; w++) begin : g_free
+    assign free_ways[w] = !tag_rd[32*w+25] & (!fill_half | w < 4);
+  end
+
+  always_comb begin
+    free_way = 3'd0;
+    for (int w = 7; w >= 0; w--) begin
+      if (free_ways[w]) begin
+        free_way = 3'(w);
+      end
+    end
+  end
+
+  assign t_victim = |free_ways ? free_way : plru_way;
+
   // decide stage registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,6 +243,7 @@ module l2_tag_lookup (
       d_pred <= t_pred;
       d_match <= t_match;
       d_bad <= t_bad;
+      d_victim <= t_victim;
     end
   end
 
@@ -236,13 +259,10 @@ module l2_tag_lookup (
   end
 
   // decision on the registered compare
-  logic [7:0]  d_valid_bits;
   logic        d_hit;
   logic [2:0]  d_hit_way;
   logic        d_in_mask;
   logic        d_error;
-  logic [7:0]  free_ways;
-  logic [2:0]  free_way;
   logic [2:0]  victim;
   logic        hit_dirty;
   logic [26:0] victim_entry;
@@ -261,29 +281,13 @@ module l2_tag_lookup (
   logic [255:0] new_row;
   logic [255:0] inject_mask;
 
-  for (genvar w = 0; w < 8; w++) begin : g_bits
-    assign d_valid_bits[w] = d_row[32*w+25];
-  end
-
   assign d_hit = |d_match;
   assign d_hit_way = {|d_match[7:4], d_match[2] | d_match[3] | d_match[6] | d_match[7],
                       d_match[1] | d_match[3] | d_match[5] | d_match[7]};
   assign d_in_mask = |(d_match & d_mask);
   assign d_error = |d_bad;
 
-  // fill victim: the lowest invalid way allowed, else the tree's choice
-  assign free_ways = ~d_valid_bits & (fill_half ? 8'h0f : 8'hff);
-
-  always_comb begin
-    free_way = 3'd0;
-    for (int w = 7; w >= 0; w--) begin
-      if (free_ways[w]) begin
-        free_way = 3'(w);
-      end
-    end
-  end
-
-  assign victim = |free_ways ? free_way : plru_way;
+  assign victim = d_victim;
   assign hit_dirty = d_row[32*d_hit_way+26];
   assign victim_entry = d_row[32*victim +: 27];
   assign flush_entry = d_row[32*d_way +: 27];
@@ -298,6 +302,7 @@ module l2_tag_lookup (
   assign op_known = op_read | op_write | op_fill | op_evict | op_invalidate;
 
   assign pred_set = d_set;
+  assign victim_set = t_set;
   assign job_set = d_set;
   assign job_id = d_id;
   assign d_read = d_valid & op_read;

@@ -9,6 +9,8 @@ module l2_way_pred (
   input  logic [5:0] update_set,
   input  logic       touch_valid,
   input  logic [2:0] touch_way,
+
+  input  logic [5:0] victim_set,
   input  logic       victim_half,
   output logic [2:0] victim_way
 );
@@ -24,6 +26,7 @@ module l2_way_pred (
   logic [6:0] new_plru;
   logic [7:0] touch_onehot;
   logic [7:0] mru_onehot;
+  logic [6:0] victim_plru;
   logic       victim_right;
   logic       victim_middle;
   logic       victim_low;
@@ -61,10 +64,12 @@ module l2_way_pred (
     new_plru[3 + touch_way[2:1]] = ~touch_way[0];
   end
 
-  // victim walk, held in the lower half in half capacity
-  assign victim_right = cur_plru[0] & ~victim_half;
-  assign victim_middle = victim_right ? cur_plru[2] : cur_plru[1];
-  assign victim_low = cur_plru[3 + {victim_right, victim_middle}];
+  // victim walk for the tag stage, held in the lower half in half capacity;
+  // an update of the same set in the decide stage is forwarded
+  assign victim_plru = touch_valid && update_set == victim_set ? new_plru : set_plru[victim_set];
+  assign victim_right = victim_plru[0] & ~victim_half;
+  assign victim_middle = victim_right ? victim_plru[2] : victim_plru[1];
+  assign victim_low = victim_plru[3 + {victim_right, victim_middle}];
   assign victim_way = {victim_right, victim_middle, victim_low};
 
   // per-set storage
