@@ -17,7 +17,6 @@ module l2_capacity (
 
   input  logic        bist_hold,
   input  logic        bist_flush_start,
-  input  logic        pipe_empty,
 
   output logic        flush_valid,
   output logic [5:0]  flush_set,
@@ -58,7 +57,7 @@ module l2_capacity (
     end
   end
 
-  // measurement window
+  // measurement window, idle while a walk runs
   logic [15:0] window_size;
   logic [15:0] window_accesses;
   logic [15:0] window_hits_upper;
@@ -68,44 +67,28 @@ module l2_capacity (
   logic [15:0] full_misses;
   logic [7:0]  windows_held;
   logic [7:0]  held_total;
+  logic        counting;
   logic        window_end;
-
-  assign window_size = ctl_window == 16'd0 ? 16'd1 : ctl_window;
-  assign window_end = ev_access && window_accesses + 16'd1 >= window_size;
-  assign hits_upper_total = window_hits_upper + {15'd0, ev_hit_upper};
-  assign misses_total = window_misses + {15'd0, ev_miss};
-  assign held_total = windows_held == 8'hff ? 8'hff : windows_held + 8'd1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_accesses <= 16'd0;
-      window_hits_upper <= 16'd0;
-      window_misses <= 16'd0;
-    end else if (window_end) begin
-      window_accesses <= 16'd0;
-      window_hits_upper <= 16'd0;
-      window_misses <= 16'd0;
-    end else begin
-      window_accesses <= window_accesses + {15'd0, ev_access};
-      window_hits_upper <= hits_upper_total;
-      window_misses <= misses_total;
-    end
-  end
-
-  // capacity decision
-  logic auto_mode;
-  logic shrinking;
-  logic walk_active;
-  logic walk_all;
-  logic walk_finish;
-  logic [8:0] walk_count;
-  logic shrink_go;
-  logic grow_go;
-  logic walk_last;
+  logic        auto_mode;
+  logic        auto_mode_q;
+  logic        shrinking;
+  logic        walk_active;
+  logic        walk_all;
+  logic        walk_last;
+  logic [8:0]  walk_count;
+  logic        shrink_go;
+  logic        grow_go;
+  logic        restart;
 
   assign auto_mode = ctl_capacity_mode == 2'd0 || ctl_capacity_mode == 2'd3;
+  assign counting = !walk_active;
+  assign window_size = ctl_window == 16'd0 ? 16'd1 : ctl_window;
+  assign window_end = counting && ev_access && window_accesses + 16'd1 >= window_size;
+  assign hits_upper_total = window_hits_upper + {15'd0, counting && ev_hit_upper && window_hits_upper != 16'hffff};
+  assign misses_total = window_misses + {15'd0, counting && ev_miss && window_misses != 16'hffff};
+  assign held_total = windows_held == 8'hff ? 8'hff : windows_held + 8'd1;
 
-  assign shrink_go = !half && !shrinking && !bist_hold && !walk_active && !walk_finish
+  assign shrink_go = !half && !shrinking && !bist_hold && !walk_active
                    && (ctl_capacity_mode == 2'd2
                        || (auto_mode && window_end && held_total >= ctl_hold_windows
                            && hits_upper_total < ctl_shrink_hits));
@@ -114,14 +97,38 @@ module l2_capacity (
   // miss figure is measured again before the next shrink.
   assign grow_go = half && !bist_hold
                  && (ctl_capacity_mode == 2'd1
-                     || (auto_mode && window_end && held_total >= ctl_hold_windows
-                         && ({1'b0, misses_total} > {1'b0, full_misses} + {1'b0, ctl_grow_margin}
+                     || (auto_mode && window_end
+                         && ((held_total >= ctl_hold_windows
+                              && {1'b0, misses_total} > {1'b0, full_misses} + {1'b0, ctl_grow_margin})
                              || (ctl_retry_windows != 8'd0 && held_total >= ctl_retry_windows))));
+
+  // the window restarts on a change of capacity and on a return to automatic mode
+  assign restart = shrink_go || grow_go || (auto_mode && !auto_mode_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      auto_mode_q <= 1'b1;
+      window_accesses <= 16'd0;
+      window_hits_upper <= 16'd0;
+      window_misses <= 16'd0;
+    end else begin
+      auto_mode_q <= auto_mode;
+      if (restart || window_end) begin
+        window_accesses <= 16'd0;
+        window_hits_upper <= 16'd0;
+        window_misses <= 16'd0;
+      end else if (counting) begin
+        window_accesses <= window_accesses + {15'd0, ev_access};
+        window_hits_upper <= hits_upper_total;
+        window_misses <= misses_total;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_misses <= 16'd0;
-    end else if (window_end && !half) begin
+    end else if (window_end && !half && !shrinking) begin
       full_misses <= misses_total;
     end
   end
@@ -144,7 +151,6 @@ module l2_capacity (
       walk_active <= 1'b0;
       walk_all <= 1'b0;
       walk_count <= 9'd0;
-      walk_finish <= 1'b0;
     end else if (bist_flush_start) begin
       walk_active <= 1'b1;
       walk_all <= 1'b1;
@@ -155,20 +161,16 @@ module l2_capacity (
       walk_count <= 9'd0;
     end else if (walk_active && flush_taken) begin
       walk_count <= walk_count + 9'd1;
-      if (walk_last) begin
-        walk_active <= 1'b0;
-        walk_finish <= 1'b1;
-      end
-    end else if (walk_finish && pipe_empty) begin
-      walk_finish <= 1'b0;
+      walk_active <= !walk_last;
     end
   end
 
   assign flush_valid = walk_active;
   assign flush_set = walk_count[5:0];
   assign flush_way = walk_all ? walk_count[8:6] : {1'b1, walk_count[7:6]};
-  assign flush_busy = walk_active | walk_finish;
+  assign flush_busy = walk_active;
 
+  // ways 4 to 7 are off once the last flush operation has been placed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half <= 1'b0;
@@ -177,7 +179,7 @@ module l2_capacity (
       half <= 1'b0;
     end else if (shrink_go) begin
       shrinking <= 1'b1;
-    end else if (shrinking && walk_finish && pipe_empty) begin
+    end else if (shrinking && !walk_active) begin
       shrinking <= 1'b0;
       half <= 1'b1;
     end

@@ -392,7 +392,6 @@ module l2_slice #(
     .ev_parity         (ev_parity),
     .bist_hold         (bist_hold),
     .bist_flush_start  (bist_flush_start),
-    .pipe_empty        (pipe_empty),
     .flush_valid       (flush_valid),
     .flush_set         (flush_set),
     .flush_way         (flush_way),
