@@ -1,4 +1,7 @@
-module l2_way_pred (
+module l2_way_pred #(
+  parameter int ADD_AFTER = 1,
+  parameter int DROP_AFTER = 1
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -15,40 +18,64 @@ module l2_way_pred (
   output logic [2:0] victim_way
 );
 
+  localparam int AW = $clog2(ADD_AFTER + 1);
+  localparam int DW = $clog2(DROP_AFTER + 1);
+
   logic [63:0][2:0] set_mru;
   logic [63:0][7:0] set_awake;
   logic [63:0][6:0] set_plru;
 
-  logic [2:0] cur_mru;
-  logic [6:0] cur_plru;
-  logic [2:0] new_mru;
-  logic [7:0] new_awake;
-  logic [6:0] new_plru;
-  logic [7:0] touch_onehot;
-  logic [7:0] mru_onehot;
-  logic [6:0] victim_plru;
-  logic       victim_right;
-  logic       victim_middle;
-  logic       victim_low;
+  logic [2:0]    cur_mru;
+  logic [7:0]    cur_awake;
+  logic [6:0]    cur_plru;
+  logic [2:0]    cur_previous;
+  logic [AW-1:0] cur_changes;
+  logic [DW-1:0] cur_run;
+  logic [2:0]    new_mru;
+  logic [7:0]    new_awake;
+  logic [6:0]    new_plru;
+  logic [AW-1:0] new_changes;
+  logic [7:0]    touch_onehot;
+  logic [7:0]    mru_onehot;
+  logic [6:0]    victim_plru;
+  logic          victim_right;
+  logic          victim_middle;
+  logic          victim_low;
 
   // lookup at issue
   assign lookup_awake = set_awake[lookup_set];
 
   // state of the set in the decide stage
   assign cur_mru = set_mru[update_set];
+  assign cur_awake = set_awake[update_set];
   assign cur_plru = set_plru[update_set];
 
   assign touch_onehot = 8'b1 << touch_way;
   assign mru_onehot = 8'b1 << cur_mru;
 
-  // The way that stops being MRU stays awake, so a set that alternates between two ways
-  // is predicted on both. A hit on the MRU way puts the mask back to that way alone.
+  // A change of MRU way keeps the old way awake once the set has changed ADD_AFTER times
+  // in a row between the same two ways, and DROP_AFTER uses of the MRU way in a row put
+  // the mask back to that way alone. With both at 1 no count is kept.
   always_comb begin
     new_mru = touch_way;
+    new_changes = cur_changes;
+    new_awake = cur_awake;
     if (touch_way == cur_mru) begin
-      new_awake = mru_onehot;
+      if (DROP_AFTER == 1 || int'(cur_run) + 1 >= DROP_AFTER) begin
+        new_awake = mru_onehot;
+        new_changes = '0;
+      end
     end else begin
-      new_awake = touch_onehot | mru_onehot;
+      if (touch_way != cur_previous) begin
+        new_changes = AW'(1);
+      end else if (int'(cur_changes) < ADD_AFTER) begin
+        new_changes = cur_changes + 1'b1;
+      end
+      if (ADD_AFTER == 1 || int'(new_changes) >= ADD_AFTER) begin
+        new_awake = touch_onehot | mru_onehot;
+      end else begin
+        new_awake = touch_onehot;
+      end
     end
   end
 
@@ -104,6 +131,80 @@ module l2_way_pred (
     assign set_mru[s] = mru_q;
     assign set_awake[s] = awake_q;
     assign set_plru[s] = plru_q;
+  end
+
+  // counts of the rule, kept only for thresholds above 1
+  if (ADD_AFTER > 1) begin : g_changes
+    logic [63:0][2:0]    set_previous;
+    logic [63:0][AW-1:0] set_changes;
+    logic [2:0]          new_previous;
+
+    assign new_previous = touch_way == cur_mru ? cur_previous : cur_mru;
+
+    for (genvar s = 0; s < 64; s++) begin : g_set
+      logic          set_clk;
+      logic [2:0]    previous_q;
+      logic [AW-1:0] changes_q;
+
+      l2_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((touch_valid && update_set == 6'(s)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (set_clk)
+      );
+
+      always_ff @(posedge set_clk) begin
+        if (!rst_n) begin
+          previous_q <= 3'd0;
+          changes_q <= '0;
+        end else begin
+          previous_q <= new_previous;
+          changes_q <= new_changes;
+        end
+      end
+
+      assign set_previous[s] = previous_q;
+      assign set_changes[s] = changes_q;
+    end
+
+    assign cur_previous = set_previous[update_set];
+    assign cur_changes = set_changes[update_set];
+  end else begin : g_no_changes
+    assign cur_previous = 3'd0;
+    assign cur_changes = '0;
+  end
+
+  if (DROP_AFTER > 1) begin : g_run
+    logic [63:0][DW-1:0] set_run;
+    logic [DW-1:0]       new_run;
+
+    assign new_run = touch_way != cur_mru || new_awake == mru_onehot ? '0 : cur_run + 1'b1;
+
+    for (genvar s = 0; s < 64; s++) begin : g_set
+      logic          set_clk;
+      logic [DW-1:0] run_q;
+
+      l2_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((touch_valid && update_set == 6'(s)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (set_clk)
+      );
+
+      always_ff @(posedge set_clk) begin
+        if (!rst_n) begin
+          run_q <= '0;
+        end else begin
+          run_q <= new_run;
+        end
+      end
+
+      assign set_run[s] = run_q;
+    end
+
+    assign cur_run = set_run[update_set];
+  end else begin : g_no_run
+    assign cur_run = '0;
   end
 
 endmodule
