@@ -27,7 +27,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
   $(wildcard tools/hooks/sumatra_l2_floorplan.tcl)
 TOP_PLACE_INPUTS := $(TOP)/stamps/floorplan constraints/sumatra_l2.func.sdc \
   $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl place.tcl) \
-  $(wildcard tools/hooks/sumatra_l2_place.tcl)
+  $(wildcard tools/hooks/sumatra_l2_place.tcl tools/hooks/sumatra_l2_place_report.tcl)
 
 # each stamp waits for the stage before it, then records the content of its inputs
 $(TOP)/stamps/floorplan: FORCE $(TOP_NETLIST)

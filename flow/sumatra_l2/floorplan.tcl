@@ -5,6 +5,8 @@ source flow/sumatra_l2/setup.tcl
 read_verilog $::env(TOP_NETLIST)
 link_design sumatra_l2
 
+if {[file exists tools/hooks/sumatra_l2_floorplan.tcl]} { source tools/hooks/sumatra_l2_floorplan.tcl }
+
 # die, rows and slice places from the block placement
 read_def -floorplan_initialize $build/floorplan/blocks.def
 source $platform/openRoad/make_tracks.tcl

@@ -18,9 +18,15 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# supplies of the cells added since the floorplan
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # timing at the slow corner with the derates and uncertainty of the constraints
 file mkdir $build/reports
@@ -33,6 +39,8 @@ report_tns -digits 1 >> $build/reports/place_summary.rpt
 report_design_area >> $build/reports/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/place_summary.rpt
 puts [exec cat $build/reports/place_summary.rpt]
+
+if {[file exists tools/hooks/sumatra_l2_place_report.tcl]} { source tools/hooks/sumatra_l2_place_report.tcl }
 
 write_db $build/place/placed.odb
 write_def $build/place/placed.def

@@ -77,12 +77,12 @@ design.evalTclString(
     f" {(die_width - margin_x) / dbu} {(die_height - margin_y) / dbu}}}"
 )
 
-# two columns of four, slice 0 at the south-west corner, numbers rising northward
-# The router's crossing registers sit in the centre channel, so the column of each slice follows
-# the number that the top's request and response paths give it.
+# two columns of four: slices 0 to 3 west, rising northward, and 4 to 7 east, falling southward
+# The top's crossing registers make slices 0 to 3 the west column. The scan chains run through the
+# slices in number order, so the east column counts down to end beside the south pins.
 for number, inst in enumerate(slices):
     column = number // 4
-    row = number % 4
+    row = number % 4 if column == 0 else 3 - number % 4
     inst.setOrient("R0")
     inst.setLocation(west_band + column * pitch_x, south_band + row * pitch_y)
     inst.setPlacementStatus("FIRM")
