@@ -69,6 +69,7 @@ module l2_apb_regs (
 
   typedef enum logic [1:0] {
     CORE_IDLE,
+    CORE_SELECT,
     CORE_APPLY,
     CORE_ACK
   } core_state_t;
@@ -137,6 +138,9 @@ module l2_apb_regs (
   logic           sts_ack_q;
   logic           status_index_clk;
   logic [5:0]     status_index;
+  logic           status_select_clk;
+  logic [32:0]    status_select;
+  logic [32:0]    status_decode;
   logic           snapshot_clk;
   logic [31:0]    snapshot;
   logic [31:0]    status_word;
@@ -494,16 +498,35 @@ module l2_apb_regs (
     status_index <= sts_index;
   end
 
+  // the word select is decoded into its own register, so the snapshot takes the status buses through
+  // an and-or only
   always_comb begin
+    status_decode = '0;
     if (!status_index[5]) begin
-      status_word = {sts_busy, sts_bist_fail, sts_bist_done, sts_half};
+      status_decode[32] = 1'b1;
     end else begin
-      case (status_index[1:0])
-        2'd0:    status_word = sts_access_count[status_index[4:2]];
-        2'd1:    status_word = sts_hit_count[status_index[4:2]];
-        2'd2:    status_word = sts_miss_count[status_index[4:2]];
-        default: status_word = {16'd0, sts_parity_errors[status_index[4:2]]};
-      endcase
+      status_decode[{1'b0, status_index[4:0]}] = 1'b1;
+    end
+  end
+
+  l2_clock_gate u_status_select_gate (
+    .clk         (clk),
+    .enable      (status_state == CORE_SELECT),
+    .test_enable (scan_en),
+    .gated_clk   (status_select_clk)
+  );
+
+  always_ff @(posedge status_select_clk) begin
+    status_select <= status_decode;
+  end
+
+  always_comb begin
+    status_word = {sts_busy, sts_bist_fail, sts_bist_done, sts_half} & {32{status_select[32]}};
+    for (int s = 0; s < 8; s++) begin
+      status_word = status_word | (sts_access_count[s] & {32{status_select[4 * s]}});
+      status_word = status_word | (sts_hit_count[s] & {32{status_select[4 * s + 1]}});
+      status_word = status_word | (sts_miss_count[s] & {32{status_select[4 * s + 2]}});
+      status_word = status_word | ({16'd0, sts_parity_errors[s]} & {32{status_select[4 * s + 3]}});
     end
   end
 
@@ -526,8 +549,11 @@ module l2_apb_regs (
       case (status_state)
         CORE_IDLE: begin
           if (sts_req_sync) begin
-            status_state <= CORE_APPLY;
+            status_state <= CORE_SELECT;
           end
+        end
+        CORE_SELECT: begin
+          status_state <= CORE_APPLY;
         end
         CORE_APPLY: begin
           status_state <= CORE_ACK;

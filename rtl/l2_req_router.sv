@@ -59,8 +59,7 @@ module l2_req_router #(
 
   // port register
   l2_pipe_stage #(
-    .WIDTH   (178),
-    .IN_PORT (1'b1)
+    .WIDTH (178)
   ) u_port_stage (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -19,8 +19,10 @@ module l2_return_queue #(
   input  logic [1:0]   rsp_status,
 
   output logic         out_valid,
+  output logic         out_valid_next,
   input  logic         out_ready,
-  output logic [136:0] out_beat
+  output logic [135:0] out_beat,
+  output logic         out_last
 );
 
   localparam int         ENTRIES       = 6;
@@ -55,6 +57,8 @@ module l2_return_queue #(
 
   logic [2:0]              write_index;
   logic [2:0]              read_index;
+  logic [ENTRIES-1:0]      last_select;
+  logic [ENTRIES-1:0]      entry_last;
   logic [2:0]              count;
   logic [2:0]              count_next;
   logic                    ready_q;
@@ -158,6 +162,7 @@ module l2_return_queue #(
     if (!rst_n) begin
       write_index <= 3'd0;
       read_index  <= 3'd0;
+      last_select <= ENTRIES'(1);
       count       <= 3'd0;
       ready_q     <= 1'b0;
       valid_q     <= 1'b0;
@@ -166,7 +171,8 @@ module l2_return_queue #(
         write_index <= (write_index == 3'(ENTRIES - 1)) ? 3'd0 : write_index + 3'd1;
       end
       if (out_fire) begin
-        read_index <= (read_index == 3'(ENTRIES - 1)) ? 3'd0 : read_index + 3'd1;
+        read_index  <= (read_index == 3'(ENTRIES - 1)) ? 3'd0 : read_index + 3'd1;
+        last_select <= {last_select[ENTRIES-2:0], last_select[ENTRIES-1]};
       end
       count   <= count_next;
       ready_q <= count_next != 3'(ENTRIES);
@@ -189,10 +195,15 @@ module l2_return_queue #(
       entry_q <= {last_beat, in_status, in_id, in_data};
     end
 
-    assign entry[i] = entry_q;
+    assign entry[i]      = entry_q;
+    assign entry_last[i] = entry_q[136];
   end
 
-  assign out_valid = valid_q;
-  assign out_beat  = entry[read_index];
+  assign out_valid      = valid_q;
+  assign out_valid_next = count_next != 3'd0;
+  assign out_beat  = entry[read_index][135:0];
+
+  // the last-beat flag of the head has its own one-hot pointer, off the wide read select
+  assign out_last = |(last_select & entry_last);
 
 endmodule

@@ -59,8 +59,10 @@ module sumatra_l2 (
   logic [7:0][1:0]      slice_rsp_status;
 
   logic [7:0]           queue_valid;
+  logic [7:0]           queue_valid_next;
   logic [7:0]           queue_pop;
-  logic [7:0][136:0]    queue_beat;
+  logic [7:0][135:0]    queue_beat;
+  logic [7:0]           queue_last;
   logic                 arbiter_rsp_valid;
 
   logic [7:0]           slice_clk;
@@ -144,38 +146,42 @@ module sumatra_l2 (
     l2_return_queue #(
       .CROSSING (s < 4)
     ) u_return_queue (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .expect_push   (expect_push[s]),
-      .expect_kind   (expect_kind),
-      .expect_pop    (expect_pop[s]),
-      .response_done (response_done[s]),
-      .slice_enable  (response_enable[s]),
-      .rsp_valid     (slice_rsp_valid[s]),
-      .rsp_ready     (slice_rsp_ready[s]),
-      .rsp_data      (slice_rsp_data[s]),
-      .rsp_id        (slice_rsp_id[s]),
-      .rsp_status    (slice_rsp_status[s]),
-      .out_valid     (queue_valid[s]),
-      .out_ready     (queue_pop[s]),
-      .out_beat      (queue_beat[s])
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .expect_push    (expect_push[s]),
+      .expect_kind    (expect_kind),
+      .expect_pop     (expect_pop[s]),
+      .response_done  (response_done[s]),
+      .slice_enable   (response_enable[s]),
+      .rsp_valid      (slice_rsp_valid[s]),
+      .rsp_ready      (slice_rsp_ready[s]),
+      .rsp_data       (slice_rsp_data[s]),
+      .rsp_id         (slice_rsp_id[s]),
+      .rsp_status     (slice_rsp_status[s]),
+      .out_valid      (queue_valid[s]),
+      .out_valid_next (queue_valid_next[s]),
+      .out_ready      (queue_pop[s]),
+      .out_beat       (queue_beat[s]),
+      .out_last       (queue_last[s])
     );
   end
 
   // response path
   l2_rsp_arbiter u_arbiter (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .queue_valid (queue_valid),
-    .queue_pop   (queue_pop),
-    .queue_beat  (queue_beat),
-    .rsp_valid   (arbiter_rsp_valid),
-    .rsp_ready   (rsp_ready),
-    .rsp_data    (rsp_data),
-    .rsp_id      (rsp_id),
-    .rsp_status  (rsp_status)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .queue_valid      (queue_valid),
+    .queue_valid_next (queue_valid_next),
+    .queue_pop        (queue_pop),
+    .queue_beat       (queue_beat),
+    .queue_last       (queue_last),
+    .rsp_valid        (arbiter_rsp_valid),
+    .rsp_ready        (rsp_ready),
+    .rsp_data         (rsp_data),
+    .rsp_id           (rsp_id),
+    .rsp_status       (rsp_status)
   );
 
   assign rsp_valid = arbiter_rsp_valid && core_rst_n;
