@@ -1,11 +1,12 @@
 # floorplan
 set channel_max 12.0
 set west_band 15.0
-set east_band 25.0
+set east_band 40.0
 set south_band 20.0
 set tap_distance 25
 set row_halo_x 0.54
 set row_halo_y 0.27
+set channel_density 20
 
 # power grid
 set bump_pitch 50.0

@@ -12,7 +12,23 @@ set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 if {[file exists tools/hooks/sumatra_l2_place.tcl]} { source tools/hooks/sumatra_l2_place.tcl }
 
 # placement around the fixed slices
+# The row channels and the north channel carry the crossing buses, so the global placement may
+# fill only a small share of them. The centre channel stays open for the crossing registers.
+# The blockages go again before legalization, which would take them as hard.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set above [expr {[$box yMax] + round($channel_max * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $above]
+  $blockage setMaxDensity $channel_density
+  $blockage setSoft
+  lappend blockages $blockage
+}
 global_placement -timing_driven -density $place_density
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
 # port buffers and electrical repair
 estimate_parasitics -placement
