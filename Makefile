@@ -1,0 +1,42 @@
+# Sumatra-L2 build: benches, model checking, synthesis, layout, views and sign-off
+
+SHELL       := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD       := build
+LEVELS      := l2_slice sumatra_l2
+
+include tools/tools.mk
+-include tools/synth.mk
+-include tools/sim.mk
+-include tools/equiv.mk
+-include flow/slice.mk
+-include flow/top.mk
+
+.PHONY: help model bench test signoff signoff-early ci clean
+
+help:
+	@echo "targets: model bench test synth place signoff signoff-early ci"
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# reference model tests
+test:
+	python3 -m pytest -q model
+
+# sign-off of every level, slice first
+signoff:
+	signoff run signoff/l2_slice.toml
+	signoff run signoff/sumatra_l2.toml
+
+signoff-early: $(BUILD)/l2_slice/place/placed.def
+	signoff run signoff/l2_slice.toml --early $(BUILD)/l2_slice/place/placed.def
+	signoff run signoff/sumatra_l2.toml --early $(BUILD)/sumatra_l2/place/placed.def
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,29 @@
+include = "signoff/l2_slice.limits.toml"
+design = "designs/l2_slice.json"
+
+[files]
+synth = "build/l2_slice/synth/synth.v"
+def = "build/l2_slice/final/final.def"
+gds = "build/l2_slice/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2_slice.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/l2_slice.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after the first global placement"
