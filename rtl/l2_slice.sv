@@ -1,5 +1,5 @@
 module l2_slice #(
-  parameter int LINE_BUFFERS = 2
+  parameter int LINE_BUFFERS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
