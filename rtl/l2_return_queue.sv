@@ -55,8 +55,8 @@ module l2_return_queue #(
   logic [2:0]              beats_after;
   logic                    last_beat;
 
-  logic [2:0]              write_index;
-  logic [2:0]              read_index;
+  logic [ENTRIES-1:0]      write_select;
+  logic [ENTRIES-1:0]      read_select;
   logic [ENTRIES-1:0]      last_select;
   logic [ENTRIES-1:0]      entry_last;
   logic [2:0]              count;
@@ -65,6 +65,7 @@ module l2_return_queue #(
   logic                    valid_q;
   logic                    out_fire;
   logic [136:0]            entry [ENTRIES];
+  logic [135:0]            head;
 
   // a beat leaves the slice only in a cycle in which its clock runs
   assign slice_valid = rsp_valid && slice_enable;
@@ -160,18 +161,18 @@ module l2_return_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 3'd0;
-      read_index  <= 3'd0;
-      last_select <= ENTRIES'(1);
-      count       <= 3'd0;
-      ready_q     <= 1'b0;
-      valid_q     <= 1'b0;
+      write_select <= ENTRIES'(1);
+      read_select  <= ENTRIES'(1);
+      last_select  <= ENTRIES'(1);
+      count        <= 3'd0;
+      ready_q      <= 1'b0;
+      valid_q      <= 1'b0;
     end else begin
       if (in_fire) begin
-        write_index <= (write_index == 3'(ENTRIES - 1)) ? 3'd0 : write_index + 3'd1;
+        write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
       end
       if (out_fire) begin
-        read_index  <= (read_index == 3'(ENTRIES - 1)) ? 3'd0 : read_index + 3'd1;
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
         last_select <= {last_select[ENTRIES-2:0], last_select[ENTRIES-1]};
       end
       count   <= count_next;
@@ -186,7 +187,7 @@ module l2_return_queue #(
 
     l2_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (in_fire && write_index == 3'(i)),
+      .enable      (in_fire && write_select[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -199,11 +200,17 @@ module l2_return_queue #(
     assign entry_last[i] = entry_q[136];
   end
 
+  // head of the queue; the last-beat flag has a pointer of its own, off the wide read select
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head = head | (entry[i][135:0] & {136{read_select[i]}});
+    end
+  end
+
   assign out_valid      = valid_q;
   assign out_valid_next = count_next != 3'd0;
-  assign out_beat  = entry[read_index][135:0];
-
-  // the last-beat flag of the head has its own one-hot pointer, off the wide read select
-  assign out_last = |(last_select & entry_last);
+  assign out_beat       = head;
+  assign out_last       = |(last_select & entry_last);
 
 endmodule

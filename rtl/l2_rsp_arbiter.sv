@@ -20,6 +20,7 @@ module l2_rsp_arbiter (
   logic         locked_next;
   logic [7:0]   grant;
   logic [7:0]   grant_next;
+  logic [7:0]   beat_select;
   logic [7:0]   last_grant;
   logic [7:0]   last_grant_next;
   logic [7:0]   after_last;
@@ -45,7 +46,7 @@ module l2_rsp_arbiter (
   always_comb begin
     grant_beat = '0;
     for (int i = 0; i < 8; i++) begin
-      grant_beat = grant_beat | (queue_beat[i] & {136{grant[i]}});
+      grant_beat = grant_beat | (queue_beat[i] & {136{beat_select[i]}});
     end
   end
 
@@ -77,15 +78,18 @@ module l2_rsp_arbiter (
     end
   end
 
+  // beat_select is a copy of the grant that drives only the wide beat select
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      locked     <= 1'b0;
-      grant      <= 8'd0;
-      last_grant <= 8'h80;
+      locked      <= 1'b0;
+      grant       <= 8'd0;
+      beat_select <= 8'd0;
+      last_grant  <= 8'h80;
     end else begin
-      locked     <= locked_next;
-      grant      <= grant_next;
-      last_grant <= last_grant_next;
+      locked      <= locked_next;
+      grant       <= grant_next;
+      beat_select <= grant_next;
+      last_grant  <= last_grant_next;
     end
   end
 
