@@ -8,7 +8,7 @@ TOP_FLOW := flow/sumatra_l2
 # the top's netlist, and the slice's abstract and slow-corner view from the slice flow
 TOP_NETLIST ?= $(TOP)/synth/synth.v
 SLICE_LEF ?= $(BUILD)/l2_slice/views/l2_slice.lef
-SLICE_LIB ?= $(wildcard $(BUILD)/l2_slice/views/l2_slice_slow.lib)
+SLICE_LIB ?= $(wildcard $(BUILD)/l2_slice/views/l2_slice_ss.lib)
 
 refresh_stamp ?= mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
   { if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi; }
@@ -23,10 +23,10 @@ top-bumps: signoff/sumatra_l2.bumps.toml
 top-picture: $(TOP)/reports/placed.png
 
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
-  $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl place_blocks.py floorplan.tcl pdn.tcl channels.tcl) \
+  $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl scan.tcl place_blocks.py floorplan.tcl pdn.tcl channels.tcl) \
   $(wildcard tools/hooks/sumatra_l2_floorplan.tcl)
 TOP_PLACE_INPUTS := $(TOP)/stamps/floorplan constraints/sumatra_l2.func.sdc \
-  $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl place.tcl) \
+  $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl scan.tcl place.tcl) \
   $(wildcard tools/hooks/sumatra_l2_place.tcl tools/hooks/sumatra_l2_place_report.tcl)
 
 # each stamp waits for the stage before it, then records the content of its inputs

@@ -1,6 +1,7 @@
 set build $::env(BUILD_DIR)
 source flow/sumatra_l2/config.tcl
 source flow/sumatra_l2/setup.tcl
+source flow/sumatra_l2/scan.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design sumatra_l2
@@ -22,6 +23,9 @@ foreach inst $slices {
     error "[$inst getName] is not placed FIRM at R0"
   }
 }
+
+# scan flops in place of the plain ones, stitched after the first placement
+swap_scan_flops
 
 # taps
 # The centre channel's rows are under 12 um long, so each row piece ends in a tap at both ends.

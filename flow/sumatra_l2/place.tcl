@@ -1,6 +1,7 @@
 set build $::env(BUILD_DIR)
 source flow/sumatra_l2/config.tcl
 source flow/sumatra_l2/setup.tcl
+source flow/sumatra_l2/scan.tcl
 
 read_db $build/floorplan/floorplan.odb
 read_sdc constraints/sumatra_l2.func.sdc
@@ -28,6 +29,10 @@ foreach inst [$block getInsts] {
   lappend blockages $blockage
 }
 global_placement -timing_driven -density $place_density
+
+# chains by location, then placement again with them
+stitch_scan_chains
+global_placement -timing_driven -incremental -density $place_density
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
 # port buffers and electrical repair
