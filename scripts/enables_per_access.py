@@ -1,0 +1,134 @@
+#!/usr/bin/python3
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import vcd
+
+LIMIT = 1.25
+MULTI_BEAT = {1, 2}
+
+
+def find_parts(header):
+    macros = []
+    slices = []
+    for scope, signals in header.scopes.items():
+        if {"clk", "ce_in", "addr_in"} <= signals.keys() and signals["addr_in"][1] == 8:
+            macros.append(scope)
+        if {"clk", "req_valid", "req_ready", "req_opcode"} <= signals.keys():
+            slices.append(scope)
+
+    # a slice is the innermost request port above a data macro; a probe scope counts for its parent
+    owner = {}
+    for macro in macros:
+        above = [scope for scope in slices if macro.startswith(parent(scope) + ".")]
+        if not above:
+            raise ValueError(f"data macro {macro} lies under no slice port")
+        owner[macro] = max(above, key=len)
+    return sorted(set(owner.values())), owner
+
+
+def parent(scope):
+    return scope.rsplit(".", 1)[0] if "." in scope else scope
+
+
+def scalar(value):
+    return value[-1] if value else "x"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="data-macro enables at beat 0 per accepted request")
+    parser.add_argument("vcd")
+    parser.add_argument("--limit", type=float, default=LIMIT)
+    args = parser.parse_args()
+
+    with open(args.vcd) as stream:
+        try:
+            header = vcd.read_header(stream)
+            slices, owner = find_parts(header)
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 1
+        if not owner:
+            print("FAIL: no 256x128 data macro with clk, ce_in and addr_in in the dump")
+            return 1
+
+        # every signal of interest by its code; one code may serve several scopes
+        watched = {}
+        clocks = {}
+        for scope in slices:
+            signals = header.scopes[scope]
+            clocks.setdefault(signals["clk"][0], []).append(("slice", scope))
+            for name in ("req_valid", "req_ready", "req_opcode"):
+                watched[signals[name][0]] = "x"
+        for macro in owner:
+            signals = header.scopes[macro]
+            clocks.setdefault(signals["clk"][0], []).append(("macro", macro))
+            for name in ("ce_in", "addr_in"):
+                watched[signals[name][0]] = "x"
+        values = dict(watched)
+        for code in clocks:
+            values[code] = "x"
+
+        enables = {scope: 0 for scope in slices}
+        unknown = {scope: 0 for scope in slices}
+        accesses = {scope: 0 for scope in slices}
+        beats = {scope: 0 for scope in slices}
+        macros_of = {scope: [macro for macro in owner if owner[macro] == scope] for scope in slices}
+        try:
+            for time, step in vcd.changes(stream):
+                rising = [code for code, value in step if code in clocks and values[code] == "0" and scalar(value) == "1"]
+
+                # values before the edge are the ones that the flops see
+                for code in rising:
+                    for kind, scope in clocks[code]:
+                        signals = header.scopes[scope]
+                        if kind == "slice":
+                            valid = scalar(values[signals["req_valid"][0]])
+                            ready = scalar(values[signals["req_ready"][0]])
+                            if valid == "1" and ready == "1":
+                                opcode = values[signals["req_opcode"][0]]
+                                multi = all(bit in "01" for bit in opcode) and int(opcode, 2) in MULTI_BEAT
+                                if not multi or beats[scope] == 0:
+                                    accesses[scope] += 1
+                                beats[scope] = (beats[scope] + 1) % 4 if multi else 0
+                        else:
+                            enable = scalar(values[signals["ce_in"][0]])
+                            address = values[signals["addr_in"][0]].rjust(8, "0")
+                            slice_scope = owner[scope]
+                            if enable == "1" and address[-2:] == "00":
+                                enables[slice_scope] += 1
+                            elif enable == "1" and not all(bit in "01" for bit in address[-2:]):
+                                unknown[slice_scope] += 1
+                            elif enable not in "01" and accesses[slice_scope]:
+                                unknown[slice_scope] += 1
+                for code, value in step:
+                    if code in values:
+                        values[code] = value
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 1
+
+    print(f"{'slice':<40} {'macros':>6} {'accesses':>9} {'enables':>8} {'per access':>10}")
+    for scope in slices:
+        ratio = enables[scope] / accesses[scope] if accesses[scope] else float("nan")
+        name = parent(scope) if scope.endswith(".u_access_probe") else scope
+        print(f"{name:<40} {len(macros_of[scope]):>6} {accesses[scope]:>9} {enables[scope]:>8} {ratio:>10.3f}")
+    total_accesses = sum(accesses.values())
+    total_enables = sum(enables.values())
+    total_unknown = sum(unknown.values())
+    if total_unknown:
+        print(f"FAIL: {total_unknown} macro edges with an unknown enable or row after the first access")
+        return 1
+    if total_accesses == 0:
+        print("FAIL: no accepted request in the dump")
+        return 1
+    ratio = total_enables / total_accesses
+    verdict = "PASS" if ratio <= args.limit else "FAIL"
+    print(f"{verdict}: {total_enables} enables at beat 0 over {total_accesses} accesses = {ratio:.3f} per access, limit {args.limit:g}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
