@@ -129,6 +129,14 @@ module l2_slice_tb;
   longint cycle = 0;
   longint watchdog_cycles = 400000;
 
+  // Loop bounds in the test tasks go through times(), because the simulator
+  // would otherwise unroll every constant loop around the inlined tasks.
+  int loop_zero;
+
+  function automatic int times(input int count);
+    return count + loop_zero;
+  endfunction
+
   // bench model of the slice state
   logic [31:0] tag_row [SETS][WAYS];
   logic [127:0] line_mem [SETS][WAYS][BEATS];
@@ -185,8 +193,13 @@ module l2_slice_tb;
   bit stream_gap = 1'b0;
 
   // failures
+  bit failed = 1'b0;
+  bit trace = 1'b0;
+
   task automatic fail(input string message);
-    $display("BENCH FAIL: test=%s cycle=%0d %s", test_name, cycle, message);
+    if (!failed)
+      $display("BENCH FAIL: test=%s cycle=%0d %s", test_name, cycle, message);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -429,8 +442,8 @@ module l2_slice_tb;
   endfunction
 
   function automatic void model_reset();
-    for (int set_index = 0; set_index < SETS; set_index++) begin
-      for (int way = 0; way < WAYS; way++)
+    for (int set_index = 0; set_index < times(SETS); set_index++) begin
+      for (int way = 0; way < times(WAYS); way++)
         tag_row[set_index][way] = make_entry('0, 1'b0, 1'b0);
       plru[set_index] = '0;
     end
@@ -445,8 +458,8 @@ module l2_slice_tb;
   function automatic int dirty_lines(input int first_way, input int last_way);
     int count;
     count = 0;
-    for (int set_index = 0; set_index < SETS; set_index++)
-      for (int way = first_way; way <= last_way; way++)
+    for (int set_index = 0; set_index < times(SETS); set_index++)
+      for (int way = first_way; way < times(last_way + 1); way++)
         if (tag_row[set_index][way][25] && tag_row[set_index][way][26] && entry_ok(tag_row[set_index][way]))
           count++;
     return count;
@@ -454,8 +467,8 @@ module l2_slice_tb;
 
   // end of a flush walk: clean lines go silently, bad target entries count once each
   function automatic void invalidate_ways(input int first_way, input int last_way);
-    for (int set_index = 0; set_index < SETS; set_index++)
-      for (int way = first_way; way <= last_way; way++) begin
+    for (int set_index = 0; set_index < times(SETS); set_index++)
+      for (int way = first_way; way < times(last_way + 1); way++) begin
         if (!entry_ok(tag_row[set_index][way]))
           model_parity++;
         tag_row[set_index][way] = make_entry('0, 1'b0, 1'b0);
@@ -569,9 +582,10 @@ module l2_slice_tb;
 
     if (cycle > watchdog_cycles)
       fail("watchdog: run exceeded its cycle budget");
+    // a BIST holds requests off for its whole run
     if ((accepted.size() != 0 || in_response || current_active || send_queue.size() != 0) && rst_n &&
-        cycle - last_progress > 5000)
-      fail($sformatf("no progress for 5000 cycles with %0d requests outstanding", accepted.size()));
+        cycle - last_progress > (bist_window ? 20000 : 5000))
+      fail($sformatf("no progress for %0d cycles with %0d requests outstanding", cycle - last_progress, accepted.size()));
 
     // reset behaviour at the ports
     // The slice registers rst_n once more and then clears its port registers,
@@ -589,7 +603,8 @@ module l2_slice_tb;
       if (reset_release_cycle >= 0 && cycle - reset_release_cycle < 64 && req_ready)
         fail($sformatf("req_ready high %0d cycles after reset, before the 64-row tag walk could finish",
                        cycle - reset_release_cycle));
-      if (bist_check_ready && req_ready)
+      // the rest of a WRITE or FILL already under way must still be taken
+      if (bist_check_ready && req_ready && !(current_active && current_beat != 0))
         fail("req_ready high while BIST runs");
     end
 
@@ -602,6 +617,8 @@ module l2_slice_tb;
       if (current.opcode != OP_WRITE && current.opcode != OP_FILL || current_beat == BEATS) begin
         current.accept_cycle = cycle;
         accepted.push_back(current);
+        if (trace)
+          $display("%0d accept %s", cycle, request_text(current));
         current_active = 1'b0;
       end
     end
@@ -662,6 +679,8 @@ module l2_slice_tb;
 
       if (rsp_valid && rsp_ready) begin
         last_progress = cycle;
+        if (trace)
+          $display("%0d response %s", cycle, beat_text(beat));
         if ($isunknown(beat))
           fail($sformatf("unknown bits in a response beat: %s", beat_text(beat)));
         if (!in_response) begin
@@ -772,6 +791,7 @@ module l2_slice_tb;
     if (ctl_capacity_mode == 2'd2 && !keep_mode_in_reset)
       ctl_capacity_mode = 2'd1;
     @(negedge clk);
+    reset_release_cycle = -1;
     rst_n = 1'b1;
     model_reset();
     send_queue.delete();
@@ -783,7 +803,7 @@ module l2_slice_tb;
   task automatic wait_ready();
     while (!req_ready) begin
       @(posedge clk);
-      if (cycle - reset_release_cycle > 100)
+      if (reset_release_cycle >= 0 && cycle - reset_release_cycle > 100)
         fail("req_ready still low 100 cycles after reset");
     end
   endtask
@@ -799,8 +819,8 @@ module l2_slice_tb;
 
   // fill every way of every set, set by set
   task automatic fill_all(input int ways, input bit paced);
-    for (int number = 0; number < ways; number++)
-      for (int set_index = 0; set_index < SETS; set_index++)
+    for (int number = 0; number < times(ways); number++)
+      for (int set_index = 0; set_index < times(SETS); set_index++)
         send_fill(line_of(set_index, number), 6'((set_index + number) % 63));
     drain(200000);
   endtask
@@ -831,16 +851,36 @@ module l2_slice_tb;
     endcase
   endfunction
 
+  function automatic void split_words(input string line, output string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int index = 0; index < line.len(); index++) begin
+      if (line[index] == "#")
+        break;
+      if (line[index] == " " || line[index] == "\t" || line[index] == "\n" || line[index] == "\r") begin
+        if (word != "")
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(line[index])};
+      end
+    end
+    if (word != "")
+      words.push_back(word);
+  endfunction
+
+  function automatic logic [127:0] hex_word(input string text);
+    logic [127:0] value;
+    value = '0;
+    void'($sscanf(text, "%h", value));
+    return value;
+  endfunction
+
   task automatic run_file(input string path, output int requests);
     int descriptor;
     string line;
-    string word;
-    string status_word;
-    int fields;
-    int cut;
-    logic [39:0] address;
-    int id;
-    logic [127:0] words [5];
+    string words [$];
     logic [127:0] data [BEATS];
     request_t request;
 
@@ -849,37 +889,24 @@ module l2_slice_tb;
     if (descriptor == 0)
       return;
     while ($fgets(line, descriptor) != 0) begin
-      cut = -1;
-      for (int index = 0; index < line.len(); index++)
-        if (line[index] == "#" && cut < 0)
-          cut = index;
-      if (cut >= 0)
-        line = line.substr(0, cut - 1);
-      word = "";
-      fields = $sscanf(line, "%s", word);
-      if (fields < 1 || word == "")
+      split_words(line, words);
+      if (words.size() == 0)
         continue;
-      for (int index = 0; index < 5; index++)
-        words[index] = '0;
-      if (word.toupper() == "EXPECT") begin
-        fields = $sscanf(line, "%s %d %s %h %h %h %h %h", word, id, status_word,
-                         words[0], words[1], words[2], words[3], words[4]);
-        if (fields < 3)
+      if (words[0].toupper() == "EXPECT") begin
+        if (words.size() < 3)
           fail($sformatf("%s: bad line '%s'", path, line));
-        if (fields == 3)
-          file_expected.push_back({6'(id), status_of(status_word), 128'd0});
-        for (int index = 0; index < fields - 3; index++)
-          file_expected.push_back({6'(id), status_of(status_word), words[index]});
+        if (words.size() == 3)
+          file_expected.push_back({6'(words[1].atoi()), status_of(words[2]), 128'd0});
+        for (int index = 3; index < words.size(); index++)
+          file_expected.push_back({6'(words[1].atoi()), status_of(words[2]), hex_word(words[index])});
       end else begin
-        fields = $sscanf(line, "%s %h %d %h %h %h %h", word, address, id,
-                         words[0], words[1], words[2], words[3]);
-        if (fields < 3)
+        if (words.size() < 3)
           fail($sformatf("%s: bad line '%s'", path, line));
         for (int index = 0; index < BEATS; index++)
-          data[index] = words[index];
-        request.opcode = opcode_of(word);
-        request.address = address;
-        request.id = 6'(id);
+          data[index] = (index + 3 < words.size()) ? hex_word(words[index + 3]) : 128'd0;
+        request.opcode = opcode_of(words[0]);
+        request.address = 40'(hex_word(words[1]));
+        request.id = 6'(words[2].atoi());
         request.data = data;
         request.not_before = 0;
         request.accept_cycle = 0;
@@ -945,7 +972,7 @@ module l2_slice_tb;
     reads = 3500;
     stream_measure = 1'b1;
     start = cycle + 2;
-    for (int index = 0; index < reads; index++) begin
+    for (int index = 0; index < times(reads); index++) begin
       address = line_of(index % SETS, (index / SETS) % WAYS);
       send(OP_READ, address, 6'(index % 63), '{default: 128'd0}, start + 4 * index);
     end
@@ -968,46 +995,40 @@ module l2_slice_tb;
     drain();
   endtask
 
+  // The predicted ways of a set are at most the last two ways used, so a READ
+  // of the last line used is predicted and one of a third line is not.
   task automatic test_latency();
     logic [39:0] lines [4];
     start_run();
-    for (int set_index = 0; set_index < SETS; set_index += 7) begin
-      for (int number = 0; number < 4; number++)
+    for (int set_index = 0; set_index < times(SETS); set_index += 7) begin
+      for (int number = 0; number < times(4); number++)
         lines[number] = line_of(set_index, number);
-      send_fill(lines[0], 1);
-      send_fill(lines[1], 2);
+      for (int number = 0; number < times(3); number++)
+        send_fill(lines[number], 6'(number));
       drain();
 
-      // the line last filled, read or written is predicted
-      measured_read(lines[1], 3, 1'b1);
-      measured_read(lines[1], 4, 1'b1);
-      measured_read(lines[0], 5, 1'b0);
-      measured_read(lines[0], 6, 1'b1);
+      measured_read(lines[2], 3, 1'b1);
+      measured_read(lines[2], 4, 1'b1);
+      for (int round = 0; round < times(3); round++)
+        for (int number = 0; number < times(3); number++)
+          measured_read(lines[number], 6'(10 + number), 1'b0);
+      measured_read(lines[2], 5, 1'b1);
 
-      // a READ right after a FILL of another line of the set is not
-      send_fill(lines[2], 7);
-      measured_read(lines[0], 8, 1'b0);
-      send_fill(lines[3], 9);
-      measured_read(lines[1], 10, 1'b0);
-      send_write(lines[2], 11);
-      measured_read(lines[2], 12, 1'b1);
-      send_fill(lines[0], 13);
-      measured_read(lines[3], 14, 1'b0);
-      measured_read(lines[3], 15, 1'b1);
-
-      // three ways in turn
-      for (int round = 0; round < 3; round++)
-        for (int number = 0; number < 3; number++)
-          measured_read(lines[number], 6'(20 + number), 1'b0, 1'b0);
+      send_write(lines[1], 6);
+      measured_read(lines[1], 7, 1'b1);
+      send_fill(lines[3], 8);
+      measured_read(lines[0], 9, 1'b0);
+      measured_read(lines[0], 10, 1'b1);
+      send_fill(lines[1], 11);
+      measured_read(lines[3], 12, 1'b0);
     end
 
     // with prediction off every enabled way is predicted
     ctl_pred_enable <= 1'b0;
     wait_cycles(8);
-    for (int number = 0; number < 4; number++) begin
-      send_fill(lines[(number + 1) % 4], 30);
-      measured_read(lines[number], 6'(31 + number), 1'b1);
-    end
+    for (int round = 0; round < times(2); round++)
+      for (int number = 0; number < times(4); number++)
+        measured_read(lines[number], 6'(30 + number), 1'b1);
     ctl_pred_enable <= 1'b1;
 
     $display("FIGURE predicted_hit_latency %0d", max_predicted);
@@ -1073,10 +1094,10 @@ module l2_slice_tb;
     logic [39:0] line_y;
     start_run();
 
-    for (int first = 0; first < 5; first++)
-      for (int second = 0; second < 5; second++)
-        for (int same_line = 0; same_line < 2; same_line++)
-          for (int state = 0; state < 3; state++)
+    for (int first = 0; first < times(5); first++)
+      for (int second = 0; second < times(5); second++)
+        for (int same_line = 0; same_line < times(2); same_line++)
+          for (int state = 0; state < times(3); state++)
             hazard_pair(4'(first), 4'(second), same_line[0], state, (first * 5 + second) % SETS);
 
     // INVALIDATE X then INVALIDATE Y in one set
@@ -1121,8 +1142,8 @@ module l2_slice_tb;
 
   task automatic dirty_some(input int first_way, input int last_way, input int percent);
     logic [127:0] data [BEATS];
-    for (int set_index = 0; set_index < SETS; set_index++)
-      for (int way = first_way; way <= last_way; way++)
+    for (int set_index = 0; set_index < times(SETS); set_index++)
+      for (int way = first_way; way < times(last_way + 1); way++)
         if ($urandom_range(99) < percent) begin
           random_line(data);
           send(OP_WRITE, line_of(set_index, way), 6'(way), data);
@@ -1134,7 +1155,7 @@ module l2_slice_tb;
     int choice;
     logic [3:0] opcode;
     logic [127:0] data [BEATS];
-    for (int index = 0; index < count; index++) begin
+    for (int index = 0; index < times(count); index++) begin
       choice = $urandom_range(99);
       if (choice < 45)
         opcode = OP_READ;
@@ -1214,8 +1235,8 @@ module l2_slice_tb;
     writebacks = 0;
     capacity_window = 1'b1;
     ctl_capacity_mode <= 2'd0;
-    for (int round = 0; round < 6 && !sts_half; round++) begin
-      for (int index = 0; index < 64; index++)
+    for (int round = 0; round < times(6) && !sts_half; round++) begin
+      for (int index = 0; index < times(64); index++)
         send(OP_READ, line_of(index, 0), 6'(index % 63));
       drain(100000);
     end
@@ -1282,7 +1303,7 @@ module l2_slice_tb;
     run_bist(40);
 
     // every line is gone afterwards
-    for (int set_index = 0; set_index < SETS; set_index += 5)
+    for (int set_index = 0; set_index < times(SETS); set_index += 5)
       send(OP_READ, line_of(set_index, 3), 6'(set_index));
     drain();
     if (!sts_bist_done)
@@ -1309,7 +1330,7 @@ module l2_slice_tb;
     logic [39:0] address;
     start_run();
     rsp_stall_percent = 20;
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < times(12); round++) begin
       fill_all(2, 1'b0);
       dirty_some(0, 1, 30);
       random_traffic(60, 4, 1'b1);
@@ -1354,7 +1375,7 @@ module l2_slice_tb;
     fill_all(WAYS, 1'b0);
     dirty_some(0, 7, 50);
 
-    for (int way = 0; way < WAYS; way++) begin
+    for (int way = 0; way < times(WAYS); way++) begin
       // the next row write carries the flipped parity bit
       @(posedge clk);
       ctl_parity_way <= 3'(way);
@@ -1378,14 +1399,14 @@ module l2_slice_tb;
         send_fill(line_of(way * 3, 6), 6);
 
       // the row answers again, the bad entry now invalid
-      for (int number = 0; number < WAYS; number++)
+      for (int number = 0; number < times(WAYS); number++)
         send(OP_READ, line_of(way * 3, number), 6'(10 + number));
       drain();
     end
     check_counters();
 
     // a bad entry in a row does not stop the flush of a good dirty line
-    for (int way = 0; way < WAYS; way++)
+    for (int way = 0; way < times(WAYS); way++)
       send_write(line_of(40, way), 6'(way));
     send_write(line_of(41, 5), 9);
     drain();
@@ -1424,7 +1445,7 @@ module l2_slice_tb;
     beat_gap_percent = 20;
     junk_when_idle = 1'b1;
     fill_all(3, 1'b0);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < times(8); round++) begin
       random_traffic(500, 12, 1'b1);
       if (round == 3)
         ctl_pred_enable <= 1'b0;
@@ -1440,11 +1461,13 @@ module l2_slice_tb;
       test_name = "smoke";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
+    loop_zero = 0;
     model_reset();
-    for (int set_index = 0; set_index < SETS; set_index++)
-      for (int way = 0; way < WAYS; way++)
-        for (int beat = 0; beat < BEATS; beat++)
+    for (int set_index = 0; set_index < times(SETS); set_index++)
+      for (int way = 0; way < times(WAYS); way++)
+        for (int beat = 0; beat < times(BEATS); beat++)
           line_mem[set_index][way][beat] = '0;
 
     case (test_name)
@@ -1465,7 +1488,8 @@ module l2_slice_tb;
     if (rsp_valid)
       fail("response beat after the last expected one");
     $display("%0d responses checked in %0d cycles", responses_done, cycle);
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
