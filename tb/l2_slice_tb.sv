@@ -126,6 +126,7 @@ module l2_slice_tb;
   int unsigned seed = 1;
   string cases_dir = "tests/cases";
   logic [2:0] this_slice = 3'd5;
+  string case_files [] = '{"slice_basic.txt", "slice_hazards.txt", "slice_random.txt"};
   longint cycle = 0;
   longint watchdog_cycles = 400000;
 
@@ -606,6 +607,18 @@ module l2_slice_tb;
       // the rest of a WRITE or FILL already under way must still be taken
       if (bist_check_ready && req_ready && !(current_active && current_beat != 0))
         fail("req_ready high while BIST runs");
+
+      // sts_busy is registered, so each rule allows it one cycle to rise
+      if (!sts_busy) begin
+        if (rsp_valid && prev_rsp_valid)
+          fail("sts_busy low with a response beat waiting");
+        if (accepted.size() != 0 && cycle - accepted[0].accept_cycle >= 2)
+          fail("sts_busy low with an accepted request unanswered");
+        if (bist_check_ready)
+          fail("sts_busy low while BIST runs");
+        if (reset_release_cycle >= 0 && cycle - reset_release_cycle >= 2 && cycle - reset_release_cycle < 64)
+          fail("sts_busy low during the tag walk after reset");
+      end
     end
 
     // request port
@@ -1138,8 +1151,6 @@ module l2_slice_tb;
     check_counters();
   endtask
 
-  string case_files [] = '{"slice_basic.txt", "slice_hazards.txt", "slice_random.txt"};
-
   task automatic dirty_some(input int first_way, input int last_way, input int percent);
     logic [127:0] data [BEATS];
     for (int set_index = 0; set_index < times(SETS); set_index++)
@@ -1235,27 +1246,58 @@ module l2_slice_tb;
     writebacks = 0;
     capacity_window = 1'b1;
     ctl_capacity_mode <= 2'd0;
-    for (int round = 0; round < times(6) && !sts_half; round++) begin
-      for (int index = 0; index < times(64); index++)
-        send(OP_READ, line_of(index, 0), 6'(index % 63));
-      drain(100000);
-    end
+    read_windows(6, 1'b1, 1'b1);
     if (!sts_half)
       fail("automatic mode did not shrink with no hits in ways 4..7");
     wait_idle(50000);
     if (dirty_lines(4, 7) != 0)
       fail($sformatf("%0d dirty lines in ways 4..7 were never written back", dirty_lines(4, 7)));
     invalidate_ways(4, 7);
-    model_half = 1'b1;
-    capacity_window = 1'b0;
     $display("automatic shrink: %0d writebacks", writebacks);
+
+    // grow on misses above the last full window by more than the margin
+    ctl_grow_margin <= 16'd4;
+    read_windows(4, 1'b0, 1'b0);
+    if (sts_half)
+      fail("automatic mode did not grow with misses above the margin");
+
+    // shrink again, then grow after the retry count of half windows
+    ctl_grow_margin <= 16'd1000;
+    read_windows(4, 1'b1, 1'b1);
+    if (!sts_half)
+      fail("automatic mode did not shrink a second time");
+    ctl_retry_windows <= 8'd2;
+    read_windows(4, 1'b1, 1'b0);
+    if (sts_half)
+      fail("automatic mode did not grow after the retry windows");
+
+    // a window of 0 counts as 1
+    ctl_window <= 16'd0;
+    ctl_retry_windows <= 8'd1;
+    read_windows(1, 1'b1, 1'b1);
     ctl_capacity_mode <= 2'd1;
-    capacity_window = 1'b1;
     while (sts_half)
       @(posedge clk);
+    wait_idle();
     model_half = 1'b0;
     capacity_window = 1'b0;
+    ctl_window <= 16'd1024;
+    ctl_shrink_hits <= 16'd16;
+    ctl_hold_windows <= 8'd4;
+    ctl_retry_windows <= 8'd16;
+    ctl_grow_margin <= 16'd64;
     check_counters();
+  endtask
+
+  // Windows of 64 READs, hits in way 0 or misses, until sts_half reaches the goal.
+  // Only READs are sent, so the bench model needs no capacity timing.
+  task automatic read_windows(input int windows, input bit hits, input bit goal);
+    for (int round = 0; round < times(windows) && sts_half != goal; round++) begin
+      for (int index = 0; index < times(64); index++)
+        send(OP_READ, hits ? line_of(index, 0) : line_of(index, 50 + round), 6'(index % 63));
+      drain(100000);
+      wait_cycles(4);
+    end
   endtask
 
   task automatic run_bist(input int traffic);
