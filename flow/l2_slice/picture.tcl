@@ -1,0 +1,16 @@
+set build $::env(BUILD_DIR)
+set platform /opt/orfs/flow/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $build/place/placed.def
+
+# cells and macros under the M5 and M6 straps, without rails, taps or signal wires
+set options {}
+foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Nets/Signal Nets/Clock Instances/Physical/*} {
+  lappend options -display_option [list $control false]
+}
+save_image -width 1600 {*}$options $build/reports/placed.png
