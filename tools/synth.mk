@@ -2,10 +2,13 @@
 
 BUILD ?= build
 SYNTH_THREADS ?= 4
-SYNTH_SOURCES := $(sort $(wildcard rtl/*.sv))
+# the source lists of the design descriptions
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_SOURCES := $(call design_files,designs/l2_slice.json)
+TOP_SOURCES := $(call design_files,designs/sumatra_l2.json)
 
-# Liberty of the hardened slice for the top; without one the slice stays a black box with guessed times
-SLICE_VIEW_LIB ?=
+# the slow view of the hardened slice for the top; without one the slice stays a black box with guessed times
+SLICE_VIEW_LIB ?= $(wildcard $(BUILD)/l2_slice/views/l2_slice_ss.lib)
 
 .PHONY: FORCE synth synth-l2_slice synth-sumatra_l2
 FORCE:
@@ -19,8 +22,8 @@ synth: synth-l2_slice synth-sumatra_l2
 synth-l2_slice: $(BUILD)/l2_slice/synth/synth.v
 synth-sumatra_l2: $(BUILD)/sumatra_l2/synth/synth.v
 
-SLICE_SYNTH_INPUTS := $(SYNTH_SOURCES) tools/synth.tcl constraints/l2_slice.func.sdc
-TOP_SYNTH_INPUTS := $(SYNTH_SOURCES) tools/synth.tcl constraints/sumatra_l2.func.sdc $(SLICE_VIEW_LIB)
+SLICE_SYNTH_INPUTS := $(SLICE_SOURCES) tools/synth.tcl constraints/l2_slice.func.sdc
+TOP_SYNTH_INPUTS := $(TOP_SOURCES) tools/synth.tcl constraints/sumatra_l2.func.sdc $(SLICE_VIEW_LIB)
 
 $(BUILD)/l2_slice/stamps/synth: FORCE
 	@$(call refresh_stamp,$@,$(SLICE_SYNTH_INPUTS))
@@ -31,12 +34,12 @@ $(BUILD)/sumatra_l2/stamps/synth: FORCE
 $(BUILD)/l2_slice/synth/synth.v: $(BUILD)/l2_slice/stamps/synth
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl l2_slice $(@D) \
-	  constraints/l2_slice.func.sdc $(SYNTH_SOURCES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	  constraints/l2_slice.func.sdc $(SLICE_SOURCES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	cat $(@D)/cell_count.rpt
 
 $(BUILD)/sumatra_l2/synth/synth.v: $(BUILD)/sumatra_l2/stamps/synth
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX="$(if $(SLICE_VIEW_LIB),,l2_slice)" \
 	  $(SYNTH) tools/synth.tcl sumatra_l2 $(@D) constraints/sumatra_l2.func.sdc \
-	  $(SLICE_VIEW_LIB) $(SYNTH_SOURCES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	  $(SLICE_VIEW_LIB) $(TOP_SOURCES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	cat $(@D)/cell_count.rpt
