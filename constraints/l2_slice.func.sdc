@@ -13,7 +13,6 @@ set_timing_derate -late 1.05 -net_delay
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
-set_timing_derate -early 0.90 -cell_check $memories
 set_timing_derate -late 1.10 -cell_check $memories
 
 # test controls are held inactive in functional mode

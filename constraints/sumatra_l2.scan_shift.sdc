@@ -16,7 +16,6 @@ set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x256}]
 if {[llength $memories]} {
   set_timing_derate -early 0.90 -cell_delay $memories
   set_timing_derate -late 1.10 -cell_delay $memories
-  set_timing_derate -early 0.90 -cell_check $memories
   set_timing_derate -late 1.10 -cell_check $memories
 }
 
