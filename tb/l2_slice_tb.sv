@@ -191,7 +191,9 @@ module l2_slice_tb;
   longint stream_first = -1;
   longint stream_last = -1;
   longint stream_beats = 0;
-  bit stream_gap = 1'b0;
+  longint request_first = -1;
+  longint request_last = -1;
+  longint request_beats = 0;
 
   // failures
   bit failed = 1'b0;
@@ -625,6 +627,12 @@ module l2_slice_tb;
     if (req_valid && req_ready && rst_n) begin
       if (!current_active)
         fail("bench accepted a beat with no request active");
+      if (stream_measure) begin
+        if (request_first < 0)
+          request_first = cycle;
+        request_last = cycle;
+        request_beats++;
+      end
       current_beat++;
       last_progress = cycle;
       if (current.opcode != OP_WRITE && current.opcode != OP_FILL || current_beat == BEATS) begin
@@ -983,21 +991,38 @@ module l2_slice_tb;
 
     // one read every four cycles over every line, about 14 us of streaming
     reads = 3500;
-    stream_measure = 1'b1;
+    start_stream();
     start = cycle + 2;
     for (int index = 0; index < times(reads); index++) begin
       address = line_of(index % SETS, (index / SETS) % WAYS);
       send(OP_READ, address, 6'(index % 63), '{default: 128'd0}, start + 4 * index);
     end
     drain(100000);
-    stream_measure = 1'b0;
-    $display("stream: %0d beats from cycle %0d to %0d", stream_beats, stream_first, stream_last);
-    if (stream_beats != 4 * reads)
-      fail($sformatf("stream returned %0d beats, expected %0d", stream_beats, 4 * reads));
-    if (stream_last - stream_first + 1 != stream_beats)
-      fail($sformatf("stream took %0d cycles for %0d beats, not one beat a cycle",
-                     stream_last - stream_first + 1, stream_beats));
+    check_stream("read stream, prediction off", 4 * reads, 1'b1, 1'b0);
     check_counters();
+  endtask
+
+  task automatic start_stream();
+    stream_first = -1;
+    stream_last = -1;
+    stream_beats = 0;
+    request_first = -1;
+    request_last = -1;
+    request_beats = 0;
+    stream_measure = 1'b1;
+  endtask
+
+  // beats must leave, or be taken, in consecutive cycles
+  task automatic check_stream(input string name, input longint beats, input bit responses, input bit requests);
+    stream_measure = 1'b0;
+    $display("%s: %0d response beats in cycles %0d to %0d, %0d request beats in cycles %0d to %0d",
+             name, stream_beats, stream_first, stream_last, request_beats, request_first, request_last);
+    if (responses && (stream_beats != beats || stream_last - stream_first + 1 != stream_beats))
+      fail($sformatf("%s: %0d response beats over %0d cycles, not %0d beats one per cycle",
+                     name, stream_beats, stream_last - stream_first + 1, beats));
+    if (requests && (request_beats != beats || request_last - request_first + 1 != request_beats))
+      fail($sformatf("%s: %0d request beats over %0d cycles, not %0d beats one per cycle",
+                     name, request_beats, request_last - request_first + 1, beats));
   endtask
 
   task automatic measured_read(input logic [39:0] address, input logic [5:0] id, input bit predicted,
@@ -1043,6 +1068,24 @@ module l2_slice_tb;
       for (int number = 0; number < times(4); number++)
         measured_read(lines[number], 6'(30 + number), 1'b1);
     ctl_pred_enable <= 1'b1;
+    wait_cycles(8);
+
+    // back-to-back predicted READ hits and WRITE hits keep one beat a cycle
+    for (int set_index = 0; set_index < times(SETS); set_index++)
+      send_fill(line_of(set_index, 9), 6'(set_index % 63));
+    drain();
+    wait_cycles(4);
+    start_stream();
+    for (int index = 0; index < times(512); index++)
+      send(OP_READ, line_of(index % SETS, 9), 6'(index % 63));
+    drain();
+    check_stream("read stream, prediction on", 4 * 512, 1'b1, 1'b0);
+    wait_cycles(4);
+    start_stream();
+    for (int index = 0; index < times(256); index++)
+      send_write(line_of(index % SETS, 9), 6'(index % 63));
+    drain();
+    check_stream("write stream", 4 * 256, 1'b0, 1'b1);
 
     $display("FIGURE predicted_hit_latency %0d", max_predicted);
     $display("FIGURE unpredicted_hit_latency %0d", max_unpredicted);
@@ -1300,10 +1343,11 @@ module l2_slice_tb;
     end
   endtask
 
-  task automatic run_bist(input int traffic);
+  // A second start during the test must be ignored, and a forced grow given
+  // during the test must wait for its end.
+  task automatic run_bist(input int traffic, input bit second_start, input bit grow_during);
     longint start;
-    int dirty;
-    dirty = dirty_lines(0, 7);
+    longint done_cycle;
     writebacks = 0;
     random_traffic(traffic, 10, 1'b1);
     wait_cycles(5);
@@ -1322,10 +1366,19 @@ module l2_slice_tb;
       fail("sts_bist_done still high two cycles after a new start");
     while (!sts_bist_done) begin
       @(posedge clk);
+      if (cycle - start == 600 && second_start)
+        ctl_bist_start <= 1'b1;
+      if (cycle - start == 601)
+        ctl_bist_start <= 1'b0;
+      if (cycle - start == 700 && grow_during)
+        ctl_capacity_mode <= 2'd1;
+      if (cycle - start > 702 && grow_during && !sts_half)
+        fail("forced grow applied during BIST");
       if (cycle - start > 100000)
         fail("BIST never reported done");
     end
     bist_check_ready = 1'b0;
+    done_cycle = cycle;
     if (sts_bist_fail)
       fail("BIST reported a failure");
     if (accepted.size() != 0 && accepted[0].id != 6'd40)
@@ -1336,13 +1389,27 @@ module l2_slice_tb;
     bist_window = 1'b0;
     $display("BIST done after %0d cycles, %0d writebacks", cycle - start, writebacks);
     drain();
+    if (grow_during) begin
+      capacity_window = 1'b1;
+      while (sts_half)
+        @(posedge clk);
+      model_half = 1'b0;
+      capacity_window = 1'b0;
+    end
+    if (second_start) begin
+      while (cycle - done_cycle < 4000) begin
+        @(posedge clk);
+        if (!sts_bist_done)
+          fail("a start given during BIST ran a second test");
+      end
+    end
   endtask
 
   task automatic test_bist();
     start_run();
     fill_all(WAYS, 1'b0);
     dirty_some(0, 7, 30);
-    run_bist(40);
+    run_bist(40, 1'b0, 1'b0);
 
     // every line is gone afterwards
     for (int set_index = 0; set_index < times(SETS); set_index += 5)
@@ -1351,12 +1418,23 @@ module l2_slice_tb;
     if (!sts_bist_done)
       fail("sts_bist_done not held after the test");
 
-    // a second run in half capacity with prediction off
-    capacity_change(2'd2, 1'b1, 0);
+    // a start during a capacity walk waits for the walk
+    fill_all(WAYS, 1'b0);
+    dirty_some(0, 7, 30);
+    capacity_window = 1'b1;
+    ctl_capacity_mode <= 2'd2;
+    wait_cycles(3);
+    run_bist(0, 1'b0, 1'b0);
+    if (!sts_half)
+      fail("capacity walk did not finish around BIST");
+    model_half = 1'b1;
+    capacity_window = 1'b0;
+
+    // half capacity with prediction off, a second start and a forced grow during the test
     ctl_pred_enable <= 1'b0;
     fill_all(4, 1'b0);
     dirty_some(0, 3, 50);
-    run_bist(20);
+    run_bist(20, 1'b1, 1'b1);
     ctl_pred_enable <= 1'b1;
     random_traffic(200, 8, 1'b1);
     check_counters();
