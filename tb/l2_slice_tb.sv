@@ -1038,6 +1038,15 @@ module l2_slice_tb;
   task automatic test_latency();
     logic [39:0] lines [4];
     start_run();
+
+    // every way of every set, first outside the prediction, then predicted
+    fill_all(WAYS, 1'b0);
+    for (int set_index = 0; set_index < times(SETS); set_index++)
+      for (int way = 0; way < times(WAYS); way++) begin
+        measured_read(line_of(set_index, way), 6'(way), 1'b0);
+        measured_read(line_of(set_index, way), 6'(way + 8), 1'b1);
+      end
+
     for (int set_index = 0; set_index < times(SETS); set_index += 7) begin
       for (int number = 0; number < times(4); number++)
         lines[number] = line_of(set_index, number);
