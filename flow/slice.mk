@@ -12,6 +12,7 @@ slice-place: $(SLICE)/place/placed.def
 slice-picture: $(SLICE)/reports/placed.png
 slice-check: $(SLICE)/place/placed.def
 	python3 scripts/check_floorplan.py l2_slice $(SLICE)/place/placed.def
+	python3 scripts/slvt_share.py $(SLICE)/place/placed.v
 
 SLICE_FLOORPLAN_INPUTS := $(SLICE)/synth/synth.v constraints/l2_slice.func.sdc \
   $(addprefix $(SLICE_FLOW)/,config.tcl setup.tcl scan.tcl floorplan.tcl place_macros.py pdn.tcl) \

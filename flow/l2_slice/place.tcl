@@ -30,6 +30,14 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# every new cell on the supplies, and no path left unchecked
+global_connect
+with_output_to_variable unchecked { check_setup -verbose }
+if {[string trim $unchecked] ne ""} {
+  puts $unchecked
+  error "place: the constraints leave paths unchecked"
+}
+
 # timing at the slow corner with the derates and uncertainty of the constraints
 file mkdir $build/reports
 estimate_parasitics -placement
