@@ -3,7 +3,6 @@
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
@@ -61,7 +60,7 @@ def main(outline, output):
     core = block.getCoreArea()
     die = block.getDieArea()
     x0, y0, x1, y1 = (v / dbu for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
-    die_x1, die_y1 = die.xMax() / dbu, die.yMax() / dbu
+    die_x1 = die.xMax() / dbu
 
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     data = sorted((m for m in macros if m.getMaster().getName() == DATA_MASTER), key=lambda m: natural(m.getName()))
@@ -132,7 +131,8 @@ def main(outline, output):
             wanted[name] = x0 + (int(match.group(2)) + (0.4 if match.group(1) == "in" else 0.6)) * strip
         elif name not in wanted:
             wanted[name] = (x0 + x1) / 2
-    for (name, x), (_, slot) in zip(sorted(wanted.items(), key=lambda item: item[1]), spread(south, x0 + 1, x1 - 1)):
+    ordered = sorted(wanted, key=wanted.get)
+    for name, (_, slot) in zip(ordered, spread(ordered, x0 + 1, x1 - 1)):
         lines.append(place_pin(name, south_layer, slot, 0.0))
 
     with open(output, "w") as tcl:
