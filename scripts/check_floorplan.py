@@ -18,12 +18,14 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 LEVELS = {
     "l2_slice": {
         "top_layer": "M6",
+        "supply_layer": "M6",
         "sides": {"req_": "west", "rsp_": "east", "": "south"},
         "utilization": (53.0, 55.0),
         "chains": 8,
     },
     "sumatra_l2": {
         "top_layer": "M7",
+        "supply_layer": "M9",
         "sides": {"req_": "west", "rsp_": "east", "": "south"},
     },
 }
@@ -70,7 +72,8 @@ def lef_sizes():
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "wire_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "wire_layers": set(),
+              "supply_layers": set()}
     section = None
     statement = ""
     with open(path) as text:
@@ -115,7 +118,7 @@ def parse_statement(design, section, statement):
         design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", joined.split(" + ")[0])
         design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", joined))
     elif section == "SPECIALNETS":
-        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", " ".join(words)))
+        design["supply_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", " ".join(words)))
     elif section == "BLOCKAGES" and "PLACEMENT" in words:
         numbers = [int(v) for v in re.findall(r"-?\d+", " ".join(words[words.index("RECT"):]))]
         design["blockages"].append(tuple(numbers[:4]))
@@ -255,12 +258,17 @@ def check_common(report, design, config, level):
                  f"{len(design['pins'])} pins" + (f", {len(misplaced)} off their side, first {misplaced[0]}" if misplaced else ""))
 
     top = LAYERS.index(level["top_layer"])
-    layers = {layer for layer, _, _ in design["pins"].values() if layer} | design["wire_layers"]
+    supply_top = LAYERS.index(level["supply_layer"])
+    layers = {layer for name, (layer, _, _) in design["pins"].items() if layer and name not in ("VDD", "VSS")}
+    layers |= design["wire_layers"]
     above = sorted(layer for layer in layers if layer in LAYERS and LAYERS.index(layer) > top)
+    supply_above = sorted(layer for layer in design["supply_layers"] if layer in LAYERS and LAYERS.index(layer) > supply_top)
     wanted = config.get("signal_layers", "")
-    setting_ok = not wanted or wanted.split("-")[-1] == level["top_layer"] or LAYERS.index(wanted.split("-")[-1]) <= top
-    report.check("routing layers", not above and setting_ok,
-                 f"pins and wires on {' '.join(sorted(layers, key=LAYERS.index)) or 'none'}, signals {wanted or 'not set'}, limit M1-{level['top_layer']}")
+    setting_ok = not wanted or LAYERS.index(wanted.split("-")[-1]) <= top
+    report.check("routing layers", not above and not supply_above and setting_ok,
+                 f"signal pins and wires on {' '.join(sorted(layers, key=LAYERS.index)) or 'none'}, "
+                 f"supplies on {' '.join(sorted(design['supply_layers'], key=LAYERS.index)) or 'none'}, "
+                 f"signal setting {wanted or 'not set'}, limits M1-{level['top_layer']} and M1-{level['supply_layer']}")
 
 
 def main():
@@ -276,6 +284,11 @@ def main():
     check_common(report, design, config, level)
     if args.level == "l2_slice":
         check_slice(report, design, config, level, lef_sizes())
+    else:
+        slices = {name: c[3] for name, c in design["components"].items() if c[0] == "l2_slice"}
+        turned = sorted(name for name, orient in slices.items() if orient != "N")
+        report.check("slices R0", len(slices) == 8 and not turned,
+                     f"{len(slices)} slices" + (f", turned {' '.join(turned)}" if turned else ""))
     print(f"{'FAIL' if report.failed else 'PASS'}  {args.level}: {report.failed} checks missed")
     sys.exit(1 if report.failed else 0)
 
