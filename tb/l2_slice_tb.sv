@@ -163,12 +163,14 @@ module l2_slice_tb;
   int current_beat = 0;
   int beat_gap_percent = 0;
   int rsp_stall_percent = 0;
+  int rsp_hold_cycles = 0;
   bit junk_when_idle = 1'b0;
   longint last_progress = 0;
   longint reset_release_cycle = -1;
   int reset_edges = 0;
   bit keep_mode_in_reset = 1'b0;
   bit bist_check_ready = 1'b0;
+  longint bist_cycles = 0;
 
   // response side
   beat_t expected [$];
@@ -184,6 +186,7 @@ module l2_slice_tb;
   // latency figures
   int max_predicted = -1;
   int max_unpredicted = -1;
+  int min_unpredicted = 1000;
   int latency_samples = 0;
 
   // stream figures
@@ -571,6 +574,8 @@ module l2_slice_tb;
       end else begin
         if (int'(visible_cycle - 1 - request.accept_cycle) > max_unpredicted)
           max_unpredicted = int'(visible_cycle - 1 - request.accept_cycle);
+        if (int'(visible_cycle - 1 - request.accept_cycle) < min_unpredicted)
+          min_unpredicted = int'(visible_cycle - 1 - request.accept_cycle);
       end
       latency_samples++;
     end
@@ -726,7 +731,12 @@ module l2_slice_tb;
     prev_rsp_ready = rsp_ready;
     prev_rsp_beat = beat;
 
-    rsp_ready <= (rsp_stall_percent == 0) || ($urandom_range(99) >= rsp_stall_percent);
+    if (rsp_hold_cycles > 0) begin
+      rsp_hold_cycles--;
+      rsp_ready <= 1'b0;
+    end else begin
+      rsp_ready <= (rsp_stall_percent == 0) || ($urandom_range(99) >= rsp_stall_percent);
+    end
   end
 
   // test steps
@@ -1104,6 +1114,11 @@ module l2_slice_tb;
       fail($sformatf("predicted hit latency %0d over the bound of 6", max_predicted));
     if (max_unpredicted > 8)
       fail($sformatf("non-predicted hit latency %0d over the bound of 8", max_unpredicted));
+
+    // a way outside the prediction must be woken, which costs two cycles
+    if (min_unpredicted < max_predicted + 2)
+      fail($sformatf("a hit outside the prediction took %0d cycles, so its way was enabled without being predicted",
+                     min_unpredicted));
     check_counters();
   endtask
 
@@ -1187,6 +1202,17 @@ module l2_slice_tb;
     send_write(line_x, 13);
     send(OP_READ, line_x, 14);
     send(OP_EVICT, line_y, 15);
+    drain();
+
+    // pseudo-LRU victims in every set
+    fill_all(WAYS, 1'b0);
+    for (int set_index = 0; set_index < times(SETS); set_index++) begin
+      send(OP_READ, line_of(set_index, (set_index * 5) % WAYS), 1);
+      send_write(line_of(set_index, (set_index * 3 + 1) % WAYS), 2);
+      send_fill(line_of(set_index, 20), 3);
+      send_fill(line_of(set_index, 21), 4);
+      send_fill(line_of(set_index, 22), 5);
+    end
     drain();
 
     // vector files
@@ -1396,7 +1422,8 @@ module l2_slice_tb;
       fail($sformatf("%0d dirty lines were not written back before BIST", dirty_lines(0, 7)));
     invalidate_ways(0, 7);
     bist_window = 1'b0;
-    $display("BIST done after %0d cycles, %0d writebacks", cycle - start, writebacks);
+    bist_cycles = cycle - start;
+    $display("BIST done after %0d cycles, %0d writebacks", bist_cycles, writebacks);
     drain();
     if (grow_during) begin
       capacity_window = 1'b1;
@@ -1426,6 +1453,11 @@ module l2_slice_tb;
     drain();
     if (!sts_bist_done)
       fail("sts_bist_done not held after the test");
+
+    // with nothing to write back the whole sequence takes about 3,300 cycles
+    run_bist(0, 1'b0, 1'b0);
+    if (bist_cycles < 2800 || bist_cycles > 3800)
+      fail($sformatf("BIST without writebacks took %0d cycles, not about 3,300", bist_cycles));
 
     // a start during a capacity walk waits for the walk
     fill_all(WAYS, 1'b0);
@@ -1576,6 +1608,13 @@ module l2_slice_tb;
     fill_all(3, 1'b0);
     for (int round = 0; round < times(8); round++) begin
       random_traffic(500, 12, 1'b1);
+
+      // long stalls at the response port back every buffer up to the request port
+      if (round % 2 == 1)
+        for (int stall = 0; stall < times(6); stall++) begin
+          wait_cycles(40);
+          rsp_hold_cycles = 60 + $urandom_range(140);
+        end
       if (round == 3)
         ctl_pred_enable <= 1'b0;
       if (round == 5)
