@@ -1,5 +1,6 @@
 # floorplan
 set utilization 0.54
+set placement_growth 0.05
 set margin_west_east 1.08
 set margin_north_south 0.54
 set macro_halo 1.08

@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port buffers and repair add about 5% to the cell area by the end of placement, which the
+# core allows for, so that the placed design sits at the utilization target.
 # The core is 2:1 in whole rows of 0.27 um and sites of 0.054 um, so N rows take 10 N sites.
 # The margins, 1.08 um west and east and 0.54 um north and south, keep the die 2:1 as well.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / (0.27 * 0.54)))}]
 set core_width [expr {10 * $rows * 0.054}]
 set core_height [expr {$rows * 0.27}]
