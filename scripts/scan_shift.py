@@ -180,8 +180,12 @@ def main():
     args = parser.parse_args()
 
     modules = {}
-    for path in args.netlists:
-        netlist.read(path, modules)
+    try:
+        for path in args.netlists:
+            netlist.read(path, modules)
+    except (OSError, ValueError) as error:
+        print(f"FAIL: {error}")
+        return 1
     if args.top not in modules:
         print(f"FAIL: module {args.top} not in the netlists")
         return 1

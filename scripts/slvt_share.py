@@ -1,5 +1,6 @@
 #!/usr/bin/python3
 import argparse
+import os
 import re
 import sys
 
@@ -61,6 +62,9 @@ def main():
 
     modules = {}
     for path in args.netlists:
+        if not os.path.exists(path):
+            print(f"FAIL: missing {path}")
+            return 1
         for name, instances in read_modules(path).items():
             if name in modules:
                 raise SystemExit(f"{path}: module {name} defined twice")

@@ -71,3 +71,39 @@ def changes(stream):
             raise ValueError(f"unparsed line in the dump: {line}")
     if step:
         yield time, step
+
+
+# Header lines that hold only the given scope, its subtree and the scopes above it.
+def subtree_header(header, scope):
+    lines = []
+    codes = set()
+    path = []
+    text = ""
+    for raw in header.lines:
+        text += raw
+        if "$end" not in raw:
+            continue
+        words = text.split()
+        chunk = text
+        text = ""
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "$scope":
+            path.append(words[2])
+            name = ".".join(path)
+            if scope == name or scope.startswith(name + ".") or name.startswith(scope + "."):
+                lines.append(chunk)
+        elif keyword == "$upscope":
+            name = ".".join(path)
+            if scope == name or scope.startswith(name + ".") or name.startswith(scope + "."):
+                lines.append(chunk)
+            path.pop()
+        elif keyword == "$var":
+            name = ".".join(path)
+            if name == scope or name.startswith(scope + "."):
+                lines.append(chunk)
+                codes.add(words[3])
+        else:
+            lines.append(chunk)
+    return lines, codes

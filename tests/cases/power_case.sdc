@@ -1,0 +1,2 @@
+# free-running clock of the power case
+create_clock -name clk -period 1000 [get_ports clk]
