@@ -1,0 +1,154 @@
+# project checks of the targets that sign-off does not measure, with the simulator's command lines
+
+CHECKS_DIR   := $(BUILD)/checks
+CHECK_PYTHON := /usr/bin/python3
+KIT_CELLS    := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+CHECK_SIM    := $(SIM) sim -nospecify -f {files} --top {top}
+
+# final views of each level (.v, .def, .spef); the slice's abstract and timing views serve the top
+SLICE_FINAL     ?= $(BUILD)/l2_slice/route/routed
+TOP_FINAL       ?= $(BUILD)/sumatra_l2/route/routed
+SLICE_LEF       ?= $(BUILD)/l2_slice/views/l2_slice.lef
+SLICE_LIB_SLOW  ?= $(BUILD)/l2_slice/views/l2_slice_slow.lib
+SLICE_LIB_FAST  ?= $(BUILD)/l2_slice/views/l2_slice_fast.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+SLICE_SCOPES := $(subst $(space),$(comma),$(foreach slice,0 1 2 3 4 5 6 7,sumatra_l2_tb.dut.u_slice$(slice)))
+top_rtl = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/sumatra_l2.json"))["files"] if f != "$(1)"))')
+
+.PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-idle-power \
+  check-clocks check-selftest
+
+checks: check-slvt check-x check-scan check-enables check-idle-power check-clocks
+
+# The kit ships cell models of the regular threshold flavour only. The other two flavours have
+# the same function, so their models are renamed copies, kept in the build folder.
+$(CHECKS_DIR)/cells/models.f:
+	mkdir -p $(@D)
+	for flavour in L SL; do \
+	  for file in $(KIT_CELLS)/asap7sc7p5t_*.v $(KIT_CELLS)/empty.v; do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(@D)/$$(basename $$file .v)_$$flavour.v; \
+	  done; \
+	done
+	ls $(KIT_CELLS)/asap7sc7p5t_*.v $(KIT_CELLS)/empty.v $(@D)/*_L.v $(@D)/*_SL.v > $@
+	printf '%s\n' $(MACRO_MODELS) >> $@
+
+check-slvt:
+	$(CHECK_PYTHON) scripts/slvt_share.py $(TOP_FINAL).v $(SLICE_FINAL).v
+
+# unknown control outputs after a minimum-length reset, RTL and final netlists
+check-x: check-x-rtl check-x-netlist
+
+check-x-rtl:
+	status=0; \
+	$(CHECK_PYTHON) scripts/x_after_reset.py --level l2_slice --work $(CHECKS_DIR)/x/l2_slice-rtl \
+	  --run "$(CHECK_SIM)" || status=1; \
+	$(CHECK_PYTHON) scripts/x_after_reset.py --level sumatra_l2 --work $(CHECKS_DIR)/x/sumatra_l2-rtl \
+	  --run "$(CHECK_SIM)" || status=1; \
+	exit $$status
+
+check-x-netlist: $(CHECKS_DIR)/cells/models.f
+	status=0; \
+	$(CHECK_PYTHON) scripts/x_after_reset.py --level l2_slice --work $(CHECKS_DIR)/x/l2_slice-netlist \
+	  --run "$(CHECK_SIM)" --models $$(cat $<) --netlist $(SLICE_FINAL).v || status=1; \
+	$(CHECK_PYTHON) scripts/x_after_reset.py --level sumatra_l2 --work $(CHECKS_DIR)/x/sumatra_l2-netlist \
+	  --run "$(CHECK_SIM)" --models $$(cat $<) --netlist $(TOP_FINAL).v --netlist $(SLICE_FINAL).v || status=1; \
+	exit $$status
+
+# shift through every chain of both levels at the scan shift rate
+check-scan: $(CHECKS_DIR)/cells/models.f
+	status=0; \
+	$(CHECK_PYTHON) scripts/scan_shift.py --top l2_slice --work $(CHECKS_DIR)/scan/l2_slice --run "$(CHECK_SIM)" \
+	  --models $$(cat $<) --clock clk --hold rst_n=1 --hold scan_en=1 --hold scan_mode=1 \
+	  $(SLICE_FINAL).v || status=1; \
+	$(CHECK_PYTHON) scripts/scan_shift.py --top sumatra_l2 --work $(CHECKS_DIR)/scan/sumatra_l2 --run "$(CHECK_SIM)" \
+	  --models $$(cat $<) --clock clk --clock pclk --hold rst_n=1 --hold presetn=1 --hold scan_en=1 --hold scan_mode=1 \
+	  $(TOP_FINAL).v $(SLICE_FINAL).v || status=1; \
+	exit $$status
+
+# half-capacity workload with every slice as its routed netlist inside the top's RTL
+ENABLES_DIR := $(CHECKS_DIR)/enables
+
+check-enables: $(CHECKS_DIR)/cells/models.f
+	mkdir -p $(ENABLES_DIR)
+	test -f $(SLICE_FINAL).v || { echo "FAIL: missing $(SLICE_FINAL).v"; exit 1; }
+	{ cat $<; printf '%s\n' $(call top_rtl,rtl/l2_slice.sv) $(SLICE_FINAL).v tb/sumatra_l2_tb.sv tests/enable_probe.sv; } \
+	  > $(ENABLES_DIR)/files.f
+	$(SIM) sim -nospecify -f $(ENABLES_DIR)/files.f --top sumatra_l2_tb +test=half_workload +seed=1 \
+	  +vcd=$(ENABLES_DIR)/half_workload.vcd > $(ENABLES_DIR)/half_workload.log 2>&1; \
+	  tail -3 $(ENABLES_DIR)/half_workload.log; grep -q '^BENCH PASS' $(ENABLES_DIR)/half_workload.log
+	$(CHECK_PYTHON) scripts/enables_per_access.py $(ENABLES_DIR)/half_workload.vcd
+
+# Idle and full-load runs of the routed netlists. A first run in RTL finds each window, the
+# last 10,000 cycles of the quiet period and the measured phase of the stream, so that the
+# netlist runs dump only those.
+POWER_DIR := $(CHECKS_DIR)/power
+
+check-idle-power: $(CHECKS_DIR)/cells/models.f
+	mkdir -p $(POWER_DIR)
+	test -f $(SLICE_FINAL).v -a -f $(TOP_FINAL).v || { echo "FAIL: missing routed netlists"; exit 1; }
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(call top_rtl,) tb/sumatra_l2_tb.sv \
+	  tests/power_dump.sv > $(POWER_DIR)/rtl.f
+	{ cat $<; printf '%s\n' $(TOP_FINAL).v $(SLICE_FINAL).v tb/sumatra_l2_tb.sv tests/power_dump.sv; } \
+	  > $(POWER_DIR)/netlist.f
+	for run in idle stream_nopred; do \
+	  $(SIM) sim -f $(POWER_DIR)/rtl.f --top sumatra_l2_tb +test=$$run +seed=1 > $(POWER_DIR)/$$run.rtl.log 2>&1 || exit 1; \
+	done
+	idle_end=$$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(POWER_DIR)/idle.rtl.log); \
+	load_window=$$(awk '/^PHASE/ {print $$3 ":" $$5}' $(POWER_DIR)/stream_nopred.rtl.log); \
+	test -n "$$idle_end" -a -n "$$load_window" || { echo "FAIL: no window in the RTL runs"; exit 1; }; \
+	idle_window=$$((idle_end - 10000)):$$idle_end; \
+	for run in idle:$$idle_window stream_nopred:$$load_window; do \
+	  name=$${run%%:*}; window=$${run#*:}; \
+	  $(SIM) sim -nospecify -f $(POWER_DIR)/netlist.f --top sumatra_l2_tb +test=$$name +seed=1 \
+	    +power_vcd=$(POWER_DIR)/$$name.vcd +power_from_ns=$${window%%:*} +power_to_ns=$${window#*:} \
+	    > $(POWER_DIR)/$$name.netlist.log 2>&1; \
+	  grep -q '^BENCH PASS' $(POWER_DIR)/$$name.netlist.log || { tail -3 $(POWER_DIR)/$$name.netlist.log; exit 1; }; \
+	done; \
+	$(CHECK_PYTHON) scripts/idle_power.py --work $(POWER_DIR)/analysis \
+	  --part $(TOP_FINAL).v sumatra_l2 $(TOP_FINAL).spef constraints/sumatra_l2.func.sdc sumatra_l2_tb.dut \
+	  --part $(SLICE_FINAL).v l2_slice $(SLICE_FINAL).spef constraints/l2_slice.func.sdc $(SLICE_SCOPES) \
+	  --idle $(POWER_DIR)/idle.vcd --idle-window $$idle_window \
+	  --load $(POWER_DIR)/stream_nopred.vcd --load-window $$load_window
+
+# insertion delay and skew of each level, for the record
+check-clocks:
+	CLOCK_DEF=$(SLICE_FINAL).def CLOCK_SPEF=$(SLICE_FINAL).spef CLOCK_SDC=constraints/l2_slice.func.sdc \
+	  $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl > $(CHECKS_DIR)/clocks_l2_slice.log 2>&1; \
+	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_l2_slice.log; grep '^FAIL' $(CHECKS_DIR)/clocks_l2_slice.log; \
+	  exit $$status
+	CLOCK_DEF=$(TOP_FINAL).def CLOCK_SPEF=$(TOP_FINAL).spef CLOCK_SDC=constraints/sumatra_l2.func.sdc \
+	  CLOCK_LEF=$(SLICE_LEF) CLOCK_LIB_SLOW=$(SLICE_LIB_SLOW) CLOCK_LIB_FAST=$(SLICE_LIB_FAST) \
+	  $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl > $(CHECKS_DIR)/clocks_sumatra_l2.log 2>&1; \
+	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_sumatra_l2.log; grep '^FAIL' $(CHECKS_DIR)/clocks_sumatra_l2.log; \
+	  exit $$status
+
+# Every check must fail on its bad input in tests/cases; this target passes only when each does.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+expect_fail = if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; status=1; \
+  else echo "$(2): failed as it must: $$(grep -m1 FAIL $(SELFTEST_DIR)/$(2).log)"; fi
+
+check-selftest: $(CHECKS_DIR)/cells/models.f
+	mkdir -p $(SELFTEST_DIR)
+	status=0; \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt_share.py tests/cases/slvt_over.v,slvt); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py tests/cases/enables_over.vcd,enables); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/x_after_reset.py --level l2_slice --work $(SELFTEST_DIR)/x \
+	  --run "$(CHECK_SIM)" --netlist tests/cases/x_after_reset_bad.sv,x); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py --top scan_stuck --work $(SELFTEST_DIR)/scan_stuck \
+	  --run "$(CHECK_SIM)" --models $$(cat $<) --clock clk --hold scan_en=1 --hold scan_mode=1 tests/cases/scan_stuck.v,scan_stuck); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py --top scan_broken --work $(SELFTEST_DIR)/scan_broken \
+	  --run "$(CHECK_SIM)" --models $$(cat $<) --clock clk --hold scan_en=1 --hold scan_mode=1 tests/cases/scan_broken.v,scan_broken); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power \
+	  --part tests/cases/power_case.v power_case - tests/cases/power_case.sdc tb.dut \
+	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power --limit 60 \
+	  --part tests/cases/power_case.v power_case - tests/cases/power_case.sdc tb.dut \
+	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_parasitics); \
+	$(call expect_fail,env CLOCK_NETLIST=tests/cases/scan_stuck.v CLOCK_TOP=scan_stuck \
+	  CLOCK_SDC=tests/cases/clock_unreached.sdc $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl,clocks); \
+	exit $$status
