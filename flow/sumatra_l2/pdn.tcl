@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump array
 # One array at a 50 um pitch, centred on the die, with VDD and VSS alternating in a checkerboard.
-# M9 and M8 carry both rails under every bump, 5 um apart, so each bump lands on two straps of its own net.
+# M9 and M8 carry both rails, 2.5 um apart, so each 16 um bump pad lands on three straps of its own net.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -22,14 +22,14 @@ set bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 
 set upper_width 1.6
-set upper_pitch 10.0
+set upper_pitch 5.0
 proc strap_offset {first origin pitch} {
   set offset [expr {fmod($first - $origin, $pitch)}]
   if {$offset < 0} { set offset [expr {$offset + $pitch}] }
   return [format %.3f $offset]
 }
-set m9_offset [strap_offset [expr {$bump_x + 2.5}] $core_x $upper_pitch]
-set m8_offset [strap_offset [expr {$bump_y + 2.5}] $core_y $upper_pitch]
+set m9_offset [strap_offset [expr {$bump_x + $upper_pitch / 4}] $core_x $upper_pitch]
+set m8_offset [strap_offset [expr {$bump_y + $upper_pitch / 4}] $core_y $upper_pitch]
 
 # M7 straps
 # The centre channel gets one strap of each rail, 2.7 um either side of its middle, and the
