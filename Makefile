@@ -10,10 +10,11 @@ include tools/tools.mk
 -include tools/synth.mk
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tools/checks.mk
 -include flow/slice.mk
 -include flow/top.mk
 
-.PHONY: help model bench test signoff signoff-early ci clean
+.PHONY: help model bench test signoff signoff-early slice-early top-early check-floorplan ci clean
 
 help:
 	@echo "targets: model bench test synth place signoff signoff-early ci"
@@ -31,9 +32,17 @@ signoff:
 	signoff run signoff/l2_slice.toml
 	signoff run signoff/sumatra_l2.toml
 
-signoff-early: $(BUILD)/l2_slice/place/placed.def
-	signoff run signoff/l2_slice.toml --early $(BUILD)/l2_slice/place/placed.def
-	signoff run signoff/sumatra_l2.toml --early $(BUILD)/sumatra_l2/place/placed.def
+# constraints and taps before routing; the top is judged on its synthesized netlist
+signoff-early: slice-early top-early
+
+slice-early: $(BUILD)/l2_slice/place/placed.def
+	signoff run signoff/l2_slice.toml --early $<
+
+top-early: $(BUILD)/sumatra_l2/synth/synth.v
+	signoff run signoff/sumatra_l2.toml --early $<
+
+check-floorplan: $(BUILD)/l2_slice/place/placed.def
+	python3 scripts/check_floorplan.py l2_slice $<
 
 ci:
 	bash .ci/run
