@@ -171,6 +171,10 @@ module l2_slice_tb;
   bit keep_mode_in_reset = 1'b0;
   bit bist_check_ready = 1'b0;
   longint bist_cycles = 0;
+  bit walk_fairness = 1'b0;
+  bit half_at_accept = 1'b0;
+  bit misses_in_walk = 1'b0;
+  int port_wait = 0;
 
   // response side
   beat_t expected [$];
@@ -201,6 +205,7 @@ module l2_slice_tb;
   // failures
   bit failed = 1'b0;
   bit trace = 1'b0;
+  string deferred = "";
 
   task automatic fail(input string message);
     if (!failed)
@@ -208,6 +213,14 @@ module l2_slice_tb;
     failed = 1'b1;
     $finish;
   endtask
+
+  // A fault that leaves the bench model in step is reported at the end, so
+  // that the rest of the run still checks everything else.
+  function automatic void defer_fail(input string message);
+    $display("cycle %0d: %s", cycle, message);
+    if (deferred == "")
+      deferred = message;
+  endfunction
 
   function automatic string status_name(input logic [1:0] status);
     case (status)
@@ -615,6 +628,15 @@ module l2_slice_tb;
       if (bist_check_ready && req_ready && !(current_active && current_beat != 0))
         fail("req_ready high while BIST runs");
 
+      // A walk takes turns with the requests, so a waiting request gets in
+      // between flush operations. The limit allows for the writebacks ahead of it.
+      if (walk_fairness && req_valid && !req_ready)
+        port_wait++;
+      else
+        port_wait = 0;
+      if (port_wait == 65)
+        defer_fail("a request waited over 64 cycles at the port during a flush walk");
+
       // sts_busy is registered, so each rule allows it one cycle to rise
       if (!sts_busy) begin
         if (rsp_valid && prev_rsp_valid)
@@ -643,6 +665,7 @@ module l2_slice_tb;
       if (current.opcode != OP_WRITE && current.opcode != OP_FILL || current_beat == BEATS) begin
         current.accept_cycle = cycle;
         accepted.push_back(current);
+        half_at_accept = sts_half;
         if (trace)
           $display("%0d accept %s", cycle, request_text(current));
         current_active = 1'b0;
@@ -1080,9 +1103,8 @@ module l2_slice_tb;
       measured_read(lines[3], 12, 1'b0);
     end
 
-    // with prediction off every enabled way is predicted
+    // with prediction off every enabled way is predicted, within 2 cycles of the change
     ctl_pred_enable <= 1'b0;
-    wait_cycles(8);
     for (int round = 0; round < times(2); round++)
       for (int number = 0; number < times(4); number++)
         measured_read(lines[number], 6'(30 + number), 1'b1);
@@ -1275,6 +1297,12 @@ module l2_slice_tb;
         fail($sformatf("sts_half did not become %0d", to_half));
     end
     wait_idle(50000);
+    if (to_half && inject_pending) begin
+      if (inject_way >= 4)
+        fail("bench places an injection during a walk only in ways 0 to 3");
+      tag_row[0][inject_way][27] = ~tag_row[0][inject_way][27];
+      inject_pending = 1'b0;
+    end
     if (to_half) begin
       if (dirty_lines(4, 7) != 0)
         fail($sformatf("%0d dirty lines in ways 4..7 were never written back", dirty_lines(4, 7)));
@@ -1293,7 +1321,9 @@ module l2_slice_tb;
     writebacks = 0;
 
     // forced half under traffic
+    walk_fairness = 1'b1;
     capacity_change(2'd2, 1'b1, 600);
+    walk_fairness = 1'b0;
     $display("flush to half: %0d writebacks, %0d dirty lines in ways 4..7 before traffic", writebacks, expected_writebacks);
     if (writebacks == 0)
       fail("no flush writeback seen");
@@ -1318,20 +1348,41 @@ module l2_slice_tb;
     ctl_shrink_hits <= 16'd8;
     ctl_hold_windows <= 8'd1;
     ctl_retry_windows <= 8'd0;
-    ctl_grow_margin <= 16'd1000;
+    ctl_grow_margin <= 16'd40;
     fill_all(WAYS, 1'b0);
     dirty_some(4, 7, 30);
     writebacks = 0;
     capacity_window = 1'b1;
     ctl_capacity_mode <= 2'd0;
-    read_windows(6, 1'b1, 1'b1);
-    if (!sts_half)
-      fail("automatic mode did not shrink with no hits in ways 4..7");
+    wait_cycles(4);
+
+    // one window of hits in way 0, then misses that meet the walk and count toward no window
+    walk_fairness = 1'b1;
+    for (int index = 0; index < times(64); index++)
+      send(OP_READ, line_of(index, 0), 6'(index % 63));
+    for (int index = 0; index < times(60); index++)
+      send(OP_READ, line_of(index, 60), 6'(index % 63));
+    misses_in_walk = 1'b0;
+    while (send_queue.size() != 0 || current_active)
+      @(posedge clk);
+    misses_in_walk = !half_at_accept;
+    drain();
+    walk_fairness = 1'b0;
+    while (!sts_half) begin
+      @(posedge clk);
+      if (cycle - last_progress > 5000)
+        fail("automatic mode did not shrink with no hits in ways 4..7");
+    end
     wait_idle(50000);
     if (dirty_lines(4, 7) != 0)
       fail($sformatf("%0d dirty lines in ways 4..7 were never written back", dirty_lines(4, 7)));
     invalidate_ways(4, 7);
     $display("automatic shrink: %0d writebacks", writebacks);
+    read_windows(1, 1'b1, 1'b0);
+    if (!misses_in_walk)
+      $display("the misses were accepted after the walk, so the window rule went unchecked");
+    else if (!sts_half)
+      fail("misses placed during the walk were counted toward the next window");
 
     // grow on misses above the last full window by more than the margin
     ctl_grow_margin <= 16'd4;
@@ -1598,6 +1649,34 @@ module l2_slice_tb;
     send(OP_READ, line_of(40, 0), 22);
     send(OP_READ, line_of(41, 0), 23);
     check_counters();
+
+    // a second pulse while armed only moves the way
+    pulse_inject(3'd2);
+    pulse_inject(3'd5);
+    send_fill(line_of(44, 30), 24);
+    drain();
+    send(OP_READ, line_of(44, 0), 25);
+    send(OP_INVALIDATE, line_of(44, 1), 26);
+    send(OP_READ, line_of(44, 2), 27);
+
+    // the first flush operation of a walk, at way 4 of set 0, takes an armed injection
+    capacity_change(2'd1, 1'b0, 0);
+    pulse_inject(3'd2);
+    capacity_change(2'd2, 1'b1, 0);
+    send(OP_READ, line_of(0, 1), 28);
+    send_fill(line_of(0, 31), 29);
+    send(OP_READ, line_of(0, 1), 30);
+    check_counters();
+  endtask
+
+  task automatic pulse_inject(input logic [2:0] way);
+    @(posedge clk);
+    ctl_parity_way <= way;
+    ctl_parity_inject <= 1'b1;
+    inject_pending = 1'b1;
+    inject_way = way;
+    @(posedge clk);
+    ctl_parity_inject <= 1'b0;
   endtask
 
   task automatic test_random();
@@ -1656,6 +1735,8 @@ module l2_slice_tb;
     if (rsp_valid)
       fail("response beat after the last expected one");
     $display("%0d responses checked in %0d cycles", responses_done, cycle);
+    if (deferred != "")
+      fail(deferred);
     if (!failed)
       $display("BENCH PASS");
     $finish;
