@@ -168,7 +168,6 @@ module l2_slice_tb;
   longint last_progress = 0;
   longint reset_release_cycle = -1;
   int reset_edges = 0;
-  bit keep_mode_in_reset = 1'b0;
   bit bist_check_ready = 1'b0;
   longint bist_cycles = 0;
   bit walk_fairness = 1'b0;
@@ -191,7 +190,6 @@ module l2_slice_tb;
   int max_predicted = -1;
   int max_unpredicted = -1;
   int min_unpredicted = 1000;
-  int latency_samples = 0;
 
   // stream figures
   bit stream_measure = 1'b0;
@@ -590,7 +588,6 @@ module l2_slice_tb;
         if (int'(visible_cycle - 1 - request.accept_cycle) < min_unpredicted)
           min_unpredicted = int'(visible_cycle - 1 - request.accept_cycle);
       end
-      latency_samples++;
     end
   endtask
 
@@ -842,7 +839,9 @@ module l2_slice_tb;
     req_valid = 1'b0;
     send_queue.delete();
     repeat (length) @(posedge clk);
-    if (ctl_capacity_mode == 2'd2 && !keep_mode_in_reset)
+
+    // the bench model leaves reset in full capacity, so a forced half is lifted here
+    if (ctl_capacity_mode == 2'd2)
       ctl_capacity_mode = 2'd1;
     @(negedge clk);
     reset_release_cycle = -1;
@@ -872,7 +871,7 @@ module l2_slice_tb;
   endfunction
 
   // fill every way of every set, set by set
-  task automatic fill_all(input int ways, input bit paced);
+  task automatic fill_all(input int ways);
     for (int number = 0; number < times(ways); number++)
       for (int set_index = 0; set_index < times(SETS); set_index++)
         send_fill(line_of(set_index, number), 6'((set_index + number) % 63));
@@ -1019,7 +1018,7 @@ module l2_slice_tb;
     logic [39:0] address;
     ctl_pred_enable <= 1'b0;
     start_run();
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     wait_idle();
 
     // one read every four cycles over every line, about 14 us of streaming
@@ -1073,7 +1072,7 @@ module l2_slice_tb;
     start_run();
 
     // every way of every set, first outside the prediction, then predicted
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     for (int set_index = 0; set_index < times(SETS); set_index++)
       for (int way = 0; way < times(WAYS); way++) begin
         measured_read(line_of(set_index, way), 6'(way), 1'b0);
@@ -1227,7 +1226,7 @@ module l2_slice_tb;
     drain();
 
     // pseudo-LRU victims in every set
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     for (int set_index = 0; set_index < times(SETS); set_index++) begin
       send(OP_READ, line_of(set_index, (set_index * 5) % WAYS), 1);
       send_write(line_of(set_index, (set_index * 3 + 1) % WAYS), 2);
@@ -1315,7 +1314,7 @@ module l2_slice_tb;
   task automatic test_flush();
     int expected_writebacks;
     start_run();
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     dirty_some(0, 7, 40);
     expected_writebacks = dirty_lines(4, 7);
     writebacks = 0;
@@ -1349,7 +1348,7 @@ module l2_slice_tb;
     ctl_hold_windows <= 8'd1;
     ctl_retry_windows <= 8'd0;
     ctl_grow_margin <= 16'd40;
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     dirty_some(4, 7, 30);
     writebacks = 0;
     capacity_window = 1'b1;
@@ -1494,7 +1493,7 @@ module l2_slice_tb;
 
   task automatic test_bist();
     start_run();
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     dirty_some(0, 7, 30);
     run_bist(40, 1'b0, 1'b0);
 
@@ -1511,7 +1510,7 @@ module l2_slice_tb;
       fail($sformatf("BIST without writebacks took %0d cycles, not about 3,300", bist_cycles));
 
     // a start during a capacity walk waits for the walk
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     dirty_some(0, 7, 30);
     capacity_window = 1'b1;
     ctl_capacity_mode <= 2'd2;
@@ -1524,7 +1523,7 @@ module l2_slice_tb;
 
     // half capacity with prediction off, a second start and a forced grow during the test
     ctl_pred_enable <= 1'b0;
-    fill_all(4, 1'b0);
+    fill_all(4);
     dirty_some(0, 3, 50);
     run_bist(20, 1'b1, 1'b1);
     ctl_pred_enable <= 1'b1;
@@ -1543,7 +1542,7 @@ module l2_slice_tb;
     start_run();
     rsp_stall_percent = 20;
     for (int round = 0; round < times(12); round++) begin
-      fill_all(2, 1'b0);
+      fill_all(2);
       dirty_some(0, 1, 30);
       random_traffic(60, 4, 1'b1);
       wait_cycles(20 + $urandom_range(60));
@@ -1557,7 +1556,7 @@ module l2_slice_tb;
         bist_window = 1'b1;
         wait_cycles(30 + $urandom_range(200));
       end else if (round % 4 == 2) begin
-        fill_all(8, 1'b0);
+        fill_all(8);
         dirty_some(4, 7, 50);
         ctl_capacity_mode <= 2'd2;
         capacity_window = 1'b1;
@@ -1584,7 +1583,7 @@ module l2_slice_tb;
   task automatic test_parity();
     logic [39:0] address;
     start_run();
-    fill_all(WAYS, 1'b0);
+    fill_all(WAYS);
     dirty_some(0, 7, 50);
 
     for (int way = 0; way < times(WAYS); way++) begin
@@ -1684,7 +1683,7 @@ module l2_slice_tb;
     rsp_stall_percent = 30;
     beat_gap_percent = 20;
     junk_when_idle = 1'b1;
-    fill_all(3, 1'b0);
+    fill_all(3);
     for (int round = 0; round < times(8); round++) begin
       random_traffic(500, 12, 1'b1);
 
