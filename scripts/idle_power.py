@@ -6,6 +6,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist
 import vcd
 
 LIMIT_PCT = 15.0
@@ -25,77 +26,100 @@ def libraries():
     return files
 
 
-# Writes the window [start, end] in ns of a dump once for each scope, with only that scope's
-# signals and with the values at its start as the first step. Lines of $dumpoff blocks are dropped.
-def split(source, targets, window):
+# Scopes of one level's cells, each pin named as a variable under the code of its net.
+def cell_scopes(module, signals, present):
+    codes = {name.lstrip("\\"): code for name, (code, width) in signals.items() if width == 1}
+    lines = []
+    pins = 0
+    for master, name, connections in module.instances:
+        if name in present:
+            continue
+        entries = []
+        for pin, expression in connections.items():
+            bits = module.bits(expression)
+            if len(bits) == 1 and bits[0] in codes:
+                entries.append(f"$var wire 1 {codes[bits[0]]} {pin} $end\n")
+        if entries:
+            lines.append(f"$scope module {name} $end\n")
+            lines += entries
+            lines.append("$upscope $end\n")
+            pins += len(entries)
+    return lines, pins
+
+
+# The dump holds the nets of each level. The timing tool reads activity at pins alone, so every
+# pin is added to the header as another name of its net, and the value changes are copied as
+# they are. A $dumpoff block at the end of the window is left out.
+def annotate(source, target, levels):
     with open(source) as stream:
         header = vcd.read_header(stream)
-        scale = 1e6 / header.timescale_fs
-        start = int(window[0] * scale) if window else 0
-        end = int(window[1] * scale) if window else None
-        outputs = {}
-        for scope, target in targets.items():
-            lines, codes = vcd.subtree_header(header, scope)
-            if not codes:
-                raise ValueError(f"{source} has no signal under {scope}")
-            out = open(target, "w")
-            out.writelines(lines)
-            for code in codes:
-                outputs.setdefault(code, []).append(out)
-        files = {id(out): out for destinations in outputs.values() for out in destinations}
+        offset = sum(len(line.encode()) for line in header.lines)
+    for scope in levels:
+        if scope not in header.scopes:
+            raise ValueError(f"{source} has no scope {scope}")
 
-        values = {}
-        opened = False
-        skipping = False
-        time = 0
-        closed = False
+    path = []
+    text = ""
+    added = {}
+    with open(target, "w") as out:
+        for line in header.lines:
+            text += line
+            if "$end" not in line:
+                continue
+            words = text.split()
+            if words and words[0] == "$scope":
+                path.append(words[2])
+            elif words and words[0] == "$upscope":
+                scope = ".".join(path)
+                if scope in levels and scope not in added:
+                    present = {key[len(scope) + 1:] for key in header.scopes if key.startswith(scope + ".")}
+                    lines, added[scope] = cell_scopes(levels[scope], header.scopes[scope], present)
+                    out.writelines(lines)
+                path.pop()
+            out.write(text)
+            text = ""
+
+    with open(source, "rb") as stream, open(target, "ab") as out:
+        stream.seek(offset)
+        tail = b""
+        while True:
+            chunk = stream.read(1 << 24)
+            if not chunk:
+                out.write(tail)
+                break
+            block = tail + chunk
+            stop = block.find(b"$dumpoff")
+            if stop >= 0:
+                out.write(block[:stop])
+                break
+            out.write(block[:-16])
+            tail = block[-16:]
+
+    times = span(target)
+    return header.timescale_fs, times, added
+
+
+def span(path):
+    first = None
+    last = None
+    with open(path, "rb") as stream:
         for raw in stream:
-            first = raw[:1]
-            if first == "#":
-                time = int(raw[1:])
-                if end is not None and time > end:
-                    closed = True
-                    break
-                if not opened and time >= start:
-                    for out in files.values():
-                        out.write(f"#{start}\n$dumpvars\n")
-                    for code, value in values.items():
-                        for out in outputs.get(code, []):
-                            out.write(value)
-                    for out in files.values():
-                        out.write("$end\n")
-                    opened = True
-                if opened and time > start:
-                    for out in files.values():
-                        out.write(raw)
-                continue
-            if first == "$":
-                if raw.startswith("$dumpoff"):
-                    skipping = True
-                elif raw.startswith("$end"):
-                    skipping = False
-                continue
-            if skipping or not raw.strip():
-                continue
-            code = raw.split()[1] if first in "bBrR" else raw[1:].strip()
-            if opened:
-                for out in outputs.get(code, []):
-                    out.write(raw)
-            else:
-                values[code] = raw
-        if not opened:
-            raise ValueError(f"{source} ends at {time}, before the window opens")
-        if end is not None and not closed and time < end:
-            raise ValueError(f"{source} ends at {time}, before the window closes at {end}")
-        for out in files.values():
-            out.write(f"#{end if end is not None else time}\n")
-            out.close()
+            if raw.startswith(b"#"):
+                first = int(raw[1:])
+                break
+        stream.seek(max(0, os.path.getsize(path) - (1 << 20)))
+        for raw in stream:
+            if raw.startswith(b"#"):
+                last = int(raw[1:])
+    if first is None:
+        raise ValueError(f"{path} holds no value change")
+    return first, last
 
 
 def measure(part, dumps, work, sta):
-    netlist, top, spef, sdc, scopes = part
-    script = [f"read_liberty {path}" for path in libraries()]
-    script += [f"read_verilog {netlist}", f"link_design {top}", f"read_sdc {sdc}"]
+    path, top, spef, sdc, scopes = part
+    script = [f"read_liberty {file}" for file in libraries()]
+    script += [f"read_verilog {path}", f"link_design {top}", f"read_sdc {sdc}"]
 
     # The clocks become virtual ones of the same period. Otherwise every pin of a clock network
     # takes the full clock rate, even where the dump shows a gated or stopped clock.
@@ -109,11 +133,11 @@ def measure(part, dumps, work, sta):
     ]
     if spef != "-":
         script.append(f"read_spef {spef}")
-    for name, files in dumps:
+    for name, file in dumps:
         for scope in scopes:
             script += [
                 f'puts "POWER {name} {scope}"',
-                f"read_vcd -scope {scope.replace('.', '/')} {files[scope]}",
+                f"read_vcd -scope {scope.replace('.', '/')} {file}",
                 "report_activity_annotation",
                 "report_power -digits 6",
             ]
@@ -152,10 +176,8 @@ def main():
     parser.add_argument("--part", nargs=5, action="append", required=True,
                         metavar=("NETLIST", "TOP", "SPEF", "SDC", "SCOPES"),
                         help="a netlist, its module, its SPEF or -, its SDC and its instances in the dumps, comma separated")
-    parser.add_argument("--idle", required=True)
-    parser.add_argument("--load", required=True)
-    parser.add_argument("--idle-window", help="FROM:TO in ns")
-    parser.add_argument("--load-window", help="FROM:TO in ns")
+    parser.add_argument("--idle", required=True, help="dump of the idle window")
+    parser.add_argument("--load", required=True, help="dump of the full-load window")
     parser.add_argument("--work", required=True)
     parser.add_argument("--estimate", action="store_true", help="accept a run without parasitics as an estimate")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
@@ -163,26 +185,37 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    scopes = [scope for part in args.part for scope in part[4].split(",")]
+    levels = {}
+    try:
+        for path, top, spef, sdc, scopes in args.part:
+            for file in (path, sdc) + ((spef,) if spef != "-" else ()):
+                if not os.path.exists(file):
+                    raise ValueError(f"missing {file}")
+            module = netlist.read(path)[top]
+            for scope in scopes.split(","):
+                levels[scope] = module
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL: {error}")
+        return 1
+
     dumps = []
-    for name, path, window in (("idle", args.idle, args.idle_window), ("load", args.load, args.load_window)):
-        span = tuple(float(value) for value in window.split(":")) if window else None
-        files = {scope: os.path.join(args.work, f"{name}.{scope}.vcd") for scope in scopes}
+    for name, source in (("idle", args.idle), ("load", args.load)):
+        target = os.path.join(args.work, f"{name}.vcd")
         try:
-            split(path, files, span)
+            scale, (first, last), pins = annotate(source, target, levels)
         except (OSError, ValueError) as error:
             print(f"FAIL: {error}")
             return 1
-        print(f"{name}: {path}, window {window + ' ns' if window else 'whole run'}")
-        dumps.append((name, files))
+        print(f"{name}: {source}, {first * scale / 1e6:.0f} to {last * scale / 1e6:.0f} ns, "
+              f"{sum(pins.values())} cell pins named from their nets")
+        dumps.append((name, target))
 
     totals = {"idle": 0.0, "load": 0.0}
     missing_parasitics = []
     low_annotation = []
-    print(f"{'part':<24} {'instance':<32} {'idle mW':>10} {'load mW':>10} {'macros, load mW':>16}")
-    for part in args.part:
-        netlist, top, spef, sdc, scopes = part
-        part = (netlist, top, spef, sdc, scopes.split(","))
+    print(f"{'part':<12} {'instance':<32} {'idle mW':>10} {'load mW':>10} {'macros, load mW':>16}")
+    for path, top, spef, sdc, scopes in args.part:
+        part = (path, top, spef, sdc, scopes.split(","))
         if spef == "-":
             missing_parasitics.append(top)
         try:
@@ -196,10 +229,10 @@ def main():
                 report = results[(name, scope)]
                 cells[name] = report["Total"] - report["Macro"] - report["Pad"]
                 totals[name] += cells[name]
-                if report.get("annotated", 0.0) < MIN_ANNOTATED_PCT:
-                    low_annotation.append(f"{scope} {name} {report.get('annotated', 0.0):.1f}%")
+                if report["annotated"] < MIN_ANNOTATED_PCT:
+                    low_annotation.append(f"{scope} {name} {report['annotated']:.1f}%")
             macro = results[("load", scope)]["Macro"]
-            print(f"{top:<24} {scope:<32} {cells['idle'] * 1e3:>10.4f} {cells['load'] * 1e3:>10.4f} {macro * 1e3:>16.4f}")
+            print(f"{top:<12} {scope:<32} {cells['idle'] * 1e3:>10.4f} {cells['load'] * 1e3:>10.4f} {macro * 1e3:>16.4f}")
 
     print("standard cells only: the Macro and Pad groups of the power report are left out")
     if totals["load"] <= 0.0:

@@ -1,20 +1,19 @@
 `timescale 1ns/1ps
 
-// Each level is dumped two levels deep, down to the pins of its cells, which the power analysis reads.
-// The window in ns (+power_from_ns, +power_to_ns) keeps the dump of a long run small.
+// Only the nets of each level are dumped, one level deep, so the insides of the cell models stay
+// out. The dump covers the window from +power_from_ns to +power_to_ns.
 module power_dump_top;
   string path;
-  longint from_ns;
-  longint to_ns;
-  int depth = 2;
+  longint from_ns = 0;
+  longint to_ns = 0;
+  int depth = 1;
   initial begin
     if ($value$plusargs("power_vcd=%s", path)) begin
-      if (!$value$plusargs("power_from_ns=%d", from_ns))
-        from_ns = 0;
-      if (!$value$plusargs("power_to_ns=%d", to_ns))
-        to_ns = 0;
+      void'($value$plusargs("power_from_ns=%d", from_ns));
+      void'($value$plusargs("power_to_ns=%d", to_ns));
       void'($value$plusargs("power_depth=%d", depth));
       $dumpfile(path);
+      #(from_ns * 1ns);
       $dumpvars(depth, sumatra_l2_tb.dut);
       $dumpvars(depth, sumatra_l2_tb.dut.u_slice0);
       $dumpvars(depth, sumatra_l2_tb.dut.u_slice1);
@@ -24,11 +23,6 @@ module power_dump_top;
       $dumpvars(depth, sumatra_l2_tb.dut.u_slice5);
       $dumpvars(depth, sumatra_l2_tb.dut.u_slice6);
       $dumpvars(depth, sumatra_l2_tb.dut.u_slice7);
-      if (from_ns > 0) begin
-        $dumpoff;
-        #(from_ns * 1ns);
-        $dumpon;
-      end
       if (to_ns > from_ns) begin
         #((to_ns - from_ns) * 1ns);
         $dumpoff;
