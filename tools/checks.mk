@@ -111,8 +111,7 @@ check-idle-power: $(CHECKS_DIR)/cells/models.f
 	$(CHECK_PYTHON) scripts/idle_power.py --work $(POWER_DIR)/analysis \
 	  --part $(TOP_FINAL).v sumatra_l2 $(TOP_FINAL).spef constraints/sumatra_l2.func.sdc sumatra_l2_tb.dut \
 	  --part $(SLICE_FINAL).v l2_slice $(SLICE_FINAL).spef constraints/l2_slice.func.sdc $(SLICE_SCOPES) \
-	  --idle $(POWER_DIR)/idle.vcd --idle-window $$idle_window \
-	  --load $(POWER_DIR)/stream_nopred.vcd --load-window $$load_window
+	  --idle $(POWER_DIR)/idle.vcd --load $(POWER_DIR)/stream_nopred.vcd
 
 # insertion delay and skew of each level, for the record
 check-clocks:
@@ -126,29 +125,31 @@ check-clocks:
 	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_sumatra_l2.log; grep '^FAIL' $(CHECKS_DIR)/clocks_sumatra_l2.log; \
 	  exit $$status
 
-# Every check must fail on its bad input in tests/cases; this target passes only when each does.
+# Every check must fail on its bad input in tests/cases, for the reason given as a pattern of
+# its output; this target passes only when each does.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
 expect_fail = if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; status=1; \
-  else echo "$(2): failed as it must: $$(grep -m1 FAIL $(SELFTEST_DIR)/$(2).log)"; fi
+  elif grep -Eq '$(3)' $(SELFTEST_DIR)/$(2).log; then echo "$(2): failed as it must: $$(grep -Em1 '$(3)' $(SELFTEST_DIR)/$(2).log)"; \
+  else echo "$(2): failed for another reason, see $(SELFTEST_DIR)/$(2).log"; status=1; fi
 
 check-selftest: $(CHECKS_DIR)/cells/models.f
 	mkdir -p $(SELFTEST_DIR)
 	status=0; \
-	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt_share.py tests/cases/slvt_over.v,slvt); \
-	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py tests/cases/enables_over.vcd,enables); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt_share.py tests/cases/slvt_over.v,slvt,^FAIL.*SLVT 37.50%); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py tests/cases/enables_over.vcd,enables,^FAIL.* 1.500 per access); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/x_after_reset.py --level l2_slice --work $(SELFTEST_DIR)/x \
-	  --run "$(CHECK_SIM)" --netlist tests/cases/x_after_reset_bad.sv,x); \
+	  --run "$(CHECK_SIM)" --netlist tests/cases/x_after_reset_bad.sv,x,unknown in cycle 1 .*sts_busy x); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py --top scan_stuck --work $(SELFTEST_DIR)/scan_stuck \
-	  --run "$(CHECK_SIM)" --models $$(cat $<) --clock clk --hold scan_en=1 --hold scan_mode=1 tests/cases/scan_stuck.v,scan_stuck); \
+	  --run "$(CHECK_SIM)" --models $$(cat $<) --clock clk --hold scan_en=1 --hold scan_mode=1 tests/cases/scan_stuck.v,scan_stuck,^SCAN chain 1 .*mismatches [1-9]); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py --top scan_broken --work $(SELFTEST_DIR)/scan_broken \
-	  --run "$(CHECK_SIM)" --models $$(cat $<) --clock clk --hold scan_en=1 --hold scan_mode=1 tests/cases/scan_broken.v,scan_broken); \
+	  --run "$(CHECK_SIM)" --models $$(cat $<) --clock clk --hold scan_en=1 --hold scan_mode=1 tests/cases/scan_broken.v,scan_broken,^FAIL.*chain 1 after 2 flops); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power \
 	  --part tests/cases/power_case.v power_case - tests/cases/power_case.sdc tb.dut \
-	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power); \
+	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power,^FAIL: idle standard-cell power); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power --limit 60 \
 	  --part tests/cases/power_case.v power_case - tests/cases/power_case.sdc tb.dut \
-	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_parasitics); \
+	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_parasitics,^FAIL: no parasitics); \
 	$(call expect_fail,env CLOCK_NETLIST=tests/cases/scan_stuck.v CLOCK_TOP=scan_stuck \
-	  CLOCK_SDC=tests/cases/clock_unreached.sdc $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl,clocks); \
+	  CLOCK_SDC=tests/cases/clock_unreached.sdc $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl,clocks,^FAIL: clock clk reaches no register); \
 	exit $$status
