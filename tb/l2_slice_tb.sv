@@ -25,6 +25,7 @@ module l2_slice_tb;
     logic [5:0] id;
     logic [127:0] data [BEATS];
     longint not_before;
+    int idle_before;
     longint accept_cycle;
     bit from_file;
     bit measure;
@@ -127,6 +128,10 @@ module l2_slice_tb;
   string cases_dir = "tests/cases";
   logic [2:0] this_slice = 3'd5;
   string case_files [] = '{"slice_basic.txt", "slice_hazards.txt", "slice_random.txt"};
+
+  // protocol model counterexamples, also run with idle cycles between requests
+  string murphi_files [] = '{"murphi_fill_over_dirty.txt", "murphi_fill_victim_buffer.txt",
+                             "murphi_same_set_hold.txt", "murphi_tag_port.txt", "murphi_victim_refill.txt"};
   longint cycle = 0;
   longint watchdog_cycles = 400000;
 
@@ -166,6 +171,7 @@ module l2_slice_tb;
   int rsp_hold_cycles = 0;
   bit junk_when_idle = 1'b0;
   longint last_progress = 0;
+  longint last_accept = 0;
   longint reset_release_cycle = -1;
   int reset_edges = 0;
   bit bist_check_ready = 1'b0;
@@ -661,6 +667,7 @@ module l2_slice_tb;
       last_progress = cycle;
       if (current.opcode != OP_WRITE && current.opcode != OP_FILL || current_beat == BEATS) begin
         current.accept_cycle = cycle;
+        last_accept = cycle;
         accepted.push_back(current);
         half_at_accept = sts_half;
         if (trace)
@@ -674,7 +681,8 @@ module l2_slice_tb;
       current_active = 1'b0;
       req_valid <= 1'b0;
     end else if (!holding) begin
-      if (!current_active && send_queue.size() != 0 && send_queue[0].not_before <= cycle) begin
+      if (!current_active && send_queue.size() != 0 && send_queue[0].not_before <= cycle &&
+          cycle - last_accept > send_queue[0].idle_before) begin
         current = send_queue.pop_front();
         current_active = 1'b1;
         current_beat = 0;
@@ -773,6 +781,7 @@ module l2_slice_tb;
     request.id = id;
     request.data = data;
     request.not_before = not_before;
+    request.idle_before = 0;
     request.accept_cycle = 0;
     request.from_file = 1'b0;
     request.measure = measure;
@@ -930,7 +939,9 @@ module l2_slice_tb;
     return value;
   endfunction
 
-  task automatic run_file(input string path, output int requests);
+  // A slice knows its own index only from the addresses that it is sent, so
+  // the bench takes it from the first request of the file.
+  task automatic run_file(input string path, input int idle, output int requests);
     int descriptor;
     string line;
     string words [$];
@@ -940,7 +951,7 @@ module l2_slice_tb;
     requests = 0;
     descriptor = $fopen(path, "r");
     if (descriptor == 0)
-      return;
+      fail($sformatf("cannot read %s", path));
     while ($fgets(line, descriptor) != 0) begin
       split_words(line, words);
       if (words.size() == 0)
@@ -959,9 +970,14 @@ module l2_slice_tb;
           data[index] = (index + 3 < words.size()) ? hex_word(words[index + 3]) : 128'd0;
         request.opcode = opcode_of(words[0]);
         request.address = 40'(hex_word(words[1]));
+        if (requests == 0)
+          this_slice = request.address[8:6];
+        else if (request.address[8:6] != this_slice)
+          fail($sformatf("%s: requests for more than one slice", path));
         request.id = 6'(words[2].atoi());
         request.data = data;
         request.not_before = 0;
+        request.idle_before = idle;
         request.accept_cycle = 0;
         request.from_file = 1'b1;
         request.measure = 1'b0;
@@ -1190,7 +1206,6 @@ module l2_slice_tb;
 
   task automatic test_hazards();
     int count;
-    int total;
     logic [39:0] line_x;
     logic [39:0] line_y;
     start_run();
@@ -1237,17 +1252,21 @@ module l2_slice_tb;
     drain();
 
     // vector files
-    total = 0;
     foreach (case_files[index]) begin
       apply_reset(8);
       wait_ready();
-      run_file({cases_dir, "/", case_files[index]}, count);
+      run_file({cases_dir, "/", case_files[index]}, 0, count);
       $display("vector file %s: %0d requests", case_files[index], count);
-      total += count;
     end
-    if (total == 0)
-      fail($sformatf("no vector file found under %s", cases_dir));
+    foreach (murphi_files[index])
+      for (int idle = 0; idle < times(4); idle++) begin
+        apply_reset(8);
+        wait_ready();
+        run_file({cases_dir, "/", murphi_files[index]}, idle, count);
+        $display("vector file %s, %0d idle cycles between requests: %0d requests", murphi_files[index], idle, count);
+      end
     check_counters();
+    this_slice = 3'd5;
   endtask
 
   task automatic dirty_some(input int first_way, input int last_way, input int percent);
