@@ -312,3 +312,25 @@ def format_expect(response):
                                              " ".join("%032x" % beat for beat in data)))
         index = end
     return lines
+
+
+def read_case_file(path):
+    """Requests (opcode, address, id, beats) and expected beats (id, status, data) of a vector file."""
+    requests = []
+    expected = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0].upper() == "EXPECT":
+                request_id = int(words[1])
+                status = STATUSES.get(words[2].upper(), None)
+                if status is None:
+                    status = int(words[2], 0)
+                data = [int(word, 16) for word in words[3:]] or [0]
+                expected += [(request_id, status, beat) for beat in data]
+            else:
+                beats = [int(word, 16) for word in words[3:7]] or None
+                requests.append((parse_opcode(words[0]), int(words[1], 16), int(words[2]), beats))
+    return requests, expected

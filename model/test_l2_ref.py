@@ -147,3 +147,18 @@ def test_generated_cases_are_current(tmp_path):
     committed = os.path.join(HERE, "..", "tests", "cases")
     for name in sorted(os.listdir(tmp_path)):
         assert filecmp.cmp(tmp_path / name, os.path.join(committed, name), shallow=False), name
+
+
+def test_vector_files_match_the_model():
+    folder = os.path.join(HERE, "..", "tests", "cases")
+    names = sorted(name for name in os.listdir(folder)
+                   if name.endswith(".txt") and name.startswith(("slice_", "murphi_")))
+    assert names
+    for name in names:
+        requests, expected = l2_ref.read_case_file(os.path.join(folder, name))
+        model = l2_ref.SliceModel((requests[0][1] >> 6) & 7)
+        responses = []
+        for opcode, address, request_id, beats in requests:
+            responses += model.access(opcode, address, request_id, beats)
+        if expected:
+            assert responses == expected, name
