@@ -23,3 +23,26 @@ set scan_chains 8
 
 # placement
 set place_density 0.62
+
+# cells that no stage may add
+set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+# clock pin slew is held to 60 ps at TT at sign-off; the tree aims under that at SS
+set clock_sink_slew 45
+set clock_skew_limit 25
+
+# repair margins, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+# M4 and M6 keep less in reserve. They carry the memories' pin escapes and the run
+# beneath the memory row, where the first routes left 2 to 7 gcells over by one track
+# at 20% overall use, and detailed routing closed there without a violation.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.1}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_stop_setup -20
+set route_stop_hold -5

@@ -6,11 +6,19 @@ foreach flavor {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
-read_def $build/place/placed.def
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} { set stage $::env(PICTURE_STAGE) }
+if {$stage eq "final"} {
+  read_def $build/final/final.def
+} else {
+  read_def $build/place/placed.def
+}
 
 # cells and macros under the M5 and M6 straps, without rails, taps or signal wires
 set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Nets/Signal Nets/Clock Instances/Physical/*} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $build/reports/placed.png
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width {*}$options $build/reports/$stage.png
