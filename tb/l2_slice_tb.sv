@@ -682,7 +682,7 @@ module l2_slice_tb;
       req_valid <= 1'b0;
     end else if (!holding) begin
       if (!current_active && send_queue.size() != 0 && send_queue[0].not_before <= cycle &&
-          cycle - last_accept > send_queue[0].idle_before) begin
+          cycle - last_accept >= send_queue[0].idle_before) begin
         current = send_queue.pop_front();
         current_active = 1'b1;
         current_beat = 0;
@@ -1594,26 +1594,32 @@ module l2_slice_tb;
       if (sts_bist_done || sts_bist_fail || sts_half)
         fail("BIST or capacity state not cleared by reset");
     end
+    // a reset in each cycle of a WRITE that stalls between its beats
+    beat_gap_percent = 50;
+    for (int offset = 0; offset < times(8); offset++) begin
+      fill_all(1);
+      send_write(line_of(offset, 0), 1);
+      send(OP_READ, line_of(offset, 0), 2);
+      wait_cycles(offset);
+      apply_reset(8);
+      send(OP_READ, line_of(offset, 0), 3);
+      wait_ready();
+      drain();
+    end
+    beat_gap_percent = 0;
     rsp_stall_percent = 0;
     random_traffic(100, 4, 1'b1);
     check_counters();
   endtask
 
   task automatic test_parity();
-    logic [39:0] address;
     start_run();
     fill_all(WAYS);
     dirty_some(0, 7, 50);
 
     for (int way = 0; way < times(WAYS); way++) begin
       // the next row write carries the flipped parity bit
-      @(posedge clk);
-      ctl_parity_way <= 3'(way);
-      ctl_parity_inject <= 1'b1;
-      inject_pending = 1'b1;
-      inject_way = 3'(way);
-      @(posedge clk);
-      ctl_parity_inject <= 1'b0;
+      pulse_inject(3'(way));
       send_fill(line_of(way * 3, 20 + way), 6'(way));
       drain();
 
@@ -1640,23 +1646,10 @@ module l2_slice_tb;
       send_write(line_of(40, way), 6'(way));
     send_write(line_of(41, 5), 9);
     drain();
-    @(posedge clk);
-    ctl_parity_way <= 3'd1;
-    ctl_parity_inject <= 1'b1;
-    inject_pending = 1'b1;
-    inject_way = 3'd1;
-    @(posedge clk);
-    ctl_parity_inject <= 1'b0;
+    pulse_inject(3'd1);
     send_write(line_of(40, 2), 12);
-    @(posedge clk);
     drain();
-    @(posedge clk);
-    ctl_parity_way <= 3'd6;
-    ctl_parity_inject <= 1'b1;
-    inject_pending = 1'b1;
-    inject_way = 3'd6;
-    @(posedge clk);
-    ctl_parity_inject <= 1'b0;
+    pulse_inject(3'd6);
     send_write(line_of(41, 5), 13);
     drain();
     writebacks = 0;
@@ -1695,6 +1688,9 @@ module l2_slice_tb;
     inject_way = way;
     @(posedge clk);
     ctl_parity_inject <= 1'b0;
+
+    // the way is taken with the pulse, so a later change must not move it
+    ctl_parity_way <= ~way;
   endtask
 
   task automatic test_random();
