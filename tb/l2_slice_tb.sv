@@ -611,7 +611,6 @@ module l2_slice_tb;
         cycle - last_progress > (bist_window ? 20000 : 5000))
       fail($sformatf("no progress for %0d cycles with %0d requests outstanding", cycle - last_progress, accepted.size()));
 
-    // reset behaviour at the ports
     // The slice registers rst_n once more and then clears its port registers,
     // so the ports are judged from the third edge of a reset on.
     if (!rst_n) begin
