@@ -34,3 +34,98 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# clock crossings between clk and pclk; the scan_shift entries follow the functional ones
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctl_req_q"]
+to = ["u_apb_regs.u_ctl_req_sync.stage1"]
+modes = ["func"]
+reason = "Control word request, pclk to clk. It is the request half of a four-phase handshake and stays up until the synchronized acknowledge is seen, so one two-flop synchronizer is enough."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctl_ack_q"]
+to = ["u_apb_regs.u_ctl_ack_sync.stage1"]
+modes = ["func"]
+reason = "Control word acknowledge, clk to pclk. It rises after the word is applied and falls only after the synchronized request has fallen."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.sts_req_q"]
+to = ["u_apb_regs.u_sts_req_sync.stage1"]
+modes = ["func"]
+reason = "Status read request, pclk to clk, the request half of its own four-phase handshake. It is held until the synchronized acknowledge arrives."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.sts_ack_q"]
+to = ["u_apb_regs.u_sts_ack_sync.stage1"]
+modes = ["func"]
+reason = "Status read acknowledge, clk to pclk. It rises once the snapshot is held and falls after the request has fallen."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.refresh_req_q"]
+to = ["u_apb_regs.u_refresh_req_sync.stage1"]
+modes = ["func"]
+reason = "Refresh request after a core reset, clk to pclk. It is held until the pclk side has sent every control word again and acknowledged."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.refresh_ack_q"]
+to = ["u_apb_regs.u_refresh_ack_sync.stage1"]
+modes = ["func"]
+reason = "Refresh acknowledge, pclk to clk. It is held until the synchronized refresh request falls."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.core_ready_q"]
+to = ["u_apb_regs.u_core_ready_sync.stage1"]
+modes = ["func"]
+reason = "Core ready level, clk to pclk. It rises once per core reset, after the refresh, and only a core reset clears it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.send_word", "u_apb_regs.send_value"]
+to = ["u_apb_regs.control_hold"]
+modes = ["func"]
+gated_by = ["u_apb_regs.u_ctl_req_sync.stage2"]
+reason = "Control word and its index, pclk to clk. They are loaded before the request rises and held until the acknowledge returns, and control_hold takes them through a clock gate that opens only on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.sts_index"]
+to = ["u_apb_regs.status_index"]
+modes = ["func"]
+gated_by = ["u_apb_regs.u_sts_req_sync.stage2"]
+reason = "Index of the status word to read, pclk to clk. It is held while the status request is up, and status_index takes it through a clock gate that opens only on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot"]
+to = ["u_apb_regs.prdata_q"]
+modes = ["func"]
+gated_by = ["u_apb_regs.u_sts_ack_sync.stage2"]
+reason = "Status snapshot, clk to pclk. It is taken one cycle before the acknowledge rises and held until the next request, and prdata_q loads it only when the synchronized acknowledge is seen."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2"]
+modes = ["func"]
+reason = "Core reset, asserted asynchronously and released through a two-flop reset synchronizer in clk, and through a second one in pclk so that the APB side sees a core reset at once."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through a two-flop reset synchronizer in pclk."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["scan_shift"]
+reason = "In scan shift scan_mode holds every synchronized reset released and both resets stay high, so the reset synchronizer flops only shift as chain members. The shift itself is covered by the scan shift simulation."
