@@ -57,7 +57,13 @@ fi
 # candidate with the stitched scan outputs turned into inner wires
 python3 tools/equiv/strip_ports.py "$netlist" "$work/in/net.v" "$top" scan_out
 
+# A hardened block with a Liberty view is boxed by that view, which the stages need too;
+# the checker refuses the same module in both the view and the box list.
 cp "tools/equiv/$top.yaml" "$work/job.yaml"
+for lib in "${block_libs[@]}"; do
+  sed -i -e "s#^hints:#  - '$(realpath "$lib")'\nhints:#" \
+    -e "s#\['\(in/[a-z]*\.v\)', 'in/ref.v.boxes'\]#'\1'#" "$work/job.yaml"
+done
 cd "$work"
 start=$(date +%s)
 status=0
