@@ -1,5 +1,3 @@
--- snoop unit and one slice, one set of two ways, three lines
-
 const
   -- false lets the snoop unit send a FILL for a line it has not seen leave the slice
   FILL_AFTER_ABSENCE: true;
