@@ -80,7 +80,8 @@ module l2_req_in (
   logic               tail_next;
   logic               tail_now;
   logic [2:0]         slice_q;
-  logic               flush_first_q;
+  logic [1:0]         flush_turns_q;
+  logic               walk_turn;
 
   logic [39:6]   head_addr;
   logic [3:0]    head_opcode;
@@ -197,9 +198,14 @@ module l2_req_in (
                      & !t_writes
                      & !(e_valid & e_writes & e_set == flush_set);
 
-  // flush operations and requests take turns when both can go
-  assign flush_go = flush_ready & (flush_first_q | !(head_ready & request_ready));
-  assign request_go = head_ready & request_ready & !flush_go;
+  // A waiting request and the walk take strict turns, each holding the other off
+  // while its turn lasts even if it cannot issue yet. A READ issues only into an
+  // empty pipeline, so a walk free to use every slot would hold READs off for good.
+  // The walk's turn is two flush operations, because a READ stream leaves it only
+  // one slot per READ and a shrink would otherwise last 256 READs.
+  assign walk_turn = flush_turns_q != 2'd0;
+  assign flush_go = flush_ready & (walk_turn | !head_ready);
+  assign request_go = head_ready & request_ready & !(walk_turn & flush_valid);
 
   assign issue = request_go | flush_go;
   assign issue_flush = flush_go;
@@ -214,11 +220,11 @@ module l2_req_in (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_first_q <= 1'b0;
-    end else if (flush_go) begin
-      flush_first_q <= 1'b0;
+      flush_turns_q <= 2'd0;
     end else if (request_go) begin
-      flush_first_q <= 1'b1;
+      flush_turns_q <= 2'd2;
+    end else if (flush_go && walk_turn) begin
+      flush_turns_q <= flush_turns_q - 2'd1;
     end
   end
 
