@@ -1,5 +1,6 @@
 #!/usr/bin/python3
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -116,8 +117,8 @@ def span(path):
     return first, last
 
 
-def measure(part, dumps, work, sta):
-    path, top, spef, sdc, scopes = part
+def measure(part, scope, dumps, work, sta):
+    path, top, spef, sdc = part
     script = [f"read_liberty {file}" for file in libraries()]
     script += [f"read_verilog {path}", f"link_design {top}", f"read_sdc {sdc}"]
 
@@ -134,17 +135,16 @@ def measure(part, dumps, work, sta):
     if spef != "-":
         script.append(f"read_spef {spef}")
     for name, file in dumps:
-        for scope in scopes:
-            script += [
-                f'puts "POWER {name} {scope}"',
-                f"read_vcd -scope {scope.replace('.', '/')} {file}",
-                "report_activity_annotation",
-                "report_power -digits 6",
-            ]
-    tcl = os.path.join(work, f"{top}.tcl")
+        script += [
+            f'puts "POWER {name} {scope}"',
+            f"read_vcd -scope {scope.replace('.', '/')} {file}",
+            "report_activity_annotation",
+            "report_power -digits 6",
+        ]
+    tcl = os.path.join(work, f"{scope}.tcl")
     with open(tcl, "w") as out:
         out.write("\n".join(script) + "\nexit\n")
-    log_path = os.path.join(work, f"{top}.log")
+    log_path = os.path.join(work, f"{scope}.log")
     with open(log_path, "w") as log:
         status = subprocess.run([sta, "-no_init", "-exit", tcl], stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0:
@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--estimate", action="store_true", help="accept a run without parasitics as an estimate")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -210,29 +211,30 @@ def main():
               f"{sum(pins.values())} cell pins named from their nets")
         dumps.append((name, target))
 
-    totals = {"idle": 0.0, "load": 0.0}
-    missing_parasitics = []
-    low_annotation = []
-    print(f"{'part':<12} {'instance':<32} {'idle mW':>10} {'load mW':>10} {'macros, load mW':>16}")
-    for path, top, spef, sdc, scopes in args.part:
-        part = (path, top, spef, sdc, scopes.split(","))
-        if spef == "-":
-            missing_parasitics.append(top)
+    # one session of the timing tool for each instance, several at a time
+    tasks = [((path, top, spef, sdc), scope) for path, top, spef, sdc, scopes in args.part for scope in scopes.split(",")]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(measure, part, scope, dumps, args.work, args.sta) for part, scope in tasks]
         try:
-            results = measure(part, dumps, args.work, args.sta)
+            reports = [future.result() for future in futures]
         except RuntimeError as error:
             print(f"FAIL: {error}")
             return 1
-        for scope in part[4]:
-            cells = {}
-            for name in ("idle", "load"):
-                report = results[(name, scope)]
-                cells[name] = report["Total"] - report["Macro"] - report["Pad"]
-                totals[name] += cells[name]
-                if report["annotated"] < MIN_ANNOTATED_PCT:
-                    low_annotation.append(f"{scope} {name} {report['annotated']:.1f}%")
-            macro = results[("load", scope)]["Macro"]
-            print(f"{top:<12} {scope:<32} {cells['idle'] * 1e3:>10.4f} {cells['load'] * 1e3:>10.4f} {macro * 1e3:>16.4f}")
+
+    totals = {"idle": 0.0, "load": 0.0}
+    missing_parasitics = sorted({top for path, top, spef, sdc, scopes in args.part if spef == "-"})
+    low_annotation = []
+    print(f"{'part':<12} {'instance':<32} {'idle mW':>10} {'load mW':>10} {'macros, load mW':>16}")
+    for ((path, top, spef, sdc), scope), results in zip(tasks, reports):
+        cells = {}
+        for name in ("idle", "load"):
+            report = results[(name, scope)]
+            cells[name] = report["Total"] - report["Macro"] - report["Pad"]
+            totals[name] += cells[name]
+            if report["annotated"] < MIN_ANNOTATED_PCT:
+                low_annotation.append(f"{scope} {name} {report['annotated']:.1f}%")
+        macro = results[("load", scope)]["Macro"]
+        print(f"{top:<12} {scope:<32} {cells['idle'] * 1e3:>10.4f} {cells['load'] * 1e3:>10.4f} {macro * 1e3:>16.4f}")
 
     print("standard cells only: the Macro and Pad groups of the power report are left out")
     if totals["load"] <= 0.0:
