@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: prove.sh WORK TOP NETLIST SDC [FILE.lib ...] FILE.sv ...
 # environment: SYNTH, EQUIV, SYNTH_THREADS, SYNTH_BLACKBOX (boxes with no Liberty),
-# SYNTH_NETLIST (the flow's synthesized netlist, which the stages must reproduce)
+# SYNTH_NETLIST (the flow's synthesized netlist, compared with the rerun that gives the stages)
 set -euo pipefail
 
 work=$1
