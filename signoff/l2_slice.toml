@@ -22,6 +22,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# requests are line granular, so the beat and byte offset of the address is never read;
+# the slice has no reset synchronizer for scan_mode to override
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "scan_mode"]
+reason = "line-granular requests ignore address bits 5 to 0; scan_mode is a port for the top's reset bypass and has no load inside the slice"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
