@@ -22,7 +22,8 @@ module l2_rsp_out (
 
   logic          main_valid;
   logic          skid_valid;
-  logic [BW-1:0] main_q;
+  logic [127:0]  main_q;
+  logic [7:0]    main_tag;
   logic [BW-1:0] skid_q;
   logic [BW-1:0] in_beat;
   logic          in_fire;
@@ -40,7 +41,8 @@ module l2_rsp_out (
   assign in_fire = in_valid & in_ready;
   assign rsp_valid = main_valid;
   assign out_fire = rsp_valid & rsp_ready;
-  assign {rsp_data, rsp_id, rsp_status} = main_q;
+  assign rsp_data = main_q;
+  assign {rsp_id, rsp_status} = main_tag;
 
   // output register with a skid entry behind it
   always_comb begin
@@ -81,11 +83,20 @@ module l2_rsp_out (
   );
 
   always_ff @(posedge main_clk) begin
-    main_q <= main_d;
+    main_q <= main_d[BW-1:8];
   end
 
   always_ff @(posedge skid_clk) begin
     skid_q <= in_beat;
+  end
+
+  // id and status are reset, so the control outputs are known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_tag <= '0;
+    end else if (main_load) begin
+      main_tag <= main_d[7:0];
+    end
   end
 
   always_ff @(posedge clk) begin
