@@ -23,11 +23,18 @@ top-equiv: $(TOP_EQUIV_NETLIST)
 	  tools/equiv/prove.sh $(EQUIV_BUILD)/sumatra_l2 sumatra_l2 $(TOP_EQUIV_NETLIST) \
 	  constraints/sumatra_l2.func.sdc $(SLICE_VIEW_LIB) $(TOP_SOURCES)
 
-# one gate of the placed slice swapped for its complement; the proof must find the difference
-equiv-selftest: $(BUILD)/l2_slice/place/placed.def
+# one gate swapped for its complement, in the placed slice and in the top's netlist;
+# each proof must end with a difference (exit 1), never a pass or no answer
+expect_difference = status=0; $(1) || status=$$?; \
+  if [ $$status -eq 1 ]; then echo "equiv-selftest: $(2) with a swapped gate was rejected"; \
+  else echo "equiv-selftest: FAIL, $(2) gave exit $$status where 1 was expected"; exit 1; fi
+
+equiv-selftest: $(BUILD)/l2_slice/place/placed.def $(TOP_EQUIV_NETLIST)
 	mkdir -p $(EQUIV_BUILD)/selftest
-	python3 tests/swap_gate.py $(BUILD)/l2_slice/place/placed.v $(EQUIV_BUILD)/selftest/swapped.v
-	status=0; $(EQUIV_ENV) tools/equiv/prove.sh $(EQUIV_BUILD)/selftest/l2_slice l2_slice \
-	  $(EQUIV_BUILD)/selftest/swapped.v constraints/l2_slice.func.sdc $(SLICE_SOURCES) || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "equiv-selftest: the swapped gate was found"; \
-	else echo "equiv-selftest: FAIL, exit $$status where 1 was expected"; exit 1; fi
+	python3 tests/swap_gate.py $(BUILD)/l2_slice/place/placed.v $(EQUIV_BUILD)/selftest/slice_swapped.v
+	$(call expect_difference,$(EQUIV_ENV) tools/equiv/prove.sh $(EQUIV_BUILD)/selftest/l2_slice l2_slice \
+	  $(EQUIV_BUILD)/selftest/slice_swapped.v constraints/l2_slice.func.sdc $(SLICE_SOURCES),l2_slice)
+	python3 tests/swap_gate.py $(TOP_EQUIV_NETLIST) $(EQUIV_BUILD)/selftest/top_swapped.v
+	$(call expect_difference,$(EQUIV_ENV) SYNTH_BLACKBOX="$(if $(SLICE_VIEW_LIB),,l2_slice)" \
+	  tools/equiv/prove.sh $(EQUIV_BUILD)/selftest/sumatra_l2 sumatra_l2 $(EQUIV_BUILD)/selftest/top_swapped.v \
+	  constraints/sumatra_l2.func.sdc $(SLICE_VIEW_LIB) $(TOP_SOURCES),sumatra_l2)
