@@ -29,6 +29,12 @@ lef = "build/l2_slice/views/l2_slice.lef"
 gds = "build/l2_slice/final/final.gds"
 lib = { slow = "build/l2_slice/views/l2_slice_ss.lib", typical = "build/l2_slice/views/l2_slice_tt.lib", fast = "build/l2_slice/views/l2_slice_ff.lib" }
 
+# every register of the map is at most 16 bits wide
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no APB register has a field above bit 15, so the upper half of a write word is never stored"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
