@@ -126,9 +126,13 @@ slice-signoff: $(SLICE)/final/final.def $(SLICE)/final/final.gds $(SLICE)/views/
 	signoff run signoff/l2_slice.toml
 
 # picture of the finished slice for the documents, small enough to commit
-slice-final-picture: $(SLICE)/reports/final.png
+slice-final-picture: doc/images/l2_slice.png
+
+doc/images/l2_slice.png: $(SLICE)/reports/final.png
+	mkdir -p $(@D)
+	cp $< $@
 
 $(SLICE)/reports/final.png: $(SLICE)/final/final.def $(SLICE_FLOW)/picture.tcl
 	mkdir -p $(@D)
-	BUILD_DIR=$(SLICE) PICTURE_STAGE=final PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(SLICE) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(@D)/final_picture.log 2>&1

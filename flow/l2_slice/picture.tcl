@@ -8,17 +8,21 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 set stage placed
 if {[info exists ::env(PICTURE_STAGE)]} { set stage $::env(PICTURE_STAGE) }
+
 if {$stage eq "final"} {
+  # signal and clock wires on M4 to M6 over the memories, without rails, straps or fill
   read_def $build/final/final.def
+  set hidden {Layers/M1 Layers/M2 Layers/M3 Nets/Power Nets/Ground Instances/Physical/*}
+  set width 640
 } else {
+  # cells and macros under the M5 and M6 straps, without rails, taps or signal wires
   read_def $build/place/placed.def
+  set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Nets/Signal Nets/Clock Instances/Physical/*}
+  set width 1600
 }
 
-# cells and macros under the M5 and M6 straps, without rails, taps or signal wires
 set options {}
-foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Nets/Signal Nets/Clock Instances/Physical/*} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-set width 1600
-if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
 save_image -width $width {*}$options $build/reports/$stage.png
