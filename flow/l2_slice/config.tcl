@@ -18,7 +18,7 @@ set pin_layer_south M5
 # power grid
 # The slice keeps its own drop under 0.3%. At a 10.8 um pitch on both layers it dropped
 # 1.4%, most of it in the M2 rails and via stacks between M5 straps, and in the channels
-# between the memories. M5 at 2.16 um and M6 at 5.4 um bring it near 0.2%. A 1.8 um M5
+# between the memories. M5 at 2.16 um and M6 at 5.4 um bring it to 0.14%. A 1.8 um M5
 # pitch dropped less, but its via stacks took the M3 tracks beside the tag compare logic.
 set strap_pitch_m5 2.16
 set strap_pitch_m6 5.4
@@ -44,11 +44,10 @@ set setup_margin 10
 set hold_margin 10
 
 # routing
-# M4, M5 and M6 keep less in reserve. M4 and M6 carry the memories' pin escapes and the
-# run beneath the memory row, where the first routes left 2 to 7 gcells over by one track
-# at 20% overall use, and detailed routing closed there without a violation. M5 loses a
-# third of its tracks to the power straps, which global routing already counts as blocked,
-# and the last gcells over by one lay beside the tag memory's pin corner.
+# M4 and M6 keep less in reserve: they carry the memories' pin escapes and the run
+# beneath the memory row, where global routing left 2 to 7 gcells over by one track at
+# 20% overall use while detailed routing closed there clean. M5 keeps less because its
+# straps take about a quarter of its tracks, which global routing counts as blocked.
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_stop_setup -20
