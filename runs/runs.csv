@@ -1,0 +1,11 @@
+run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+first_route,l2_slice,2d40386,place,0.0587,0.0,,,,17444
+first_route,l2_slice,2d40386,cts,0.0621,0.0,0.0100,,,17667
+first_route,l2_slice,2d40386,global_route,0.0513,0.0,0.0107,0,,17788
+first_route,l2_slice,2d40386,route,0.0730,0.0,0.0083,0,0,17787
+first_route,l2_slice,2d40386,signoff,0.0819,0.0,0.0059,0,0,17643
+dense_grid,l2_slice,47ab136,place,0.0361,0.0,,,,17482
+dense_grid,l2_slice,47ab136,cts,0.0592,0.0,0.0100,,,17760
+dense_grid,l2_slice,47ab136,global_route,0.0406,0.0,0.0109,0,,17898
+dense_grid,l2_slice,47ab136,route,0.0560,0.0,0.0090,0,0,17898
+dense_grid,l2_slice,47ab136,signoff,0.0688,0.0,0.0053,0,0,17754
