@@ -63,13 +63,19 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices
+# Over the slices M7 carries a strap of each rail every 2.7 um, down onto their M6 pins, so
+# that a slice's current spreads before it reaches M8. The channels keep the wider step, since
+# there the stacks down to the rails take tracks from the crossing buses.
 set block_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend block_masters [[$inst getMaster] getName] }
 }
 define_pdn_grid -name slices -macro -cells [lsort -unique $block_masters] -grid_over_boundary \
   -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -pitch 2.7 -spacing [expr {1.35 - 0.544}] \
+  -offset 0.675 -starts_with POWER
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 

@@ -28,12 +28,40 @@ foreach inst [$block getInsts] {
   $blockage setSoft
   lappend blockages $blockage
 }
+# per-slice registers beside the slice
+# Each slice's clock control and its reset register sit in the channel along its south edge,
+# where its clock, reset and control pins are; timing-driven placement alone left some of
+# them rows away. The regions go again before repair, which would keep its buffers inside them.
+set regions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {(\d+)$} [$inst getName] -> number
+  set box [$inst getBBox]
+  set low [expr {max([[$block getCoreArea] yMin], [$box yMin] - round($channel_max * $dbu))}]
+  set region [odb::dbRegion_create $block slice_side_$number]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $low [$box xMax] [$box yMin]
+  set group [odb::dbGroup_create $region slice_side_$number]
+  foreach cell [$block getInsts] {
+    set name [string map {\\ {}} [$cell getName]]
+    if {[string first "u_clock_ctrl.g_slice\[$number\]." $name] == 0 || [string first "slice_reset_q\[$number\]" $name] == 0} {
+      $group addInst $cell
+    }
+  }
+  utl::report "slice_side_$number: [llength [$group getInsts]] registers"
+  lappend regions $region $group
+}
+
 global_placement -timing_driven -density $place_density
 
 # chains by location, then placement again with them
 stitch_scan_chains
 global_placement -timing_driven -incremental -density $place_density
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+foreach {region group} $regions {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # port buffers and electrical repair
 estimate_parasitics -placement
