@@ -42,8 +42,6 @@ proc report_eco {name} {
 proc repair_routed {} {
   global build setup_margin hold_margin filler_cells
 
-
-  # Cells that stand are locked, so that detailed placement moves only new and resized ones.
   set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
@@ -54,6 +52,7 @@ proc repair_routed {} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
+  # Cells that stand are locked, so that detailed placement moves only new and resized ones.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -68,7 +67,18 @@ proc repair_routed {} {
 
   # only nets whose pins changed or moved get new routes
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+  # A pin left without an access point (DRT-1231) can stop the route on nets that the
+  # repair never touched. The route then starts again from the guides, with every signal
+  # wire removed.
+  if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    utl::report "eco: $message, routing every signal net again from its guides"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  }
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
