@@ -1,0 +1,2047 @@
+`timescale 1ns/1ps
+
+interface sumatra_l2_tb_if;
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         req_valid;
+  logic         req_ready;
+  logic [39:0]  req_addr;
+  logic [3:0]   req_opcode;
+  logic [5:0]   req_id;
+  logic [127:0] req_data;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [127:0] rsp_data;
+  logic [5:0]   rsp_id;
+  logic [1:0]   rsp_status;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+endinterface
+
+package sumatra_l2_tb_pkg;
+
+class sumatra_l2_bench;
+
+  virtual sumatra_l2_tb_if vif;
+
+  // opcodes and status
+  localparam logic [3:0] OP_READ       = 4'd0;
+  localparam logic [3:0] OP_WRITE      = 4'd1;
+  localparam logic [3:0] OP_FILL       = 4'd2;
+  localparam logic [3:0] OP_EVICT      = 4'd3;
+  localparam logic [3:0] OP_INVALIDATE = 4'd4;
+
+  localparam logic [1:0] ST_OKAY  = 2'd0;
+  localparam logic [1:0] ST_MISS  = 2'd1;
+  localparam logic [1:0] ST_DIRTY = 2'd2;
+  localparam logic [1:0] ST_ERROR = 2'd3;
+
+  localparam logic [5:0] FLUSH_ID = 6'd63;
+
+  // register map
+  localparam logic [11:0] REG_CTRL    = 12'h000;
+  localparam logic [11:0] REG_WINDOW  = 12'h004;
+  localparam logic [11:0] REG_SHRINK  = 12'h008;
+  localparam logic [11:0] REG_GROW    = 12'h00C;
+  localparam logic [11:0] REG_HOLD    = 12'h010;
+  localparam logic [11:0] REG_BIST    = 12'h014;
+  localparam logic [11:0] REG_PARITY  = 12'h018;
+  localparam logic [11:0] REG_STATUS  = 12'h020;
+  localparam logic [11:0] REG_COUNTERS = 12'h100;
+
+  // CTRL values: PRED_EN, CAP_MODE, CG_FORCE_ON
+  localparam logic [31:0] CTRL_RESET      = 32'h1;
+  localparam logic [31:0] CTRL_FULL       = 32'h3;
+  localparam logic [31:0] CTRL_HALF       = 32'h5;
+  localparam logic [31:0] CTRL_NOPRED_FULL = 32'h2;
+
+  // capacity state of a slice as the scoreboard knows it
+  localparam int CAP_FULL      = 0;
+  localparam int CAP_HALF      = 1;
+  localparam int CAP_SHRINKING = 2;
+  localparam int CAP_GROWING   = 3;
+
+  localparam int PREDICTED_BOUND   = 14;
+  localparam int UNPREDICTED_BOUND = 16;
+
+  // fixed lists
+  logic [11:0] unmapped_addresses [5] = '{12'h01C, 12'h024, 12'h0FC, 12'h180, 12'hFFC};
+  logic [7:0]  bist_masks [3] = '{8'h0F, 8'hF0, 8'hFF};
+  string       vector_files [4] = '{"tests/cases/slice_hazards.txt", "tests/cases/slice_random.txt",
+                                     "tests/cases/murphi_messages.txt", "tests/cases/murphi_pipeline.txt"};
+
+  // run options
+  string       test_name;
+  int unsigned seed;
+  real         clk_period;
+  real         pclk_period;
+
+  function new(virtual sumatra_l2_tb_if vif, string test_name, int unsigned seed, real clk_period, real pclk_period);
+    this.vif = vif;
+    this.test_name = test_name;
+    this.seed = seed;
+    this.clk_period = clk_period;
+    this.pclk_period = pclk_period;
+  endfunction
+
+  // cycle count and failure
+  longint cycle;
+  bit     failed;
+
+  // only the first failure is reported, since $finish lets the current time step run on
+  function void fail(input string reason);
+    if (!failed)
+      $display("BENCH FAIL %s (test=%s seed=%0d time=%0.3f ns cycle=%0d)", reason, test_name, seed, $realtime, cycle);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // scoreboard model of the cache contents
+  logic [24:0]  m_tag   [8][64][8];
+  bit           m_valid [8][64][8];
+  bit           m_dirty [8][64][8];
+  bit           m_bad   [8][64][8];
+  logic [511:0] m_data  [8][64][8];
+  logic [6:0]   m_plru  [8][64];
+  logic [6:0]   m_plru_known [8][64];
+
+  int           m_cap         [8];
+  longint       m_cap_change  [8];
+  bit           m_bist_flush  [8];
+  int           m_inject_way  [8];
+  longint       m_accesses    [8];
+  longint       m_hits        [8];
+  longint       m_misses      [8];
+  longint       m_errors      [8];
+  longint       m_parity      [8];
+  longint       m_flushes     [8];
+
+  function void model_clear();
+    for (int s = 0; s < 8; s++) begin
+      for (int set = 0; set < 64; set++)
+        for (int w = 0; w < 8; w++) begin
+          m_valid[s][set][w] = 1'b0;
+          m_dirty[s][set][w] = 1'b0;
+          m_bad[s][set][w] = 1'b0;
+          m_tag[s][set][w] = '0;
+          m_data[s][set][w] = '0;
+        end
+      for (int set = 0; set < 64; set++) begin
+        m_plru[s][set] = '0;
+        m_plru_known[s][set] = '1;
+      end
+      m_cap[s] = CAP_FULL;
+      m_cap_change[s] = 0;
+      m_bist_flush[s] = 1'b0;
+      m_inject_way[s] = -1;
+      m_accesses[s] = 0;
+      m_hits[s] = 0;
+      m_misses[s] = 0;
+      m_errors[s] = 0;
+      m_parity[s] = 0;
+      m_flushes[s] = 0;
+    end
+  endfunction
+
+  function int find_way(int s, int set, logic [24:0] tag);
+    for (int w = 0; w < 8; w++)
+      if (m_valid[s][set][w] && !m_bad[s][set][w] && m_tag[s][set][w] == tag)
+        return w;
+    return -1;
+  endfunction
+
+  function bit row_bad(int s, int set);
+    for (int w = 0; w < 8; w++)
+      if (m_bad[s][set][w])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a clean line in ways 4 to 7 may already be gone while the shrink walk runs
+  function bit line_uncertain(int s, int set, int w);
+    return m_cap[s] == CAP_SHRINKING && w >= 4 && !m_dirty[s][set][w];
+  endfunction
+
+  function logic [39:0] line_address(int s, int set, logic [24:0] tag);
+    logic [39:0] a;
+    a = '0;
+    a[39:15] = tag;
+    a[14:9] = set[5:0];
+    a[8:6] = s[2:0];
+    return a;
+  endfunction
+
+  function void invalidate(int s, int set, int w);
+    m_valid[s][set][w] = 1'b0;
+    m_dirty[s][set][w] = 1'b0;
+  endfunction
+
+  function void row_written(int s, int set);
+    if (m_inject_way[s] >= 0) begin
+      m_bad[s][set][m_inject_way[s]] = 1'b1;
+      m_inject_way[s] = -1;
+    end
+  endfunction
+
+  // expected response beats
+  typedef struct {
+    logic [1:0]   status;
+    logic [127:0] data;
+    logic [127:0] mask;
+  } beat_t;
+
+  typedef struct {
+    logic [3:0]   opcode;
+    logic [39:0]  addr;
+    logic [5:0]   id;
+    logic [511:0] data;
+    longint       accept_cycle;
+    int           probe;
+    bit           after_wipe;
+  } pending_t;
+
+  typedef struct {
+    logic [3:0]   opcode;
+    logic [39:0]  addr;
+    logic [5:0]   id;
+    logic [511:0] data;
+    int           probe;
+    bit           after_wipe;
+  } request_t;
+
+  pending_t pend [8][$];
+  int       id_owner [64];
+  int       id_count [64];
+
+  beat_t    expect_beats [$];
+  bit       response_open;
+  logic [5:0] response_id;
+
+  function beat_t make_beat(logic [1:0] status, logic [127:0] data);
+    beat_t b;
+    b.status = status;
+    b.data = data;
+    b.mask = '1;
+    return b;
+  endfunction
+
+  function logic [127:0] header(logic [39:0] victim, bit valid, bit dirty, int way);
+    logic [127:0] h;
+    h = '0;
+    h[39:6] = victim[39:6];
+    h[40] = valid;
+    h[41] = dirty;
+    h[44:42] = way[2:0];
+    return h;
+  endfunction
+
+  // victim address bits are compared only when the victim is valid
+  function beat_t header_beat(logic [39:0] victim, bit valid, bit dirty, int way);
+    beat_t b;
+    b = make_beat(ST_OKAY, header(victim, valid, dirty, way));
+    if (!valid)
+      b.mask[39:6] = '0;
+    return b;
+  endfunction
+
+  function void push_line(int s, int set, int w, logic [1:0] status);
+    for (int beat = 0; beat < 4; beat++)
+      expect_beats.push_back(make_beat(status, m_data[s][set][w][128*beat +: 128]));
+  endfunction
+
+  // tree pseudo-LRU: node 0 picks the half, nodes 1 and 2 the pair, nodes 3 to 6 the way
+  function void plru_touch(int s, int set, int w);
+    int pair;
+    pair = w / 2;
+    m_plru[s][set][0] = (w < 4);
+    m_plru_known[s][set][0] = 1'b1;
+    m_plru[s][set][1 + w / 4] = (pair % 2 == 0);
+    m_plru_known[s][set][1 + w / 4] = 1'b1;
+    m_plru[s][set][3 + pair] = (w % 2 == 0);
+    m_plru_known[s][set][3 + pair] = 1'b1;
+  endfunction
+
+  // returns the victim way, or -1 when a bit on its path is not known
+  function int plru_victim(int s, int set, bit half);
+    int upper;
+    int pair;
+    int leaf;
+    upper = half ? 0 : m_plru[s][set][0];
+    if (!half && !m_plru_known[s][set][0])
+      return -1;
+    if (!m_plru_known[s][set][1 + upper])
+      return -1;
+    pair = m_plru[s][set][1 + upper];
+    if (!m_plru_known[s][set][3 + 2 * upper + pair])
+      return -1;
+    leaf = m_plru[s][set][3 + 2 * upper + pair];
+    return 4 * upper + 2 * pair + leaf;
+  endfunction
+
+  // the way a FILL that misses must take under one capacity
+  function bit fill_way_ok(int s, int set, int w, bit half);
+    int ways;
+    int victim;
+    ways = half ? 4 : 8;
+    for (int v = 0; v < ways; v++)
+      if (!m_valid[s][set][v] && !m_bad[s][set][v])
+        return w == v;
+    if (w >= ways)
+      return 1'b0;
+    victim = plru_victim(s, set, half);
+    return victim < 0 || victim == w;
+  endfunction
+
+  // around a capacity change a request accepted before the APB write ended may see either capacity
+  function string check_fill_way(int s, int set, int w, longint accepted);
+    bit may_full;
+    bit may_half;
+    bit early;
+    early = accepted <= m_cap_change[s];
+    case (m_cap[s])
+      CAP_FULL:      begin may_full = 1'b1;   may_half = 1'b0;   end
+      CAP_HALF:      begin may_full = 1'b0;   may_half = 1'b1;   end
+      CAP_SHRINKING: begin may_full = early;  may_half = 1'b1;   end
+      default:       begin may_full = 1'b1;   may_half = early;  end
+    endcase
+    if ((may_full && fill_way_ok(s, set, w, 1'b0)) || (may_half && fill_way_ok(s, set, w, 1'b1)))
+      return "";
+    return $sformatf("fill took way %0d; lowest invalid way and pseudo-LRU (%b) disagree, capacity state %0d",
+                     w, m_plru[s][set], m_cap[s]);
+  endfunction
+
+  // predict the response of one request from the model, given its first beat
+  function string model_apply(int s, pending_t p, logic [1:0] first_status, logic [127:0] first_data);
+    int          set;
+    logic [24:0] tag;
+    int          hit;
+    int          w;
+    string       why;
+
+    set = p.addr[14:9];
+    tag = p.addr[39:15];
+    m_accesses[s]++;
+
+    if (p.opcode > OP_INVALIDATE) begin
+      m_errors[s]++;
+      expect_beats.push_back(make_beat(ST_ERROR, '0));
+      return "";
+    end
+
+    if (row_bad(s, set)) begin
+      m_parity[s]++;
+      m_errors[s]++;
+      expect_beats.push_back(make_beat(ST_ERROR, '0));
+      if (p.opcode == OP_FILL)
+        m_plru_known[s][set] = '0;
+      if (p.opcode == OP_INVALIDATE || p.opcode == OP_FILL)
+        for (int v = 0; v < 8; v++)
+          if (m_bad[s][set][v]) begin
+            m_bad[s][set][v] = 1'b0;
+            invalidate(s, set, v);
+          end
+      return "";
+    end
+
+    hit = find_way(s, set, tag);
+    if (hit >= 0 && line_uncertain(s, set, hit)) begin
+      bit gone;
+      if (p.opcode == OP_FILL)
+        gone = !(first_status == ST_OKAY && first_data[40] == 1'b0 && first_data[44:42] == hit[2:0]);
+      else
+        gone = first_status == ST_MISS;
+      if (gone) begin
+        invalidate(s, set, hit);
+        hit = -1;
+      end
+    end
+
+    if (hit >= 0)
+      m_hits[s]++;
+    else
+      m_misses[s]++;
+
+    case (p.opcode)
+      OP_READ: begin
+        if (hit >= 0) begin
+          push_line(s, set, hit, ST_OKAY);
+          plru_touch(s, set, hit);
+        end else
+          expect_beats.push_back(make_beat(ST_MISS, '0));
+      end
+
+      OP_WRITE: begin
+        if (hit >= 0) begin
+          expect_beats.push_back(make_beat(ST_OKAY, '0));
+          if (!m_dirty[s][set][hit])
+            row_written(s, set);
+          m_data[s][set][hit] = p.data;
+          m_dirty[s][set][hit] = 1'b1;
+          plru_touch(s, set, hit);
+        end else begin
+          expect_beats.push_back(make_beat(ST_MISS, '0));
+        end
+      end
+
+      OP_EVICT: begin
+        if (hit >= 0) begin
+          if (m_dirty[s][set][hit])
+            push_line(s, set, hit, ST_DIRTY);
+          else
+            expect_beats.push_back(make_beat(ST_OKAY, '0));
+          invalidate(s, set, hit);
+          row_written(s, set);
+        end else begin
+          expect_beats.push_back(make_beat(ST_MISS, '0));
+        end
+      end
+
+      OP_INVALIDATE: begin
+        if (hit >= 0) begin
+          expect_beats.push_back(make_beat(ST_OKAY, '0));
+          invalidate(s, set, hit);
+          row_written(s, set);
+        end else begin
+          expect_beats.push_back(make_beat(ST_MISS, '0));
+        end
+      end
+
+      OP_FILL: begin
+        if (hit >= 0) begin
+          expect_beats.push_back(header_beat(line_address(s, set, tag), 1'b0, 1'b0, hit));
+          m_data[s][set][hit] = p.data;
+          m_dirty[s][set][hit] = 1'b0;
+          row_written(s, set);
+          plru_touch(s, set, hit);
+        end else begin
+          w = first_data[44:42];
+          why = check_fill_way(s, set, w, p.accept_cycle);
+          if (why != "")
+            return why;
+          if (m_valid[s][set][w] && line_uncertain(s, set, w) && first_data[40] == 1'b0)
+            invalidate(s, set, w);
+          if (m_valid[s][set][w]) begin
+            expect_beats.push_back(header_beat(line_address(s, set, m_tag[s][set][w]), 1'b1, m_dirty[s][set][w], w));
+            if (m_dirty[s][set][w])
+              push_line(s, set, w, ST_DIRTY);
+          end else begin
+            expect_beats.push_back(header_beat('0, 1'b0, 1'b0, w));
+          end
+          m_tag[s][set][w] = tag;
+          m_valid[s][set][w] = 1'b1;
+          m_dirty[s][set][w] = 1'b0;
+          m_data[s][set][w] = p.data;
+          row_written(s, set);
+          plru_touch(s, set, w);
+        end
+      end
+
+      default: ;
+    endcase
+    return "";
+  endfunction
+
+  // flush writeback of a dirty line, unsolicited
+  function string model_flush(logic [1:0] status, logic [127:0] data);
+    int          s;
+    int          set;
+    int          w;
+    logic [24:0] tag;
+
+    s = data[8:6];
+    set = data[14:9];
+    tag = data[39:15];
+    w = data[44:42];
+    if (status != ST_OKAY)
+      return $sformatf("flush header with status %0d", status);
+    if (data[5:0] != 0 || data[127:45] != 0 || data[41:40] != 2'b11)
+      return $sformatf("malformed flush header %h", data);
+    if (!m_bist_flush[s] && m_cap[s] != CAP_SHRINKING)
+      return $sformatf("flush writeback from slice %0d with no capacity change or BIST under way", s);
+    if (!m_bist_flush[s] && w < 4)
+      return $sformatf("shrink walk wrote back way %0d of slice %0d", w, s);
+    if (!m_valid[s][set][w] || m_bad[s][set][w] || m_tag[s][set][w] != tag)
+      return $sformatf("flush writeback of line %h, way %0d, which slice %0d does not hold", data[39:0], w, s);
+    if (!m_dirty[s][set][w])
+      return $sformatf("flush writeback of clean line %h", data[39:0]);
+    push_line(s, set, w, ST_DIRTY);
+    invalidate(s, set, w);
+    row_written(s, set);
+    m_flushes[s]++;
+    return "";
+  endfunction
+
+  // BIST leaves every row invalid after writing back each dirty line
+  function void model_wipe(int s);
+    for (int set = 0; set < 64; set++)
+      for (int w = 0; w < 8; w++) begin
+        if (m_valid[s][set][w] && m_dirty[s][set][w] && !m_bad[s][set][w])
+          fail($sformatf("dirty line %h of slice %0d, way %0d, was lost by BIST", line_address(s, set, m_tag[s][set][w]), s, w));
+        if (m_bad[s][set][w])
+          m_parity[s]++;
+        m_bad[s][set][w] = 1'b0;
+        invalidate(s, set, w);
+        m_plru_known[s][set] = '0;
+      end
+    m_bist_flush[s] = 1'b0;
+  endfunction
+
+  // the shrink walk must leave ways 4 to 7 invalid with every dirty line written back
+  function void model_shrink_done(int s);
+    for (int set = 0; set < 64; set++)
+      for (int w = 4; w < 8; w++) begin
+        if (m_valid[s][set][w] && m_dirty[s][set][w] && !m_bad[s][set][w])
+          fail($sformatf("dirty line %h of slice %0d, way %0d, was lost by the shrink walk", line_address(s, set, m_tag[s][set][w]), s, w));
+        if (m_bad[s][set][w])
+          m_parity[s]++;
+        m_bad[s][set][w] = 1'b0;
+        invalidate(s, set, w);
+      end
+    m_cap[s] = CAP_HALF;
+  endfunction
+
+  // latency and throughput records
+  int     predicted_max;
+  int     unpredicted_max;
+  int     predicted_count;
+  int     unpredicted_count;
+  longint rsp_beats;
+  longint req_beats;
+  real    rsp_beat_time [$];
+  real    req_beat_time [$];
+  bit     record_rsp_times;
+  bit     record_req_times;
+  longint last_progress;
+
+  // vector-file expectations by ID
+  typedef struct {
+    logic [1:0]   status;
+    int           count;
+    logic [127:0] data [5];
+  } expectation_t;
+  expectation_t file_expect [64][$];
+  beat_t        seen_beats [$];
+
+  // response monitor and checks
+  logic         held_valid;
+  logic [127:0] held_data;
+  logic [5:0]   held_id;
+  logic [1:0]   held_status;
+  longint       response_start;
+  int           response_probe;
+  int           response_slice;
+
+  function void init_state();
+    response_open = 1'b0;
+    held_valid = 1'b0;
+    rsp_beats = 0;
+    req_beats = 0;
+    record_rsp_times = 1'b0;
+    record_req_times = 1'b0;
+    last_progress = 0;
+    predicted_max = 0;
+    unpredicted_max = 0;
+    predicted_count = 0;
+    unpredicted_count = 0;
+    for (int i = 0; i < 64; i++) begin
+      id_owner[i] = -1;
+      id_count[i] = 0;
+    end
+    tx_beat = 0;
+    gap_percent = 0;
+    ready_percent = 100;
+    driver_stop = 1'b0;
+    apb_abort = 1'b0;
+    hang_limit = 60000;
+    tx_limit = 16;
+    cycle = 0;
+    failed = 1'b0;
+  endfunction
+
+  function void finish_response();
+    if (response_id != FLUSH_ID && file_expect[response_id].size() != 0) begin
+      expectation_t e;
+      int           beats;
+      e = file_expect[response_id].pop_front();
+      beats = e.count == 0 ? 1 : e.count;
+      if (seen_beats.size() != beats || seen_beats[0].status != e.status)
+        fail($sformatf("response to ID %0d differs from the vector file: %0d beats, status %s, file %0d beats, status %s",
+                       response_id, seen_beats.size(), status_name(seen_beats[0].status), beats, status_name(e.status)));
+      for (int i = 0; i < e.count; i++)
+        if (seen_beats[i].data != e.data[i])
+          fail($sformatf("response to ID %0d beat %0d differs from the vector file", response_id, i));
+      if (e.count == 0 && seen_beats[0].data != 0)
+        fail($sformatf("response to ID %0d carries data where the vector file has none", response_id));
+    end
+    seen_beats.delete();
+    response_open = 1'b0;
+  endfunction
+
+  function void response_beat();
+    beat_t   expected;
+    beat_t   seen;
+    string   why;
+
+    seen.status = vif.rsp_status;
+    seen.data = vif.rsp_data;
+    seen.mask = '1;
+
+    if (!response_open) begin
+      response_start = cycle;
+      response_id = vif.rsp_id;
+      response_probe = 0;
+      if (vif.rsp_id == FLUSH_ID) begin
+        why = model_flush(vif.rsp_status, vif.rsp_data);
+        if (why != "")
+          fail(why);
+        response_slice = vif.rsp_data[8:6];
+      end else begin
+        int       s;
+        pending_t p;
+        s = id_owner[vif.rsp_id];
+        if (s < 0)
+          fail($sformatf("response with ID %0d, which has no request outstanding", vif.rsp_id));
+        if (pend[s].size() == 0 || pend[s][0].id != vif.rsp_id)
+          fail($sformatf("slice %0d answered ID %0d out of order (oldest outstanding ID %0d)", s, vif.rsp_id, pend[s].size() ? pend[s][0].id : -1));
+        p = pend[s].pop_front();
+        id_count[vif.rsp_id]--;
+        if (id_count[vif.rsp_id] == 0)
+          id_owner[vif.rsp_id] = -1;
+        if (p.after_wipe && m_bist_flush[s])
+          model_wipe(s);
+        why = model_apply(s, p, vif.rsp_status, vif.rsp_data);
+        if (why != "")
+          fail($sformatf("slice %0d, %s, ID %0d, address %h: %s", s, opcode_name(p.opcode), p.id, p.addr, why));
+        response_slice = s;
+        if (p.probe != 0) begin
+          int latency;
+          latency = int'(cycle - p.accept_cycle) - 1;
+          if (p.probe == 1) begin
+            predicted_count++;
+            if (latency > predicted_max)
+              predicted_max = latency;
+          end else begin
+            unpredicted_count++;
+            if (latency > unpredicted_max)
+              unpredicted_max = latency;
+          end
+        end
+      end
+      response_open = 1'b1;
+    end
+
+    if (expect_beats.size() == 0)
+      fail($sformatf("extra response beat with ID %0d", vif.rsp_id));
+    expected = expect_beats.pop_front();
+    if (vif.rsp_id != response_id)
+      fail($sformatf("beat with ID %0d inside the response to ID %0d", vif.rsp_id, response_id));
+    if (vif.rsp_status != expected.status || ((vif.rsp_data ^ expected.data) & expected.mask) != 0)
+      fail($sformatf("response to ID %0d from slice %0d: got status %s data %h, expected status %s data %h",
+                     vif.rsp_id, response_slice, status_name(vif.rsp_status), vif.rsp_data, status_name(expected.status), expected.data & expected.mask));
+    seen_beats.push_back(seen);
+    if (expect_beats.size() == 0)
+      finish_response();
+  endfunction
+
+  // response side of one clk edge
+  function void response_edge();
+    if (!vif.rst_n) begin
+      if (vif.req_ready !== 1'b0)
+        fail("req_ready is not low while rst_n is asserted");
+      if (vif.rsp_valid !== 1'b0)
+        fail("rsp_valid is not low while rst_n is asserted");
+      held_valid = 1'b0;
+    end else begin
+      if ($isunknown(vif.req_ready) || $isunknown(vif.rsp_valid))
+        fail("req_ready or rsp_valid is unknown after reset");
+      if (held_valid && (!vif.rsp_valid || vif.rsp_data !== held_data || vif.rsp_id !== held_id || vif.rsp_status !== held_status))
+        fail("a response beat changed or was withdrawn before rsp_ready took it");
+      if (vif.rsp_valid && vif.rsp_ready) begin
+        rsp_beats++;
+        last_progress = cycle;
+        if (record_rsp_times)
+          rsp_beat_time.push_back($realtime);
+        response_beat();
+      end
+      held_valid = vif.rsp_valid && !vif.rsp_ready;
+      held_data = vif.rsp_data;
+      held_id = vif.rsp_id;
+      held_status = vif.rsp_status;
+    end
+  endfunction
+
+  // request driver
+  request_t tx_queue [$];
+  int       tx_beat;
+  int       gap_percent;
+  int       ready_percent;
+  bit       driver_stop;
+  longint   first_beat_cycle;
+
+  function int beats_of(logic [3:0] opcode);
+    return (opcode == OP_WRITE || opcode == OP_FILL) ? 4 : 1;
+  endfunction
+
+  logic         next_req_valid;
+  logic [39:0]  next_req_addr;
+  logic [3:0]   next_req_opcode;
+  logic [5:0]   next_req_id;
+  logic [127:0] next_req_data;
+  logic         next_rsp_ready;
+
+  // request side of one clk edge
+  function void request_edge();
+    if (!vif.rst_n || driver_stop) begin
+      next_req_valid = 1'b0;
+      tx_beat = 0;
+    end else begin
+      if (vif.req_valid && vif.req_ready) begin
+        request_t r;
+        r = tx_queue[0];
+        req_beats++;
+        last_progress = cycle;
+        if (record_req_times)
+          req_beat_time.push_back($realtime);
+        if (tx_beat == 0)
+          first_beat_cycle = cycle;
+        tx_beat++;
+        if (tx_beat == beats_of(r.opcode)) begin
+          pending_t p;
+          p.opcode = r.opcode;
+          p.addr = r.addr;
+          p.id = r.id;
+          p.data = r.data;
+          p.accept_cycle = first_beat_cycle;
+          p.probe = r.probe;
+          p.after_wipe = r.after_wipe;
+          pend[r.addr[8:6]].push_back(p);
+          void'(tx_queue.pop_front());
+          tx_beat = 0;
+        end
+      end
+
+      if (vif.req_valid && !vif.req_ready) begin
+        next_req_valid = 1'b1;
+      end else if (tx_queue.size() != 0 && ($urandom_range(99) >= gap_percent)) begin
+        next_req_valid = 1'b1;
+        next_req_addr = tx_queue[0].addr;
+        next_req_opcode = tx_queue[0].opcode;
+        next_req_id = tx_queue[0].id;
+        next_req_data = tx_queue[0].data[128*tx_beat +: 128];
+      end else begin
+        next_req_valid = 1'b0;
+        next_req_addr = '0;
+        next_req_opcode = '0;
+        next_req_id = '0;
+        next_req_data = '0;
+      end
+    end
+    next_rsp_ready = ($urandom_range(99) < ready_percent);
+  endfunction
+
+  // inputs change a fifth of a period after the edge, so that no sampling edge can race with them
+  task clock_loop();
+    next_req_valid = 1'b0;
+    next_req_addr = '0;
+    next_req_opcode = '0;
+    next_req_id = '0;
+    next_req_data = '0;
+    forever begin
+      @(posedge vif.clk);
+      response_edge();
+      request_edge();
+      if (vif.rst_n && outstanding() != 0 && cycle - last_progress > hang_limit)
+        fail($sformatf("no beat moved for %0d cycles with %0d requests outstanding", hang_limit, outstanding()));
+      cycle++;
+      #(clk_period * 0.2);
+      vif.req_valid = next_req_valid;
+      vif.req_addr = next_req_addr;
+      vif.req_opcode = next_req_opcode;
+      vif.req_id = next_req_id;
+      vif.req_data = next_req_data;
+      vif.rsp_ready = next_rsp_ready;
+    end
+  endtask
+
+  task pclk_loop();
+    forever begin
+      @(posedge vif.pclk);
+      if (!vif.presetn && vif.apb_pready !== 1'b0)
+        fail("apb_pready is not low while presetn is asserted");
+    end
+  endtask
+
+  // outstanding work
+  function int outstanding();
+    int n;
+    n = tx_queue.size();
+    for (int s = 0; s < 8; s++)
+      n += pend[s].size();
+    return n;
+  endfunction
+
+  // request issue
+  int tx_limit;
+
+  function bit id_free_for(int id, int s);
+    return id != FLUSH_ID && (id_owner[id] < 0 || id_owner[id] == s);
+  endfunction
+
+  task issue(input logic [3:0] opcode, input logic [39:0] addr, input int id = -1,
+                       input logic [511:0] data = '0, input int probe = 0, input bit after_wipe = 1'b0);
+    request_t r;
+    int       s;
+    int       tries;
+    s = addr[8:6];
+    while (tx_queue.size() >= tx_limit)
+      @(posedge vif.clk);
+    tries = 0;
+    if (id < 0) begin
+      id = $urandom_range(62);
+      while (!id_free_for(id, s)) begin
+        id = $urandom_range(62);
+        tries++;
+        if (tries > 200) begin
+          @(posedge vif.clk);
+          tries = 0;
+        end
+      end
+    end else begin
+      while (!(id_owner[id] < 0 || id_owner[id] == s))
+        @(posedge vif.clk);
+    end
+    id_owner[id] = s;
+    id_count[id]++;
+    r.opcode = opcode;
+    r.addr = addr;
+    r.id = id[5:0];
+    r.data = data;
+    r.probe = probe;
+    r.after_wipe = after_wipe;
+    tx_queue.push_back(r);
+  endtask
+
+  function logic [511:0] random_line();
+    logic [511:0] d;
+    for (int i = 0; i < 16; i++)
+      d[32*i +: 32] = $urandom();
+    return d;
+  endfunction
+
+  function logic [39:0] make_address(int s, int set, int tag, int beat = 0);
+    logic [39:0] a;
+    a = '0;
+    a[39:15] = tag[24:0];
+    a[14:9] = set[5:0];
+    a[8:6] = s[2:0];
+    a[5:4] = beat[1:0];
+    return a;
+  endfunction
+
+  // wait until every request is answered
+  task drain(input int limit = 40000);
+    longint start;
+    start = cycle;
+    while (outstanding() != 0 || response_open) begin
+      @(posedge vif.clk);
+      if (cycle - start > limit)
+        fail($sformatf("%0d requests still unanswered after %0d cycles (queued %0d, slices %0d %0d %0d %0d %0d %0d %0d %0d)",
+                       outstanding(), limit, tx_queue.size(), pend[0].size(), pend[1].size(), pend[2].size(), pend[3].size(),
+                       pend[4].size(), pend[5].size(), pend[6].size(), pend[7].size()));
+    end
+    repeat (8) @(posedge vif.clk);
+  endtask
+
+  task wait_cycles(input int n);
+    repeat (n) @(posedge vif.clk);
+  endtask
+
+  // hang watchdog
+  longint hang_limit;
+
+
+  // APB master
+  bit apb_abort;
+
+
+  task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    @(posedge vif.pclk);
+    #1;
+    vif.apb_psel = 1'b1;
+    vif.apb_penable = 1'b0;
+    vif.apb_pwrite = write;
+    vif.apb_paddr = addr;
+    vif.apb_pwdata = wdata;
+    @(posedge vif.pclk);
+    #1;
+    vif.apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge vif.pclk);
+      if (!vif.presetn || apb_abort) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (vif.apb_pready === 1'b1)
+        break;
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("APB %s of %h never completed", write ? "write" : "read", addr));
+    end
+    if (!aborted) begin
+      rdata = vif.apb_prdata;
+      slverr = vif.apb_pslverr;
+    end
+    #1;
+    vif.apb_psel = 1'b0;
+    vif.apb_penable = 1'b0;
+    vif.apb_pwrite = 1'b0;
+  endtask
+
+  task apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          aborted;
+    apb_access(1'b1, addr, data, rdata, slverr, aborted);
+    if (aborted)
+      fail($sformatf("APB write of %h aborted", addr));
+    if (slverr)
+      fail($sformatf("APB write of %h answered PSLVERR", addr));
+  endtask
+
+  task apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit slverr;
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, slverr, aborted);
+    if (aborted)
+      fail($sformatf("APB read of %h aborted", addr));
+    if (slverr)
+      fail($sformatf("APB read of %h answered PSLVERR", addr));
+    if ($isunknown(data))
+      fail($sformatf("APB read of %h returned unknown bits %h", addr, data));
+  endtask
+
+  task apb_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("APB register %h reads %h, expected %h", addr, data & mask, value & mask));
+  endtask
+
+
+  // resets
+  task assert_rst_n();
+    @(posedge vif.clk);
+    #(clk_period * 0.3);
+    vif.rst_n = 1'b0;
+    model_clear_all();
+  endtask
+
+  task release_rst_n();
+    @(posedge vif.clk);
+    #(clk_period * 0.4);
+    vif.rst_n = 1'b1;
+  endtask
+
+  task pulse_rst_n(input int length = 8);
+    assert_rst_n();
+    repeat (length - 1) @(posedge vif.clk);
+    release_rst_n();
+  endtask
+
+  task wait_ready(input int limit = 2000);
+    int n;
+    n = 0;
+    while (vif.req_ready !== 1'b1) begin
+      @(posedge vif.clk);
+      n++;
+      if (n > limit)
+        fail($sformatf("req_ready still low %0d cycles after reset", limit));
+    end
+  endtask
+
+  task power_on();
+    vif.rst_n = 1'b0;
+    vif.presetn = 1'b0;
+    model_clear();
+    repeat (4 + $urandom_range(3)) @(posedge vif.pclk);
+    repeat (3) @(posedge vif.clk);
+    fork
+      begin
+        #($urandom_range(700) * 0.01);
+        vif.presetn = 1'b1;
+      end
+      begin
+        #($urandom_range(900) * 0.01);
+        release_rst_n();
+      end
+    join
+    wait_ready();
+  endtask
+
+  // control and status
+  task check_reset_values();
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    apb_expect(REG_CTRL, CTRL_RESET, 32'hF);
+    apb_expect(REG_WINDOW, 32'd1024, 32'hFFFF);
+    apb_expect(REG_SHRINK, 32'd16, 32'hFFFF);
+    apb_expect(REG_GROW, 32'd64, 32'hFFFF);
+    apb_expect(REG_HOLD, 32'h1004, 32'hFFFF);
+    apb_expect(REG_BIST, 32'h0);
+    apb_expect(REG_PARITY, 32'h0);
+    foreach (unmapped_addresses[i]) begin
+      apb_access(1'b0, unmapped_addresses[i], '0, data, slverr, aborted);
+      if (!slverr || data != 0)
+        fail($sformatf("unmapped APB address %h gave PSLVERR %0d, data %h", unmapped_addresses[i], slverr, data));
+    end
+  endtask
+
+  task read_status(output logic [7:0] half, output logic [7:0] done, output logic [7:0] failed, output logic [7:0] busy);
+    logic [31:0] data;
+    apb_read(REG_STATUS, data);
+    half = data[7:0];
+    done = data[15:8];
+    failed = data[23:16];
+    busy = data[31:24];
+  endtask
+
+  task wait_status(input logic [7:0] half_want, input logic [7:0] half_mask, input int limit_us = 200);
+    logic [7:0] half;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] busy;
+    realtime    start;
+    start = $realtime;
+    forever begin
+      read_status(half, done, failed, busy);
+      if ((half & half_mask) == (half_want & half_mask) && (busy & half_mask) == 0)
+        break;
+      if ($realtime - start > limit_us * 1000.0)
+        fail($sformatf("STATUS half %h busy %h, waited for half %h under mask %h", half, busy, half_want, half_mask));
+      repeat (4) @(posedge vif.pclk);
+    end
+  endtask
+
+  // counters against the model
+  task check_counters(input bit exact_hits);
+    logic [31:0] data;
+    for (int s = 0; s < 8; s++) begin
+      apb_read(REG_COUNTERS + 12'h10 * s, data);
+      if (data != m_accesses[s][31:0])
+        fail($sformatf("ACCESS_%0d reads %0d, expected %0d", s, data, m_accesses[s]));
+      if (exact_hits) begin
+        apb_read(REG_COUNTERS + 12'h10 * s + 12'h4, data);
+        if (data != m_hits[s][31:0])
+          fail($sformatf("HIT_%0d reads %0d, expected %0d", s, data, m_hits[s]));
+        apb_read(REG_COUNTERS + 12'h10 * s + 12'h8, data);
+        if (data != m_misses[s][31:0])
+          fail($sformatf("MISS_%0d reads %0d, expected %0d", s, data, m_misses[s]));
+      end
+      apb_read(REG_COUNTERS + 12'h10 * s + 12'hC, data);
+      if (data[15:0] != m_parity[s][15:0])
+        fail($sformatf("PARITY_%0d reads %0d, expected %0d", s, data[15:0], m_parity[s]));
+    end
+  endtask
+
+  // traffic helpers
+  function string opcode_name(logic [3:0] opcode);
+    case (opcode)
+      OP_READ:       return "READ";
+      OP_WRITE:      return "WRITE";
+      OP_FILL:       return "FILL";
+      OP_EVICT:      return "EVICT";
+      OP_INVALIDATE: return "INVALIDATE";
+      default:       return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  function string status_name(logic [1:0] status);
+    case (status)
+      ST_OKAY:  return "OKAY";
+      ST_MISS:  return "MISS";
+      ST_DIRTY: return "DIRTY";
+      default:  return "ERROR";
+    endcase
+  endfunction
+
+  // fill every way of the given sets in every slice; tags start at base
+  task fill_sets(input int first_set, input int sets, input int ways, input int base, input int dirty_percent = 0);
+    for (int set = first_set; set < first_set + sets; set++)
+      for (int w = 0; w < ways; w++)
+        for (int s = 0; s < 8; s++) begin
+          logic [39:0] a;
+          a = make_address(s, set, base + w);
+          issue(OP_FILL, a, -1, random_line());
+          if ($urandom_range(99) < dirty_percent)
+            issue(OP_WRITE, a, -1, random_line());
+        end
+  endtask
+
+  // random opcode over a small footprint, so that sets overflow and victims are dirty
+  task random_request(input int sets, input int tags, input int set_base = 0, input int bad_percent = 3);
+    int          s;
+    int          set;
+    int          tag;
+    int          pick;
+    logic [3:0]  opcode;
+    s = $urandom_range(7);
+    set = set_base + $urandom_range(sets - 1);
+    tag = 1 + $urandom_range(tags - 1);
+    pick = $urandom_range(99);
+    if (pick < bad_percent)
+      opcode = 4'd5 + $urandom_range(10);
+    else if (pick < 35)
+      opcode = OP_READ;
+    else if (pick < 55)
+      opcode = OP_WRITE;
+    else if (pick < 82)
+      opcode = OP_FILL;
+    else if (pick < 91)
+      opcode = OP_EVICT;
+    else
+      opcode = OP_INVALIDATE;
+    issue(opcode, make_address(s, set, tag, $urandom_range(3)), -1, random_line());
+  endtask
+
+  // runs
+  function int stream_id(int line);
+    int id;
+    id = ((line / 8) % 8) * 8 + line % 8;
+    return id == FLUSH_ID ? 7 : id;
+  endfunction
+
+  // the 256 KB region at address 0, one line after another
+  task fill_region(input logic [3:0] opcode);
+    for (int line = 0; line < 4096; line++)
+      issue(opcode, 40'(line) << 6, stream_id(line), random_line());
+  endtask
+
+  task run_stream_nopred();
+    int  first;
+    int  last;
+    real gbps;
+    apb_write(REG_CTRL, CTRL_NOPRED_FULL);
+    tx_limit = 64;
+    fill_region(OP_FILL);
+    drain();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        rsp_beat_time.delete();
+        record_rsp_times = 1'b1;
+      end
+      for (int line = 0; line < 4096; line++)
+        issue(OP_READ, 40'(line) << 6, stream_id(line));
+    end
+    drain();
+    record_rsp_times = 1'b0;
+
+    first = 0;
+    last = rsp_beat_time.size() - 1;
+    if (last - first < 1000)
+      fail($sformatf("only %0d read beats recorded", rsp_beat_time.size()));
+    gbps = 16.0 * (last - first + 1) / (rsp_beat_time[last] - rsp_beat_time[first] + clk_period);
+    $display("stream: %0d read beats in the second pass over %0.1f ns", rsp_beat_time.size(), rsp_beat_time[last] - rsp_beat_time[first] + clk_period);
+    $display("FIGURE read_gbps %0.3f", gbps);
+    check_counters(1'b1);
+  endtask
+
+  task run_write_stream();
+    int  first;
+    int  last;
+    real gbps;
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 64;
+    fill_region(OP_FILL);
+    drain();
+
+    req_beat_time.delete();
+    record_req_times = 1'b1;
+    fill_region(OP_WRITE);
+    drain();
+    record_req_times = 1'b0;
+
+    first = 1000;
+    last = req_beat_time.size() - 1;
+    if (last - first < 1000)
+      fail($sformatf("only %0d write beats recorded", req_beat_time.size()));
+    gbps = 16.0 * (last - first + 1) / (req_beat_time[last] - req_beat_time[first] + clk_period);
+    $display("stream: %0d write beats, %0d after the first 1000 over %0.1f ns", req_beat_time.size(), last - first + 1,
+             req_beat_time[last] - req_beat_time[first] + clk_period);
+    $display("FIGURE write_gbps %0.3f", gbps);
+
+    for (int line = 0; line < 4096; line += 7)
+      issue(OP_READ, 40'(line) << 6, stream_id(line));
+    drain();
+    check_counters(1'b1);
+  endtask
+
+  // one request at a time
+  task single(input logic [3:0] opcode, input logic [39:0] addr, input int probe = 0,
+                        input logic [511:0] data = '0);
+    issue(opcode, addr, -1, data, probe);
+    drain(4000);
+  endtask
+
+  // FILL A, B, C, then READ C (predicted), READ A (outside), READ A (predicted)
+  task run_latency();
+    int reads;
+    tx_limit = 4;
+    reads = 0;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < 16; k++) begin
+        int set;
+        set = (k * 4 + s) % 64;
+        for (int t = 0; t < 3; t++)
+          single(OP_FILL, make_address(s, set, 300 + t), 0, random_line());
+        for (int r = 0; r < 3; r++) begin
+          if (reads % 2 == 1)
+            wait_cycles(20);
+          single(OP_READ, make_address(s, set, r == 0 ? 302 : 300), r == 1 ? 2 : 1);
+          reads++;
+        end
+      end
+
+    $display("latency: %0d predicted and %0d unpredicted hits measured", predicted_count, unpredicted_count);
+    $display("FIGURE predicted_hit_latency %0d", predicted_max);
+    $display("FIGURE unpredicted_hit_latency %0d", unpredicted_max);
+    if (predicted_max > PREDICTED_BOUND)
+      fail($sformatf("predicted hit took %0d cycles, bound %0d", predicted_max, PREDICTED_BOUND));
+    if (unpredicted_max > UNPREDICTED_BOUND)
+      fail($sformatf("unpredicted hit took %0d cycles, bound %0d", unpredicted_max, UNPREDICTED_BOUND));
+    check_counters(1'b1);
+  endtask
+
+  task run_random();
+    int requests;
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 8;
+    requests = 3000;
+    for (int i = 0; i < requests; i++) begin
+      if (i % 500 == 0) begin
+        gap_percent = $urandom_range(3) * 20;
+        ready_percent = 40 + $urandom_range(6) * 10;
+      end
+      if (i == requests / 2) begin
+        drain();
+        apb_write(REG_CTRL, CTRL_NOPRED_FULL);
+      end
+      random_request(4, 12);
+    end
+    gap_percent = 0;
+    ready_percent = 100;
+    drain();
+    check_counters(1'b0);
+  endtask
+
+  // back-to-back sequences on one set with no gaps
+  task run_hazards();
+    int s;
+    int set;
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 16;
+    gap_percent = 0;
+
+    for (int round = 0; round < 8; round++) begin
+      s = round;
+      set = 3 * round + 1;
+      ready_percent = (round % 2) ? 50 : 100;
+      for (int t = 0; t < 8; t++)
+        issue(OP_FILL, make_address(s, set, 400 + t), -1, random_line());
+      issue(OP_WRITE, make_address(s, set, 400), -1, random_line());
+      issue(OP_WRITE, make_address(s, set, 401), -1, random_line());
+
+      // invalidate then invalidate in one set
+      issue(OP_INVALIDATE, make_address(s, set, 400));
+      issue(OP_INVALIDATE, make_address(s, set, 401));
+      issue(OP_READ, make_address(s, set, 400));
+      issue(OP_READ, make_address(s, set, 401));
+
+      // evict then write in one set
+      issue(OP_WRITE, make_address(s, set, 402), -1, random_line());
+      issue(OP_EVICT, make_address(s, set, 402));
+      issue(OP_WRITE, make_address(s, set, 402), -1, random_line());
+      issue(OP_WRITE, make_address(s, set, 403), -1, random_line());
+      issue(OP_READ, make_address(s, set, 402));
+
+      // write then read, fill then read
+      issue(OP_WRITE, make_address(s, set, 403), -1, random_line());
+      issue(OP_READ, make_address(s, set, 403));
+      issue(OP_FILL, make_address(s, set, 410), -1, random_line());
+      issue(OP_READ, make_address(s, set, 410));
+      issue(OP_FILL, make_address(s, set, 410), -1, random_line());
+      issue(OP_READ, make_address(s, set, 410));
+
+      // a fill that pushes out a dirty victim, then reads of both
+      issue(OP_WRITE, make_address(s, set, 404), -1, random_line());
+      issue(OP_WRITE, make_address(s, set, 405), -1, random_line());
+      for (int t = 411; t < 416; t++)
+        issue(OP_FILL, make_address(s, set, t), -1, random_line());
+      for (int t = 400; t < 416; t++)
+        issue(OP_READ, make_address(s, set, t));
+      drain();
+    end
+
+    // short random bursts over three lines of one set, interleaved over slices
+    for (int round = 0; round < 60; round++) begin
+      ready_percent = (round % 3 == 0) ? 30 : 100;
+      for (int i = 0; i < 24; i++) begin
+        logic [3:0] opcode;
+        int         pick;
+        s = (round + (i % 2)) % 8;
+        pick = $urandom_range(99);
+        opcode = pick < 30 ? OP_READ : pick < 55 ? OP_WRITE : pick < 80 ? OP_FILL : pick < 90 ? OP_EVICT : OP_INVALIDATE;
+        issue(opcode, make_address(s, 40 + round % 4, 500 + $urandom_range(2) + 16 * (i % 2)), -1, random_line());
+      end
+      drain();
+    end
+
+    ready_percent = 100;
+    check_counters(1'b1);
+
+    // the vector files assume a slice fresh from reset
+    foreach (vector_files[f]) begin
+      pulse_rst_n();
+      wait_ready();
+      run_vector_file(vector_files[f], 1'b0);
+    end
+    check_counters(1'b1);
+  endtask
+
+  function logic [3:0] parse_opcode(string word);
+    int value;
+    if (word == "READ") return OP_READ;
+    if (word == "WRITE") return OP_WRITE;
+    if (word == "FILL") return OP_FILL;
+    if (word == "EVICT") return OP_EVICT;
+    if (word == "INVALIDATE") return OP_INVALIDATE;
+    void'($sscanf(word, "%d", value));
+    return value[3:0];
+  endfunction
+
+  // requests of a vector file back to back; EXPECT lines are checked as well as the model
+  task run_vector_file(input string path, input bit required);
+    int    fd;
+    int    requests;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      if (required)
+        fail($sformatf("cannot open %s", path));
+      return;
+    end
+    requests = 0;
+    while (!$feof(fd)) begin
+      string        word;
+      logic [39:0]  addr;
+      int           id;
+      logic [127:0] d [5];
+      int           n;
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() < 3 || line[0] == "#")
+        continue;
+      n = $sscanf(line, "%s", word);
+      if (word == "EXPECT") begin
+        expectation_t e;
+        string        status;
+        n = $sscanf(line, "%s %d %s %h %h %h %h %h", word, id, status, d[0], d[1], d[2], d[3], d[4]);
+        e.status = status == "OKAY" ? ST_OKAY : status == "MISS" ? ST_MISS : status == "DIRTY" ? ST_DIRTY : ST_ERROR;
+        e.count = n - 3;
+        for (int k = 0; k < 5; k++)
+          e.data[k] = d[k];
+        file_expect[id].push_back(e);
+      end else begin
+        n = $sscanf(line, "%s %h %d %h %h %h %h", word, addr, id, d[0], d[1], d[2], d[3]);
+        if (n < 3)
+          fail($sformatf("%s: cannot read line %s", path, line));
+        issue(parse_opcode(word), addr, id, {d[3], d[2], d[1], d[0]});
+        requests++;
+      end
+    end
+    $fclose(fd);
+    drain();
+    $display("vectors: %s, %0d requests", path, requests);
+  endtask
+
+  // shrink to half and grow back to full under traffic
+  task traffic_burst(input int requests, input int sets);
+    for (int i = 0; i < requests; i++)
+      random_request(sets, 14, 0, 0);
+  endtask
+
+  task run_capacity();
+    longint flushes;
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 8;
+    ready_percent = 80;
+    fill_sets(0, 6, 8, 1, 50);
+    drain();
+
+    for (int round = 0; round < 2; round++) begin
+      fork
+        traffic_burst(600, 6);
+        begin
+          wait_cycles(300 + $urandom_range(300));
+          apb_write(REG_CTRL, CTRL_HALF);
+          for (int s = 0; s < 8; s++)
+            m_cap[s] = CAP_SHRINKING;
+        end
+      join
+      drain();
+      wait_status(8'hFF, 8'hFF);
+      drain();
+      flushes = 0;
+      for (int s = 0; s < 8; s++) begin
+        model_shrink_done(s);
+        flushes += m_flushes[s];
+      end
+      $display("capacity: half reached, %0d flush writebacks so far", flushes);
+
+      traffic_burst(600, 6);
+      drain();
+
+      fork
+        traffic_burst(600, 6);
+        begin
+          wait_cycles(100 + $urandom_range(300));
+          apb_write(REG_CTRL, CTRL_FULL);
+          for (int s = 0; s < 8; s++)
+            m_cap[s] = CAP_GROWING;
+        end
+      join
+      drain();
+      wait_status(8'h00, 8'hFF);
+      for (int s = 0; s < 8; s++)
+        m_cap[s] = CAP_FULL;
+      fill_sets(0, 6, 8, 20, 50);
+      traffic_burst(600, 6);
+      drain();
+    end
+    ready_percent = 100;
+    if (flushes == 0)
+      fail("the shrink walks wrote back no dirty line");
+    check_counters(1'b1);
+  endtask
+
+  // injected tag parity errors
+  task run_parity();
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 4;
+    fill_sets(10, 2, 8, 600, 50);
+    drain();
+
+    for (int round = 0; round < 8; round++) begin
+      int s;
+      int set;
+      int way;
+      s = round;
+      set = 10 + round % 2;
+      way = (3 * round + 1) % 8;
+      apb_write(REG_PARITY, (way << 8) | (1 << s));
+      wait_cycles(40);
+      m_inject_way[s] = way;
+      single(OP_FILL, make_address(s, set, 700 + round), 0, random_line());
+      single(OP_READ, make_address(s, set, 601));
+      single(OP_WRITE, make_address(s, set, 602), 0, random_line());
+      single(OP_EVICT, make_address(s, set, 603));
+      single(OP_READ, make_address(s, set, 700 + round));
+      if (round % 2)
+        single(OP_INVALIDATE, make_address(s, set, 604));
+      else
+        single(OP_FILL, make_address(s, set, 710 + round), 0, random_line());
+      for (int t = 600; t < 608; t++)
+        single(OP_READ, make_address(s, set, t));
+      single(OP_READ, make_address(s, set, 700 + round));
+      single(OP_FILL, make_address(s, set, 720 + round), 0, random_line());
+      single(OP_READ, make_address(s, set, 720 + round));
+    end
+
+    // several slices in one injection
+    apb_write(REG_PARITY, (5 << 8) | 8'hA5);
+    wait_cycles(40);
+    for (int s = 0; s < 8; s++)
+      if (8'hA5 & (1 << s)) begin
+        m_inject_way[s] = 5;
+        single(OP_FILL, make_address(s, 12, 800), 0, random_line());
+        single(OP_READ, make_address(s, 12, 800));
+        single(OP_INVALIDATE, make_address(s, 12, 801));
+        single(OP_READ, make_address(s, 12, 800));
+      end
+    check_counters(1'b0);
+  endtask
+
+  // memory BIST from APB
+  task run_bist();
+    logic [7:0] half;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] busy;
+    logic [7:0] mask;
+    realtime    start;
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 16;
+
+    foreach (bist_masks[round]) begin
+      mask = bist_masks[round];
+      fill_sets(0, 4, 8, 900 + 10 * round, 60);
+      drain();
+      read_status(half, done, failed, busy);
+      for (int s = 0; s < 8; s++)
+        if (mask[s])
+          m_bist_flush[s] = 1'b1;
+      apb_write(REG_BIST, mask);
+
+      // requests sent during BIST wait and then find every line gone
+      wait_cycles(200);
+      for (int s = 0; s < 8; s++)
+        issue(OP_READ, make_address(s, 1, 900 + 10 * round + 2), -1, '0, 0, mask[s]);
+
+      start = $realtime;
+      forever begin
+        read_status(half, done, failed, busy);
+        if ((done & mask) == mask)
+          break;
+        if ($realtime - start > 300000.0)
+          fail($sformatf("BIST done %h after 300 us, started %h", done, mask));
+        repeat (20) @(posedge vif.pclk);
+      end
+      if (failed != 0)
+        fail($sformatf("BIST reports fail %h", failed));
+      $display("bist: mask %h done after %0.1f ns, STATUS done %h fail %h", mask, $realtime - start, done, failed);
+      drain();
+      for (int s = 0; s < 8; s++)
+        if (mask[s] && m_bist_flush[s])
+          model_wipe(s);
+      wait_status(8'h00, 8'hFF);
+
+      for (int s = 0; s < 8; s++)
+        for (int t = 0; t < 3; t++)
+          issue(OP_READ, make_address(s, t, 900 + 10 * round + t));
+      fill_sets(0, 2, 8, 950 + round, 50);
+      for (int s = 0; s < 8; s++)
+        issue(OP_READ, make_address(s, 1, 950 + round + 3));
+      drain();
+    end
+    check_counters(1'b1);
+  endtask
+
+  // idle stretch after traffic
+  task run_idle();
+    tx_limit = 16;
+    for (int i = 0; i < 64; i++) begin
+      logic [39:0] a;
+      a = make_address(i % 8, (i / 8) % 4, 1000 + i / 32);
+      issue((i % 4 == 3) ? OP_READ : OP_FILL, a, -1, random_line());
+    end
+    drain();
+
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    for (int i = 0; i < 20000; i++) begin
+      @(posedge vif.clk);
+      if (vif.rsp_valid !== 1'b0)
+        fail("rsp_valid rose with no request outstanding");
+      if (vif.req_ready !== 1'b1)
+        fail("req_ready dropped while idle");
+    end
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+
+    for (int s = 0; s < 8; s++) begin
+      issue(OP_READ, make_address(s, 0, 1000));
+      wait_cycles(50);
+    end
+    drain();
+    check_counters(1'b1);
+  endtask
+
+  // the half-capacity workload, in forced half capacity
+  task run_half_workload();
+    apb_write(REG_CTRL, CTRL_HALF);
+    for (int s = 0; s < 8; s++) begin
+      m_cap[s] = CAP_SHRINKING;
+      m_cap_change[s] = cycle;
+    end
+    wait_status(8'hFF, 8'hFF);
+    for (int s = 0; s < 8; s++)
+      model_shrink_done(s);
+    tx_limit = 16;
+    run_vector_file("tests/cases/half_workload.txt", 1'b1);
+    check_counters(1'b1);
+  endtask
+
+  // resets
+  bit traffic_run;
+  bit apb_loop_run;
+  int apb_loop_done;
+
+  task background_traffic();
+    while (traffic_run)
+      random_request(4, 10, 0, 0);
+  endtask
+
+  // counter reads until stopped; a reset may abandon any of them
+  task background_apb();
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    while (apb_loop_run) begin
+      apb_access(1'b0, REG_COUNTERS + 12'h10 * $urandom_range(7), '0, data, slverr, aborted);
+      if (!aborted && (slverr || $isunknown(data)))
+        fail($sformatf("counter read gave PSLVERR %0d, data %h", slverr, data));
+      if (!aborted)
+        apb_loop_done++;
+    end
+  endtask
+
+  task pulse_presetn();
+    vif.presetn = 1'b0;
+    #(4.0 * pclk_period);
+    vif.presetn = 1'b1;
+  endtask
+
+  // both resets, each at its minimum, released in either order
+  task pulse_both(input bit apb_first);
+    fork
+      pulse_rst_n();
+      begin
+        #($urandom_range(2000) * 0.001 * clk_period);
+        vif.presetn = 1'b0;
+        #(4.0 * pclk_period + (apb_first ? 0.0 : 12.0 * clk_period));
+        vif.presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // after vif.presetn the core side runs on reset values until the bench programs it again
+  task reprogram();
+    apb_write(REG_CTRL, CTRL_FULL);
+    apb_expect(REG_CTRL, CTRL_FULL, 32'hF);
+    for (int s = 0; s < 8; s++)
+      if (m_cap[s] != CAP_FULL) begin
+        m_cap[s] = CAP_GROWING;
+        m_cap_change[s] = cycle;
+      end
+    wait_status(8'h00, 8'hFF, 50);
+    for (int s = 0; s < 8; s++)
+      m_cap[s] = CAP_FULL;
+  endtask
+
+  // each reset in mid-traffic with an access in the first cycle after it
+  task reset_in_traffic(input int kind);
+    tx_limit = 8;
+    ready_percent = 70;
+    gap_percent = 10;
+    traffic_run = 1'b1;
+    apb_loop_run = 1'b1;
+    apb_loop_done = 0;
+    fork
+      background_traffic();
+      background_apb();
+      begin
+        wait_cycles(300 + $urandom_range(500));
+        case (kind)
+          0: begin
+            assert_rst_n();
+            repeat (7) @(posedge vif.clk);
+            issue(OP_FILL, make_address(0, 9, 77), -1, random_line());
+            issue(OP_READ, make_address(0, 9, 77));
+            release_rst_n();
+            wait_ready(100);
+          end
+          1: begin
+            #($urandom_range(9999) * 0.001);
+            pulse_presetn();
+          end
+          default: begin
+            pulse_both($urandom_range(1));
+            issue(OP_FILL, make_address(1, 9, 77), -1, random_line());
+            wait_ready(100);
+          end
+        endcase
+        wait_cycles(200 + $urandom_range(200));
+        traffic_run = 1'b0;
+        wait (apb_loop_done > 2);
+        apb_loop_run = 1'b0;
+      end
+    join
+    drain();
+    ready_percent = 100;
+    gap_percent = 0;
+    if (kind != 0)
+      apb_expect(REG_CTRL, CTRL_RESET, 32'hF);
+    reprogram();
+    check_counters(1'b1);
+  endtask
+
+  // a reset in each cycle of a control write or status read crossing between the clocks
+  task reset_in_handshake(input int kind, input real offset, input bit status_read, input logic [31:0] value);
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    realtime     asserted;
+    realtime     completed;
+    logic [31:0] old_count;
+
+    old_count = m_accesses[3][31:0];
+    fork
+      begin
+        apb_access(!status_read, status_read ? REG_COUNTERS + 12'h30 : REG_CTRL, value, data, slverr, aborted);
+        completed = $realtime;
+      end
+      begin
+        @(posedge vif.pclk);
+        #(offset);
+        asserted = $realtime;
+        case (kind)
+          0: begin
+            vif.rst_n = 1'b0;
+            model_clear_all();
+            repeat (8) @(posedge vif.clk);
+            issue(OP_FILL, make_address(0, 20, 90), -1, random_line());
+            issue(OP_READ, make_address(0, 20, 90));
+            #(clk_period * 0.4);
+            vif.rst_n = 1'b1;
+          end
+          1: pulse_presetn();
+          default: begin
+            vif.rst_n = 1'b0;
+            model_clear_all();
+            fork
+              pulse_presetn();
+              begin
+                repeat (8) @(posedge vif.clk);
+                issue(OP_FILL, make_address(0, 20, 90), -1, random_line());
+                #(clk_period * 0.4);
+                vif.rst_n = 1'b1;
+              end
+            join
+          end
+        endcase
+        if (kind != 1)
+          wait_ready(100);
+      end
+    join
+
+    if (kind == 0 && aborted)
+      fail("a core reset abandoned an APB access");
+    if (status_read && !aborted && completed > asserted + 3.0 * pclk_period && data != 0)
+      fail($sformatf("counter read in flight at the core reset returned %0d, not the post-reset value", data));
+    if (status_read && !aborted && data != 0 && data != old_count)
+      fail($sformatf("counter read around a reset returned %0d, neither %0d nor 0", data, old_count));
+
+    case (kind)
+      0: begin
+        if (!status_read) begin
+          apb_expect(REG_CTRL, value, 32'hF);
+          if (value == CTRL_HALF) begin
+            for (int s = 0; s < 8; s++) begin
+              m_cap[s] = CAP_SHRINKING;
+              m_cap_change[s] = cycle;
+            end
+            wait_status(8'hFF, 8'hFF, 50);
+            for (int s = 0; s < 8; s++)
+              model_shrink_done(s);
+          end else begin
+            wait_status(8'h00, 8'hFF, 50);
+          end
+        end
+      end
+      1: begin
+        apb_expect(REG_CTRL, CTRL_RESET, 32'hF);
+        for (int s = 0; s < 8; s++)
+          if (m_cap[s] == CAP_FULL && !status_read && value == CTRL_HALF)
+            m_cap[s] = CAP_SHRINKING;
+        reprogram();
+      end
+      default: begin
+        apb_expect(REG_CTRL, CTRL_RESET, 32'hF);
+        wait_status(8'h00, 8'hFF, 50);
+      end
+    endcase
+    issue(OP_READ, make_address(0, 20, 90));
+    issue(OP_FILL, make_address(3, 20, 91), -1, random_line());
+    drain();
+  endtask
+
+  // scoreboard side of a core reset
+  function void model_clear_all();
+    model_clear();
+    for (int s = 0; s < 8; s++)
+      pend[s].delete();
+    tx_queue.delete();
+    expect_beats.delete();
+    seen_beats.delete();
+    response_open = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      id_owner[i] = -1;
+      id_count[i] = 0;
+      file_expect[i].delete();
+    end
+  endfunction
+
+  task run_resets();
+    realtime release_time;
+    realtime write_done;
+    apb_write(REG_CTRL, CTRL_FULL);
+
+    for (int round = 0; round < 2; round++)
+      for (int kind = 0; kind < 3; kind++)
+        reset_in_traffic(kind);
+
+    // core reset over a sweep of one write and one read handshake
+    for (int k = 0; k < 64; k++)
+      reset_in_handshake(0, k * clk_period + 0.3, k % 4 == 3, (k % 8 < 4) ? CTRL_HALF : CTRL_FULL);
+    $display("resets: core reset swept over 64 cycles of the handshake");
+    for (int k = 0; k < 24; k++)
+      reset_in_handshake(1, k * 2.7 + 0.2, k % 4 == 3, CTRL_HALF);
+    $display("resets: APB reset swept over the handshake");
+    for (int k = 0; k < 24; k++)
+      reset_in_handshake(2, k * 2.7 + 0.6, k % 4 == 3, CTRL_HALF);
+    $display("resets: both resets swept over the handshake");
+    reprogram();
+
+    // a long core reset holds an APB write until the refresh after it
+    assert_rst_n();
+    write_done = 0;
+    fork
+      begin
+        wait_cycles(40);
+        apb_write(REG_CTRL, CTRL_NOPRED_FULL);
+        write_done = $realtime;
+      end
+      begin
+        wait_cycles(300);
+        release_time = $realtime;
+        release_rst_n();
+      end
+    join
+    if (write_done < release_time)
+      fail($sformatf("an APB write completed at %0.1f ns during a core reset released at %0.1f ns", write_done, release_time));
+    wait_ready(100);
+    apb_expect(REG_CTRL, CTRL_NOPRED_FULL, 32'hF);
+    for (int i = 0; i < 40; i++)
+      random_request(2, 10, 0, 0);
+    drain();
+    check_counters(1'b1);
+  endtask
+
+  // main sequence
+  task run();
+    init_state();
+    model_clear();
+    fork
+      clock_loop();
+      pclk_loop();
+      watchdog();
+    join_none
+    #0.01;
+    power_on();
+    check_reset_values();
+
+    case (test_name)
+      "stream_nopred": run_stream_nopred();
+      "write_stream":  run_write_stream();
+      "latency":       run_latency();
+      "random":        run_random();
+      "hazards":       run_hazards();
+      "capacity":      run_capacity();
+      "parity":        run_parity();
+      "bist":          run_bist();
+      "resets":        run_resets();
+      "idle":          run_idle();
+      "half_workload": run_half_workload();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    wait_cycles(50);
+    if (response_open || vif.rsp_valid)
+      fail("a response beat arrived after every request was answered");
+    $display("responses %0d beats, requests %0d beats, %0d cycles", rsp_beats, req_beats, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task watchdog();
+    #3ms;
+    fail("watchdog: the run took longer than 3 ms of simulated time");
+  endtask
+
+endclass
+
+endpackage
+
+module sumatra_l2_tb;
+
+  import sumatra_l2_tb_pkg::*;
+
+  sumatra_l2_tb_if bus ();
+
+  // the design sees plain wires, and the bench drives them through the interface
+  wire          clk;
+  wire          rst_n;
+  wire          pclk;
+  wire          presetn;
+  wire          req_valid;
+  wire          req_ready;
+  wire [39:0]   req_addr;
+  wire [3:0]    req_opcode;
+  wire [5:0]    req_id;
+  wire [127:0]  req_data;
+  wire          rsp_valid;
+  wire          rsp_ready;
+  wire [127:0]  rsp_data;
+  wire [5:0]    rsp_id;
+  wire [1:0]    rsp_status;
+  wire          apb_psel;
+  wire          apb_penable;
+  wire          apb_pwrite;
+  wire [11:0]   apb_paddr;
+  wire [31:0]   apb_pwdata;
+  wire [31:0]   apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          scan_en;
+  wire          scan_mode;
+  wire [8:0]    scan_in;
+  wire [8:0]    scan_out;
+
+  assign clk = bus.clk;
+  assign rst_n = bus.rst_n;
+  assign pclk = bus.pclk;
+  assign presetn = bus.presetn;
+  assign req_valid = bus.req_valid;
+  assign bus.req_ready = req_ready;
+  assign req_addr = bus.req_addr;
+  assign req_opcode = bus.req_opcode;
+  assign req_id = bus.req_id;
+  assign req_data = bus.req_data;
+  assign bus.rsp_valid = rsp_valid;
+  assign rsp_ready = bus.rsp_ready;
+  assign bus.rsp_data = rsp_data;
+  assign bus.rsp_id = rsp_id;
+  assign bus.rsp_status = rsp_status;
+  assign apb_psel = bus.apb_psel;
+  assign apb_penable = bus.apb_penable;
+  assign apb_pwrite = bus.apb_pwrite;
+  assign apb_paddr = bus.apb_paddr;
+  assign apb_pwdata = bus.apb_pwdata;
+  assign bus.apb_prdata = apb_prdata;
+  assign bus.apb_pready = apb_pready;
+  assign bus.apb_pslverr = apb_pslverr;
+  assign scan_en = bus.scan_en;
+  assign scan_mode = bus.scan_mode;
+  assign scan_in = bus.scan_in;
+  assign bus.scan_out = scan_out;
+
+  sumatra_l2 dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_addr    (req_addr),
+    .req_opcode  (req_opcode),
+    .req_id      (req_id),
+    .req_data    (req_data),
+    .rsp_valid   (rsp_valid),
+    .rsp_ready   (rsp_ready),
+    .rsp_data    (rsp_data),
+    .rsp_id      (rsp_id),
+    .rsp_status  (rsp_status),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  string            test_name;
+  int unsigned      seed;
+  real              clk_period;
+  real              pclk_period;
+  real              pclk_phase;
+  sumatra_l2_bench  bench;
+
+  // run options
+  initial begin
+    test_name = "random";
+    seed = 1;
+    clk_period = 1.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($urandom(seed));
+  end
+
+  // clocks
+  // pclk runs 0.37% slow against its nominal 10 ns so that its edges sweep every phase of clk
+  initial begin
+    bus.clk = 1'b0;
+    #0.001;
+    forever #(clk_period / 2.0) bus.clk = ~bus.clk;
+  end
+
+  initial begin
+    bus.pclk = 1'b0;
+    pclk_period = 10.037;
+    pclk_phase = 3.3 + 0.1 * (seed % 13);
+    #(pclk_phase);
+    forever #(pclk_period / 2.0) bus.pclk = ~bus.pclk;
+  end
+
+  // inputs idle until the bench takes them
+  initial begin
+    bus.rst_n = 1'b0;
+    bus.presetn = 1'b0;
+    bus.req_valid = 1'b0;
+    bus.req_addr = '0;
+    bus.req_opcode = '0;
+    bus.req_id = '0;
+    bus.req_data = '0;
+    bus.rsp_ready = 1'b0;
+    bus.apb_psel = 1'b0;
+    bus.apb_penable = 1'b0;
+    bus.apb_pwrite = 1'b0;
+    bus.apb_paddr = '0;
+    bus.apb_pwdata = '0;
+    bus.scan_en = 1'b0;
+    bus.scan_mode = 1'b0;
+    bus.scan_in = '0;
+    #0.002;
+    bench = new(bus, test_name, seed, clk_period, 10.037);
+    bench.run();
+  end
+
+endmodule
