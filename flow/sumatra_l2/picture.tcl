@@ -6,8 +6,12 @@ foreach flavor {R L SL} {
 read_lef $::env(SLICE_LEF)
 read_def $::env(PICTURE_DEF)
 
-# slices, cells and pins, without the grid
-save_image -resolution 0.15 \
+# slices, cells and pins, without the grid and the slices' inner shapes
+set options {}
+foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.15 {*}$options \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
