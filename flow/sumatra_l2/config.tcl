@@ -1,4 +1,6 @@
 # floorplan
+# Bands are measured from the die edge. The east band holds the eight return queues and the
+# arbiter, about 7,600 flops, which spilled into the middle row channels at 25 um.
 set channel_max 12.0
 set west_band 15.0
 set east_band 40.0

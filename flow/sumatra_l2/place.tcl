@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
   $blockage setSoft
   lappend blockages $blockage
 }
+
 # per-slice registers beside the slice
 # Each slice's clock control and its reset register sit in the channel along its south edge,
 # where its clock, reset and control pins are; timing-driven placement alone left some of
