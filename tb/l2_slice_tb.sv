@@ -1088,11 +1088,20 @@ module l2_slice_tb;
 
     // every way of every set, first outside the prediction, then predicted
     fill_all(WAYS);
-    for (int set_index = 0; set_index < times(SETS); set_index++)
+    for (int set_index = 0; set_index < times(SETS); set_index++) begin
       for (int way = 0; way < times(WAYS); way++) begin
         measured_read(line_of(set_index, way), 6'(way), 1'b0);
         measured_read(line_of(set_index, way), 6'(way + 8), 1'b1);
       end
+
+      // An upper way as MRU, then a lower one, leaves both predicted. A set that
+      // lost the upper way would wake the lower one alone.
+      for (int way = 4; way < times(WAYS); way++) begin
+        measured_read(line_of(set_index, way), 6'(16 + way), 1'b0);
+        measured_read(line_of(set_index, way - 4), 6'(24 + way), 1'b0);
+        measured_read(line_of(set_index, way), 6'(32 + way), 1'b1);
+      end
+    end
 
     for (int set_index = 0; set_index < times(SETS); set_index += 7) begin
       for (int number = 0; number < times(4); number++)
@@ -1203,6 +1212,27 @@ module l2_slice_tb;
     send(opcode, address, id, data);
   endtask
 
+  // Four READ hits and three WRITEs under a held response port leave two beats at
+  // the port and 17 in the line buffers, all of them at the default LINE_BUFFERS
+  // of 4. A round with its MISS is 20 beats, so the full buffer ends on another
+  // entry in each of the 17 rounds, and an entry reloaded while full shows as a
+  // wrong beat.
+  task automatic full_line_buffers();
+    for (int number = 0; number < times(4); number++)
+      send_fill(line_of(50 + number, 30), 6'(number));
+    drain();
+    for (int round = 0; round < times(17); round++) begin
+      wait_cycles(2);
+      rsp_hold_cycles = 150;
+      for (int number = 0; number < times(4); number++)
+        send(OP_READ, line_of(50 + number, 30), 6'(8 + number));
+      for (int number = 0; number < times(3); number++)
+        send_write(line_of(50 + number, 30), 6'(12 + number));
+      send(OP_INVALIDATE, line_of(50, 31), 6'(16 + round));
+      drain();
+    end
+  endtask
+
   task automatic test_hazards();
     int count;
     logic [39:0] line_x;
@@ -1249,6 +1279,7 @@ module l2_slice_tb;
       send_fill(line_of(set_index, 22), 5);
     end
     drain();
+    full_line_buffers();
 
     // vector files
     foreach (case_files[index]) begin
@@ -1606,9 +1637,41 @@ module l2_slice_tb;
       drain();
     end
     beat_gap_percent = 0;
+    reset_in_pipeline();
     rsp_stall_percent = 0;
     random_traffic(100, 4, 1'b1);
     check_counters();
+  endtask
+
+  // A minimum reset in each cycle after a request is accepted, through the
+  // whole pipeline. Nothing from before it may answer, and after the tag walk
+  // both lines must miss, so no row write of the request landed late.
+  task automatic reset_in_pipeline();
+    logic [39:0] line_x;
+    logic [39:0] line_y;
+    logic [3:0] opcode;
+    for (int offset = 0; offset < times(9); offset++)
+      for (int kind = 0; kind < times(4); kind++) begin
+        line_x = line_of(offset, 1);
+        line_y = line_of(offset, 2);
+        opcode = kind == 0 ? OP_READ : kind == 1 ? OP_WRITE : kind == 2 ? OP_FILL : OP_EVICT;
+        send_fill(line_x, 1);
+        send_write(line_x, 2);
+        drain();
+        wait_cycles(3);
+
+        send_write_or_fill(opcode, opcode == OP_FILL ? line_y : line_x, 3);
+        while (send_queue.size() != 0 || current_active)
+          @(posedge clk);
+        wait_cycles(offset);
+        apply_reset(8);
+        wait_ready();
+
+        send(OP_READ, line_x, 4);
+        send(OP_READ, line_y, 5);
+        drain();
+        check_counters();
+      end
   endtask
 
   task automatic test_parity();
