@@ -65,7 +65,9 @@ area are not the grid's alone. The tree needed 698 buffers instead of 405, and
 hold repair added about twice as many cells. The worst setup path is a port path (``ctl_window`` into the
 capacity unit's window count), and the worst hold paths run from input ports,
 whose real drivers at the top add delay. Excerpts of both sign-off reports are
-in ``signoff_first_route.txt`` and ``signoff_dense_grid.txt``.
+in ``signoff_first_route.txt`` and ``signoff_dense_grid.txt``. A later
+``make slice-signoff`` rebuilt the slice from the floorplan with the committed
+settings, gave the same figures and passed, the record check included.
 
 The drop figures rest on the memories' estimated 3.0 and 3.5 mW and their
 typical-only timing views, so drop and memory path timing are estimates. The
