@@ -7,8 +7,8 @@ MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
 CHECK_SIM    := $(SIM) sim -nospecify -f {files} --top {top}
 
 # final views of each level (.v, .def, .spef); the slice's abstract and timing views serve the top
-SLICE_FINAL     ?= $(BUILD)/l2_slice/route/routed
-TOP_FINAL       ?= $(BUILD)/sumatra_l2/route/routed
+SLICE_FINAL     ?= $(BUILD)/l2_slice/final/final
+TOP_FINAL       ?= $(BUILD)/sumatra_l2/final/final
 SLICE_LEF       ?= $(BUILD)/l2_slice/views/l2_slice.lef
 SLICE_LIB_SLOW  ?= $(BUILD)/l2_slice/views/l2_slice_slow.lib
 SLICE_LIB_FAST  ?= $(BUILD)/l2_slice/views/l2_slice_fast.lib
