@@ -1,5 +1,6 @@
 module l2_pipe_stage #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int RESET_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,6 +24,8 @@ module l2_pipe_stage #(
   logic             main_clk;
   logic             skid_clk;
   logic [WIDTH-1:0] main_data;
+  logic [WIDTH-1:0] main_next;
+  logic [WIDTH-RESET_WIDTH-1:0] main_held;
   logic [WIDTH-1:0] skid_data;
 
   // the main entry drives the output, the skid entry catches a beat sent while it stalls
@@ -63,8 +66,27 @@ module l2_pipe_stage #(
     .gated_clk   (skid_clk)
   );
 
+  assign main_next = skid_valid ? skid_data : in_data;
+
   always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
+    main_held <= main_next[WIDTH-RESET_WIDTH-1:0];
+  end
+
+  // upper bits that must be known from reset on sit on the free clock
+  if (RESET_WIDTH > 0) begin : g_reset_bits
+    logic [RESET_WIDTH-1:0] main_known;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        main_known <= '0;
+      end else if (main_load) begin
+        main_known <= main_next[WIDTH-1:WIDTH-RESET_WIDTH];
+      end
+    end
+
+    assign main_data = {main_known, main_held};
+  end else begin : g_plain
+    assign main_data = main_held;
   end
 
   always_ff @(posedge skid_clk) begin

@@ -110,7 +110,8 @@ module l2_rsp_arbiter (
 
   // output register
   l2_pipe_stage #(
-    .WIDTH (136)
+    .WIDTH       (136),
+    .RESET_WIDTH (8)
   ) u_output_stage (
     .clk       (clk),
     .rst_n     (rst_n),
