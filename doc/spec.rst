@@ -11,8 +11,8 @@ evictions and invalidates. Eight identical slices, selected by address bits
 way predictor names and keeps the others disabled with their clocks stopped.
 
 What is seen at the ports and registers, with every encoding, ordering rule,
-latency bound and reset rule, is in doc/interface.rst. This document is the
-plan of the design behind it.
+latency bound and reset rule, is in the interface specification. This
+document is the plan of the design behind it.
 
 Partitions
 ----------
@@ -29,15 +29,16 @@ and the clock control, and is laid out flat around the eight slice abstracts.
    * - unit
      - work
    * - ``l2_req_in``
-     - two-entry input stage, same-set hazard check, tag port slot check
+     - port register, two waiting request headers, same-set hold, tag port
+       slot, turns with the flush walk
    * - ``l2_way_pred``
      - per-set MRU way, awake mask and tree pseudo-LRU in registers
    * - ``l2_tag_lookup``
      - tag macro access, parity on all eight entries, 8-way 25-bit compare,
        hit way and wake decision, row read-modify-write
    * - ``l2_data_array``
-     - data macro enables, beat sequencer, pin-channel registers, way mux,
-       line buffers
+     - data macro enables, beat sequencer with a two-job queue, pin-channel
+       registers, way mux, outbound beat FIFO, inbound write buffer
    * - ``l2_capacity``
      - access, hit and miss counts per window, capacity decision, flush walk
    * - ``l2_rsp_out``
@@ -45,9 +46,11 @@ and the clock control, and is laid out flat around the eight slice abstracts.
    * - ``l2_bist``
      - March C- controller for the nine macros
    * - ``l2_req_router``
-     - top request port register, slice decode, per-slice request paths
+     - top request port register, slice decode, per-slice request paths,
+       count of expected responses per slice
    * - ``l2_return_queue``
-     - six-beat queue per slice
+     - six-beat queue and 16-entry table of expected response kinds, per
+       slice
    * - ``l2_rsp_arbiter``
      - round-robin grant at response boundaries, response port register
    * - ``l2_apb_regs``
@@ -62,9 +65,11 @@ Macros, clock gates and synchronizers sit behind the wrappers
 Storage
 ~~~~~~~
 
-The register counts below set the size of both levels. They give about 5,100
-registers per slice and 9,000 ``clk`` registers at the top, in line with the
-estimates of 24,000 instances per slice and 15,000 at the top.
+The register banks below set the size of both levels. Synthesis of the
+frozen RTL gives 19,238 cells with 8,455 registers per slice and 32,888 cells
+with 14,403 registers at the top. The slice is below the estimate of 24,000
+instances and the top about twice its estimate of 15,000, because every
+valid/ready hop of the top holds two beats.
 
 .. list-table::
    :header-rows: 1
@@ -73,33 +78,36 @@ estimates of 24,000 instances per slice and 15,000 at the top.
    * - bank
      - size
      - registers
-   * - slice input stage
-     - 2 x 179 bits
-     - 358
+   * - slice port register and waiting headers
+     - 172 + 2 x 44 bits
+     - 260
    * - predictor and pseudo-LRU
      - 64 sets x 18 bits
      - 1,152
    * - pin-channel beat registers
      - 8 ways x 128 bits
      - 1,024
-   * - line buffers (``LINE_BUFFERS`` = 2)
-     - 2 x (512 + 50) bits
-     - 1,124
+   * - outbound beat FIFO (``LINE_BUFFERS`` = 4)
+     - 17 x 136 bits
+     - 2,312
+   * - inbound write buffer
+     - 16 x 128 bits
+     - 2,048
    * - tag row and write data
      - 2 x 256 bits
      - 512
    * - slice response stage
-     - 2 x 137 bits
-     - 274
-   * - counters, capacity and BIST
+     - 2 x 136 bits
+     - 272
+   * - sequencer, counters, capacity and BIST
      -
-     - about 600
-   * - top return queues
-     - 8 x 6 x 137 bits
-     - 6,576
-   * - top request path, edge and crossing registers
+     - about 880
+   * - top return queues and response kinds
+     - 8 x (6 x 137 + 16 x 2) bits
+     - 6,832
+   * - top request path, edge and crossing registers, APB and clock control
      -
-     - about 2,400
+     - about 7,570
 
 Slice pipeline
 --------------
@@ -130,7 +138,7 @@ registered at the edge that ends it.
        hit way H, and H is woken if it is not in P. Beat 0 of every way of P
        registered in its pin channel. The ways of P enabled at row {set, 1}.
    * - 3
-     - mux
+     - decide
      - 8:1 selection of beat 0 by the registered H into a line buffer. H
        enabled at row {set, 2}. Tag row written back if the request changes
        it.
@@ -146,47 +154,96 @@ P wakes H at the end of cycle 2, reads it at rows 0 to 3 in cycles 3 to 6, and
 shows its beats in cycles 7 to 10. With prediction off, P is every enabled
 way for all four beats.
 
-The sequencer starts the enables of the next READ when its beats can follow
-the previous line's without a gap, normally 4 cycles after the previous one,
-and 2 cycles later when the previous one woke its way. A slice therefore
-returns one line every 4 cycles in a stream of hits.
+A READ issues only into an empty pipeline: nothing in the enable, tag or
+decide stage (cycles 1 to 3), the beat sequencer idle, and four beats free in
+the outbound FIFO, which the READ claims at issue. A slice therefore returns
+one line every 4 cycles in a stream of predicted hits. A READ that misses keeps
+one claimed beat for its MISS and releases three, and the beats read ahead
+from P are dropped when the compare finds a miss or a hit outside P.
 
-WRITE and FILL may start their lookup with the first beat, while the other
-beats are collected in a line buffer as they arrive, and each beat is written
-to its macro only once it is held. After the compare they enable only the way
-that they use, H for a WRITE and the victim V for a FILL. A FILL with a dirty victim reads V at rows
-0 to 3 into a second line buffer before writing its own data into V, and its
-header leaves only when the victim's beats can follow it. With one line buffer
-the victim is read and sent before the fill's data is taken. EVICT reads H
-only when the line is dirty. INVALIDATE touches no data macro.
+Beats of WRITE and FILL go into the inbound write buffer as they arrive, and
+the request issues only once all four beats are held there. After the compare
+they enable only the way that they use, H for a WRITE and the victim V for a
+FILL. A FILL with a dirty victim reads V at rows 0 to 3 into the outbound FIFO
+before it writes its own data into V from the write buffer. A job claims FIFO
+space for its whole response when the sequencer starts it, and a header and
+its victim's beats land in consecutive cycles, so a response leaves the slice
+without a gap. EVICT reads H only when the line is dirty. INVALIDATE touches no
+data macro.
 
 Hazards
 ~~~~~~~
 
-The tag row is read in cycle 1 and written, when at all, in cycle 3. Every
-opcode but READ writes it, and so does every flush operation. The input stage
-holds a request while an older request or flush operation to the same set is
-in the enable or tag stage, or has its row write still to issue. There is no
-bypass. This stall keeps every tag update in acceptance order, for example an
-INVALIDATE followed at once by an INVALIDATE of another line of the set.
+The tag row is read in cycle 1 and written, when at all, at the end of cycle 3,
+as a whole row built from the copy read in cycle 1 and the compare of cycle 2.
+Which requests write the row is shown below, where a bad entry is one whose
+parity fails.
 
-The tag macro has one port, so a row write takes the macro in its cycle 3, and
-a request that would read the macro in that cycle waits one more cycle in the
-input stage. A READ stream writes no rows and a WRITE stream needs one tag
-access per four beats, so neither loses throughput.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The beat sequencer issues data macro accesses in acceptance order, so a READ
-after a WRITE to the same line returns the new data without a bypass.
+   * - operation
+     - row write
+   * - READ
+     - never
+   * - WRITE
+     - on a hit without parity error, which marks the line dirty
+   * - FILL
+     - always: in place on a hit, the victim on a miss, the bad entries
+       written invalid on a parity error
+   * - EVICT
+     - on a hit without parity error
+   * - INVALIDATE
+     - on a hit, or on a parity error (bad entries written invalid)
+   * - unknown opcode
+     - never
+   * - flush operation
+     - always, the target entry written invalid
+
+The same-set hold and the tag port slot are decided at issue from the opcode
+alone, so that they cover every row write. A flush operation, WRITE, FILL,
+EVICT or INVALIDATE holds a younger request to its set while it is in the
+enable stage, hit or miss, and there is no bypass. This keeps every tag update
+in acceptance order, for example an INVALIDATE followed at once by an
+INVALIDATE of another line of the set. Unknown opcodes neither write nor hold.
+
+The tag macro has one port. While the tag stage holds one of those operations,
+whose row write takes the next cycle, no request of any set issues, which
+costs one cycle after each of them. A READ stream writes no rows and a WRITE
+stream needs one tag access per four beats, so neither loses throughput.
+
+The beat sequencer issues data macro accesses one per cycle in acceptance
+order, so a READ after a WRITE to the same line returns the new data without a
+bypass.
 
 Line buffers
 ~~~~~~~~~~~~
 
-A line buffer holds 512 data bits with the ID, line address, opcode, status
-and a valid bit per beat. Buffers stage read data toward the response, write
-and fill data from the request port, and victim, eviction and flush data
-toward the response. Each beat is released as it moves on, so a READ stream
-runs with one buffer. ``LINE_BUFFERS`` is set after the first synthesis. Two
-let a fill's data arrive while its dirty victim is read out.
+The line buffers are built as two queues: an outbound beat FIFO of
+4 x ``LINE_BUFFERS`` + 1 beats (the extra beat takes a header) and an inbound
+write buffer of 4 x ``LINE_BUFFERS`` beats. Each outbound beat holds 128 data bits
+with its ID and status, and every response passes through the FIFO in order,
+single beats included. A beat is released as it moves to ``l2_rsp_out`` or
+into a macro. Because write and fill data never share a buffer with outbound
+beats, a fill's data cannot hold space that its dirty victim needs.
+
+``LINE_BUFFERS`` is 4, set at the first synthesis. The plan put the slice at
+about 24,000 instances, and synthesis (area mapping, no timing) gave the
+following.
+
+================  =======
+``LINE_BUFFERS``  cells
+================  =======
+1                 13,650
+2                 15,669
+3                 17,410
+4                 19,249
+================  =======
+
+At 1 a READ stream runs at one line per 7 cycles instead of 4. Only the values
+2 and 4 were shown to stream at one line per 4 cycles. This is a limitation of
+the setting 1, not of the design as built.
 
 Way prediction
 --------------
@@ -197,35 +254,31 @@ and at most one other way, the way that was MRU before it. P is the awake
 mask less the disabled ways, and may be empty just after a shrink, in which
 case a hit wakes its way.
 
-The predictor is updated in the tag stage by every READ or WRITE hit and
-every FILL, in acceptance order, with W the way used.
+The predictor is updated in cycle 3 by every READ or WRITE hit and every FILL,
+in acceptance order, with W the way used.
 
-* W is another way than the MRU way. W becomes the MRU way, and the old MRU
-  way stays awake beside it once the set has changed its MRU way
-  ``ADD_AFTER`` times in a row between the same two ways.
-* W is the MRU way. The second way is dropped once ``DROP_AFTER``
-  consecutive uses of the MRU way have been seen.
+* W is not the MRU way. W becomes the MRU way, and the old MRU way stays
+  awake beside it.
+* W is the MRU way. The second way is dropped.
 
-A set that alternates between two ways is thus predicted on both, and a run
-of hits on one way puts it back to one enable per access. ``ADD_AFTER`` and
-``DROP_AFTER`` are the thresholds of this rule and belong to the RTL as
-parameters of ``l2_way_pred``. The first version uses 1 for both, which needs
-no count per set: a change of MRU way keeps the old way awake, and one hit on
-the MRU way drops it. The values that the RTL sets after the half-capacity
-workload has been run replace these, and this section is then brought into
-line with them.
+A set that alternates between two ways is thus predicted on both, and one hit
+on the MRU way puts it back to one enable per access. The rule is that of
+``ADD_AFTER`` = 1 and ``DROP_AFTER`` = 1, the parameters of ``l2_way_pred``
+that count the changes of MRU way and the uses of the MRU way needed before a
+way is added or dropped. Larger values add a count per set.
 
 Replacement
 ~~~~~~~~~~~
 
-A FILL that misses takes the lowest-numbered invalid enabled way, else the
-pseudo-LRU way. The seven bits of a set form a tree: node 0 chooses between
+A FILL that misses takes the lowest-numbered invalid way that it may use,
+else the pseudo-LRU way. Ways 4 to 7 are excluded in half capacity and from the
+start of a shrink. The seven bits of a set form a tree: node 0 chooses between
 ways 0-3 and 4-7, nodes 1 and 2 between the pairs below them, and nodes 3 to 6
 between the ways of the pairs (0,1), (2,3), (4,5) and (6,7). Each bit names
 the less recently used half (0 for the lower ways). A READ or WRITE hit or a
 FILL in way W sets every node on W's path to name the other half. The victim
-is found by following the bits from node 0, which counts as 0 in half
-capacity. All bits are 0 after reset.
+is found by following the bits from node 0, which counts as 0 while ways 4
+to 7 are excluded. All bits are 0 after reset.
 
 Capacity control
 ----------------
@@ -252,7 +305,8 @@ At the end of each window, in automatic mode, it decides as follows.
        ``ctl_retry_windows`` is not 0 and that many windows have passed in
        half capacity, the slice grows to measure again.
 
-A shrink stops fills into ways 4 to 7 at once, runs the flush walk over them
+A shrink stops fills into ways 4 to 7 before the first flush operation
+issues, runs the flush walk over them
 and sets ``sts_half`` when the walk has been placed. A grow enables ways 4 to
 7 at once, all invalid since the walk. Either change clears the window
 counters and the count of windows in the capacity, and accesses during a walk
@@ -278,18 +332,26 @@ always recorded before an automatic shrink can happen.
 Flush walk
 ~~~~~~~~~~
 
-A walk places flush operations into the input stage, one per cycle in turn
-with requests from the port, so that neither can hold off the other. The
-capacity walk covers ways 4 to 7 and the walk before BIST all eight ways,
-each way over sets 0 to 63 in order, so consecutive operations fall into
-different sets and do not stall on the row hazard. A flush operation reads the
-row like a request and checks the parity of its target entry alone (S2). A
-good, valid, dirty entry is read out at rows 0 to 3 and sent as a flush
-writeback with ID 63, and the entry is written invalid. A good clean entry is
-written invalid. A bad entry is written invalid, one parity error is counted
-and nothing is sent. Bad entries elsewhere in the row do not stop the walk,
-because a walk that skipped a row with a bad entry left a good dirty line in a
-way that was then disabled, and its data was lost.
+A walk issues flush operations from the input stage, each way over sets 0 to
+63 in order, so consecutive operations fall into different sets and do not
+stall on the same-set hold. The capacity walk covers ways 4 to 7 and the walk
+before BIST all eight ways.
+
+When a request waits and a walk runs, they take strict turns at issue, two
+flush operations to one request, and each holds the other off while its turn
+lasts. A READ issues only into an empty pipeline, so a waiting READ stops the
+walk until the pipeline has emptied. Two operations per turn keep a shrink
+under a READ stream short. In the slice bench's flush run (seeds 1 to 10) such
+a walk ended in about 1,000 cycles, and a request waited at most 17 to 22
+cycles at the port during a walk.
+
+A flush operation reads the row like a request and checks the parity of its
+target entry alone (S2). A good, valid, dirty entry is read out at rows 0 to 3
+and sent as a flush writeback with ID 63, and the entry is written invalid. A
+good clean entry is written invalid. A bad entry is written invalid, one
+parity error is counted and nothing is sent. Bad entries elsewhere in the row
+do not stop the walk, because a walk that skipped a row with a bad entry left
+a good dirty line in a way that was then disabled, and its data was lost.
 
 Memory test
 -----------
@@ -352,14 +414,23 @@ return queue, arbiter and output registers      3
 total at the cache ports                        12
 ==============================================  ======
 
+The latency is the same for every slice: slices 4 to 7 have the request
+crossing register and slices 0 to 3 the response crossing register, giving 12
+cycles for a predicted hit and 14 for a hit outside P.
+
 ``l2_return_queue`` holds 6 beats of 137 bits (data, ID, status and a
 last-beat flag), enough for the longest response (a FILL header with 4 DIRTY
 beats) and the beat in flight when its registered ready falls behind the
-crossing register, so a slice served alone drains at one beat per cycle.
+crossing register, so a slice served alone drains at one beat per cycle. The
+queue finds the end of each response from a 16-entry table of the kinds of
+the slice's outstanding requests (READ, FILL or other), which the router
+writes as each request leaves the port register. Responses with ID 63 are
+framed as flush writebacks without the table.
 ``l2_rsp_arbiter`` grants round robin at response boundaries, forwards from the
 first beat, and switches queues without a bubble. The router sends the beats
-of a request to one slice in order. A request for a slice whose path is full
-holds the request port, and requests behind it wait.
+of a request to one slice in order. A request for a slice whose path is full,
+or whose table already holds 16 outstanding requests, holds the request port,
+and requests behind it wait.
 
 Clock gating
 ------------
@@ -449,7 +520,7 @@ passing through ``l2_sync``. The word is held stable while the request is
 high and is taken by the core side when the synchronized request rises.
 Status snapshots use a second handshake pair, and the refresh after a core
 reset a third one from the core side. Reset behaviour of these handshakes is
-given in doc/interface.rst.
+given in the interface specification, section Resets.
 
 Scan
 ~~~~
@@ -472,13 +543,19 @@ Slice
 
 The slice is a 2:1 rectangle at 54% utilization. The macros take 12,792 um2
 (eight 16.72 x 84.0 um data macros, 1,404.5 um2 each, and one 33.25 x 46.8 um
-tag macro, 1,556.1 um2), and the standard cells are taken as 3,500 um2 until
-synthesis gives their area. The core is then (12,792 + 3,500) / 0.54 =
-30,170 um2, which at 2:1 gives 245.7 x 122.85 um (4,550 sites by 455 rows,
-30,185 um2, 53.97%). The die adds 1.08 um on the west and east sides and
-0.54 um on the north and south sides, giving 247.86 x 123.93 um, still 2:1.
-When synthesis gives the cell area A, the core becomes
-sqrt((12,792 + A) / 1.08) high and twice as wide.
+tag macro, 1,556.1 um2). The plan took the standard cells as 3,500 um2 and
+gave a core of 245.7 x 122.85 um and a die of 247.86 x 123.93 um. The
+floorplan script now sizes the core from the synthesized netlist, with each
+register counted at its scan register's size and 5% added for the buffers and
+repair that placement adds, so that the placed design sits at the target.
+
+The synthesized slice gives 4,270.3 um2 of cells on that count, so the core
+must hold (1.05 x 4,270.3 + 12,792) / 0.54 = 31,992 um2. At 2:1 in whole rows
+of 0.27 um and sites of 0.054 um that is 468 rows of 4,680 sites, a core of
+252.72 x 126.36 um. The die adds 1.08 um on the west and east sides and
+0.54 um on the north and south sides, giving 254.88 x 127.44 um, still 2:1.
+Utilization is 53.43% at the floorplan, 54.18% after placement and 56.0% at
+sign-off, after the clock tree and hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -510,32 +587,36 @@ Top level
 ~~~~~~~~~
 
 The top places two columns of four slices, R0. The west column holds
-``u_slice0`` to ``u_slice3`` and the east column ``u_slice4`` to
-``u_slice7``, each from south to north. The channel between the columns, the
-three channels between rows and the channel along the north edge are 12 um
-wide. Row r serves the crossing of its east-bound request bus and response bus
+``u_slice0`` to ``u_slice3`` from south to north and the east column
+``u_slice4`` to ``u_slice7`` from north to south. The channel between the
+columns, the three channels between rows and the channel along the north edge
+are the widest whole number of sites or rows within 12 um, 11.988 um between
+the columns and 11.88 um between rows. Row r serves the crossing of its east-bound request bus and response bus
 through the channel on its north side.
 
-========================  =====  =============================================
-region                    size   content
-========================  =====  =============================================
-west band                 20 um  request pins and port register, router,
-                                 request edge registers of the west column
-center channel            12 um  crossing registers, request edge registers of
-                                 the east column, response edge registers of
-                                 the west column
-east band                 32 um  response edge registers of the east column,
-                                 return queues, arbiter, response port
-south band                24 um  APB registers, clock control, reset
-                                 synchronizers, clock, reset, APB and scan
-                                 pins
-========================  =====  =============================================
+========================  =========  =========================================
+region                    size       content
+========================  =========  =========================================
+west band                 15.012 um  request pins and port register, router,
+                                     request edge registers of the west
+                                     column
+center channel            11.988 um  crossing registers, request edge
+                                     registers of the east column, response
+                                     edge registers of the west column
+east band                 40.014 um  response edge registers of the east
+                                     column, return queues, arbiter,
+                                     response port
+south band                20.25 um   APB registers, clock control, reset
+                                     synchronizers, clock, reset, APB and
+                                     scan pins
+========================  =========  =========================================
 
-The outline is 20 + 247.86 + 12 + 247.86 + 32 = 559.72 um wide and
-24 + 4 x 123.93 + 4 x 12 = 567.72 um high, 0.318 mm2. The east band is the
-widest because it holds the 6,576 return queue registers. The top routes
-signals on M1 to M7, and the ``ctl_*`` and ``sts_*`` buses of the upper rows
-run north to south over the slices on M7.
+The outline is 15.012 + 2 x 254.88 + 11.988 + 40.014 = 576.774 um wide and
+20.25 + 4 x 127.44 + 4 x 11.88 = 577.53 um high, 0.333 mm2. The east band is
+the widest because it holds the return queues and the arbiter, about 7,600
+registers, which spilled into the row channels when the band was 25 um wide.
+The top routes signals on M1 to M7, and the ``ctl_*`` and ``sts_*`` buses of
+the upper rows run north to south over the slices on M7.
 
 Power grid and IR drop
 ----------------------
@@ -543,16 +624,18 @@ Power grid and IR drop
 Inside the slice the standard-cell rows have M1 rails, followed on M2. M5
 straps run north to south and cross the macros' M4 supply stripes, to which
 they connect, and M6 straps run east to west over the whole slice. The M6
-straps are the slice's supply pins. The first pitch is one VDD and VSS pair
-every 10.8 um on M5 and on M6.
+straps are the slice's supply pins. One VDD and VSS pair runs every 2.16 um on
+M5 and every 5.4 um on M6. The first grid, a pair every 10.8 um on both
+layers, dropped 1.38%, most of it in the M2 rails and the via stacks between
+M5 straps.
 
-At the top, one bump array at a 50 um pitch covers the block, 11 by 11 bumps
-over the outline, with VDD and VSS alternating in a checkerboard, so the
-nearest bumps of one rail are 71 um apart. A VDD and VSS strap pair runs under
-every bump column on M9 and along every bump row on M8, and each bump lands on
-its own rail's strap. M7 strap pairs run north to south every 21.6 um and
-connect to the slices' M6 pins and to the top's own M1 to M6 grid in the bands
-and channels.
+At the top, one bump array at a 50 um pitch covers the block, 12 by 12 bumps
+over the outline (72 of each rail), with VDD and VSS alternating in a
+checkerboard, so the nearest bumps of one rail are 71 um apart. M8 and M9
+carry a VDD and VSS pair every 5 um, and each 16 um bump lands on three
+straps of its own rail. M7 carries a pair every 2.7 um over the slices, down
+onto their M6 pins, and every 10.8 um in the bands and channels, where it
+feeds the top's own rails.
 
 The limit is 3% per rail at 1.25 times the power of the prediction-off
 streaming workload. Static drop scales with current, so the limit is 2.4% at
@@ -562,8 +645,7 @@ because the slice grid is short and dense while the top grid carries the
 whole block's current between bumps 71 um apart. With every macro of a slice
 enabled, the macros of one slice draw 8 x 3.0 + 3.5 = 27.5 mW, and a disabled
 data macro 0.15 mW. The figure is checked by sign-off on the routed layouts
-with the power of ``test=stream_nopred``, and the strap pitches above are
-first values that the power grid script may tighten.
+with the power of ``test=stream_nopred``.
 
 Timing
 ------
@@ -610,9 +692,61 @@ branch is kept short and the output registers sit next to the response pins.
 APB inputs and outputs have 4 ns of the 10 ns ``pclk`` period, which the
 south band meets easily.
 
-The slice's own constraints give its ports 300 ps for input and output delay,
-which leaves the slice and the top each about 670 ps for the pin wire and the
-register next to it. The data buses that cross between ``clk`` and ``pclk``
-are held stable by their handshakes and are constrained to a maximum delay of
-1.0 ns, datapath only, so that they settle before the synchronized request
-can be seen.
+The slice's own constraints give its ports 300 ps for input and output delay
+on each side of the boundary, because the top drives and captures every slice
+port from a register beside the slice edge. This leaves the slice and the top
+each about 670 ps for the pin wire and the register next to it.
+
+The data buses that cross between ``clk`` and ``pclk`` are held stable by
+their handshakes and are constrained to a maximum delay of 1.0 ns, datapath
+only, so that they settle before the synchronized request can be seen.
+
+Slice results
+-------------
+
+The slice was routed and passed sign-off (SIGNOFF PASS) at commit 47ab136,
+with the run records in ``runs/l2_slice/``. Power and drop rest on the
+macros' estimated power from the requirements and on their typical-only
+timing views, so they and the macro path timing are estimates.
+
+==================================  =====================================
+figure                              value
+==================================  =====================================
+die                                 254.88 x 127.44 um
+core                                252.72 x 126.36 um
+utilization                         54.18% placed, 56.0% at sign-off
+power straps                        M5 every 2.16 um, M6 every 5.4 um
+setup slack at SS                   +68.8 ps
+hold slack at FF                    +5.3 ps
+clock insertion delay, skew         274 ps, 20 ps
+static drop, worst rail             0.142% (limit 0.3%)
+power, ``test=stream_nopred``       57.4 mW
+hit latency at the slice port       5 predicted, 7 outside P
+==================================  =====================================
+
+The top is placed but not yet routed or signed off.
+
+Verification
+------------
+
+The slice testbench has the runs smoke, stream_nopred, latency, hazards,
+flush, bist, resets, parity and random, and the top testbench the runs
+stream_nopred, write_stream, latency, random, hazards, capacity, parity, bist,
+resets, idle and half_workload. The design review names the run that covers
+each finding.
+
+At seed 1 the slice testbench catches all 30 mutants of the sign-off mutant
+check that are spread over every module, and 19 of the 20 in control logic.
+The survivor removes the reset of the decide stage's valid bit
+(``rtl/l2_tag_lookup.sv`` line 227). It cannot reach a port when the reset
+lasts its specified minimum, because everything that reads that bit in the
+first reset cycle is itself reset or overwritten at the same edge. It stays
+listed as a survivor for that reason.
+
+RTL freeze
+----------
+
+The RTL is frozen at this revision. The slice outline is 254.88 x 127.44 um
+and the top outline 576.774 x 577.53 um, both as derived under Floorplan, and
+they join the sign-off limits with the freeze. A later change to the RTL needs
+a reason from a run record, a review finding or a failing test.
