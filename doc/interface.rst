@@ -7,7 +7,7 @@ address into eight identical slices (``l2_slice``, instances ``u_slice0`` to
 cluster's snoop unit, which owns misses and coherence and sends reads, line
 writes, fills, evictions and invalidates as ordinary requests. This document
 gives what is seen at the ports and registers of both levels. The internal
-design is in the specification (doc/spec.rst).
+design is in the specification.
 
 Ports
 -----
@@ -299,9 +299,10 @@ registers next to the slice edge.
      - south
      - chains 0 to 7, tied low in the RTL
 
-The parameter ``LINE_BUFFERS`` (1 to 4, default 2) sets the number of line
+The parameter ``LINE_BUFFERS`` (1 to 4, default 4) sets the number of line
 buffers. The top does not override it. It changes timing under load but no
-rule of this document.
+rule of this document, except that at 1 a slice returns a READ stream at one
+line per 7 cycles instead of 4.
 
 Transfers
 ---------
@@ -334,6 +335,12 @@ The snoop unit must take responses without waiting on ``req_ready``, because
 the cache lowers ``req_ready`` when its response path is full. ``req_ready``
 may depend on ``rsp_ready``, but ``rsp_valid`` never depends on ``req_valid``
 in the same cycle.
+
+The top counts, per slice, the requests that have passed its request port
+register and whose responses its return queue has not yet finished. A new
+request to a slice with 16 such requests waits in the port register until one
+of them is answered, and every request behind it waits as well, whatever its
+slice. Flush writebacks are not counted.
 
 Control and status ports of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,8 +519,9 @@ A slice answers its requests in the order in which it accepted them, and each
 request sees the state and data left by every request that the slice accepted
 before it and by none accepted after it. The same holds for the flush
 operations of a walk, which the slice places into this order among the
-requests. A read after a write to the same line therefore returns the new
-data. Requests to one set may stall in the slice's input stage behind older
+requests. A flush writeback leaves between two responses, never inside one,
+and ahead of the response of every request placed after its flush operation.
+A read after a write to the same line therefore returns the new data. Requests to one set may stall in the slice's input stage behind older
 requests that write the tag row, which costs time and changes no outcome.
 
 The outcome of any sequence follows from the response table and this table of
@@ -622,6 +630,24 @@ acceptance order. Requests to different sets of one slice do not interact.
    * - any request that misses, READ included
      - none
 
+Rules for the snoop unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The snoop unit owns memory and must keep it current as follows.
+
+* A WRITE that misses leaves its data with the snoop unit, which writes it to
+  memory itself.
+* The data of DIRTY beats and of missed WRITEs is applied to memory in
+  response order. A READ that misses then finds memory current.
+* A FILL to a present line overwrites it and leaves it clean, dirty or not.
+  The snoop unit sends a FILL only for a line that it knows to be absent, with
+  no other request to that line outstanding. A line is known absent after a
+  MISS for it, an EVICT or INVALIDATE answer, a FILL header that names it as a
+  clean victim, or the last DIRTY beat of its writeback.
+* A dirty victim named in a FILL header has left the slice, but its data
+  reaches memory only with the fourth DIRTY beat. Until then the snoop unit
+  must neither fill that line again nor answer a read of it from memory.
+
 Different slices
 ~~~~~~~~~~~~~~~~
 
@@ -647,7 +673,8 @@ order is free, with these outcomes for a line L in ways 4 to 7.
   to 7 before its flush overwrites it in place, and the walk then invalidates
   it without a writeback.
 
-Every dirty line of ways 4 to 7 is written back exactly once. The order of the
+Fills stop using ways 4 to 7 before the walk's first flush operation is
+placed. Every dirty line of ways 4 to 7 is written back exactly once. The order of the
 writebacks among themselves is free. ``sts_half`` rises after the last flush
 operation has been placed, and requests after that use ways 0 to 3 only.
 
@@ -725,7 +752,9 @@ The APB port follows APB3 with wait states. An access has a setup cycle
 (``apb_psel`` high, ``apb_penable`` low) and an access phase that lasts until
 ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr`` are valid with
 ``apb_pready``. Registers are 32 bits wide at word addresses, and writes
-replace the whole word. An address with ``apb_paddr[1:0]`` not zero, or not
+replace the whole word. No register has a field above bit 15 except STATUS
+and the counters, which are read-only, so ``apb_pwdata[31:16]`` is never
+stored. An address with ``apb_paddr[1:0]`` not zero, or not
 in the map, is answered with ``apb_pslverr`` high and read data 0, and a write
 to it has no effect. A write to a read-only register is ignored without error.
 Reserved bits read 0 and ignore writes.
@@ -810,7 +839,10 @@ Resets
 is asserted asynchronously and released through a synchronizer in its own
 domain. While the synchronized ``rst_n`` is asserted, ``req_ready`` and
 ``rsp_valid`` are low at both levels. While the synchronized ``presetn`` is
-asserted, ``apb_pready`` is low.
+asserted, ``apb_pready`` is low. ``rsp_id`` and ``rsp_status`` are reset to 0 at
+both levels, so they are known once ``rst_n`` has been asserted for its
+minimum length. ``rsp_data`` has no reset and is unknown until the first
+response.
 
 =========  ===================  =============================================
 reset      minimum assertion    note
