@@ -41,7 +41,7 @@ so deadlock rests on the successor test alone.
 Pipeline model
 --------------
 
-``pipeline.m`` follows the stages of the architecture plan (section "Slice pipeline") with all their tables,
+``pipeline.m`` follows the stages of the architecture plan (section Slice pipeline) with all their tables,
 one rule firing per clock cycle. Each firing takes the inputs of the cycle (a request or data beat at the west
 port, a flush operation, and ``rsp_ready``, which may drop in any cycle) and computes the next state of every
 stage from the present one.
@@ -92,7 +92,10 @@ The model checks:
   a permanent one.
 
 It leaves out runs of three requests (that run passed 19 million states after four minutes without
-finishing), lines held in set 1, tag parity, ERROR responses, BIST, resets and capacity changes. With
+finishing), lines held in set 1, tag parity, ERROR responses, BIST, resets and capacity changes. Its line
+buffers are those of the plan, slots per beat shared by read and write data. The RTL has an outbound beat FIFO
+and a separate write buffer at ``LINE_BUFFERS`` = 4 (rules 12 to 16), so the model's buffer rules hold for the
+plan, and the RTL's buffers are covered by the slice bench's hazards run. With
 prediction off the plan enables every way for all four beats; the model reads beats 2 and 3 from the hit way
 alone, which changes power but not function. The ``LINE_BUFFERS`` values 3 and 4 are not checked.
 
@@ -173,8 +176,9 @@ dirty victim followed by a READ of X.
 Rules for the specification
 ---------------------------
 
-Writing the models needed the following rules, which the plan leaves open or states loosely. The
-specification must carry each of them.
+Writing the models needed the following rules, which the plan leaves open or states loosely. Each is
+stated once in the specification or the interface specification, or marked below as not applicable to the
+RTL as built, with the reason.
 
 Protocol:
 
@@ -219,8 +223,48 @@ Pipeline:
     buffer and in parallel with two.
 16. A FILL or flush header enters the output stage only when beat 0 of the victim is in its buffer. A header
     without victim data goes at once. Single-beat responses hold no line-buffer slot.
-17. A flush operation enters the input stage in a cycle in which the west port accepts nothing, and never
-    between the beats of a WRITE or FILL.
+17. A flush operation never enters between the beats of a WRITE or FILL. When a request waits and a walk
+    runs, they take strict turns at issue, two flush operations to one request.
+
+The model's rule 17 was that a flush operation enters only in a cycle in which the west port accepts nothing.
+The pipeline model and its variants predate the alternating turns of the RTL and still use that rule, so the
+turns are checked by the slice bench's flush run and not by the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - where it is stated, or why it does not apply
+   * - 1
+     - interface specification, section One slice
+   * - 2
+     - interface specification, section Flush walk of a capacity change
+   * - 3 to 6
+     - interface specification, section Rules for the snoop unit
+   * - 7
+     - interface specification, section Different slices
+   * - 8 to 10
+     - specification, section Hazards
+   * - 11
+     - specification, section Slice pipeline. The RTL is stricter than the model. A READ issues only into an
+       empty pipeline, where the model also lets it follow an INVALIDATE, which costs time only.
+   * - 12
+     - specification, section Slice pipeline, with the RTL's beat FIFO in place of slots: a READ claims four
+       beats at issue and keeps one of them on a miss.
+   * - 13
+     - Not applicable. The RTL has an outbound beat FIFO instead of slots per beat, and releases each beat as
+       it leaves (specification, section Line buffers).
+   * - 14
+     - The order of macro accesses is in the specification, section Hazards. The slot priority does not apply,
+       because write data has its own buffer and the port never claims an outbound beat.
+   * - 15
+     - specification, sections Slice pipeline and Line buffers. WRITE and FILL issue only once all four beats
+       are in the inbound write buffer, so fill data can never hold a buffer that its victim needs.
+   * - 16
+     - specification, section Slice pipeline, where a job claims FIFO space for its whole response. Not
+       applicable for single-beat responses, which pass through the FIFO like any other beat.
+   * - 17
+     - specification, section Flush walk
 
 Related review findings
 -----------------------
