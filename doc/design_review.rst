@@ -50,9 +50,10 @@ in the failing cases are estimates from the kit's views, not results of a run.
        the second read the row before the first wrote it and wrote the stale
        copy back, so the first line became valid again. EVICT then WRITE in
        one set revived the evicted line the same way.
-     - The input stage holds a request while an older row-writing request or
-       flush operation to the same set is in the enable or tag stage or has
-       its row write pending. No bypass.
+     - A row-writing opcode or flush operation in the enable stage holds a
+       younger request to its set, and one in the tag stage holds every
+       request for the cycle of its row write. Both are decided from the
+       opcode alone. No bypass.
      - ``tb/l2_slice_tb.sv +test=hazards``,
        ``tb/sumatra_l2_tb.sv +test=hazards``
    * - R5
@@ -70,9 +71,9 @@ in the failing cases are estimates from the kit's views, not results of a run.
        full-load cell power against the limit of 15%.
      - Every register bank that holds data, at both levels, sits behind a
        clock gate enabled by its load.
-     - ``tb/sumatra_l2_tb.sv +test=idle`` against
-       ``tb/sumatra_l2_tb.sv +test=stream_nopred`` on routed netlists, with
-       the project's idle power script
+     - ``make check-idle-power``, which compares
+       ``tb/sumatra_l2_tb.sv +test=idle`` with ``+test=stream_nopred`` on the
+       routed netlists
    * - R7
      - moderate
      - With prediction off, or two awake ways in one pin channel, the first
@@ -86,8 +87,9 @@ in the failing cases are estimates from the kit's views, not results of a run.
      - Four-beat return queues could not hold a five-beat response, and the
        ready loop through the crossing register held a west-column slice to
        4 beats in 6 cycles.
-     - Six-beat queues with a last-beat flag. The arbiter grants at response
-       boundaries and forwards from the first beat.
+     - Six-beat queues with a last-beat flag, framed from a 16-entry table
+       of response kinds per slice. The arbiter grants at response boundaries
+       and forwards from the first beat.
      - ``tb/sumatra_l2_tb.sv +test=random``,
        ``tb/sumatra_l2_tb.sv +test=capacity``
    * - R9
@@ -95,18 +97,18 @@ in the failing cases are estimates from the kit's views, not results of a run.
      - With one line buffer held by a read until its last beat, reads to one
        slice came one line per 8 cycles.
      - Line buffer entries are released beat by beat.
-     - ``tb/l2_slice_tb.sv +test=stream_nopred`` at the default of two
-       buffers. One buffer is not yet covered.
+     - ``tb/l2_slice_tb.sv +test=stream_nopred`` at ``LINE_BUFFERS`` = 4.
+       At 1 the RTL streams one line per 7 cycles, a limit of that setting.
    * - R10
      - moderate
      - Lines 32 KB apart share a set, and a 64 KB loop alternating two ways
        per set costs about 2 enables per access under per-set MRU, against
        1.25.
-     - The half-capacity workload is fixed in doc/workloads.rst before the
-       predictor policy is tuned, and is not shaped to it. A miss stays on
-       the pending list.
-     - ``tb/sumatra_l2_tb.sv +test=half_workload`` with the project's
-       enables script on the routed slice netlist
+     - The half-capacity workload is fixed in the workloads document before
+       the predictor policy is tuned, and is not shaped to it. A miss stays
+       on the pending list.
+     - ``make check-enables`` on ``tb/sumatra_l2_tb.sv +test=half_workload``
+       with the routed slice netlist
    * - R11
      - moderate
      - A request could be accepted at the edge at which the synchronous
@@ -152,34 +154,36 @@ in the failing cases are estimates from the kit's views, not results of a run.
        of one array shared by both rails, and about halved the top drop.
      - One 50 um array with the rails alternating. The budget is split 0.3%
        in the slice and 2.1% at the top.
-     - sign-off static IR on both routed levels, with the power of
-       ``tb/sumatra_l2_tb.sv +test=stream_nopred``
+     - sign-off static IR with the power of ``+test=stream_nopred``: the
+       slice's passes at 0.142%, and the top's is not yet run
    * - S1
      - serious
      - A flush writeback has no outstanding count, so a slice could report
        idle and have its clock stopped while writeback beats still waited
        behind a stalled response port. They left only when the next request
        woke the slice, or never.
-     - ``sts_busy`` covers every valid request, line-buffer entry and
+     - Fixed. ``sts_busy`` covers every valid request, line-buffer entry and
        response beat, unsolicited ones included. The top stops a slice
        clock only with busy low and its other conditions met.
      - ``tb/sumatra_l2_tb.sv +test=capacity``,
-       ``tb/sumatra_l2_tb.sv +test=idle``
+       ``tb/l2_slice_tb.sv +test=flush``
    * - S2
      - serious
      - A flush operation that checked the whole row skipped a row with a bad
        parity entry elsewhere in it, so a good dirty line in way 4 to 7 was
        not written back and was lost when the ways were disabled.
-     - Flush operations check their target entry alone. A good entry is
-       written back if dirty and invalidated. A bad one is written invalid
-       and counted as a parity error.
-     - ``tb/l2_slice_tb.sv +test=flush``, ``tb/l2_slice_tb.sv +test=parity``
+     - Handled. Flush operations check their target entry alone. A good
+       entry is written back if dirty and invalidated. A bad one is written
+       invalid and counted as a parity error.
+     - ``tb/l2_slice_tb.sv +test=parity``, in which the flush of a good
+       dirty line in a row with a bad entry writes it back
    * - S3
      - moderate
      - After a streaming phase the recorded full-capacity misses are the
        highest possible, so a slice in half capacity never grew again, even
        when its workload later needed all eight ways.
-     - After HOLD[15:8] windows in half capacity (0 never) the slice returns
-       to full for the hold period and records the misses again before it
-       decides.
-     - ``tb/sumatra_l2_tb.sv +test=capacity``
+     - Implemented. After HOLD[15:8] windows in half capacity (0 never) the
+       slice returns to full for the hold period and records the misses
+       again before it decides.
+     - ``tb/l2_slice_tb.sv +test=flush``, which grows after two retry
+       windows. No top bench run changes the retry count.
