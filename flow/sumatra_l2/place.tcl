@@ -53,6 +53,34 @@ foreach inst [$block getInsts] {
   lappend regions $region $group
 }
 
+# control words in the middle
+# The core-side control registers drive the same word to all eight slices, so they sit in the
+# centre channel beside the two middle rows, where the farthest slice pin is nearest.
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set centre_low 0
+set centre_high [[$block getDieArea] xMax]
+set row_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    set centre_low [expr {max($centre_low, [$box xMax])}]
+  } else {
+    set centre_high [expr {min($centre_high, [$box xMin])}]
+  }
+  lappend row_edges [$box yMin] [$box yMax]
+}
+set row_edges [lsort -integer -unique $row_edges]
+set region [odb::dbRegion_create $block control_words]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $centre_low [lindex $row_edges 2] $centre_high [lindex $row_edges end-2]
+set group [odb::dbGroup_create $region control_words]
+foreach cell [$block getInsts] {
+  if {[string first "u_apb_regs.ctl_" [string map {\\ {}} [$cell getName]]] == 0} { $group addInst $cell }
+}
+utl::report "control_words: [llength [$group getInsts]] registers"
+lappend regions $region $group
+
 global_placement -timing_driven -density $place_density
 
 # chains by location, then placement again with them
