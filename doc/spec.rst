@@ -527,13 +527,13 @@ Scan
 
 Every register except those of the reset synchronizers is scanned. A slice has
 8 chains on ``clk``, stitched by location after a first global placement, of
-about 640 registers each. The top has 9 chains. Chain k (k from 0 to 7) runs
-through chain k of every slice in order and then through about 1,100 of the
-top's ``clk`` registers, about 6,250 registers in all. Chain 8 holds the
+about 1,060 registers each. The top has 9 chains. Chain k (k from 0 to 7) runs
+through chain k of every slice in order and then through about 1,750 of the
+top's ``clk`` registers, about 10,200 registers in all. Chain 8 holds the
 ``pclk`` registers. No chain ends on the first stage of a synchronizer.
 ``scan_mode`` holds both synchronized resets released and ``scan_en`` opens
 every clock gate. In the ``scan_shift`` mode ``clk`` and ``pclk`` run at
-10 ns, so a top chain shifts in about 63 us.
+10 ns, so a top chain shifts in about 102 us.
 
 Floorplan
 ---------
