@@ -1,12 +1,13 @@
 Sumatra-L2 integration notes
 ============================
 
-Sumatra-L2 is delivered as one hard block, ``sumatra_l2``, about 560 x 568 um,
+Sumatra-L2 is delivered as one hard block, ``sumatra_l2``, 576.774 x 577.53 um,
 which contains eight placed instances of the hardened slice ``l2_slice``. It
 connects to the cluster's snoop unit through a request port on its west edge
 and a response port on its east edge, and to the system's APB through its
 south edge. Its supply comes from a bump array over the whole block. The port
-behaviour is given in doc/interface.rst and the design in doc/spec.rst.
+behaviour is given in the interface specification and the design in the
+specification.
 
 Views
 -----
@@ -104,7 +105,7 @@ Programming
 
 The reset values give way prediction on and automatic capacity control with a
 1,024-access window, and need no programming. The register map is in
-doc/interface.rst.
+the interface specification, section APB registers.
 
 Capacity
 ~~~~~~~~
@@ -158,14 +159,18 @@ outstanding count never returns to zero, so that slice's clock runs until the
 next core reset.
 
 The snoop unit must also take responses without waiting for ``req_ready``,
-because the block holds ``req_ready`` low while its response path is full.
+because the block holds ``req_ready`` low while its response path is full. A
+request to a slice that already has 16 requests outstanding waits at the
+request port, and every request behind it waits too, so a snoop unit that
+needs other slices served meanwhile keeps fewer than 16 requests outstanding
+per slice.
 
 Scan
 ----
 
 The block has 9 scan chains. Chains 0 to 7 run on ``clk``, through the
 matching chain of every slice from ``u_slice0`` to ``u_slice7`` and then
-through the top's ``clk`` registers, about 6,250 registers each. Chain 8 runs
+through the top's ``clk`` registers, about 10,200 registers each. Chain 8 runs
 on ``pclk`` through the APB registers, a few hundred registers. Connect
 ``scan_in[k]`` and ``scan_out[k]`` to the chip's chain k, hold ``scan_mode``
 high for the whole test (it keeps both internal resets released) and drive
