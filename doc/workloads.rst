@@ -20,8 +20,10 @@ figure                    run                            limit
 ========================  =============================  ====================
 ``read_gbps``             ``test=stream_nopred``         at least 16
 ``write_gbps``            ``test=write_stream``          at least 16
-hit latency, two kinds    ``test=latency``               see doc/interface.rst
-IR drop per rail          ``test=stream_nopred``         see doc/spec.rst
+hit latency, two kinds    ``test=latency``               interface
+                                                         specification
+IR drop per rail          ``test=stream_nopred``         3% at 1.25 times
+                                                         its power
 idle cell power           ``test=idle``                  at most 15% of full
                                                          load
 enables per access        ``test=half_workload``         at most 1.25
@@ -72,7 +74,7 @@ prediction, since A is in neither of the last two ways used) and READ A again
 (predicted). Each READ is sent when the previous response
 has ended, half of them after 20 idle cycles, so that the slice's clock has
 stopped and must be started by the request. Latency is counted as
-doc/interface.rst defines it. The run prints ``FIGURE predicted_hit_latency``
+the interface specification defines it (section Latency and throughput). The run prints ``FIGURE predicted_hit_latency``
 and ``FIGURE unpredicted_hit_latency`` as the largest value of each kind. The
 slice testbench has a run of the same name that measures at the slice port.
 
