@@ -157,12 +157,13 @@ way for all four beats.
 A READ issues only into an empty pipeline: nothing in the enable, tag or
 decide stage (cycles 1 to 3), the beat sequencer idle, and four beats free in
 the outbound FIFO, which the READ claims at issue. A slice therefore returns
-one line every 4 cycles in a stream of predicted hits. A READ that misses keeps
+one line every 4 cycles in a stream of hits, with prediction on or off. A READ that misses keeps
 one claimed beat for its MISS and releases three, and the beats read ahead
 from P are dropped when the compare finds a miss or a hit outside P.
 
 Beats of WRITE and FILL go into the inbound write buffer as they arrive, and
-the request issues only once all four beats are held there. After the compare
+the request issues only once all four beats are held there, although the
+plan allowed the lookup to start with the first beat. After the compare
 they enable only the way that they use, H for a WRITE and the victim V for a
 FILL. A FILL with a dirty victim reads V at rows 0 to 3 into the outbound FIFO
 before it writes its own data into V from the write buffer. A job claims FIFO
