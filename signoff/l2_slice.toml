@@ -52,3 +52,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+max = 254.88
+
+[[goal]]
+figure = "die_height_um"
+max = 127.44
