@@ -36,8 +36,6 @@ package sumatra_l2_tb_pkg;
 
 class sumatra_l2_bench;
 
-  virtual sumatra_l2_tb_if vif;
-
   // opcodes and status
   localparam logic [3:0] OP_READ       = 4'd0;
   localparam logic [3:0] OP_WRITE      = 4'd1;
@@ -85,17 +83,18 @@ class sumatra_l2_bench;
                                      "tests/cases/murphi_messages.txt", "tests/cases/murphi_pipeline.txt"};
 
   // run options
+  bit          trace;
   string       test_name;
   int unsigned seed;
   real         clk_period;
   real         pclk_period;
 
-  function new(virtual sumatra_l2_tb_if vif, string test_name, int unsigned seed, real clk_period, real pclk_period);
-    this.vif = vif;
+  function new(string test_name, int unsigned seed, real clk_period, real pclk_period);
     this.test_name = test_name;
     this.seed = seed;
     this.clk_period = clk_period;
     this.pclk_period = pclk_period;
+    trace = $test$plusargs("trace");
   endfunction
 
   // cycle count and failure
@@ -478,6 +477,7 @@ class sumatra_l2_bench;
       return $sformatf("flush writeback of line %h, way %0d, which slice %0d does not hold", data[39:0], w, s);
     if (!m_dirty[s][set][w])
       return $sformatf("flush writeback of clean line %h", data[39:0]);
+    expect_beats.push_back(make_beat(ST_OKAY, data));
     push_line(s, set, w, ST_DIRTY);
     invalidate(s, set, w);
     row_written(s, set);
@@ -546,6 +546,18 @@ class sumatra_l2_bench;
   int           response_slice;
 
   function void init_state();
+    drive_rst_n = 1'b0;
+    drive_presetn = 1'b0;
+    drive_apb_psel = 1'b0;
+    drive_apb_penable = 1'b0;
+    drive_apb_pwrite = 1'b0;
+    drive_apb_paddr = '0;
+    drive_apb_pwdata = '0;
+    seen_req_valid = 1'b0;
+    seen_req_ready = 1'b0;
+    seen_rsp_valid = 1'b0;
+    seen_rsp_ready = 1'b0;
+    seen_apb_pready = 1'b0;
     response_open = 1'b0;
     held_valid = 1'b0;
     rsp_beats = 0;
@@ -569,26 +581,38 @@ class sumatra_l2_bench;
     hang_limit = 60000;
     tx_limit = 16;
     cycle = 0;
+    drain_deadline = 0;
+    idle_watch = 1'b0;
+    clk_waiters = 0;
+    pclk_waiters = 0;
     failed = 1'b0;
   endfunction
 
+  // a vector file gives one EXPECT line per run of beats with one status
   function void finish_response();
     if (response_id != FLUSH_ID && file_expect[response_id].size() != 0) begin
-      expectation_t e;
-      int           beats;
-      e = file_expect[response_id].pop_front();
-      beats = e.count == 0 ? 1 : e.count;
-      if (seen_beats.size() != beats || seen_beats[0].status != e.status)
-        fail($sformatf("response to ID %0d differs from the vector file: %0d beats, status %s, file %0d beats, status %s",
-                       response_id, seen_beats.size(), status_name(seen_beats[0].status), beats, status_name(e.status)));
-      for (int i = 0; i < e.count; i++)
-        if (seen_beats[i].data != e.data[i])
-          fail($sformatf("response to ID %0d beat %0d differs from the vector file", response_id, i));
-      if (e.count == 0 && seen_beats[0].data != 0)
-        fail($sformatf("response to ID %0d carries data where the vector file has none", response_id));
+      int index;
+      index = 0;
+      while (index < seen_beats.size()) begin
+        expectation_t e;
+        int           beats;
+        if (file_expect[response_id].size() == 0)
+          fail($sformatf("response to ID %0d has more beats than the vector file gives", response_id));
+        e = file_expect[response_id].pop_front();
+        beats = e.count == 0 ? 1 : e.count;
+        for (int k = 0; k < beats; k++) begin
+          if (index + k >= seen_beats.size())
+            fail($sformatf("response to ID %0d has fewer beats than the vector file gives", response_id));
+          if (seen_beats[index + k].status != e.status || seen_beats[index + k].data != (e.count == 0 ? '0 : e.data[k]))
+            fail($sformatf("response to ID %0d beat %0d differs from the vector file: status %s data %h, file status %s",
+                           response_id, index + k, status_name(seen_beats[index + k].status), seen_beats[index + k].data, status_name(e.status)));
+        end
+        index += beats;
+      end
     end
     seen_beats.delete();
     response_open = 1'b0;
+    -> response_done;
   endfunction
 
   function void response_beat();
@@ -596,34 +620,34 @@ class sumatra_l2_bench;
     beat_t   seen;
     string   why;
 
-    seen.status = vif.rsp_status;
-    seen.data = vif.rsp_data;
+    seen.status = seen_rsp_status;
+    seen.data = seen_rsp_data;
     seen.mask = '1;
 
     if (!response_open) begin
       response_start = cycle;
-      response_id = vif.rsp_id;
+      response_id = seen_rsp_id;
       response_probe = 0;
-      if (vif.rsp_id == FLUSH_ID) begin
-        why = model_flush(vif.rsp_status, vif.rsp_data);
+      if (seen_rsp_id == FLUSH_ID) begin
+        why = model_flush(seen_rsp_status, seen_rsp_data);
         if (why != "")
           fail(why);
-        response_slice = vif.rsp_data[8:6];
+        response_slice = seen_rsp_data[8:6];
       end else begin
         int       s;
         pending_t p;
-        s = id_owner[vif.rsp_id];
+        s = id_owner[seen_rsp_id];
         if (s < 0)
-          fail($sformatf("response with ID %0d, which has no request outstanding", vif.rsp_id));
-        if (pend[s].size() == 0 || pend[s][0].id != vif.rsp_id)
-          fail($sformatf("slice %0d answered ID %0d out of order (oldest outstanding ID %0d)", s, vif.rsp_id, pend[s].size() ? pend[s][0].id : -1));
+          fail($sformatf("response with ID %0d, which has no request outstanding", seen_rsp_id));
+        if (pend[s].size() == 0 || pend[s][0].id != seen_rsp_id)
+          fail($sformatf("slice %0d answered ID %0d out of order (oldest outstanding ID %0d)", s, seen_rsp_id, pend[s].size() ? pend[s][0].id : -1));
         p = pend[s].pop_front();
-        id_count[vif.rsp_id]--;
-        if (id_count[vif.rsp_id] == 0)
-          id_owner[vif.rsp_id] = -1;
+        id_count[seen_rsp_id]--;
+        if (id_count[seen_rsp_id] == 0)
+          id_owner[seen_rsp_id] = -1;
         if (p.after_wipe && m_bist_flush[s])
           model_wipe(s);
-        why = model_apply(s, p, vif.rsp_status, vif.rsp_data);
+        why = model_apply(s, p, seen_rsp_status, seen_rsp_data);
         if (why != "")
           fail($sformatf("slice %0d, %s, ID %0d, address %h: %s", s, opcode_name(p.opcode), p.id, p.addr, why));
         response_slice = s;
@@ -645,13 +669,13 @@ class sumatra_l2_bench;
     end
 
     if (expect_beats.size() == 0)
-      fail($sformatf("extra response beat with ID %0d", vif.rsp_id));
+      fail($sformatf("extra response beat with ID %0d", seen_rsp_id));
     expected = expect_beats.pop_front();
-    if (vif.rsp_id != response_id)
-      fail($sformatf("beat with ID %0d inside the response to ID %0d", vif.rsp_id, response_id));
-    if (vif.rsp_status != expected.status || ((vif.rsp_data ^ expected.data) & expected.mask) != 0)
+    if (seen_rsp_id != response_id)
+      fail($sformatf("beat with ID %0d inside the response to ID %0d", seen_rsp_id, response_id));
+    if (seen_rsp_status != expected.status || ((seen_rsp_data ^ expected.data) & expected.mask) != 0)
       fail($sformatf("response to ID %0d from slice %0d: got status %s data %h, expected status %s data %h",
-                     vif.rsp_id, response_slice, status_name(vif.rsp_status), vif.rsp_data, status_name(expected.status), expected.data & expected.mask));
+                     seen_rsp_id, response_slice, status_name(seen_rsp_status), seen_rsp_data, status_name(expected.status), expected.data & expected.mask));
     seen_beats.push_back(seen);
     if (expect_beats.size() == 0)
       finish_response();
@@ -659,28 +683,30 @@ class sumatra_l2_bench;
 
   // response side of one clk edge
   function void response_edge();
-    if (!vif.rst_n) begin
-      if (vif.req_ready !== 1'b0)
+    if (!drive_rst_n) begin
+      if (seen_req_ready !== 1'b0)
         fail("req_ready is not low while rst_n is asserted");
-      if (vif.rsp_valid !== 1'b0)
+      if (seen_rsp_valid !== 1'b0)
         fail("rsp_valid is not low while rst_n is asserted");
       held_valid = 1'b0;
     end else begin
-      if ($isunknown(vif.req_ready) || $isunknown(vif.rsp_valid))
+      if ($isunknown(seen_req_ready) || $isunknown(seen_rsp_valid))
         fail("req_ready or rsp_valid is unknown after reset");
-      if (held_valid && (!vif.rsp_valid || vif.rsp_data !== held_data || vif.rsp_id !== held_id || vif.rsp_status !== held_status))
+      if (held_valid && (!seen_rsp_valid || seen_rsp_data !== held_data || seen_rsp_id !== held_id || seen_rsp_status !== held_status))
         fail("a response beat changed or was withdrawn before rsp_ready took it");
-      if (vif.rsp_valid && vif.rsp_ready) begin
+      if (seen_rsp_valid && seen_rsp_ready) begin
+        if (trace)
+          $display("%0d: response ID %0d %s %h", cycle, seen_rsp_id, status_name(seen_rsp_status), seen_rsp_data);
         rsp_beats++;
         last_progress = cycle;
         if (record_rsp_times)
           rsp_beat_time.push_back($realtime);
         response_beat();
       end
-      held_valid = vif.rsp_valid && !vif.rsp_ready;
-      held_data = vif.rsp_data;
-      held_id = vif.rsp_id;
-      held_status = vif.rsp_status;
+      held_valid = seen_rsp_valid && !seen_rsp_ready;
+      held_data = seen_rsp_data;
+      held_id = seen_rsp_id;
+      held_status = seen_rsp_status;
     end
   endfunction
 
@@ -696,6 +722,39 @@ class sumatra_l2_bench;
     return (opcode == OP_WRITE || opcode == OP_FILL) ? 4 : 1;
   endfunction
 
+  bit           started;
+
+  // inputs that the module drives from these when pins_changed fires
+  event         pins_changed;
+  logic         drive_rst_n;
+  logic         drive_presetn;
+  logic         drive_apb_psel;
+  logic         drive_apb_penable;
+  logic         drive_apb_pwrite;
+  logic [11:0]  drive_apb_paddr;
+  logic [31:0]  drive_apb_pwdata;
+
+  // ports as the module sampled them at the last edge of their clock
+  logic         seen_req_valid;
+  logic [39:0]  seen_req_addr;
+  logic [3:0]   seen_req_opcode;
+  logic [5:0]   seen_req_id;
+  logic [127:0] seen_req_data;
+  logic         seen_rsp_ready;
+  logic         seen_req_ready;
+  logic         seen_rsp_valid;
+  logic [127:0] seen_rsp_data;
+  logic [5:0]   seen_rsp_id;
+  logic [1:0]   seen_rsp_status;
+  logic [31:0]  seen_apb_prdata;
+  logic         seen_apb_pready;
+  logic         seen_apb_pslverr;
+  event         clk_tick;
+  event         request_taken;
+  event         response_done;
+  longint       drain_deadline;
+  bit           idle_watch;
+  event         pclk_tick;
   logic         next_req_valid;
   logic [39:0]  next_req_addr;
   logic [3:0]   next_req_opcode;
@@ -705,11 +764,13 @@ class sumatra_l2_bench;
 
   // request side of one clk edge
   function void request_edge();
-    if (!vif.rst_n || driver_stop) begin
+    if (trace && seen_req_valid)
+      $display("%0d: req_valid %s %h ID %0d data %h ready %b", cycle, opcode_name(seen_req_opcode), seen_req_addr, seen_req_id, seen_req_data, seen_req_ready);
+    if (!drive_rst_n || driver_stop) begin
       next_req_valid = 1'b0;
       tx_beat = 0;
     end else begin
-      if (vif.req_valid && vif.req_ready) begin
+      if (seen_req_valid && seen_req_ready) begin
         request_t r;
         r = tx_queue[0];
         req_beats++;
@@ -729,12 +790,15 @@ class sumatra_l2_bench;
           p.probe = r.probe;
           p.after_wipe = r.after_wipe;
           pend[r.addr[8:6]].push_back(p);
+          if (trace)
+            $display("%0d: request %s %h ID %0d to slice %0d", cycle, opcode_name(r.opcode), r.addr, r.id, r.addr[8:6]);
           void'(tx_queue.pop_front());
           tx_beat = 0;
+          -> request_taken;
         end
       end
 
-      if (vif.req_valid && !vif.req_ready) begin
+      if (seen_req_valid && !seen_req_ready) begin
         next_req_valid = 1'b1;
       end else if (tx_queue.size() != 0 && ($urandom_range(99) >= gap_percent)) begin
         next_req_valid = 1'b1;
@@ -753,37 +817,20 @@ class sumatra_l2_bench;
     next_rsp_ready = ($urandom_range(99) < ready_percent);
   endfunction
 
-  // inputs change a fifth of a period after the edge, so that no sampling edge can race with them
-  task clock_loop();
-    next_req_valid = 1'b0;
-    next_req_addr = '0;
-    next_req_opcode = '0;
-    next_req_id = '0;
-    next_req_data = '0;
-    forever begin
-      @(posedge vif.clk);
-      response_edge();
-      request_edge();
-      if (vif.rst_n && outstanding() != 0 && cycle - last_progress > hang_limit)
-        fail($sformatf("no beat moved for %0d cycles with %0d requests outstanding", hang_limit, outstanding()));
-      cycle++;
-      #(clk_period * 0.2);
-      vif.req_valid = next_req_valid;
-      vif.req_addr = next_req_addr;
-      vif.req_opcode = next_req_opcode;
-      vif.req_id = next_req_id;
-      vif.req_data = next_req_data;
-      vif.rsp_ready = next_rsp_ready;
-    end
-  endtask
+  // one clk edge: checks, scoreboard and the next request beat, which the module drives
+  function void clock_edge();
+    response_edge();
+    request_edge();
+    check_drain();
+    if (drive_rst_n && outstanding() != 0 && cycle - last_progress > hang_limit)
+      fail($sformatf("no beat moved for %0d cycles with %0d requests outstanding", hang_limit, outstanding()));
+    cycle++;
+  endfunction
 
-  task pclk_loop();
-    forever begin
-      @(posedge vif.pclk);
-      if (!vif.presetn && vif.apb_pready !== 1'b0)
-        fail("apb_pready is not low while presetn is asserted");
-    end
-  endtask
+  function void pclk_edge();
+    if (!drive_presetn && seen_apb_pready !== 1'b0)
+      fail("apb_pready is not low while presetn is asserted");
+  endfunction
 
   // outstanding work
   function int outstanding();
@@ -802,13 +849,14 @@ class sumatra_l2_bench;
   endfunction
 
   task issue(input logic [3:0] opcode, input logic [39:0] addr, input int id = -1,
-                       input logic [511:0] data = '0, input int probe = 0, input bit after_wipe = 1'b0);
+                       input logic [511:0] data = '0, input int probe = 0, input bit after_wipe = 1'b0,
+                       input bit first = 1'b0);
     request_t r;
     int       s;
     int       tries;
     s = addr[8:6];
-    while (tx_queue.size() >= tx_limit)
-      @(posedge vif.clk);
+    while (tx_queue.size() >= tx_limit && !first)
+      @(request_taken);
     tries = 0;
     if (id < 0) begin
       id = $urandom_range(62);
@@ -816,13 +864,13 @@ class sumatra_l2_bench;
         id = $urandom_range(62);
         tries++;
         if (tries > 200) begin
-          @(posedge vif.clk);
+          @(response_done);
           tries = 0;
         end
       end
     end else begin
       while (!(id_owner[id] < 0 || id_owner[id] == s))
-        @(posedge vif.clk);
+        @(response_done);
     end
     id_owner[id] = s;
     id_count[id]++;
@@ -832,7 +880,10 @@ class sumatra_l2_bench;
     r.data = data;
     r.probe = probe;
     r.after_wipe = after_wipe;
-    tx_queue.push_back(r);
+    if (first)
+      tx_queue.push_front(r);
+    else
+      tx_queue.push_back(r);
   endtask
 
   function logic [511:0] random_line();
@@ -853,21 +904,49 @@ class sumatra_l2_bench;
   endfunction
 
   // wait until every request is answered
-  task drain(input int limit = 40000);
-    longint start;
-    start = cycle;
-    while (outstanding() != 0 || response_open) begin
-      @(posedge vif.clk);
-      if (cycle - start > limit)
-        fail($sformatf("%0d requests still unanswered after %0d cycles (queued %0d, slices %0d %0d %0d %0d %0d %0d %0d %0d)",
-                       outstanding(), limit, tx_queue.size(), pend[0].size(), pend[1].size(), pend[2].size(), pend[3].size(),
-                       pend[4].size(), pend[5].size(), pend[6].size(), pend[7].size()));
-    end
-    repeat (8) @(posedge vif.clk);
+  // the module raises the tick events only while a task waits for them
+  int clk_waiters;
+  int pclk_waiters;
+
+  task clk_wait();
+    clk_waiters++;
+    @(clk_tick);
+    clk_waiters--;
   endtask
 
+  task pclk_wait();
+    pclk_waiters++;
+    @(pclk_tick);
+    pclk_waiters--;
+  endtask
+
+  // the bench sleeps on events rather than on every clock edge, which keeps the simulation fast
+  task drain(input int limit = 40000);
+    drain_deadline = cycle + limit;
+    while (outstanding() != 0 || response_open)
+      @(response_done or request_taken);
+    drain_deadline = 0;
+    wait_cycles(8);
+  endtask
+
+  function void check_drain();
+    if (drain_deadline != 0 && cycle > drain_deadline)
+      fail($sformatf("%0d requests still unanswered at the deadline (queued %0d, slices %0d %0d %0d %0d %0d %0d %0d %0d)",
+                     outstanding(), tx_queue.size(), pend[0].size(), pend[1].size(), pend[2].size(), pend[3].size(),
+                     pend[4].size(), pend[5].size(), pend[6].size(), pend[7].size()));
+    if (idle_watch && seen_rsp_valid !== 1'b0)
+      fail("rsp_valid rose with no request outstanding");
+    if (idle_watch && seen_req_ready !== 1'b1)
+      fail("req_ready dropped while idle");
+  endfunction
+
   task wait_cycles(input int n);
-    repeat (n) @(posedge vif.clk);
+    if (n <= 2) begin
+      repeat (n) clk_wait();
+    end else begin
+      #((n - 0.5) * clk_period);
+      clk_wait();
+    end
   endtask
 
   // hang watchdog
@@ -884,37 +963,48 @@ class sumatra_l2_bench;
     aborted = 1'b0;
     rdata = '0;
     slverr = 1'b0;
-    @(posedge vif.pclk);
+    pclk_wait();
     #1;
-    vif.apb_psel = 1'b1;
-    vif.apb_penable = 1'b0;
-    vif.apb_pwrite = write;
-    vif.apb_paddr = addr;
-    vif.apb_pwdata = wdata;
-    @(posedge vif.pclk);
+    drive_apb_psel = 1'b1;
+    -> pins_changed;
+    drive_apb_penable = 1'b0;
+    -> pins_changed;
+    drive_apb_pwrite = write;
+    -> pins_changed;
+    drive_apb_paddr = addr;
+    -> pins_changed;
+    drive_apb_pwdata = wdata;
+    -> pins_changed;
+    pclk_wait();
     #1;
-    vif.apb_penable = 1'b1;
+    drive_apb_penable = 1'b1;
+    -> pins_changed;
     waited = 0;
     forever begin
-      @(posedge vif.pclk);
-      if (!vif.presetn || apb_abort) begin
+      pclk_wait();
+      if (!drive_presetn || apb_abort) begin
         aborted = 1'b1;
         break;
       end
-      if (vif.apb_pready === 1'b1)
+      if (seen_apb_pready === 1'b1)
         break;
       waited++;
       if (waited > 4000)
         fail($sformatf("APB %s of %h never completed", write ? "write" : "read", addr));
     end
     if (!aborted) begin
-      rdata = vif.apb_prdata;
-      slverr = vif.apb_pslverr;
+      rdata = seen_apb_prdata;
+      slverr = seen_apb_pslverr;
     end
+    if (trace)
+      $display("%0d: APB %s %h data %h%s%s", cycle, write ? "write" : "read", addr, write ? wdata : rdata, slverr ? " PSLVERR" : "", aborted ? " abandoned" : "");
     #1;
-    vif.apb_psel = 1'b0;
-    vif.apb_penable = 1'b0;
-    vif.apb_pwrite = 1'b0;
+    drive_apb_psel = 1'b0;
+    -> pins_changed;
+    drive_apb_penable = 1'b0;
+    -> pins_changed;
+    drive_apb_pwrite = 1'b0;
+    -> pins_changed;
   endtask
 
   task apb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -950,29 +1040,35 @@ class sumatra_l2_bench;
 
   // resets
   task assert_rst_n();
-    @(posedge vif.clk);
+    clk_wait();
     #(clk_period * 0.3);
-    vif.rst_n = 1'b0;
+    drive_rst_n = 1'b0;
+    -> pins_changed;
     model_clear_all();
+    if (trace)
+      $display("%0d: rst_n asserted", cycle);
   endtask
 
   task release_rst_n();
-    @(posedge vif.clk);
+    clk_wait();
     #(clk_period * 0.4);
-    vif.rst_n = 1'b1;
+    drive_rst_n = 1'b1;
+    -> pins_changed;
+    if (trace)
+      $display("%0d: rst_n released", cycle);
   endtask
 
   task pulse_rst_n(input int length = 8);
     assert_rst_n();
-    repeat (length - 1) @(posedge vif.clk);
+    repeat (length - 1) clk_wait();
     release_rst_n();
   endtask
 
   task wait_ready(input int limit = 2000);
     int n;
     n = 0;
-    while (vif.req_ready !== 1'b1) begin
-      @(posedge vif.clk);
+    while (seen_req_ready !== 1'b1) begin
+      clk_wait();
       n++;
       if (n > limit)
         fail($sformatf("req_ready still low %0d cycles after reset", limit));
@@ -980,15 +1076,18 @@ class sumatra_l2_bench;
   endtask
 
   task power_on();
-    vif.rst_n = 1'b0;
-    vif.presetn = 1'b0;
+    drive_rst_n = 1'b0;
+    -> pins_changed;
+    drive_presetn = 1'b0;
+    -> pins_changed;
     model_clear();
-    repeat (4 + $urandom_range(3)) @(posedge vif.pclk);
-    repeat (3) @(posedge vif.clk);
+    repeat (4 + $urandom_range(3)) pclk_wait();
+    repeat (3) clk_wait();
     fork
       begin
         #($urandom_range(700) * 0.01);
-        vif.presetn = 1'b1;
+        drive_presetn = 1'b1;
+    -> pins_changed;
       end
       begin
         #($urandom_range(900) * 0.01);
@@ -1039,7 +1138,7 @@ class sumatra_l2_bench;
         break;
       if ($realtime - start > limit_us * 1000.0)
         fail($sformatf("STATUS half %h busy %h, waited for half %h under mask %h", half, busy, half_want, half_mask));
-      repeat (4) @(posedge vif.pclk);
+      repeat (4) pclk_wait();
     end
   endtask
 
@@ -1340,6 +1439,22 @@ class sumatra_l2_bench;
     return value[3:0];
   endfunction
 
+  function void split_words(string line, ref string words [$]);
+    string word;
+    word = "";
+    for (int k = 0; k < line.len(); k++) begin
+      if (line[k] == " " || line[k] == "\t" || line[k] == "\n" || line[k] == "\r") begin
+        if (word.len() != 0)
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(line[k])};
+      end
+    end
+    if (word.len() != 0)
+      words.push_back(word);
+  endfunction
+
   // requests of a vector file back to back; EXPECT lines are checked as well as the model
   task run_vector_file(input string path, input bit required);
     int    fd;
@@ -1353,30 +1468,35 @@ class sumatra_l2_bench;
     end
     requests = 0;
     while (!$feof(fd)) begin
-      string        word;
+      string        words [$];
       logic [39:0]  addr;
       int           id;
       logic [127:0] d [5];
-      int           n;
       line = "";
       void'($fgets(line, fd));
       if (line.len() < 3 || line[0] == "#")
         continue;
-      n = $sscanf(line, "%s", word);
-      if (word == "EXPECT") begin
+      split_words(line, words);
+      for (int k = 0; k < 5; k++)
+        d[k] = '0;
+      if (words[0] == "EXPECT") begin
         expectation_t e;
-        string        status;
-        n = $sscanf(line, "%s %d %s %h %h %h %h %h", word, id, status, d[0], d[1], d[2], d[3], d[4]);
-        e.status = status == "OKAY" ? ST_OKAY : status == "MISS" ? ST_MISS : status == "DIRTY" ? ST_DIRTY : ST_ERROR;
-        e.count = n - 3;
-        for (int k = 0; k < 5; k++)
-          e.data[k] = d[k];
+        if (words.size() < 3)
+          fail($sformatf("%s: cannot read line %s", path, line));
+        void'($sscanf(words[1], "%d", id));
+        e.status = words[2] == "OKAY" ? ST_OKAY : words[2] == "MISS" ? ST_MISS : words[2] == "DIRTY" ? ST_DIRTY : ST_ERROR;
+        e.count = words.size() - 3;
+        for (int k = 0; k < 5 && k + 3 < words.size(); k++)
+          void'($sscanf(words[k + 3], "%h", e.data[k]));
         file_expect[id].push_back(e);
       end else begin
-        n = $sscanf(line, "%s %h %d %h %h %h %h", word, addr, id, d[0], d[1], d[2], d[3]);
-        if (n < 3)
+        if (words.size() < 3)
           fail($sformatf("%s: cannot read line %s", path, line));
-        issue(parse_opcode(word), addr, id, {d[3], d[2], d[1], d[0]});
+        void'($sscanf(words[1], "%h", addr));
+        void'($sscanf(words[2], "%d", id));
+        for (int k = 0; k < 4 && k + 3 < words.size(); k++)
+          void'($sscanf(words[k + 3], "%h", d[k]));
+        issue(parse_opcode(words[0]), addr, id, {d[3], d[2], d[1], d[0]});
         requests++;
       end
     end
@@ -1404,9 +1524,13 @@ class sumatra_l2_bench;
         traffic_burst(600, 6);
         begin
           wait_cycles(300 + $urandom_range(300));
+          for (int s = 0; s < 8; s++) begin
+            m_cap[s] = CAP_SHRINKING;
+            m_cap_change[s] = 64'h7FFF_FFFF_FFFF_FFFF;
+          end
           apb_write(REG_CTRL, CTRL_HALF);
           for (int s = 0; s < 8; s++)
-            m_cap[s] = CAP_SHRINKING;
+            m_cap_change[s] = cycle;
         end
       join
       drain();
@@ -1426,9 +1550,13 @@ class sumatra_l2_bench;
         traffic_burst(600, 6);
         begin
           wait_cycles(100 + $urandom_range(300));
+          for (int s = 0; s < 8; s++) begin
+            m_cap[s] = CAP_GROWING;
+            m_cap_change[s] = 64'h7FFF_FFFF_FFFF_FFFF;
+          end
           apb_write(REG_CTRL, CTRL_FULL);
           for (int s = 0; s < 8; s++)
-            m_cap[s] = CAP_GROWING;
+            m_cap_change[s] = cycle;
         end
       join
       drain();
@@ -1525,7 +1653,7 @@ class sumatra_l2_bench;
           break;
         if ($realtime - start > 300000.0)
           fail($sformatf("BIST done %h after 300 us, started %h", done, mask));
-        repeat (20) @(posedge vif.pclk);
+        repeat (20) pclk_wait();
       end
       if (failed != 0)
         fail($sformatf("BIST reports fail %h", failed));
@@ -1558,13 +1686,9 @@ class sumatra_l2_bench;
     drain();
 
     $display("FIGURE idle_start_ns %0d", int'($realtime));
-    for (int i = 0; i < 20000; i++) begin
-      @(posedge vif.clk);
-      if (vif.rsp_valid !== 1'b0)
-        fail("rsp_valid rose with no request outstanding");
-      if (vif.req_ready !== 1'b1)
-        fail("req_ready dropped while idle");
-    end
+    idle_watch = 1'b1;
+    wait_cycles(20000);
+    idle_watch = 1'b0;
     $display("FIGURE idle_end_ns %0d", int'($realtime));
 
     for (int s = 0; s < 8; s++) begin
@@ -1615,9 +1739,15 @@ class sumatra_l2_bench;
   endtask
 
   task pulse_presetn();
-    vif.presetn = 1'b0;
+    drive_presetn = 1'b0;
+    -> pins_changed;
+    if (trace)
+      $display("%0d: presetn asserted", cycle);
     #(4.0 * pclk_period);
-    vif.presetn = 1'b1;
+    drive_presetn = 1'b1;
+    -> pins_changed;
+    if (trace)
+      $display("%0d: presetn released", cycle);
   endtask
 
   // both resets, each at its minimum, released in either order
@@ -1626,14 +1756,16 @@ class sumatra_l2_bench;
       pulse_rst_n();
       begin
         #($urandom_range(2000) * 0.001 * clk_period);
-        vif.presetn = 1'b0;
+        drive_presetn = 1'b0;
+    -> pins_changed;
         #(4.0 * pclk_period + (apb_first ? 0.0 : 12.0 * clk_period));
-        vif.presetn = 1'b1;
+        drive_presetn = 1'b1;
+    -> pins_changed;
       end
     join
   endtask
 
-  // after vif.presetn the core side runs on reset values until the bench programs it again
+  // after presetn the core side runs on reset values until the bench programs it again
   task reprogram();
     apb_write(REG_CTRL, CTRL_FULL);
     apb_expect(REG_CTRL, CTRL_FULL, 32'hF);
@@ -1663,9 +1795,9 @@ class sumatra_l2_bench;
         case (kind)
           0: begin
             assert_rst_n();
-            repeat (7) @(posedge vif.clk);
-            issue(OP_FILL, make_address(0, 9, 77), -1, random_line());
-            issue(OP_READ, make_address(0, 9, 77));
+            repeat (7) clk_wait();
+            issue(OP_READ, make_address(0, 9, 77), -1, '0, 0, 1'b0, 1'b1);
+            issue(OP_FILL, make_address(0, 9, 77), -1, random_line(), 0, 1'b0, 1'b1);
             release_rst_n();
             wait_ready(100);
           end
@@ -1675,7 +1807,7 @@ class sumatra_l2_bench;
           end
           default: begin
             pulse_both($urandom_range(1));
-            issue(OP_FILL, make_address(1, 9, 77), -1, random_line());
+            issue(OP_FILL, make_address(1, 9, 77), -1, random_line(), 0, 1'b0, 1'b1);
             wait_ready(100);
           end
         endcase
@@ -1710,30 +1842,34 @@ class sumatra_l2_bench;
         completed = $realtime;
       end
       begin
-        @(posedge vif.pclk);
+        pclk_wait();
         #(offset);
         asserted = $realtime;
         case (kind)
           0: begin
-            vif.rst_n = 1'b0;
+            drive_rst_n = 1'b0;
+    -> pins_changed;
             model_clear_all();
-            repeat (8) @(posedge vif.clk);
-            issue(OP_FILL, make_address(0, 20, 90), -1, random_line());
-            issue(OP_READ, make_address(0, 20, 90));
+            repeat (8) clk_wait();
+            issue(OP_READ, make_address(0, 20, 90), -1, '0, 0, 1'b0, 1'b1);
+            issue(OP_FILL, make_address(0, 20, 90), -1, random_line(), 0, 1'b0, 1'b1);
             #(clk_period * 0.4);
-            vif.rst_n = 1'b1;
+            drive_rst_n = 1'b1;
+    -> pins_changed;
           end
           1: pulse_presetn();
           default: begin
-            vif.rst_n = 1'b0;
+            drive_rst_n = 1'b0;
+    -> pins_changed;
             model_clear_all();
             fork
               pulse_presetn();
               begin
-                repeat (8) @(posedge vif.clk);
-                issue(OP_FILL, make_address(0, 20, 90), -1, random_line());
+                repeat (8) clk_wait();
+                issue(OP_FILL, make_address(0, 20, 90), -1, random_line(), 0, 1'b0, 1'b1);
                 #(clk_period * 0.4);
-                vif.rst_n = 1'b1;
+                drive_rst_n = 1'b1;
+    -> pins_changed;
               end
             join
           end
@@ -1805,10 +1941,6 @@ class sumatra_l2_bench;
     realtime write_done;
     apb_write(REG_CTRL, CTRL_FULL);
 
-    for (int round = 0; round < 2; round++)
-      for (int kind = 0; kind < 3; kind++)
-        reset_in_traffic(kind);
-
     // core reset over a sweep of one write and one read handshake
     for (int k = 0; k < 64; k++)
       reset_in_handshake(0, k * clk_period + 0.3, k % 4 == 3, (k % 8 < 4) ? CTRL_HALF : CTRL_FULL);
@@ -1844,15 +1976,24 @@ class sumatra_l2_bench;
       random_request(2, 10, 0, 0);
     drain();
     check_counters(1'b1);
+
+    for (int round = 0; round < 2; round++)
+      for (int kind = 0; kind < 3; kind++)
+        reset_in_traffic(kind);
   endtask
 
   // main sequence
   task run();
     init_state();
     model_clear();
+    next_req_valid = 1'b0;
+    next_req_addr = '0;
+    next_req_opcode = '0;
+    next_req_id = '0;
+    next_req_data = '0;
+    next_rsp_ready = 1'b0;
+    started = 1'b1;
     fork
-      clock_loop();
-      pclk_loop();
       watchdog();
     join_none
     #0.01;
@@ -1876,7 +2017,7 @@ class sumatra_l2_bench;
 
     drain();
     wait_cycles(50);
-    if (response_open || vif.rsp_valid)
+    if (response_open || seen_rsp_valid)
       fail("a response beat arrived after every request was answered");
     $display("responses %0d beats, requests %0d beats, %0d cycles", rsp_beats, req_beats, cycle);
     $display("FIGURE cycles %0d", cycle);
@@ -2040,8 +2181,66 @@ module sumatra_l2_tb;
     bus.scan_mode = 1'b0;
     bus.scan_in = '0;
     #0.002;
-    bench = new(bus, test_name, seed, clk_period, 10.037);
+    bench = new(test_name, seed, clk_period, 10.037);
     bench.run();
   end
+
+  initial begin
+    #0.003;
+    forever begin
+      @(bench.pins_changed);
+      bus.rst_n = bench.drive_rst_n;
+      bus.presetn = bench.drive_presetn;
+      bus.apb_psel = bench.drive_apb_psel;
+      bus.apb_penable = bench.drive_apb_penable;
+      bus.apb_pwrite = bench.drive_apb_pwrite;
+      bus.apb_paddr = bench.drive_apb_paddr;
+      bus.apb_pwdata = bench.drive_apb_pwdata;
+    end
+  end
+
+  always @(posedge bus.pclk)
+    if (bench != null && bench.started) begin
+      bench.seen_apb_prdata = bus.apb_prdata;
+      bench.seen_apb_pready = bus.apb_pready;
+      bench.seen_apb_pslverr = bus.apb_pslverr;
+      bench.pclk_edge();
+      if (bench.pclk_waiters != 0)
+        -> bench.pclk_tick;
+    end
+
+  always @(posedge bus.clk)
+    if (bench != null && bench.started) begin
+      bench.seen_req_valid = bus.req_valid;
+      bench.seen_req_addr = bus.req_addr;
+      bench.seen_req_opcode = bus.req_opcode;
+      bench.seen_req_id = bus.req_id;
+      bench.seen_req_data = bus.req_data;
+      bench.seen_rsp_ready = bus.rsp_ready;
+      bench.seen_req_ready = bus.req_ready;
+      bench.seen_rsp_valid = bus.rsp_valid;
+      bench.seen_rsp_data = bus.rsp_data;
+      bench.seen_rsp_id = bus.rsp_id;
+      bench.seen_rsp_status = bus.rsp_status;
+      bench.clock_edge();
+      if (bench.clk_waiters != 0)
+        -> bench.clk_tick;
+    end
+
+  // the request port and rsp_ready change at the falling edge, so that no sampling edge races with them
+  always @(negedge bus.clk)
+    if (bench != null && bench.started) begin
+      if (bus.req_valid !== bench.next_req_valid)
+        bus.req_valid = bench.next_req_valid;
+      if (bench.next_req_valid && (bus.req_addr !== bench.next_req_addr || bus.req_opcode !== bench.next_req_opcode ||
+                                   bus.req_id !== bench.next_req_id || bus.req_data !== bench.next_req_data)) begin
+        bus.req_addr = bench.next_req_addr;
+        bus.req_opcode = bench.next_req_opcode;
+        bus.req_id = bench.next_req_id;
+        bus.req_data = bench.next_req_data;
+      end
+      if (bus.rsp_ready !== bench.next_rsp_ready)
+        bus.rsp_ready = bench.next_rsp_ready;
+    end
 
 endmodule
