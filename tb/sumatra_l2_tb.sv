@@ -79,8 +79,10 @@ class sumatra_l2_bench;
   // fixed lists
   logic [11:0] unmapped_addresses [5] = '{12'h01C, 12'h024, 12'h0FC, 12'h180, 12'hFFC};
   logic [7:0]  bist_masks [3] = '{8'h0F, 8'hF0, 8'hFF};
-  string       vector_files [4] = '{"tests/cases/slice_hazards.txt", "tests/cases/slice_random.txt",
-                                     "tests/cases/murphi_messages.txt", "tests/cases/murphi_pipeline.txt"};
+  string       vector_files [8] = '{"tests/cases/slice_hazards.txt", "tests/cases/slice_random.txt",
+                                     "tests/cases/murphi_fill_over_dirty.txt", "tests/cases/murphi_fill_victim_buffer.txt",
+                                     "tests/cases/murphi_same_set_hold.txt", "tests/cases/murphi_tag_port.txt",
+                                     "tests/cases/murphi_victim_refill.txt", "tests/cases/half_workload.txt"};
 
   // run options
   bit          trace;
@@ -1420,10 +1422,10 @@ class sumatra_l2_bench;
     check_counters(1'b1);
 
     // the vector files assume a slice fresh from reset
-    foreach (vector_files[f]) begin
+    for (int f = 0; f < 7; f++) begin
       pulse_rst_n();
       wait_ready();
-      run_vector_file(vector_files[f], 1'b0);
+      run_vector_file(f, 1'b1);
     end
     check_counters(1'b1);
   endtask
@@ -1456,10 +1458,13 @@ class sumatra_l2_bench;
   endfunction
 
   // requests of a vector file back to back; EXPECT lines are checked as well as the model
-  task run_vector_file(input string path, input bit required);
+  // the file is passed by its index, since a string argument to a task that waits is freed twice by the simulator
+  task run_vector_file(input int index, input bit required);
+    string path;
     int    fd;
     int    requests;
     string line;
+    path = vector_files[index];
     fd = $fopen(path, "r");
     if (fd == 0) begin
       if (required)
@@ -1710,7 +1715,7 @@ class sumatra_l2_bench;
     for (int s = 0; s < 8; s++)
       model_shrink_done(s);
     tx_limit = 16;
-    run_vector_file("tests/cases/half_workload.txt", 1'b1);
+    run_vector_file(7, 1'b1);
     check_counters(1'b1);
   endtask
 
