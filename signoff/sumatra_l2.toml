@@ -1,4 +1,4 @@
-include = "signoff/sumatra_l2.limits.toml"
+include = ["signoff/sumatra_l2.limits.toml", "signoff/sumatra_l2.bumps.toml"]
 design = "designs/sumatra_l2.json"
 patience = 3
 
@@ -135,3 +135,12 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["scan_shift"]
 reason = "In scan shift scan_mode holds every synchronized reset released and both resets stay high, so the reset synchronizer flops only shift as chain members. The shift itself is covered by the scan shift simulation."
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+max = 576.774
+
+[[goal]]
+figure = "die_height_um"
+max = 577.53
