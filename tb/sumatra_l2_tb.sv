@@ -692,8 +692,8 @@ class sumatra_l2_bench;
         fail("rsp_valid is not low while rst_n is asserted");
       held_valid = 1'b0;
     end else begin
-      if ($isunknown(seen_req_ready) || $isunknown(seen_rsp_valid))
-        fail("req_ready or rsp_valid is unknown after reset");
+      if ($isunknown(seen_req_ready) || $isunknown(seen_rsp_valid) || $isunknown(seen_rsp_id) || $isunknown(seen_rsp_status))
+        fail("req_ready, rsp_valid, rsp_id or rsp_status is unknown after reset");
       if (held_valid && (!seen_rsp_valid || seen_rsp_data !== held_data || seen_rsp_id !== held_id || seen_rsp_status !== held_status))
         fail("a response beat changed or was withdrawn before rsp_ready took it");
       if (seen_rsp_valid && seen_rsp_ready) begin
@@ -1247,23 +1247,22 @@ class sumatra_l2_bench;
     fill_region(OP_FILL);
     drain();
 
+    rsp_beat_time.delete();
+    record_rsp_times = 1'b1;
     for (int pass = 0; pass < 2; pass++) begin
-      if (pass == 1) begin
-        rsp_beat_time.delete();
-        record_rsp_times = 1'b1;
-      end
       for (int line = 0; line < 4096; line++)
         issue(OP_READ, 40'(line) << 6, stream_id(line));
     end
     drain();
     record_rsp_times = 1'b0;
 
-    first = 0;
+    // the second pass is the last 16,384 beats
     last = rsp_beat_time.size() - 1;
-    if (last - first < 1000)
+    first = last + 1 - 16384;
+    if (first < 16384)
       fail($sformatf("only %0d read beats recorded", rsp_beat_time.size()));
-    gbps = 16.0 * (last - first + 1) / (rsp_beat_time[last] - rsp_beat_time[first] + clk_period);
-    $display("stream: %0d read beats in the second pass over %0.1f ns", rsp_beat_time.size(), rsp_beat_time[last] - rsp_beat_time[first] + clk_period);
+    gbps = 16.0 * (last - first + 1) / (rsp_beat_time[last] - rsp_beat_time[first]);
+    $display("stream: %0d read beats in the second pass over %0.1f ns", last - first + 1, rsp_beat_time[last] - rsp_beat_time[first]);
     $display("FIGURE read_gbps %0.3f", gbps);
     check_counters(1'b1);
   endtask
@@ -1287,9 +1286,9 @@ class sumatra_l2_bench;
     last = req_beat_time.size() - 1;
     if (last - first < 1000)
       fail($sformatf("only %0d write beats recorded", req_beat_time.size()));
-    gbps = 16.0 * (last - first + 1) / (req_beat_time[last] - req_beat_time[first] + clk_period);
+    gbps = 16.0 * (last - first + 1) / (req_beat_time[last] - req_beat_time[first]);
     $display("stream: %0d write beats, %0d after the first 1000 over %0.1f ns", req_beat_time.size(), last - first + 1,
-             req_beat_time[last] - req_beat_time[first] + clk_period);
+             req_beat_time[last] - req_beat_time[first]);
     $display("FIGURE write_gbps %0.3f", gbps);
 
     for (int line = 0; line < 4096; line += 7)
@@ -1622,7 +1621,28 @@ class sumatra_l2_bench;
         single(OP_INVALIDATE, make_address(s, 12, 801));
         single(OP_READ, make_address(s, 12, 800));
       end
-    check_counters(1'b0);
+    check_counters(1'b1);
+
+    // a bad dirty entry in ways 4 to 7 is dropped by the shrink walk without a writeback
+    for (int t = 0; t < 8; t++)
+      single(OP_FILL, make_address(2, 13, 850 + t), 0, random_line());
+    single(OP_WRITE, make_address(2, 13, 856), 0, random_line());
+    apb_write(REG_PARITY, (6 << 8) | (1 << 2));
+    wait_cycles(40);
+    m_inject_way[2] = 6;
+    single(OP_WRITE, make_address(2, 13, 850), 0, random_line());
+    for (int s = 0; s < 8; s++) begin
+      m_cap[s] = CAP_SHRINKING;
+      m_cap_change[s] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    apb_write(REG_CTRL, CTRL_HALF);
+    wait_status(8'hFF, 8'hFF);
+    drain();
+    for (int s = 0; s < 8; s++)
+      model_shrink_done(s);
+    single(OP_READ, make_address(2, 13, 850));
+    single(OP_READ, make_address(2, 13, 856));
+    check_counters(1'b1);
   endtask
 
   // memory BIST from APB
