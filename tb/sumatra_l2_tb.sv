@@ -1111,6 +1111,18 @@ class sumatra_l2_bench;
     apb_expect(REG_HOLD, 32'h1004, 32'hFFFF);
     apb_expect(REG_BIST, 32'h0);
     apb_expect(REG_PARITY, 32'h0);
+    // upper bits are not stored, read-only words ignore writes, misaligned addresses are refused
+    apb_write(REG_WINDOW, 32'hABCD_0123);
+    apb_expect(REG_WINDOW, 32'h0000_0123);
+    apb_write(REG_WINDOW, 32'd1024);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_COUNTERS, 32'h1234_5678);
+    apb_expect(REG_COUNTERS, 32'h0);
+    apb_access(1'b1, 12'h002, 32'h0, data, slverr, aborted);
+    if (!slverr)
+      fail("a write to a misaligned APB address gave no PSLVERR");
+    apb_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+    apb_expect(REG_WINDOW, 32'd1024, 32'hFFFF_FFFF);
     foreach (unmapped_addresses[i]) begin
       apb_access(1'b0, unmapped_addresses[i], '0, data, slverr, aborted);
       if (!slverr || data != 0)
@@ -1715,6 +1727,7 @@ class sumatra_l2_bench;
     wait_cycles(20000);
     idle_watch = 1'b0;
     $display("FIGURE idle_end_ns %0d", int'($realtime));
+    wait_status(8'h00, 8'hFF, 1);
 
     for (int s = 0; s < 8; s++) begin
       issue(OP_READ, make_address(s, 0, 1000));
