@@ -1,37 +1,5 @@
 `timescale 1ns/1ps
 
-interface sumatra_l2_tb_if;
-
-  logic         clk;
-  logic         rst_n;
-  logic         pclk;
-  logic         presetn;
-  logic         req_valid;
-  logic         req_ready;
-  logic [39:0]  req_addr;
-  logic [3:0]   req_opcode;
-  logic [5:0]   req_id;
-  logic [127:0] req_data;
-  logic         rsp_valid;
-  logic         rsp_ready;
-  logic [127:0] rsp_data;
-  logic [5:0]   rsp_id;
-  logic [1:0]   rsp_status;
-  logic         apb_psel;
-  logic         apb_penable;
-  logic         apb_pwrite;
-  logic [11:0]  apb_paddr;
-  logic [31:0]  apb_pwdata;
-  logic [31:0]  apb_prdata;
-  logic         apb_pready;
-  logic         apb_pslverr;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [8:0]   scan_in;
-  logic [8:0]   scan_out;
-
-endinterface
-
 package sumatra_l2_tb_pkg;
 
 class sumatra_l2_bench;
@@ -736,6 +704,25 @@ class sumatra_l2_bench;
   logic [11:0]  drive_apb_paddr;
   logic [31:0]  drive_apb_pwdata;
 
+  function void set_rst_n(logic value);
+    drive_rst_n = value;
+    -> pins_changed;
+  endfunction
+
+  function void set_presetn(logic value);
+    drive_presetn = value;
+    -> pins_changed;
+  endfunction
+
+  function void set_apb(logic psel, logic penable, logic pwrite, logic [11:0] paddr, logic [31:0] pwdata);
+    drive_apb_psel = psel;
+    drive_apb_penable = penable;
+    drive_apb_pwrite = pwrite;
+    drive_apb_paddr = paddr;
+    drive_apb_pwdata = pwdata;
+    -> pins_changed;
+  endfunction
+
   // ports as the module sampled them at the last edge of their clock
   logic         seen_req_valid;
   logic [39:0]  seen_req_addr;
@@ -905,7 +892,6 @@ class sumatra_l2_bench;
     return a;
   endfunction
 
-  // wait until every request is answered
   // the module raises the tick events only while a task waits for them
   int clk_waiters;
   int pclk_waiters;
@@ -922,7 +908,7 @@ class sumatra_l2_bench;
     pclk_waiters--;
   endtask
 
-  // the bench sleeps on events rather than on every clock edge, which keeps the simulation fast
+  // wait until every request is answered, sleeping on events rather than on every clock edge
   task drain(input int limit = 40000);
     drain_deadline = cycle + limit;
     while (outstanding() != 0 || response_open)
@@ -951,13 +937,11 @@ class sumatra_l2_bench;
     end
   endtask
 
-  // hang watchdog
+  // cycles without a moving beat before the bench gives up
   longint hang_limit;
-
 
   // APB master
   bit apb_abort;
-
 
   task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit aborted);
@@ -967,20 +951,10 @@ class sumatra_l2_bench;
     slverr = 1'b0;
     pclk_wait();
     #1;
-    drive_apb_psel = 1'b1;
-    -> pins_changed;
-    drive_apb_penable = 1'b0;
-    -> pins_changed;
-    drive_apb_pwrite = write;
-    -> pins_changed;
-    drive_apb_paddr = addr;
-    -> pins_changed;
-    drive_apb_pwdata = wdata;
-    -> pins_changed;
+    set_apb(1'b1, 1'b0, write, addr, wdata);
     pclk_wait();
     #1;
-    drive_apb_penable = 1'b1;
-    -> pins_changed;
+    set_apb(1'b1, 1'b1, write, addr, wdata);
     waited = 0;
     forever begin
       pclk_wait();
@@ -1001,12 +975,7 @@ class sumatra_l2_bench;
     if (trace)
       $display("%0d: APB %s %h data %h%s%s", cycle, write ? "write" : "read", addr, write ? wdata : rdata, slverr ? " PSLVERR" : "", aborted ? " abandoned" : "");
     #1;
-    drive_apb_psel = 1'b0;
-    -> pins_changed;
-    drive_apb_penable = 1'b0;
-    -> pins_changed;
-    drive_apb_pwrite = 1'b0;
-    -> pins_changed;
+    set_apb(1'b0, 1'b0, 1'b0, addr, wdata);
   endtask
 
   task apb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -1039,13 +1008,11 @@ class sumatra_l2_bench;
       fail($sformatf("APB register %h reads %h, expected %h", addr, data & mask, value & mask));
   endtask
 
-
   // resets
   task assert_rst_n();
     clk_wait();
     #(clk_period * 0.3);
-    drive_rst_n = 1'b0;
-    -> pins_changed;
+    set_rst_n(1'b0);
     model_clear_all();
     if (trace)
       $display("%0d: rst_n asserted", cycle);
@@ -1054,8 +1021,7 @@ class sumatra_l2_bench;
   task release_rst_n();
     clk_wait();
     #(clk_period * 0.4);
-    drive_rst_n = 1'b1;
-    -> pins_changed;
+    set_rst_n(1'b1);
     if (trace)
       $display("%0d: rst_n released", cycle);
   endtask
@@ -1078,18 +1044,15 @@ class sumatra_l2_bench;
   endtask
 
   task power_on();
-    drive_rst_n = 1'b0;
-    -> pins_changed;
-    drive_presetn = 1'b0;
-    -> pins_changed;
+    set_rst_n(1'b0);
+    set_presetn(1'b0);
     model_clear();
     repeat (4 + $urandom_range(3)) pclk_wait();
     repeat (3) clk_wait();
     fork
       begin
         #($urandom_range(700) * 0.01);
-        drive_presetn = 1'b1;
-    -> pins_changed;
+        set_presetn(1'b1);
       end
       begin
         #($urandom_range(900) * 0.01);
@@ -1777,13 +1740,11 @@ class sumatra_l2_bench;
   endtask
 
   task pulse_presetn();
-    drive_presetn = 1'b0;
-    -> pins_changed;
+    set_presetn(1'b0);
     if (trace)
       $display("%0d: presetn asserted", cycle);
     #(4.0 * pclk_period);
-    drive_presetn = 1'b1;
-    -> pins_changed;
+    set_presetn(1'b1);
     if (trace)
       $display("%0d: presetn released", cycle);
   endtask
@@ -1794,11 +1755,9 @@ class sumatra_l2_bench;
       pulse_rst_n();
       begin
         #($urandom_range(2000) * 0.001 * clk_period);
-        drive_presetn = 1'b0;
-    -> pins_changed;
+        set_presetn(1'b0);
         #(4.0 * pclk_period + (apb_first ? 0.0 : 12.0 * clk_period));
-        drive_presetn = 1'b1;
-    -> pins_changed;
+        set_presetn(1'b1);
       end
     join
   endtask
@@ -1886,20 +1845,17 @@ class sumatra_l2_bench;
         asserted = $realtime;
         case (kind)
           0: begin
-            drive_rst_n = 1'b0;
-    -> pins_changed;
+            set_rst_n(1'b0);
             model_clear_all();
             repeat (8) clk_wait();
             issue(OP_READ, make_address(0, 20, 90), -1, '0, 0, 1'b0, 1'b1);
             issue(OP_FILL, make_address(0, 20, 90), -1, random_line(), 0, 1'b0, 1'b1);
             #(clk_period * 0.4);
-            drive_rst_n = 1'b1;
-    -> pins_changed;
+            set_rst_n(1'b1);
           end
           1: pulse_presetn();
           default: begin
-            drive_rst_n = 1'b0;
-    -> pins_changed;
+            set_rst_n(1'b0);
             model_clear_all();
             fork
               pulse_presetn();
@@ -1907,8 +1863,7 @@ class sumatra_l2_bench;
                 repeat (8) clk_wait();
                 issue(OP_FILL, make_address(0, 20, 90), -1, random_line(), 0, 1'b0, 1'b1);
                 #(clk_period * 0.4);
-                drive_rst_n = 1'b1;
-    -> pins_changed;
+                set_rst_n(1'b1);
               end
             join
           end
@@ -1960,7 +1915,6 @@ class sumatra_l2_bench;
     drain();
   endtask
 
-  // scoreboard side of a core reset
   // a reset empties the queues, so tasks that sleep on them are woken to look again
   function void model_clear_all();
     model_clear();
@@ -2083,64 +2037,34 @@ module sumatra_l2_tb;
 
   import sumatra_l2_tb_pkg::*;
 
-  sumatra_l2_tb_if bus ();
-
-  // the design sees plain wires, and the bench drives them through the interface
-  wire          clk;
-  wire          rst_n;
-  wire          pclk;
-  wire          presetn;
-  wire          req_valid;
-  wire          req_ready;
-  wire [39:0]   req_addr;
-  wire [3:0]    req_opcode;
-  wire [5:0]    req_id;
-  wire [127:0]  req_data;
-  wire          rsp_valid;
-  wire          rsp_ready;
-  wire [127:0]  rsp_data;
-  wire [5:0]    rsp_id;
-  wire [1:0]    rsp_status;
-  wire          apb_psel;
-  wire          apb_penable;
-  wire          apb_pwrite;
-  wire [11:0]   apb_paddr;
-  wire [31:0]   apb_pwdata;
-  wire [31:0]   apb_prdata;
-  wire          apb_pready;
-  wire          apb_pslverr;
-  wire          scan_en;
-  wire          scan_mode;
-  wire [8:0]    scan_in;
-  wire [8:0]    scan_out;
-
-  assign clk = bus.clk;
-  assign rst_n = bus.rst_n;
-  assign pclk = bus.pclk;
-  assign presetn = bus.presetn;
-  assign req_valid = bus.req_valid;
-  assign bus.req_ready = req_ready;
-  assign req_addr = bus.req_addr;
-  assign req_opcode = bus.req_opcode;
-  assign req_id = bus.req_id;
-  assign req_data = bus.req_data;
-  assign bus.rsp_valid = rsp_valid;
-  assign rsp_ready = bus.rsp_ready;
-  assign bus.rsp_data = rsp_data;
-  assign bus.rsp_id = rsp_id;
-  assign bus.rsp_status = rsp_status;
-  assign apb_psel = bus.apb_psel;
-  assign apb_penable = bus.apb_penable;
-  assign apb_pwrite = bus.apb_pwrite;
-  assign apb_paddr = bus.apb_paddr;
-  assign apb_pwdata = bus.apb_pwdata;
-  assign bus.apb_prdata = apb_prdata;
-  assign bus.apb_pready = apb_pready;
-  assign bus.apb_pslverr = apb_pslverr;
-  assign scan_en = bus.scan_en;
-  assign scan_mode = bus.scan_mode;
-  assign scan_in = bus.scan_in;
-  assign bus.scan_out = scan_out;
+  // ports
+  logic          clk;
+  logic          rst_n;
+  logic          pclk;
+  logic          presetn;
+  logic          req_valid;
+  logic          req_ready;
+  logic [39:0]   req_addr;
+  logic [3:0]    req_opcode;
+  logic [5:0]    req_id;
+  logic [127:0]  req_data;
+  logic          rsp_valid;
+  logic          rsp_ready;
+  logic [127:0]  rsp_data;
+  logic [5:0]    rsp_id;
+  logic [1:0]    rsp_status;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          scan_en;
+  logic          scan_mode;
+  logic [8:0]    scan_in;
+  logic [8:0]    scan_out;
 
   sumatra_l2 dut (
     .clk         (clk),
@@ -2193,37 +2117,37 @@ module sumatra_l2_tb;
   // clocks
   // pclk runs 0.37% slow against its nominal 10 ns so that its edges sweep every phase of clk
   initial begin
-    bus.clk = 1'b0;
+    clk = 1'b0;
     #0.001;
-    forever #(clk_period / 2.0) bus.clk = ~bus.clk;
+    forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin
-    bus.pclk = 1'b0;
+    pclk = 1'b0;
     pclk_period = 10.037;
     pclk_phase = 3.3 + 0.1 * (seed % 13);
     #(pclk_phase);
-    forever #(pclk_period / 2.0) bus.pclk = ~bus.pclk;
+    forever #(pclk_period / 2.0) pclk = ~pclk;
   end
 
   // inputs idle until the bench takes them
   initial begin
-    bus.rst_n = 1'b0;
-    bus.presetn = 1'b0;
-    bus.req_valid = 1'b0;
-    bus.req_addr = '0;
-    bus.req_opcode = '0;
-    bus.req_id = '0;
-    bus.req_data = '0;
-    bus.rsp_ready = 1'b0;
-    bus.apb_psel = 1'b0;
-    bus.apb_penable = 1'b0;
-    bus.apb_pwrite = 1'b0;
-    bus.apb_paddr = '0;
-    bus.apb_pwdata = '0;
-    bus.scan_en = 1'b0;
-    bus.scan_mode = 1'b0;
-    bus.scan_in = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    req_valid = 1'b0;
+    req_addr = '0;
+    req_opcode = '0;
+    req_id = '0;
+    req_data = '0;
+    rsp_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
     #0.002;
     bench = new(test_name, seed, clk_period, 10.037);
     bench.run();
@@ -2233,58 +2157,58 @@ module sumatra_l2_tb;
     #0.003;
     forever begin
       @(bench.pins_changed);
-      bus.rst_n = bench.drive_rst_n;
-      bus.presetn = bench.drive_presetn;
-      bus.apb_psel = bench.drive_apb_psel;
-      bus.apb_penable = bench.drive_apb_penable;
-      bus.apb_pwrite = bench.drive_apb_pwrite;
-      bus.apb_paddr = bench.drive_apb_paddr;
-      bus.apb_pwdata = bench.drive_apb_pwdata;
+      rst_n = bench.drive_rst_n;
+      presetn = bench.drive_presetn;
+      apb_psel = bench.drive_apb_psel;
+      apb_penable = bench.drive_apb_penable;
+      apb_pwrite = bench.drive_apb_pwrite;
+      apb_paddr = bench.drive_apb_paddr;
+      apb_pwdata = bench.drive_apb_pwdata;
     end
   end
 
-  always @(posedge bus.pclk)
+  always @(posedge pclk)
     if (bench != null && bench.started) begin
-      bench.seen_apb_prdata = bus.apb_prdata;
-      bench.seen_apb_pready = bus.apb_pready;
-      bench.seen_apb_pslverr = bus.apb_pslverr;
+      bench.seen_apb_prdata = apb_prdata;
+      bench.seen_apb_pready = apb_pready;
+      bench.seen_apb_pslverr = apb_pslverr;
       bench.pclk_edge();
       if (bench.pclk_waiters != 0)
         -> bench.pclk_tick;
     end
 
-  always @(posedge bus.clk)
+  always @(posedge clk)
     if (bench != null && bench.started) begin
-      bench.seen_req_valid = bus.req_valid;
-      bench.seen_req_addr = bus.req_addr;
-      bench.seen_req_opcode = bus.req_opcode;
-      bench.seen_req_id = bus.req_id;
-      bench.seen_req_data = bus.req_data;
-      bench.seen_rsp_ready = bus.rsp_ready;
-      bench.seen_req_ready = bus.req_ready;
-      bench.seen_rsp_valid = bus.rsp_valid;
-      bench.seen_rsp_data = bus.rsp_data;
-      bench.seen_rsp_id = bus.rsp_id;
-      bench.seen_rsp_status = bus.rsp_status;
+      bench.seen_req_valid = req_valid;
+      bench.seen_req_addr = req_addr;
+      bench.seen_req_opcode = req_opcode;
+      bench.seen_req_id = req_id;
+      bench.seen_req_data = req_data;
+      bench.seen_rsp_ready = rsp_ready;
+      bench.seen_req_ready = req_ready;
+      bench.seen_rsp_valid = rsp_valid;
+      bench.seen_rsp_data = rsp_data;
+      bench.seen_rsp_id = rsp_id;
+      bench.seen_rsp_status = rsp_status;
       bench.clock_edge();
       if (bench.clk_waiters != 0)
         -> bench.clk_tick;
     end
 
   // the request port and rsp_ready change at the falling edge, so that no sampling edge races with them
-  always @(negedge bus.clk)
+  always @(negedge clk)
     if (bench != null && bench.started) begin
-      if (bus.req_valid !== bench.next_req_valid)
-        bus.req_valid = bench.next_req_valid;
-      if (bench.next_req_valid && (bus.req_addr !== bench.next_req_addr || bus.req_opcode !== bench.next_req_opcode ||
-                                   bus.req_id !== bench.next_req_id || bus.req_data !== bench.next_req_data)) begin
-        bus.req_addr = bench.next_req_addr;
-        bus.req_opcode = bench.next_req_opcode;
-        bus.req_id = bench.next_req_id;
-        bus.req_data = bench.next_req_data;
+      if (req_valid !== bench.next_req_valid)
+        req_valid = bench.next_req_valid;
+      if (bench.next_req_valid && (req_addr !== bench.next_req_addr || req_opcode !== bench.next_req_opcode ||
+                                   req_id !== bench.next_req_id || req_data !== bench.next_req_data)) begin
+        req_addr = bench.next_req_addr;
+        req_opcode = bench.next_req_opcode;
+        req_id = bench.next_req_id;
+        req_data = bench.next_req_data;
       end
-      if (bus.rsp_ready !== bench.next_rsp_ready)
-        bus.rsp_ready = bench.next_rsp_ready;
+      if (rsp_ready !== bench.next_rsp_ready)
+        rsp_ready = bench.next_rsp_ready;
     end
 
 endmodule
