@@ -146,6 +146,9 @@ proc stitch_scan_chains {} {
       [$inst findITerm SI] connect $previous
       set previous [net_of $block [$inst findITerm QN] "[$inst getName]_QN"]
     }
+    # The port's first net now feeds the chain head. It gives up the port's name, which a
+    # flat read of the netlist would otherwise join to the port's new driver.
+    if {$chain < 8} { [$port getNet] rename "scan_head_$chain" }
     $port disconnect
     $port connect $previous
     remove_dead_drivers $tied
