@@ -297,12 +297,18 @@ module l2_apb_regs (
             prdata_q     <= 32'd0;
           end
         end
+        // A snapshot that arrives while a core reset or its refresh is under way may predate
+        // the reset, so it is dropped and the request is raised again once the core is ready.
         ACCESS_STATUS: begin
-          if (sts_ack_sync) begin
-            access_state <= apb_busy ? ACCESS_FINISH : ACCESS_IDLE;
-            pready_q     <= !apb_busy;
-            sts_req_q    <= 1'b0;
-            prdata_q     <= snapshot;
+          if (sts_req_q && sts_ack_sync) begin
+            sts_req_q <= 1'b0;
+            if (!apb_busy) begin
+              access_state <= ACCESS_IDLE;
+              pready_q     <= 1'b1;
+              prdata_q     <= snapshot;
+            end
+          end else if (!sts_req_q && !sts_ack_sync && !apb_busy) begin
+            sts_req_q <= 1'b1;
           end
         end
         default: begin

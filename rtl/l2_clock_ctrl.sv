@@ -36,7 +36,9 @@ module l2_clock_ctrl (
 
   assign slice_rst_n = slice_reset_q | {8{scan_mode}};
 
-  // the request port stays closed until every slice has finished its tag walk
+  // The request port stays closed until every slice has finished its tag walk. Busy is
+  // not waited for, because a shrink delivered after the reset keeps it high for hundreds
+  // of cycles and the slice takes requests alongside a shrink.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_delay <= 3'd0;
@@ -44,7 +46,7 @@ module l2_clock_ctrl (
     end else if (&slice_reset_q) begin
       if (init_delay != 3'd7) begin
         init_delay <= init_delay + 3'd1;
-      end else if (&slice_req_ready && !(|slice_busy)) begin
+      end else if (&slice_req_ready) begin
         init_done <= 1'b1;
       end
     end

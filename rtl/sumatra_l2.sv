@@ -39,6 +39,7 @@ module sumatra_l2 (
   logic                 core_reset_seen_n;
   logic [7:0]           slice_rst_n;
   logic                 port_open;
+  logic                 router_req_valid;
   logic                 router_req_ready;
 
   logic [7:0]           slice_wake;
@@ -117,11 +118,15 @@ module sumatra_l2 (
   );
 
   // request path
+  // The port register loads on valid alone, so a request waiting through the tag walk
+  // is kept out of it until the port opens. Otherwise it would enter twice.
+  assign router_req_valid = req_valid && port_open;
+
   l2_req_router u_router (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .req_valid        (req_valid),
+    .req_valid        (router_req_valid),
     .req_ready        (router_req_ready),
     .req_addr         (req_addr),
     .req_opcode       (req_opcode),
