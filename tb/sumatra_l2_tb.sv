@@ -518,6 +518,8 @@ class sumatra_l2_bench;
   function void init_state();
     drive_rst_n = 1'b0;
     drive_presetn = 1'b0;
+    rst_n_fell = 0;
+    presetn_fell = 0;
     drive_apb_psel = 1'b0;
     drive_apb_penable = 1'b0;
     drive_apb_pwrite = 1'b0;
@@ -654,9 +656,9 @@ class sumatra_l2_bench;
   // response side of one clk edge
   function void response_edge();
     if (!drive_rst_n) begin
-      if (seen_req_ready !== 1'b0)
+      if (seen_req_ready !== 1'b0 && $realtime > rst_n_fell)
         fail("req_ready is not low while rst_n is asserted");
-      if (seen_rsp_valid !== 1'b0)
+      if (seen_rsp_valid !== 1'b0 && $realtime > rst_n_fell)
         fail("rsp_valid is not low while rst_n is asserted");
       held_valid = 1'b0;
     end else begin
@@ -704,12 +706,20 @@ class sumatra_l2_bench;
   logic [11:0]  drive_apb_paddr;
   logic [31:0]  drive_apb_pwdata;
 
+  // an edge in the same time step as an assertion may sample the port before the reset reaches it, so it is not checked
+  realtime      rst_n_fell;
+  realtime      presetn_fell;
+
   function void set_rst_n(logic value);
+    if (drive_rst_n !== 1'b0 && value === 1'b0)
+      rst_n_fell = $realtime;
     drive_rst_n = value;
     -> pins_changed;
   endfunction
 
   function void set_presetn(logic value);
+    if (drive_presetn !== 1'b0 && value === 1'b0)
+      presetn_fell = $realtime;
     drive_presetn = value;
     -> pins_changed;
   endfunction
@@ -817,7 +827,7 @@ class sumatra_l2_bench;
   endfunction
 
   function void pclk_edge();
-    if (!drive_presetn && seen_apb_pready !== 1'b0)
+    if (!drive_presetn && seen_apb_pready !== 1'b0 && $realtime > presetn_fell)
       fail("apb_pready is not low while presetn is asserted");
   endfunction
 
@@ -869,6 +879,8 @@ class sumatra_l2_bench;
     r.data = data;
     r.probe = probe;
     r.after_wipe = after_wipe;
+    if (first && (next_req_valid || tx_beat != 0))
+      fail($sformatf("first-cycle %s for ID %0d queued while the port holds a beat of ID %0d", opcode_name(opcode), id, next_req_id));
     if (first)
       tx_queue.push_front(r);
     else
@@ -1750,9 +1762,15 @@ class sumatra_l2_bench;
   endtask
 
   // both resets, each at its minimum, released in either order
-  task pulse_both(input bit apb_first);
+  task pulse_both(input bit apb_first, input logic [39:0] first_addr);
     fork
-      pulse_rst_n();
+      begin
+        assert_rst_n();
+        repeat (7) clk_wait();
+        // queue the first-cycle FILL before the release, since background requests refill the port right after it
+        issue(OP_FILL, first_addr, -1, random_line(), 0, 1'b0, 1'b1);
+        release_rst_n();
+      end
       begin
         #($urandom_range(2000) * 0.001 * clk_period);
         set_presetn(1'b0);
@@ -1803,8 +1821,7 @@ class sumatra_l2_bench;
             pulse_presetn();
           end
           default: begin
-            pulse_both($urandom_range(1));
-            issue(OP_FILL, make_address(1, 9, 77), -1, random_line(), 0, 1'b0, 1'b1);
+            pulse_both($urandom_range(1), make_address(1, 9, 77));
             wait_ready(100);
           end
         endcase
