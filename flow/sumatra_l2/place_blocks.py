@@ -80,11 +80,26 @@ design.evalTclString(
 # two columns of four: slices 0 to 3 west, rising northward, and 4 to 7 east, falling southward
 # The top's crossing registers make slices 0 to 3 the west column. The scan chains run through the
 # slices in number order, so the east column counts down to end beside the south pins.
+# The slice's pins lie on its own tracks, which start at its origin with the offsets of the
+# top's, so each origin goes to the nearest multiple of its pin layers' pitches. Off those
+# tracks the router found no access to about half of the pins.
+pitches = {"HORIZONTAL": [], "VERTICAL": []}
+for mterm in master.getMTerms():
+    for mpin in mterm.getMPins():
+        for shape in mpin.getGeometry():
+            layer = shape.getTechLayer()
+            if layer.getType() == "ROUTING":
+                pitches[layer.getDirection()].append(layer.getPitch())
+grid_x = math.lcm(*set(pitches["VERTICAL"]))
+grid_y = math.lcm(*set(pitches["HORIZONTAL"]))
+
 for number, inst in enumerate(slices):
     column = number // 4
     row = number % 4 if column == 0 else 3 - number % 4
+    x = west_band + column * pitch_x
+    y = south_band + row * pitch_y
     inst.setOrient("R0")
-    inst.setLocation(west_band + column * pitch_x, south_band + row * pitch_y)
+    inst.setLocation(round(x / grid_x) * grid_x, round(y / grid_y) * grid_y)
     inst.setPlacementStatus("FIRM")
 
 odb.write_def(block, f"{build}/floorplan/blocks.def")
@@ -98,6 +113,7 @@ with open(f"{build}/floorplan/blocks.rpt", "w") as report:
     report.write(f"west band {west_band / dbu:.3f} um\n")
     report.write(f"east band {(die_width - east_edge) / dbu:.3f} um\n")
     report.write(f"south band {south_band / dbu:.3f} um\n")
+    report.write(f"slice origins on a {grid_x / dbu:.3f} x {grid_y / dbu:.3f} um grid\n")
     for inst in slices:
         x, y = inst.getLocation()
         report.write(f"{inst.getName()} {x / dbu:.3f} {y / dbu:.3f} {inst.getOrient()}\n")
