@@ -13,7 +13,10 @@ SLICE_LIB ?= $(wildcard $(BUILD)/l2_slice/views/l2_slice_ss.lib)
 refresh_stamp ?= mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
   { if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi; }
 
-TOP_ENV := BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB="$(SLICE_LIB)"
+SLICE_VIEWS ?= $(BUILD)/l2_slice/views
+
+TOP_ENV := BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB="$(SLICE_LIB)" \
+  SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: top-floorplan top-place top-bumps top-picture
 
@@ -59,3 +62,98 @@ $(TOP)/reports/placed.png: $(TOP)/place/placed.def $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
 	SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(@D)/picture.log 2>&1
+
+# clock tree, routing, finishing, views and sign-off of the top
+TOP_ROUTE_THREADS ?= 8
+SLICE_GDS ?= $(BUILD)/l2_slice/final/final.gds
+
+.PHONY: top-cts top-route top-eco top-final top-gds top-views top-signoff top-final-picture
+
+top-cts: $(TOP)/cts/cts.odb
+top-route: $(TOP)/route/route.odb
+top-eco: $(TOP)/eco/eco.odb
+top-final: $(TOP)/final/final.def
+top-gds: $(TOP)/final/final.gds
+top-views: $(TOP)/views/sumatra_l2.lef $(TOP)/views/sumatra_l2_ss.lib \
+  $(TOP)/views/sumatra_l2_tt.lib $(TOP)/views/sumatra_l2_ff.lib
+
+TOP_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/,l2_slice.lef l2_slice_ss.lib l2_slice_ff.lib)
+TOP_CTS_INPUTS := $(TOP)/stamps/place constraints/sumatra_l2.func.sdc $(TOP_SLICE_VIEWS) \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl cts.tcl) \
+  $(wildcard tools/hooks/sumatra_l2_cts.tcl)
+TOP_ROUTE_INPUTS := $(TOP)/stamps/cts constraints/sumatra_l2.func.sdc \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl route.tcl) \
+  $(wildcard tools/hooks/sumatra_l2_route.tcl)
+TOP_ECO_INPUTS := $(TOP)/stamps/route constraints/sumatra_l2.func.sdc \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl eco.tcl) \
+  $(wildcard tools/hooks/sumatra_l2_eco.tcl)
+TOP_FINAL_INPUTS := $(TOP)/stamps/eco constraints/sumatra_l2.func.sdc $(SLICE_GDS) \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl finish.tcl stream.py)
+TOP_VIEW_INPUTS := $(TOP)/stamps/final constraints/sumatra_l2.func.sdc \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl views.tcl)
+
+$(TOP)/stamps/cts: FORCE $(TOP)/place/placed.def
+	@$(call refresh_stamp,$@,$(TOP_CTS_INPUTS))
+
+$(TOP)/stamps/route: FORCE $(TOP)/cts/cts.odb
+	@$(call refresh_stamp,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP)/stamps/eco: FORCE $(TOP)/route/route.odb
+	@$(call refresh_stamp,$@,$(TOP_ECO_INPUTS))
+
+$(TOP)/stamps/final: FORCE $(TOP)/eco/eco.odb
+	@$(call refresh_stamp,$@,$(TOP_FINAL_INPUTS))
+
+$(TOP)/stamps/views: FORCE $(TOP)/final/final.def
+	@$(call refresh_stamp,$@,$(TOP_VIEW_INPUTS))
+
+$(TOP)/cts/cts.odb: $(TOP)/stamps/cts
+	mkdir -p $(@D)
+	$(TOP_ENV) $(call pnr_stage,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
+
+$(TOP)/route/route.odb: $(TOP)/stamps/route
+	mkdir -p $(@D)
+	$(TOP_ENV) $(call pnr_stage,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
+
+# repairs only where the extracted top still misses; a clean database passes through unchanged
+TOP_ECO_REPAIR ?= 1
+
+$(TOP)/eco/eco.odb: $(TOP)/stamps/eco
+	mkdir -p $(@D)
+	$(TOP_ENV) ECO_REPAIR=$(TOP_ECO_REPAIR) $(call pnr_stage,$(TOP_FLOW)/eco.tcl,$(@D)/eco.log)
+
+$(TOP)/final/final.def $(TOP)/final/final.gds &: $(TOP)/stamps/final
+	mkdir -p $(@D)
+	$(TOP_ENV) SLICE_GDS=$(SLICE_GDS) $(call pnr_stage,$(TOP_FLOW)/finish.tcl,$(@D)/finish.log)
+
+# timing views one corner a session, as for the slice
+$(TOP)/views/sumatra_l2.lef $(TOP)/views/sumatra_l2_ss.lib $(TOP)/views/sumatra_l2_tt.lib \
+  $(TOP)/views/sumatra_l2_ff.lib &: $(TOP)/stamps/views
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/sumatra_l2.func.sdc > $(@D)/sumatra_l2.views.sdc
+	for corner in SS TT FF; do \
+	  $(TOP_ENV) VIEW_CORNER=$$corner \
+	    $(call pnr_stage,$(TOP_FLOW)/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	done
+	cp $(TOP)/final/final.v $(@D)/sumatra_l2.v
+	cp constraints/sumatra_l2.func.sdc $(@D)/sumatra_l2.sdc
+
+$(TOP)/cts/cts.odb $(TOP)/eco/eco.odb $(TOP)/final/final.def $(TOP)/views/sumatra_l2.lef: \
+  PNR_THREADS = $(TOP_THREADS)
+$(TOP)/route/route.odb: PNR_THREADS = $(TOP_ROUTE_THREADS)
+
+# whole sign-off, once everything above is built; the slice's own run must have passed first
+top-signoff: $(TOP)/final/final.def $(TOP)/final/final.gds $(TOP)/views/sumatra_l2.lef
+	signoff run signoff/sumatra_l2.toml
+
+# picture of the finished top for the documents, small enough to commit
+top-final-picture: doc/images/sumatra_l2.png
+
+doc/images/sumatra_l2.png: $(TOP)/reports/final.png
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP)/reports/final.png: $(TOP)/final/final.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(@D)/final_picture.log 2>&1

@@ -22,3 +22,28 @@ set pin_layer_south M5
 
 # placement
 set place_density 0.55
+
+# cells that no stage may add
+set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# clock tree
+# The slices' clock pins are balanced through their models' insertion delay, about 280 ps at
+# the slow corner, so the top's own registers sit that far down the tree as well.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_sink_slew 45
+set clock_skew_limit 25
+set clock_tree_options {}
+
+# repair margins, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set routing_adjustments {M2 0.25 M3 0.1 M4 0.2 M5 0.05 M6 0.15 M7 0.05}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_stop_setup -100
+set route_stop_hold -5
+# A few gcells over by one track in the centre channel are left to detailed routing, which
+# closed such spots clean in the slice.
+set route_stop_overflow 5
