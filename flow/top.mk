@@ -149,11 +149,13 @@ top-signoff: $(TOP)/final/final.def $(TOP)/final/final.gds $(TOP)/views/sumatra_
 # picture of the finished top for the documents, small enough to commit
 top-final-picture: doc/images/sumatra_l2.png
 
+# routing shows on M6 and M7 only, and 32 colours keep the file small
 doc/images/sumatra_l2.png: $(TOP)/reports/final.png
 	mkdir -p $(@D)
-	cp $< $@
+	magick $< -colors 32 PNG8:$@
 
 $(TOP)/reports/final.png: $(TOP)/final/final.def $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
-	SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(@D)/final_picture.log 2>&1
+	SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.75 \
+	  PICTURE_HIDDEN="M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(@D)/final_picture.log 2>&1

@@ -8,10 +8,14 @@ read_def $::env(PICTURE_DEF)
 
 # slices, cells and pins, without the grid and the slices' inner shapes
 set options {}
-foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+set hidden {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDDEN)]} { set hidden $::env(PICTURE_HIDDEN) }
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.15 {*}$options \
+set resolution 0.15
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution {*}$options \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
