@@ -34,6 +34,7 @@ class sumatra_l2_bench;
   localparam logic [31:0] CTRL_FULL       = 32'h3;
   localparam logic [31:0] CTRL_HALF       = 32'h5;
   localparam logic [31:0] CTRL_NOPRED_FULL = 32'h2;
+  localparam logic [31:0] CTRL_AUTO       = 32'h7;
 
   // capacity state of a slice as the scoreboard knows it
   localparam int CAP_FULL      = 0;
@@ -43,6 +44,8 @@ class sumatra_l2_bench;
 
   localparam int PREDICTED_BOUND   = 14;
   localparam int UNPREDICTED_BOUND = 16;
+  localparam int PREDICTED_IDLE    = 12;
+  localparam int UNPREDICTED_IDLE  = 14;
 
   // fixed lists
   logic [11:0] unmapped_addresses [5] = '{12'h01C, 12'h024, 12'h0FC, 12'h180, 12'hFFC};
@@ -489,6 +492,7 @@ class sumatra_l2_bench;
   int     unpredicted_max;
   int     predicted_count;
   int     unpredicted_count;
+  bit     exact_latency;
   longint rsp_beats;
   longint req_beats;
   real    rsp_beat_time [$];
@@ -541,6 +545,7 @@ class sumatra_l2_bench;
     unpredicted_max = 0;
     predicted_count = 0;
     unpredicted_count = 0;
+    exact_latency = 1'b0;
     for (int i = 0; i < 64; i++) begin
       id_owner[i] = -1;
       id_count[i] = 0;
@@ -626,6 +631,9 @@ class sumatra_l2_bench;
         if (p.probe != 0) begin
           int latency;
           latency = int'(cycle - p.accept_cycle) - 1;
+          if (exact_latency && latency != (p.probe == 1 ? PREDICTED_IDLE : UNPREDICTED_IDLE))
+            fail($sformatf("slice %0d, READ of %h: %s hit took %0d cycles in an idle cache", s, p.addr,
+                           p.probe == 1 ? "predicted" : "unpredicted", latency));
           if (p.probe == 1) begin
             predicted_count++;
             if (latency > predicted_max)
@@ -1292,23 +1300,52 @@ class sumatra_l2_bench;
   endtask
 
   // FILL A, B, C, then READ C (predicted), READ A (outside), READ A (predicted)
+  // one READ on an otherwise idle path, the next slice's READ only after this response has left
+  task spaced_read(input logic [39:0] addr, input int probe);
+    issue(OP_READ, addr, -1, '0, probe);
+    while (tx_queue.size() != 0 || tx_beat != 0)
+      clk_wait();
+    wait_cycles(probe == 2 ? 18 : 16);
+  endtask
+
+  // A READ does not write its row, so READ hits of one set keep one line per 4 cycles.
+  task same_set_stream();
+    for (int s = 0; s < 8; s++) begin
+      real span;
+      rsp_beat_time.delete();
+      record_rsp_times = 1'b1;
+      for (int i = 0; i < 16; i++)
+        issue(OP_READ, make_address(s, 63, 308));
+      drain();
+      record_rsp_times = 1'b0;
+      span = (rsp_beat_time[rsp_beat_time.size() - 1] - rsp_beat_time[0]) / clk_period;
+      $display("same-set stream: slice %0d, 16 lines in %0.0f cycles", s, span + 1);
+      if (span + 1 > 16 * 4 + 2)
+        fail($sformatf("slice %0d returned 16 READ hits of one set in %0.0f cycles", s, span + 1));
+    end
+  endtask
+
+  // Every set of every slice is filled in way order, so its predictor and tree
+  // are known. Way 6 is then predicted, way 0 is not, and a ninth fill must
+  // take the pseudo-LRU victim.
   task run_latency();
-    int reads;
-    tx_limit = 4;
-    reads = 0;
-    for (int s = 0; s < 8; s++)
-      for (int k = 0; k < 16; k++) begin
-        int set;
-        set = (k * 4 + s) % 64;
-        for (int t = 0; t < 3; t++)
-          single(OP_FILL, make_address(s, set, 300 + t), 0, random_line());
-        for (int r = 0; r < 3; r++) begin
-          if (reads % 2 == 1)
-            wait_cycles(20);
-          single(OP_READ, make_address(s, set, r == 0 ? 302 : 300), r == 1 ? 2 : 1);
-          reads++;
-        end
-      end
+    tx_limit = 8;
+    exact_latency = 1'b1;
+    for (int set = 0; set < 64; set++) begin
+      for (int w = 0; w < 8; w++)
+        for (int s = 0; s < 8; s++)
+          issue(OP_FILL, make_address(s, set, 300 + w), -1, random_line());
+      drain();
+      for (int s = 0; s < 8; s++)
+        spaced_read(make_address(s, set, 306), 1);
+      for (int s = 0; s < 8; s++)
+        spaced_read(make_address(s, set, 300), 2);
+      for (int s = 0; s < 8; s++)
+        issue(OP_FILL, make_address(s, set, 308), -1, random_line());
+    end
+    drain();
+    exact_latency = 1'b0;
+    same_set_stream();
 
     $display("latency: %0d predicted and %0d unpredicted hits measured", predicted_count, unpredicted_count);
     $display("FIGURE predicted_hit_latency %0d", predicted_max);
@@ -1502,6 +1539,76 @@ class sumatra_l2_bench;
       random_request(sets, 14, 0, 0);
   endtask
 
+  // READs of the lower ways of one set, the same number in every slice
+  task lower_reads(input int set, input int base, input int count);
+    for (int i = 0; i < count; i++)
+      for (int s = 0; s < 8; s++)
+        issue(OP_READ, make_address(s, set, base + i % 4));
+    drain();
+  endtask
+
+  // Automatic control with a window of 8 accesses. No hit in ways 4 to 7 shrinks
+  // the slice at the end of the first window after the return to automatic mode,
+  // and a retry count of 4 grows it again after four half windows. Each step is
+  // checked one access early as well, to pin the window and hold counts.
+  task auto_capacity();
+    logic [7:0] half;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] busy;
+    longint     written;
+
+    apb_write(REG_WINDOW, 32'd8);
+    apb_write(REG_SHRINK, 32'd1);
+    apb_write(REG_GROW, 32'hFFFF);
+    apb_write(REG_HOLD, 32'h0400);
+    fill_sets(8, 1, 8, 40, 100);
+    lower_reads(8, 40, 2);
+
+    apb_write(REG_CTRL, CTRL_AUTO);
+    lower_reads(8, 40, 7);
+    read_status(half, done, failed, busy);
+    if (half != 8'h00)
+      fail($sformatf("STATUS half %h after 7 accesses of an 8-access window in automatic mode", half));
+
+    written = 0;
+    for (int s = 0; s < 8; s++) begin
+      written -= m_flushes[s];
+      m_cap[s] = CAP_SHRINKING;
+      m_cap_change[s] = cycle;
+    end
+    lower_reads(8, 40, 1);
+    wait_status(8'hFF, 8'hFF, 20);
+    drain();
+    for (int s = 0; s < 8; s++) begin
+      model_shrink_done(s);
+      written += m_flushes[s];
+    end
+    if (written < 32)
+      fail($sformatf("automatic shrink wrote back %0d lines, 4 dirty lines per slice were held in set 8 alone", written));
+
+    lower_reads(8, 40, 31);
+    read_status(half, done, failed, busy);
+    if (half != 8'hFF)
+      fail($sformatf("STATUS half %h after 31 accesses of a 4-window retry", half));
+    for (int s = 0; s < 8; s++) begin
+      m_cap[s] = CAP_GROWING;
+      m_cap_change[s] = cycle;
+    end
+    lower_reads(8, 40, 1);
+    read_status(half, done, failed, busy);
+    if (half != 8'h00)
+      fail($sformatf("STATUS half %h after four half windows with a retry count of 4", half));
+
+    apb_write(REG_CTRL, CTRL_FULL);
+    for (int s = 0; s < 8; s++)
+      m_cap[s] = CAP_FULL;
+    apb_write(REG_WINDOW, 32'd1024);
+    apb_write(REG_SHRINK, 32'd16);
+    apb_write(REG_GROW, 32'd64);
+    apb_write(REG_HOLD, 32'h1004);
+  endtask
+
   task run_capacity();
     longint flushes;
     apb_write(REG_CTRL, CTRL_FULL);
@@ -1561,6 +1668,8 @@ class sumatra_l2_bench;
     ready_percent = 100;
     if (flushes == 0)
       fail("the shrink walks wrote back no dirty line");
+    drain();
+    auto_capacity();
     check_counters(1'b1);
   endtask
 
