@@ -11,18 +11,21 @@ arbiter, the APB registers and the slice clock control. Misses and coherence
 belong to the cluster's snoop unit, which drives the valid/ready request and
 response ports.
 
-![routed slice](doc/images/l2_slice.png)
+![routed top](doc/images/sumatra_l2.png)
 
-The slice as routed and signed off (eight 256x128 data macros along the north
-edge in facing pairs, the tag macro at the north-west corner).
+The routed top: two columns of four slices, all R0, with the request bands on
+the west edge, the return queues and arbiter on the east edge, and the buses
+crossing in the 12 um channels (M6 blue, M7 red). The routed slice alone is
+in `doc/images/l2_slice.png`.
 
 ## Status
 
 The slice is signed off: `signoff run signoff/l2_slice.toml` gives SIGNOFF
-PASS at commit 47ab136 and again at 4f23637. The top is not signed off: it is
-placed within the period and is being taken through the clock tree and
-routing. The design as a whole is therefore **not signed off**. Open items
-stand in `signoff/pending` and `tb/pending`.
+PASS at commit 47ab136 and again at 97b065f. The top is routed to GDS (commit
+cc4ea3b) and its first whole sign-off run is recorded in `runs/sumatra_l2/`.
+The design as a whole is **not signed off**. Open items stand in
+`signoff/pending`: the half-capacity enables figure, the top bench's mutant
+score and the failing items of the top's sign-off run.
 
 ## Targets and results
 
