@@ -41,14 +41,16 @@ score and the failing items of the top's sign-off run.
 | predicted hit at the cache ports | 14 cycles | 12 | top bench `+test=latency` |
 | non-predicted hit at the cache ports | 16 cycles | 14 | top bench `+test=latency` |
 | read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
-| top setup at SS | slack at least 0 | -5.4 ps at placement, not routed | `make top-place` |
-| top port budgets, 500 ps in, 550 ps out, APB 4 ns | met | early check passes, slack not yet judged | `signoff --early` |
+| top setup at SS | slack at least 0 | -2.8 ps (one clock-gate enable), routed, flow timing | `make top-final`, cc4ea3b |
+| top port budgets, 500 ps in, 550 ps out, APB 4 ns | met | early check passes; routed slack at the ports not yet judged by sign-off | `signoff --early` |
+| top router DRC | clean | 469 spacing markers, 456 of them between VDD and VSS straps on M8 and M9 | `reports/route_drc.rpt` of `make top-route`, cc4ea3b |
+| mutants caught | 85% and 70% | slice 30 of 30 and 19 of 20; top 25 of 30 (open) and control passing | `signoff --only coverage,mutants` |
 | top channels | at most 12 um | 11.88 and 11.988 um | `reports/channels.rpt` of `make top-floorplan` |
 | SLVT share | at most 28% | 5.04% (placed) | `make check-slvt` on placed netlists |
-| static IR drop at the top | 2.1% | not yet run | |
-| idle standard-cell power | at most 15% of full load | 0.40%, estimate without parasitics | `scripts/idle_power.py --estimate` |
-| half-capacity enables per access | at most 1.25 | not yet measured on the routed slice | |
-| no control output unknown after reset | none | none (RTL, both levels) | `make check-x-rtl` |
+| static IR drop at the top | 2.1% | whole sign-off run of the top under way, not recorded | |
+| idle standard-cell power | at most 15% of full load | 0.40%, estimate on the synthesized slice without parasitics; not yet run on the routed netlists | `scripts/idle_power.py --estimate` |
+| half-capacity enables per access | at most 1.25 | **1.384**, listed as open | `make check-enables` on the routed slice netlist, 47ab136 |
+| no control output unknown after reset | none | none, RTL and final netlists of both levels | `make check-x` |
 | scan shift through every chain | all chains | 8 slice chains, 9 top chains (placed netlists) | `make check-scan` |
 
 Figures are from the commits named in the table. Figures that rest on the
