@@ -9,3 +9,6 @@ dense_grid,l2_slice,47ab136,cts,0.0592,0.0,0.0100,,,17760
 dense_grid,l2_slice,47ab136,global_route,0.0406,0.0,0.0109,0,,17898
 dense_grid,l2_slice,47ab136,route,0.0560,0.0,0.0090,0,0,17898
 dense_grid,l2_slice,47ab136,signoff,0.0688,0.0,0.0053,0,0,17754
+first_route,sumatra_l2,cc4ea3b,place,-0.0054,-0.0100,,,,268584
+first_route,sumatra_l2,cc4ea3b,global_route,-0.0441,-0.1149,0.0100,0,,
+first_route,sumatra_l2,cc4ea3b,route,-0.0028,-0.0031,0.0190,0,469,270667
