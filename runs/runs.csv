@@ -12,3 +12,5 @@ dense_grid,l2_slice,47ab136,signoff,0.0688,0.0,0.0053,0,0,17754
 first_route,sumatra_l2,cc4ea3b,place,-0.0054,-0.0100,,,,268584
 first_route,sumatra_l2,cc4ea3b,global_route,-0.0441,-0.1149,0.0100,0,,
 first_route,sumatra_l2,cc4ea3b,route,-0.0028,-0.0031,0.0190,0,469,270667
+first_route,sumatra_l2,cc4ea3b,cts,-0.0962,-0.2760,0.0100,,,269141
+first_route,sumatra_l2,cc4ea3b,signoff,-0.0057,-0.0074,-0.0001,,2198,270667
