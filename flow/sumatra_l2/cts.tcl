@@ -36,8 +36,8 @@ estimate_parasitics -placement
 # control words on an early tap
 # The core-side control registers feed all eight slices from the centre channel, and the
 # balanced tree clocks them about 350 ps after the slices' clock pins, which their far paths
-# cannot afford. They move to a buffer of their own on the tree net nearest them whose
-# arrival matches the slices' pins.
+# cannot afford. They move to a small tree of their own, hung on the tree net nearest them
+# whose arrival plus that tree's two stages matches the slices' pins.
 proc late_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
   if {![regexp {\((\w+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} { return {} }
@@ -68,6 +68,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == l2_slice"] -fi
   lappend slice_arrivals [lindex [late_arrival $pin] 1]
 }
 set target [expr {([tcl::mathop::+ {*}$slice_arrivals]) / [llength $slice_arrivals]}]
+set tap_target [expr {$target - 40}]
 
 set tap ""
 set best 1e9
@@ -83,7 +84,7 @@ foreach net [$block getNets] {
   if {$distance > 100 * $dbu} continue
   set arrival [late_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
   if {[lindex $arrival 0] ne "clk"} continue
-  set cost [expr {abs([lindex $arrival 1] - $target) + 0.2 * $distance / $dbu}]
+  set cost [expr {abs([lindex $arrival 1] - $tap_target) + 0.2 * $distance / $dbu}]
   if {$cost < $best} {
     set best $cost
     set tap $net
@@ -91,19 +92,57 @@ foreach net [$block getNets] {
 }
 if {$tap eq ""} { error "cts: no tree net near the control words" }
 
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ctl_words_clkbuf]
-set words_clock [odb::dbNet_create $block ctl_words_clk]
-$words_clock setSigType CLOCK
-[$buffer findITerm A] connect $tap
-[$buffer findITerm Y] connect $words_clock
-$buffer setLocation $centre_x $centre_y
-$buffer setPlacementStatus PLACED
-set old_nets {}
+# A trunk buffer at the middle of the registers drives one leaf buffer for each group of up
+# to a dozen, taken up the channel and within 20 um of each other. A single buffer over the
+# 270 um column that they span gave 234 ps of slew at the far registers.
+proc clock_buffer {master name input x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set trunk [clock_buffer $clock_root_buffer ctl_words_trunk $tap $centre_x $centre_y]
+set ordered {}
 foreach inst $registers {
-  set clock_pin [$inst findITerm CLK]
-  lappend old_nets [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $words_clock
+  lappend ordered [list $inst [[$inst getBBox] yMin]]
+}
+set groups {}
+set group {}
+foreach entry [lsort -integer -index 1 $ordered] {
+  lassign $entry inst y
+  if {[llength $group] == 12 || ([llength $group] && $y - $group_low > 20 * $dbu)} {
+    lappend groups $group
+    set group {}
+  }
+  if {![llength $group]} { set group_low $y }
+  lappend group $inst
+}
+lappend groups $group
+
+set old_nets {}
+set index 0
+foreach group $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set leaf [clock_buffer BUFx8_ASAP7_75t_L ctl_words_leaf_$index $trunk \
+    [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  incr index
+  foreach inst $group {
+    set clock_pin [$inst findITerm CLK]
+    lappend old_nets [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  }
 }
 
 # leaf buffers left without loads go
@@ -118,7 +157,7 @@ foreach net [lsort -unique $old_nets] {
   odb::dbNet_destroy $net
 }
 global_connect
-utl::report "cts: [llength [lsort -unique $registers]] control registers on [$tap getName], slices' pins at [format %.1f $target] ps"
+utl::report "cts: [llength $registers] control registers in [llength $groups] groups on [$tap getName], slices' pins at [format %.1f $target] ps"
 estimate_parasitics -placement
 
 # tree as built

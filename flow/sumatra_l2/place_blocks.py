@@ -104,16 +104,20 @@ for number, inst in enumerate(slices):
 
 odb.write_def(block, f"{build}/floorplan/blocks.def")
 
+# sizes as placed
+xs = sorted({inst.getLocation()[0] for inst in slices})
+ys = sorted({inst.getLocation()[1] for inst in slices})
 with open(f"{build}/floorplan/blocks.rpt", "w") as report:
     report.write(f"die {die_width / dbu:.3f} x {die_height / dbu:.3f} um\n")
     report.write(f"slice {slice_width / dbu:.3f} x {slice_height / dbu:.3f} um\n")
-    report.write(f"centre channel {channel_x / dbu:.3f} um\n")
-    report.write(f"row channels {channel_y / dbu:.3f} um\n")
-    report.write(f"north channel {(die_height - north_edge) / dbu:.3f} um\n")
-    report.write(f"west band {west_band / dbu:.3f} um\n")
-    report.write(f"east band {(die_width - east_edge) / dbu:.3f} um\n")
-    report.write(f"south band {south_band / dbu:.3f} um\n")
     report.write(f"slice origins on a {grid_x / dbu:.3f} x {grid_y / dbu:.3f} um grid\n")
+    report.write(f"centre channel {(xs[1] - xs[0] - slice_width) / dbu:.3f} um\n")
+    rows = [(upper - lower - slice_height) / dbu for lower, upper in zip(ys, ys[1:])]
+    report.write("row channels " + " ".join(f"{row:.3f}" for row in rows) + " um\n")
+    report.write(f"north channel {(die_height - ys[-1] - slice_height) / dbu:.3f} um\n")
+    report.write(f"west band {xs[0] / dbu:.3f} um\n")
+    report.write(f"east band {(die_width - xs[-1] - slice_width) / dbu:.3f} um\n")
+    report.write(f"south band {ys[0] / dbu:.3f} um\n")
     for inst in slices:
         x, y = inst.getLocation()
         report.write(f"{inst.getName()} {x / dbu:.3f} {y / dbu:.3f} {inst.getOrient()}\n")
