@@ -14,3 +14,8 @@ first_route,sumatra_l2,cc4ea3b,global_route,-0.0441,-0.1149,0.0100,0,,
 first_route,sumatra_l2,cc4ea3b,route,-0.0028,-0.0031,0.0190,0,469,270667
 first_route,sumatra_l2,cc4ea3b,cts,-0.0962,-0.2760,0.0100,,,269141
 first_route,sumatra_l2,cc4ea3b,signoff,-0.0057,-0.0074,-0.0001,,2198,270667
+control_word_tree,sumatra_l2,f3e89aa,place,-0.0763,-1.9014,,,,268484
+control_word_tree,sumatra_l2,f3e89aa,cts,-0.0867,-0.3318,0.0099,,,269266
+control_word_tree,sumatra_l2,f3e89aa,global_route,-0.0236,-0.0465,0.0100,12,,270613
+control_word_tree,sumatra_l2,f3e89aa,route,0.0191,0.0,0.0063,12,477,270613
+control_word_tree,sumatra_l2,f3e89aa,signoff,0.0112,0.0,0.0047,,,270613
