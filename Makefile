@@ -14,7 +14,8 @@ include tools/tools.mk
 -include flow/slice.mk
 -include flow/top.mk
 
-.PHONY: help model bench test signoff signoff-early slice-early top-early check-floorplan ci clean
+.PHONY: help model bench test signoff signoff-early slice-early top-early check-floorplan check-floorplan-slice \
+  check-floorplan-top ci clean
 
 help:
 	@echo "targets: model bench test synth place signoff signoff-early ci"
@@ -27,10 +28,8 @@ model:
 test:
 	python3 -m pytest -q model
 
-# sign-off of every level, slice first
-signoff:
-	signoff run signoff/l2_slice.toml
-	signoff run signoff/sumatra_l2.toml
+# every level to GDS and views, its whole sign-off run (slice first), then the project's own checks
+signoff: slice-signoff top-signoff check-floorplan checks
 
 # constraints and taps before routing; the top is judged on its synthesized netlist
 signoff-early: slice-early top-early
@@ -41,8 +40,13 @@ slice-early: $(BUILD)/l2_slice/place/placed.def
 top-early: $(BUILD)/sumatra_l2/synth/synth.v
 	signoff run signoff/sumatra_l2.toml --early $<
 
-check-floorplan: $(BUILD)/l2_slice/place/placed.def
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(BUILD)/l2_slice/place/placed.def
 	python3 scripts/check_floorplan.py l2_slice $<
+
+check-floorplan-top: $(BUILD)/sumatra_l2/place/placed.def
+	python3 scripts/check_floorplan.py sumatra_l2 $<
 
 ci:
 	bash .ci/run

@@ -27,6 +27,7 @@ LEVELS = {
         "top_layer": "M7",
         "supply_layer": "M9",
         "sides": {"req_": "west", "rsp_": "east", "": "south"},
+        "channel": (2.0, 12.0),
     },
 }
 DATA_MASTER = "fakeram_256x128"
@@ -271,11 +272,53 @@ def check_common(report, design, config, level):
                  f"signal setting {wanted or 'not set'}, limits M1-{level['top_layer']} and M1-{level['supply_layer']}")
 
 
+def block_size(path, master):
+    found = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:2] == ["MACRO", master]:
+                found = master
+            elif words[:1] == ["SIZE"] and found:
+                return float(words[1]), float(words[3])
+    return None
+
+
+def check_top(report, design, level, block_lef):
+    dbu = design["dbu"]
+    slices = {name: c for name, c in design["components"].items() if c[0] == "l2_slice"}
+    turned = sorted(name for name, c in slices.items() if c[3] != "N")
+    report.check("slices R0", len(slices) == 8 and not turned,
+                 f"{len(slices)} slices" + (f", turned {' '.join(turned)}" if turned else ""))
+
+    # channels between neighbouring slices, across and along the columns
+    size = block_size(block_lef, "l2_slice")
+    if size is None:
+        report.check("channels", False, f"no l2_slice size in {block_lef}")
+        return
+    boxes = [box_of(c, {"l2_slice": size}, dbu) for c in slices.values()]
+    gaps = []
+    for a in boxes:
+        for b in boxes:
+            beside = a[1] < b[3] and b[1] < a[3] and b[0] >= a[2]
+            above = a[0] < b[2] and b[0] < a[2] and b[1] >= a[3]
+            if beside and not any(c[0] >= a[2] and c[2] <= b[0] and c[1] < a[3] and a[1] < c[3] for c in boxes):
+                gaps.append((b[0] - a[2]) / dbu)
+            if above and not any(c[1] >= a[3] and c[3] <= b[1] and c[0] < a[2] and a[0] < c[2] for c in boxes):
+                gaps.append((b[1] - a[3]) / dbu)
+    low, high = level["channel"]
+    overlapping = sum(overlaps(a, b) for i, a in enumerate(boxes) for b in boxes[i + 1:])
+    report.check("channels", gaps and not overlapping and all(low <= g <= high for g in gaps),
+                 f"{len(gaps)} channels, widths {min(gaps, default=0):.3f} to {max(gaps, default=0):.3f} um, "
+                 f"limits {low} to {high} um" + (f", {overlapping} slices overlapping" if overlapping else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("def_file")
     parser.add_argument("--config", help="the level's flow settings (default flow/LEVEL/config.tcl)")
+    parser.add_argument("--block-lef", default="build/l2_slice/views/l2_slice.lef", help="the slice's abstract, for the top")
     args = parser.parse_args()
     level = LEVELS[args.level]
     config = settings(args.config or f"flow/{args.level}/config.tcl")
@@ -285,10 +328,7 @@ def main():
     if args.level == "l2_slice":
         check_slice(report, design, config, level, lef_sizes())
     else:
-        slices = {name: c[3] for name, c in design["components"].items() if c[0] == "l2_slice"}
-        turned = sorted(name for name, orient in slices.items() if orient != "N")
-        report.check("slices R0", len(slices) == 8 and not turned,
-                     f"{len(slices)} slices" + (f", turned {' '.join(turned)}" if turned else ""))
+        check_top(report, design, level, args.block_lef)
     print(f"{'FAIL' if report.failed else 'PASS'}  {args.level}: {report.failed} checks missed")
     sys.exit(1 if report.failed else 0)
 
