@@ -20,9 +20,9 @@ SLICE_SCOPES := $(subst $(space),$(comma),$(foreach slice,0 1 2 3 4 5 6 7,sumatr
 top_rtl = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/sumatra_l2.json"))["files"] if f != "$(1)"))')
 
 .PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-idle-power \
-  check-clocks check-selftest
+  check-clocks check-flat-timing check-selftest
 
-checks: check-slvt check-x check-scan check-enables check-idle-power check-clocks
+checks: check-slvt check-x check-scan check-enables check-idle-power check-clocks check-flat-timing
 
 # The kit ships cell models of the regular threshold flavour only. The other two flavours have
 # the same function, so their models are renamed copies, kept in the build folder.
@@ -126,6 +126,50 @@ check-clocks:
 	  exit $$status
 
 # Every check must fail on its bad input in tests/cases, for the reason given as a pattern of
+# Flat timing of the routed top with the eight routed slices linked in, each with its own
+# parasitics, in one session for each corner and mode. A session holds about 4.6 GB and takes
+# 6 to 7 minutes, so FLAT_JOBS sessions run at a time.
+FLAT_DIR      := $(CHECKS_DIR)/flat
+FLAT_JOBS     ?= 3
+STA           ?= sta
+KIT_NLDM      := /opt/orfs/flow/platforms/asap7/lib/NLDM
+FLAT_SESSIONS := $(foreach corner,SS TT FF,$(foreach mode,func scan_shift,$(corner).$(mode)))
+FLAT_CELLS    := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(FLAT_DIR)/cells/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+flat_physical  = '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$'
+flat_netlists  = mkdir -p $(1) && grep -vE $(flat_physical) $(TOP_FINAL).v > $(1)/sumatra_l2.v && \
+  grep -vE $(flat_physical) $(SLICE_FINAL).v > $(1)/l2_slice.v
+flat_env       = FLAT_TOP_NETLIST=$(1)/sumatra_l2.v FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SLICE_NETLIST=$(1)/l2_slice.v \
+  FLAT_SLICE_SPEF=$(SLICE_FINAL).spef FLAT_CELL_LIBS=$(FLAT_DIR)/cells
+flat_timing    = $(STA) -no_splash -exit scripts/flat_timing.tcl
+
+# The timer passes no edge through a kit clock gate whose ENA or SE is held at 1, so these
+# copies drop the condition from its clock-to-output arc.
+$(FLAT_DIR)/cells/%.lib: $(KIT_NLDM)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+check-flat-timing: $(FLAT_CELLS)
+	for file in $(TOP_FINAL).v $(TOP_FINAL).spef $(SLICE_FINAL).v $(SLICE_FINAL).spef; do \
+	  test -f $$file || { echo "FAIL: missing $$file"; exit 1; }; \
+	done
+	$(call flat_netlists,$(FLAT_DIR)/netlists)
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS)); \
+	echo "flat timing: $$(($$(date +%s) - start)) s"; \
+	status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -E '^(setup|hold) WNS|^session ' $(FLAT_DIR)/$$session.log | sed "s/^/$$session: /"; \
+	  grep -E '^(PASS|FAIL) ' $(FLAT_DIR)/$$session.log || { echo "FAIL $$session: no verdict"; status=1; }; \
+	  grep -q '^PASS ' $(FLAT_DIR)/$$session.log || status=1; \
+	done; \
+	exit $$status
+
+flat-session-%:
+	corner=$(basename $*); mode=$(subst .,,$(suffix $*)); \
+	env $(call flat_env,$(FLAT_DIR)/netlists) FLAT_SDC=constraints/sumatra_l2.$$mode.sdc \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_DIR)/reports \
+	  /usr/bin/time -f 'session %e s, %M kB' $(flat_timing) > $(FLAT_DIR)/$*.log 2>&1
+
 # its output; this target passes only when each does.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
@@ -133,7 +177,7 @@ expect_fail = if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a
   elif grep -Eq '$(3)' $(SELFTEST_DIR)/$(2).log; then echo "$(2): failed as it must: $$(grep -Em1 '$(3)' $(SELFTEST_DIR)/$(2).log)"; \
   else echo "$(2): failed for another reason, see $(SELFTEST_DIR)/$(2).log"; status=1; fi
 
-check-selftest: $(CHECKS_DIR)/cells/models.f
+check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	mkdir -p $(SELFTEST_DIR)
 	status=0; \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt_share.py tests/cases/slvt_over.v,slvt,^FAIL.*SLVT 37.50%); \
@@ -152,4 +196,11 @@ check-selftest: $(CHECKS_DIR)/cells/models.f
 	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_parasitics,^FAIL: no parasitics); \
 	$(call expect_fail,env CLOCK_NETLIST=tests/cases/scan_stuck.v CLOCK_TOP=scan_stuck \
 	  CLOCK_SDC=tests/cases/clock_unreached.sdc $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl,clocks,^FAIL: clock clk reaches no register); \
+	mkdir -p $(SELFTEST_DIR)/flat; \
+	sed 's/-name clk -period 1000 /-name clk -period 500 /' constraints/sumatra_l2.func.sdc > $(SELFTEST_DIR)/flat/fast_clock.sdc; \
+	$(call flat_netlists,$(SELFTEST_DIR)/flat); \
+	$(call expect_fail,env $(call flat_env,$(SELFTEST_DIR)/flat) FLAT_SLICE_SPEF=$(SELFTEST_DIR)/flat/absent.spef \
+	  FLAT_SDC=constraints/sumatra_l2.func.sdc FLAT_CORNER=SS FLAT_MODE=func $(flat_timing),flat_timing_spef,^FAIL SS func: missing input FLAT_SLICE_SPEF); \
+	$(call expect_fail,env $(call flat_env,$(SELFTEST_DIR)/flat) FLAT_SDC=$(SELFTEST_DIR)/flat/fast_clock.sdc \
+	  FLAT_CORNER=SS FLAT_MODE=func $(flat_timing),flat_timing,^FAIL SS func: .*setup WNS -[0-9]); \
 	exit $$status
