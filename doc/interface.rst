@@ -739,7 +739,10 @@ under contention.
 
 Each slice port and each cache port moves one beat per cycle in each
 direction, 16 bytes per ns (16 GB/s). A slice returns one line every 4
-cycles for back-to-back READ hits with prediction on or off. The cache
+cycles for back-to-back READ hits with prediction on or off. A READ holds no
+younger request, so READ hits to one set that alternate with EVICT or
+INVALIDATE requests for absent lines of that set, or with unknown opcodes, are
+answered at one beat per cycle. The cache
 sustains 16 GB/s at the response port for a READ stream spread over the
 slices and at the request port for a WRITE stream. The top bench reports
 ``FIGURE read_gbps`` and ``FIGURE write_gbps`` as bytes per ns over at least
@@ -839,7 +842,10 @@ Resets
 is asserted asynchronously and released through a synchronizer in its own
 domain. While the synchronized ``rst_n`` is asserted, ``req_ready`` and
 ``rsp_valid`` are low at both levels. While the synchronized ``presetn`` is
-asserted, ``apb_pready`` is low. ``rsp_id`` and ``rsp_status`` are reset to 0 at
+asserted, ``apb_pready`` is low. A core reset reaches the ``pclk`` side at once
+through a synchronizer of its own, so ``apb_pready`` is low after the first
+``pclk`` edge that follows the fall of ``rst_n`` until the refresh after its
+release is done. ``rsp_id`` and ``rsp_status`` are reset to 0 at
 both levels, so they are known once ``rst_n`` has been asserted for its
 minimum length. ``rsp_data`` has no reset and is unknown until the first
 response.

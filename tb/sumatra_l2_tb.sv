@@ -524,6 +524,8 @@ class sumatra_l2_bench;
     drive_presetn = 1'b0;
     rst_n_fell = 0;
     presetn_fell = 0;
+    edges_since_rst_n_fell = 0;
+    edges_since_rst_n_rose = 0;
     drive_apb_psel = 1'b0;
     drive_apb_penable = 1'b0;
     drive_apb_pwrite = 1'b0;
@@ -719,8 +721,10 @@ class sumatra_l2_bench;
   realtime      presetn_fell;
 
   function void set_rst_n(logic value);
-    if (drive_rst_n !== 1'b0 && value === 1'b0)
+    if (drive_rst_n !== 1'b0 && value === 1'b0) begin
       rst_n_fell = $realtime;
+      edges_since_rst_n_fell = 0;
+    end
     drive_rst_n = value;
     -> pins_changed;
   endfunction
@@ -834,9 +838,23 @@ class sumatra_l2_bench;
     cycle++;
   endfunction
 
+  // The core reset reaches the pclk side at once, and its refresh needs at least two pclk
+  // edges after the release. Only the first pclk edge after rst_n falls may still see an
+  // access that finished before it.
+  int edges_since_rst_n_fell;
+  int edges_since_rst_n_rose;
+
   function void pclk_edge();
     if (!drive_presetn && seen_apb_pready !== 1'b0 && $realtime > presetn_fell)
       fail("apb_pready is not low while presetn is asserted");
+    if ($realtime > rst_n_fell && edges_since_rst_n_fell < 2)
+      edges_since_rst_n_fell++;
+    if (drive_rst_n !== 1'b1)
+      edges_since_rst_n_rose = 0;
+    else if (edges_since_rst_n_rose < 3)
+      edges_since_rst_n_rose++;
+    if (edges_since_rst_n_fell > 1 && edges_since_rst_n_rose <= 2 && seen_apb_pready === 1'b1)
+      fail("apb_pready rose between a core reset and the refresh after it");
   endfunction
 
   // outstanding work
@@ -1325,6 +1343,29 @@ class sumatra_l2_bench;
     end
   endtask
 
+  // A READ holds no younger request, so READ hits of one set that alternate with
+  // one-beat answers from the same set keep the response port busy in every cycle.
+  task same_set_pairs();
+    logic [3:0] second [3] = '{OP_INVALIDATE, OP_EVICT, 4'd9};
+    foreach (second[k])
+      for (int s = 0; s < 8; s++) begin
+        real span;
+        rsp_beat_time.delete();
+        record_rsp_times = 1'b1;
+        for (int i = 0; i < 16; i++) begin
+          issue(OP_READ, make_address(s, 63, 308));
+          issue(second[k], make_address(s, 63, 999));
+        end
+        drain();
+        record_rsp_times = 1'b0;
+        span = (rsp_beat_time[rsp_beat_time.size() - 1] - rsp_beat_time[0]) / clk_period;
+        $display("same-set pairs: slice %0d, READ and %s, 80 beats in %0.0f cycles", s, opcode_name(second[k]), span + 1);
+        if (span + 1 > 16 * 5 + 2)
+          fail($sformatf("slice %0d answered 16 READ hits, each followed by %s of an absent line in the set, in %0.0f cycles",
+                         s, opcode_name(second[k]), span + 1));
+      end
+  endtask
+
   // Every set of every slice is filled in way order, so its predictor and tree
   // are known. Way 6 is then predicted, way 0 is not, and a ninth fill must
   // take the pseudo-LRU victim.
@@ -1346,6 +1387,7 @@ class sumatra_l2_bench;
     drain();
     exact_latency = 1'b0;
     same_set_stream();
+    same_set_pairs();
 
     $display("latency: %0d predicted and %0d unpredicted hits measured", predicted_count, unpredicted_count);
     $display("FIGURE predicted_hit_latency %0d", predicted_max);
