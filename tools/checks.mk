@@ -128,7 +128,8 @@ check-clocks:
 # Every check must fail on its bad input in tests/cases, for the reason given as a pattern of
 # Flat timing of the routed top with the eight routed slices linked in, each with its own
 # parasitics, in one session for each corner and mode. A session holds about 4.6 GB and takes
-# 6 to 7 minutes, so FLAT_JOBS sessions run at a time.
+# 5 to 7 minutes, so FLAT_JOBS sessions run at a time. The timer reads its script as it goes,
+# so each run takes a copy, which a later edit of the script can't reach.
 FLAT_DIR      := $(CHECKS_DIR)/flat
 FLAT_JOBS     ?= 3
 STA           ?= sta
@@ -140,7 +141,7 @@ flat_netlists  = mkdir -p $(1) && grep -vE $(flat_physical) $(TOP_FINAL).v > $(1
   grep -vE $(flat_physical) $(SLICE_FINAL).v > $(1)/l2_slice.v
 flat_env       = FLAT_TOP_NETLIST=$(1)/sumatra_l2.v FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SLICE_NETLIST=$(1)/l2_slice.v \
   FLAT_SLICE_SPEF=$(SLICE_FINAL).spef FLAT_CELL_LIBS=$(FLAT_DIR)/cells
-flat_timing    = $(STA) -no_splash -exit scripts/flat_timing.tcl
+flat_timing    = $(STA) -no_splash -exit $(1)/flat_timing.tcl
 
 # The timer passes no edge through a kit clock gate whose ENA or SE is held at 1, so these
 # copies drop the condition from its clock-to-output arc.
@@ -153,6 +154,7 @@ check-flat-timing: $(FLAT_CELLS)
 	  test -f $$file || { echo "FAIL: missing $$file"; exit 1; }; \
 	done
 	$(call flat_netlists,$(FLAT_DIR)/netlists)
+	cp scripts/flat_timing.tcl $(FLAT_DIR)/flat_timing.tcl
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS)); \
 	echo "flat timing: $$(($$(date +%s) - start)) s"; \
@@ -168,7 +170,7 @@ flat-session-%:
 	corner=$(basename $*); mode=$(subst .,,$(suffix $*)); \
 	env $(call flat_env,$(FLAT_DIR)/netlists) FLAT_SDC=constraints/sumatra_l2.$$mode.sdc \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_DIR)/reports \
-	  /usr/bin/time -f 'session %e s, %M kB' $(flat_timing) > $(FLAT_DIR)/$*.log 2>&1
+	  /usr/bin/time -f 'session %e s, %M kB' $(call flat_timing,$(FLAT_DIR)) > $(FLAT_DIR)/$*.log 2>&1
 
 # its output; this target passes only when each does.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
@@ -199,8 +201,9 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	mkdir -p $(SELFTEST_DIR)/flat; \
 	sed 's/-name clk -period 1000 /-name clk -period 500 /' constraints/sumatra_l2.func.sdc > $(SELFTEST_DIR)/flat/fast_clock.sdc; \
 	$(call flat_netlists,$(SELFTEST_DIR)/flat); \
+	cp scripts/flat_timing.tcl $(SELFTEST_DIR)/flat/flat_timing.tcl; \
 	$(call expect_fail,env $(call flat_env,$(SELFTEST_DIR)/flat) FLAT_SLICE_SPEF=$(SELFTEST_DIR)/flat/absent.spef \
-	  FLAT_SDC=constraints/sumatra_l2.func.sdc FLAT_CORNER=SS FLAT_MODE=func $(flat_timing),flat_timing_spef,^FAIL SS func: missing input FLAT_SLICE_SPEF); \
+	  FLAT_SDC=constraints/sumatra_l2.func.sdc FLAT_CORNER=SS FLAT_MODE=func $(call flat_timing,$(SELFTEST_DIR)/flat),flat_timing_spef,^FAIL SS func: missing input FLAT_SLICE_SPEF); \
 	$(call expect_fail,env $(call flat_env,$(SELFTEST_DIR)/flat) FLAT_SDC=$(SELFTEST_DIR)/flat/fast_clock.sdc \
-	  FLAT_CORNER=SS FLAT_MODE=func $(flat_timing),flat_timing,^FAIL SS func: .*setup WNS -[0-9]); \
+	  FLAT_CORNER=SS FLAT_MODE=func $(call flat_timing,$(SELFTEST_DIR)/flat),flat_timing,^FAIL SS func: .*setup WNS -[0-9]); \
 	exit $$status
