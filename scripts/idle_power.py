@@ -1,5 +1,6 @@
 #!/usr/bin/python3
 import argparse
+import collections
 import concurrent.futures
 import os
 import re
@@ -117,9 +118,14 @@ def span(path):
     return first, last
 
 
-def measure(part, scope, dumps, work, sta):
+def view_cells(path):
+    with open(path) as stream:
+        return set(re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', stream.read(), flags=re.M))
+
+
+def measure(part, scope, dumps, work, sta, views, blocks, module):
     path, top, spef, sdc = part
-    script = [f"read_liberty {file}" for file in libraries()]
+    script = [f"read_liberty {file}" for file in libraries() + views.get(top, [])]
     script += [f"read_verilog {path}", f"link_design {top}", f"read_sdc {sdc}"]
 
     # The clocks become virtual ones of the same period. Otherwise every pin of a clock network
@@ -132,8 +138,15 @@ def measure(part, scope, dumps, work, sta):
         "  create_clock -name $name -period $period",
         "}",
     ]
+
+    # A block's output wires outside it are charged by its own output cells. The parent's run
+    # finds that power under the block's timing view, so the block's run drops the SDC load.
+    if top in blocks["cells"]:
+        script.append("set_load 0 [all_outputs]")
+
     if spef != "-":
-        script.append(f"read_spef {spef}")
+        script += [f"read_spef {spef}", 'puts "PARASITICS"', "report_parasitic_annotation -report_unannotated"]
+    held = blocks["instances"].get(top, [])
     for name, file in dumps:
         script += [
             f'puts "POWER {name} {scope}"',
@@ -141,6 +154,8 @@ def measure(part, scope, dumps, work, sta):
             "report_activity_annotation",
             "report_power -digits 6",
         ]
+        if held:
+            script += ['puts "BLOCKS"', f"report_power -digits 6 -instances [get_cells {{{' '.join(held)}}}]"]
     tcl = os.path.join(work, f"{scope}.tcl")
     with open(tcl, "w") as out:
         out.write("\n".join(script) + "\nexit\n")
@@ -152,23 +167,58 @@ def measure(part, scope, dumps, work, sta):
 
     results = {}
     current = None
+    parasitics = None
+    in_blocks = False
     for text in open(log_path):
-        if text.startswith("POWER "):
-            current = tuple(text.split()[1:3])
-            results[current] = {}
+        words = text.split()
+        if text.startswith("PARASITICS"):
+            parasitics = {}
+        elif parasitics is not None and current is None and re.match(r"Found \d+ (partially )?unannotated drivers", text):
+            kind = "partial" if "partially" in text else "missing"
+            parasitics[kind] = []
+        elif parasitics and current is None and re.match(r" \S+\s*$", text):
+            parasitics[kind].append(words[0])
+        elif text.startswith("POWER "):
+            current = tuple(words[1:3])
+            results[current] = {"Blocks": 0.0, "blocks_seen": 0}
+            in_blocks = False
+        elif current and text.startswith("BLOCKS"):
+            in_blocks = True
+        elif current and in_blocks and len(words) == 5 and words[4] in held:
+            results[current]["Blocks"] += float(words[1])
+            results[current]["blocks_seen"] += 1
         elif current and re.match(r"\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s", text):
-            words = text.split()
             results[current][words[0]] = float(words[4])
         elif current and re.match(r"(vcd|unannotated)\s+\d+\s*$", text):
-            words = text.split()
             results[current][words[0]] = int(words[1])
-    for key, value in results.items():
-        if "Total" not in value or any(group not in value for group in GROUPS):
-            raise RuntimeError(f"no power report for {key[0]} at {key[1]}, log {log_path}")
+    for name, file in dumps:
+        value = results.get((name, scope))
+        if value is None or "Total" not in value or any(group not in value for group in GROUPS):
+            raise RuntimeError(f"no power report for {name} at {scope}, log {log_path}")
         if "vcd" not in value or "unannotated" not in value:
-            raise RuntimeError(f"no activity annotation report for {key[0]} at {key[1]}, log {log_path}")
+            raise RuntimeError(f"no activity annotation report for {name} at {scope}, log {log_path}")
+        if value["blocks_seen"] != len(held):
+            raise RuntimeError(f"no power of the blocks {', '.join(held)} for {name} at {scope}, log {log_path}")
+        if value["Blocks"] > value["Macro"] * (1 + 1e-6) + 1e-12:
+            raise RuntimeError(f"the blocks {', '.join(held)} are not in the Macro group at {scope}, log {log_path}")
         value["annotated"] = 100.0 * value["vcd"] / max(1, value["vcd"] + value["unannotated"])
-    return results
+    if spef != "-" and (parasitics is None or len(parasitics) != 2):
+        raise RuntimeError(f"no parasitic annotation report at {scope}, log {log_path}")
+
+    # An output that drives nothing (the carry out of a full adder, say) has no parasitics to
+    # annotate and no load to charge.
+    if parasitics:
+        uses = collections.Counter(module.ports)
+        for master, name, pins in module.instances:
+            for expression in pins.values():
+                uses.update(module.bits(expression))
+        for pair in module.aliases:
+            uses.update(pair)
+        loaded = {(name, pin) for master, name, pins in module.instances for pin, expression in pins.items()
+                  if any(uses[bit] > 1 or bit.split("[")[0] in module.ports for bit in module.bits(expression))}
+        for kind, drivers in parasitics.items():
+            parasitics[kind] = [driver for driver in drivers if "/" not in driver or tuple(driver.rsplit("/", 1)) in loaded]
+    return results, parasitics
 
 
 def main():
@@ -176,6 +226,8 @@ def main():
     parser.add_argument("--part", nargs=5, action="append", required=True,
                         metavar=("NETLIST", "TOP", "SPEF", "SDC", "SCOPES"),
                         help="a netlist, its module, its SPEF or -, its SDC and its instances in the dumps, comma separated")
+    parser.add_argument("--view", nargs=2, action="append", default=[], metavar=("TOP", "LIBERTY"),
+                        help="a timing view read with the part TOP, for blocks that it holds as macros")
     parser.add_argument("--idle", required=True, help="dump of the idle window")
     parser.add_argument("--load", required=True, help="dump of the full-load window")
     parser.add_argument("--work", required=True)
@@ -187,7 +239,14 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     levels = {}
+    views = {}
+    blocks = {"cells": set(), "instances": {}}
     try:
+        for top, library in args.view:
+            if not os.path.exists(library):
+                raise ValueError(f"missing {library}")
+            views.setdefault(top, []).append(library)
+            blocks["cells"] |= view_cells(library)
         for path, top, spef, sdc, scopes in args.part:
             for file in (path, sdc) + ((spef,) if spef != "-" else ()):
                 if not os.path.exists(file):
@@ -195,6 +254,8 @@ def main():
             module = netlist.read(path)[top]
             for scope in scopes.split(","):
                 levels[scope] = module
+            if top in views:
+                blocks["instances"][top] = [name for master, name, pins in module.instances if master in blocks["cells"]]
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -214,7 +275,8 @@ def main():
     # one session of the timing tool for each instance, several at a time
     tasks = [((path, top, spef, sdc), scope) for path, top, spef, sdc, scopes in args.part for scope in scopes.split(",")]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(measure, part, scope, dumps, args.work, args.sta) for part, scope in tasks]
+        futures = [pool.submit(measure, part, scope, dumps, args.work, args.sta, views, blocks, levels[scope])
+                   for part, scope in tasks]
         try:
             reports = [future.result() for future in futures]
         except RuntimeError as error:
@@ -224,19 +286,26 @@ def main():
     totals = {"idle": 0.0, "load": 0.0}
     missing_parasitics = sorted({top for path, top, spef, sdc, scopes in args.part if spef == "-"})
     low_annotation = []
+    unannotated_nets = []
     print(f"{'part':<12} {'instance':<32} {'idle mW':>10} {'load mW':>10} {'macros, load mW':>16}")
-    for ((path, top, spef, sdc), scope), results in zip(tasks, reports):
+    for ((path, top, spef, sdc), scope), (results, parasitics) in zip(tasks, reports):
+        if parasitics and (parasitics["missing"] or parasitics["partial"]):
+            unannotated_nets.append(f"{scope} {len(parasitics['missing'])} drivers without and "
+                                    f"{len(parasitics['partial'])} partly without (first {(parasitics['missing'] + parasitics['partial'])[0]})")
         cells = {}
         for name in ("idle", "load"):
             report = results[(name, scope)]
-            cells[name] = report["Total"] - report["Macro"] - report["Pad"]
+            cells[name] = report["Total"] - report["Macro"] - report["Pad"] + report["Blocks"]
             totals[name] += cells[name]
             if report["annotated"] < MIN_ANNOTATED_PCT:
                 low_annotation.append(f"{scope} {name} {report['annotated']:.1f}%")
-        macro = results[("load", scope)]["Macro"]
+        macro = results[("load", scope)]["Macro"] - results[("load", scope)]["Blocks"]
         print(f"{top:<12} {scope:<32} {cells['idle'] * 1e3:>10.4f} {cells['load'] * 1e3:>10.4f} {macro * 1e3:>16.4f}")
 
     print("standard cells only: the Macro and Pad groups of the power report are left out")
+    if blocks["cells"]:
+        print("wires outside each " + ", ".join(sorted(blocks["cells"])) + " count with the output cells that drive them")
+    print("typical corner (TT libraries of every threshold flavour), parasitics as each part's SPEF gives them")
     if totals["load"] <= 0.0:
         print("FAIL: no full-load power")
         return 1
@@ -247,6 +316,9 @@ def main():
     if missing_parasitics:
         print("no parasitics for " + ", ".join(missing_parasitics) + ": wire loads are not counted, the figure is an estimate")
         estimate = True
+    if unannotated_nets:
+        print("parasitics missing: " + ", ".join(unannotated_nets) + ": the figure is an estimate")
+        estimate = True
     if low_annotation:
         print(f"activity below {MIN_ANNOTATED_PCT:g}% of pins: " + ", ".join(low_annotation) + ": the figure is an estimate")
         estimate = True
@@ -254,7 +326,7 @@ def main():
         print(f"FAIL: idle standard-cell power is {ratio:.2f}% of full load")
         return 1
     if estimate and not args.estimate:
-        print("FAIL: no parasitics or incomplete activity; --estimate accepts the figure as an estimate")
+        print("FAIL: parasitics or activity incomplete; --estimate accepts the figure as an estimate")
         return 1
     print(f"{'PASS (estimate)' if estimate else 'PASS'}: idle standard-cell power is {ratio:.2f}% of full load")
     return 0
