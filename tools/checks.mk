@@ -84,34 +84,53 @@ check-enables: $(CHECKS_DIR)/cells/models.f
 
 # Idle and full-load runs of the routed netlists. A first run in RTL finds each window, the
 # last 10,000 cycles of the quiet period and the measured phase of the stream, so that the
-# netlist runs dump only those.
-POWER_DIR := $(CHECKS_DIR)/power
+# netlist runs dump only those. A netlist run whose own markers differ from the RTL run's
+# fails, because its dump would then cover another part of the run.
+POWER_DIR     ?= $(CHECKS_DIR)/power
+POWER_THREADS ?= 4
+SLICE_LIB_TT  ?= $(BUILD)/l2_slice/views/l2_slice_tt.lib
+power_marks    = grep -E '^(FIGURE idle_(start|end)_ns|PHASE) ' $(1)
 
 check-idle-power: $(CHECKS_DIR)/cells/models.f
 	mkdir -p $(POWER_DIR)
-	test -f $(SLICE_FINAL).v -a -f $(TOP_FINAL).v || { echo "FAIL: missing routed netlists"; exit 1; }
+	for file in $(SLICE_FINAL).v $(SLICE_FINAL).spef $(TOP_FINAL).v $(TOP_FINAL).spef $(SLICE_LIB_TT); do \
+	  test -f $$file || { echo "FAIL: missing $$file"; exit 1; }; \
+	done
 	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(call top_rtl,) tb/sumatra_l2_tb.sv \
 	  tests/power_dump.sv > $(POWER_DIR)/rtl.f
 	{ cat $<; printf '%s\n' $(TOP_FINAL).v $(SLICE_FINAL).v tb/sumatra_l2_tb.sv tests/power_dump.sv; } \
 	  > $(POWER_DIR)/netlist.f
 	for run in idle stream_nopred; do \
-	  $(SIM) sim -f $(POWER_DIR)/rtl.f --top sumatra_l2_tb +test=$$run +seed=1 > $(POWER_DIR)/$$run.rtl.log 2>&1 || exit 1; \
+	  $(SIM) sim --threads $(POWER_THREADS) -f $(POWER_DIR)/rtl.f --top sumatra_l2_tb +test=$$run +seed=1 \
+	    > $(POWER_DIR)/$$run.rtl.log 2>&1; \
+	  grep -q '^BENCH PASS' $(POWER_DIR)/$$run.rtl.log || { echo "FAIL: RTL run $$run, see $(POWER_DIR)/$$run.rtl.log"; exit 1; }; \
 	done
+	idle_start=$$(awk '/^FIGURE idle_start_ns/ {print $$3}' $(POWER_DIR)/idle.rtl.log); \
 	idle_end=$$(awk '/^FIGURE idle_end_ns/ {print $$3}' $(POWER_DIR)/idle.rtl.log); \
 	load_window=$$(awk '/^PHASE/ {print $$3 ":" $$5}' $(POWER_DIR)/stream_nopred.rtl.log); \
-	test -n "$$idle_end" -a -n "$$load_window" || { echo "FAIL: no window in the RTL runs"; exit 1; }; \
+	test -n "$$idle_start" -a -n "$$idle_end" -a -n "$$load_window" || { echo "FAIL: no window in the RTL runs"; exit 1; }; \
+	test $$((idle_end - 10000)) -ge $$idle_start || { echo "FAIL: idle stretch $$idle_start to $$idle_end ns is too short"; exit 1; }; \
 	idle_window=$$((idle_end - 10000)):$$idle_end; \
 	for run in idle:$$idle_window stream_nopred:$$load_window; do \
-	  name=$${run%%:*}; window=$${run#*:}; \
-	  $(SIM) sim -nospecify -f $(POWER_DIR)/netlist.f --top sumatra_l2_tb +test=$$name +seed=1 \
-	    +power_vcd=$(POWER_DIR)/$$name.vcd +power_from_ns=$${window%%:*} +power_to_ns=$${window#*:} \
+	  name=$${run%%:*}; window=$${run#*:}; from=$${window%%:*}; to=$${window#*:}; \
+	  test "$$from" -ge 0 -a "$$to" -gt "$$from" || { echo "FAIL: no $$name window in the RTL run ($$window ns)"; exit 1; }; \
+	  start=$$(date +%s); \
+	  $(SIM) sim --threads $(POWER_THREADS) -nospecify -f $(POWER_DIR)/netlist.f --top sumatra_l2_tb +test=$$name +seed=1 \
+	    +power_vcd=$(POWER_DIR)/$$name.vcd +power_from_ns=$$from +power_to_ns=$$to \
 	    > $(POWER_DIR)/$$name.netlist.log 2>&1; \
-	  grep -q '^BENCH PASS' $(POWER_DIR)/$$name.netlist.log || { tail -3 $(POWER_DIR)/$$name.netlist.log; exit 1; }; \
+	  echo "$$name: netlist run of $$((to - from)) ns dumped, $$(($$(date +%s) - start)) s"; \
+	  grep -q '^BENCH PASS' $(POWER_DIR)/$$name.netlist.log || { tail -3 $(POWER_DIR)/$$name.netlist.log; echo "FAIL: netlist run $$name"; exit 1; }; \
+	  $(call power_marks,$(POWER_DIR)/$$name.rtl.log) > $(POWER_DIR)/$$name.rtl.marks; \
+	  $(call power_marks,$(POWER_DIR)/$$name.netlist.log) | cmp -s - $(POWER_DIR)/$$name.rtl.marks || \
+	    { echo "FAIL: the $$name netlist run's markers differ from the RTL run's"; exit 1; }; \
 	done; \
-	$(CHECK_PYTHON) scripts/idle_power.py --work $(POWER_DIR)/analysis \
+	start=$$(date +%s); \
+	$(CHECK_PYTHON) scripts/idle_power.py --work $(POWER_DIR)/analysis --jobs $(POWER_THREADS) \
 	  --part $(TOP_FINAL).v sumatra_l2 $(TOP_FINAL).spef constraints/sumatra_l2.func.sdc sumatra_l2_tb.dut \
 	  --part $(SLICE_FINAL).v l2_slice $(SLICE_FINAL).spef constraints/l2_slice.func.sdc $(SLICE_SCOPES) \
-	  --idle $(POWER_DIR)/idle.vcd --load $(POWER_DIR)/stream_nopred.vcd
+	  --view sumatra_l2 $(SLICE_LIB_TT) \
+	  --idle $(POWER_DIR)/idle.vcd --load $(POWER_DIR)/stream_nopred.vcd; \
+	status=$$?; echo "power analysis $$(($$(date +%s) - start)) s"; exit $$status
 
 # insertion delay and skew of each level, for the record
 check-clocks:
@@ -125,7 +144,7 @@ check-clocks:
 	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_sumatra_l2.log; grep '^FAIL' $(CHECKS_DIR)/clocks_sumatra_l2.log; \
 	  exit $$status
 
-# Every check must fail on its bad input in tests/cases, for the reason given as a pattern of
+# Every check must fail on each of its bad inputs, for the reason given as a pattern of its
 # Flat timing of the routed top with the eight routed slices linked in, each with its own
 # parasitics, in one session for each corner and mode. A session holds about 4.6 GB and takes
 # 5 to 7 minutes, so FLAT_JOBS sessions run at a time. The timer reads its script as it goes,
@@ -172,7 +191,7 @@ flat-session-%:
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_DIR)/reports \
 	  /usr/bin/time -f 'session %e s, %M kB' $(call flat_timing,$(FLAT_DIR)) > $(FLAT_DIR)/$*.log 2>&1
 
-# its output; this target passes only when each does.
+# output; this target passes only when each does.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
 expect_fail = if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; status=1; \
@@ -195,7 +214,13 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power,^FAIL: idle standard-cell power); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power --limit 60 \
 	  --part tests/cases/power_case.v power_case - tests/cases/power_case.sdc tb.dut \
-	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_parasitics,^FAIL: no parasitics); \
+	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_parasitics,^FAIL: parasitics or activity incomplete); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power_swapped \
+	  --part tests/cases/power_case.v power_case - tests/cases/power_case.sdc tb.dut \
+	  --idle tests/cases/power_case_load.vcd --load tests/cases/power_case_load.vcd,idle_power_swapped,^FAIL: idle standard-cell power is 100.00%); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power_unread \
+	  --part tests/cases/power_case.v power_case $(SELFTEST_DIR)/power_unread/absent.spef tests/cases/power_case.sdc tb.dut \
+	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_unread,^FAIL: missing .*absent.spef); \
 	$(call expect_fail,env CLOCK_NETLIST=tests/cases/scan_stuck.v CLOCK_TOP=scan_stuck \
 	  CLOCK_SDC=tests/cases/clock_unreached.sdc $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl,clocks,^FAIL: clock clk reaches no register); \
 	mkdir -p $(SELFTEST_DIR)/flat; \
