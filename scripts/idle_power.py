@@ -118,12 +118,7 @@ def span(path):
     return first, last
 
 
-def view_cells(path):
-    with open(path) as stream:
-        return set(re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', stream.read(), flags=re.M))
-
-
-def measure(part, scope, dumps, work, sta, views, blocks, module):
+def measure(part, scope, dumps, work, sta, views, module):
     path, top, spef, sdc = part
     script = [f"read_liberty {file}" for file in libraries() + views.get(top, [])]
     script += [f"read_verilog {path}", f"link_design {top}", f"read_sdc {sdc}"]
@@ -139,14 +134,8 @@ def measure(part, scope, dumps, work, sta, views, blocks, module):
         "}",
     ]
 
-    # A block's output wires outside it are charged by its own output cells. The parent's run
-    # finds that power under the block's timing view, so the block's run drops the SDC load.
-    if top in blocks["cells"]:
-        script.append("set_load 0 [all_outputs]")
-
     if spef != "-":
         script += [f"read_spef {spef}", 'puts "PARASITICS"', "report_parasitic_annotation -report_unannotated"]
-    held = blocks["instances"].get(top, [])
     for name, file in dumps:
         script += [
             f'puts "POWER {name} {scope}"',
@@ -154,8 +143,6 @@ def measure(part, scope, dumps, work, sta, views, blocks, module):
             "report_activity_annotation",
             "report_power -digits 6",
         ]
-        if held:
-            script += ['puts "BLOCKS"', f"report_power -digits 6 -instances [get_cells {{{' '.join(held)}}}]"]
     tcl = os.path.join(work, f"{scope}.tcl")
     with open(tcl, "w") as out:
         out.write("\n".join(script) + "\nexit\n")
@@ -168,7 +155,6 @@ def measure(part, scope, dumps, work, sta, views, blocks, module):
     results = {}
     current = None
     parasitics = None
-    in_blocks = False
     for text in open(log_path):
         words = text.split()
         if text.startswith("PARASITICS"):
@@ -180,13 +166,7 @@ def measure(part, scope, dumps, work, sta, views, blocks, module):
             parasitics[kind].append(words[0])
         elif text.startswith("POWER "):
             current = tuple(words[1:3])
-            results[current] = {"Blocks": 0.0, "blocks_seen": 0}
-            in_blocks = False
-        elif current and text.startswith("BLOCKS"):
-            in_blocks = True
-        elif current and in_blocks and len(words) == 5 and words[4] in held:
-            results[current]["Blocks"] += float(words[1])
-            results[current]["blocks_seen"] += 1
+            results[current] = {}
         elif current and re.match(r"\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s", text):
             results[current][words[0]] = float(words[4])
         elif current and re.match(r"(vcd|unannotated)\s+\d+\s*$", text):
@@ -197,10 +177,6 @@ def measure(part, scope, dumps, work, sta, views, blocks, module):
             raise RuntimeError(f"no power report for {name} at {scope}, log {log_path}")
         if "vcd" not in value or "unannotated" not in value:
             raise RuntimeError(f"no activity annotation report for {name} at {scope}, log {log_path}")
-        if value["blocks_seen"] != len(held):
-            raise RuntimeError(f"no power of the blocks {', '.join(held)} for {name} at {scope}, log {log_path}")
-        if value["Blocks"] > value["Macro"] * (1 + 1e-6) + 1e-12:
-            raise RuntimeError(f"the blocks {', '.join(held)} are not in the Macro group at {scope}, log {log_path}")
         value["annotated"] = 100.0 * value["vcd"] / max(1, value["vcd"] + value["unannotated"])
     if spef != "-" and (parasitics is None or len(parasitics) != 2):
         raise RuntimeError(f"no parasitic annotation report at {scope}, log {log_path}")
@@ -240,13 +216,11 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     levels = {}
     views = {}
-    blocks = {"cells": set(), "instances": {}}
     try:
         for top, library in args.view:
             if not os.path.exists(library):
                 raise ValueError(f"missing {library}")
             views.setdefault(top, []).append(library)
-            blocks["cells"] |= view_cells(library)
         for path, top, spef, sdc, scopes in args.part:
             for file in (path, sdc) + ((spef,) if spef != "-" else ()):
                 if not os.path.exists(file):
@@ -254,8 +228,6 @@ def main():
             module = netlist.read(path)[top]
             for scope in scopes.split(","):
                 levels[scope] = module
-            if top in views:
-                blocks["instances"][top] = [name for master, name, pins in module.instances if master in blocks["cells"]]
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -275,7 +247,7 @@ def main():
     # one session of the timing tool for each instance, several at a time
     tasks = [((path, top, spef, sdc), scope) for path, top, spef, sdc, scopes in args.part for scope in scopes.split(",")]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(measure, part, scope, dumps, args.work, args.sta, views, blocks, levels[scope])
+        futures = [pool.submit(measure, part, scope, dumps, args.work, args.sta, views, levels[scope])
                    for part, scope in tasks]
         try:
             reports = [future.result() for future in futures]
@@ -295,16 +267,16 @@ def main():
         cells = {}
         for name in ("idle", "load"):
             report = results[(name, scope)]
-            cells[name] = report["Total"] - report["Macro"] - report["Pad"] + report["Blocks"]
+            cells[name] = report["Total"] - report["Macro"] - report["Pad"]
             totals[name] += cells[name]
             if report["annotated"] < MIN_ANNOTATED_PCT:
                 low_annotation.append(f"{scope} {name} {report['annotated']:.1f}%")
-        macro = results[("load", scope)]["Macro"] - results[("load", scope)]["Blocks"]
+        macro = results[("load", scope)]["Macro"]
         print(f"{top:<12} {scope:<32} {cells['idle'] * 1e3:>10.4f} {cells['load'] * 1e3:>10.4f} {macro * 1e3:>16.4f}")
 
     print("standard cells only: the Macro and Pad groups of the power report are left out")
-    if blocks["cells"]:
-        print("wires outside each " + ", ".join(sorted(blocks["cells"])) + " count with the output cells that drive them")
+    if views:
+        print("blocks held as timing views load their parents' wires with their pins; their own outputs carry the load of their SDC")
     print("typical corner (TT libraries of every threshold flavour), parasitics as each part's SPEF gives them")
     if totals["load"] <= 0.0:
         print("FAIL: no full-load power")
