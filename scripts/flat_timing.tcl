@@ -149,7 +149,8 @@ if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] 
 # constraints on the built tree
 # The SDC's port budgets count from the mean clock arrival at the registers. At sign-off the
 # slices are abstracts and only the top's registers count, so their clock is cut while the
-# SDC is read, and restored after it.
+# SDC is read, and restored after it. Where the timer has run between the SDC's last command
+# and the restore, it keeps the cut pins as endpoints, so that is checked.
 set slice_clock_pins {}
 foreach slice $slices {
   set pins [[get_pins [get_full_name $slice]/clk] connected_pin_iterator]
@@ -164,13 +165,13 @@ foreach slice $slices {
 set ::clock_tree_built 1
 set_disable_timing $slice_clock_pins
 if {[catch { read_sdc $::env(FLAT_SDC) } message]} { stop "SDC not read: $message" }
-if {![llength [all_clocks]]} { stop "no clock in the SDC" }
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  puts [format "clock %s: mean arrival at the top's registers %.1f ps" $name [mean_clock_arrival $name]]
-}
 unset_disable_timing $slice_clock_pins
+if {![llength [all_clocks]]} { stop "no clock in the SDC" }
 set_propagated_clock [all_clocks]
+set endpoints [sta::endpoints]
+foreach pin $slice_clock_pins {
+  if {[lsearch -exact $endpoints $pin] >= 0} { lappend failures "[get_full_name $pin] left as an endpoint" }
+}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "port budget reference [string map {, { }} $key]"
 }
@@ -196,6 +197,20 @@ proc level {name} {
   return top
 }
 
+proc describe {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  format "%s (%s) to %s (%s), slack %.1f ps" $start [level $start] $end [level $end] [get_property $path_end slack]
+}
+
+# the slices' pins but their clock, for paths between the levels
+set boundary {}
+foreach slice $slices {
+  foreach pin [get_pins [get_full_name $slice]/*] {
+    if {[get_full_name $pin] ne "[get_full_name $slice]/clk"} { lappend boundary $pin }
+  }
+}
+
 foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set tns [total_negative_slack -$side]
@@ -205,14 +220,45 @@ foreach {check side} {setup max hold min} {
     lappend failures "no $check check timed"
     continue
   }
-  set worst_end [lindex $ends 0]
-  set start [get_full_name [get_property $worst_end startpoint]]
-  set end [get_full_name [get_property $worst_end endpoint]]
   puts [format "%s WNS %.1f ps, TNS %.1f ps, failing endpoints %d" $check $worst $tns $failing]
-  puts [format "%s worst path: %s (%s) to %s (%s), slack %.1f ps" \
-    $check $start [level $start] $end [level $end] [get_property $worst_end slack]]
+  puts "$check worst path: [describe [lindex $ends 0]]"
   report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded \
     -fields {slew capacitance input_pin} -digits 1
+
+  # worst endpoint of each level
+  set by_level {}
+  foreach pin [sta::endpoints] {
+    set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $side]
+    if {$path eq "NULL"} continue
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$slack > 1e20} continue
+    set key [level [get_full_name $pin]]
+    if {![dict exists $by_level $key] || $slack < [lindex [dict get $by_level $key] 0]} {
+      dict set by_level $key [list $slack $pin]
+    }
+  }
+  set slice_worst {}
+  foreach key [lsort -dictionary [dict keys $by_level]] {
+    lassign [dict get $by_level $key] slack pin
+    puts [format "%s worst endpoint in %s: %.1f ps at %s" $check $key $slack [get_full_name $pin]]
+    if {$key ne "top" && ($slice_worst eq "" || $slack < [lindex $slice_worst 0])} { set slice_worst [list $slack $pin] }
+  }
+  if {$slice_worst ne ""} {
+    set pin [lindex $slice_worst 1]
+    set into [find_timing_paths -to $pin -path_delay $side]
+    if {[llength $into]} {
+      puts "$check worst path into a slice register: [describe [lindex $into 0]]"
+      report_checks -to $pin -path_delay $side -format full_clock_expanded -fields {slew capacitance input_pin} -digits 1
+    }
+  }
+
+  # worst path through a slice's pins
+  set crossing [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $crossing]} {
+    puts "$check worst path across the slice boundary: [describe [lindex $crossing 0]]"
+    report_checks -through $boundary -path_delay $side -format full_clock_expanded \
+      -fields {slew capacitance input_pin} -digits 1
+  }
   if {$reports ne ""} {
     report_checks -path_delay $side -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 \
       > $reports/$check.$corner.$mode.txt
