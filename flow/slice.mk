@@ -69,7 +69,7 @@ SLICE_ECO_INPUTS := $(SLICE)/stamps/route constraints/l2_slice.func.sdc \
 SLICE_FINAL_INPUTS := $(SLICE)/stamps/eco constraints/l2_slice.func.sdc \
   $(addprefix $(SLICE_FLOW)/,config.tcl corners.tcl finish.tcl stream.py)
 SLICE_VIEW_INPUTS := $(SLICE)/stamps/final constraints/l2_slice.func.sdc \
-  $(addprefix $(SLICE_FLOW)/,config.tcl views.tcl)
+  $(addprefix $(SLICE_FLOW)/,config.tcl views.tcl pin_keepout.py)
 
 $(SLICE)/stamps/cts: FORCE $(SLICE)/place/placed.def
 	@$(call refresh_stamp,$@,$(SLICE_CTS_INPUTS))
@@ -106,14 +106,15 @@ $(SLICE)/final/final.def $(SLICE)/final/final.gds &: $(SLICE)/stamps/final
 
 # timing views one corner a session, since a session with several gives every view
 # the slow corner's clock-to-output
-$(SLICE)/views/l2_slice.lef $(SLICE)/views/l2_slice_ss.lib $(SLICE)/views/l2_slice_tt.lib \
-  $(SLICE)/views/l2_slice_ff.lib &: $(SLICE)/stamps/views
+$(SLICE)/views/l2_slice.lef $(SLICE)/views/l2_slice.abstract.lef $(SLICE)/views/l2_slice_ss.lib \
+  $(SLICE)/views/l2_slice_tt.lib $(SLICE)/views/l2_slice_ff.lib &: $(SLICE)/stamps/views
 	mkdir -p $(@D)
 	grep -v set_driving_cell constraints/l2_slice.func.sdc > $(@D)/l2_slice.views.sdc
 	for corner in SS TT FF; do \
 	  BUILD_DIR=$(SLICE) VIEW_CORNER=$$corner \
 	    $(call pnr_stage,$(SLICE_FLOW)/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
+	python3 $(SLICE_FLOW)/pin_keepout.py $(@D)/l2_slice.abstract.lef $(@D)/l2_slice.lef
 	cp $(SLICE)/final/final.v $(@D)/l2_slice.v
 	cp constraints/l2_slice.func.sdc $(@D)/l2_slice.sdc
 

@@ -6,7 +6,10 @@ TOP_THREADS ?= 4
 TOP_FLOW := flow/sumatra_l2
 
 # the top's netlist, and the slice's abstract and slow-corner view from the slice flow
+# Floorplan, placement and tree read the slice's plain abstract. Routing and all after it read
+# the abstract with keep-outs round the pins, which placement would take as congestion.
 TOP_NETLIST ?= $(TOP)/synth/synth.v
+SLICE_ABSTRACT ?= $(BUILD)/l2_slice/views/l2_slice.abstract.lef
 SLICE_LEF ?= $(BUILD)/l2_slice/views/l2_slice.lef
 SLICE_LIB ?= $(wildcard $(BUILD)/l2_slice/views/l2_slice_ss.lib)
 
@@ -15,7 +18,8 @@ refresh_stamp ?= mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
 
 SLICE_VIEWS ?= $(BUILD)/l2_slice/views
 
-TOP_ENV := BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) SLICE_LEF=$(SLICE_LEF) SLICE_LIB="$(SLICE_LIB)" \
+TOP_ENV := BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_LEF=$(SLICE_LEF) \
+  SLICE_LIB="$(SLICE_LIB)" \
   SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: top-floorplan top-place top-bumps top-picture
@@ -25,7 +29,7 @@ top-place: $(TOP)/place/placed.def
 top-bumps: signoff/sumatra_l2.bumps.toml
 top-picture: $(TOP)/reports/placed.png
 
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(SLICE_ABSTRACT) $(SLICE_LIB) \
   $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl scan.tcl place_blocks.py floorplan.tcl pdn.tcl channels.tcl) \
   $(wildcard tools/hooks/sumatra_l2_floorplan.tcl)
 TOP_PLACE_INPUTS := $(TOP)/stamps/floorplan constraints/sumatra_l2.func.sdc \
@@ -77,11 +81,11 @@ top-gds: $(TOP)/final/final.gds
 top-views: $(TOP)/views/sumatra_l2.lef $(TOP)/views/sumatra_l2_ss.lib \
   $(TOP)/views/sumatra_l2_tt.lib $(TOP)/views/sumatra_l2_ff.lib
 
-TOP_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/,l2_slice.lef l2_slice_ss.lib l2_slice_ff.lib)
+TOP_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/,l2_slice.abstract.lef l2_slice_ss.lib l2_slice_ff.lib)
 TOP_CTS_INPUTS := $(TOP)/stamps/place constraints/sumatra_l2.func.sdc $(TOP_SLICE_VIEWS) \
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl cts.tcl) \
   $(wildcard tools/hooks/sumatra_l2_cts.tcl)
-TOP_ROUTE_INPUTS := $(TOP)/stamps/cts constraints/sumatra_l2.func.sdc \
+TOP_ROUTE_INPUTS := $(TOP)/stamps/cts constraints/sumatra_l2.func.sdc $(SLICE_LEF) \
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl route.tcl) \
   $(wildcard tools/hooks/sumatra_l2_route.tcl)
 TOP_ECO_INPUTS := $(TOP)/stamps/route constraints/sumatra_l2.func.sdc \

@@ -15,5 +15,5 @@ read_spef $build/final/final.spef
 
 write_timing_model -library_name l2_slice_$name $build/views/l2_slice_$name.lib
 if {$process eq "SS"} {
-  write_abstract_lef $build/views/l2_slice.lef
+  write_abstract_lef $build/views/l2_slice.abstract.lef
 }

@@ -20,7 +20,7 @@ tech = Tech()
 tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
 for flavor in ("R", "L", "SL"):
     tech.readLef(f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef")
-tech.readLef(os.environ["SLICE_LEF"])
+tech.readLef(os.environ["SLICE_ABSTRACT"])
 
 design = Design(tech)
 design.readVerilog(os.environ["TOP_NETLIST"])

@@ -2,7 +2,13 @@ set build $::env(BUILD_DIR)
 source flow/sumatra_l2/config.tcl
 source flow/sumatra_l2/corners.tcl
 
-read_db $build/cts/cts.odb
+# The design comes over as DEF, so that the slices take the abstract with pin keep-outs.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $::env(SLICE_LEF)
+read_def $build/cts/cts.def
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
 unset_case_analysis [get_ports scan_en]

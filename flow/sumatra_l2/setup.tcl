@@ -6,7 +6,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $::env(SLICE_LEF)
+read_lef $::env(SLICE_ABSTRACT)
 
 # slow corner timing
 foreach vt {RVT LVT SLVT} {
