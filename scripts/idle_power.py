@@ -118,10 +118,71 @@ def span(path):
     return first, last
 
 
-def measure(part, scope, dumps, work, sta, views, module):
+def view_cells(path):
+    with open(path) as stream:
+        return set(re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', stream.read(), flags=re.M))
+
+
+def run_sta(sta, script, work, name):
+    tcl = os.path.join(work, f"{name}.tcl")
+    with open(tcl, "w") as out:
+        out.write("\n".join(script) + "\nexit\n")
+    log_path = os.path.join(work, f"{name}.log")
+    with open(log_path, "w") as log:
+        status = subprocess.run([sta, "-no_init", "-exit", tcl], stdout=log, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        raise RuntimeError(f"the timing tool exited {status}, log {log_path}")
+    return log_path
+
+
+# The wires that a block drives in its parent are known only to the parent's parasitics. Each
+# block instance's own run then loads its outputs with them in place of its SDC's set_load.
+def outside_loads(part, scopes, work, sta, views, module):
+    path, top, spef, sdc = part
+    cells = set().union(*(view_cells(library) for library in views[top]))
+    instances = [name for master, name, pins in module.instances if master in cells]
+    if not instances:
+        raise RuntimeError(f"{top} holds no instance of {', '.join(sorted(cells))}")
+    script = [f"read_liberty {file}" for file in libraries() + views[top]]
+    script += [f"read_verilog {path}", f"link_design {top}", f"read_sdc {sdc}"]
+    if spef != "-":
+        script.append(f"read_spef {spef}")
+    script += [
+        f"foreach instance {{{' '.join(instances)}}} {{",
+        '  foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == output"] {',
+        "    set net [get_nets -quiet -of_objects $pin]",
+        '    if {$net ne ""} {',
+        '      puts "LOAD [get_full_name $pin]"',
+        "      report_net -digits 6 [get_full_name $net]",
+        "    }",
+        "  }",
+        "}",
+    ]
+    log_path = run_sta(sta, script, work, f"{top}.loads")
+
+    loads = {}
+    pin = None
+    for text in open(log_path):
+        if text.startswith("LOAD "):
+            if pin:
+                raise RuntimeError(f"no capacitance of the net at {pin}, log {log_path}")
+            pin = text.split()[1]
+        elif pin and text.strip().startswith("Total capacitance:"):
+            instance, port = pin.split("/", 1)
+            loads.setdefault(instance, {})[port] = float(text.split(":")[1].split("-")[-1])
+            pin = None
+    if pin or set(loads) != set(instances):
+        raise RuntimeError(f"no output loads of {', '.join(sorted(set(instances) - set(loads)))}, log {log_path}")
+    return {f"{scope}.{instance}": ports for scope in scopes for instance, ports in loads.items()}
+
+
+def measure(part, scope, dumps, work, sta, views, module, loads):
     path, top, spef, sdc = part
     script = [f"read_liberty {file}" for file in libraries() + views.get(top, [])]
     script += [f"read_verilog {path}", f"link_design {top}", f"read_sdc {sdc}"]
+    if scope in loads:
+        script.append("set_load 0 [all_outputs]")
+        script += [f"set_load {cap:.6f} [get_ports {{{port}}}]" for port, cap in sorted(loads[scope].items())]
 
     # The clocks become virtual ones of the same period. Otherwise every pin of a clock network
     # takes the full clock rate, even where the dump shows a gated or stopped clock.
@@ -143,14 +204,7 @@ def measure(part, scope, dumps, work, sta, views, module):
             "report_activity_annotation",
             "report_power -digits 6",
         ]
-    tcl = os.path.join(work, f"{scope}.tcl")
-    with open(tcl, "w") as out:
-        out.write("\n".join(script) + "\nexit\n")
-    log_path = os.path.join(work, f"{scope}.log")
-    with open(log_path, "w") as log:
-        status = subprocess.run([sta, "-no_init", "-exit", tcl], stdout=log, stderr=subprocess.STDOUT).returncode
-    if status != 0:
-        raise RuntimeError(f"the timing tool exited {status}, log {log_path}")
+    log_path = run_sta(sta, script, work, scope)
 
     results = {}
     current = None
@@ -244,10 +298,28 @@ def main():
               f"{sum(pins.values())} cell pins named from their nets")
         dumps.append((name, target))
 
+    loads = {}
+    try:
+        for path, top, spef, sdc, scopes in args.part:
+            if top in views:
+                scopes = scopes.split(",")
+                loads.update(outside_loads((path, top, spef, sdc), scopes, args.work, args.sta, views, levels[scopes[0]]))
+        blocks = set().union(*(view_cells(library) for library in sum(views.values(), [])))
+        for path, top, spef, sdc, scopes in args.part:
+            unloaded = [scope for scope in scopes.split(",") if top in blocks and scope not in loads]
+            if unloaded:
+                raise RuntimeError(f"no parent holds {', '.join(unloaded)}")
+    except RuntimeError as error:
+        print(f"FAIL: {error}")
+        return 1
+    for scope, ports in sorted(loads.items()):
+        print(f"{scope}: {len(ports)} outputs loaded from the parent's parasitics, "
+              f"{min(ports.values()):.2f} to {max(ports.values()):.2f}, mean {sum(ports.values()) / len(ports):.2f} fF")
+
     # one session of the timing tool for each instance, several at a time
     tasks = [((path, top, spef, sdc), scope) for path, top, spef, sdc, scopes in args.part for scope in scopes.split(",")]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(measure, part, scope, dumps, args.work, args.sta, views, levels[scope])
+        futures = [pool.submit(measure, part, scope, dumps, args.work, args.sta, views, levels[scope], loads)
                    for part, scope in tasks]
         try:
             reports = [future.result() for future in futures]
@@ -275,8 +347,6 @@ def main():
         print(f"{top:<12} {scope:<32} {cells['idle'] * 1e3:>10.4f} {cells['load'] * 1e3:>10.4f} {macro * 1e3:>16.4f}")
 
     print("standard cells only: the Macro and Pad groups of the power report are left out")
-    if views:
-        print("blocks held as timing views load their parents' wires with their pins; their own outputs carry the load of their SDC")
     print("typical corner (TT libraries of every threshold flavour), parasitics as each part's SPEF gives them")
     if totals["load"] <= 0.0:
         print("FAIL: no full-load power")
