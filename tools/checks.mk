@@ -231,4 +231,6 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	  FLAT_SDC=constraints/sumatra_l2.func.sdc FLAT_CORNER=SS FLAT_MODE=func $(call flat_timing,$(SELFTEST_DIR)/flat),flat_timing_spef,^FAIL SS func: missing input FLAT_SLICE_SPEF); \
 	$(call expect_fail,env $(call flat_env,$(SELFTEST_DIR)/flat) FLAT_SDC=$(SELFTEST_DIR)/flat/fast_clock.sdc \
 	  FLAT_CORNER=SS FLAT_MODE=func $(call flat_timing,$(SELFTEST_DIR)/flat),flat_timing,^FAIL SS func: .*setup WNS -[0-9]); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_floorplan.py sumatra_l2 tests/cases/floorplan_wide_channel.def \
+	  --block-lef $(SLICE_LEF),floorplan_channels,^FAIL  channels .* to 13.760 um); \
 	exit $$status
