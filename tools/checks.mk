@@ -10,8 +10,8 @@ CHECK_SIM    := $(SIM) sim -nospecify -f {files} --top {top}
 SLICE_FINAL     ?= $(BUILD)/l2_slice/final/final
 TOP_FINAL       ?= $(BUILD)/sumatra_l2/final/final
 SLICE_LEF       ?= $(BUILD)/l2_slice/views/l2_slice.lef
-SLICE_LIB_SLOW  ?= $(BUILD)/l2_slice/views/l2_slice_slow.lib
-SLICE_LIB_FAST  ?= $(BUILD)/l2_slice/views/l2_slice_fast.lib
+SLICE_LIB_SLOW  ?= $(BUILD)/l2_slice/views/l2_slice_ss.lib
+SLICE_LIB_FAST  ?= $(BUILD)/l2_slice/views/l2_slice_ff.lib
 
 empty :=
 space := $(empty) $(empty)
