@@ -86,7 +86,7 @@ TOP_CTS_INPUTS := $(TOP)/stamps/place constraints/sumatra_l2.func.sdc $(TOP_SLIC
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl cts.tcl) \
   $(wildcard tools/hooks/sumatra_l2_cts.tcl)
 TOP_ROUTE_INPUTS := $(TOP)/stamps/cts constraints/sumatra_l2.func.sdc $(SLICE_LEF) \
-  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl route.tcl) \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl route.tcl supplies.tcl) \
   $(wildcard tools/hooks/sumatra_l2_route.tcl)
 TOP_ECO_INPUTS := $(TOP)/stamps/route constraints/sumatra_l2.func.sdc \
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl eco.tcl) \

@@ -9,6 +9,7 @@ foreach flavor {R L SL} {
 }
 read_lef $::env(SLICE_LEF)
 read_def $build/cts/cts.def
+source flow/sumatra_l2/supplies.tcl
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
 unset_case_analysis [get_ports scan_en]
