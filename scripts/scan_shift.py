@@ -37,8 +37,9 @@ class Tracer:
 
     # continuations of a scan path from a net, through buffers and inverters
     def ends(self, module, find, loads, outputs, net, inverted, depth=0):
+        # Repair strung 13 buffers on one routed top net between two scan flops.
         found = []
-        if depth > 12:
+        if depth > 40:
             return found
         if net in outputs:
             found.append(("port", outputs[net], 0, inverted))
