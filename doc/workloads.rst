@@ -66,17 +66,22 @@ last of them.
 Latency
 -------
 
-``test=latency`` measures single READ hits with nothing else in the cache.
-For each slice and for 16 sets of it, the run sends FILL A, FILL B and
-FILL C to three lines of the set, which take three different ways, then
-READ C (a predicted hit, since C was filled last), READ A (a hit outside the
-prediction, since A is in neither of the last two ways used) and READ A again
-(predicted). Each READ is sent when the previous response
-has ended, half of them after 20 idle cycles, so that the slice's clock has
-stopped and must be started by the request. Latency is counted as
-the interface specification defines it (section Latency and throughput). The run prints ``FIGURE predicted_hit_latency``
-and ``FIGURE unpredicted_hit_latency`` as the largest value of each kind. The
+``test=latency`` measures single READ hits with nothing else in flight.
+For each of the 64 sets of every slice, the run fills eight lines of the set,
+which take the ways in order, so that the set's predictor and replacement
+tree are known. It then reads the seventh line filled (a predicted hit) and
+the first (a hit outside the prediction), each READ alone, with 16 or 18 idle
+cycles after its response so that the slice's clock has stopped and must be
+started by the request, and ends the set with a ninth fill. Latency is
+counted as the interface specification defines it (section Latency and
+throughput). The run prints ``FIGURE predicted_hit_latency`` and
+``FIGURE unpredicted_hit_latency`` as the largest value of each kind. The
 slice testbench has a run of the same name that measures at the slice port.
+
+The same run then checks same-set throughput in set 63 of each slice: 16 READ
+hits back to back must return within 66 cycles, and 16 READ hits that each
+alternate with an INVALIDATE, an EVICT or an unknown opcode for an absent line
+of the set must return their 80 beats within 82 cycles.
 
 Idle
 ----
