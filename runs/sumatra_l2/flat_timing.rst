@@ -184,3 +184,24 @@ Not covered
   pin instead) are left to sign-off's constraint checks.
 - The top layout that was routed after commit 973bfa9 was timed only in the
   selftest's case with a 500 ps clock.
+
+Layout of commit e595fd9
+------------------------
+
+The check ran again on the top routed with the pin keep-outs
+(``pin_keepouts.rst``), as built at commit e595fd9 with the slice of commit
+47ab136, straight from ``build/``, one session at a time
+(``make check-flat-timing FLAT_JOBS=1``, 1,971 s). Every session passed:
+
+========== ============ ============ ==============
+corner     mode         setup WNS    hold WNS
+========== ============ ============ ==============
+SS         func         +13.3 ps     +19.1 ps
+SS         scan_shift   +458.0 ps    +19.1 ps
+TT         func         +130.6 ps    +12.5 ps
+TT         scan_shift   +642.8 ps    +12.5 ps
+FF         func         +185.7 ps    +4.5 ps
+FF         scan_shift   +741.5 ps    +4.5 ps
+========== ============ ============ ==============
+
+No session had a failing endpoint.
