@@ -157,3 +157,18 @@ the dump does not name (0.2% of the top's and 2.7% of each slice's) take their
 activity from the timing tool's propagation. Both runs use
 seed 1 only. The DEF files were copied but not used. Sign-off's own power
 check was not run.
+
+Layout of commit e595fd9
+------------------------
+
+The check ran again, unchanged, on the top routed with the pin keep-outs
+(``pin_keepouts.rst``), as built at commit e595fd9 with the slice of commit
+47ab136, straight from ``build/`` (``make check-idle-power``, 24 minutes):
+
+.. code-block:: text
+
+   idle 3.3423 mW, full load 37.1088 mW, ratio 9.01%, limit 15%
+   PASS: idle standard-cell power is 9.01% of full load
+
+Each slice draws 0.022 mW idle, leakage alone behind its stopped clock, and
+3.78 mW at full load; the rest is the top's own cells.
