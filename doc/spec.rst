@@ -725,7 +725,11 @@ power, ``test=stream_nopred``       57.4 mW
 hit latency at the slice port       5 predicted, 7 outside P
 ==================================  =====================================
 
-The top is placed but not yet routed or signed off.
+The top is routed to GDS on the slice abstract with pin keep-outs, and its
+whole sign-off run fails only on the DRC deck (four V5 markers at the slices'
+``rsp_valid`` pins and one M2 corner spacing over a slice's edge), with setup
++13.1 ps at SS, hold +6.3 ps at FF and a static drop of 1.90% against 2.1%.
+The run records are in ``runs/sumatra_l2/``.
 
 Verification
 ------------

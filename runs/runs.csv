@@ -19,3 +19,8 @@ control_word_tree,sumatra_l2,f3e89aa,cts,-0.0867,-0.3318,0.0099,,,269266
 control_word_tree,sumatra_l2,f3e89aa,global_route,-0.0236,-0.0465,0.0100,12,,270613
 control_word_tree,sumatra_l2,f3e89aa,route,0.0191,0.0,0.0063,12,477,270613
 control_word_tree,sumatra_l2,f3e89aa,signoff,0.0112,0.0,0.0047,,,270613
+pin_keepouts,sumatra_l2,e595fd9,place,-0.0763,-1.9014,,,,268484
+pin_keepouts,sumatra_l2,e595fd9,cts,-0.0867,-0.3318,0.0099,,,269266
+pin_keepouts,sumatra_l2,e595fd9,global_route,-0.0136,-0.0274,0.0100,0,,270618
+pin_keepouts,sumatra_l2,e595fd9,route,0.0218,0.0,0.0045,0,477,270618
+pin_keepouts,sumatra_l2,e595fd9,signoff,0.0131,0.0,0.0063,,5,270618

@@ -13,3 +13,23 @@ l2_slice,setup_slack_ns,0.068758
 l2_slice,synth_cells,19238
 l2_slice,timed_endpoints,37306
 l2_slice,wire_length_um,274148
+sumatra_l2,bench_cycles,53159
+sumatra_l2,bench_idle_end_ns,21819
+sumatra_l2,bench_idle_start_ns,1819
+sumatra_l2,bench_predicted_hit_latency,12
+sumatra_l2,bench_read_gbps,16.001
+sumatra_l2,bench_unpredicted_hit_latency,14
+sumatra_l2,bench_write_gbps,16.001
+sumatra_l2,cell_area_um2,10306.9
+sumatra_l2,core_area_um2,331859
+sumatra_l2,die_area_um2,333104
+sumatra_l2,excepted_endpoints,280
+sumatra_l2,exceptions,16
+sumatra_l2,hold_slack_ns,0.006331
+sumatra_l2,max_delays_ns,1
+sumatra_l2,period_ns,1
+sumatra_l2,power_mw,468.121
+sumatra_l2,setup_slack_ns,0.013051
+sumatra_l2,synth_cells,32842
+sumatra_l2,timed_endpoints,62248
+sumatra_l2,wire_length_um,1.27832e+06
