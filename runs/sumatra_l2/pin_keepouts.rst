@@ -138,3 +138,13 @@ power (stream workload)      468.1 mW, 459.3 mW in the macros
 port skew                    31 ps
 clock slew at registers      33.5 ps
 ============================ ====================
+
+The M2 marker was then attacked with an abstract whose M1 to M3 obstruction
+covers the slice's rows whole, leaving the margin outside them open (commit
+7adadd5, kept apart from this revision). The top routed with 2 gcells over
+capacity, -49.0 ps at global route after repair, and +10.9 ps setup and
++11.8 ps hold after the ECO stage's repair. Its sign-off run, stopped after
+the deck, found the M2 corner spacing gone but 19 new markers where the top's
+pin access squeezed into the margin: 3 of M2.W.1 (M2 width) at the west
+column's west edge, and 8 of V2.W.1, 7 of V2.S.2 and 1 of V2.S.1 at slice
+edges.

@@ -80,9 +80,10 @@ requirements (3.0 mW per enabled 256x128, 3.5 mW per 64x256) are estimates.
   pins deep enough, or its own via kept clear of the pin's outer part.
 - **Top DRC, M2.** Top M2 runs past the slice edges through gaps of the
   abstract's M2 obstruction. Covering M1 to M3 of the abstract over the
-  slice's rows routes with 2 gcells over capacity and meets +10.9 ps setup
-  and +11.8 ps hold after the ECO stage, but has not passed sign-off and is
-  not part of this revision.
+  slice's rows routed with 2 gcells over capacity and met +10.9 ps setup and
+  +11.8 ps hold after the ECO stage, but the deck then found 19 M2 width and
+  V2 markers at the slice edges, where the top's pin access was squeezed into
+  the margin outside the rows. It is not part of this revision.
 - **DRC sampling.** The deck judges 673 of the top's 3,364 windows in a run,
   so markers of either kind may stand in the windows it left out.
 - **Half-capacity enables**, 1.384 per access against 1.25 (open). At
