@@ -35,3 +35,8 @@ max = 6
 [[goal]]
 figure = "bench_unpredicted_hit_latency"
 max = 8
+
+# outline frozen with the RTL: 254.88 x 127.44 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32482

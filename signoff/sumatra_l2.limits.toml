@@ -90,3 +90,8 @@ min = 16.0
 [[goal]]
 figure = "bench_write_gbps"
 min = 16.0
+
+# outline frozen with the RTL: 576.774 x 577.53 um, eight slices with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 333105
