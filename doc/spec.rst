@@ -58,9 +58,9 @@ and the clock control, and is laid out flat around the eight slice abstracts.
    * - ``l2_clock_ctrl``
      - slice clock gates, outstanding counts, reset distribution
 
-Macros, clock gates and synchronizers sit behind the wrappers
-``l2_data_ram``, ``l2_tag_ram``, ``l2_clock_gate``, ``l2_sync`` and
-``l2_reset_sync``.
+Macros, clock gates, synchronizers and reset stages sit behind the wrappers
+``l2_data_ram``, ``l2_tag_ram``, ``l2_clock_gate``, ``l2_sync``,
+``l2_reset_sync`` and ``l2_reset_stage``.
 
 Storage
 ~~~~~~~
@@ -464,9 +464,43 @@ enable.
    * - BIST datapath
      - BIST running
    * - top port, router, edge and crossing registers
-     - that entry is loaded
+     - that entry is loaded, or see below
    * - return queue entry
-     - that entry is loaded
+     - that entry is loaded, or see below
+
+A gate's enable is formed from registers of its own level, never from a pin.
+At the top a gate sits near the root of the tree and its clock arrives about
+460 ps ahead of the clock of its registers, so an enable that starts at a
+cache port (500 ps of input delay) had almost no margin and its slack moved by
+up to 300 ps with small placement changes. Where the handshake that decides a
+load arrives from a pin, the gate is enabled by what the stage's registers
+already know, and the pin steers a hold multiplexer in front of the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - register bank
+     - pin signal
+     - gate enable, and what the pin selects
+   * - request port register (top), input register of ``l2_req_in``
+     - ``req_valid``
+     - the stage can take a beat (its ready register is high). The pin
+       selects the new beat or the held one.
+   * - request edge registers (top), response output register (top),
+       response stage of ``l2_rsp_out``
+     - ``req_ready`` of the slice, ``rsp_ready``
+     - the stage holds a beat or one arrives from the register before it.
+       The pin selects whether the main entry moves on.
+   * - return queue entry, response crossing register (top)
+     - ``rsp_valid`` of the slice
+     - the entry is the next one to be written, the queue has room and the
+       slice clock runs. The pin selects the new beat or the held one.
+
+The request port register is then clocked in every idle cycle while the port
+is open, 178 registers, which the idle power check includes. Every other bank
+in the table is clocked only while a beat is in or next to its stage, and a
+slice's banks only while its clock runs.
 
 A data macro's enable and its clock-gate enable come from the same register,
 so a way is woken one cycle before it is read. ``l2_clock_ctrl`` keeps a
@@ -501,19 +535,69 @@ and the slices' port registers see the same clock within the uncertainty.
 ``pclk`` has a small tree in the south band.
 
 Each reset is asserted asynchronously and released by ``l2_reset_sync`` in
-its own domain after two edges. The synchronized ``rst_n`` forces
-``req_ready`` and ``rsp_valid`` low at the top at once and resets every other
-top register synchronously. A registered copy per slice drives the slice's
-``rst_n``, which the slice registers once more at its edge.
+its own domain after two edges. The synchronized ``rst_n`` resets the top
+registers synchronously and is registered again where it is used far from the
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - reset register
+     - placed
+     - drives
+   * - ``u_west_reset`` (``l2_reset_stage``)
+     - west band, beside ``req_ready``
+     - the request port register's reset and the gating of ``req_ready``
+   * - ``u_east_reset`` (``l2_reset_stage``)
+     - east band, beside ``rsp_valid``
+     - the response output register's reset and the gating of ``rsp_valid``
+   * - per-slice copy in ``l2_clock_ctrl``
+     - south edge of each slice
+     - the slice's ``rst_n``, which the slice registers once more
+
+A reset stage is one register with an asynchronous clear from the
+synchronized ``rst_n`` and that same signal on its data input, so it asserts
+at once and releases one edge after the synchronizer. ``req_ready`` is the
+request port register's ready register ANDed with ``u_west_reset``, and
+``rsp_valid`` the output register's valid register ANDed with
+``u_east_reset``. Both registers of each pair stand beside the pin, so the
+handshakes fall as soon as ``rst_n`` is asserted and no reset path reaches a
+cache port from across the die. The AND stays because the library's scan
+registers have no asynchronous clear. The request port register's ready
+register also takes the port-open flag of ``l2_clock_ctrl`` on its data input
+and resets to 0, so ``req_ready`` needs no gate from the clock control either.
+
+Inside the slice ``req_ready`` and ``rsp_valid`` come straight from the
+ready register of ``l2_req_in`` and the valid register of ``l2_rsp_out``.
+Every other handshake that crosses a slice edge in either direction also
+leaves a register at its own end.
 
 The minimum lengths follow from the longest chain of edges that a reset must
 pass while asserted. For ``rst_n`` that is four edges: the top registers and
 the per-slice copy, the clock control opening the slice gate, the slice's own
-reset register, and the slice registers. Eight cycles give twice that. For
+reset register, and the slice registers. The port reset stages clear
+asynchronously and add no edge. Eight cycles give twice that. For
 ``presetn`` it is two edges, the ``pclk`` registers with the synchronizer
-stages of the handshakes, and four cycles give twice that. After ``rst_n`` is
-released each slice walks its 64 tag rows, one per cycle, to write them
-invalid, and keeps ``req_ready`` low until the walk ends.
+stages of the handshakes, and four cycles give twice that.
+
+After ``rst_n`` is released the parts of the design leave reset in this
+order, counted from the edge E at which the synchronized ``rst_n`` rises.
+
+=============  ==============================================================
+edge           out of reset
+=============  ==============================================================
+E              top registers (router, return queues, arbiter, clock control)
+E + 1          port reset stages, per-slice copies
+E + 2          slice registers; each slice starts its tag walk
+about E + 67   last slice ends its 64-row walk, ``req_ready`` of every
+               slice high
+next edge      the clock control sets its port-open flag
+next edge      ``req_ready`` at the cache port rises
+=============  ==============================================================
+
+``rsp_valid`` is low until the first response. The APB side is not delayed by
+the reset stages.
 
 The ``pclk`` side holds every control word and sends each write to the core
 side by a four-phase handshake with both the request and the acknowledge
@@ -598,15 +682,15 @@ through the channel on its north side.
 ========================  =========  =========================================
 region                    size       content
 ========================  =========  =========================================
-west band                 15.012 um  request pins and port register, router,
-                                     request edge registers of the west
-                                     column
+west band                 15.012 um  request pins, port register and west
+                                     reset stage, router, request edge
+                                     registers of the west column
 center channel            11.988 um  crossing registers, request edge
                                      registers of the east column, response
                                      edge registers of the west column
 east band                 40.014 um  response edge registers of the east
                                      column, return queues, arbiter,
-                                     response port
+                                     response port and east reset stage
 south band                20.25 um   APB registers, clock control, reset
                                      synchronizers, clock, reset, APB and
                                      scan pins
