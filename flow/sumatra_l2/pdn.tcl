@@ -21,7 +21,9 @@ set bump_rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
 set bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 
-set upper_width 1.6
+# Wires of 1 um or wider need 1 um of space over a parallel run of 1.8 um (the technology LEF's
+# spacing table for M8 and M9), so straps 2.5 um apart are 1.5 um wide.
+set upper_width 1.5
 set upper_pitch 5.0
 proc strap_offset {first origin pitch} {
   set offset [expr {fmod($first - $origin, $pitch)}]
