@@ -3,7 +3,10 @@ Sumatra-L2 design review
 
 The architecture plan was reviewed against the requirements before design
 work began. R1 to R16 are the findings of the plan review, and S1 to S3 came
-from a later reading of the plan. Each row gives the failing case, the fix now
+from a later reading of the plan. P1 to P5 come from the review of the
+change to the port handshakes, port reset stages and clock-gate enables,
+which was reviewed against the requirements and the specification before
+its RTL was written. Each row gives the failing case, the fix now
 in the specification, and the bench run or check that covers it. The figures
 in the failing cases are estimates from the kit's views, not results of a run.
 
@@ -187,3 +190,59 @@ in the failing cases are estimates from the kit's views, not results of a run.
        again before it decides.
      - ``tb/l2_slice_tb.sv +test=flush``, which grows after two retry
        windows. No top bench run changes the retry count.
+   * - P1
+     - serious
+     - With the request port register's gates enabled by its ready register,
+       a beat B taken into the skid entry while the main entry stalls on A
+       was also written over A, so A was lost and B held twice. Qualifying
+       the select by the stall instead left the main entry's gate off when
+       it had to take B from the skid entry, so A went out twice.
+     - Fixed in the specification. Each entry of a two-entry stage has its
+       own enable, formed from registers, and its own select: the main entry
+       is clocked when it is empty or its beat moves on and takes the skid
+       beat first, the skid entry is clocked when ready is high and the main
+       entry stalls.
+     - ``tb/sumatra_l2_tb.sv +test=port_stall``, in which a request waits
+       behind one held on a full table of expected responses
+   * - P2
+     - serious
+     - Gating every return queue and crossing register load by the slice
+       clock hung the response port for the west column. A flush writeback
+       of slice 0 held behind ``rsp_ready`` left two beats in the crossing
+       register after the slice stopped its clock, and the queue entry that
+       had to take them was never clocked, so the writeback stopped after
+       its third beat and every other slice waited behind it.
+     - Fixed in the specification. Only loads taken from the slice pin
+       depend on the slice clock. The west column's queue entries and the
+       crossing register's move from skid to main entry use registers
+       alone.
+     - ``tb/sumatra_l2_tb.sv +test=writeback_hold``, a shrink writeback of
+       slice 0 with ``rsp_ready`` low for more than 8 cycles
+   * - P3
+     - minor
+     - The interface said the top handshakes fall within the cycle in which
+       ``rst_n`` falls, but the clear passes the synchronizer and about
+       440 ps of wire to the band, about 0.95 ns untimed, and the slice's
+       handshakes fall only at its second edge.
+     - Fixed in the interface specification. The rules are stated in time
+       and edges, and a beat that moves in those first edges is discarded
+       by the reset.
+     - ``tb/sumatra_l2_tb.sv +test=resets``, ``tb/l2_slice_tb.sv
+       +test=resets``
+   * - P4
+     - minor
+     - The scan rule still said that every register but the reset
+       synchronizers is scanned, but the two port reset stages use the
+       register with an asynchronous clear, which has no scan version.
+     - Fixed in the specification. Both stages are listed as unscanned and
+       their input to the handshake gates as untested by scan.
+     - make check-scan, which shifts every chain of the final netlists
+   * - P5
+     - minor
+     - The plan said that banks other than the request port register are
+       clocked only while a beat is near them, but an east column return
+       queue entry is clocked whenever its slice clock runs and the queue
+       has room (BIST, flush walks, forced clocks).
+     - Fixed in the specification. Idle power is still within the limit by
+       the reviewer's estimate of about 10.1% of full load.
+     - make check-idle-power

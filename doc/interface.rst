@@ -840,10 +840,13 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a synchronizer in its own
-domain. While the synchronized ``rst_n`` is asserted, ``req_ready`` and
-``rsp_valid`` are low at both levels, and at the cache ports they stay low for
-one more edge after its release. At the top they fall within the cycle in
-which ``rst_n`` falls, without waiting for a ``clk`` edge. While the synchronized ``presetn`` is
+domain. At the cache ports ``req_ready`` and ``rsp_valid`` fall
+asynchronously, within 1 ns of the fall of ``rst_n``, and stay low until one
+edge after the release of the synchronized ``rst_n``. A transfer that meets
+a ``clk`` edge in that first nanosecond may be taken and is then discarded
+by the reset. At the slice ports they are low from the second ``clk`` edge
+after the slice's ``rst_n`` input falls, and a beat that moves at either of
+the first two edges is discarded. While the synchronized ``presetn`` is
 asserted, ``apb_pready`` is low. A core reset reaches the ``pclk`` side at once
 through a synchronizer of its own, so ``apb_pready`` is low after the first
 ``pclk`` edge that follows the fall of ``rst_n`` until the refresh after its

@@ -483,24 +483,49 @@ already know, and the pin steers a hold multiplexer in front of the bank.
    * - register bank
      - pin signal
      - gate enable, and what the pin selects
-   * - request port register (top), input register of ``l2_req_in``
+   * - request port register (top), main entry
      - ``req_valid``
-     - the stage can take a beat (its ready register is high). The pin
-       selects the new beat or the held one.
+     - the main entry is empty or its beat moves on (both known from
+       registers). The entry takes the skid beat if the skid entry holds
+       one, else the pin's beat if ``req_valid`` and the ready register are
+       high, else it holds.
+   * - request port register (top), skid entry
+     - ``req_valid``
+     - the ready register is high and the main entry stalls. The entry takes
+       the pin's beat if ``req_valid`` is high, else it holds.
+   * - input register of ``l2_req_in`` (one entry)
+     - ``req_valid``
+     - the ready register is high. The register takes the pin's beat if
+       ``req_valid`` is high, else it holds.
    * - request edge registers (top), response output register (top),
        response stage of ``l2_rsp_out``
      - ``req_ready`` of the slice, ``rsp_ready``
-     - the stage holds a beat or one arrives from the register before it.
-       The pin selects whether the main entry moves on.
-   * - return queue entry, response crossing register (top)
+     - main entry: the skid entry holds a beat or one arrives from the
+       register before it, and the pin selects whether the main entry moves
+       on. Skid entry: a beat arrives and the ready register is high, and the
+       pin selects whether the main entry stalls.
+   * - return queue entry of the east column, response crossing register
+       of the west column (entries loaded from the slice)
      - ``rsp_valid`` of the slice
-     - the entry is the next one to be written, the queue has room and the
-       slice clock runs. The pin selects the new beat or the held one.
+     - as the request port register, with the queue's or crossing
+       register's room in place of the ready register, and only while the
+       slice clock runs, since a beat leaves the slice only then. The pin
+       selects the new beat or the held one.
 
-The request port register is then clocked in every idle cycle while the port
-is open, 178 registers, which the idle power check includes. Every other bank
-in the table is clocked only while a beat is in or next to its stage, and a
-slice's banks only while its clock runs.
+Loads that do not come from a pin keep their enable as before. In the west
+column the return queue entries load from the crossing register, so they and
+the move from the crossing register's skid entry to its main entry do not
+depend on the slice clock, which may stop while beats of the slice still wait
+at the top.
+
+A pin's select path at the top has the clock period less the input delay and
+the port register's early clock, about 340 ps at SS, for a select that fans
+out to 178 bits. In idle the main entry of the request port register is
+clocked in every cycle while the port is open, 178 registers, which the idle
+power check includes. A return queue entry of the east column is clocked in
+every cycle in which its slice clock runs and the queue has room, which
+includes BIST, a flush walk and ``CTRL.CG_FORCE_ON``. The other banks of the
+table are clocked only while a beat is in or next to their stage.
 
 A data macro's enable and its clock-gate enable come from the same register,
 so a way is woken one cycle before it is read. ``l2_clock_ctrl`` keeps a
@@ -561,9 +586,11 @@ synchronized ``rst_n`` and that same signal on its data input, so it asserts
 at once and releases one edge after the synchronizer. ``req_ready`` is the
 request port register's ready register ANDed with ``u_west_reset``, and
 ``rsp_valid`` the output register's valid register ANDed with
-``u_east_reset``. Both registers of each pair stand beside the pin, so the
-handshakes fall as soon as ``rst_n`` is asserted and no reset path reaches a
-cache port from across the die. The AND stays because the library's scan
+``u_east_reset``. Both registers of each pair stand beside the pin, so no reset
+release reaches a cache port from across the die within a cycle. On
+assertion the clear passes the synchronizer, the wire to the band and the
+reset stage untimed, about 1 ns at SS, so the handshakes fall within about
+1 ns of the fall of ``rst_n``. The AND stays because the library's scan
 registers have no asynchronous clear. The request port register's ready
 register also takes the port-open flag of ``l2_clock_ctrl`` on its data input
 and resets to 0, so ``req_ready`` needs no gate from the clock control either.
@@ -610,7 +637,11 @@ given in the interface specification, section Resets.
 Scan
 ~~~~
 
-Every register except those of the reset synchronizers is scanned. A slice has
+Every register except those of the reset synchronizers and the two port
+reset stages is scanned. These use the library's register with an
+asynchronous clear, which has no scan version. ``scan_mode`` holds them
+released, so the reset-stage input of the ``req_ready`` and ``rsp_valid``
+gates is not tested by scan. A slice has
 8 chains on ``clk``, stitched by location after a first global placement, of
 about 1,060 registers each. The top has 9 chains. Chain k (k from 0 to 7) runs
 through chain k of every slice in order and then through about 1,750 of the
