@@ -243,6 +243,6 @@ in the failing cases are estimates from the kit's views, not results of a run.
        clocked only while a beat is near them, but an east column return
        queue entry is clocked whenever its slice clock runs and the queue
        has room (BIST, flush walks, forced clocks).
-     - Fixed in the specification. Idle power is still within the limit by
-       the reviewer's estimate of about 10.1% of full load.
+     - Fixed in the specification. Idle power stays within the limit, about
+       10.1% of full load by estimate.
      - make check-idle-power
