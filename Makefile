@@ -13,12 +13,13 @@ include tools/tools.mk
 -include tools/checks.mk
 -include flow/slice.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
-.PHONY: help model bench test signoff signoff-early slice-early top-early check-floorplan check-floorplan-slice \
+.PHONY: help model bench test signoff signoff-early handoff slice-early top-early check-floorplan check-floorplan-slice \
   check-floorplan-top ci clean
 
 help:
-	@echo "targets: model bench test synth place signoff signoff-early ci"
+	@echo "targets: model bench test synth place signoff signoff-early handoff ci"
 
 # protocol models, outside CI
 model:
