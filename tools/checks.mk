@@ -233,4 +233,7 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	  FLAT_CORNER=SS FLAT_MODE=func $(call flat_timing,$(SELFTEST_DIR)/flat),flat_timing,^FAIL SS func: .*setup WNS -[0-9]); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_floorplan.py sumatra_l2 tests/cases/floorplan_wide_channel.def \
 	  --block-lef $(SLICE_LEF),floorplan_channels,^FAIL  channels .* to 13.760 um); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/handoff_manifest.py --level l2_slice --config signoff/l2_slice.toml \
+	  --report $(SELFTEST_DIR)/handoff/report.json --stamps $(SELFTEST_DIR)/handoff/stamps --folder $(SELFTEST_DIR)/handoff \
+	  $(SELFTEST_DIR)/handoff/absent.gds,handoff_missing,^FAIL: missing or empty view .*absent.gds); \
 	exit $$status
