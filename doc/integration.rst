@@ -1,111 +1,369 @@
-Sumatra-L2 integration notes
-============================
+Sumatra-L2 integration
+======================
 
-Sumatra-L2 is delivered as one hard block, ``sumatra_l2``, 576.774 x 577.53 um,
-which contains eight placed instances of the hardened slice ``l2_slice``. It
-connects to the cluster's snoop unit through a request port on its west edge
-and a response port on its east edge, and to the system's APB through its
-south edge. Its supply comes from a bump array over the whole block. The port
-behaviour is given in the interface specification and the design in the
-specification.
+Sumatra-L2 is delivered as one hard block, ``sumatra_l2``, 576.774 x 577.53 um
+(0.333 mm2), which contains eight placed instances of the hardened slice
+``l2_slice``, 254.88 x 127.44 um. The block connects to the cluster's snoop
+unit through a request port on its west edge and a response port on its east
+edge, and to the system's APB, clocks, resets and scan through its south edge.
+Its supply comes from a bump array over the whole outline. The port behaviour
+is given in the interface specification and the design in the specification.
 
-Views
------
-
-The Makefile builds these views for both levels from the routed layouts. The
-state of each level's sign-off, and any figure still missing, is recorded in
-the README and in runs/.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - view
-     - content
-   * - GDS
-     - ``sumatra_l2`` with the slice and the SRAM macro layouts merged in,
-       and ``l2_slice`` alone
-   * - LEF
-     - abstract of each level: outline, pins with layers, M9 supply straps of
-       the top, M6 supply straps of the slice, routing obstructions
-   * - Liberty
-     - timing model of each level for the slow corner (SS, 0.63 V, 100 C)
-       and the fast corner, written by the router from the extracted layout
-   * - netlist
-     - Verilog of each level after routing, scan chains stitched, without
-       supply pins
-   * - SPEF
-     - parasitics of each level for both corners
-   * - SDC
-     - constraints of each level for the ``func`` and ``scan_shift`` modes
-
-Timing through the SRAM macros rests on the kit's abstract macro views, which
-are not characterized silicon data, so every figure that depends on them is an
-estimate.
+Figures come from the views handed off for the layouts of commit e595fd9 (top)
+and 47ab136 (slice), unless the text names another run. Sign-off figures are
+those of each level's last whole sign-off run, as the README states them.
+Figures that rest on the SRAM macros' typical-only timing views or on their
+estimated power are estimates.
 
 Pins
 ----
 
-=======  ============================================================  ======
-edge     pins                                                          layers
-=======  ============================================================  ======
-west     ``req_valid``, ``req_ready``, ``req_addr[39:0]``,             M4, M6
-         ``req_opcode[3:0]``, ``req_id[5:0]``, ``req_data[127:0]``
-east     ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``,            M4, M6
-         ``rsp_id[5:0]``, ``rsp_status[1:0]``
-south    ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``,         M5, M7
-         ``scan_en``, ``scan_mode``, ``scan_in[8:0]``,
-         ``scan_out[8:0]``
-north    none
-=======  ============================================================  ======
+The top's signal pins lie on three edges. Pins sit on the die boundary, on the
+layer given, with the supply on M9 straps over the whole outline. The counts
+and spans below are read from the top's abstract in the hand-off folder.
 
-The request port register sits next to the west pins and the response port
-register next to the east pins, so the snoop unit gets the port budgets of the
-specification (section Timing) at the block edge. VDD and VSS enter through
-bumps at a 50 um pitch, in a checkerboard of the two rails over the whole
-outline, landing on the block's M8 and M9 straps. The block uses every metal
-layer up to M9, so chip routing does not pass over it.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 22 52
 
-Clocks and resets
------------------
+   * - edge
+     - layer
+     - pins
+     - span
+     - ports
+   * - west
+     - M4
+     - 180
+     - y 257.820 to 316.956 um
+     - ``req_valid``, ``req_ready``, ``req_addr[39:0]``,
+       ``req_opcode[3:0]``, ``req_id[5:0]``, ``req_data[127:0]``
+   * - east
+     - M4
+     - 138
+     - y 179.964 to 287.196 um
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``, ``rsp_id[5:0]``,
+       ``rsp_status[1:0]``
+   * - south
+     - M5
+     - 105
+     - x 5.052 to 571.644 um
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, 81 APB pins
+       (``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+       ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``,
+       ``apb_pslverr``), ``scan_en``, ``scan_mode``, ``scan_in[8:0]``,
+       ``scan_out[8:0]``
+   * - north
+     - none
+     - 0
+     -
+     -
+   * - all
+     - M9
+     - 2
+     - whole outline
+     - ``VDD`` and ``VSS``, north-south straps 1.6 um wide, each rail every
+       5 um and the two rails 2.5 um apart
 
-======  ==========  ==================================================
-clock   period      note
-======  ==========  ==================================================
-clk     1.0 ns      core, all request and response ports
-pclk    10 ns       APB, asynchronous to ``clk``
-both    10 ns       in the ``scan_shift`` mode
-======  ==========  ==================================================
+The floorplan script keeps the request pins on the west edge and the response
+pins on the east edge between the bottom of the second slice row and the top
+of the third, where the router and the return queues sit, and places the rest
+on the south edge. Within each region the pin placer chooses the order, so the
+buses are interleaved and not in bit order. The abstract is the reference for
+every pin's position. Along the south edge, from west to east, the order is
+as follows.
 
-No phase relation between ``clk`` and ``pclk`` is needed. Every crossing
-between them is synchronized inside the block. ``rst_n`` belongs to ``clk``
-and ``presetn`` to ``pclk``. Both are active low and may be asserted at any
-time, asynchronously. Each is released through a synchronizer inside the
-block, so the chip need not release them in step with their clocks.
+============================  ======================  =====================
+pins                          x (um)                  note
+============================  ======================  =====================
+``apb_pwdata[18:16]``         5.052 to 5.244          not stored
+``scan_in[6:0]``              27.324 to 200.892
+APB, ``scan_in[7]``,          238.812 to 279.516      ``scan_mode`` 269.148,
+``scan_mode``, resets and                             ``presetn`` 270.588,
+``pclk``                                              ``rst_n`` 270.972,
+                                                      ``pclk`` 271.740
+``scan_out[8]``,              285.756, 300.156
+``scan_out[0]``
+``clk``, ``scan_en``          315.132, 316.476
+``scan_out[7:1]``             326.748 to 518.364
+``apb_pwdata[31:19]``,        570.396 to 571.644      ``apb_pwdata`` not
+``scan_in[8]``                                        stored
+============================  ======================  =====================
 
-Reset sequence
-~~~~~~~~~~~~~~
+``apb_pwdata[31:16]`` are never stored, because no register has a writable
+field above bit 15. They may be driven or tied.
 
-1. Start both clocks, then assert ``rst_n`` for at least 8 ``clk`` cycles and
-   ``presetn`` for at least 4 ``pclk`` cycles. Assertion before the clocks run
-   is fine, provided the minimum is met with the clocks running.
-2. Release both, in either order.
-3. The slices write their tag rows invalid and then raise ``req_ready``. A
+The block uses every metal layer up to M9, so chip routing does not pass over
+it. The top routes its own signals on M1 to M7 and its supply on M7 to M9.
+
+Slice pins
+~~~~~~~~~~
+
+The slice's pins matter to the chip only through the top, but its abstract is
+part of the hand-off. They are placed by the slice's floorplan script in port
+order, requests on the west edge below the tag macro, responses on the east
+edge below the memory row, and the rest on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 22 46
+
+   * - edge
+     - layer
+     - pins
+     - span
+     - order
+   * - west
+     - M4 and M6, alternating
+     - 180
+     - y 2.748 to 76.624 um
+     - ``req_addr[0]`` first, then ``req_data``, ``req_id``,
+       ``req_opcode``, ``req_ready`` and ``req_valid``
+   * - east
+     - M4 and M6, alternating
+     - 138
+     - y 2.652 to 39.440 um
+     - ``rsp_data[0]`` first, then ``rsp_id``, ``rsp_ready``,
+       ``rsp_status`` and ``rsp_valid`` (M6)
+   * - south
+     - M5
+     - 208
+     - x 2.700 to 252.204 um
+     - 72 ``ctl_*`` inputs west, ``clk``, ``rst_n``, ``scan_en`` and
+       ``scan_mode`` at x 99.132 to 102.732 um, 116 ``sts_*`` outputs
+       east, ``scan_in[k]`` and ``scan_out[k]`` at the foot of chain k's
+       strip
+   * - all
+     - M6
+     - 2
+     - whole outline
+     - ``VDD`` and ``VSS``, 24 east-west straps each, a pair every 5.4 um
+
+The abstract handed off carries keep-outs 0.2 um deep round the south M5 pins,
+which the top's routing reads. The top's floorplan, placement and clock tree
+read the plain abstract that the slice flow writes beside it.
+
+Clocks and port budgets
+-----------------------
+
+========  ==========  ========  ======================  =====================
+clock     mode        period    uncertainty             pins
+========  ==========  ========  ======================  =====================
+``clk``   func        1.0 ns    30 ps setup, 8 ps hold  core, request and
+                                                        response ports, scan
+                                                        chains 0 to 7
+``pclk``  func        10 ns     30 ps setup, 8 ps hold  APB, scan chain 8
+both      scan_shift  10 ns     30 ps setup, 8 ps hold  every port
+========  ==========  ========  ======================  =====================
+
+``clk`` and ``pclk`` need no phase relation. Every crossing between them is
+synchronized inside the block, and its data paths are bounded to 1.0 ns,
+datapath only, with no hold check between the clocks. Both levels time with a
+5% on-chip derate on cells and nets, and 10% on the SRAM macros, whose views
+are typical only. Setup is closed at SS and hold at FF.
+
+The top's constraints give every port a budget against the clock of its
+interface. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs load 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 16 16 22
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+     - note
+   * - ``req_valid``, ``req_addr``, ``req_opcode``, ``req_id``,
+       ``req_data``, ``rsp_ready``
+     - ``clk``
+     - 500 ps, 0
+     -
+     - port register next to the pins
+   * - ``req_ready``, ``rsp_valid``, ``rsp_data``, ``rsp_id``,
+       ``rsp_status``
+     - ``clk``
+     -
+     - 550 ps, 0
+     - output register next to the pins
+   * - APB inputs and outputs
+     - ``pclk``
+     - 4 ns, 0
+     - 4 ns, 0
+     -
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 500 ps, 0
+     - 550 ps, 0
+     - func mode
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 4 ns, 0
+     - 4 ns, 0
+     - func mode
+   * - every port
+     - its chain's or interface's clock
+     - 4 ns, 0
+     - 4 ns, 0
+     - scan_shift mode
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 1.0 ns from the pin to every register it reaches
+     -
+     - asynchronous, no hold check
+
+The port delays are counted from the mean arrival of the clock at the block's
+own registers, not from its clock pin. The chip must therefore deliver
+``clk`` to the block early by the block's insertion delay, which the Liberty
+views carry in their clock tree path tables, and must time the ports with the
+views rather than with the budgets alone.
+
+======  ==================  ==================  =====================
+corner  ``clk``, ps         ``pclk``, ps        view
+======  ==================  ==================  =====================
+SS      552 to 775          115 to 125          ``sumatra_l2_ss.lib``
+TT      419 to 583          88 to 94            ``sumatra_l2_tt.lib``
+FF      343 to 477          72 to 77            ``sumatra_l2_ff.lib``
+======  ==================  ==================  =====================
+
+Each range runs from the shortest to the longest clock tree path of the view,
+rising edge, at a sharp clock. At the views' largest input slew, 319 ps at SS,
+the longest ``clk`` path grows to 821 ps. The top's tree is balanced against the slices' insertion delay from
+their timing views, about 280 ps at SS, so the top's own registers sit as far
+down the tree. The top's sign-off run measured 31 ps of port skew and a 33.5 ps
+clock slew at the registers (e595fd9). Inside the slice each
+side of every slice port takes 300 ps of the 1.0 ns cycle, which leaves each
+level about 670 ps for its pin wire and register.
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``presetn`` to ``pclk``. Both are active
+low, asserted asynchronously and released through a two-flop synchronizer in
+their own domain, so the chip need not release them in step with the clocks.
+The interface specification (section Resets) is the reference for what each
+reset clears.
+
+=========  =================  ======================================
+reset      minimum assertion  note
+=========  =================  ======================================
+``rst_n``  8 ``clk`` cycles   ``clk`` must run during the assertion
+presetn    4 ``pclk`` cycles  ``pclk`` must run during the assertion
+=========  =================  ======================================
+
+The minimum for ``rst_n`` is twice the four edges that a core reset takes to
+reach every slice register: the top registers and the per-slice copy, the
+clock control opening the slice's clock gate, the slice's own reset register,
+and the slice registers. For ``presetn`` it is twice the two edges of the
+``pclk`` registers and their synchronizer stages.
+
+The power-on sequence is the following.
+
+1. Start both clocks, then assert ``rst_n`` and ``presetn`` for at least their
+   minimum lengths with the clocks running. Assertion before the clocks start
+   is allowed, provided the minimum is met once they run.
+2. Release both, in either order. While the synchronized ``rst_n`` is
+   asserted, ``req_ready`` and ``rsp_valid`` are low at the top. ``rsp_id``
+   and ``rsp_status`` are 0 once ``rst_n`` has met its minimum, and
+   ``rsp_data`` is unknown until the first response.
+3. Each slice writes its 64 tag rows invalid, one per cycle, and then raises
+   ``req_ready``, within 100 ``clk`` cycles of the release of ``rst_n``. A
    request may be presented at once and waits for ``req_ready``.
-4. The APB port waits (``apb_pready`` low) until the block has sent the control
-   words across its clock domains. Software can then program the registers.
+4. The APB side holds ``apb_pready`` low until the core side has received
+   every control word again. Software can then program the registers.
 
 Either domain can be reset alone later. A core reset loses the cache
 contents, dirty lines included, and drops every request in flight, which the
 snoop unit must issue again. An APB reset returns the control registers to
 their reset values and leaves the cache contents and the counters alone.
+``scan_mode`` high holds both synchronized resets released.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS enter through one bump array at a 50 um pitch centred on the die,
+12 by 12 bumps, 72 of each rail in a checkerboard, so the nearest bumps of one
+rail are 71 um apart. The south-west bump is VDD. Each 16 um bump pad lands on
+three M9 straps of its own rail. The sign-off run feeds the grid at nine
+points per bump, 1,296 points in all, which the flow writes from the
+floorplan into the bump list of the top's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - level
+     - layer
+     - supply
+   * - top
+     - M9, M8
+     - a VDD and VSS pair every 5 um, 1.6 um wide, M9 north-south and M8
+       east-west
+   * - top
+     - M7
+     - a pair every 2.7 um over the slices, down onto their M6 pins, and
+       every 10.8 um in the bands and channels
+   * - top
+     - M1, M2
+     - rails of the top's own rows
+   * - slice
+     - M6
+     - a pair every 5.4 um east-west, the slice's supply pins
+   * - slice
+     - M5
+     - a pair every 2.16 um north-south, joined to the macros' M4 stripes
+   * - slice
+     - M1, M2
+     - row rails
+
+The specification's limit is 3% per rail at 1.25 times the power of the
+prediction-off streaming workload, which is 2.4% at that power. It is shared
+between the levels, and each level's sign-off checks its own share.
+
+================================  =======  =======================  ==================
+path                              share    measured                 run
+================================  =======  =======================  ==================
+slice, M6 pins to the cell rails  0.3%     0.142% VDD, 0.133% VSS   slice sign-off,
+                                                                    47ab136
+top, bumps to the slice pins and  2.1%     1.90% (13.3 mV)          top sign-off,
+the top's cells                                                     e595fd9
+bumps to the slice's cell rails   2.4%     not measured, about      sum of the two
+                                           2.04%                    rows above
+================================  =======  =======================  ==================
+
+The top's sign-off run gives 468.1 mW for the streaming workload, 459.3 mW of
+it in the macros, and the slice's run 57.4 mW per slice. Both rest on the
+macros' estimated 3.0 mW per enabled data macro and 3.5 mW per tag macro.
 
 Programming
 -----------
 
 The reset values give way prediction on and automatic capacity control with a
-1,024-access window, and need no programming. The register map is in
-the interface specification, section APB registers.
+1,024-access window, and need no programming. Registers are 32-bit words on
+APB3 with wait states, and every access completes within 10 ``pclk`` cycles of
+its setup cycle when no reset is pending.
+
+=======  ===============  =========  =========================================
+address  register         access     fields (reset value)
+=======  ===============  =========  =========================================
+0x000    CTRL             RW         [0] PRED_EN (1), [2:1] CAP_MODE (0),
+                                     [3] CG_FORCE_ON (0)
+0x004    WINDOW           RW         [15:0] accesses per window (1024)
+0x008    SHRINK           RW         [15:0] hits in ways 4 to 7 per window
+                                     (16)
+0x00C    GROW             RW         [15:0] misses per window (64)
+0x010    HOLD             RW         [7:0] hold windows (4), [15:8] retry
+                                     windows (16)
+0x014    BIST             W, 0       [7:0] start mask, one bit per slice
+0x018    PARITY_INJECT    W, 0       [7:0] slice mask, [10:8] way
+0x020    STATUS           RO         [7:0] half, [15:8] bist_done,
+                                     [23:16] bist_fail, [31:24] busy
+0x100    ACCESS_s ...     RO         counters of slice s: ACCESS_s, HIT_s,
+                                     MISS_s and PARITY_s at 0x100, 0x104,
+                                     0x108 and 0x10C, plus 0x10 s
+=======  ===============  =========  =========================================
+
+The interface specification (section APB registers) is the reference for the
+map, and the specification (section Capacity control) for the policy.
 
 Capacity
 ~~~~~~~~
@@ -117,22 +375,25 @@ Capacity
 2. To force full capacity, write CTRL.CAP_MODE = 1 and wait until STATUS[7:0]
    reads 0x00.
 3. To return to automatic control, write CTRL.CAP_MODE = 0. WINDOW, SHRINK,
-   GROW and HOLD set the policy, as described in the specification (section
-   Capacity control), and are used from the next end of a window.
+   GROW and HOLD set the policy and take effect at the next end of a window.
 
 Memory test
 ~~~~~~~~~~~
 
-1. Stop sending requests to the slices to be tested, if their contents
-   matter. Requests are not lost, but one that races with the start may be
-   served before or after the test.
+Each slice runs March C- on its eight data macros and its tag macro.
+
+1. Stop sending requests to the slices to be tested if the outcome must not
+   depend on them. A request that meets the start may be served before or
+   after the test.
 2. Write BIST with one bit set per slice to test.
-3. Accept the flush writebacks (ID 63) that the slices send first.
+3. Accept the flush writebacks (ID 63) of every dirty line that the slices
+   send first.
 4. Poll STATUS until bist_done (bits [15:8]) is set for every slice in the
-   mask, about 3.3 us at 1.0 GHz plus the writebacks. Bits [23:16] then show
-   the slices that failed.
+   mask, about 3,300 ``clk`` cycles plus the writebacks. Bits [23:16] then
+   give the slices that failed.
 5. Every line of a tested slice is invalid afterwards. A core reset clears the
-   result and abandons a test in progress.
+   result and abandons a test in progress, and a start during a test is
+   ignored.
 
 Parity injection
 ~~~~~~~~~~~~~~~~
@@ -144,36 +405,168 @@ Parity injection
 3. Any request to that set now answers one beat ERROR, and PARITY_s counts
    each of them.
 4. Send an INVALIDATE or FILL to any line of the set. It answers ERROR and
-   writes the bad entry invalid. Later requests to the set are served
-   normally, and the line that the bad entry held, with any dirty data, is
-   lost.
+   writes the bad entry invalid, and the line that the entry held, with any
+   dirty data, is lost.
 
-Reserved ID 63
---------------
+Rules for the snoop unit
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The snoop unit must never issue ID 63. Every response with ID 63 is a flush
 writeback, a header beat with the line address followed by four DIRTY beats,
-whose data must be written to memory. A request with ID 63 is still served,
-but its responses cannot be told apart from writebacks, and its slice's
-outstanding count never returns to zero, so that slice's clock runs until the
-next core reset.
-
-The snoop unit must also take responses without waiting for ``req_ready``,
-because the block holds ``req_ready`` low while its response path is full. A
-request to a slice that already has 16 requests outstanding waits at the
-request port, and every request behind it waits too, so a snoop unit that
-needs other slices served meanwhile keeps fewer than 16 requests outstanding
-per slice.
+whose data must be written to memory. It must also take responses without
+waiting for ``req_ready``, because the block holds ``req_ready`` low while its
+response path is full. A request to a slice with 16 requests outstanding waits
+at the request port, and every request behind it waits too.
 
 Scan
 ----
 
-The block has 9 scan chains. Chains 0 to 7 run on ``clk``, through the
-matching chain of every slice from ``u_slice0`` to ``u_slice7`` and then
-through the top's ``clk`` registers, about 10,200 registers each. Chain 8 runs
-on ``pclk`` through the APB registers, a few hundred registers. Connect
-``scan_in[k]`` and ``scan_out[k]`` to the chip's chain k, hold ``scan_mode``
-high for the whole test (it keeps both internal resets released) and drive
-``scan_en`` high to shift at up to 100 MHz on both clocks. Clock gates open
-under ``scan_en``, and reset synchronizer registers are not scanned. The chain
-lengths are estimates until the chains are stitched on the final layout.
+Every register except those of the reset synchronizers is scanned. For a test,
+hold ``scan_mode`` high throughout, which keeps both internal resets released,
+and drive ``scan_en`` high to shift, which also opens every clock gate. Both
+clocks shift at up to 100 MHz (the ``scan_shift`` mode's 10 ns). Connect
+``scan_in[k]`` and ``scan_out[k]`` to the chip's chain k.
+
+=========  ========  =================================  ============  ========
+chain      clock     members                            length        at the
+                                                                      output
+=========  ========  =================================  ============  ========
+top 0      ``clk``   chain 0 of ``u_slice0`` to          10,229        inverted
+                     ``u_slice7``, then top registers
+top 1, 3,  ``clk``   chain k of every slice, then top    10,237        inverted
+4, 6                 registers
+top 2, 5,  ``clk``   chain k of every slice, then top    10,238        true
+7                    registers
+top 8      ``pclk``  APB registers                      146           true
+slice 0    ``clk``   slice registers                    1,056         true
+slice 1    ``clk``   slice registers                    1,057         inverted
+to 7
+=========  ========  =================================  ============  ========
+
+The lengths and polarities are those that ``make check-scan`` found by shifting
+through every chain of the final netlists handed off. An inverted chain
+delivers the complement of the pattern shifted in. A top chain of 10,238
+registers shifts in about 102 us at 10 ns.
+
+Timing views
+------------
+
+Every view is written from the routed, extracted layout of its level with
+propagated clocks and the ``func`` constraints, one corner per session.
+
+======  =======  ===========  ========
+corner  supply   temperature  used for
+======  =======  ===========  ========
+SS      0.63 V   100 C        setup
+TT      0.70 V   25 C         power
+FF      0.77 V   0 C          hold
+======  =======  ===========  ========
+
+The parasitics are one extraction, read at every corner. The SRAM macros have
+a typical view only, which every corner reads under the 10% macro derate, so
+every path through a macro is an estimate at SS and FF. The Liberty views
+model the ``func`` mode. The ``scan_shift`` mode is given by its SDC only.
+
+Hand-off folder
+---------------
+
+``make handoff`` fills one folder per level, ``build/handoff/l2_slice`` and
+``build/handoff/sumatra_l2``, from the level's routed and finished database
+and its views. Missing inputs are built by the layout stages first.
+``HANDOFF_SLICE`` and ``HANDOFF_TOP`` name other level build folders,
+``HANDOFF_REPORTS`` another sign-off folder and ``HANDOFF_DIR`` another
+destination.
+
+=========================  ==========================================
+file                       content
+=========================  ==========================================
+``LEVEL.gds``              layout, the top with the slice and the
+                           SRAM macro layouts merged in
+``LEVEL.v``                final netlist, scan chains stitched,
+                           without supply pins
+``LEVEL.lef``              abstract
+``LEVEL_ss.lib``,          timing models at SS, TT and FF
+``LEVEL_tt.lib``,
+``LEVEL_ff.lib``
+``LEVEL.spef``             parasitics
+``LEVEL.func.sdc``,        constraints of each mode, as the level's
+``LEVEL.scan_shift.sdc``   sign-off configuration names them
+``MANIFEST.txt``           list of the files above, with the facts below
+=========================  ==========================================
+
+The manifest gives the size and SHA-256 of every file and the build file it
+was copied from. It names the commit of the checkout that ran the target and
+whether its work tree was clean, and checks every repository file that the
+level's stage stamps record against that commit. It then takes the verdict of
+the level's last whole sign-off run from that run's report. The level is
+signed off only for a SIGNOFF PASS whose run judged the GDS and the SDC files
+handed off. Otherwise the manifest says why the level is not signed off, and
+the target fails unless ``HANDOFF_ALLOW_UNSIGNED=1`` is given, in which case
+the manifest states that the level is handed off not signed off. A missing
+input, or a stamped source that differs from the commit, also fails.
+
+For the layouts named at the top of this document, the manifests give the
+slice as signed off (SIGNOFF PASS, 34 checks) and the top as not signed off
+(SIGNOFF FAIL on the DRC deck).
+
+Open items and known weaknesses
+-------------------------------
+
+The top is **not signed off**. Its whole sign-off run on the layout of commit
+e595fd9 fails the DRC deck alone, and the 28 other checks pass. The items
+below are those of the README and the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - item
+     - figure
+     - source
+   * - top DRC, V5 spacing
+     - 4 markers, the top's via on each slice's ``rsp_valid`` pin (M6, east
+       edge) 24 nm from the slice's own via, where the deck asks for 33 nm.
+       Open, the fix belongs in the slice.
+     - top sign-off, e595fd9
+   * - top DRC, M2 corner spacing
+     - 1 marker at (535.67, 168.74) um, where top M2 crosses the east edge
+       of ``u_slice6``. An abstract with M1 to M3 covered over the slice rows
+       removed it but brought 19 M2 width and V2 markers, so it is not in this
+       revision.
+     - top sign-off, e595fd9
+   * - DRC sampling
+     - the deck judged 673 of the top's 3,364 windows, so markers may stand
+       in the windows it left out
+     - top sign-off, e595fd9
+   * - half-capacity data-macro enables
+     - 1.384 per access against 1.25, open. A slice with ``ADD_AFTER`` = 2
+       gives 1.239, but the top built on it misses setup by 22.9 ps.
+     - ``make check-enables``, 47ab136
+   * - fragile top paths
+     - the request port's clock-gate enables and the reset synchronizer's
+       paths to ``req_ready`` and ``rsp_valid`` swing by up to 300 ps with
+       small placement changes (-13.6 ps at global route in the signed
+       layout)
+     - README, open items
+   * - M8 and M9 straps
+     - 456 spacing markers of the router's check between straps 1.6 um wide
+       at 0.9 um spacing, which the DRC deck does not flag
+     - README, open items
+   * - timing margins
+     - setup +13.1 ps at SS and hold +6.3 ps at FF (top sign-off); flat
+       timing with the routed slices +13.3 ps and +4.5 ps
+     - top sign-off and ``make check-flat-timing``, e595fd9
+   * - idle power
+     - 9.01% of full load at TT against 15%, measured without glitches and
+       at the typical corner only
+     - ``make check-idle-power``
+   * - macro views and power
+     - typical-only timing views and estimated power per macro, so macro
+       path timing, power and IR drop are estimates
+     - specification
+   * - IR drop of both levels together
+     - not measured in one run
+     - this document
+
+``make signoff`` chains the whole build, both sign-off runs and the checks, but
+has not been run in one go from a clean checkout.
