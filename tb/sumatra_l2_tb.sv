@@ -1836,6 +1836,36 @@ class sumatra_l2_bench;
       drain();
     end
     check_counters(1'b1);
+    bist_reset();
+  endtask
+
+  // a core reset during the March test abandons it and clears the BIST status
+  task bist_reset();
+    logic [7:0] half;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] busy;
+    pulse_rst_n();
+    wait_ready();
+    apb_write(REG_BIST, 32'hFF);
+
+    // the walk over the empty cache takes about 1,030 cycles, so the reset falls into the r1 reads of the third element
+    wait_cycles(2000);
+    pulse_rst_n();
+    wait_ready(100);
+    read_status(half, done, failed, busy);
+    if (done != 0 || failed != 0)
+      fail($sformatf("STATUS bist_done %h bist_fail %h after a core reset during BIST", done, failed));
+    wait_status(8'h00, 8'hFF, 20);
+    read_status(half, done, failed, busy);
+    if (done != 0 || failed != 0)
+      fail($sformatf("STATUS bist_done %h bist_fail %h once the slices are idle after the reset", done, failed));
+    $display("bist: core reset after 2000 cycles of BIST, STATUS done %h fail %h", done, failed);
+
+    for (int s = 0; s < 8; s++)
+      issue(OP_READ, make_address(s, 5, 990));
+    drain();
+    check_counters(1'b1);
   endtask
 
   // idle stretch after traffic
