@@ -748,6 +748,57 @@ lasts its specified minimum, because everything that reads that bit in the
 first reset cycle is itself reset or overwritten at the same edge. It stays
 listed as a survivor for that reason.
 
+At seed 1 the top testbench catches 27 of the 30 mutants spread over every
+module and 17 of the 20 in control logic. The three survivors of the first
+group change no value at a port or in a register that this specification or
+the interface specification defines, for the reasons below. Each was also
+written into a copy of the RTL (mutants 7 and 20 in every slice), and every
+run of the top testbench at seed 1 in the simulator gave the same requests,
+responses and APB accesses in the same cycles as the design.
+
+Mutant 7 lets the BIST's shift register of expected read values
+(``data_value``, ``rtl/l2_bist.sv`` line 156) shift during reset instead of
+clearing. Its last stage is compared with the pin-channel data, and the result
+sets the fail flag only when the matching stage of the shift register of read
+steps (``data_check``) is set. That register is still reset. A read step
+enters both registers at the same edge and moves through them together, so
+the expected value that meets a set check bit was always shifted in after the
+reset, by the same edges in the design and in the mutant. The value left by
+the reset is never compared, and ``sts_bist_fail`` and ``sts_bist_done`` do
+not change. The bist run checks that a core reset during the March test
+leaves both status bits 0. That check fails when ``data_check`` keeps its
+value through the reset, and this mutant passes it.
+
+Mutant 20 sets node 6 of set 2's pseudo-LRU to 1 at reset instead of 0. The
+tree decides a victim only for a FILL that finds no allowed way invalid. After
+a reset the tag walk leaves every way invalid, and a way becomes valid only
+through a FILL that takes it, which writes every node on that way's path. In
+full capacity a victim from the tree therefore needs all eight ways filled
+since the reset, so every node, node 6 included, has been written before it is
+read. In half capacity node 0 counts as 0 and the walk reads only nodes 1, 3
+and 4, which the FILLs of ways 0 to 3 have written. A FILL that answers ERROR
+makes no way valid. The reset value of the tree thus never decides a victim,
+and the same holds for every node and set.
+
+Mutant 29 makes the count of cycles after the last beat at slice 3's ports
+run 4, 2, 0 instead of 4, 3, 2, 1, 0, so that slice's clock may stop 2 cycles
+after the last beat instead of 4. The other conditions of the slice clock
+already cover every edge at which a slice's state can change. A request keeps
+the clock on from the cycle before it reaches the slice until the last beat of
+its response has entered the return queue and the count of outstanding
+requests has dropped, at least two cycles after that beat left the slice.
+``sts_busy`` rises at the edge that accepts a request beat, so it has no lag
+at the start of work, and its lag at the end only keeps the clock longer.
+Flush writebacks are covered by ``sts_busy`` and by the slice's
+``rsp_valid``, and control changes, pulses and reset by their own conditions.
+A slice whose clock stops 2 cycles after its last beat holds the state that
+it would hold after 4, and its outputs keep their values while it is stopped,
+so the mutant saves a little clock power and changes nothing else. It breaks
+the rule under Clock gating, which governs only the slice clock and is seen at
+no port or register. The 4-cycle hold is margin beyond the other conditions.
+With the hold removed altogether the top testbench passes every run with the
+same port traces as well.
+
 RTL freeze
 ----------
 
