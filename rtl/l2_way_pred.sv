@@ -1,5 +1,5 @@
 module l2_way_pred #(
-  parameter int ADD_AFTER = 1,
+  parameter int ADD_AFTER = 3,
   parameter int DROP_AFTER = 1
 ) (
   input  logic       clk,

@@ -1,6 +1,9 @@
 `timescale 1ns/1ps
 
-module l2_slice_tb;
+module l2_slice_tb #(
+  parameter int ADD_AFTER = 3,
+  parameter int DROP_AFTER = 1
+);
 
   localparam int SETS = 64;
   localparam int WAYS = 8;
@@ -30,6 +33,7 @@ module l2_slice_tb;
     bit from_file;
     bit measure;
     bit predicted;
+    bit pred_on;
   } request_t;
 
   typedef struct packed {
@@ -147,6 +151,11 @@ module l2_slice_tb;
   logic [31:0] tag_row [SETS][WAYS];
   logic [127:0] line_mem [SETS][WAYS][BEATS];
   logic [6:0] plru [SETS];
+  int pred_mru [SETS];
+  int pred_previous [SETS];
+  logic [7:0] pred_awake [SETS];
+  int pred_changes [SETS];
+  int pred_uses [SETS];
   bit model_half = 1'b0;
   bit inject_pending = 1'b0;
   logic [2:0] inject_way = '0;
@@ -196,6 +205,8 @@ module l2_slice_tb;
   int max_predicted = -1;
   int max_unpredicted = -1;
   int min_unpredicted = 1000;
+  int predicted_samples = 0;
+  int unpredicted_samples = 0;
 
   // stream figures
   bit stream_measure = 1'b0;
@@ -302,6 +313,39 @@ module l2_slice_tb;
     return way;
   endfunction
 
+  // way predictor: pred_changes counts the changes of MRU way in a row between the
+  // same two ways, pred_uses the uses of the MRU way while a second way is awake
+  function automatic void pred_touch(input int set_index, input int way);
+    int mru;
+    mru = pred_mru[set_index];
+    if (way != mru) begin
+      if (way == pred_previous[set_index])
+        pred_changes[set_index] = pred_changes[set_index] < ADD_AFTER ? pred_changes[set_index] + 1 : ADD_AFTER;
+      else
+        pred_changes[set_index] = 1;
+      pred_awake[set_index] = 8'(1 << way);
+      if (pred_changes[set_index] >= ADD_AFTER)
+        pred_awake[set_index][mru] = 1'b1;
+      pred_previous[set_index] = mru;
+      pred_mru[set_index] = way;
+      pred_uses[set_index] = 0;
+    end else if (DROP_AFTER == 1 || pred_awake[set_index] != 8'(1 << mru)) begin
+      pred_uses[set_index]++;
+      if (pred_uses[set_index] >= DROP_AFTER) begin
+        pred_awake[set_index] = 8'(1 << mru);
+        pred_changes[set_index] = 0;
+        pred_uses[set_index] = 0;
+      end
+    end
+  endfunction
+
+  // predicted ways at issue: the awake mask less the disabled ways, or every enabled way
+  function automatic logic [7:0] predicted_ways(input int set_index, input bit pred_on, input bit half);
+    logic [7:0] enabled;
+    enabled = half ? 8'h0F : 8'hFF;
+    return pred_on ? pred_awake[set_index] & enabled : enabled;
+  endfunction
+
   function automatic int lookup(input int set_index, input logic [24:0] tag, input int ignore_way);
     for (int way = 0; way < WAYS; way++) begin
       if (way == ignore_way)
@@ -394,8 +438,10 @@ module l2_slice_tb;
         end
         for (int index = 0; index < BEATS; index++)
           beats[index] = {request.id, ST_OKAY, line_mem[set_index][way][index]};
-        if (commit)
+        if (commit) begin
           plru[set_index] = plru_touch(plru[set_index], way);
+          pred_touch(set_index, way);
+        end
         return BEATS;
       end
 
@@ -410,6 +456,7 @@ module l2_slice_tb;
             line_mem[set_index][way][index] = request.data[index];
           write_entry(set_index, way, make_entry(tag, 1'b1, 1'b1));
           plru[set_index] = plru_touch(plru[set_index], way);
+          pred_touch(set_index, way);
         end
         return 1;
       end
@@ -439,6 +486,7 @@ module l2_slice_tb;
             line_mem[set_index][way][index] = request.data[index];
           write_entry(set_index, way, make_entry(tag, 1'b1, 1'b0));
           plru[set_index] = plru_touch(plru[set_index], way);
+          pred_touch(set_index, way);
         end
         return count;
       end
@@ -469,6 +517,11 @@ module l2_slice_tb;
       for (int way = 0; way < times(WAYS); way++)
         tag_row[set_index][way] = make_entry('0, 1'b0, 1'b0);
       plru[set_index] = '0;
+      pred_mru[set_index] = 0;
+      pred_previous[set_index] = 0;
+      pred_awake[set_index] = 8'h01;
+      pred_changes[set_index] = 0;
+      pred_uses[set_index] = 0;
     end
     model_half = 1'b0;
     inject_pending = 1'b0;
@@ -507,6 +560,7 @@ module l2_slice_tb;
     int set_index;
     int way;
     int hit_way;
+    logic [7:0] predicted;
     int chosen_ignore;
     bit chosen_half;
     bit matched;
@@ -569,6 +623,17 @@ module l2_slice_tb;
     if (!matched)
       fail($sformatf("%s: expected %s, got %s", request_text(request), beat_text(beats[0]), beat_text(beat)));
 
+    // A READ issues into an empty pipeline, so the model's predictor, stepped by every
+    // earlier request, holds the awake mask that the READ read at issue.
+    if (request.measure) begin
+      set_index = int'(request.address[14:9]);
+      hit_way = lookup(set_index, request.address[39:15], chosen_ignore);
+      if (request.opcode != OP_READ || hit_way < 0)
+        fail($sformatf("%s: a latency sample that is not a READ hit", request_text(request)));
+      predicted = predicted_ways(set_index, request.pred_on, chosen_half);
+      request.predicted = predicted[hit_way];
+    end
+
     count = model_step(request, 1'b1, chosen_ignore, chosen_half, beats);
     for (int index = 0; index < count; index++)
       expected.push_back(beats[index]);
@@ -586,9 +651,11 @@ module l2_slice_tb;
 
     if (request.measure) begin
       if (request.predicted) begin
+        predicted_samples++;
         if (int'(visible_cycle - 1 - request.accept_cycle) > max_predicted)
           max_predicted = int'(visible_cycle - 1 - request.accept_cycle);
       end else begin
+        unpredicted_samples++;
         if (int'(visible_cycle - 1 - request.accept_cycle) > max_unpredicted)
           max_unpredicted = int'(visible_cycle - 1 - request.accept_cycle);
         if (int'(visible_cycle - 1 - request.accept_cycle) < min_unpredicted)
@@ -666,6 +733,7 @@ module l2_slice_tb;
       last_progress = cycle;
       if (current.opcode != OP_WRITE && current.opcode != OP_FILL || current_beat == BEATS) begin
         current.accept_cycle = cycle;
+        current.pred_on = ctl_pred_enable;
         last_accept = cycle;
         accepted.push_back(current);
         half_at_accept = sts_half;
@@ -773,7 +841,7 @@ module l2_slice_tb;
 
   task automatic send(input logic [3:0] opcode, input logic [39:0] address, input logic [5:0] id,
                       input logic [127:0] data [BEATS] = '{default: 128'd0}, input longint not_before = 0,
-                      input bit measure = 1'b0, input bit predicted = 1'b0);
+                      input bit measure = 1'b0);
     request_t request;
     request.opcode = opcode;
     request.address = address;
@@ -784,7 +852,8 @@ module l2_slice_tb;
     request.accept_cycle = 0;
     request.from_file = 1'b0;
     request.measure = measure;
-    request.predicted = predicted;
+    request.predicted = 1'b0;
+    request.pred_on = 1'b0;
     send_queue.push_back(request);
   endtask
 
@@ -981,6 +1050,7 @@ module l2_slice_tb;
         request.from_file = 1'b1;
         request.measure = 1'b0;
         request.predicted = 1'b0;
+        request.pred_on = 1'b0;
         send_queue.push_back(request);
         requests++;
       end
@@ -1072,16 +1142,14 @@ module l2_slice_tb;
                      name, request_beats, request_last - request_first + 1, beats));
   endtask
 
-  task automatic measured_read(input logic [39:0] address, input logic [5:0] id, input bit predicted,
-                               input bit measure = 1'b1);
+  // The bench model decides whether each measured READ is predicted.
+  task automatic measured_read(input logic [39:0] address, input logic [5:0] id, input bit measure = 1'b1);
     drain();
     wait_cycles(4);
-    send(OP_READ, address, id, '{default: 128'd0}, 0, measure, predicted);
+    send(OP_READ, address, id, '{default: 128'd0}, 0, measure);
     drain();
   endtask
 
-  // The predicted ways of a set are at most the last two ways used, so a READ
-  // of the last line used is predicted and one of a third line is not.
   task automatic test_latency();
     logic [39:0] lines [4];
     start_run();
@@ -1090,16 +1158,22 @@ module l2_slice_tb;
     fill_all(WAYS);
     for (int set_index = 0; set_index < times(SETS); set_index++) begin
       for (int way = 0; way < times(WAYS); way++) begin
-        measured_read(line_of(set_index, way), 6'(way), 1'b0);
-        measured_read(line_of(set_index, way), 6'(way + 8), 1'b1);
+        measured_read(line_of(set_index, way), 6'(way));
+        measured_read(line_of(set_index, way), 6'(way + 8));
       end
 
-      // An upper way as MRU, then a lower one, leaves both predicted. A set that
-      // lost the upper way would wake the lower one alone.
+      // An upper and a lower way alternate until the second way is added, so that a
+      // set that lost the upper way would wake it. Uses of the upper way then drop
+      // the lower one again.
       for (int way = 4; way < times(WAYS); way++) begin
-        measured_read(line_of(set_index, way), 6'(16 + way), 1'b0);
-        measured_read(line_of(set_index, way - 4), 6'(24 + way), 1'b0);
-        measured_read(line_of(set_index, way), 6'(32 + way), 1'b1);
+        measured_read(line_of(set_index, way), 6'(16 + way));
+        for (int change = 0; change < times(ADD_AFTER + 1); change++) begin
+          measured_read(line_of(set_index, way - 4), 6'(24 + way));
+          measured_read(line_of(set_index, way), 6'(32 + way));
+        end
+        for (int touch = 0; touch < times(DROP_AFTER); touch++)
+          measured_read(line_of(set_index, way), 6'(40 + way));
+        measured_read(line_of(set_index, way - 4), 6'(48 + way));
       end
     end
 
@@ -1110,27 +1184,27 @@ module l2_slice_tb;
         send_fill(lines[number], 6'(number));
       drain();
 
-      measured_read(lines[2], 3, 1'b1);
-      measured_read(lines[2], 4, 1'b1);
+      measured_read(lines[2], 3);
+      measured_read(lines[2], 4);
       for (int round = 0; round < times(3); round++)
         for (int number = 0; number < times(3); number++)
-          measured_read(lines[number], 6'(10 + number), 1'b0);
-      measured_read(lines[2], 5, 1'b1);
+          measured_read(lines[number], 6'(10 + number));
+      measured_read(lines[2], 5);
 
       send_write(lines[1], 6);
-      measured_read(lines[1], 7, 1'b1);
+      measured_read(lines[1], 7);
       send_fill(lines[3], 8);
-      measured_read(lines[0], 9, 1'b0);
-      measured_read(lines[0], 10, 1'b1);
+      measured_read(lines[0], 9);
+      measured_read(lines[0], 10);
       send_fill(lines[1], 11);
-      measured_read(lines[3], 12, 1'b0);
+      measured_read(lines[3], 12);
     end
 
     // with prediction off every enabled way is predicted, within 2 cycles of the change
     ctl_pred_enable <= 1'b0;
     for (int round = 0; round < times(2); round++)
       for (int number = 0; number < times(4); number++)
-        measured_read(lines[number], 6'(30 + number), 1'b1);
+        measured_read(lines[number], 6'(30 + number));
     ctl_pred_enable <= 1'b1;
     wait_cycles(8);
 
@@ -1151,6 +1225,7 @@ module l2_slice_tb;
     drain();
     check_stream("write stream", 4 * 256, 1'b0, 1'b1);
 
+    $display("latency: %0d predicted and %0d unpredicted hits measured", predicted_samples, unpredicted_samples);
     $display("FIGURE predicted_hit_latency %0d", max_predicted);
     $display("FIGURE unpredicted_hit_latency %0d", max_unpredicted);
     if (max_predicted < 0 || max_unpredicted < 0)

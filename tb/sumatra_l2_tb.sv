@@ -238,6 +238,7 @@ class sumatra_l2_bench;
   // tree pseudo-LRU: node 0 picks the half, nodes 1 and 2 the pair, nodes 3 to 6 the way
   function void plru_touch(int s, int set, int w);
     int pair;
+    pred_touch(s, set, w);
     pair = w / 2;
     m_plru[s][set][0] = (w < 4);
     m_plru_known[s][set][0] = 1'b1;
@@ -485,6 +486,60 @@ class sumatra_l2_bench;
         invalidate(s, set, w);
       end
     m_cap[s] = CAP_HALF;
+  endfunction
+
+  // way predictor of each set, stepped by the requests that step the tree
+  localparam int ADD_AFTER  = 3;
+  localparam int DROP_AFTER = 1;
+
+  int         pred_mru      [8][64];
+  int         pred_previous [8][64];
+  logic [7:0] pred_awake    [8][64];
+  int         pred_changes  [8][64];
+  int         pred_uses     [8][64];
+
+  function void pred_reset();
+    for (int s = 0; s < 8; s++)
+      for (int set = 0; set < 64; set++) begin
+        pred_mru[s][set] = 0;
+        pred_previous[s][set] = 0;
+        pred_awake[s][set] = 8'h01;
+        pred_changes[s][set] = 0;
+        pred_uses[s][set] = 0;
+      end
+  endfunction
+
+  // pred_changes counts the changes of MRU way in a row between the same two ways,
+  // pred_uses the uses of the MRU way while a second way is awake
+  function void pred_touch(int s, int set, int w);
+    int mru;
+    mru = pred_mru[s][set];
+    if (w != mru) begin
+      if (w == pred_previous[s][set])
+        pred_changes[s][set] = pred_changes[s][set] < ADD_AFTER ? pred_changes[s][set] + 1 : ADD_AFTER;
+      else
+        pred_changes[s][set] = 1;
+      pred_awake[s][set] = 8'(1 << w);
+      if (pred_changes[s][set] >= ADD_AFTER)
+        pred_awake[s][set][mru] = 1'b1;
+      pred_previous[s][set] = mru;
+      pred_mru[s][set] = w;
+      pred_uses[s][set] = 0;
+    end else if (DROP_AFTER == 1 || pred_awake[s][set] != 8'(1 << mru)) begin
+      pred_uses[s][set]++;
+      if (pred_uses[s][set] >= DROP_AFTER) begin
+        pred_awake[s][set] = 8'(1 << mru);
+        pred_changes[s][set] = 0;
+        pred_uses[s][set] = 0;
+      end
+    end
+  endfunction
+
+  // a hit way in the awake mask, less the ways that the capacity disables
+  function bit pred_hit_predicted(int s, int set, int w);
+    logic [7:0] enabled;
+    enabled = m_cap[s] == CAP_FULL ? 8'hFF : 8'h0F;
+    return pred_awake[s][set][w] & enabled[w];
   endfunction
 
   // latency and throughput records
@@ -1318,8 +1373,20 @@ class sumatra_l2_bench;
   endtask
 
   // FILL A, B, C, then READ C (predicted), READ A (outside), READ A (predicted)
-  // one READ on an otherwise idle path, the next slice's READ only after this response has left
-  task spaced_read(input logic [39:0] addr, input int probe);
+  // one READ on an otherwise idle path, the next slice's READ only after this response has left.
+  // The slice has nothing outstanding, so the model's predictor holds the mask that the READ
+  // will find, and the READ is classed from it.
+  task spaced_read(input logic [39:0] addr);
+    int s;
+    int set;
+    int w;
+    int probe;
+    s = addr[8:6];
+    set = addr[14:9];
+    w = find_way(s, set, addr[39:15]);
+    if (w < 0 || pend[s].size() != 0)
+      fail($sformatf("latency READ of %h is not a hit in an idle slice", addr));
+    probe = pred_hit_predicted(s, set, w) ? 1 : 2;
     issue(OP_READ, addr, -1, '0, probe);
     while (tx_queue.size() != 0 || tx_beat != 0)
       clk_wait();
@@ -1367,20 +1434,23 @@ class sumatra_l2_bench;
   endtask
 
   // Every set of every slice is filled in way order, so its predictor and tree
-  // are known. Way 6 is then predicted, way 0 is not, and a ninth fill must
-  // take the pseudo-LRU victim.
+  // are known. Way 6 is read, predicted only where one change of MRU way adds the
+  // old way, then way 0 twice, outside the prediction and then predicted, and a
+  // ninth fill must take the pseudo-LRU victim.
   task run_latency();
     tx_limit = 8;
     exact_latency = 1'b1;
+    pred_reset();
     for (int set = 0; set < 64; set++) begin
       for (int w = 0; w < 8; w++)
         for (int s = 0; s < 8; s++)
           issue(OP_FILL, make_address(s, set, 300 + w), -1, random_line());
       drain();
       for (int s = 0; s < 8; s++)
-        spaced_read(make_address(s, set, 306), 1);
-      for (int s = 0; s < 8; s++)
-        spaced_read(make_address(s, set, 300), 2);
+        spaced_read(make_address(s, set, 306));
+      for (int read = 0; read < 2; read++)
+        for (int s = 0; s < 8; s++)
+          spaced_read(make_address(s, set, 300));
       for (int s = 0; s < 8; s++)
         issue(OP_FILL, make_address(s, set, 308), -1, random_line());
     end
@@ -1392,6 +1462,8 @@ class sumatra_l2_bench;
     $display("latency: %0d predicted and %0d unpredicted hits measured", predicted_count, unpredicted_count);
     $display("FIGURE predicted_hit_latency %0d", predicted_max);
     $display("FIGURE unpredicted_hit_latency %0d", unpredicted_max);
+    if (predicted_count == 0 || unpredicted_count == 0)
+      fail("the latency run measured no hit of one kind");
     if (predicted_max > PREDICTED_BOUND)
       fail($sformatf("predicted hit took %0d cycles, bound %0d", predicted_max, PREDICTED_BOUND));
     if (unpredicted_max > UNPREDICTED_BOUND)
