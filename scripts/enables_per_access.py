@@ -37,22 +37,12 @@ def scalar(value):
     return value[-1] if value else "x"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="data-macro enables at beat 0 per accepted request")
-    parser.add_argument("vcd")
-    parser.add_argument("--limit", type=float, default=LIMIT)
-    args = parser.parse_args()
-
-    with open(args.vcd) as stream:
-        try:
-            header = vcd.read_header(stream)
-            slices, owner = find_parts(header)
-        except ValueError as error:
-            print(f"FAIL: {error}")
-            return 1
+def count(path):
+    with open(path) as stream:
+        header = vcd.read_header(stream)
+        slices, owner = find_parts(header)
         if not owner:
-            print("FAIL: no 256x128 data macro with clk, ce_in and addr_in in the dump")
-            return 1
+            raise ValueError("no 256x128 data macro with clk, ce_in and addr_in in the dump")
 
         # every signal of interest by its code; one code may serve several scopes
         watched = {}
@@ -76,57 +66,103 @@ def main():
         accesses = {scope: 0 for scope in slices}
         beats = {scope: 0 for scope in slices}
         macros_of = {scope: [macro for macro in owner if owner[macro] == scope] for scope in slices}
-        try:
-            for time, step in vcd.changes(stream):
-                rising = [code for code, value in step if code in clocks and values[code] == "0" and scalar(value) == "1"]
+        for time, step in vcd.changes(stream):
+            rising = [code for code, value in step if code in clocks and values[code] == "0" and scalar(value) == "1"]
 
-                # values before the edge are the ones that the flops see
-                for code in rising:
-                    for kind, scope in clocks[code]:
-                        signals = header.scopes[scope]
-                        if kind == "slice":
-                            valid = scalar(values[signals["req_valid"][0]])
-                            ready = scalar(values[signals["req_ready"][0]])
-                            if valid == "1" and ready == "1":
-                                opcode = values[signals["req_opcode"][0]]
-                                multi = all(bit in "01" for bit in opcode) and int(opcode, 2) in MULTI_BEAT
-                                if not multi or beats[scope] == 0:
-                                    accesses[scope] += 1
-                                beats[scope] = (beats[scope] + 1) % 4 if multi else 0
-                        else:
-                            enable = scalar(values[signals["ce_in"][0]])
-                            address = values[signals["addr_in"][0]].rjust(8, "0")
-                            slice_scope = owner[scope]
-                            if enable == "1" and address[-2:] == "00":
-                                enables[slice_scope] += 1
-                            elif enable == "1" and not all(bit in "01" for bit in address[-2:]):
-                                unknown[slice_scope] += 1
-                            elif enable not in "01" and accesses[slice_scope]:
-                                unknown[slice_scope] += 1
-                for code, value in step:
-                    if code in values:
-                        values[code] = value
-        except ValueError as error:
-            print(f"FAIL: {error}")
-            return 1
+            # values before the edge are the ones that the flops see
+            for code in rising:
+                for kind, scope in clocks[code]:
+                    signals = header.scopes[scope]
+                    if kind == "slice":
+                        valid = scalar(values[signals["req_valid"][0]])
+                        ready = scalar(values[signals["req_ready"][0]])
+                        if valid == "1" and ready == "1":
+                            opcode = values[signals["req_opcode"][0]]
+                            multi = all(bit in "01" for bit in opcode) and int(opcode, 2) in MULTI_BEAT
+                            if not multi or beats[scope] == 0:
+                                accesses[scope] += 1
+                            beats[scope] = (beats[scope] + 1) % 4 if multi else 0
+                    else:
+                        enable = scalar(values[signals["ce_in"][0]])
+                        address = values[signals["addr_in"][0]].rjust(8, "0")
+                        slice_scope = owner[scope]
+                        if enable == "1" and address[-2:] == "00":
+                            enables[slice_scope] += 1
+                        elif enable == "1" and not all(bit in "01" for bit in address[-2:]):
+                            unknown[slice_scope] += 1
+                        elif enable not in "01" and accesses[slice_scope]:
+                            unknown[slice_scope] += 1
+            for code, value in step:
+                if code in values:
+                    values[code] = value
 
-    print(f"{'slice':<40} {'macros':>6} {'accesses':>9} {'enables':>8} {'per access':>10}")
+    rows = []
     for scope in slices:
-        ratio = enables[scope] / accesses[scope] if accesses[scope] else float("nan")
         name = parent(scope) if scope.endswith(".u_access_probe") else scope
-        print(f"{name:<40} {len(macros_of[scope]):>6} {accesses[scope]:>9} {enables[scope]:>8} {ratio:>10.3f}")
-    total_accesses = sum(accesses.values())
-    total_enables = sum(enables.values())
-    total_unknown = sum(unknown.values())
-    if total_unknown:
-        print(f"FAIL: {total_unknown} macro edges with an unknown enable or row after the first access")
-        return 1
-    if total_accesses == 0:
-        print("FAIL: no accepted request in the dump")
-        return 1
+        rows.append((name, len(macros_of[scope]), accesses[scope], enables[scope]))
+    return rows, sum(unknown.values())
+
+
+# one dump per run, named LABEL=PATH or by the file's own name
+def label_of(argument):
+    if "=" in argument:
+        label, path = argument.split("=", 1)
+        return label, path
+    return os.path.splitext(os.path.basename(argument))[0], argument
+
+
+def judge(label, path, limit):
+    try:
+        rows, unknown = count(path)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {label}: {error}")
+        return None
+    print(f"{label}: {path}")
+    print(f"{'slice':<40} {'macros':>6} {'accesses':>9} {'enables':>8} {'per access':>10}")
+    ratios = []
+    for name, macros, accesses, enables in rows:
+        ratio = enables / accesses if accesses else float("nan")
+        ratios.append((ratio, name))
+        print(f"{name:<40} {macros:>6} {accesses:>9} {enables:>8} {ratio:>10.3f}")
+    total_accesses = sum(row[2] for row in rows)
+    total_enables = sum(row[3] for row in rows)
+    if unknown:
+        print(f"FAIL {label}: {unknown} macro edges with an unknown enable or row after the first access")
+        return None
+    if total_accesses == 0 or any(row[2] == 0 for row in rows):
+        print(f"FAIL {label}: a slice with no accepted request in the dump")
+        return None
     ratio = total_enables / total_accesses
-    verdict = "PASS" if ratio <= args.limit else "FAIL"
-    print(f"{verdict}: {total_enables} enables at beat 0 over {total_accesses} accesses = {ratio:.3f} per access, limit {args.limit:g}")
+    worst = max(ratios)
+    over = [(value, name) for value, name in ratios if value > limit]
+    for value, name in over:
+        print(f"FAIL {label}: slice {name} {value:.3f} per access, limit {limit:g}")
+    verdict = "PASS" if ratio <= limit and not over else "FAIL"
+    print(f"{verdict} {label}: {total_enables} enables at beat 0 over {total_accesses} accesses = {ratio:.3f} per access, "
+          f"slices {min(ratios)[0]:.3f} to {worst[0]:.3f}, limit {limit:g}")
+    return ratio, worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description="data-macro enables at beat 0 per accepted request, one dump per run")
+    parser.add_argument("vcd", nargs="+", help="PATH or LABEL=PATH")
+    parser.add_argument("--limit", type=float, default=LIMIT)
+    args = parser.parse_args()
+
+    results = []
+    for argument in args.vcd:
+        label, path = label_of(argument)
+        results.append((label, judge(label, path, args.limit)))
+
+    failed = [label for label, result in results if result is None]
+    if failed:
+        print(f"FAIL: {len(failed)} of {len(results)} runs could not be counted ({', '.join(failed)})")
+        return 1
+    worst_label, (worst_ratio, _) = max(results, key=lambda item: item[1][0])
+    slice_label, (_, (slice_ratio, slice_name)) = max(results, key=lambda item: item[1][1][0])
+    verdict = "PASS" if worst_ratio <= args.limit and slice_ratio <= args.limit else "FAIL"
+    print(f"{verdict}: worst of {len(results)} runs {worst_ratio:.3f} per access ({worst_label}), "
+          f"worst slice {slice_ratio:.3f} ({slice_name}, {slice_label}), limit {args.limit:g}")
     return 0 if verdict == "PASS" else 1
 
 

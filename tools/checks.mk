@@ -19,7 +19,7 @@ comma := ,
 SLICE_SCOPES := $(subst $(space),$(comma),$(foreach slice,0 1 2 3 4 5 6 7,sumatra_l2_tb.dut.u_slice$(slice)))
 top_rtl = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/sumatra_l2.json"))["files"] if f != "$(1)"))')
 
-.PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-idle-power \
+.PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-enables-rtl check-idle-power \
   check-clocks check-flat-timing check-selftest
 
 checks: check-slvt check-x check-scan check-enables check-idle-power check-clocks check-flat-timing
@@ -69,18 +69,42 @@ check-scan: $(CHECKS_DIR)/cells/models.f
 	  $(TOP_FINAL).v $(SLICE_FINAL).v || status=1; \
 	exit $$status
 
-# half-capacity workload with every slice as its routed netlist inside the top's RTL
-ENABLES_DIR := $(CHECKS_DIR)/enables
+# Half-capacity workload at each seed of ENABLES_SEEDS, with every slice as its routed netlist
+# inside the top's RTL; check-enables-rtl runs the slice's RTL instead and also counts the READ
+# hits outside the prediction. The worst seed and every slice of every seed must meet the limit.
+ENABLES_DIR     ?= $(CHECKS_DIR)/enables
+ENABLES_RTL_DIR ?= $(CHECKS_DIR)/enables-rtl
+ENABLES_SEEDS   ?= 1 2 3
+ENABLES_RTL     ?= $(SIM_MODELS) $(call top_rtl,)
+
+enables_runs = status=0; \
+  for seed in $(ENABLES_SEEDS); do \
+    $(SIM) sim -nospecify -f $(1)/files.f --top sumatra_l2_tb +test=half_workload +seed=$$seed \
+      +vcd=$(1)/seed$$seed.vcd > $(1)/seed$$seed.log 2>&1; \
+    grep -q '^BENCH PASS' $(1)/seed$$seed.log || { tail -3 $(1)/seed$$seed.log; echo "FAIL: seed $$seed run"; status=1; }; \
+  done; \
+  test $$status = 0 || exit 1; \
+  $(CHECK_PYTHON) scripts/enables_per_access.py $(foreach seed,$(ENABLES_SEEDS),seed$(seed)=$(1)/seed$(seed).vcd)
 
 check-enables: $(CHECKS_DIR)/cells/models.f
+	test -n "$(ENABLES_SEEDS)" || { echo "FAIL: no seeds"; exit 1; }
 	mkdir -p $(ENABLES_DIR)
 	test -f $(SLICE_FINAL).v || { echo "FAIL: missing $(SLICE_FINAL).v"; exit 1; }
 	{ cat $<; printf '%s\n' $(call top_rtl,rtl/l2_slice.sv) $(SLICE_FINAL).v tb/sumatra_l2_tb.sv tests/enable_probe.sv; } \
 	  > $(ENABLES_DIR)/files.f
-	$(SIM) sim -nospecify -f $(ENABLES_DIR)/files.f --top sumatra_l2_tb +test=half_workload +seed=1 \
-	  +vcd=$(ENABLES_DIR)/half_workload.vcd > $(ENABLES_DIR)/half_workload.log 2>&1; \
-	  tail -3 $(ENABLES_DIR)/half_workload.log; grep -q '^BENCH PASS' $(ENABLES_DIR)/half_workload.log
-	$(CHECK_PYTHON) scripts/enables_per_access.py $(ENABLES_DIR)/half_workload.vcd
+	$(call enables_runs,$(ENABLES_DIR))
+
+check-enables-rtl:
+	test -n "$(ENABLES_SEEDS)" || { echo "FAIL: no seeds"; exit 1; }
+	mkdir -p $(ENABLES_RTL_DIR)
+	printf '%s\n' $(ENABLES_RTL) tb/sumatra_l2_tb.sv tests/enable_probe.sv tests/prediction_probe.sv > $(ENABLES_RTL_DIR)/files.f
+	$(call enables_runs,$(ENABLES_RTL_DIR))
+	for seed in $(ENABLES_SEEDS); do \
+	  awk -v seed=$$seed '/^PREDICTION / {slices++; hits += $$5; outside += $$9} \
+	    END {if (slices != 8) {print "FAIL: seed " seed ": " slices + 0 " slices report their READ hits"; exit 1} \
+	    printf "seed%s: %d READ hits, %d outside the prediction (%.1f%%)\n", seed, hits, outside, 100 * outside / hits}' \
+	    $(ENABLES_RTL_DIR)/seed$$seed.log || exit 1; \
+	done
 
 # Idle and full-load runs of the routed netlists. A first run in RTL finds each window, the
 # last 10,000 cycles of the quiet period and the measured phase of the stream, so that the
@@ -203,6 +227,13 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	status=0; \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt_share.py tests/cases/slvt_over.v,slvt,^FAIL.*SLVT 37.50%); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py tests/cases/enables_over.vcd,enables,^FAIL.* 1.500 per access); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py tests/cases/enables_slice_over.vcd,enables_slice,^FAIL enables_slice_over: slice tb.dut.u_slice0 1.500 per access); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py seed1=tests/cases/enables_under.vcd \
+	  seed2=tests/cases/enables_over.vcd,enables_seeds,^FAIL: worst of 2 runs 1.500 per access \(seed2\)); \
+	mkdir -p $(SELFTEST_DIR)/enables; \
+	sed -E 's/parameter int ADD_AFTER = [0-9]+,/parameter int ADD_AFTER = 1,/' rtl/l2_way_pred.sv > $(SELFTEST_DIR)/enables/l2_way_pred.sv; \
+	$(call expect_fail,$(MAKE) --no-print-directory check-enables-rtl ENABLES_SEEDS="1 2" ENABLES_RTL_DIR=$(SELFTEST_DIR)/enables \
+	  ENABLES_RTL="$(subst rtl/l2_way_pred.sv,$(SELFTEST_DIR)/enables/l2_way_pred.sv,$(ENABLES_RTL))",enables_add_after_1,^FAIL: worst of 2 runs 1.384 per access); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/x_after_reset.py --level l2_slice --work $(SELFTEST_DIR)/x \
 	  --run "$(CHECK_SIM)" --netlist tests/cases/x_after_reset_bad.sv,x,unknown in cycle 1 .*sts_busy x); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py --top scan_stuck --work $(SELFTEST_DIR)/scan_stuck \
