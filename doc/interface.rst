@@ -730,12 +730,15 @@ in a way outside the prediction    7            8      14            16
 
 The design values are those of an idle cache. The latency run reports the
 largest value seen of each kind against the bound. With prediction off every enabled way is
-predicted. With prediction on, the predicted ways of a set are the way of its
-last READ hit, WRITE hit or FILL, and at most one other way, the one used
-before it. A READ of the line used last in its set is therefore a predicted
-hit, and a READ whose line is in neither of the last two ways used in the set
-is a hit outside the prediction. No bound applies to the other opcodes or
-under contention.
+predicted. With prediction on, a READ hit is predicted exactly when its way
+is in the set's awake mask, less the disabled ways, when the READ issues. The
+mask holds the way of the set's last READ hit, WRITE hit or FILL, and the way
+used before it only once the set has changed between those two ways three
+times in a row, with no two consecutive uses of one way. The rule is given
+in the specification, section Way prediction. A READ of the line used last in
+its set is therefore a predicted hit, and a READ whose line is in neither of
+the last two ways used in the set is a hit outside the prediction. No bound
+applies to the other opcodes or under contention.
 
 Each slice port and each cache port moves one beat per cycle in each
 direction, 16 bytes per ns (16 GB/s). A slice returns one line every 4

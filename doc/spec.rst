@@ -249,24 +249,62 @@ the setting 1, not of the design as built.
 Way prediction
 --------------
 
-``l2_way_pred`` holds for each set the MRU way (3 bits), the awake mask
-(8 bits) and the 7-bit pseudo-LRU. The awake mask always holds the MRU way
-and at most one other way, the way that was MRU before it. P is the awake
-mask less the disabled ways, and may be empty just after a shrink, in which
-case a hit wakes its way.
+``l2_way_pred`` holds for each set the MRU way (3 bits), the previous way,
+which was MRU before it (3 bits), the awake mask (8 bits), the count C of
+changes of MRU way made in a row between the same two ways (2 bits) and the
+7-bit pseudo-LRU. The awake mask always holds the MRU way and at most one
+other way, the previous way. P is the awake mask less the disabled ways, and
+may be empty just after a shrink, in which case a hit wakes its way. Reset
+leaves every set with way 0 as both MRU and previous way, way 0 alone awake
+and C = 0.
 
 The predictor is updated in cycle 3 by every READ or WRITE hit and every FILL,
 in acceptance order, with W the way used.
 
-* W is not the MRU way. W becomes the MRU way, and the old MRU way stays
-  awake beside it.
-* W is the MRU way. The second way is dropped.
+* W is not the MRU way. C grows by one, up to ``ADD_AFTER``, when W is the
+  previous way, and is set to 1 otherwise. The MRU way becomes the previous
+  way and W the MRU way. The previous way stays awake beside W once C has
+  reached ``ADD_AFTER``, and is dropped otherwise.
+* W is the MRU way. The second way is dropped and C returns to 0.
 
-A set that alternates between two ways is thus predicted on both, and one hit
-on the MRU way puts it back to one enable per access. The rule is that of
-``ADD_AFTER`` = 1 and ``DROP_AFTER`` = 1, the parameters of ``l2_way_pred``
-that count the changes of MRU way and the uses of the MRU way needed before a
-way is added or dropped. Larger values add a count per set.
+``ADD_AFTER`` = 3 and ``DROP_AFTER`` = 1 are the parameters of
+``l2_way_pred``. A set that alternates between two ways is thus predicted on
+both after three changes of MRU way, and one hit on the MRU way puts it back
+to one enable per access. A set whose accesses move among three or more ways
+keeps its MRU way alone awake. With ``DROP_AFTER`` above 1, a per-set count
+of the uses of the MRU way while a second way is awake delays the drop until
+it reaches ``DROP_AFTER``, and C returns to 0 only then. At
+``ADD_AFTER`` = 1 neither C nor the previous way is stored, and any change of
+MRU way keeps the old way awake.
+
+The threshold is set by the half-capacity workload of the workloads
+specification, whose limit is 1.25 data-macro enables per access. Each of its
+sets holds three lines, which the cores' reuse visits in no fixed order, so
+after a change of MRU way the next hit is seldom in the old MRU way. The run
+has N = 42,425 accesses, of which R = 34,922 are READs, and its enables are
+E = R + R2 + Hout + 6,735. R2 counts the READs that found two ways predicted,
+Hout the READ hits outside P, which enable P and then their own way, and
+6,735 the WRITE hits, FILLs, dirty victims and dirty EVICTs, which no
+threshold changes. The slice's RTL inside the top's RTL gives the following,
+and the routed slice gave the same figures at 1 and 2.
+
+=============  ======  ====================  =====  ===========
+``ADD_AFTER``  R2      Hout, of 33,221       E / N  worst slice
+                       READ hits
+=============  ======  ====================  =====  ===========
+1              10,187  6,882 (20.7%)         1.384  1.392
+2              2,053   8,851 (26.6%)         1.239  1.250
+3              172     8,979 (27.0%)         1.198  1.203
+4              33      9,012 (27.1%)         1.195  1.202
+=============  ======  ====================  =====  ===========
+
+At 1 the second way is awake for 10,187 READs and catches 2,097 hits that
+would otherwise fall outside P. The value 3 is the smallest that keeps every
+slice at or below 1.21, and larger values gain little. Its cost is latency.
+27.0% of READ hits fall outside P, against 20.7% at 1, and each of them takes
+two more cycles, so a READ hit waits 0.54 cycles longer than a predicted one
+on average, against 0.41 at 1. A set that truly alternates between two ways
+pays for the three changes once and is then predicted on both.
 
 Replacement
 ~~~~~~~~~~~
