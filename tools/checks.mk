@@ -100,9 +100,10 @@ check-enables-rtl:
 	printf '%s\n' $(ENABLES_RTL) tb/sumatra_l2_tb.sv tests/enable_probe.sv tests/prediction_probe.sv > $(ENABLES_RTL_DIR)/files.f
 	$(call enables_runs,$(ENABLES_RTL_DIR))
 	for seed in $(ENABLES_SEEDS); do \
-	  awk -v seed=$$seed '/^PREDICTION / {slices++; hits += $$5; outside += $$9} \
+	  awk -v seed=$$seed '/^PREDICTION / {slices++; hits += $$5; outside += $$9; two += $$14} \
 	    END {if (slices != 8) {print "FAIL: seed " seed ": " slices + 0 " slices report their READ hits"; exit 1} \
-	    printf "seed%s: %d READ hits, %d outside the prediction (%.1f%%)\n", seed, hits, outside, 100 * outside / hits}' \
+	    printf "seed%s: %d READ hits, %d outside the prediction (%.1f%%), %d READs with two ways predicted\n", \
+	      seed, hits, outside, 100 * outside / hits, two}' \
 	    $(ENABLES_RTL_DIR)/seed$$seed.log || exit 1; \
 	done
 
