@@ -1434,10 +1434,12 @@ class sumatra_l2_bench;
   endtask
 
   // Every set of every slice is filled in way order, so its predictor and tree
-  // are known. Way 6 is read, predicted only where one change of MRU way adds the
-  // old way, then way 0 twice, outside the prediction and then predicted, and a
-  // ninth fill must take the pseudo-LRU victim.
+  // are known. Ways 6, 7 and 6 are read, which adds way 7 beside way 6 at the
+  // third change of MRU way at the latest, then way 0 three times, outside the
+  // prediction and then predicted alone, and a ninth fill must take the
+  // pseudo-LRU victim.
   task run_latency();
+    int ways [6] = '{6, 7, 6, 0, 0, 0};
     tx_limit = 8;
     exact_latency = 1'b1;
     pred_reset();
@@ -1446,11 +1448,9 @@ class sumatra_l2_bench;
         for (int s = 0; s < 8; s++)
           issue(OP_FILL, make_address(s, set, 300 + w), -1, random_line());
       drain();
-      for (int s = 0; s < 8; s++)
-        spaced_read(make_address(s, set, 306));
-      for (int read = 0; read < 2; read++)
+      foreach (ways[k])
         for (int s = 0; s < 8; s++)
-          spaced_read(make_address(s, set, 300));
+          spaced_read(make_address(s, set, 300 + ways[k]));
       for (int s = 0; s < 8; s++)
         issue(OP_FILL, make_address(s, set, 308), -1, random_line());
     end
