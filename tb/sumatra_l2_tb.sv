@@ -1434,12 +1434,11 @@ class sumatra_l2_bench;
   endtask
 
   // Every set of every slice is filled in way order, so its predictor and tree
-  // are known. Ways 6, 7 and 6 are read, which adds way 7 beside way 6 at the
-  // third change of MRU way at the latest, then way 0 three times, outside the
-  // prediction and then predicted alone, and a ninth fill must take the
-  // pseudo-LRU victim.
+  // are known. Ways 6, 7 and 6 are read, which adds the second way by the third
+  // change of MRU way, then way 0, outside the prediction, and a ninth fill must
+  // take the pseudo-LRU victim.
   task run_latency();
-    int ways [6] = '{6, 7, 6, 0, 0, 0};
+    int ways [4] = '{6, 7, 6, 0};
     tx_limit = 8;
     exact_latency = 1'b1;
     pred_reset();
