@@ -57,3 +57,140 @@ instead of sizing the die from the netlist (commit f0e834c). On that branch:
 The threshold change therefore waits for a top that closes on the new slice,
 and the built design stays at ADD_AFTER = 1 with the figure on the pending
 list.
+
+Threshold of 3 with the benches' reference predictor
+----------------------------------------------------
+
+The threshold and the benches' rule were changed again in this revision.
+``make check-enables-rtl`` runs the same workload and probe with the slice's
+RTL inside the top's RTL, on each seed of ``ENABLES_SEEDS`` (1, 2 and 3), and
+counts the READ hits outside the prediction. The check now fails when the
+worst seed or any slice of any seed is over 1.25. The bench's seed moves only
+the APB clock's phase, and the request stream is the fixed file of the
+workload, so every seed gives the same figures at every threshold (seeds 1 to
+5 were run at 1 to 3).
+
+============= ============ ================ ============== ==================
+ADD_AFTER     per access   slices           READs with     READ hits outside
+              (worst seed)                  two ways       the prediction
+                                            predicted
+============= ============ ================ ============== ==================
+1             1.384        1.372 to 1.392   10,187         6,882 (20.7%)
+2             1.239        1.227 to 1.250   2,053          8,851 (26.6%)
+3             1.198        1.190 to 1.203   172            8,979 (27.0%)
+4             1.195        1.188 to 1.202   33             9,012 (27.1%)
+============= ============ ================ ============== ==================
+
+At 2 the worst slice (``u_slice5``) sits at the limit, so 3 was chosen, with
+``DROP_AFTER`` left at 1. Each seed at 3:
+
+.. code-block:: text
+
+   slice                                    macros  accesses  enables per access
+   sumatra_l2_tb.dut.u_slice0                    8      5234     6277      1.199
+   sumatra_l2_tb.dut.u_slice1                    8      5221     6252      1.197
+   sumatra_l2_tb.dut.u_slice2                    8      5451     6489      1.190
+   sumatra_l2_tb.dut.u_slice3                    8      5258     6281      1.195
+   sumatra_l2_tb.dut.u_slice4                    8      5210     6253      1.200
+   sumatra_l2_tb.dut.u_slice5                    8      5265     6336      1.203
+   sumatra_l2_tb.dut.u_slice6                    8      5398     6474      1.199
+   sumatra_l2_tb.dut.u_slice7                    8      5388     6446      1.196
+   PASS seed1: 50808 enables at beat 0 over 42425 accesses = 1.198 per access, slices 1.190 to 1.203, limit 1.25
+   PASS: worst of 3 runs 1.198 per access (seed1), worst slice 1.203 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25
+   seed1: 33221 READ hits, 8979 outside the prediction (27.0%), 172 READs with two ways predicted
+
+The only routed slice at hand was the layout at 2 from the rebuild above.
+``make check-enables`` on it gives 1.239 on all three seeds, slices 1.227 to
+1.250, the RTL's figures exactly. As a check on how much the choice depends
+on this one stream, the workload's script was run with its seed set to 2 and
+3 instead of 1. Those streams are not the workload and were kept out of the
+repository. They gave 1.364 and 1.379 at 1, 1.212 and 1.223 at 2 (worst
+slices 1.220 and 1.236), and 1.179 and 1.189 at 3 (worst slices 1.188 and
+1.196).
+
+Both benches now keep a model of the predictor written from the rule of the
+specification, stepped by every READ or WRITE hit and every FILL, and class a
+measured READ hit as predicted exactly when its way is in the model's awake
+mask less the disabled ways. The slice bench's latency run alternates each
+upper way with its lower way until the second way is added and then drops it
+again, so that it tells 1, 2, 3 and 4 apart. With the model set to 3 it fails
+on the RTL at 1, 2 and 4 and passes at 3, and with the model set to each of
+those values it passes on the RTL of the same value, with ``DROP_AFTER`` at 2
+and 3 as well. After the eight fills of each set, the top bench's latency run
+reads ways 6, 7 and 6, which adds the second way by the third change of MRU
+way, and then way 0. At 3 it measures 512 predicted hits at 12 cycles and
+1,536 outside the prediction at 14. It fails on the RTL at 1, 2 and 4 and
+passes when its model is set to the RTL's value.
+
+A first form of the top's run read way 6 and then way 0 twice. Its function
+sign-off caught 26 of 30 mutants in the main draw and 16 of 20 in the control
+draw, one fewer in each than at 1, and the two new survivors were in the
+predictor:
+
+.. code-block:: text
+
+   note: survivor 22 (all): rtl/l2_way_pred.sv:54: u_slice3.u_way_pred.mru_onehot[0] inverted (Yosys's $shl, pin Y, bit 0 of 8)
+   note: survivor 101 (control): rtl/l2_way_pred.sv:110: u_slice7.reset_n stuck at 0 in '!rst_n', in the logic of u_slice7.u_way_pred.g_set[49].set_load
+
+At 3 that run never had a second way awake, so neither fault could show.
+The run now reads ways 6, 7, 6 and 0, and both faults, put into a copy of the
+RTL for every slice, fail it, while the first form passed them.
+
+The enables check's selftest now also sees it fail on a slice over the limit
+with the total under it, on a seed list whose second run is over the limit,
+and on ``check-enables-rtl`` with the RTL at 1:
+
+.. code-block:: text
+
+   enables_slice: failed as it must: FAIL enables_slice_over: slice tb.dut.u_slice0 1.500 per access, limit 1.25
+   enables_seeds: failed as it must: FAIL: worst of 2 runs 1.500 per access (seed2), worst slice 1.500 (tb.dut, seed2), limit 1.25
+   enables_add_after_1: failed as it must: FAIL: worst of 2 runs 1.384 per access (seed1), worst slice 1.392 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25
+
+The two flat timing cases of the selftest did not run here, because this
+build folder holds no routed top.
+
+The function part of sign-off (lock, design, bench, coverage, mutants) was
+run on the slice at commit 616443f, whose slice files are those of 4bca1f5,
+and on the top at 4bca1f5:
+
+.. code-block:: text
+
+   signoff 1.6d: l2_slice (block, asap7); logs in /var/cache/sumatra_pred/signoff_slice_fn
+   PASS  design       14 of 14 items passed, 30 s
+   PASS  bench        12 of 12 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 72 s
+   PASS  mutants      2 of 2 items passed, 161 s
+           note: survivor 100 (control): rtl/l2_tag_lookup.sv:227: reset_n stuck at 1 in 'd_valid <= 1'b0;', in the logic of u_tag_lookup.d_valid
+   SIGNOFF PARTIAL l2_slice (not signed off): 4 passed; not applicable: lock
+
+   signoff 1.6d: sumatra_l2 (block, asap7); logs in /var/cache/sumatra_pred/signoff_top_fn
+   PASS  design       14 of 14 items passed, 16 s
+   PASS  bench        15 of 15 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 145 s
+   PASS  mutants      2 of 2 items passed, 1141 s
+           note: survivor 7 (all): rtl/l2_bist.sv:156: u_slice0.u_bist.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_slice0.u_bist.data_value
+           note: survivor 20 (all): rtl/l2_way_pred.sv:120: bit 6 of a constant inverted in 'if (!rst_n) begin', in the logic of u_slice0.u_way_pred.g_set[2].plru_q (Yosys's $mux, pin A, bit 6 of 7)
+           note: survivor 29 (all): rtl/l2_clock_ctrl.sv:87: bit 0 of 'hold - 3'd1' inverted in 'hold <= hold - 3'd1;', in the logic of u_clock_ctrl.g_slice[3].hold (Yosys's $mux, pin B, bit 0 of 3)
+           note: survivor 90 (control): rtl/l2_clock_ctrl.sv:107: bit 0 of a constant inverted in 'if (!rst_n) begin', in the logic of u_clock_ctrl.g_slice[1].response_enable_q
+           note: survivor 91 (control): rtl/l2_bist.sv:188: 'state == SETTLE' stuck at 0, in the logic of u_slice6.u_bist.active
+           note: survivor 104 (control): rtl/l2_tag_lookup.sv:459: u_slice2.u_tag_lookup.walk_row[3] inverted (Yosys's $dff, pin Q, bit 3 of 6)
+   SIGNOFF PARTIAL sumatra_l2 (not signed off): 4 passed; not applicable: lock
+
+Both levels keep the mutant scores and coverage of the design at 1: the
+slice catches 30 of 30 and 19 of 20 mutants with 98.95% of lines and 98.50%
+of branches covered, and the top 27 of 30 and 17 of 20 with 99.25% and
+97.76%. The latency figures stay at 5 and 7 cycles at the slice port and 12
+and 14 at the cache ports.
+
+The change is in commits 616443f (threshold and both benches), 4b2086c,
+3c48f88 and 2727b25 (enables check and its selftest), fb7f195 (the
+specification's predictor section and the interface's latency section), and
+8a48061 and 4bca1f5 (the top's latency run). The slice was not synthesized or
+laid out again at 3, so the figure of record, from the routed slice netlist
+on three seeds, is still to come. The counters have the same width at 3 as
+at 2, so the rebuild at 2 above is the nearest guide to their cells and to
+the top's timing on the reset synchronizer's paths. Three documents still
+describe the design at 1 and were not changed here: the workloads
+specification, section Latency, which names the seventh line read in the
+top's run a predicted hit, the specification's Storage section with the cell
+and register counts of the slice, and the README.
