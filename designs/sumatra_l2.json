@@ -4,6 +4,7 @@
     "rtl/l2_clock_gate.sv",
     "rtl/l2_sync.sv",
     "rtl/l2_reset_sync.sv",
+    "rtl/l2_reset_stage.sv",
     "rtl/l2_pipe_stage.sv",
     "rtl/l2_data_ram.sv",
     "rtl/l2_tag_ram.sv",

@@ -1,11 +1,16 @@
 module l2_pipe_stage #(
   parameter int WIDTH = 8,
-  parameter int RESET_WIDTH = 0
+  parameter int RESET_WIDTH = 0,
+  parameter bit IN_PIN = 1'b0,
+  parameter bit OUT_PIN = 1'b0,
+  parameter bit READY_RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
+  input  logic             in_open,
+  input  logic             in_running,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -17,56 +22,81 @@ module l2_pipe_stage #(
 
   logic             main_valid;
   logic             skid_valid;
+  logic             skid_next;
   logic             ready_q;
+  logic             in_take;
   logic             main_open;
   logic             main_load;
   logic             skid_load;
+  logic             main_enable;
+  logic             skid_enable;
   logic             main_clk;
   logic             skid_clk;
   logic [WIDTH-1:0] main_data;
+  logic [WIDTH-1:0] main_fresh;
   logic [WIDTH-1:0] main_next;
   logic [WIDTH-RESET_WIDTH-1:0] main_held;
   logic [WIDTH-1:0] skid_data;
+  logic [WIDTH-1:0] skid_in;
 
   // the main entry drives the output, the skid entry catches a beat sent while it stalls
+  assign in_take   = in_valid && ready_q;
   assign main_open = !main_valid || out_ready;
-  assign main_load = main_open && (skid_valid || in_valid);
-  assign skid_load = !main_open && ready_q && in_valid;
+  assign main_load = main_open && (skid_valid || in_take);
+  assign skid_load = !main_open && in_take;
+  assign skid_next = main_open ? 1'b0 : (skid_valid || skid_load);
 
   // ready is a copy of the empty skid entry, kept apart from the wide select of the main entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready_q    <= 1'b1;
+      ready_q    <= READY_RESET;
     end else begin
       if (main_open) begin
-        main_valid <= skid_valid || in_valid;
-        skid_valid <= 1'b0;
-        ready_q    <= 1'b1;
-      end else if (skid_load) begin
-        skid_valid <= 1'b1;
-        ready_q    <= 1'b0;
+        main_valid <= skid_valid || in_take;
       end
+      skid_valid <= skid_next;
+      ready_q    <= in_open && !skid_next;
     end
   end
 
-  // data banks clocked only when loaded
+  // Where a handshake comes from a pin, the gates open on what the registers already know
+  // and the pin steers a hold multiplexer, so that no pin reaches a gate enable.
+  if (IN_PIN) begin : g_in_pin
+    assign main_enable = main_open && (skid_valid || in_running);
+    assign skid_enable = ready_q && !main_open && in_running;
+  end else if (OUT_PIN) begin : g_out_pin
+    assign main_enable = skid_valid || in_take;
+    assign skid_enable = in_take;
+  end else begin : g_loaded
+    assign main_enable = main_load;
+    assign skid_enable = skid_load;
+  end
+
   l2_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (main_enable),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   l2_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
-  assign main_next = skid_valid ? skid_data : in_data;
+  assign main_fresh = skid_valid ? skid_data : in_data;
+
+  if (IN_PIN || OUT_PIN) begin : g_hold
+    assign main_next = main_load ? main_fresh : main_data;
+    assign skid_in   = skid_load ? in_data : skid_data;
+  end else begin : g_direct
+    assign main_next = main_fresh;
+    assign skid_in   = in_data;
+  end
 
   always_ff @(posedge main_clk) begin
     main_held <= main_next[WIDTH-RESET_WIDTH-1:0];
@@ -80,7 +110,7 @@ module l2_pipe_stage #(
       if (!rst_n) begin
         main_known <= '0;
       end else if (main_load) begin
-        main_known <= main_next[WIDTH-1:WIDTH-RESET_WIDTH];
+        main_known <= main_fresh[WIDTH-1:WIDTH-RESET_WIDTH];
       end
     end
 
@@ -90,7 +120,7 @@ module l2_pipe_stage #(
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    skid_data <= skid_in;
   end
 
   assign in_ready  = ready_q;

@@ -99,16 +99,20 @@ module l2_req_in (
   assign req_ready = ready_q;
   assign port_fire = req_valid & ready_q;
 
+  // The gate opens on the ready register alone and req_valid selects the new beat or the
+  // held one, so that the pin does not reach the gate enable.
   l2_clock_gate u_in_gate (
     .clk         (clk),
-    .enable      (port_fire),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
   );
 
   always_ff @(posedge in_clk) begin
-    in_header <= {req_addr[39:6], req_opcode, req_id};
-    in_beat <= req_data;
+    if (req_valid) begin
+      in_header <= {req_addr[39:6], req_opcode, req_id};
+      in_beat <= req_data;
+    end
   end
 
   always_ff @(posedge clk) begin

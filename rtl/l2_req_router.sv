@@ -3,8 +3,10 @@ module l2_req_router #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
+  input  logic         port_open,
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [39:0]  req_addr,
@@ -57,19 +59,23 @@ module l2_req_router #(
   logic [7:0]            edge_ready;
   logic [7:0]            edge_first;
 
-  // port register
+  // port register; its ready register opens one edge after the port-open flag
   l2_pipe_stage #(
-    .WIDTH (178)
+    .WIDTH       (178),
+    .IN_PIN      (1'b1),
+    .READY_RESET (1'b0)
   ) u_port_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (req_valid),
-    .in_ready  (req_ready),
-    .in_data   ({req_addr, req_opcode, req_id, req_data}),
-    .out_valid (port_valid),
-    .out_ready (port_ready),
-    .out_data  (port_beat)
+    .clk        (clk),
+    .rst_n      (port_rst_n),
+    .scan_en    (scan_en),
+    .in_open    (port_open),
+    .in_running (1'b1),
+    .in_valid   (req_valid),
+    .in_ready   (req_ready),
+    .in_data    ({req_addr, req_opcode, req_id, req_data}),
+    .out_valid  (port_valid),
+    .out_ready  (port_ready),
+    .out_data   (port_beat)
   );
 
   // slice decode and request framing
@@ -137,15 +143,17 @@ module l2_req_router #(
   l2_pipe_stage #(
     .WIDTH (187)
   ) u_route_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (port_valid && !port_stall),
-    .in_ready  (route_in_ready),
-    .in_data   (route_in),
-    .out_valid (route_valid),
-    .out_ready (route_ready),
-    .out_data  (route_out)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_open    (1'b1),
+    .in_running (1'b1),
+    .in_valid   (port_valid && !port_stall),
+    .in_ready   (route_in_ready),
+    .in_data    (route_in),
+    .out_valid  (route_valid),
+    .out_ready  (route_ready),
+    .out_data   (route_out)
   );
 
   assign route_beat      = route_out[178:0];
@@ -158,17 +166,20 @@ module l2_req_router #(
     logic [178:0] edge_beat;
 
     l2_pipe_stage #(
-      .WIDTH (179)
+      .WIDTH   (179),
+      .OUT_PIN (1'b1)
     ) u_req_edge (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (route_out_valid[s]),
-      .in_ready  (route_out_ready[s]),
-      .in_data   (route_beat),
-      .out_valid (edge_valid[s]),
-      .out_ready (edge_ready[s]),
-      .out_data  (edge_beat)
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_open    (1'b1),
+      .in_running (1'b1),
+      .in_valid   (route_out_valid[s]),
+      .in_ready   (route_out_ready[s]),
+      .in_data    (route_beat),
+      .out_valid  (edge_valid[s]),
+      .out_ready  (edge_ready[s]),
+      .out_data   (edge_beat)
     );
 
     assign crossing_valid[s] = 1'b0;
@@ -185,29 +196,34 @@ module l2_req_router #(
     l2_pipe_stage #(
       .WIDTH (179)
     ) u_req_crossing (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (route_out_valid[s]),
-      .in_ready  (route_out_ready[s]),
-      .in_data   (route_beat),
-      .out_valid (crossing_valid[s]),
-      .out_ready (crossing_ready),
-      .out_data  (crossing_beat)
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_open    (1'b1),
+      .in_running (1'b1),
+      .in_valid   (route_out_valid[s]),
+      .in_ready   (route_out_ready[s]),
+      .in_data    (route_beat),
+      .out_valid  (crossing_valid[s]),
+      .out_ready  (crossing_ready),
+      .out_data   (crossing_beat)
     );
 
     l2_pipe_stage #(
-      .WIDTH (179)
+      .WIDTH   (179),
+      .OUT_PIN (1'b1)
     ) u_req_edge (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (crossing_valid[s]),
-      .in_ready  (crossing_ready),
-      .in_data   (crossing_beat),
-      .out_valid (edge_valid[s]),
-      .out_ready (edge_ready[s]),
-      .out_data  (edge_beat)
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_open    (1'b1),
+      .in_running (1'b1),
+      .in_valid   (crossing_valid[s]),
+      .in_ready   (crossing_ready),
+      .in_data    (crossing_beat),
+      .out_valid  (edge_valid[s]),
+      .out_ready  (edge_ready[s]),
+      .out_data   (edge_beat)
     );
 
     assign edge_first[s]     = edge_beat[178];

@@ -71,19 +71,23 @@ module l2_return_queue #(
   assign slice_valid = rsp_valid && slice_enable;
   assign rsp_ready   = slice_ready && slice_enable;
 
+  // the crossing register loads from the slice only while its clock runs, and moves its skid beat on without it
   if (CROSSING) begin : g_crossing
     l2_pipe_stage #(
-      .WIDTH (136)
+      .WIDTH  (136),
+      .IN_PIN (1'b1)
     ) u_rsp_crossing (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (slice_valid),
-      .in_ready  (slice_ready),
-      .in_data   ({rsp_status, rsp_id, rsp_data}),
-      .out_valid (in_valid),
-      .out_ready (ready_q),
-      .out_data  (in_beat)
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_open    (1'b1),
+      .in_running (slice_enable),
+      .in_valid   (slice_valid),
+      .in_ready   (slice_ready),
+      .in_data    ({rsp_status, rsp_id, rsp_data}),
+      .out_valid  (in_valid),
+      .out_ready  (ready_q),
+      .out_data   (in_beat)
     );
   end else begin : g_direct
     assign in_valid    = slice_valid;
@@ -181,19 +185,32 @@ module l2_return_queue #(
     end
   end
 
+  // An entry loaded from the slice pin is clocked whenever it is next, the queue has room and
+  // the slice clock runs, and rsp_valid selects the new beat or the held one. An entry loaded
+  // from the crossing register is clocked only when it takes a beat.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic         entry_clk;
+    logic         entry_enable;
+    logic [136:0] entry_next;
     logic [136:0] entry_q;
+
+    if (CROSSING) begin : g_loaded
+      assign entry_enable = in_fire && write_select[i];
+      assign entry_next   = {last_beat, in_status, in_id, in_data};
+    end else begin : g_held
+      assign entry_enable = write_select[i] && ready_q && slice_enable;
+      assign entry_next   = in_fire ? {last_beat, in_status, in_id, in_data} : entry_q;
+    end
 
     l2_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (in_fire && write_select[i]),
+      .enable      (entry_enable),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {last_beat, in_status, in_id, in_data};
+      entry_q <= entry_next;
     end
 
     assign entry[i]      = entry_q;

@@ -1,6 +1,7 @@
 module l2_rsp_arbiter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               output_rst_n,
   input  logic               scan_en,
 
   input  logic [7:0]         queue_valid,
@@ -97,31 +98,36 @@ module l2_rsp_arbiter (
   l2_pipe_stage #(
     .WIDTH (136)
   ) u_arbiter_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (grant_valid),
-    .in_ready  (arbiter_ready),
-    .in_data   (grant_beat),
-    .out_valid (arbiter_valid),
-    .out_ready (output_ready),
-    .out_data  (arbiter_beat)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_open    (1'b1),
+    .in_running (1'b1),
+    .in_valid   (grant_valid),
+    .in_ready   (arbiter_ready),
+    .in_data    (grant_beat),
+    .out_valid  (arbiter_valid),
+    .out_ready  (output_ready),
+    .out_data   (arbiter_beat)
   );
 
-  // output register
+  // output register, reset by the stage beside rsp_valid
   l2_pipe_stage #(
     .WIDTH       (136),
-    .RESET_WIDTH (8)
+    .RESET_WIDTH (8),
+    .OUT_PIN     (1'b1)
   ) u_output_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (arbiter_valid),
-    .in_ready  (output_ready),
-    .in_data   (arbiter_beat),
-    .out_valid (rsp_valid),
-    .out_ready (rsp_ready),
-    .out_data  (output_beat)
+    .clk        (clk),
+    .rst_n      (output_rst_n),
+    .scan_en    (scan_en),
+    .in_open    (1'b1),
+    .in_running (1'b1),
+    .in_valid   (arbiter_valid),
+    .in_ready   (output_ready),
+    .in_data    (arbiter_beat),
+    .out_valid  (rsp_valid),
+    .out_ready  (rsp_ready),
+    .out_data   (output_beat)
   );
 
   assign rsp_status = output_beat[135:134];

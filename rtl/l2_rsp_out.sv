@@ -33,6 +33,8 @@ module l2_rsp_out (
   logic          main_next;
   logic          skid_next;
   logic [BW-1:0] main_d;
+  logic          main_enable;
+  logic          skid_enable;
   logic          main_clk;
   logic          skid_clk;
 
@@ -68,26 +70,35 @@ module l2_rsp_out (
     end
   end
 
+  // The gates open on a beat in the skid entry or arriving, both known from registers, and
+  // rsp_ready selects whether the main entry moves on, so that the pin reaches no gate enable.
+  assign main_enable = skid_valid | in_fire;
+  assign skid_enable = in_fire;
+
   l2_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (main_enable),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   l2_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    main_q <= main_d[BW-1:8];
+    if (main_load) begin
+      main_q <= main_d[BW-1:8];
+    end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_q <= in_beat;
+    if (skid_load) begin
+      skid_q <= in_beat;
+    end
   end
 
   // id and status are reset, so the control outputs are known from reset on

@@ -38,8 +38,9 @@ module sumatra_l2 (
   logic                 apb_rst_n;
   logic                 core_reset_seen_n;
   logic [7:0]           slice_rst_n;
+  logic                 west_rst_n;
+  logic                 east_rst_n;
   logic                 port_open;
-  logic                 router_req_valid;
   logic                 router_req_ready;
 
   logic [7:0]           slice_wake;
@@ -117,16 +118,29 @@ module sumatra_l2 (
     .rst_n     (core_reset_seen_n)
   );
 
-  // request path
-  // The port register loads on valid alone, so a request waiting through the tag walk
-  // is kept out of it until the port opens. Otherwise it would enter twice.
-  assign router_req_valid = req_valid && port_open;
+  // one stage beside each cache port, so that no reset release crosses the die to a port
+  l2_reset_stage u_west_reset (
+    .clk       (clk),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (west_rst_n)
+  );
 
+  l2_reset_stage u_east_reset (
+    .clk       (clk),
+    .arst_n    (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (east_rst_n)
+  );
+
+  // request path
   l2_req_router u_router (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (west_rst_n),
     .scan_en          (scan_en),
-    .req_valid        (router_req_valid),
+    .port_open        (port_open),
+    .req_valid        (req_valid),
     .req_ready        (router_req_ready),
     .req_addr         (req_addr),
     .req_opcode       (req_opcode),
@@ -144,7 +158,7 @@ module sumatra_l2 (
     .expect_pop       (expect_pop)
   );
 
-  assign req_ready = router_req_ready && port_open && core_rst_n;
+  assign req_ready = router_req_ready && west_rst_n;
 
   // return queues; the west column's responses cross the east column
   for (genvar s = 0; s < 8; s++) begin : g_queue
@@ -176,6 +190,7 @@ module sumatra_l2 (
   l2_rsp_arbiter u_arbiter (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .output_rst_n     (east_rst_n),
     .scan_en          (scan_en),
     .queue_valid      (queue_valid),
     .queue_valid_next (queue_valid_next),
@@ -189,7 +204,7 @@ module sumatra_l2 (
     .rsp_status       (rsp_status)
   );
 
-  assign rsp_valid = arbiter_rsp_valid && core_rst_n;
+  assign rsp_valid = arbiter_rsp_valid && east_rst_n;
 
   // slice clocks and resets
   assign beat_moved = (slice_req_valid & slice_req_ready) | (slice_rsp_valid & slice_rsp_ready);
