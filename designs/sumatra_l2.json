@@ -46,6 +46,8 @@
       "+test=parity",
       "+test=bist",
       "+test=resets",
+      "+test=port_stall",
+      "+test=writeback_hold",
       "+test=idle",
       "+test=half_workload"
     ]

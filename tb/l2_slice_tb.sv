@@ -173,6 +173,7 @@ module l2_slice_tb;
   longint last_progress = 0;
   longint last_accept = 0;
   longint reset_release_cycle = -1;
+  longint first_ready_cycle = -1;
   int reset_edges = 0;
   bit bist_check_ready = 1'b0;
   longint bist_cycles = 0;
@@ -623,6 +624,8 @@ module l2_slice_tb;
       if (reset_edges != 0)
         reset_release_cycle = cycle;
       reset_edges = 0;
+      if (reset_release_cycle >= 0 && first_ready_cycle < 0 && req_ready)
+        first_ready_cycle = cycle;
       if (reset_release_cycle >= 0 && cycle - reset_release_cycle < 64 && req_ready)
         fail($sformatf("req_ready high %0d cycles after reset, before the 64-row tag walk could finish",
                        cycle - reset_release_cycle));
@@ -853,6 +856,7 @@ module l2_slice_tb;
       ctl_capacity_mode = 2'd1;
     @(negedge clk);
     reset_release_cycle = -1;
+    first_ready_cycle = -1;
     rst_n = 1'b1;
     model_reset();
     send_queue.delete();
@@ -1621,6 +1625,9 @@ module l2_slice_tb;
       drain();
       if (model_misses != 1)
         fail("request after reset did not miss");
+      if (last_accept != first_ready_cycle)
+        fail($sformatf("the request waiting through the reset was taken in cycle %0d, req_ready first rose in cycle %0d",
+                       last_accept, first_ready_cycle));
       if (sts_bist_done || sts_bist_fail || sts_half)
         fail("BIST or capacity state not cleared by reset");
     end

@@ -526,6 +526,16 @@ class sumatra_l2_bench;
     presetn_fell = 0;
     edges_since_rst_n_fell = 0;
     edges_since_rst_n_rose = 0;
+    seen_core_reset_n = 3'b000;
+    seen_west_reset_n = 3'b000;
+    seen_east_reset_n = 3'b000;
+    seen_slice_reset_n = 3'b000;
+    seen_port_open = 3'b000;
+    last_req_ready = 1'b0;
+    port_reopening = 1'b0;
+    port_openings = 0;
+    stall_behind_full = 0;
+    crossing_held_stopped = 0;
     drive_apb_psel = 1'b0;
     drive_apb_penable = 1'b0;
     drive_apb_pwrite = 1'b0;
@@ -828,8 +838,49 @@ class sumatra_l2_bench;
     next_rsp_ready = ($urandom_range(99) < ready_percent);
   endfunction
 
+  // reset order against the specification's table, from probes sampled at each clk edge
+  // with the values they held before it; bit 0 is this edge, bit 1 the one before, and so on
+  logic [2:0] seen_core_reset_n;
+  logic [2:0] seen_west_reset_n;
+  logic [2:0] seen_east_reset_n;
+  logic [2:0] seen_slice_reset_n;
+  logic [2:0] seen_port_open;
+  logic       last_req_ready;
+  bit         port_reopening;
+  int         port_openings;
+
+  function void reset_order_edge();
+    if (cycle < 4)
+      return;
+    if (seen_core_reset_n[0] !== 1'b1)
+      port_reopening = 1'b1;
+    if (seen_west_reset_n[0] !== (seen_core_reset_n[1] & seen_core_reset_n[0]))
+      fail("u_west_reset is not the synchronized rst_n of the edge before, cleared at once");
+    if (seen_east_reset_n[0] !== (seen_core_reset_n[1] & seen_core_reset_n[0]))
+      fail("u_east_reset is not the synchronized rst_n of the edge before, cleared at once");
+    if (seen_slice_reset_n[0] !== seen_core_reset_n[2])
+      fail("the reset register of slice 0 does not follow the synchronized rst_n two edges later");
+    if (seen_req_ready === 1'b1 && (seen_west_reset_n[0] !== 1'b1 || seen_port_open[1] !== 1'b1))
+      fail("req_ready high with the port reset stage low or the port-open flag low at the edge before");
+    if (seen_req_valid === 1'b1 && seen_req_ready === 1'b1 && seen_core_reset_n[0] !== 1'b1)
+      fail("a request beat was taken while the synchronized rst_n was asserted");
+    if (seen_rsp_valid === 1'b1 && seen_east_reset_n[0] !== 1'b1)
+      fail("rsp_valid high while the east reset stage was low");
+    if (port_reopening && seen_req_ready === 1'b1 && last_req_ready !== 1'b1) begin
+      if (seen_port_open !== 3'b011)
+        fail($sformatf("req_ready rose after a reset with the port-open flag at %b over this edge and the two before, not one edge after it rose",
+                       seen_port_open));
+      if (tx_queue.size() != 0 && !driver_stop && seen_req_valid !== 1'b1)
+        fail("a request waited through the reset but was not offered in the first cycle of req_ready");
+      port_reopening = 1'b0;
+      port_openings++;
+    end
+    last_req_ready = seen_req_ready;
+  endfunction
+
   // one clk edge: checks, scoreboard and the next request beat, which the module drives
   function void clock_edge();
+    reset_order_edge();
     response_edge();
     request_edge();
     check_drain();
@@ -2104,6 +2155,8 @@ class sumatra_l2_bench;
   task run_resets();
     realtime release_time;
     realtime write_done;
+    int      openings;
+    openings = port_openings;
     apb_write(REG_CTRL, CTRL_FULL);
 
     // core reset over a sweep of one write and one read handshake
@@ -2146,6 +2199,111 @@ class sumatra_l2_bench;
     for (int round = 0; round < 2; round++)
       for (int kind = 0; kind < 3; kind++)
         reset_in_traffic(kind);
+
+    // 44 and 16 swept core resets, the long one and four in traffic
+    if (port_openings - openings != 65)
+      fail($sformatf("the port opened %0d times after a core reset, 65 were expected", port_openings - openings));
+  endtask
+
+  // Slice 3 takes three of every four requests while rsp_ready is low, all of them misses whose
+  // one-beat answers fit the slice's line buffer, so that it fills its table of expected
+  // responses and the next request waits in the skid entry of the port register.
+  int stall_behind_full;
+
+  task run_port_stall();
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 16;
+    for (int w = 0; w < 4; w++) begin
+      issue(OP_FILL, make_address(3, 12, 300 + w), -1, random_line());
+      issue(OP_FILL, make_address(6, 12, 300 + w), -1, random_line());
+    end
+    drain();
+
+    for (int round = 0; round < 3; round++) begin
+      stall_behind_full = 0;
+      ready_percent = 0;
+      fork
+        for (int i = 0; i < 48; i++) begin
+          int s;
+          s = (i % 4 == 3) ? 6 : 3;
+          if (s == 6)
+            issue(OP_READ, make_address(s, 12, 300 + (i + round) % 4));
+          else
+            issue(OP_READ, make_address(s, 13 + i % 5, 700 + i + 64 * round));
+        end
+        begin
+          for (int n = 0; n < 3000 && stall_behind_full < 20; n++)
+            clk_wait();
+          if (stall_behind_full < 20)
+            fail($sformatf("round %0d: a request waited behind one held on a full table for %0d cycles, at least 20 were sought",
+                           round, stall_behind_full));
+          wait_cycles(10 + round * 7);
+          ready_percent = round == 1 ? 40 : 100;
+        end
+      join
+      drain();
+    end
+    ready_percent = 100;
+    $display("port_stall: 3 rounds, a request waited behind a full table of expected responses in each");
+    check_counters(1'b1);
+  endtask
+
+  // A shrink writeback of slice 0 ends up with its last two beats in the response crossing
+  // register after the slice has stopped its clock, with rsp_ready low the whole time.
+  int crossing_held_stopped;
+
+  task run_writeback_hold();
+    apb_write(REG_CTRL, CTRL_FULL);
+    for (int w = 0; w < 8; w++)
+      issue(OP_FILL, make_address(0, 5, 400 + w), -1, random_line());
+    drain();
+    issue(OP_WRITE, make_address(0, 5, 405), -1, random_line());
+    drain();
+
+    for (int round = 0; round < 2; round++) begin
+      crossing_held_stopped = 0;
+      ready_percent = 0;
+      issue(OP_READ, make_address(0, 5, 400 + round));
+      for (int i = 0; i < 3; i++)
+        issue(OP_READ, make_address(0, 20 + i, 900 + round));
+      while (tx_queue.size() != 0 || tx_beat != 0)
+        clk_wait();
+      wait_cycles(30);
+      for (int s = 0; s < 8; s++) begin
+        m_cap[s] = CAP_SHRINKING;
+        m_cap_change[s] = cycle;
+      end
+      apb_write(REG_CTRL, CTRL_HALF);
+      for (int n = 0; n < 3000 && crossing_held_stopped < 12; n++)
+        clk_wait();
+      if (crossing_held_stopped < 12)
+        fail($sformatf("round %0d: slice 0 had its clock stopped with a writeback beat in the crossing register for %0d cycles, at least 12 were sought",
+                       round, crossing_held_stopped));
+      ready_percent = 100;
+      drain();
+      wait_status(8'hFF, 8'hFF, 50);
+      for (int s = 0; s < 8; s++)
+        model_shrink_done(s);
+      if (m_flushes[0] != round + 1)
+        fail($sformatf("slice 0 wrote back %0d lines, expected %0d", m_flushes[0], round + 1));
+
+      apb_write(REG_CTRL, CTRL_FULL);
+      for (int s = 0; s < 8; s++) begin
+        m_cap[s] = CAP_GROWING;
+        m_cap_change[s] = cycle;
+      end
+      wait_status(8'h00, 8'hFF, 50);
+      for (int s = 0; s < 8; s++)
+        m_cap[s] = CAP_FULL;
+      if (round == 0) begin
+        for (int w = 4; w < 8; w++)
+          issue(OP_FILL, make_address(0, 5, 410 + w), -1, random_line());
+        issue(OP_WRITE, make_address(0, 5, 415), -1, random_line());
+        drain();
+      end
+    end
+    $display("writeback_hold: slice 0 held a writeback at the top with its clock stopped, every beat checked");
+    check_counters(1'b1);
   endtask
 
   // main sequence
@@ -2176,6 +2334,8 @@ class sumatra_l2_bench;
       "parity":        run_parity();
       "bist":          run_bist();
       "resets":        run_resets();
+      "port_stall":    run_port_stall();
+      "writeback_hold": run_writeback_hold();
       "idle":          run_idle();
       "half_workload": run_half_workload();
       default:         fail($sformatf("unknown test %s", test_name));
@@ -2358,9 +2518,29 @@ module sumatra_l2_tb;
       bench.seen_rsp_data = rsp_data;
       bench.seen_rsp_id = rsp_id;
       bench.seen_rsp_status = rsp_status;
+
+      // reset order and scenario probes, where the ports cannot show them
+      bench.seen_core_reset_n = {bench.seen_core_reset_n[1:0], dut.core_rst_n};
+      bench.seen_west_reset_n = {bench.seen_west_reset_n[1:0], dut.west_rst_n};
+      bench.seen_east_reset_n = {bench.seen_east_reset_n[1:0], dut.east_rst_n};
+      bench.seen_slice_reset_n = {bench.seen_slice_reset_n[1:0], dut.u_slice0.reset_n};
+      bench.seen_port_open = {bench.seen_port_open[1:0], dut.port_open};
+      if (dut.u_router.port_valid && dut.u_router.port_stall && dut.u_router.u_port_stage.skid_valid)
+        bench.stall_behind_full++;
+      if (!dut.u_clock_ctrl.g_slice[0].enable_q && dut.g_queue[0].u_return_queue.in_valid && !rsp_ready)
+        bench.crossing_held_stopped++;
+
       bench.clock_edge();
       if (bench.clk_waiters != 0)
         -> bench.clk_tick;
+    end
+
+  // the handshakes fall with rst_n, before the next clk edge
+  always @(negedge rst_n)
+    if (bench != null && bench.started) begin
+      #0.001;
+      if (req_ready !== 1'b0 || rsp_valid !== 1'b0)
+        bench.fail($sformatf("req_ready %b and rsp_valid %b 1 ps after rst_n fell", req_ready, rsp_valid));
     end
 
   // the request port and rsp_ready change at the falling edge, so that no sampling edge races with them
