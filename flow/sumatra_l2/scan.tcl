@@ -7,7 +7,8 @@ proc scan_twin {master_name} {
   return ""
 }
 
-# The reset synchronizers use the asynchronous-clear flop, which has no scan twin, so they stay out.
+# The reset synchronizers and the two port reset stages use the asynchronous-clear flop, which
+# has no scan twin, so they stay out.
 proc swap_scan_flops {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
