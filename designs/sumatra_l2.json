@@ -46,8 +46,7 @@
       "+test=parity",
       "+test=bist",
       "+test=resets",
-      "+test=port_stall",
-      "+test=writeback_hold",
+      "+test=port_stall,writeback_hold",
       "+test=idle",
       "+test=half_workload"
     ]

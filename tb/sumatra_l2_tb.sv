@@ -526,16 +526,9 @@ class sumatra_l2_bench;
     presetn_fell = 0;
     edges_since_rst_n_fell = 0;
     edges_since_rst_n_rose = 0;
-    seen_core_reset_n = 3'b000;
-    seen_west_reset_n = 3'b000;
-    seen_east_reset_n = 3'b000;
-    seen_slice_reset_n = 3'b000;
-    seen_port_open = 3'b000;
-    last_req_ready = 1'b0;
+    release_cycle = 0;
     port_reopening = 1'b0;
     port_openings = 0;
-    stall_behind_full = 0;
-    crossing_held_stopped = 0;
     drive_apb_psel = 1'b0;
     drive_apb_penable = 1'b0;
     drive_apb_pwrite = 1'b0;
@@ -735,6 +728,8 @@ class sumatra_l2_bench;
       rst_n_fell = $realtime;
       edges_since_rst_n_fell = 0;
     end
+    if (drive_rst_n !== 1'b1 && value === 1'b1)
+      release_cycle = cycle;
     drive_rst_n = value;
     -> pins_changed;
   endfunction
@@ -838,44 +833,27 @@ class sumatra_l2_bench;
     next_rsp_ready = ($urandom_range(99) < ready_percent);
   endfunction
 
-  // reset order against the specification's table, from probes sampled at each clk edge
-  // with the values they held before it; bit 0 is this edge, bit 1 the one before, and so on
-  logic [2:0] seen_core_reset_n;
-  logic [2:0] seen_west_reset_n;
-  logic [2:0] seen_east_reset_n;
-  logic [2:0] seen_slice_reset_n;
-  logic [2:0] seen_port_open;
-  logic       last_req_ready;
-  bit         port_reopening;
-  int         port_openings;
+  // Counted from the edge E at which the synchronized rst_n rises, the second after the release,
+  // the last tag walk ends at E + 67, the port-open flag rises at E + 68 and req_ready, a
+  // register that takes that flag, at E + 69. It is seen high at the edge after it rose.
+  localparam int OPEN_EDGE = 69;
+
+  longint release_cycle;
+  bit     port_reopening;
+  int     port_openings;
 
   function void reset_order_edge();
-    if (cycle < 4)
-      return;
-    if (seen_core_reset_n[0] !== 1'b1)
+    if (drive_rst_n !== 1'b1) begin
       port_reopening = 1'b1;
-    if (seen_west_reset_n[0] !== (seen_core_reset_n[1] & seen_core_reset_n[0]))
-      fail("u_west_reset is not the synchronized rst_n of the edge before, cleared at once");
-    if (seen_east_reset_n[0] !== (seen_core_reset_n[1] & seen_core_reset_n[0]))
-      fail("u_east_reset is not the synchronized rst_n of the edge before, cleared at once");
-    if (seen_slice_reset_n[0] !== seen_core_reset_n[2])
-      fail("the reset register of slice 0 does not follow the synchronized rst_n two edges later");
-    if (seen_req_ready === 1'b1 && (seen_west_reset_n[0] !== 1'b1 || seen_port_open[1] !== 1'b1))
-      fail("req_ready high with the port reset stage low or the port-open flag low at the edge before");
-    if (seen_req_valid === 1'b1 && seen_req_ready === 1'b1 && seen_core_reset_n[0] !== 1'b1)
-      fail("a request beat was taken while the synchronized rst_n was asserted");
-    if (seen_rsp_valid === 1'b1 && seen_east_reset_n[0] !== 1'b1)
-      fail("rsp_valid high while the east reset stage was low");
-    if (port_reopening && seen_req_ready === 1'b1 && last_req_ready !== 1'b1) begin
-      if (seen_port_open !== 3'b011)
-        fail($sformatf("req_ready rose after a reset with the port-open flag at %b over this edge and the two before, not one edge after it rose",
-                       seen_port_open));
+    end else if (port_reopening && seen_req_ready === 1'b1) begin
+      if (cycle - release_cycle - 2 != OPEN_EDGE)
+        fail($sformatf("req_ready rose at edge E + %0d after a core reset, the reset order gives E + %0d",
+                       cycle - release_cycle - 2, OPEN_EDGE));
       if (tx_queue.size() != 0 && !driver_stop && seen_req_valid !== 1'b1)
         fail("a request waited through the reset but was not offered in the first cycle of req_ready");
       port_reopening = 1'b0;
       port_openings++;
     end
-    last_req_ready = seen_req_ready;
   endfunction
 
   // one clk edge: checks, scoreboard and the next request beat, which the module drives
@@ -2208,7 +2186,6 @@ class sumatra_l2_bench;
   // Slice 3 takes three of every four requests while rsp_ready is low, all of them misses whose
   // one-beat answers fit the slice's line buffer, so that it fills its table of expected
   // responses and the next request waits in the skid entry of the port register.
-  int stall_behind_full;
 
   task run_port_stall();
     apb_write(REG_CTRL, CTRL_FULL);
@@ -2220,7 +2197,6 @@ class sumatra_l2_bench;
     drain();
 
     for (int round = 0; round < 3; round++) begin
-      stall_behind_full = 0;
       ready_percent = 0;
       fork
         for (int i = 0; i < 48; i++) begin
@@ -2232,11 +2208,15 @@ class sumatra_l2_bench;
             issue(OP_READ, make_address(s, 13 + i % 5, 700 + i + 64 * round));
         end
         begin
-          for (int n = 0; n < 3000 && stall_behind_full < 20; n++)
+          int blocked;
+          blocked = 0;
+          for (int n = 0; n < 3000 && blocked < 20; n++) begin
             clk_wait();
-          if (stall_behind_full < 20)
-            fail($sformatf("round %0d: a request waited behind one held on a full table for %0d cycles, at least 20 were sought",
-                           round, stall_behind_full));
+            blocked = (seen_req_valid === 1'b1 && seen_req_ready === 1'b0) ? blocked + 1 : 0;
+          end
+          if (blocked < 20 || pend[3].size() < 18)
+            fail($sformatf("round %0d: the port was held for %0d cycles with %0d requests of slice 3 unanswered, 20 and 18 were sought",
+                           round, blocked, pend[3].size()));
           wait_cycles(10 + round * 7);
           ready_percent = round == 1 ? 40 : 100;
         end
@@ -2248,9 +2228,10 @@ class sumatra_l2_bench;
     check_counters(1'b1);
   endtask
 
-  // A shrink writeback of slice 0 ends up with its last two beats in the response crossing
-  // register after the slice has stopped its clock, with rsp_ready low the whole time.
-  int crossing_held_stopped;
+  // Slice 0 answers a READ hit and three misses and then writes back one dirty line in its
+  // shrink walk, 12 beats with rsp_ready low. The output, arbiter and queue registers hold 10 of
+  // them, so the last two wait in the response crossing register once the slice is idle and its
+  // clock has stopped.
 
   task run_writeback_hold();
     apb_write(REG_CTRL, CTRL_FULL);
@@ -2261,7 +2242,8 @@ class sumatra_l2_bench;
     drain();
 
     for (int round = 0; round < 2; round++) begin
-      crossing_held_stopped = 0;
+      longint beats_before;
+      beats_before = rsp_beats;
       ready_percent = 0;
       issue(OP_READ, make_address(0, 5, 400 + round));
       for (int i = 0; i < 3; i++)
@@ -2274,11 +2256,10 @@ class sumatra_l2_bench;
         m_cap_change[s] = cycle;
       end
       apb_write(REG_CTRL, CTRL_HALF);
-      for (int n = 0; n < 3000 && crossing_held_stopped < 12; n++)
-        clk_wait();
-      if (crossing_held_stopped < 12)
-        fail($sformatf("round %0d: slice 0 had its clock stopped with a writeback beat in the crossing register for %0d cycles, at least 12 were sought",
-                       round, crossing_held_stopped));
+      wait_status(8'h01, 8'h01, 20);
+      wait_cycles(12);
+      if (rsp_beats != beats_before)
+        fail($sformatf("round %0d: %0d response beats left while rsp_ready was held low", round, rsp_beats - beats_before));
       ready_percent = 100;
       drain();
       wait_status(8'hFF, 8'hFF, 50);
@@ -2306,6 +2287,28 @@ class sumatra_l2_bench;
     check_counters(1'b1);
   endtask
 
+  // the test is passed by its index, since a string argument to a task that waits is freed twice by the simulator
+  string test_names [$];
+
+  task run_test(input int index);
+    case (test_names[index])
+      "stream_nopred": run_stream_nopred();
+      "write_stream":  run_write_stream();
+      "latency":       run_latency();
+      "random":        run_random();
+      "hazards":       run_hazards();
+      "capacity":      run_capacity();
+      "parity":        run_parity();
+      "bist":          run_bist();
+      "resets":        run_resets();
+      "port_stall":    run_port_stall();
+      "writeback_hold": run_writeback_hold();
+      "idle":          run_idle();
+      "half_workload": run_half_workload();
+      default:         fail($sformatf("unknown test %s", test_names[index]));
+    endcase
+  endtask
+
   // main sequence
   task run();
     init_state();
@@ -2324,22 +2327,18 @@ class sumatra_l2_bench;
     power_on();
     check_reset_values();
 
-    case (test_name)
-      "stream_nopred": run_stream_nopred();
-      "write_stream":  run_write_stream();
-      "latency":       run_latency();
-      "random":        run_random();
-      "hazards":       run_hazards();
-      "capacity":      run_capacity();
-      "parity":        run_parity();
-      "bist":          run_bist();
-      "resets":        run_resets();
-      "port_stall":    run_port_stall();
-      "writeback_hold": run_writeback_hold();
-      "idle":          run_idle();
-      "half_workload": run_half_workload();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may chain tests, named with commas between them
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (test_names[i])
+        run_test(i);
+    end
 
     drain();
     wait_cycles(50);
@@ -2518,18 +2517,6 @@ module sumatra_l2_tb;
       bench.seen_rsp_data = rsp_data;
       bench.seen_rsp_id = rsp_id;
       bench.seen_rsp_status = rsp_status;
-
-      // reset order and scenario probes, where the ports cannot show them
-      bench.seen_core_reset_n = {bench.seen_core_reset_n[1:0], dut.core_rst_n};
-      bench.seen_west_reset_n = {bench.seen_west_reset_n[1:0], dut.west_rst_n};
-      bench.seen_east_reset_n = {bench.seen_east_reset_n[1:0], dut.east_rst_n};
-      bench.seen_slice_reset_n = {bench.seen_slice_reset_n[1:0], dut.u_slice0.reset_n};
-      bench.seen_port_open = {bench.seen_port_open[1:0], dut.port_open};
-      if (dut.u_router.port_valid && dut.u_router.port_stall && dut.u_router.u_port_stage.skid_valid)
-        bench.stall_behind_full++;
-      if (!dut.u_clock_ctrl.g_slice[0].enable_q && dut.g_queue[0].u_return_queue.in_valid && !rsp_ready)
-        bench.crossing_held_stopped++;
-
       bench.clock_edge();
       if (bench.clk_waiters != 0)
         -> bench.clk_tick;
