@@ -4,6 +4,7 @@
     "rtl/l2_clock_gate.sv",
     "rtl/l2_sync.sv",
     "rtl/l2_reset_sync.sv",
+    "rtl/l2_reset_stage.sv",
     "rtl/l2_pipe_stage.sv",
     "rtl/l2_data_ram.sv",
     "rtl/l2_tag_ram.sv",
@@ -45,6 +46,7 @@
       "+test=parity",
       "+test=bist",
       "+test=resets",
+      "+test=port_stall,writeback_hold",
       "+test=idle",
       "+test=half_workload"
     ]

@@ -581,6 +581,9 @@ class sumatra_l2_bench;
     presetn_fell = 0;
     edges_since_rst_n_fell = 0;
     edges_since_rst_n_rose = 0;
+    release_cycle = 0;
+    port_reopening = 1'b0;
+    port_openings = 0;
     drive_apb_psel = 1'b0;
     drive_apb_penable = 1'b0;
     drive_apb_pwrite = 1'b0;
@@ -780,6 +783,8 @@ class sumatra_l2_bench;
       rst_n_fell = $realtime;
       edges_since_rst_n_fell = 0;
     end
+    if (drive_rst_n !== 1'b1 && value === 1'b1)
+      release_cycle = cycle;
     drive_rst_n = value;
     -> pins_changed;
   endfunction
@@ -883,8 +888,32 @@ class sumatra_l2_bench;
     next_rsp_ready = ($urandom_range(99) < ready_percent);
   endfunction
 
+  // Counted from the edge E at which the synchronized rst_n rises, the second after the release,
+  // the last tag walk ends at E + 67, the port-open flag rises at E + 68 and req_ready, a
+  // register that takes that flag, at E + 69. It is seen high at the edge after it rose.
+  localparam int OPEN_EDGE = 69;
+
+  longint release_cycle;
+  bit     port_reopening;
+  int     port_openings;
+
+  function void reset_order_edge();
+    if (drive_rst_n !== 1'b1) begin
+      port_reopening = 1'b1;
+    end else if (port_reopening && seen_req_ready === 1'b1) begin
+      if (cycle - release_cycle - 2 != OPEN_EDGE)
+        fail($sformatf("req_ready rose at edge E + %0d after a core reset, the reset order gives E + %0d",
+                       cycle - release_cycle - 2, OPEN_EDGE));
+      if (tx_queue.size() != 0 && !driver_stop && seen_req_valid !== 1'b1)
+        fail("a request waited through the reset but was not offered in the first cycle of req_ready");
+      port_reopening = 1'b0;
+      port_openings++;
+    end
+  endfunction
+
   // one clk edge: checks, scoreboard and the next request beat, which the module drives
   function void clock_edge();
+    reset_order_edge();
     response_edge();
     request_edge();
     check_drain();
@@ -2205,6 +2234,8 @@ class sumatra_l2_bench;
   task run_resets();
     realtime release_time;
     realtime write_done;
+    int      openings;
+    openings = port_openings;
     apb_write(REG_CTRL, CTRL_FULL);
 
     // core reset over a sweep of one write and one read handshake
@@ -2247,6 +2278,136 @@ class sumatra_l2_bench;
     for (int round = 0; round < 2; round++)
       for (int kind = 0; kind < 3; kind++)
         reset_in_traffic(kind);
+
+    // 44 and 16 swept core resets, the long one and four in traffic
+    if (port_openings - openings != 65)
+      fail($sformatf("the port opened %0d times after a core reset, 65 were expected", port_openings - openings));
+  endtask
+
+  // Slice 3 takes three of every four requests while rsp_ready is low, all of them misses whose
+  // one-beat answers fit the slice's line buffer, so that it fills its table of expected
+  // responses and the next request waits in the skid entry of the port register.
+
+  task run_port_stall();
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 16;
+    for (int w = 0; w < 4; w++) begin
+      issue(OP_FILL, make_address(3, 12, 300 + w), -1, random_line());
+      issue(OP_FILL, make_address(6, 12, 300 + w), -1, random_line());
+    end
+    drain();
+
+    for (int round = 0; round < 3; round++) begin
+      ready_percent = 0;
+      fork
+        for (int i = 0; i < 48; i++) begin
+          int s;
+          s = (i % 4 == 3) ? 6 : 3;
+          if (s == 6)
+            issue(OP_READ, make_address(s, 12, 300 + (i + round) % 4));
+          else
+            issue(OP_READ, make_address(s, 13 + i % 5, 700 + i + 64 * round));
+        end
+        begin
+          int blocked;
+          blocked = 0;
+          for (int n = 0; n < 3000 && blocked < 20; n++) begin
+            clk_wait();
+            blocked = (seen_req_valid === 1'b1 && seen_req_ready === 1'b0) ? blocked + 1 : 0;
+          end
+          if (blocked < 20 || pend[3].size() < 18)
+            fail($sformatf("round %0d: the port was held for %0d cycles with %0d requests of slice 3 unanswered, 20 and 18 were sought",
+                           round, blocked, pend[3].size()));
+          wait_cycles(10 + round * 7);
+          ready_percent = round == 1 ? 40 : 100;
+        end
+      join
+      drain();
+    end
+    ready_percent = 100;
+    $display("port_stall: 3 rounds, a request waited behind a full table of expected responses in each");
+    check_counters(1'b1);
+  endtask
+
+  // Slice 0 answers a READ hit and three misses and then writes back one dirty line in its
+  // shrink walk, 12 beats with rsp_ready low. The output, arbiter and queue registers hold 10 of
+  // them, so the last two wait in the response crossing register once the slice is idle and its
+  // clock has stopped.
+
+  task run_writeback_hold();
+    apb_write(REG_CTRL, CTRL_FULL);
+    for (int w = 0; w < 8; w++)
+      issue(OP_FILL, make_address(0, 5, 400 + w), -1, random_line());
+    drain();
+    issue(OP_WRITE, make_address(0, 5, 405), -1, random_line());
+    drain();
+
+    for (int round = 0; round < 2; round++) begin
+      longint beats_before;
+      beats_before = rsp_beats;
+      ready_percent = 0;
+      issue(OP_READ, make_address(0, 5, 400 + round));
+      for (int i = 0; i < 3; i++)
+        issue(OP_READ, make_address(0, 20 + i, 900 + round));
+      while (tx_queue.size() != 0 || tx_beat != 0)
+        clk_wait();
+      wait_cycles(30);
+      for (int s = 0; s < 8; s++) begin
+        m_cap[s] = CAP_SHRINKING;
+        m_cap_change[s] = cycle;
+      end
+      apb_write(REG_CTRL, CTRL_HALF);
+      wait_status(8'h01, 8'h01, 20);
+      wait_cycles(12);
+      if (rsp_beats != beats_before)
+        fail($sformatf("round %0d: %0d response beats left while rsp_ready was held low", round, rsp_beats - beats_before));
+      ready_percent = 100;
+      drain();
+      wait_status(8'hFF, 8'hFF, 50);
+      for (int s = 0; s < 8; s++)
+        model_shrink_done(s);
+      if (m_flushes[0] != round + 1)
+        fail($sformatf("slice 0 wrote back %0d lines, expected %0d", m_flushes[0], round + 1));
+
+      apb_write(REG_CTRL, CTRL_FULL);
+      for (int s = 0; s < 8; s++) begin
+        m_cap[s] = CAP_GROWING;
+        m_cap_change[s] = cycle;
+      end
+      wait_status(8'h00, 8'hFF, 50);
+      for (int s = 0; s < 8; s++)
+        m_cap[s] = CAP_FULL;
+      if (round == 0) begin
+        for (int w = 4; w < 8; w++)
+          issue(OP_FILL, make_address(0, 5, 410 + w), -1, random_line());
+        issue(OP_WRITE, make_address(0, 5, 415), -1, random_line());
+        drain();
+      end
+    end
+    $display("writeback_hold: slice 0 held a writeback at the top with its clock stopped, every beat checked");
+    check_counters(1'b1);
+  endtask
+
+  // the test is passed by its index, since a string argument to a task that waits is freed twice by the simulator
+  string test_names [$];
+
+  task run_test(input int index);
+    case (test_names[index])
+      "stream_nopred": run_stream_nopred();
+      "write_stream":  run_write_stream();
+      "latency":       run_latency();
+      "random":        run_random();
+      "hazards":       run_hazards();
+      "capacity":      run_capacity();
+      "parity":        run_parity();
+      "bist":          run_bist();
+      "resets":        run_resets();
+      "port_stall":    run_port_stall();
+      "writeback_hold": run_writeback_hold();
+      "idle":          run_idle();
+      "half_workload": run_half_workload();
+      default:         fail($sformatf("unknown test %s", test_names[index]));
+    endcase
   endtask
 
   // main sequence
@@ -2267,20 +2428,18 @@ class sumatra_l2_bench;
     power_on();
     check_reset_values();
 
-    case (test_name)
-      "stream_nopred": run_stream_nopred();
-      "write_stream":  run_write_stream();
-      "latency":       run_latency();
-      "random":        run_random();
-      "hazards":       run_hazards();
-      "capacity":      run_capacity();
-      "parity":        run_parity();
-      "bist":          run_bist();
-      "resets":        run_resets();
-      "idle":          run_idle();
-      "half_workload": run_half_workload();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may chain tests, named with commas between them
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (test_names[i])
+        run_test(i);
+    end
 
     drain();
     wait_cycles(50);
@@ -2462,6 +2621,14 @@ module sumatra_l2_tb;
       bench.clock_edge();
       if (bench.clk_waiters != 0)
         -> bench.clk_tick;
+    end
+
+  // the handshakes fall with rst_n, before the next clk edge
+  always @(negedge rst_n)
+    if (bench != null && bench.started) begin
+      #0.001;
+      if (req_ready !== 1'b0 || rsp_valid !== 1'b0)
+        bench.fail($sformatf("req_ready %b and rsp_valid %b 1 ps after rst_n fell", req_ready, rsp_valid));
     end
 
   // the request port and rsp_ready change at the falling edge, so that no sampling edge races with them
