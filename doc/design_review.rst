@@ -202,8 +202,9 @@ in the failing cases are estimates from the kit's views, not results of a run.
        is clocked when it is empty or its beat moves on and takes the skid
        beat first, the skid entry is clocked when ready is high and the main
        entry stalls.
-     - ``tb/sumatra_l2_tb.sv +test=port_stall``, in which a request waits
-       behind one held on a full table of expected responses
+     - ``tb/sumatra_l2_tb.sv +test=port_stall,writeback_hold``, whose
+       first part holds a request behind one waiting on a full table of
+       expected responses
    * - P2
      - serious
      - Gating every return queue and crossing register load by the slice
@@ -216,8 +217,9 @@ in the failing cases are estimates from the kit's views, not results of a run.
        depend on the slice clock. The west column's queue entries and the
        crossing register's move from skid to main entry use registers
        alone.
-     - ``tb/sumatra_l2_tb.sv +test=writeback_hold``, a shrink writeback of
-       slice 0 with ``rsp_ready`` low for more than 8 cycles
+     - ``tb/sumatra_l2_tb.sv +test=port_stall,writeback_hold``, whose
+       second part holds a shrink writeback of slice 0 behind ``rsp_ready``
+       low for more than 8 cycles
    * - P3
      - minor
      - The interface said the top handshakes fall within the cycle in which
