@@ -20,9 +20,9 @@ SLICE_SCOPES := $(subst $(space),$(comma),$(foreach slice,0 1 2 3 4 5 6 7,sumatr
 top_rtl = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/sumatra_l2.json"))["files"] if f != "$(1)"))')
 
 .PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-idle-power \
-  check-clocks check-flat-timing check-selftest
+  check-clocks check-flat-timing check-pin-vias check-selftest
 
-checks: check-slvt check-x check-scan check-enables check-idle-power check-clocks check-flat-timing
+checks: check-slvt check-x check-scan check-enables check-idle-power check-clocks check-flat-timing check-pin-vias
 
 # The kit ships cell models of the regular threshold flavour only. The other two flavours have
 # the same function, so their models are renamed copies, kept in the build folder.
@@ -144,6 +144,10 @@ check-clocks:
 	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_sumatra_l2.log; grep '^FAIL' $(CHECKS_DIR)/clocks_sumatra_l2.log; \
 	  exit $$status
 
+# slice vias beside the edge pins, where the top lands its own
+check-pin-vias:
+	$(CHECK_PYTHON) scripts/check_pin_vias.py $(SLICE_FINAL).def
+
 # Every check must fail on each of its bad inputs, for the reason given as a pattern of its
 # Flat timing of the routed top with the eight routed slices linked in, each with its own
 # parasitics, in one session for each corner and mode. A session holds about 4.6 GB and takes
@@ -233,4 +237,10 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	  FLAT_CORNER=SS FLAT_MODE=func $(call flat_timing,$(SELFTEST_DIR)/flat),flat_timing,^FAIL SS func: .*setup WNS -[0-9]); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_floorplan.py sumatra_l2 tests/cases/floorplan_wide_channel.def \
 	  --block-lef $(SLICE_LEF),floorplan_channels,^FAIL  channels .* to 13.760 um); \
+	printf '%s\n' 'VERSION 5.8 ;' 'DESIGN pin_vias_bad ;' 'UNITS DISTANCE MICRONS 1000 ;' \
+	  'DIEAREA ( 0 0 ) ( 10000 10000 ) ;' 'PINS 1 ;' \
+	  '- out + NET out + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M6 ( -35 -16 ) ( 35 16 ) + FIXED ( 9965 5008 ) N ;' \
+	  'END PINS' 'NETS 1 ;' '- out ( PIN out ) + ROUTED M6 ( 9916 5008 ) ( 9984 * ) NEW M5 ( 9916 5008 ) VIA56 ;' \
+	  'END NETS' 'END DESIGN' > $(SELFTEST_DIR)/pin_vias_bad.def; \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_pin_vias.py $(SELFTEST_DIR)/pin_vias_bad.def,pin_vias,^FAIL: 1 of 1 edge pin shapes .*worst out$(comma) V5 at 2.0 nm); \
 	exit $$status
