@@ -1,24 +1,23 @@
 #!/usr/bin/env python3
-"""Clear the abstract's obstructions round each south and north signal pin.
+"""Write the slice abstract that the top routes against.
 
-The abstract's obstruction shapes follow the slice's own wires, so a pin stub
-continues past the pin as an obstruction of another owner. A top wire that ends
-on a south or north M5 pin then has the stub's corners in its end-of-line
-keep-out. Each such pin therefore sits in one obstruction rectangle that reaches
-DEPTH into the slice and one track beyond the pin on either side.
-
-Side pins keep the plain abstract. Rectangles on the layers next to them, or on
-the cut layers, left the router too few ways in: it placed access vias inside
-them and stacked wires on the edge's M7 tracks.
+The slice owns M1 to M6 over its whole outline, so each of those layers is one
+obstruction over the outline. Only the pin layers (M4, M5, M6) are opened, at
+each edge pin: the pin itself and a corridor round it, one track aside and
+AHEAD beyond the pin's inner end, which leaves the end-of-line keep-out of a top
+wire ending on the pin free of obstruction corners. The open margin between the
+slice rows and the outline is closed too: it carries slice wiring that the top
+must not meet. Layers below M1 and above M6 keep the obstructions of the plain
+abstract.
 """
 
 import argparse
 import re
 import sys
 
-DEPTH = 200
-MARGIN = 48
-LAYERS = ("M5",)
+OWNED = ("M1", "M2", "M3", "M4", "M5", "M6")
+PITCH = {"M4": 48, "M5": 48, "M6": 64}
+AHEAD = 60
 
 
 def microns(text):
@@ -47,12 +46,17 @@ def subtract(rect, hole):
     return pieces
 
 
-def zone(pin, width, height):
+def corridor(pin, layer, width, height):
     x0, y0, x1, y1 = pin
-    if y0 == 0:
-        return (x0 - MARGIN, 0, x1 + MARGIN, max(y1, DEPTH))
-    if y1 == height:
-        return (x0 - MARGIN, min(y0, height - DEPTH), x1 + MARGIN, height)
+    aside = PITCH[layer]
+    if x0 <= 0:
+        return (0, y0 - aside, x1 + AHEAD, y1 + aside)
+    if x1 >= width:
+        return (x0 - AHEAD, y0 - aside, width, y1 + aside)
+    if y0 <= 0:
+        return (x0 - aside, 0, x1 + aside, y1 + AHEAD)
+    if y1 >= height:
+        return (x0 - aside, y0 - AHEAD, x1 + aside, height)
     return None
 
 
@@ -71,22 +75,24 @@ def main():
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", source)
     width, height = microns(size.group(1)), microns(size.group(2))
 
-    # signal pin shapes on the edge
-    zones = {}
+    # corridors of the signal pins on the edge
+    holes = {}
     pins = re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", source, re.S)
     for name, body in pins:
         if re.search(r"USE (POWER|GROUND)", body):
             continue
         for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT[^\n]*\n?)+)", body):
+            if layer in OWNED and layer not in PITCH:
+                sys.exit(f"pin {name} on {layer}, which the abstract closes")
             for rect in re.findall(r"RECT\s+([-\d. ]+) ;", rects):
-                box = zone(tuple(microns(v) for v in rect.split()), width, height)
-                if box is None or layer not in LAYERS:
-                    continue
-                zones.setdefault(layer, []).append(clip(box, width, height))
-    if not zones:
+                box = corridor(tuple(microns(v) for v in rect.split()), layer, width, height)
+                if box is None:
+                    sys.exit(f"pin {name} on {layer} does not reach the edge")
+                holes.setdefault(layer, []).append(clip(box, width, height))
+    if not holes:
         sys.exit("no signal pin on the abstract's edge")
 
-    # obstructions by layer, in order
+    # obstructions of the plain abstract, by layer, in order
     start = source.index("\n  OBS\n")
     end = source.index("\n  END\n", start)
     layers = {}
@@ -105,17 +111,17 @@ def main():
             sys.exit(f"unread obstruction line: {line!r}")
         layers[current].append(tuple(microns(v) for v in rect.group(1).split()))
 
-    for layer, boxes in zones.items():
-        if layer not in layers:
-            layers[layer] = []
-            order.append(layer)
-        rects = layers[layer]
-        for box in boxes:
+    # owned layers: the outline, less the corridors
+    for layer in OWNED:
+        rects = [(0, 0, width, height)]
+        for hole in holes.get(layer, []):
             kept = []
             for rect in rects:
-                kept.extend(subtract(rect, box))
+                kept.extend(subtract(rect, hole))
             rects = kept
-        layers[layer] = rects + boxes
+        if layer not in layers:
+            order.append(layer)
+        layers[layer] = sorted(rects)
 
     lines = ["  OBS"]
     for layer in order:
@@ -124,8 +130,8 @@ def main():
             lines.append(f"     RECT  {text(x0)} {text(y0)} {text(x1)} {text(y1)} ;")
     result = source[:start + 1] + "\n".join(lines) + source[end:]
     open(args.output, "w").write(result)
-    count = sum(len(boxes) for boxes in zones.values())
-    print(f"pin keep-out: {len(pins)} pins, {count} rectangles on {len(zones)} layers")
+    counts = ", ".join(f"{layer} {len(holes[layer])}" for layer in sorted(holes))
+    print(f"pin keep-out: {len(pins)} pins, corridors on {counts}; M1 to M6 closed over the outline elsewhere")
 
 
 if __name__ == "__main__":
