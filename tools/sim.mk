@@ -19,11 +19,16 @@ $(BUILD)/sim/%.f: designs/%.json $(SIM_MODELS)
 	@mkdir -p $(@D)
 	printf '%s\n' $(SIM_MODELS) $(call design_files,$*) > $@
 
+# a run passes only on its BENCH PASS line, since the benches end a failing run with $$finish
 bench-slice-%: $(BUILD)/sim/l2_slice.f
-	$(SIM) sim -f $< --top l2_slice_tb --seed $(SIM_SEED) +test=$* +seed=$(SIM_SEED)
+	set -o pipefail; $(SIM) sim -f $< --top l2_slice_tb --seed $(SIM_SEED) +test=$* +seed=$(SIM_SEED) \
+	  | tee $(BUILD)/sim/l2_slice.$*.log
+	grep -q '^BENCH PASS' $(BUILD)/sim/l2_slice.$*.log
 
 bench-top-%: $(BUILD)/sim/sumatra_l2.f
-	$(SIM) sim -f $< --top sumatra_l2_tb --seed $(SIM_SEED) +test=$* +seed=$(SIM_SEED)
+	set -o pipefail; $(SIM) sim -f $< --top sumatra_l2_tb --seed $(SIM_SEED) +test=$* +seed=$(SIM_SEED) \
+	  | tee $(BUILD)/sim/sumatra_l2.$*.log
+	grep -q '^BENCH PASS' $(BUILD)/sim/sumatra_l2.$*.log
 
 # two-state build as sign-off does it
 $(BUILD)/sim/verilator/%/bench: $(BUILD)/sim/%.f
