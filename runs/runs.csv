@@ -24,3 +24,8 @@ pin_keepouts,sumatra_l2,e595fd9,cts,-0.0867,-0.3318,0.0099,,,269266
 pin_keepouts,sumatra_l2,e595fd9,global_route,-0.0136,-0.0274,0.0100,0,,270618
 pin_keepouts,sumatra_l2,e595fd9,route,0.0218,0.0,0.0045,0,477,270618
 pin_keepouts,sumatra_l2,e595fd9,signoff,0.0131,0.0,0.0063,,5,270618
+strap_spacing,sumatra_l2,1c5e4bd,place,-0.0460,-0.5350,,,,269506
+strap_spacing,sumatra_l2,1c5e4bd,cts,-0.1100,-0.6916,0.0100,,,269506
+strap_spacing,sumatra_l2,1c5e4bd,global_route,-0.0456,-0.0638,0.0101,1,,271451
+strap_spacing,sumatra_l2,1c5e4bd,route,-0.0045,-0.0037,0.0037,0,21,271937
+strap_spacing,sumatra_l2,1c5e4bd,signoff,-0.0008,,,,,271937
