@@ -1,5 +1,6 @@
 # floorplan
-set utilization 0.54
+# outline frozen with the RTL, 254.88 x 127.44 um
+set core_rows 468
 set placement_growth 0.05
 set margin_west_east 1.08
 set margin_north_south 0.54

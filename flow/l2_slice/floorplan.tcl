@@ -27,19 +27,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Port buffers and repair add about 5% to the cell area by the end of placement, which the
-# core allows for, so that the placed design sits at the utilization target.
-# The core is 2:1 in whole rows of 0.27 um and sites of 0.054 um, so N rows take 10 N sites.
-# The margins, 1.08 um west and east and 0.54 um north and south, keep the die 2:1 as well.
-set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / (0.27 * 0.54)))}]
-set core_width [expr {10 * $rows * 0.054}]
-set core_height [expr {$rows * 0.27}]
+# The outline was frozen with the RTL at the utilization target, so the core keeps its rows
+# and the netlist's growth since then shows as utilization. Port buffers and repair add about
+# 5% to the cell area by the end of placement. The core is 2:1 in whole rows of 0.27 um and
+# sites of 0.054 um, so N rows take 10 N sites. The margins, 1.08 um west and east and
+# 0.54 um north and south, keep the die 2:1 as well.
+set core_width [expr {10 * $core_rows * 0.054}]
+set core_height [expr {$core_rows * 0.27}]
 set die_width [expr {$core_width + 2 * $margin_west_east}]
 set die_height [expr {$core_height + 2 * $margin_north_south}]
-utl::report [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+utl::report [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, %.2f%% with placement growth" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * ($cell_area * (1 + $placement_growth) + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
