@@ -1,23 +1,29 @@
 #!/usr/bin/env python3
 """Write the slice abstract that the top routes against.
 
-The slice owns M1 to M6 over its whole outline, so each of those layers is one
-obstruction over the outline. Only the pin layers (M4, M5, M6) are opened, at
-each edge pin: the pin itself and a corridor round it, one track aside and
-AHEAD beyond the pin's inner end, which leaves the end-of-line keep-out of a top
-wire ending on the pin free of obstruction corners. The open margin between the
-slice rows and the outline is closed too: it carries slice wiring that the top
-must not meet. Layers below M1 and above M6 keep the obstructions of the plain
-abstract.
+The plain abstract describes the slice's own wires, grown and merged, and
+leaves gaps between them. The slice owns M1 to M3 over its whole outline and
+has no pin there, so those layers become one obstruction each over the
+outline, the margin between the rows and the edge included: the slice's pin
+escapes run in that margin, and top wires in the gaps met them at the corner
+spacing. M4 to M6 carry the pins and keep the plain obstructions, since the top
+needs their free tracks over the slice.
+
+A south or north M5 pin's stub continues past the 84 nm pin as an obstruction
+of another owner, so a top wire that ends on the pin would have the stub's
+corners in its end-of-line keep-out. Each such pin therefore sits in one
+obstruction rectangle that reaches DEPTH into the slice and one track beyond
+the pin on either side.
 """
 
 import argparse
 import re
 import sys
 
-OWNED = ("M1", "M2", "M3", "M4", "M5", "M6")
-PITCH = {"M4": 48, "M5": 48, "M6": 64}
-AHEAD = 60
+DEPTH = 200
+MARGIN = 48
+LAYERS = ("M5",)
+CLOSED = ("M1", "M2", "M3")
 
 
 def microns(text):
@@ -46,17 +52,12 @@ def subtract(rect, hole):
     return pieces
 
 
-def corridor(pin, layer, width, height):
+def zone(pin, width, height):
     x0, y0, x1, y1 = pin
-    aside = PITCH[layer]
-    if x0 <= 0:
-        return (0, y0 - aside, x1 + AHEAD, y1 + aside)
-    if x1 >= width:
-        return (x0 - AHEAD, y0 - aside, width, y1 + aside)
-    if y0 <= 0:
-        return (x0 - aside, 0, x1 + aside, y1 + AHEAD)
-    if y1 >= height:
-        return (x0 - aside, y0 - AHEAD, x1 + aside, height)
+    if y0 == 0:
+        return (x0 - MARGIN, 0, x1 + MARGIN, max(y1, DEPTH))
+    if y1 == height:
+        return (x0 - MARGIN, min(y0, height - DEPTH), x1 + MARGIN, height)
     return None
 
 
@@ -75,24 +76,22 @@ def main():
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", source)
     width, height = microns(size.group(1)), microns(size.group(2))
 
-    # corridors of the signal pins on the edge
-    holes = {}
+    # signal pin shapes on the edge
+    zones = {}
     pins = re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", source, re.S)
     for name, body in pins:
         if re.search(r"USE (POWER|GROUND)", body):
             continue
         for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT[^\n]*\n?)+)", body):
-            if layer in OWNED and layer not in PITCH:
-                sys.exit(f"pin {name} on {layer}, which the abstract closes")
             for rect in re.findall(r"RECT\s+([-\d. ]+) ;", rects):
-                box = corridor(tuple(microns(v) for v in rect.split()), layer, width, height)
-                if box is None:
-                    sys.exit(f"pin {name} on {layer} does not reach the edge")
-                holes.setdefault(layer, []).append(clip(box, width, height))
-    if not holes:
+                box = zone(tuple(microns(v) for v in rect.split()), width, height)
+                if box is None or layer not in LAYERS:
+                    continue
+                zones.setdefault(layer, []).append(clip(box, width, height))
+    if not zones:
         sys.exit("no signal pin on the abstract's edge")
 
-    # obstructions of the plain abstract, by layer, in order
+    # obstructions by layer, in order
     start = source.index("\n  OBS\n")
     end = source.index("\n  END\n", start)
     layers = {}
@@ -111,17 +110,27 @@ def main():
             sys.exit(f"unread obstruction line: {line!r}")
         layers[current].append(tuple(microns(v) for v in rect.group(1).split()))
 
-    # owned layers: the outline, less the corridors
-    for layer in OWNED:
-        rects = [(0, 0, width, height)]
-        for hole in holes.get(layer, []):
-            kept = []
-            for rect in rects:
-                kept.extend(subtract(rect, hole))
-            rects = kept
+    # layers without pins, closed over the outline
+    for name, body in pins:
+        for layer in re.findall(r"LAYER (\S+) ;", body):
+            if layer in CLOSED and not re.search(r"USE (POWER|GROUND)", body):
+                sys.exit(f"pin {name} on {layer}, which the abstract closes")
+    for layer in CLOSED:
         if layer not in layers:
             order.append(layer)
-        layers[layer] = sorted(rects)
+        layers[layer] = [(0, 0, width, height)]
+
+    for layer, boxes in zones.items():
+        if layer not in layers:
+            layers[layer] = []
+            order.append(layer)
+        rects = layers[layer]
+        for box in boxes:
+            kept = []
+            for rect in rects:
+                kept.extend(subtract(rect, box))
+            rects = kept
+        layers[layer] = rects + boxes
 
     lines = ["  OBS"]
     for layer in order:
@@ -130,8 +139,8 @@ def main():
             lines.append(f"     RECT  {text(x0)} {text(y0)} {text(x1)} {text(y1)} ;")
     result = source[:start + 1] + "\n".join(lines) + source[end:]
     open(args.output, "w").write(result)
-    counts = ", ".join(f"{layer} {len(holes[layer])}" for layer in sorted(holes))
-    print(f"pin keep-out: {len(pins)} pins, corridors on {counts}; M1 to M6 closed over the outline elsewhere")
+    count = sum(len(boxes) for boxes in zones.values())
+    print(f"pin keep-out: {len(pins)} pins, {count} rectangles on {len(zones)} layers, {' '.join(CLOSED)} closed over the outline")
 
 
 if __name__ == "__main__":
