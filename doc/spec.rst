@@ -65,11 +65,26 @@ Macros, clock gates, synchronizers and reset stages sit behind the wrappers
 Storage
 ~~~~~~~
 
-The register banks below set the size of both levels. Synthesis of the
-frozen RTL gives 19,238 cells with 8,455 registers per slice and 32,888 cells
-with 14,403 registers at the top. The slice is below the estimate of 24,000
-instances and the top about twice its estimate of 15,000, because every
-valid/ready hop of the top holds two beats.
+The register banks below set the size of both levels. ``LINE_BUFFERS`` is at
+its largest accepted value, 4, so the slice cannot grow further by that
+setting. Synthesis of the RTL gives the following.
+
+=========  ==================  ========  ===========
+level      requirements'       cells     registers
+           estimate
+=========  ==================  ========  ===========
+slice      about 24,000        20,752    8,775
+top        about 15,000        40,352    14,405
+=========  ==================  ========  ===========
+
+The slice lies below its estimate. Its outbound FIFO and write buffer at four
+line buffers, the pin-channel registers and the predictor hold two thirds of
+its registers. The top is 2.7 times its estimate. Every valid/ready hop of the
+top holds two beats, so the return queues and the request and response paths
+hold about 14,400 registers, and the banks loaded from a cache or slice pin
+take hold multiplexers in front of them (section Clock gating), about 7,500
+cells. The top's own cells take 23.5% of the free area outside the slices at
+placement, so its size costs area in the bands and channels only.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +97,8 @@ valid/ready hop of the top holds two beats.
      - 172 + 2 x 44 bits
      - 260
    * - predictor and pseudo-LRU
-     - 64 sets x 18 bits
-     - 1,152
+     - 64 sets x 23 bits
+     - 1,472
    * - pin-channel beat registers
      - 8 ways x 128 bits
      - 1,024
