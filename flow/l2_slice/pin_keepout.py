@@ -2,12 +2,12 @@
 """Write the slice abstract that the top routes against.
 
 The plain abstract describes the slice's own wires, grown and merged, and
-leaves gaps between them. The slice owns M1 to M3 over its whole outline and
-has no pin there, so those layers become one obstruction each over the
-outline, the margin between the rows and the edge included: the slice's pin
-escapes run in that margin, and top wires in the gaps met them at the corner
-spacing. M4 to M6 carry the pins and keep the plain obstructions, since the top
-needs their free tracks over the slice.
+leaves gaps between them. The slice has no pin on M1 and M2, so those layers
+become one obstruction each over the outline, the margin between the rows and
+the edge included: the slice's pin escapes run on M2 in that margin, and top
+M2 wires in the gaps met them at the corner spacing. M3 to M6 keep the plain
+obstructions, since the top needs their free tracks over the slice: with M3
+closed as well, the centre channel's vertical tracks fell 77 gcells short.
 
 A south or north M5 pin's stub continues past the 84 nm pin as an obstruction
 of another owner, so a top wire that ends on the pin would have the stub's
@@ -23,7 +23,7 @@ import sys
 DEPTH = 200
 MARGIN = 48
 LAYERS = ("M5",)
-CLOSED = ("M1", "M2", "M3")
+CLOSED = ("M1", "M2")
 
 
 def microns(text):
