@@ -163,3 +163,10 @@ $(TOP)/reports/final.png: $(TOP)/final/final.def $(TOP_FLOW)/picture.tcl
 	SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.75 \
 	  PICTURE_HIDDEN="M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(@D)/final_picture.log 2>&1
+
+# slack of the cache port paths after placement and after the tree, beside the top's worst path
+.PHONY: top-port-slack
+top-port-slack: $(TOP)/place/placed.def $(TOP)/cts/cts.odb
+	for stage in place cts; do \
+	  $(TOP_ENV) PORT_STAGE=$$stage $(call pnr_stage,$(TOP_FLOW)/port_slack.tcl,$(TOP)/reports/$${stage}_ports.log) || exit 1; \
+	done
