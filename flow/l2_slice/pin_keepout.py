@@ -1,19 +1,15 @@
 #!/usr/bin/env python3
-"""Write the slice abstract that the top routes against.
+"""Clear the abstract's obstructions round each south and north signal pin.
 
-The plain abstract describes the slice's own wires, grown and merged, and
-leaves gaps between them. The slice has no pin on M1 and M2, so those layers
-become one obstruction each over the outline, the margin between the rows and
-the edge included: the slice's pin escapes run on M2 in that margin, and top
-M2 wires in the gaps met them at the corner spacing. M3 to M6 keep the plain
-obstructions, since the top needs their free tracks over the slice: with M3
-closed as well, the centre channel's vertical tracks fell 77 gcells short.
+The abstract's obstruction shapes follow the slice's own wires, so a pin stub
+continues past the pin as an obstruction of another owner. A top wire that ends
+on a south or north M5 pin then has the stub's corners in its end-of-line
+keep-out. Each such pin therefore sits in one obstruction rectangle that reaches
+DEPTH into the slice and one track beyond the pin on either side.
 
-A south or north M5 pin's stub continues past the 84 nm pin as an obstruction
-of another owner, so a top wire that ends on the pin would have the stub's
-corners in its end-of-line keep-out. Each such pin therefore sits in one
-obstruction rectangle that reaches DEPTH into the slice and one track beyond
-the pin on either side.
+Side pins keep the plain abstract. Rectangles on the layers next to them, or on
+the cut layers, left the router too few ways in: it placed access vias inside
+them and stacked wires on the edge's M7 tracks.
 """
 
 import argparse
@@ -23,7 +19,6 @@ import sys
 DEPTH = 200
 MARGIN = 48
 LAYERS = ("M5",)
-CLOSED = ("M1", "M2")
 
 
 def microns(text):
@@ -110,16 +105,6 @@ def main():
             sys.exit(f"unread obstruction line: {line!r}")
         layers[current].append(tuple(microns(v) for v in rect.group(1).split()))
 
-    # layers without pins, closed over the outline
-    for name, body in pins:
-        for layer in re.findall(r"LAYER (\S+) ;", body):
-            if layer in CLOSED and not re.search(r"USE (POWER|GROUND)", body):
-                sys.exit(f"pin {name} on {layer}, which the abstract closes")
-    for layer in CLOSED:
-        if layer not in layers:
-            order.append(layer)
-        layers[layer] = [(0, 0, width, height)]
-
     for layer, boxes in zones.items():
         if layer not in layers:
             layers[layer] = []
@@ -140,7 +125,7 @@ def main():
     result = source[:start + 1] + "\n".join(lines) + source[end:]
     open(args.output, "w").write(result)
     count = sum(len(boxes) for boxes in zones.values())
-    print(f"pin keep-out: {len(pins)} pins, {count} rectangles on {len(zones)} layers, {' '.join(CLOSED)} closed over the outline")
+    print(f"pin keep-out: {len(pins)} pins, {count} rectangles on {len(zones)} layers")
 
 
 if __name__ == "__main__":
