@@ -245,3 +245,14 @@ not run on the new abstract either, which is why the plain abstract stays as
 it was. The sign-off DRC covered 170 of the slice's 338 windows (50.3%),
 short of 90%. Of ``make check-selftest`` only the new case was run, and of the project
 checks only ``make check-pin-vias``.
+
+Abstract of the whole outline, not kept
+---------------------------------------
+
+The top's route stage was then run against this abstract on the top of the
+RTL with registered port handshakes: its global route stopped with about
+9,000 tracks short, and every narrower closure that followed overflowed in
+the centre channel too (``runs/sumatra_l2/abstract_closure.rst``). The
+layout of this revision routes the top against the plain abstract with the
+south pin keep-outs, and ``flow/l2_slice/pin_keepout.py`` writes that one
+again. The cut keep-outs in the slice and ``make check-pin-vias`` stay.
