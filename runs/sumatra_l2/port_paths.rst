@@ -1,0 +1,60 @@
+Registered port handshakes and register-formed gate enables
+===========================================================
+
+The top's worst paths ran from the core reset synchronizer to ``req_ready``
+on the west edge and ``rsp_valid`` on the east edge in one cycle, ahead of a
+550 ps output delay, and from ``req_valid`` to the request port's clock-gate
+enables, whose clock arrives about 460 ps before their registers' clock.
+Their slack moved by up to 300 ps between placements. The specification now
+registers the release of the core reset once more in each port band
+(``u_west_reset``, ``u_east_reset``), takes ``req_ready`` and ``rsp_valid``
+from a register beside the pin gated only by that band's reset stage, and
+forms every clock-gate enable from registers, with the pins on hold
+multiplexers (specification, Clock gating and Clocks and resets; review
+findings P1 to P5). The RTL is commit a7673bd, merged at c3676ca.
+
+``make top-port-slack`` reports the worst path from or to each group of cache
+ports after placement and after the tree, in the flow's own timing (SS,
+estimated parasitics), beside the top's worst path. Before is the RTL of
+commit 084b7dd (the same flow and slice views, placed and tree built in a
+build of its own); after is commit c3676ca with the slice of 7f98c34.
+
+=========================== ============ ============ ============ ============
+path group                  before,      before,      after,       after,
+                            placement    tree         placement    tree
+=========================== ============ ============ ============ ============
+request inputs to registers +88.0 ps     -76.3 ps     +16.4 ps     +0.6 ps
+``rsp_ready`` to registers  +179.1 ps    +22.6 ps     +134.4 ps    +30.2 ps
+to ``req_ready``            -46.0 ps     -109.7 ps    +107.5 ps    +49.4 ps
+to response outputs         +65.5 ps     -46.8 ps     +128.1 ps    +109.7 ps
+worst path of the top       -46.0 ps     -110.0 ps    -6.1 ps      +0.6 ps
+=========================== ============ ============ ============ ============
+
+Before, the worst paths were the reset synchronizer's paths to ``req_ready``
+and ``rsp_valid`` and ``req_valid`` to ``u_router.u_port_stage.u_main_gate``.
+After, no reset path reaches a port, ``req_ready`` starts at ``u_west_reset``
+beside its pin, and the output paths gain 60 to 160 ps. The target of at
+least 100 ps on every port path at placement and after the tree is not met
+on the input side:
+
+.. code-block:: text
+
+   req_valid (input)  u_router.u_port_stage.main_held[145]/D    16.4  (placement)
+   req_addr[18] (input)  u_router.u_port_stage.main_held[156]/D  0.6  (tree)
+
+After placement, ``req_valid`` now steers the hold multiplexers of all 178
+bits of the port register's two entries, a select tree of four levels. After
+the tree, the port register's gated clock has a subtree of five levels below
+its gate, and its registers are clocked 100 ps before the mean arrival at SS,
+to which the input delays refer, while at FF they come later than it, so the
+tree stage's hold repair put eight hold buffers (about 230 ps at SS) on each
+``req_addr`` path. The worst path of the top is therefore still a port path,
+not a register path inside a band.
+
+Two changes follow from this and are not yet made. The input-side hold
+multiplexers are not needed: a gate formed from the ready register opens only
+when the entry is empty or its beat leaves, so the pin's data can load
+unconditionally and ``req_valid`` need only set the valid register. And the
+port register's gates can be cloned next to groups of about 20 registers, so
+that their clock arrives with the other leaves of the tree and no hold
+buffers are needed on the input paths.
