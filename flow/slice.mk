@@ -61,7 +61,7 @@ SLICE_CTS_INPUTS := $(SLICE)/stamps/place constraints/l2_slice.func.sdc \
   $(addprefix $(SLICE_FLOW)/,config.tcl corners.tcl cts.tcl) \
   $(wildcard tools/hooks/l2_slice_cts.tcl)
 SLICE_ROUTE_INPUTS := $(SLICE)/stamps/cts constraints/l2_slice.func.sdc \
-  $(addprefix $(SLICE_FLOW)/,config.tcl corners.tcl route.tcl pin_via_keepout.tcl) \
+  $(addprefix $(SLICE_FLOW)/,config.tcl corners.tcl route.tcl) \
   $(wildcard tools/hooks/l2_slice_route.tcl)
 SLICE_ECO_INPUTS := $(SLICE)/stamps/route constraints/l2_slice.func.sdc \
   $(addprefix $(SLICE_FLOW)/,config.tcl corners.tcl eco.tcl) \

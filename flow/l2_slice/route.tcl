@@ -73,7 +73,6 @@ if {[sta::worst_slack -max] < $route_stop_setup || [sta::worst_slack -min] < $ro
   error "route: timing at global route is too far off for detailed routing"
 }
 
-source flow/l2_slice/pin_via_keepout.tcl
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # fillers after routing, since they carry only the rails
