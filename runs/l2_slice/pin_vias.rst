@@ -256,3 +256,29 @@ the centre channel too (``runs/sumatra_l2/abstract_closure.rst``). The
 layout of this revision routes the top against the plain abstract with the
 south pin keep-outs, and ``flow/l2_slice/pin_keepout.py`` writes that one
 again. The cut keep-outs in the slice and ``make check-pin-vias`` stay.
+
+Cut keep-outs taken out again
+-----------------------------
+
+With the cut keep-outs the slice reaches each edge pin along the pin's layer
+for up to 0.6 um before its first via. The abstract, written from those wires
+grown and merged, then holds a wall of obstruction along each edge on M4 and
+M6 (for example M6 from x = 0 to 0.611 um over 71 um of the west edge). The
+top of the RTL with registered port handshakes, routed against that abstract,
+reached global route with one gcell over capacity and +5.0 ps, but its
+detailed route ended after 13 rounds with 4,081 markers, most of them where
+the top reaches the east column's request pins from the centre channel:
+
+.. code-block:: text
+
+   Violations left: 928 Lef58EolKeepOut on M5, 369 Short on M4, 334 Short on M5,
+     235 Cut Spacing on V5, 226 Lef58EolKeepOut on M4, ...
+     743 at ( 282.55 33.16 ) - ( 283.62 34.22 ): more nets than tracks
+     710 at ( 282.49 172.79 ) - ( 283.50 173.87 ): more nets than tracks
+
+The keep-outs were taken out of the slice's route stage (commit 0b5f8f1), so
+the slice drops its vias onto the pins again and the V5 spacing at the top
+stays open. ``make check-pin-vias`` stays in ``make checks`` and fails on this
+slice, as a listed miss. A fix has to keep the slice's own vias off the pins
+without a long stub on the pin's layer, for example a keep-out over the pin's
+outer half only, and be judged by the top's detailed route.
