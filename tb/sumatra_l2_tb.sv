@@ -1890,7 +1890,14 @@ class sumatra_l2_bench;
     logic [7:0] failed;
     logic [7:0] busy;
     logic [7:0] mask;
+    logic [7:0] expect_fail;
+    logic [7:0] tested;
     realtime    start;
+
+    // slices with a stuck-at cell put into a macro model, which must report a fail
+    expect_fail = '0;
+    tested = '0;
+    void'($value$plusargs("bist_fail=%h", expect_fail));
     apb_write(REG_CTRL, CTRL_FULL);
     tx_limit = 16;
 
@@ -1918,8 +1925,9 @@ class sumatra_l2_bench;
           fail($sformatf("BIST done %h after 300 us, started %h", done, mask));
         repeat (20) pclk_wait();
       end
-      if (failed != 0)
-        fail($sformatf("BIST reports fail %h", failed));
+      tested |= mask;
+      if (failed != (expect_fail & tested))
+        fail($sformatf("BIST reports fail %h, expected %h", failed, expect_fail & tested));
       $display("bist: mask %h done after %0.1f ns, STATUS done %h fail %h", mask, $realtime - start, done, failed);
       drain();
       for (int s = 0; s < 8; s++)
