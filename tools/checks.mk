@@ -19,10 +19,10 @@ comma := ,
 SLICE_SCOPES := $(subst $(space),$(comma),$(foreach slice,0 1 2 3 4 5 6 7,sumatra_l2_tb.dut.u_slice$(slice)))
 top_rtl = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/sumatra_l2.json"))["files"] if f != "$(1)"))')
 
-.PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-enables-rtl check-idle-power \
-  check-clocks check-flat-timing check-pin-vias check-selftest
+.PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-enables-rtl check-bist \
+  check-idle-power check-clocks check-flat-timing check-pin-vias check-selftest
 
-checks: check-slvt check-x check-scan check-enables check-idle-power check-clocks check-flat-timing check-pin-vias
+checks: check-slvt check-x check-scan check-enables check-bist check-idle-power check-clocks check-flat-timing check-pin-vias
 
 # The kit ships cell models of the regular threshold flavour only. The other two flavours have
 # the same function, so their models are renamed copies, kept in the build folder.
@@ -106,6 +106,62 @@ check-enables-rtl:
 	      seed, hits, outside, 100 * outside / hits, two}' \
 	    $(ENABLES_RTL_DIR)/seed$$seed.log || exit 1; \
 	done
+
+# The top bench's bist run, which starts BIST from APB in slices 0 to 3, then 4 to 7, then all
+# eight, and reads STATUS after each. Level slices runs every slice as its routed netlist inside
+# the top's RTL, level top the routed top with its routed slices. A fault run gives the macro
+# models' plusargs for one stuck-at cell in BIST_FAULT and the slices that must then fail in
+# BIST_FAIL (a hex mask). Every other slice must still pass.
+BIST_DIR     ?= $(CHECKS_DIR)/bist
+BIST_LEVELS  ?= slices top
+BIST_THREADS ?= 4
+BIST_FAULT   ?=
+BIST_FAIL    ?= 00
+bist_netlists_slices = $(call top_rtl,rtl/l2_slice.sv) $(SLICE_FINAL).v
+bist_netlists_top    = $(TOP_FINAL).v $(SLICE_FINAL).v
+
+bist_summary = awk -v level=$(1) -v expected=$(BIST_FAIL) -v faulty='$(strip $(BIST_FAULT))' ' \
+  function hex(text,  i, value) { value = 0; text = tolower(text); \
+    for (i = 1; i <= length(text); i++) value = 16 * value + index("0123456789abcdef", substr(text, i, 1)) - 1; \
+    return value } \
+  function bit(value, s) { return int(value / 2 ^ s) % 2 } \
+  /^FAULT / {fault = $$0} \
+  /^BENCH (PASS|FAIL)/ {bench = $$0} \
+  /^bist: mask / {masks = masks " " $$3; mask = hex($$3); done = hex($$10); failed = hex($$12); \
+    for (s = 0; s < 8; s++) if (bit(mask, s)) {started[s]++; finished[s] += bit(done, s); fails[s] += bit(failed, s)}} \
+  END { status = 0; \
+    if (faulty != "") { if (fault == "") {print "FAIL " level ": the fault named no macro instance"; status = 1} else print fault } \
+    printf "%-6s %8s %6s %7s  %s\n", "slice", "started", "done", "failed", "expected"; \
+    for (s = 0; s < 8; s++) { want = bit(hex(expected), s) ? "fail" : "pass"; \
+      printf "%-6d %8d %6d %7d  %s\n", s, started[s], finished[s], fails[s], want; \
+      if (started[s] != 2 || finished[s] != 2 || fails[s] != (want == "fail" ? 2 : 0)) differ = differ " " s }; \
+    if (bench != "BENCH PASS") {print "FAIL " level ": " (bench == "" ? "no verdict" : bench); status = 1} \
+    else if (masks != " 0f f0 ff") {print "FAIL " level ": rounds" masks ", expected 0f f0 ff"; status = 1} \
+    else if (differ != "") {print "FAIL " level ": slices" differ " differ from the expected outcome"; status = 1} \
+    else if (status == 0) print "PASS " level ": BIST done in every slice, failed in " (expected == "00" ? "none" : "mask " expected); \
+    exit status }' $(BIST_DIR)/$(1).log
+
+check-bist: $(CHECKS_DIR)/cells/models.f
+	test -n "$(BIST_LEVELS)" || { echo "FAIL: no levels"; exit 1; }
+	mkdir -p $(BIST_DIR)
+	for file in $(sort $(filter %.v,$(foreach level,$(BIST_LEVELS),$(bist_netlists_$(level))))); do \
+	  test -f $$file || { echo "FAIL: missing $$file"; exit 1; }; \
+	  sha256sum $$file; \
+	done
+	status=0; \
+	for level in $(BIST_LEVELS); do \
+	  case $$level in slices|top) ;; *) echo "FAIL: unknown level $$level"; exit 1;; esac; \
+	done; \
+	$(foreach level,$(BIST_LEVELS), \
+	{ $(if $(BIST_FAULT),echo +define+FAKERAM_FAULTS;) cat $<; \
+	  printf '%s\n' $(bist_netlists_$(level)) tb/sumatra_l2_tb.sv; } > $(BIST_DIR)/$(level).f; \
+	start=$$(date +%s); \
+	$(SIM) sim --threads $(BIST_THREADS) -nospecify -f $(BIST_DIR)/$(level).f --top sumatra_l2_tb +test=bist +seed=1 \
+	  $(BIST_FAULT) +bist_fail=$(BIST_FAIL) > $(BIST_DIR)/$(level).log 2>&1; \
+	echo "$(level): bist run $$(($$(date +%s) - start)) s"; \
+	grep '^bist: ' $(BIST_DIR)/$(level).log; \
+	$(call bist_summary,$(level)) || status=1;) \
+	exit $$status
 
 # Idle and full-load runs of the routed netlists. A first run in RTL finds each window, the
 # last 10,000 cycles of the quiet period and the measured phase of the stream, so that the
@@ -227,6 +283,10 @@ expect_fail = if $(1) > $(SELFTEST_DIR)/$(2).log 2>&1; then echo "$(2): passed a
   elif grep -Eq '$(3)' $(SELFTEST_DIR)/$(2).log; then echo "$(2): failed as it must: $$(grep -Em1 '$(3)' $(SELFTEST_DIR)/$(2).log)"; \
   else echo "$(2): failed for another reason, see $(SELFTEST_DIR)/$(2).log"; status=1; fi
 
+# a cell of slice 5's way 2 data macro stuck at 1, in set 62, which the bist run's own traffic never reads
+BIST_SELFTEST_FAULT := +fakeram_fault=sumatra_l2_tb.dut.u_slice5.u_data_array.g_way[2].u_ram.u_macro \
+  +fakeram_fault_row=250 +fakeram_fault_bit=77 +fakeram_fault_value=1
+
 check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	mkdir -p $(SELFTEST_DIR)
 	status=0; \
@@ -239,6 +299,8 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	sed -E 's/parameter int ADD_AFTER = [0-9]+,/parameter int ADD_AFTER = 1,/' rtl/l2_way_pred.sv > $(SELFTEST_DIR)/enables/l2_way_pred.sv; \
 	$(call expect_fail,$(MAKE) --no-print-directory check-enables-rtl ENABLES_SEEDS="1 2" ENABLES_RTL_DIR=$(SELFTEST_DIR)/enables \
 	  ENABLES_RTL="$(subst rtl/l2_way_pred.sv,$(SELFTEST_DIR)/enables/l2_way_pred.sv,$(ENABLES_RTL))",enables_add_after_1,^FAIL: worst of 2 runs 1.384 per access); \
+	$(call expect_fail,$(MAKE) --no-print-directory check-bist BIST_LEVELS=slices BIST_DIR=$(SELFTEST_DIR)/bist \
+	  BIST_FAULT="$(BIST_SELFTEST_FAULT)",bist_stuck_cell,^FAIL slices: BENCH FAIL BIST reports fail 20$(comma) expected 00); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/x_after_reset.py --level l2_slice --work $(SELFTEST_DIR)/x \
 	  --run "$(CHECK_SIM)" --netlist tests/cases/x_after_reset_bad.sv,x,unknown in cycle 1 .*sts_busy x); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/scan_shift.py --top scan_stuck --work $(SELFTEST_DIR)/scan_stuck \
