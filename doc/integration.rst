@@ -254,7 +254,14 @@ The minimum for ``rst_n`` is twice the four edges that a core reset takes to
 reach every slice register: the top registers and the per-slice copy, the
 clock control opening the slice's clock gate, the slice's own reset register,
 and the slice registers. For ``presetn`` it is twice the two edges of the
-``pclk`` registers and their synchronizer stages.
+``pclk`` registers and their synchronizer stages. The reset stages in the
+west and east bands (``u_west_reset``, ``u_east_reset``) clear at once and
+add no edge to the assertion.
+
+At the cache ports ``req_ready`` and ``rsp_valid`` fall within 1 ns of the
+fall of ``rst_n``, through an untimed clear path, and stay low until one edge
+after the synchronized ``rst_n`` is released. A transfer that meets a ``clk``
+edge in that first nanosecond may be taken and is discarded by the reset.
 
 The power-on sequence is the following.
 
@@ -265,9 +272,12 @@ The power-on sequence is the following.
    asserted, ``req_ready`` and ``rsp_valid`` are low at the top. ``rsp_id``
    and ``rsp_status`` are 0 once ``rst_n`` has met its minimum, and
    ``rsp_data`` is unknown until the first response.
-3. Each slice writes its 64 tag rows invalid, one per cycle, and then raises
-   ``req_ready``, within 100 ``clk`` cycles of the release of ``rst_n``. A
-   request may be presented at once and waits for ``req_ready``.
+3. Each slice writes its 64 tag rows invalid, one per cycle. When every
+   slice is ready the clock control sets its port-open flag, and
+   ``req_ready`` at the cache port rises one edge later, 69 edges after the
+   synchronized ``rst_n`` rises and within 100 ``clk`` cycles of the release
+   of ``rst_n``. A request may be presented at once and waits for
+   ``req_ready``.
 4. The APB side holds ``apb_pready`` low until the core side has received
    every control word again. Software can then program the registers.
 
