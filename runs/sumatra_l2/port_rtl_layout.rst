@@ -1,0 +1,51 @@
+Top layouts on the RTL with registered port handshakes
+======================================================
+
+The top was laid out on the RTL with registered port handshakes, the port
+reset stages and register-formed gate enables (merge c3676ca), over the slice
+at ADD_AFTER = 3 with its frozen outline. No layout reached the detailed
+route with timing near closure, so this revision has no routed top on that
+RTL, and the top's last whole sign-off run is the one of the layout built at
+commit e595fd9 on the earlier RTL (``runs/sumatra_l2/pin_keepouts.rst``).
+
+================================ ========= ========= ================= ==============================
+run                              placement tree      global route,     outcome
+                                                     after repair
+================================ ========= ========= ================= ==============================
+slice with cut keep-outs at its  -6.1 ps   +1.8 ps   1 gcell, +5.0 ps  detailed route left 4,081
+edge pins (7f98c34)                                                    markers at the east column's
+                                                                       request pins
+the same, abstract closed over   -6.1 ps   +1.8 ps   77 to 9,000       stopped at the overflow gate
+the slice (four variants)                            gcells            (abstract_closure.rst)
+slice without the cut keep-outs  -145.2 ps -122.3 ps 1 gcell, -85.8 ps stopped at the timing gate
+(0b5f8f1)                                                              (-60 ps)
+the same, edge registers held    -319.7 ps                             stopped after placement
+in regions beside each slice
+the same, regions in the centre  -208.5 ps -175.5 ps congestion        global route failed
+channel only
+================================ ========= ========= ================= ==============================
+
+The slice's abstract moves the top's timing-driven placement, and each run
+failed on another class of path:
+
+.. code-block:: text
+
+   -122.3 ps  u_router.expect_count[3][1] to u_router.u_route_stage.u_main_gate.u_icg
+    -64.0 ps  u_slice5 (req_ready) to u_router.g_east[5].u_req_edge.main_held[149]
+   -175.5 ps  u_apb_regs.ctl_window[4] to u_slice0
+   -114.7 ps  u_core_reset_sync.stage2 to u_router.beats_left[1]
+
+These are the paths that the earlier RTL closed by luck of placement: a gate
+whose clock comes about 460 ps before its registers' (the route stage's),
+a hold multiplexer whose select fans out to 179 bits from a slice pin far
+from its bank, the control words that reach all eight slices in one cycle,
+and the core reset synchronizer's synchronous resets across the die. Holding
+the edge registers in regions beside their slice made the bands and the
+centre channel too crowded.
+
+What follows from this: the request port register's hold multiplexers are
+not needed on the input side and its gates can be cloned at about 20
+registers a gate (next revision of the RTL), the router and the response
+path can take their resets from the band's reset stage rather than from the
+synchronizer, and the route stage's and edge registers' gates can be cloned
+in the same way, so that no gate's clock arrives far ahead of its registers.
