@@ -29,3 +29,13 @@ strap_spacing,sumatra_l2,1c5e4bd,cts,-0.1100,-0.6916,0.0100,,,269506
 strap_spacing,sumatra_l2,1c5e4bd,global_route,-0.0456,-0.0638,0.0101,1,,271451
 strap_spacing,sumatra_l2,1c5e4bd,route,-0.0045,-0.0037,0.0037,0,21,271937
 strap_spacing,sumatra_l2,1c5e4bd,signoff,-0.0008,,,,,271937
+port_rtl_keepouts,sumatra_l2,7f98c34,place,-0.0061,-0.0061,,,,
+port_rtl_keepouts,sumatra_l2,7f98c34,cts,0.0018,0.0,0.0098,,,
+port_rtl_keepouts,sumatra_l2,7f98c34,global_route,0.0050,0.0,0.0100,1,,
+port_rtl_keepouts,sumatra_l2,7f98c34,route,,,,,4077,
+port_rtl_plain,sumatra_l2,0b5f8f1,place,-0.1452,,,,,
+port_rtl_plain,sumatra_l2,0b5f8f1,cts,-0.1223,,0.0071,,,
+port_rtl_plain,sumatra_l2,0b5f8f1,global_route,-0.0858,,0.0101,1,,
+port_rtl_regions,sumatra_l2,0b5f8f1,place,-0.2085,,,,,
+port_rtl_regions,sumatra_l2,0b5f8f1,cts,-0.1755,,0.0019,,,
+slice_port_rtl,l2_slice,0b5f8f1,signoff,0.0492,0.0,0.0085,,0,
