@@ -73,17 +73,17 @@ setting. Synthesis of the RTL gives the following.
 level      requirements'       cells     registers
            estimate
 =========  ==================  ========  ===========
-slice      about 24,000        20,752    8,775
-top        about 15,000        40,352    14,405
+slice      about 24,000        20,066    8,775
+top        about 15,000        35,225    14,405
 =========  ==================  ========  ===========
 
 The slice lies below its estimate. Its outbound FIFO and write buffer at four
 line buffers, the pin-channel registers and the predictor hold two thirds of
-its registers. The top is 2.7 times its estimate. Every valid/ready hop of the
+its registers. The top is 2.3 times its estimate. Every valid/ready hop of the
 top holds two beats, so the return queues and the request and response paths
-hold about 14,400 registers, and the banks loaded from a cache or slice pin
-take hold multiplexers in front of them (section Clock gating), about 7,500
-cells. The top's own cells take 23.5% of the free area outside the slices at
+hold about 14,400 registers, and the banks that hold their beat for a pin's ready
+take a hold multiplexer for each of their about 3,100 registers (section Clock
+gating). The top's own cells take 23.5% of the free area outside the slices at
 placement, so its size costs area in the bands and channels only.
 
 .. list-table::
@@ -527,7 +527,11 @@ At the top a gate sits near the root of the tree and its clock arrives about
 cache port (500 ps of input delay) had almost no margin and its slack moved by
 up to 300 ps with small placement changes. Where the handshake that decides a
 load arrives from a pin, the gate is enabled by what the stage's registers
-already know, and the pin steers a hold multiplexer in front of the bank.
+already know. On the input side the bank then loads the pin's beat whether or
+not it is valid, and the pin's valid only sets the entry's valid register,
+because the gate opens only when the entry is empty or its beat leaves in that
+cycle. On the output side the pin steers a hold multiplexer in front of the
+bank, since the held beat must stay until the pin takes it.
 
 .. list-table::
    :header-rows: 1
@@ -535,21 +539,22 @@ already know, and the pin steers a hold multiplexer in front of the bank.
 
    * - register bank
      - pin signal
-     - gate enable, and what the pin selects
+     - gate enable, and what the pin decides
    * - request port register (top), main entry
      - ``req_valid``
      - the main entry is empty or its beat moves on (both known from
        registers). The entry takes the skid beat if the skid entry holds
-       one, else the pin's beat if ``req_valid`` and the ready register are
-       high, else it holds.
+       one, else the pin's beat, and ``req_valid`` sets its valid register.
    * - request port register (top), skid entry
      - ``req_valid``
-     - the ready register is high and the main entry stalls. The entry takes
-       the pin's beat if ``req_valid`` is high, else it holds.
+     - the ready register is high and the main entry stalls, so the skid
+       entry is empty. The entry takes the pin's beat, and ``req_valid`` sets
+       its valid register.
    * - input register of ``l2_req_in`` (one entry)
      - ``req_valid``
-     - the ready register is high. The register takes the pin's beat if
-       ``req_valid`` is high, else it holds.
+     - the ready register is high, which it is only while the held beat
+       leaves. The register takes the pin's beat, and ``req_valid`` sets its
+       valid register.
    * - request edge registers (top), response output register (top),
        response stage of ``l2_rsp_out``
      - ``req_ready`` of the slice, ``rsp_ready``
@@ -562,8 +567,10 @@ already know, and the pin steers a hold multiplexer in front of the bank.
      - ``rsp_valid`` of the slice
      - as the request port register, with the queue's or crossing
        register's room in place of the ready register, and only while the
-       slice clock runs, since a beat leaves the slice only then. The pin
-       selects the new beat or the held one.
+       slice clock runs, since a beat leaves the slice only then. The entry
+       takes the pin's beat (a queue entry at the write pointer, which is
+       free), and ``rsp_valid`` sets the valid register or moves the write
+       pointer.
 
 Loads that do not come from a pin keep their enable as before. In the west
 column the return queue entries load from the crossing register, so they and
@@ -571,9 +578,13 @@ the move from the crossing register's skid entry to its main entry do not
 depend on the slice clock, which may stop while beats of the slice still wait
 at the top.
 
-A pin's select path at the top has the clock period less the input delay and
-the port register's early clock, about 340 ps at SS, for a select that fans
-out to 178 bits. In idle the main entry of the request port register is
+A pin's valid at the top reaches only the valid and ready registers of its
+stage, and its data pins reach the data registers without a select. The
+request port register has one gate for every group of 20 registers
+(``GATE_GROUP`` of ``l2_pipe_stage``), nine for each entry, all on the same
+enable. The tree then balances each gate among its leaves and clocks the port
+registers with the other registers of the top, with no deep subtree below a
+single gate. In idle the main entry of the request port register is
 clocked in every cycle while the port is open, 178 registers, which the idle
 power check includes. A return queue entry of the east column is clocked in
 every cycle in which its slice clock runs and the queue has room, which

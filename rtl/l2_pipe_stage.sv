@@ -3,7 +3,8 @@ module l2_pipe_stage #(
   parameter int RESET_WIDTH = 0,
   parameter bit IN_PIN = 1'b0,
   parameter bit OUT_PIN = 1'b0,
-  parameter bit READY_RESET = 1'b1
+  parameter bit READY_RESET = 1'b1,
+  parameter int GATE_GROUP = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,6 +21,11 @@ module l2_pipe_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int HELD_WIDTH = WIDTH - RESET_WIDTH;
+  localparam int GROUP      = GATE_GROUP > 0 ? GATE_GROUP : WIDTH;
+  localparam int MAIN_GATES = (HELD_WIDTH + GROUP - 1) / GROUP;
+  localparam int SKID_GATES = (WIDTH + GROUP - 1) / GROUP;
+
   logic             main_valid;
   logic             skid_valid;
   logic             skid_next;
@@ -30,12 +36,10 @@ module l2_pipe_stage #(
   logic             skid_load;
   logic             main_enable;
   logic             skid_enable;
-  logic             main_clk;
-  logic             skid_clk;
   logic [WIDTH-1:0] main_data;
   logic [WIDTH-1:0] main_fresh;
   logic [WIDTH-1:0] main_next;
-  logic [WIDTH-RESET_WIDTH-1:0] main_held;
+  logic [HELD_WIDTH-1:0] main_held;
   logic [WIDTH-1:0] skid_data;
   logic [WIDTH-1:0] skid_in;
 
@@ -61,8 +65,9 @@ module l2_pipe_stage #(
     end
   end
 
-  // Where a handshake comes from a pin, the gates open on what the registers already know
-  // and the pin steers a hold multiplexer, so that no pin reaches a gate enable.
+  // Where in_valid comes from a pin, the gates open on what the registers already know and
+  // the pin only sets the valid registers. Where out_ready comes from a pin, a gate opens for
+  // every beat that may arrive and the pin steers a hold multiplexer, since the held beat must stay.
   if (IN_PIN) begin : g_in_pin
     assign main_enable = main_open && (skid_valid || in_running);
     assign skid_enable = ready_q && !main_open && in_running;
@@ -74,23 +79,9 @@ module l2_pipe_stage #(
     assign skid_enable = skid_load;
   end
 
-  l2_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_enable),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
-
-  l2_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
   assign main_fresh = skid_valid ? skid_data : in_data;
 
-  if (IN_PIN || OUT_PIN) begin : g_hold
+  if (OUT_PIN) begin : g_hold
     assign main_next = main_load ? main_fresh : main_data;
     assign skid_in   = skid_load ? in_data : skid_data;
   end else begin : g_direct
@@ -98,8 +89,42 @@ module l2_pipe_stage #(
     assign skid_in   = in_data;
   end
 
-  always_ff @(posedge main_clk) begin
-    main_held <= main_next[WIDTH-RESET_WIDTH-1:0];
+  // One gate per group of registers, all on the same enable, so that the tree balances each
+  // gate among its leaves instead of building a deep subtree below a single one.
+  for (genvar g = 0; g < MAIN_GATES; g++) begin : g_main
+    localparam int LOW  = g * GROUP;
+    localparam int HIGH = (LOW + GROUP < HELD_WIDTH ? LOW + GROUP : HELD_WIDTH) - 1;
+
+    logic main_clk;
+
+    l2_clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (main_enable),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_held[HIGH:LOW] <= main_next[HIGH:LOW];
+    end
+  end
+
+  for (genvar g = 0; g < SKID_GATES; g++) begin : g_skid
+    localparam int LOW  = g * GROUP;
+    localparam int HIGH = (LOW + GROUP < WIDTH ? LOW + GROUP : WIDTH) - 1;
+
+    logic skid_clk;
+
+    l2_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_enable),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[HIGH:LOW] <= skid_in[HIGH:LOW];
+    end
   end
 
   // upper bits that must be known from reset on sit on the free clock
@@ -117,10 +142,6 @@ module l2_pipe_stage #(
     assign main_data = {main_known, main_held};
   end else begin : g_plain
     assign main_data = main_held;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= skid_in;
   end
 
   assign in_ready  = ready_q;

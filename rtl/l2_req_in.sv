@@ -99,8 +99,8 @@ module l2_req_in (
   assign req_ready = ready_q;
   assign port_fire = req_valid & ready_q;
 
-  // The gate opens on the ready register alone and req_valid selects the new beat or the
-  // held one, so that the pin does not reach the gate enable.
+  // The gate opens on the ready register alone and the register loads the pins whether or not
+  // req_valid is high. Ready is high only while the held beat leaves, so nothing is lost.
   l2_clock_gate u_in_gate (
     .clk         (clk),
     .enable      (ready_q),
@@ -109,10 +109,8 @@ module l2_req_in (
   );
 
   always_ff @(posedge in_clk) begin
-    if (req_valid) begin
-      in_header <= {req_addr[39:6], req_opcode, req_id};
-      in_beat <= req_data;
-    end
+    in_header <= {req_addr[39:6], req_opcode, req_id};
+    in_beat <= req_data;
   end
 
   always_ff @(posedge clk) begin

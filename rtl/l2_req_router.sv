@@ -63,7 +63,8 @@ module l2_req_router #(
   l2_pipe_stage #(
     .WIDTH       (178),
     .IN_PIN      (1'b1),
-    .READY_RESET (1'b0)
+    .READY_RESET (1'b0),
+    .GATE_GROUP  (20)
   ) u_port_stage (
     .clk        (clk),
     .rst_n      (port_rst_n),

@@ -186,20 +186,18 @@ module l2_return_queue #(
   end
 
   // An entry loaded from the slice pin is clocked whenever it is next, the queue has room and
-  // the slice clock runs, and rsp_valid selects the new beat or the held one. An entry loaded
-  // from the crossing register is clocked only when it takes a beat.
+  // the slice clock runs, and takes the pins whether or not rsp_valid is high. The entry at the
+  // write pointer is free, so a beat that is not valid only lands in an empty entry. An entry
+  // loaded from the crossing register is clocked only when it takes a beat.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic         entry_clk;
     logic         entry_enable;
-    logic [136:0] entry_next;
     logic [136:0] entry_q;
 
     if (CROSSING) begin : g_loaded
       assign entry_enable = in_fire && write_select[i];
-      assign entry_next   = {last_beat, in_status, in_id, in_data};
-    end else begin : g_held
+    end else begin : g_open
       assign entry_enable = write_select[i] && ready_q && slice_enable;
-      assign entry_next   = in_fire ? {last_beat, in_status, in_id, in_data} : entry_q;
     end
 
     l2_clock_gate u_entry_gate (
@@ -210,7 +208,7 @@ module l2_return_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= entry_next;
+      entry_q <= {last_beat, in_status, in_id, in_data};
     end
 
     assign entry[i]      = entry_q;
