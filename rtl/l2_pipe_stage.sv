@@ -95,7 +95,8 @@ module l2_pipe_stage #(
     localparam int LOW  = g * GROUP;
     localparam int HIGH = (LOW + GROUP < HELD_WIDTH ? LOW + GROUP : HELD_WIDTH) - 1;
 
-    logic main_clk;
+    logic            main_clk;
+    logic [HIGH:LOW] main_q;
 
     l2_clock_gate u_main_gate (
       .clk         (clk),
@@ -105,15 +106,18 @@ module l2_pipe_stage #(
     );
 
     always_ff @(posedge main_clk) begin
-      main_held[HIGH:LOW] <= main_next[HIGH:LOW];
+      main_q <= main_next[HIGH:LOW];
     end
+
+    assign main_held[HIGH:LOW] = main_q;
   end
 
   for (genvar g = 0; g < SKID_GATES; g++) begin : g_skid
     localparam int LOW  = g * GROUP;
     localparam int HIGH = (LOW + GROUP < WIDTH ? LOW + GROUP : WIDTH) - 1;
 
-    logic skid_clk;
+    logic            skid_clk;
+    logic [HIGH:LOW] skid_q;
 
     l2_clock_gate u_skid_gate (
       .clk         (clk),
@@ -123,8 +127,10 @@ module l2_pipe_stage #(
     );
 
     always_ff @(posedge skid_clk) begin
-      skid_data[HIGH:LOW] <= skid_in[HIGH:LOW];
+      skid_q <= skid_in[HIGH:LOW];
     end
+
+    assign skid_data[HIGH:LOW] = skid_q;
   end
 
   // upper bits that must be known from reset on sit on the free clock
