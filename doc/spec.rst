@@ -83,7 +83,7 @@ its registers. The top is 2.3 times its estimate. Every valid/ready hop of the
 top holds two beats, so the return queues and the request and response paths
 hold about 14,400 registers, and the banks that hold their beat for a pin's ready
 take a hold multiplexer for each of their about 3,100 registers (section Clock
-gating). The top's own cells take 23.5% of the free area outside the slices at
+gating). The top's own cells take 22.0% of the free area outside the slices at
 placement, so its size costs area in the bands and channels only.
 
 .. list-table::

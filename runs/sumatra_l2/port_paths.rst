@@ -51,10 +51,39 @@ tree stage's hold repair put eight hold buffers (about 230 ps at SS) on each
 ``req_addr`` path. The worst path of the top is therefore still a port path,
 not a register path inside a band.
 
-Two changes follow from this and are not yet made. The input-side hold
-multiplexers are not needed: a gate formed from the ready register opens only
-when the entry is empty or its beat leaves, so the pin's data can load
-unconditionally and ``req_valid`` need only set the valid register. And the
-port register's gates can be cloned next to groups of about 20 registers, so
-that their clock arrives with the other leaves of the tree and no hold
-buffers are needed on the input paths.
+Two changes followed (commit af153af, merged at 691d57a). The input-side
+hold multiplexers went: a gate formed from the ready register opens only when
+the entry is empty or its beat leaves, so the pin's data loads
+unconditionally and ``req_valid`` only sets the valid register. And the
+request port register's gates were cloned, one for each 20 registers, 18 in
+all, so that the tree balances them at its leaves. The top synthesizes to
+35,225 cells instead of 40,352.
+
+=========================== ============ ============
+path group                  placement    tree
+=========================== ============ ============
+request inputs to registers +52.9 ps     +7.1 ps
+``rsp_ready`` to registers  +159.5 ps    +52.2 ps
+to ``req_ready``            +162.2 ps    +127.3 ps
+to response outputs         +181.2 ps    +138.0 ps
+worst path of the top       +20.1 ps     -0.0 ps
+=========================== ============ ============
+
+Every output path now has more than 100 ps at both stages, and the top's
+worst path after placement is a control word to ``u_slice3``. The inputs
+still fall short after the tree:
+
+.. code-block:: text
+
+   req_data[81] (input)  u_router.u_port_stage.g_main[4].main_q[81]/D   7.1
+
+The port register's gates now sit at the leaves, but they are clocked 95 ps
+before the tree's mean arrival at SS (704 against 799 ps), to which the input
+delays refer, and 52 ps after it at FF (488 against 436 ps), so the tree
+stage's hold repair still puts eight hold buffers on each input (93 ps at FF,
+about 230 ps at SS). The gates and the tree's buffers are of the low
+threshold flavour and the deep gated subtrees of the return queues are not,
+so the two corners weigh the mean differently. The target of 100 ps on the
+input paths after the tree is not met. A tree that clocks the port register
+at the mean arrival at both corners, for example by building the return
+queues' subtrees of the same flavour, is the next step.
