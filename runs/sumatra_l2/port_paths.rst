@@ -81,9 +81,9 @@ The port register's gates now sit at the leaves, but they are clocked 95 ps
 before the tree's mean arrival at SS (704 against 799 ps), to which the input
 delays refer, and 52 ps after it at FF (488 against 436 ps), so the tree
 stage's hold repair still puts eight hold buffers on each input (93 ps at FF,
-about 230 ps at SS). The gates and the tree's buffers are of the low
-threshold flavour and the deep gated subtrees of the return queues are not,
-so the two corners weigh the mean differently. The target of 100 ps on the
+about 230 ps at SS). In the paths read, the port register's gates are of the
+low threshold flavour and the return queues' gates of the regular one, one
+reason why the two corners place the mean differently. The target of 100 ps on the
 input paths after the tree is not met. A tree that clocks the port register
 at the mean arrival at both corners, for example by building the return
 queues' subtrees of the same flavour, is the next step.
