@@ -44,8 +44,10 @@ set hold_margin 10
 # them. With 0.15 to 0.25 global routing left 2 to 10 gcells over there, at 10% overall use.
 set routing_adjustments {M2 0.25 M3 0.1 M4 0.2 M5 0.05 M6 0.15 M7 0.05}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-# Global routing reads setup about 40 ps worse than extraction after detailed routing here.
-set route_stop_setup -60
+# Global routing reads setup 20 to 45 ps worse than extraction after detailed routing here
+# (e595fd9: -13.6 ps at global route, +21.8 ps after the ECO stage), and the ECO stage repairs
+# on the extracted layout, so a top within 80 ps is routed.
+set route_stop_setup -80
 set route_stop_hold -5
 # A few gcells over by one track, in the centre channel or among the south pins, are left
 # to detailed routing, which closed such spots clean here and in the slice.
