@@ -1,18 +1,18 @@
 name,figure,value
 l2_slice,bench_predicted_hit_latency,5
 l2_slice,bench_unpredicted_hit_latency,7
-l2_slice,cell_area_um2,5192.03
+l2_slice,cell_area_um2,5205.88
 l2_slice,core_area_um2,31933.7
 l2_slice,die_area_um2,32481.9
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,4
-l2_slice,hold_slack_ns,0.008525
+l2_slice,hold_slack_ns,0.009831
 l2_slice,period_ns,1
-l2_slice,power_mw,57.9159
-l2_slice,setup_slack_ns,0.049153
-l2_slice,synth_cells,20752
+l2_slice,power_mw,57.9442
+l2_slice,setup_slack_ns,0.089066
+l2_slice,synth_cells,20066
 l2_slice,timed_endpoints,38714
-l2_slice,wire_length_um,276561
+l2_slice,wire_length_um,277858
 sumatra_l2,bench_cycles,53159
 sumatra_l2,bench_idle_end_ns,21819
 sumatra_l2,bench_idle_start_ns,1819
