@@ -39,3 +39,4 @@ port_rtl_plain,sumatra_l2,0b5f8f1,global_route,-0.0858,,0.0101,1,,
 port_rtl_regions,sumatra_l2,0b5f8f1,place,-0.2085,,,,,
 port_rtl_regions,sumatra_l2,0b5f8f1,cts,-0.1755,,0.0019,,,
 slice_port_rtl,l2_slice,0b5f8f1,signoff,0.0492,0.0,0.0085,,0,
+slice_inputs,l2_slice,691d57a,signoff,0.0891,0.0,0.0098,,0,
