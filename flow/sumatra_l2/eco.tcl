@@ -80,9 +80,31 @@ proc repair_routed {} {
     }
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
   }
+  reroute_violations
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
+}
+
+# Nets that the router leaves in a violation, most of them at crowded slice pins, are routed
+# again from their guides after their wires are removed, twice at most.
+proc reroute_violations {} {
+  global build
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2} {incr round} {
+    set report [open $build/reports/eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+    close $report
+    set nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend nets $net }
+    }
+    if {![llength $nets]} { return }
+    utl::report "eco: round $round, routing [llength $nets] nets of the router's violations again"
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  }
 }
 
 file mkdir $build/eco
