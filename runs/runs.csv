@@ -40,3 +40,8 @@ port_rtl_regions,sumatra_l2,0b5f8f1,place,-0.2085,,,,,
 port_rtl_regions,sumatra_l2,0b5f8f1,cts,-0.1755,,0.0019,,,
 slice_port_rtl,l2_slice,0b5f8f1,signoff,0.0492,0.0,0.0085,,0,
 slice_inputs,l2_slice,691d57a,signoff,0.0891,0.0,0.0098,,0,
+inputs,sumatra_l2,691d57a,place,0.0201,0.0,,,,268998
+inputs,sumatra_l2,691d57a,cts,-0.0000,0.0,0.0100,,,
+inputs,sumatra_l2,691d57a,global_route,-0.0715,,0.0100,4,,
+inputs,sumatra_l2,691d57a,route,,,,0,62,
+inputs,sumatra_l2,535f2b5,eco,0.0077,0.0,0.0104,,42,

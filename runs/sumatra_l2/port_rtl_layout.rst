@@ -23,10 +23,32 @@ the same, edge registers held    -319.7 ps                             stopped a
 in regions beside each slice
 the same, regions in the centre  -208.5 ps -175.5 ps congestion        global route failed
 channel only
+input-side hold multiplexers     +20.1 ps  -0.0 ps   4 gcells,         routed with 62 markers; ECO
+removed, port gates cloned                           -71.5 ps          stage +7.7 ps setup, +10.4 ps
+(691d57a)                                                              hold, 42 markers with 5 shorts
 ================================ ========= ========= ================= ==============================
 
-The slice's abstract moves the top's timing-driven placement, and each run
-failed on another class of path:
+The last run came closest. Its route stage passed the timing gate once that
+was set at -80 ps instead of -60 ps (commit a8f2ea9, since detailed routing and
+the ECO stage gained 35 ps on the last routed top), and the ECO stage's repair on the extracted layout met setup
+and hold. The router left markers at each slice's side pins near
+``rsp_valid``, where top wires on M4 and M5 reach pins beside the slice's own
+obstructions, and two rounds of routing the nets in violation again from their
+guides (``flow/sumatra_l2/eco.tcl``) took the shorts from 7 to 5 but not to
+zero. The finishing stage's extraction then refused the layout:
+
+.. code-block:: text
+
+   Violations left: 17 Metal Spacing on M4, 13 Metal Spacing on M6,
+     4 Lef58EolKeepOut on M5, 3 Lef58EolKeepOut on M6, 3 Short on M5, 2 Short on M4.
+   violation type: Short  srcs: net:_15447_ net:_15569_
+     bbox = (269.8560, 198.9650) - (269.8800, 198.9950) on Layer M5
+   [ERROR RCX-0577] 6 faults of the layout; no parasitics are kept.
+
+So no layout of this RTL reached GDS or sign-off in this revision.
+
+The slice's abstract moves the top's timing-driven placement, and the earlier
+runs failed on another class of path each:
 
 .. code-block:: text
 
