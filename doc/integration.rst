@@ -522,9 +522,13 @@ slice as signed off (SIGNOFF PASS, 34 checks) and the top as not signed off
 Open items and known weaknesses
 -------------------------------
 
-The top is **not signed off**. Its whole sign-off run on the layout of commit
-e595fd9 fails the DRC deck alone, and the 28 other checks pass. The items
-below are those of the README and the sign-off pending list.
+The design is **not signed off**. The slice of this revision's RTL passes its
+whole sign-off run (layout of commit 691d57a). The top of this revision's RTL
+has no routed database: its best layout met setup and hold after the ECO
+stage but kept five shorts at the slices' side pins, so it has no GDS, SPEF
+or timing views, and ``make handoff`` cannot hand the top over. The top's
+last whole sign-off run is of the layout of commit e595fd9 on the earlier
+RTL, and fails the DRC deck alone.
 
 .. list-table::
    :header-rows: 1
@@ -533,49 +537,44 @@ below are those of the README and the sign-off pending list.
    * - item
      - figure
      - source
+   * - routed top of this RTL
+     - none; 42 router markers with 5 shorts after the ECO stage, setup
+       +7.7 ps and hold +10.4 ps in the flow's own timing
+     - ``runs/sumatra_l2/port_rtl_layout.rst``, 691d57a
+   * - input port paths
+     - +52.9 ps after placement and +7.1 ps after the tree against a target
+       of 100 ps; outputs +162 ps and +127 ps
+     - ``make top-port-slack``, 691d57a
    * - top DRC, V5 spacing
-     - 4 markers, the top's via on each slice's ``rsp_valid`` pin (M6, east
-       edge) 24 nm from the slice's own via, where the deck asks for 33 nm.
-       Open, the fix belongs in the slice.
-     - top sign-off, e595fd9
+     - 4 markers at the slices' ``rsp_valid`` pins in the layout of e595fd9.
+       Cut keep-outs in the slice fixed the cause but broke the top's route,
+       and ``make check-pin-vias`` fails on the slice of this revision
+     - ``runs/l2_slice/pin_vias.rst``
    * - top DRC, M2 corner spacing
-     - 1 marker at (535.67, 168.74) um, where top M2 crosses the east edge
-       of ``u_slice6``. An abstract with M1 to M3 covered over the slice rows
-       removed it but brought 19 M2 width and V2 markers, so it is not in this
-       revision.
-     - top sign-off, e595fd9
+     - 1 marker at (535.67, 168.74) um in the layout of e595fd9; five
+       abstracts closed over the slice or its margin overflowed the centre
+       channel at global route
+     - ``runs/sumatra_l2/abstract_closure.rst``
    * - DRC sampling
-     - the deck judged 673 of the top's 3,364 windows, so markers may stand
-       in the windows it left out
-     - top sign-off, e595fd9
-   * - half-capacity data-macro enables
-     - 1.384 per access against 1.25, open. A slice with ``ADD_AFTER`` = 2
-       gives 1.239, but the top built on it misses setup by 22.9 ps.
-     - ``make check-enables``, 47ab136
-   * - fragile top paths
-     - the request port's clock-gate enables and the reset synchronizer's
-       paths to ``req_ready`` and ``rsp_valid`` swing by up to 300 ps with
-       small placement changes (-13.6 ps at global route in the signed
-       layout)
-     - README, open items
-   * - M8 and M9 straps
-     - 456 spacing markers of the router's check between straps 1.6 um wide
-       at 0.9 um spacing, which the DRC deck does not flag
-     - README, open items
-   * - timing margins
-     - setup +13.1 ps at SS and hold +6.3 ps at FF (top sign-off); flat
-       timing with the routed slices +13.3 ps and +4.5 ps
+     - the deck judges a fifth of the windows in a run; the top's other
+       windows were not drawn
+     - sign-off runs
+   * - timing margins of the earlier top
+     - setup +13.1 ps at SS and hold +6.3 ps at FF (sign-off); flat timing
+       with the routed slices +13.3 ps and +4.5 ps
      - top sign-off and ``make check-flat-timing``, e595fd9
    * - idle power
-     - 9.01% of full load at TT against 15%, measured without glitches and
-       at the typical corner only
-     - ``make check-idle-power``
+     - 9.01% of full load at TT against 15% on the earlier top, measured
+       without glitches and at the typical corner only
+     - ``make check-idle-power``, e595fd9
    * - macro views and power
      - typical-only timing views and estimated power per macro, so macro
        path timing, power and IR drop are estimates
      - specification
    * - IR drop of both levels together
-     - not measured in one run
+     - not measured in one run; slice 0.163% (691d57a) and top 2.01% on VSS
+       (1c5e4bd, earlier RTL) add to about 2.17% of the 3% at 1.25 times the
+       streaming power
      - this document
 
 ``make signoff`` chains the whole build, both sign-off runs and the checks, but
