@@ -573,8 +573,8 @@ RTL, and fails the DRC deck alone.
      - specification
    * - IR drop of both levels together
      - not measured in one run; slice 0.163% (691d57a) and top 2.01% on VSS
-       (1c5e4bd, earlier RTL) add to about 2.17% of the 3% at 1.25 times the
-       streaming power
+       (1c5e4bd, earlier RTL) add to about 2.17% at the streaming power,
+       within the 2.4% that 3% at 1.25 times that power leaves
      - this document
 
 ``make signoff`` chains the whole build, both sign-off runs and the checks, but
