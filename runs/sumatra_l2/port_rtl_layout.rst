@@ -35,7 +35,12 @@ and hold. The router left markers at each slice's side pins near
 ``rsp_valid``, where top wires on M4 and M5 reach pins beside the slice's own
 obstructions, and two rounds of routing the nets in violation again from their
 guides (``flow/sumatra_l2/eco.tcl``) took the shorts from 7 to 5 but not to
-zero. The finishing stage's extraction then refused the layout:
+zero. Five rounds left 40 to 42 markers and 5 to 7 shorts after every round,
+always at the same pins: the east edge's control and status pins alternate
+between M4 and M6 at a 0.256 um step (``rsp_ready`` at 38.640 um,
+``rsp_status[0]`` at 38.912, ``rsp_status[1]`` at 39.168, ``rsp_valid`` at
+39.424 in slice coordinates), so the top's vias onto neighbouring pins meet on
+M5 just outside the slice. The finishing stage's extraction then refused the layout:
 
 .. code-block:: text
 
