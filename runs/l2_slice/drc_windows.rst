@@ -48,8 +48,8 @@ left:
 The union stops growing at about half of the slice. The windows left out lie
 over the nine memory macros, rows 5 to 12 outside the pin channels between
 the macro pairs, and the deck, which takes the macros as black boxes, seems
-never to draw a window that holds little but a macro; 36 windows come back
-in every run. The target of 90% of the slice's windows was therefore not
+never to draw a window that holds little but a macro. Only one window came
+back in all nine runs, so the draws are not a fixed set plus a random part. The target of 90% of the slice's windows was therefore not
 reached, and more seeds would add little. The logic rows (0 to 4) are
 covered but for 25 windows. The top's windows were not drawn beyond the
 whole sign-off run of commit e595fd9 (673 of 3,364), since a top seed takes
