@@ -69,8 +69,10 @@ Latency
 ``test=latency`` measures single READ hits with nothing else in flight.
 For each of the 64 sets of every slice, the run fills eight lines of the set,
 which take the ways in order, so that the set's predictor and replacement
-tree are known. It then reads the seventh line filled (a predicted hit) and
-the first (a hit outside the prediction), each READ alone, with 16 or 18 idle
+tree are known. It then reads ways 6, 7, 6 and 0, each READ alone, so that
+the second way of the awake mask is added and dropped again, and classes each
+hit as predicted or not from a model of the predictor that the bench keeps
+from the specification (section Way prediction). Each READ has 16 or 18 idle
 cycles after its response so that the slice's clock has stopped and must be
 started by the request, and ends the set with a ninth fill. Latency is
 counted as the interface specification defines it (section Latency and
@@ -202,3 +204,11 @@ its way outside the MRU prediction and costs about 2 enables. This workload
 has three lines per set touched in the order that its reuse pattern gives,
 and whatever figure it yields stands. If per-set MRU prediction cannot meet
 1.25 on it, the figure stays on the pending list with its cause.
+
+The check (``make check-enables``) runs the workload on seeds 1, 2 and 3
+(``ENABLES_SEEDS``) and fails when the worst seed or any slice of any seed is
+over 1.25. The workload's request stream is a fixed file, so the seeds move
+only the APB clock's phase and the three figures agree. With the predictor
+at ``ADD_AFTER`` = 3 the routed slice netlist of commit 691d57a gives 1.198
+per access, every slice between 1.190 and 1.203
+(``runs/l2_slice/netlist_checks.rst``).
