@@ -74,7 +74,7 @@ the second way of the awake mask is added and dropped again, and classes each
 hit as predicted or not from a model of the predictor that the bench keeps
 from the specification (section Way prediction). Each READ has 16 or 18 idle
 cycles after its response so that the slice's clock has stopped and must be
-started by the request, and ends the set with a ninth fill. Latency is
+started by the request. The run ends each set with a ninth fill. Latency is
 counted as the interface specification defines it (section Latency and
 throughput). The run prints ``FIGURE predicted_hit_latency`` and
 ``FIGURE unpredicted_hit_latency`` as the largest value of each kind. The
