@@ -40,7 +40,9 @@ always at the same pins: the east edge's control and status pins alternate
 between M4 and M6 at a 0.256 um step (``rsp_ready`` at 38.640 um,
 ``rsp_status[0]`` at 38.912, ``rsp_status[1]`` at 39.168, ``rsp_valid`` at
 39.424 in slice coordinates), so the top's vias onto neighbouring pins meet on
-M5 just outside the slice. The finishing stage's extraction then refused the layout:
+M5 just outside the slice. Routing again every signal net with a wire within
+1 um of a violation (about 2,500 nets a round, two rounds) left 55 to 57
+markers and 7 shorts, so that variant was not kept. The finishing stage's extraction then refused the layout:
 
 .. code-block:: text
 
