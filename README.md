@@ -91,6 +91,8 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   of 100 ps: the port register is clocked 95 ps before the tree's mean arrival
   at SS and 52 ps after it at FF, so hold repair adds eight buffers to each
   input (`runs/sumatra_l2/port_paths.rst`).
+- **Pending list.** `signoff/pending` holds the top's V5 and M2 rows, the
+  failing `make check-pin-vias` and the DRC window coverage.
 - **Top DRC, V5.** The top drops its via onto a slice's M6 side pin within
   the cut spacing of the slice's own via. Cut keep-outs at the slice's pins
   fixed that (`make check-pin-vias` passed) but broke the top's route, so they
@@ -99,10 +101,11 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 - **Top DRC, M2.** Top M2 passes the slice edges through gaps of the
   abstract's M2 obstruction. Five abstracts closed over the slice or its
   margin failed at global route (`runs/sumatra_l2/abstract_closure.rst`).
-- **DRC sampling.** The deck judges a fifth of the windows in a run. Seeds
-  of the slice's own run cover about half of its windows so far
-  (`runs/l2_slice/pin_vias.rst`, `runs/l2_slice/drc_windows.rst`); the top's
-  other windows were not drawn.
+- **DRC sampling.** The deck judges a fifth of the windows in a run. Nine
+  seeds on the slice of 691d57a judged 171 of its 338 windows (50.6%) with no
+  marker, against a target of 90%: the windows over the memory macros were
+  never drawn (`runs/l2_slice/drc_windows.rst`). The top's other windows were
+  not drawn.
 - **Mutants.** One slice survivor and three top survivors of the main draw
   (the BIST shift register's reset, one pseudo-LRU reset bit, the slice
   clock hold count) are argued equivalent at the ports and registers in the
