@@ -582,9 +582,8 @@ A pin's valid at the top reaches only the valid and ready registers of its
 stage, and its data pins reach the data registers without a select. The
 request port register has one gate for every group of 20 registers
 (``GATE_GROUP`` of ``l2_pipe_stage``), nine for each entry, all on the same
-enable. The tree then balances each gate among its leaves and clocks the port
-registers with the other registers of the top, with no deep subtree below a
-single gate. In idle the main entry of the request port register is
+enable, so that the tree can balance each gate among its leaves and no deep
+subtree hangs below a single gate. In idle the main entry of the request port register is
 clocked in every cycle while the port is open, 178 registers, which the idle
 power check includes. A return queue entry of the east column is clocked in
 every cycle in which its slice clock runs and the queue has room, which
