@@ -72,6 +72,10 @@ and the core reset synchronizer's synchronous resets across the die. Holding
 the edge registers in regions beside their slice made the bands and the
 centre channel too crowded.
 
+Putting every side pin of the slice on M4, so that the top reaches each pin
+along M4 without a via at the edge, left the slice's own global route one
+gcell over capacity at its gate, so the pins stay on M4 and M6 alternately.
+
 What follows from this: the request port register's hold multiplexers are
 not needed on the input side and its gates can be cloned at about 20
 registers a gate (next revision of the RTL), the router and the response
