@@ -17,7 +17,8 @@ The routed top of the layout built at commit e595fd9, on the RTL before the
 port handshakes were registered: two columns of four slices, all R0, with
 the request bands on the west edge, the return queues and arbiter on the east
 edge, and the buses crossing in the 12 um channels (M6 blue, M7 red). The
-routed slice alone is in `doc/images/l2_slice.png`.
+routed slice alone, as built at commit 691d57a, is in
+`doc/images/l2_slice.png`.
 
 ## Status
 
