@@ -114,7 +114,7 @@ $(SLICE)/views/l2_slice.lef $(SLICE)/views/l2_slice.abstract.lef $(SLICE)/views/
 	  BUILD_DIR=$(SLICE) VIEW_CORNER=$$corner \
 	    $(call pnr_stage,$(SLICE_FLOW)/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
-	python3 $(SLICE_FLOW)/pin_keepout.py $(@D)/l2_slice.abstract.lef $(@D)/l2_slice.lef
+	python3 $(SLICE_FLOW)/pin_keepout.py $(@D)/l2_slice.abstract.lef $(SLICE)/final/final.def $(@D)/l2_slice.lef
 	cp $(SLICE)/final/final.v $(@D)/l2_slice.v
 	cp constraints/l2_slice.func.sdc $(@D)/l2_slice.sdc
 

@@ -37,7 +37,7 @@ TOP_PLACE_INPUTS := $(TOP)/stamps/floorplan constraints/sumatra_l2.func.sdc \
   $(wildcard tools/hooks/sumatra_l2_place.tcl tools/hooks/sumatra_l2_place_report.tcl)
 
 # each stamp waits for the stage before it, then records the content of its inputs
-$(TOP)/stamps/floorplan: FORCE $(TOP_NETLIST)
+$(TOP)/stamps/floorplan: FORCE $(TOP_NETLIST) $(SLICE_ABSTRACT)
 	@$(call refresh_stamp,$@,$(TOP_FLOORPLAN_INPUTS))
 
 $(TOP)/stamps/place: FORCE $(TOP)/floorplan/floorplan.odb
@@ -96,16 +96,16 @@ TOP_FINAL_INPUTS := $(TOP)/stamps/eco constraints/sumatra_l2.func.sdc $(SLICE_GD
 TOP_VIEW_INPUTS := $(TOP)/stamps/final constraints/sumatra_l2.func.sdc \
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl views.tcl)
 
-$(TOP)/stamps/cts: FORCE $(TOP)/place/placed.def
+$(TOP)/stamps/cts: FORCE $(TOP)/place/placed.def $(TOP_SLICE_VIEWS)
 	@$(call refresh_stamp,$@,$(TOP_CTS_INPUTS))
 
-$(TOP)/stamps/route: FORCE $(TOP)/cts/cts.odb
+$(TOP)/stamps/route: FORCE $(TOP)/cts/cts.odb $(SLICE_LEF)
 	@$(call refresh_stamp,$@,$(TOP_ROUTE_INPUTS))
 
 $(TOP)/stamps/eco: FORCE $(TOP)/route/route.odb
 	@$(call refresh_stamp,$@,$(TOP_ECO_INPUTS))
 
-$(TOP)/stamps/final: FORCE $(TOP)/eco/eco.odb
+$(TOP)/stamps/final: FORCE $(TOP)/eco/eco.odb $(SLICE_GDS)
 	@$(call refresh_stamp,$@,$(TOP_FINAL_INPUTS))
 
 $(TOP)/stamps/views: FORCE $(TOP)/final/final.def

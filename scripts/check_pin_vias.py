@@ -6,6 +6,12 @@ router may land a via anywhere on a pin, the outer end included. Every slice
 cut on the cut layers above and below a pin's layer must therefore keep the cut
 spacing from the whole pin shape. The spacing is the larger of the technology
 LEF's and the DRC deck's rule for that cut layer.
+
+With --abstract, the abstract that the top routes against is read as well: a
+top via on a cut layer can land on a pin only where the metal layer across that
+cut is free of the abstract's obstructions, and anywhere outside the outline.
+A slice cut must then keep the cut spacing from those parts of the pin and from
+the edge that the pin lies on.
 """
 
 import argparse
@@ -258,15 +264,75 @@ def edge_of(box, die):
     return "".join(sides)
 
 
+def subtract(box, hole):
+    x0, y0, x1, y1 = box
+    hx0, hy0, hx1, hy1 = hole
+    if hx0 >= x1 or hx1 <= x0 or hy0 >= y1 or hy1 <= y0:
+        return [box]
+    pieces = []
+    if hy0 > y0:
+        pieces.append((x0, y0, x1, hy0))
+    if hy1 < y1:
+        pieces.append((x0, hy1, x1, y1))
+    if hx0 > x0:
+        pieces.append((x0, max(y0, hy0), hx0, min(y1, hy1)))
+    if hx1 < x1:
+        pieces.append((hx1, max(y0, hy0), x1, min(y1, hy1)))
+    return pieces
+
+
+def abstract_obstructions(path):
+    """Outline size and obstruction rectangles by layer of a block abstract, in nm."""
+    text = open(path).read()
+    size = re.search(r"\n\s*SIZE ([\d.]+) BY ([\d.]+) ;", text)
+    start = text.find("\n  OBS\n")
+    if size is None or start < 0:
+        raise Unread(f"no SIZE or OBS in {path}")
+    end = text.index("\n  END\n", start)
+    obstructions = defaultdict(list)
+    layer = None
+    for line in text[start + 7:end].splitlines():
+        match = re.match(r"\s+LAYER (\S+)(?: DESIGNRULEWIDTH [\d.]+| EXCEPTPGNET)? ;$", line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = re.match(r"\s+RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;$", line)
+        if match is None or layer is None:
+            raise Unread(f"unread obstruction line in {path}: {line!r}")
+        obstructions[layer].append(rect(*(round(float(v) * 1000) for v in match.groups())))
+    return (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)), obstructions
+
+
+def landing(box, metal, obstructions):
+    """Parts of a pin shape where a top via can land across to the metal layer given."""
+    pieces = [box]
+    for hole in obstructions.get(metal, ()):
+        if hole[0] < box[2] and hole[2] > box[0] and hole[1] < box[3] and hole[3] > box[1]:
+            pieces = [part for piece in pieces for part in subtract(piece, hole)]
+    return pieces
+
+
+def edge_gap(cut, edge, die):
+    """Distance from a cut inside the outline to the edge that a pin lies on."""
+    return min({"W": cut[0] - die[0], "E": die[2] - cut[2], "S": cut[1] - die[1], "N": die[3] - cut[3]}[side]
+               for side in edge)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", default=TECH_LEF, help="technology LEF")
+    parser.add_argument("--abstract", help="the abstract that the level above routes against")
     args = parser.parse_args()
 
     try:
         layers, kind, spacing, vias = technology(args.lef)
         die, pin_statements, placed = read_def(args.def_file, vias)
+        obstructions = None
+        if args.abstract:
+            size, obstructions = abstract_obstructions(args.abstract)
+            if size != (die[2] - die[0], die[3] - die[1]):
+                raise Unread(f"abstract outline {size} nm differs from the DEF's die {die}")
     except (OSError, Unread, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -296,15 +362,31 @@ def main():
             cuts = [c for c in (layers[index - 1] if index else None,
                                 layers[index + 1] if index + 1 < len(layers) else None)
                     if c and kind.get(c) == "CUT"]
+            # where a top via on each cut layer can land: the whole pin, or with the abstract
+            # the pin's parts free on the metal across the cut, and the outside
+            targets = {}
+            for c in cuts:
+                if obstructions is None:
+                    targets[c] = [box]
+                else:
+                    across = layers[layers.index(c) * 2 - index]
+                    targets[c] = landing(box, across, obstructions)
+
+            def distance(c, cut):
+                found = min((gap(cut, part) for part in targets[c]), default=math.inf)
+                if obstructions is not None:
+                    found = min(found, edge_gap(cut, edge, die))
+                return found
+
             # the cut layer with the least room decides
-            own = min(((gap(cut, box) - spacing[c], gap(cut, box), c) for c, cut in by_net[net] if c in cuts),
+            own = min(((distance(c, cut) - spacing[c], distance(c, cut), c) for c, cut in by_net[net] if c in cuts),
                       default=(math.inf, math.inf, None))
             near = (math.inf, math.inf, None)
             for c in cuts:
                 for bx in range((box[0] - SEARCH) // BIN, (box[2] + SEARCH) // BIN + 1):
                     for by in range((box[1] - SEARCH) // BIN, (box[3] + SEARCH) // BIN + 1):
                         for cut in bins.get((c, bx, by), ()):
-                            near = min(near, (gap(cut, box) - spacing[c], gap(cut, box), c))
+                            near = min(near, (distance(c, cut) - spacing[c], distance(c, cut), c))
             limit = spacing[near[2]] if near[2] else 0
             rows.append((near[0], name, layer, edge, own[1:], near[1:], limit))
 
