@@ -225,9 +225,9 @@ check-clocks:
 	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_sumatra_l2.log; grep '^FAIL' $(CHECKS_DIR)/clocks_sumatra_l2.log; \
 	  exit $$status
 
-# slice vias beside the edge pins, where the top lands its own
+# slice vias beside the edge pins, where the top can land its own past the abstract's obstructions
 check-pin-vias:
-	$(CHECK_PYTHON) scripts/check_pin_vias.py $(SLICE_FINAL).def
+	$(CHECK_PYTHON) scripts/check_pin_vias.py $(SLICE_FINAL).def --abstract $(BUILD)/l2_slice/views/l2_slice.lef
 
 # Every check must fail on each of its bad inputs, for the reason given as a pattern of its
 # Flat timing of the routed top with the eight routed slices linked in, each with its own
@@ -340,4 +340,7 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	  'END PINS' 'NETS 1 ;' '- out ( PIN out ) + ROUTED M6 ( 9916 5008 ) ( 9984 * ) NEW M5 ( 9916 5008 ) VIA56 ;' \
 	  'END NETS' 'END DESIGN' > $(SELFTEST_DIR)/pin_vias_bad.def; \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_pin_vias.py $(SELFTEST_DIR)/pin_vias_bad.def,pin_vias,^FAIL: 1 of 1 edge pin shapes .*worst out$(comma) V5 at 2.0 nm); \
+	printf '%s\n' 'VERSION 5.8 ;' 'MACRO pin_vias_bad' '  SIZE 10 BY 10 ;' '  OBS' '    LAYER M7 ;' \
+	  '     RECT  9.8 4.9 10 5.1 ;' '  END' 'END pin_vias_bad' 'END LIBRARY' > $(SELFTEST_DIR)/pin_vias_bad.lef; \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_pin_vias.py $(SELFTEST_DIR)/pin_vias_bad.def --abstract $(SELFTEST_DIR)/pin_vias_bad.lef,pin_vias_abstract,^FAIL: 1 of 1 edge pin shapes .*worst out$(comma) V5 at 2.0 nm); \
 	exit $$status
