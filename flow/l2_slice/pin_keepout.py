@@ -8,7 +8,12 @@ own wires, so a pin stub continues past the pin as an obstruction of another
 owner. A top wire that ends on a south or north M5 pin then has the stub's
 corners in its end-of-line keep-out. Each such pin therefore sits in one
 obstruction rectangle that reaches DEPTH into the slice and one track beyond
-the pin on either side.
+the pin on either side. M4 and M6 are closed over the same width to
+ACROSS_DEPTH, past the pin's inner end, so that the top reaches the pin along
+M5 and lands no via of its own beside the slice's via on the pin. A strip
+along the whole south edge on those layers would do the same, but the top's
+row channels run in the slices' south margins, and its repair at global route
+went astray without them.
 
 West and east pins, on M4 and M6. The top reaches them along their own layer
 from outside the slice. Two things broke that at the same few pins of every
@@ -42,6 +47,8 @@ LAYERS = ("M5",)
 SIDE_DEPTH = 144
 SIDE_MARGIN = 300
 SIDE_LAYERS = ("M3", "M5")
+ACROSS_LAYERS = ("M4", "M6")
+ACROSS_DEPTH = 96
 NARROW_DEPTH = 800
 NARROW_WIDTH = {"M4": 24, "M6": 32}
 WIDE_SPACING = 72
@@ -148,6 +155,7 @@ def main():
 
     # signal pin shapes on the edge
     zones = {}
+    across = []
     sides = {}
     pins = re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", source, re.S)
     for name, body in pins:
@@ -163,6 +171,11 @@ def main():
                 box = zone(shape, width, height)
                 if box is None or layer not in LAYERS:
                     continue
+                if shape[1] == 0:
+                    across.append(clip((shape[0] - MARGIN, 0, shape[2] + MARGIN, ACROSS_DEPTH), width, height))
+                else:
+                    across.append(clip((shape[0] - MARGIN, height - ACROSS_DEPTH, shape[2] + MARGIN, height),
+                                       width, height))
                 zones.setdefault(layer, []).append(clip(box, width, height))
     if not zones:
         sys.exit("no signal pin on the abstract's south or north edge")
@@ -203,6 +216,11 @@ def main():
                 kept.extend(subtract(rect, box))
             rects = kept
         layers[layer] = rects + boxes
+    for layer in ACROSS_LAYERS:
+        if layer not in layers:
+            layers[layer] = []
+            order.append(layer)
+        layers[layer] = layers[layer] + across
     for layer in SIDE_LAYERS:
         if layer not in layers:
             layers[layer] = []
@@ -237,7 +255,8 @@ def main():
     result = source[:start + 1] + "\n".join(lines) + source[end:]
     open(args.output, "w").write(result)
     count = sum(len(boxes) for boxes in zones.values())
-    print(f"abstract: {len(pins)} pins, {count} south and north keep-outs, side strips on {', '.join(SIDE_LAYERS)} at "
+    print(f"abstract: {len(pins)} pins, {count} south and north keep-outs with {len(across)} on "
+          f"{' and '.join(ACROSS_LAYERS)} each, side strips on {', '.join(SIDE_LAYERS)} at "
           + ", ".join(f"{text(x0)} {text(y0)} {text(x1)} {text(y1)}" for x0, y0, x1, y1 in strips)
           + f", {sum(len(v) for v in narrow.values())} narrow obstructions on M4 and M6 within {text(NARROW_DEPTH)} um of the sides")
 

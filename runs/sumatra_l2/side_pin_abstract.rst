@@ -1,0 +1,94 @@
+Slice abstract at the side pins: the top routed clean
+=====================================================
+
+The top on the RTL with registered port handshakes (the placement and tree of
+the run of commit 691d57a, ``runs/sumatra_l2/port_rtl_layout.rst``) left 42 to
+63 router markers after every detailed route, always at the same pins of
+every slice. Each marker of that route was held against the slice abstract
+(pins and obstructions within 0.3 um, in slice coordinates):
+
+.. code-block:: text
+
+   Metal Spacing    M4 u_slice0 (0.000,15.960)-(0.084,15.984)  net _17654_ and u_slice0
+        pin req_addr[32] M4 (0.0, 15.936, 0.084, 15.96)
+        obs M4 (0.0, 5.232, 0.084, 76.248)       <- 0.084 um wide: wide metal for M4
+        obs M4 (0.131, 15.984, 1.093, 20.904)
+   Short            M5 u_slice0 (254.832,39.413)-(254.856,39.443)  nets _15709_ (rsp_valid) and _15796_ (rsp_data[82])
+        pin rsp_valid M6 (254.81, 39.424, 254.88, 39.456)
+        obs M5 (254.784, 2.932, 254.808, 39.468)  <- one M5 track left free at 254.844
+
+Two causes, both in the abstract rather than in the slice:
+
+* The abstract writer merges the slice's minimum-width wires near the edge into
+  obstruction rectangles 0.08 um wide and more. M4's and M6's spacing tables
+  take any shape wider than 0.025 (M4) or 0.033 um (M6) for wide metal, which
+  needs 0.072 um to any wire, so a top wire on a pin beside such a rectangle
+  broke the spacing, while the slice's own wires there are of minimum width.
+* At a few pins the top dropped a via onto the pin inside the slice rather than
+  reaching it along the pin's layer, landing beside the slice's own via at the
+  pin's inner end (the cause of the V5 markers that sign-off found on the
+  layout of commit e595fd9), and ran M5 along the slice's edge on the one free
+  track, into the next pin's via.
+
+Each variant of the abstract was tried on the same placement and tree, with
+only the route stage run again (about four minutes), in folders of their own:
+
+=============================================== ======== ================ ===========================================
+abstract read by the route stage                 GR over  WNS / hold after markers after detailed route and fill
+                                                 (gcells) GR repair (ps)
+=============================================== ======== ================ ===========================================
+plain, south M5 keep-outs (run of 691d57a)       4        -71.5 / +10.0    62 (then 42 after the ECO stage's rounds)
+M3, M5 and M7 closed in a 0.144 um strip along   6        -70.1 / +7.6     68: 20 M3 shorts (vias still dropped on
+the side edges                                                             pins), 8 M7 shorts with the top's VDD
+                                                                           straps, 20 M6 and 7 M4 spacing
+M3 and M5 strips only                            2        +13.1 / +10.0    78: 22 M3 shorts, 20 M6 spacing, 9 M6
+                                                                           end-of-line, 7 M7 shorts
+M3 and M5 strips, M4 and M6 obstructions within  3        +15.9 / +10.0    0
+1.2 um of the side edges at the design-rule
+width of the minimum wire
+the same within 0.8 um (commit a085499)          5        +12.8 / +10.1    0
+the same, and M4 and M6 closed in a 0.144 um     3        -170.0 / +10.4   stopped at the timing gate
+strip along the south edge
+the same as a085499, and M4 and M6 closed over   2        +11.6 / +10.0    0
+each south pin's width to 0.096 um (kept)
+=============================================== ======== ================ ===========================================
+
+The vias on the pins in the strip variants came from the wide obstructions:
+with no legal way along the layer next to a wide rectangle, the router took
+the via and the short. Once the obstructions near the side edges read as the
+minimum-width wires they stand for, every pin was reached along its layer.
+
+The width given to those obstructions must be true of the slice: the script
+(``flow/l2_slice/pin_keepout.py``) reads the slice's routed DEF and stops if an
+M4 or M6 shape wider than the minimum (a supply strap, a wire of a non-default
+rule) lies within 0.8 um plus the wide-metal spacing (0.072 um) of the side
+edges. The slice's M6 supply straps end 0.936 um from them, so 0.8 um passes
+and 0.9 um is refused:
+
+.. code-block:: text
+
+   wide M4 or M6 shapes near a side edge, so the narrow obstructions there would
+   not hold: supply M6 288 nm at x 1080 to 253800; ...
+
+With the side edges closed this way, ``make check-pin-vias`` against the
+abstract (``scripts/check_pin_vias.py --abstract``) passed on every west and
+east pin and failed on all 166 south pin shapes: the south M5 pins carry the
+slice's own via on the pin, and M4 and M6 were open over them. The flow's run
+of commit a085499 routed clean as well (route 0 markers after fill, ECO stage
++10.7 ps setup and +11.3 ps hold, GDS streamed); its whole sign-off run was
+stopped after the first eight checks had passed, once the south keep-outs
+below were found.
+
+Closing M4 and M6 in a strip along the whole south edge keeps every top via
+off the south pins, but the top's row channels use the slices' south margins
+on those layers, and the repair at global route then went astray on the
+reset and request paths (-170 ps at ``req_addr[8]`` to the port register).
+Closing them over each south pin's own width alone (0.048 um beyond the pin
+on either side, 0.096 um deep, past the pin's inner end) leaves the margins
+open between pins and routed clean. The pin via check then passes on every
+edge pin:
+
+.. code-block:: text
+
+   PASS: 526 edge pin shapes keep every slice via on the cut layers beside them at
+   least the cut spacing (V3 34, V4 34, V5 34 nm) away; closest req_addr[0], V3 at 36.0 nm
