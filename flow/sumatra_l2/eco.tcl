@@ -39,8 +39,61 @@ proc report_eco {name} {
     -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${name}_hold.rpt
 }
 
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# Input ports whose net reaches a cell other than a buffer. The placement stage buffers every
+# port, but its timing repair can take a port buffer out again and hang the loads on the port
+# (rst_n on the RTL with port reset stages: the APB reset synchronizer's two flops). Clock
+# inputs are left out, as the placement stage's port buffering leaves them out. An output
+# port driven by other than a buffer stops the stage, since no repair here mends it.
+proc bare_input_ports {} {
+  set block [ord::get_db_block]
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+  }
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    set name [$bterm getName]
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} { continue }
+      if {![string match BUFx* [$master getName]]} { lappend cells [[$iterm getInst] getName] }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $cells] && [lsearch -exact $clocks $name] < 0} { lappend bare $name }
+    } elseif {[$bterm getIoType] eq "OUTPUT" && [llength $cells]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+          error "eco: output port $name is driven by [[$iterm getInst] getName], not by a buffer"
+        }
+      }
+    }
+  }
+  return $bare
+}
+
+# a buffer right after each bare input port, beside its pin; its net is then kept as it is
+proc buffer_bare_ports {ports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $ports {
+    set box [[$block findBTerm $name] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell $::port_buffer_cell -net $name -location [list $x $y] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+    set_dont_touch [get_nets $name]
+    utl::report "eco: input port $name buffered by [get_full_name $buffer]"
+  }
+}
+
 # repair of the extracted top, routing again only the nets that it touched
-proc repair_routed {} {
+proc repair_routed {bare} {
   global build setup_margin hold_margin filler_cells
 
   set block [ord::get_db_block]
@@ -49,6 +102,7 @@ proc repair_routed {} {
 
   remove_fillers
   global_route -start_incremental
+  buffer_bare_ports $bare
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
@@ -110,11 +164,13 @@ proc reroute_violations {} {
 file mkdir $build/eco
 set dirty [extracted_violations]
 report_eco eco_before
+set bare [bare_input_ports]
 # ECO_REPAIR=0 passes the routed top on with its figures, for a first sign-off run
-if {$dirty && $::env(ECO_REPAIR)} {
-  repair_routed
+if {($dirty && $::env(ECO_REPAIR)) || [llength $bare]} {
+  repair_routed $bare
   extracted_violations
   report_eco eco_after
+  if {[llength [bare_input_ports]]} { error "eco: input ports still bare: [bare_input_ports]" }
 } else {
   utl::report "eco: no repair, database passed on unchanged"
 }
