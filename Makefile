@@ -29,7 +29,9 @@ model:
 test:
 	python3 -m pytest -q model
 
-# every level to GDS and views, its whole sign-off run (slice first), then the project's own checks
+# every level to GDS and views, its whole sign-off run (slice first), then the project's own checks;
+# SIGNOFF_FLAGS=--release holds both runs to the release bars
+SIGNOFF_FLAGS ?=
 signoff: slice-signoff top-signoff check-floorplan checks
 
 # constraints and taps before routing; the top is judged on its synthesized netlist

@@ -138,9 +138,22 @@ edge below the memory row, and the rest on the south edge.
      - whole outline
      - ``VDD`` and ``VSS``, 24 east-west straps each, a pair every 5.4 um
 
-The abstract handed off carries keep-outs 0.2 um deep round the south M5 pins,
-which the top's routing reads. The top's floorplan, placement and clock tree
-read the plain abstract that the slice flow writes beside it.
+The abstract handed off is the one that the top's routing reads. Beside the
+slice's own obstructions it carries:
+
+- round each south M5 pin, one obstruction 0.2 um deep on M5, and M4 and M6
+  closed over the pin's width to 0.096 um, so that the top reaches the pin
+  along M5 and lands no via beside the slice's via on it;
+- along the west and east edges, M3 and M5 closed in a strip 0.144 um deep
+  over the pins' span, so that the top reaches each side pin along its own
+  layer from outside the slice;
+- on M4 and M6 within 0.8 um of the west and east edges, obstructions of the
+  design-rule width of the layer's minimum wire (0.024 and 0.032 um), which
+  is what the slice has there: its flow stops if a wider shape lies within
+  reach of them.
+
+The top's floorplan, placement and clock tree read the plain abstract that
+the slice flow writes beside it (``runs/sumatra_l2/side_pin_abstract.rst``).
 
 Clocks and port budgets
 -----------------------

@@ -124,7 +124,7 @@ $(SLICE)/route/route.odb: PNR_THREADS = $(SLICE_ROUTE_THREADS)
 
 # whole sign-off, once everything above is built
 slice-signoff: $(SLICE)/final/final.def $(SLICE)/final/final.gds $(SLICE)/views/l2_slice.lef
-	signoff run signoff/l2_slice.toml
+	signoff run signoff/l2_slice.toml $(SIGNOFF_FLAGS)
 
 # picture of the finished slice for the documents, small enough to commit
 slice-final-picture: doc/images/l2_slice.png

@@ -148,7 +148,7 @@ $(TOP)/route/route.odb: PNR_THREADS = $(TOP_ROUTE_THREADS)
 
 # whole sign-off, once everything above is built; the slice's own run must have passed first
 top-signoff: $(TOP)/final/final.def $(TOP)/final/final.gds $(TOP)/views/sumatra_l2.lef
-	signoff run signoff/sumatra_l2.toml
+	signoff run signoff/sumatra_l2.toml $(SIGNOFF_FLAGS)
 
 # picture of the finished top for the documents, small enough to commit
 top-final-picture: doc/images/sumatra_l2.png

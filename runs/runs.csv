@@ -45,3 +45,10 @@ inputs,sumatra_l2,691d57a,cts,-0.0000,0.0,0.0100,,,
 inputs,sumatra_l2,691d57a,global_route,-0.0715,,0.0100,4,,
 inputs,sumatra_l2,691d57a,route,,,,0,62,
 inputs,sumatra_l2,535f2b5,eco,0.0077,0.0,0.0104,,42,
+side_pins,sumatra_l2,a085499,global_route,0.0128,0.0,0.0101,5,,
+side_pins,sumatra_l2,a085499,route,,,,0,0,
+side_pins,sumatra_l2,a085499,eco,0.0107,0.0,0.0113,,0,
+south_keepouts,sumatra_l2,cc9c501,global_route,0.0116,0.0,0.0100,2,,
+south_keepouts,sumatra_l2,cc9c501,route,,,,0,0,
+south_keepouts,sumatra_l2,cc9c501,eco,0.0100,0.0,0.0102,,0,271975
+south_keepouts,sumatra_l2,cc9c501,signoff,0.0106,0.0,0.0101,,0,271975

@@ -20,16 +20,16 @@ sumatra_l2,bench_predicted_hit_latency,12
 sumatra_l2,bench_read_gbps,16.001
 sumatra_l2,bench_unpredicted_hit_latency,14
 sumatra_l2,bench_write_gbps,16.001
-sumatra_l2,cell_area_um2,10306.9
+sumatra_l2,cell_area_um2,11663.5
 sumatra_l2,core_area_um2,331859
 sumatra_l2,die_area_um2,333104
 sumatra_l2,excepted_endpoints,280
 sumatra_l2,exceptions,16
-sumatra_l2,hold_slack_ns,0.006331
+sumatra_l2,hold_slack_ns,0.010077
 sumatra_l2,max_delays_ns,1
 sumatra_l2,period_ns,1
-sumatra_l2,power_mw,468.121
-sumatra_l2,setup_slack_ns,0.013051
-sumatra_l2,synth_cells,32842
-sumatra_l2,timed_endpoints,62248
-sumatra_l2,wire_length_um,1.27832e+06
+sumatra_l2,power_mw,474.891
+sumatra_l2,setup_slack_ns,0.010571
+sumatra_l2,synth_cells,35329
+sumatra_l2,timed_endpoints,62282
+sumatra_l2,wire_length_um,1.3264e+06

@@ -197,7 +197,7 @@ def abstract(path):
     obstructions = defaultdict(list)
     layer = None
     for line in source[start + 7:end].splitlines():
-        match = re.match(r"\s+LAYER (\S+) ;", line)
+        match = re.match(r"\s+LAYER (\S+)(?: DESIGNRULEWIDTH [\d.]+)? ;", line)
         if match:
             layer = match.group(1)
             continue

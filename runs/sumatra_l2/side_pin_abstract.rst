@@ -92,3 +92,54 @@ edge pin:
 
    PASS: 526 edge pin shapes keep every slice via on the cut layers beside them at
    least the cut spacing (V3 34, V4 34, V5 34 nm) away; closest req_addr[0], V3 at 36.0 nm
+
+Whole sign-off run of the layout of commit cc9c501
+--------------------------------------------------
+
+``signoff run signoff/sumatra_l2.toml --record -j 10`` on that layout (105
+minutes, ``runs/sumatra_l2/signoff_side_pins.txt``) passed 26 checks, among
+them the DRC deck on its 673 windows with no marker (the V5 and M2 rows of the
+pending list had nothing left under them), LVS, slack (setup +10.6 ps at SS,
+hold +10.1 ps at FF), IR drop, clocks, power (474.9 mW for
+``test=stream_nopred``) and crossings. It failed three:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed
+         fail pending/rule/V5.S.1-2-3: nothing fails under the pending row ...: remove the row
+         fail pending/rule/M2.S.6: nothing fails under the pending row ...: remove the row
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   FAIL  routing      5 of 7 items passed
+         fail rules/Lef58EolKeepOut/M4: 156 in .../routing/violations.txt: _14406_ and
+              inst:u_slice4 at 281.940 514.368 um, ...
+         fail rules/Lef58EolKeepOut/M6: 168 in .../routing/violations.txt: _16724_ and
+              inst:u_slice4 at 281.933 452.032 um, ...
+
+* The pending rows for V5 and M2 were taken off.
+* ``rst_n`` reached the APB reset synchronizer's two flops straight from the
+  port: the placement stage's timing repair had taken its port buffer out
+  again. The ECO stage now buffers every such input on the routed top
+  (commit 35d8af2); on this layout it buffered ``rst_n`` alone, and the route
+  stayed clean with the same slack.
+* The routing check's markers lie at the slices' side pins, at the inner end
+  of the pin: 0.084 um into the slice on M4, and 0.077 um on M6, where the
+  pin (0.070 um deep) sits in an abstract obstruction 0.083 um deep. A top
+  wire that reaches a pin along its layer ends inside it, and the corners of
+  the obstruction round the pin (the slice's own stub of the same net, merged
+  with its neighbours by the abstract writer) lie in that line end's
+  keep-out. The flow's own router check does not count these: OpenROAD's
+  ``drt::check_drc``, run on the final DEF over 1 um strips along the four
+  side edges of the slice columns, gives 334 such markers (142 and 142 on
+  the two edges with request pins, 22 and 24 on those with response pins),
+  and the router's note ``By the stricter reading: 4405 line ends staggered
+  or near a block`` is the only sign of them in the flow's log.
+
+Clearing the abstract's M4 and M6 obstructions over each side pin and 0.06 um
+ahead of it (so that no obstruction corner lies in a line end's keep-out)
+hid the shapes of six other nets that the slice routes 24 nm beside a pin,
+and the top's route then left 221 markers (109 M6 and 44 M2 shorts), so that
+variant was not kept. The cure that the geometry asks for is in the slice:
+no other net's metal within a keep-out's reach of a side pin, and an
+abstract in which each side pin carries its own stub, so that the top's wire
+joins metal of its own net instead of ending beside an obstruction.

@@ -1,0 +1,51 @@
+Project checks on the routed top of commit cc9c501
+==================================================
+
+The project's own checks ran on the final databases built by make at commit
+cc9c501: the slice of commit 691d57a (unchanged since) and the top routed on
+the slice abstract with side strips and south keep-outs
+(``runs/sumatra_l2/side_pin_abstract.rst``). Each ran alone by its make target,
+one after another, beside the top's whole sign-off run; logs under
+``build/checks_s5/`` of that build.
+
+===================== ====== ======= ================================================================
+check                 result time    figure
+===================== ====== ======= ================================================================
+check-slvt            PASS   4 s     SLVT 5.51% of 307,183 top cells (limit 28%); slice 1.87%
+check-pin-vias        PASS   3 s     526 edge pin shapes, closest slice via 36 nm from where a top
+                                     via can land (V3, spacing 34 nm)
+check-clocks          PASS   129 s   clk at the top: insertion 509.5 to 804.9 ps at SS, 307.7 to
+                                     453.8 ps at FF over 14,263 sinks; pclk 130.3 to 153.0 ps at SS
+check-x               PASS   10 s    no control output unknown after a minimum-length reset, RTL and
+                                     final netlists of both levels (top: 790 cycles, 6 response beats)
+check-scan            PASS   61 s    8 slice chains of 1,096 to 1,097 flops, 9 top chains of 10,549 to
+                                     10,558 flops with the slices and one of 146, all shift without
+                                     mismatch
+check-bist            PASS   41 s    BIST started from APB on the final netlists, rounds 0f, f0 and ff:
+                                     done in every slice, no fail, at both levels
+check-idle-power      PASS   1705 s  idle 4.0114 mW against full load 43.1274 mW of standard cells at
+                                     TT, 9.30% (limit 15%)
+check-flat-timing     PASS   1114 s  top with its eight routed slices flat, each with its SPEF: setup
+                                     +5.8 ps at SS and hold +9.3 ps at FF (func); scan_shift setup
+                                     +474.8 ps, hold +9.3 ps
+check-floorplan       PASS   3 s     slice 54.88% placed, 8 chains; top 10 channels of 11.760 to
+                                     11.952 um
+===================== ====== ======= ================================================================
+
+The flat hold slack at FF (+9.3 ps) is the same in both modes and about 1 ps
+below the top's own hold repair margin; the flat run reads the router's
+extraction of each level, not sign-off's.
+
+BIST at the top, from its log:
+
+.. code-block:: text
+
+   bist: mask 0f done after 3594.3 ns, STATUS done 0f fail 00
+   bist: mask f0 done after 3594.1 ns, STATUS done ff fail 00
+   bist: mask ff done after 3584.7 ns, STATUS done ff fail 00
+   bist: core reset after 2000 cycles of BIST, STATUS done 00 fail 00
+   PASS top: BIST done in every slice, failed in none
+
+The stuck-cell case of ``make check-selftest`` (a fault planted in one data
+macro's model) makes only that slice's BIST fail, as in the run of commit
+691d57a (``runs/l2_slice/bist_netlist.rst``).

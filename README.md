@@ -14,7 +14,7 @@ response ports.
 ![routed top](doc/images/sumatra_l2.png)
 
 The routed top of the layout built at commit e595fd9, on the RTL before the
-port handshakes were registered: two columns of four slices, all R0, with
+port handshakes were registered (the layout of cc9c501 is not drawn yet): two columns of four slices, all R0, with
 the request bands on the west edge, the return queues and arbiter on the east
 edge, and the buses crossing in the 12 um channels (M6 blue, M7 red). The
 routed slice alone, as built at commit 691d57a, is in
@@ -26,20 +26,30 @@ The design is **not signed off**.
 
 - The slice is signed off on the RTL of this revision:
   `signoff run signoff/l2_slice.toml` gives SIGNOFF PASS on the layout built
-  at commit 691d57a (`runs/l2_slice/signoff_inputs.txt`), as it did at
-  0b5f8f1 and at 47ab136 on earlier RTL.
-- The top of this revision's RTL (registered port handshakes, a reset stage
-  in each port band, clock-gate enables formed from registers, way predictor
-  at `ADD_AFTER` = 3) has no routed database. Its best layout met setup and
-  hold after the ECO stage, but five shorts at the slices' side pins stopped
-  extraction, so it has no GDS and no sign-off run
-  (`runs/sumatra_l2/port_rtl_layout.rst`).
-- The top's last whole sign-off run is of the layout built at commit e595fd9
-  on the earlier RTL: SIGNOFF FAIL on the DRC deck alone (4 V5 and 1 M2
-  markers), 28 checks passing (`runs/sumatra_l2/pin_keepouts.rst`). Its
-  figures below are marked as such.
-- `make signoff` has not been run in one go from a clean checkout. Its
-  stages ran by make in the build folder.
+  at commit 691d57a (`runs/l2_slice/signoff_inputs.txt`), and again with
+  `--release` on the same layout (29 checks passing, about 10 minutes).
+- The top of this revision's RTL now routes clean in the flow (0 router
+  markers after fill, setup +10.0 ps and hold +10.2 ps after the ECO stage):
+  the slice abstract that the top routes against closes M3 and M5 along the
+  slice's side edges, gives the obstructions near those edges the width of
+  the wires they stand for, and closes M4 and M6 over each south pin
+  (`runs/sumatra_l2/side_pin_abstract.rst`).
+- The top's whole sign-off run of the layout built at commit cc9c501 passed
+  26 checks, the DRC deck with no marker in its 673 windows, LVS, timing, IR
+  drop and power among them, and failed three
+  (`runs/sumatra_l2/signoff_side_pins.txt`): two stale pending rows (the V5
+  and M2 markers are gone, and so are the rows), one port without a buffer
+  (`rst_n`, buffered by the ECO stage since commit 35d8af2, not yet judged by
+  a whole run), and 324 end-of-line keep-out markers at the slices' side pins
+  in OpenROAD's router check, which the flow's own check does not count.
+  These stand on the pending list.
+- The project's checks ran on that layout and all pass: SLVT share, pin vias,
+  clock report, four-state check, scan shift through all 17 chains, BIST at
+  both levels, idle power, flat timing at every corner and mode, floorplan
+  (`runs/sumatra_l2/netlist_checks.rst`).
+- `make signoff` has not been run in one go from a clean checkout: a clean
+  clone of commit cc9c501 rebuilt the slice and passed its sign-off run, and
+  was stopped before the top, once the top's run had found the failures above.
 
 ## Targets and results
 
@@ -58,17 +68,18 @@ The design is **not signed off**.
 | mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, 691d57a |
 | memory BIST through APB on the final netlist | passes | passes in all eight slices; a stuck cell fails its own slice | `make check-bist`, `runs/l2_slice/bist_netlist.rst` |
 | top port paths after placement and after the tree | at least 100 ps | outputs +162 and +127 ps, inputs +52.9 and +7.1 ps (**open**) | `make top-port-slack`, 691d57a, `runs/sumatra_l2/port_paths.rst` |
-| top setup at SS, every mode | slack at least 0 | +13.1 ps (earlier RTL) | top sign-off, e595fd9 |
-| top hold at FF | slack at least 0 | +6.3 ps (earlier RTL) | top sign-off, e595fd9 |
-| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.76% VDD, 2.01% VSS with 1.5 um M8 and M9 straps (earlier RTL) | `--only grid,ir,slack`, 1c5e4bd, `runs/sumatra_l2/strap_spacing.rst` |
-| top DRC deck | clean | **5 markers** in 673 of 3,364 windows (earlier RTL) | top sign-off, e595fd9 |
-| top routing (router's check) and LVS | clean | clean (earlier RTL) | top sign-off, e595fd9 |
-| power, `test=stream_nopred` | none | 468.1 mW, 459.3 mW of it in the macros (estimate, earlier RTL) | top sign-off, e595fd9 |
+| top setup at SS, every mode | slack at least 0 | +10.6 ps | top sign-off, cc9c501 |
+| top hold at FF | slack at least 0 | +10.1 ps | top sign-off, cc9c501 |
+| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD, 2.02% VSS (14.2 mV) with 1.5 um M8 and M9 straps | top sign-off, cc9c501 |
+| top DRC deck | clean | clean in 673 of 3,364 windows | top sign-off, cc9c501 |
+| top routing (router's check) and LVS | clean | LVS clean; **324 end-of-line keep-out markers** at the slices' side pins | top sign-off, cc9c501 |
+| top port buffers | every port buffered | **`rst_n` bare** (buffered by the ECO stage since 35d8af2, not yet judged) | top sign-off, cc9c501 |
+| power, `test=stream_nopred` | none | 474.9 mW (estimate; macros at the requirements' per-macro figures) | top sign-off, cc9c501 |
 | read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
-| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, e595fd9 |
-| SLVT share of cells | at most 28% | 5.07% (earlier RTL) | `make check-slvt`, e595fd9 |
-| idle standard-cell power against full load | at most 15% | 9.01% at TT (earlier RTL) | `make check-idle-power`, e595fd9 |
-| flat timing, top with its routed slices | slack at least 0 | +13.3 ps setup at SS, +4.5 ps hold at FF (earlier RTL) | `make check-flat-timing`, e595fd9 |
+| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, cc9c501 |
+| SLVT share of cells | at most 28% | 5.51% | `make check-slvt`, cc9c501 |
+| idle standard-cell power against full load | at most 15% | 9.30% at TT | `make check-idle-power`, cc9c501 |
+| flat timing, top with its routed slices | slack at least 0 | +5.8 ps setup at SS, +9.3 ps hold at FF | `make check-flat-timing`, cc9c501 |
 
 Figures that rest on the macros' typical-only timing views or on the
 per-macro power figures of the requirements (3.0 mW per enabled 256x128,
@@ -76,12 +87,18 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **No routed top on this RTL.** Every top layout of this revision's RTL
-  failed somewhere: closed slice abstracts overflowed the centre channel, the
-  slice's cut keep-outs at its pins merged into obstructions that left 4,081
-  router markers, and the last layout ended with five shorts where top M4 and
-  M5 reach the slices' side pins next to the abstract's obstructions
-  (`runs/sumatra_l2/port_rtl_layout.rst`, `runs/sumatra_l2/abstract_closure.rst`).
+- **Top routing check, end-of-line keep-outs.** OpenROAD's router check finds
+  324 markers where a top wire ends inside a slice's side pin and a corner of
+  the abstract's obstruction round the pin lies in the line end's keep-out
+  (the M6 pins are 0.070 um deep in an obstruction 0.083 um deep). The flow's
+  own router check does not count them. Clearing the obstruction round each
+  pin hid six other nets' wires that the slice runs 24 nm beside a pin, and
+  the top's route then left 221 markers. The cure is in the slice: room round
+  each side pin, and an abstract in which each pin carries its own stub
+  (`runs/sumatra_l2/side_pin_abstract.rst`).
+- **Port buffer of `rst_n`.** The placement stage's repair takes the port
+  buffer out; the ECO stage puts one back since commit 35d8af2, which no
+  whole sign-off run has judged yet.
 - **Top placement is chaotic.** A change of the slice abstract or of the
   RTL moves the top's worst paths between four classes: gates clocked about
   460 ps before their registers (the route stage's), hold multiplexers whose
@@ -92,30 +109,25 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   of 100 ps: the port register is clocked 95 ps before the tree's mean arrival
   at SS and 52 ps after it at FF, so hold repair adds eight buffers to each
   input (`runs/sumatra_l2/port_paths.rst`).
-- **Pending list.** `signoff/pending` holds the top's V5 and M2 rows, the
-  failing `make check-pin-vias` and the DRC window coverage.
-- **Top DRC, V5.** The top drops its via onto a slice's M6 side pin within
-  the cut spacing of the slice's own via. Cut keep-outs at the slice's pins
-  fixed that (`make check-pin-vias` passed) but broke the top's route, so they
-  were taken out again and `make check-pin-vias` fails as a listed miss
-  (`runs/l2_slice/pin_vias.rst`).
-- **Top DRC, M2.** Top M2 passes the slice edges through gaps of the
-  abstract's M2 obstruction. Five abstracts closed over the slice or its
-  margin failed at global route (`runs/sumatra_l2/abstract_closure.rst`).
+- **Pending list.** `signoff/pending` holds the two routing rows, the port
+  buffer row and the DRC window coverage.
+- **Top DRC, M2 and V5.** The layout of cc9c501 showed neither the V5 nor the
+  M2 marker of the earlier layouts in its 673 windows; the side strips keep
+  top vias off the side pins, and `make check-pin-vias` passes against the
+  abstract. The M2 corner spacing was seen once at a slice's edge and its
+  cause (top M2 through gaps of the abstract's M2 obstruction) is unchanged,
+  so a window that the deck did not draw may still hold it.
 - **DRC sampling.** The deck judges a fifth of the windows in a run. Nine
   seeds on the slice of 691d57a judged 171 of its 338 windows (50.6%) with no
   marker, against a target of 90%: the windows over the memory macros were
   never drawn (`runs/l2_slice/drc_windows.rst`). The top's other windows were
   not drawn.
-- **Mutants.** One slice survivor and three top survivors of the main draw
-  (the BIST shift register's reset, one pseudo-LRU reset bit, the slice
-  clock hold count) are argued equivalent at the ports and registers in the
-  specification's verification section.
+- **Mutants.** One slice survivor and two top survivors of the main draw
+  (the BIST shift register's reset, one pseudo-LRU reset bit) are argued
+  equivalent at the ports and registers in the specification's verification
+  section.
 - **Checks.** Idle power is measured at the typical corner and without
-  glitches. Flat timing reads the router's extraction, not sign-off's. The
-  checks that need the routed top (flat timing, idle power, SLVT share, scan
-  and the four-state check of the top, BIST at the top) have no netlist of
-  this RTL to run on.
+  glitches. Flat timing reads the router's extraction, not sign-off's.
 
 ## Layout of the repository
 
