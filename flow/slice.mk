@@ -69,7 +69,8 @@ SLICE_ECO_INPUTS := $(SLICE)/stamps/route constraints/l2_slice.func.sdc \
 SLICE_FINAL_INPUTS := $(SLICE)/stamps/eco constraints/l2_slice.func.sdc \
   $(addprefix $(SLICE_FLOW)/,config.tcl corners.tcl finish.tcl stream.py)
 SLICE_VIEW_INPUTS := $(SLICE)/stamps/final constraints/l2_slice.func.sdc \
-  $(addprefix $(SLICE_FLOW)/,config.tcl views.tcl pin_keepout.py)
+  $(addprefix $(SLICE_FLOW)/,config.tcl views.tcl pin_keepout.py pin_stubs.py) \
+  scripts/abstract_overlap.py scripts/check_pin_vias.py
 
 $(SLICE)/stamps/cts: FORCE $(SLICE)/place/placed.def
 	@$(call refresh_stamp,$@,$(SLICE_CTS_INPUTS))
@@ -114,7 +115,10 @@ $(SLICE)/views/l2_slice.lef $(SLICE)/views/l2_slice.abstract.lef $(SLICE)/views/
 	  BUILD_DIR=$(SLICE) VIEW_CORNER=$$corner \
 	    $(call pnr_stage,$(SLICE_FLOW)/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
-	python3 $(SLICE_FLOW)/pin_keepout.py $(@D)/l2_slice.abstract.lef $(SLICE)/final/final.def $(@D)/l2_slice.lef
+	python3 $(SLICE_FLOW)/pin_keepout.py $(@D)/l2_slice.abstract.lef $(SLICE)/final/final.def $(@D)/l2_slice.keepout.lef
+	python3 $(SLICE_FLOW)/pin_stubs.py $(@D)/l2_slice.keepout.lef $(SLICE)/final/final.def $(@D)/l2_slice.lef
+	python3 scripts/abstract_overlap.py $(@D)/l2_slice.lef $(SLICE)/final/final.def > $(@D)/abstract_overlap.log; \
+	  status=$$?; tail -1 $(@D)/abstract_overlap.log; exit $$status
 	cp $(SLICE)/final/final.v $(@D)/l2_slice.v
 	cp constraints/l2_slice.func.sdc $(@D)/l2_slice.sdc
 
