@@ -35,6 +35,13 @@ slice:
   SIDE_DEPTH deep, over the pins' span and SIDE_MARGIN beyond it: no top via
   lands on a side pin inside the slice, and no top wire runs along its edge
   there. M7 stays open, since the top's M7 supply straps cross the slice.
+
+M2 at the ends of the rows. The top runs M2 into the slice's west and east
+margins to reach its own M3 there, and the DRC deck's M2 corner-to-corner
+rule (20 nm), which the router does not know, found a top M2 corner against
+the end of the slice's M2 rails at the core's edge. A band of M2 from
+RAIL_BAND[0] outside to RAIL_BAND[1] inside the core's west and east edges,
+over the rows' height, keeps top M2 away from the rail ends.
 """
 
 import argparse
@@ -50,6 +57,7 @@ SIDE_LAYERS = ("M3", "M5")
 ACROSS_LAYERS = ("M4", "M6")
 ACROSS_DEPTH = 96
 NARROW_DEPTH = 800
+RAIL_BAND = (250, 30)
 NARROW_WIDTH = {"M4": 24, "M6": 32}
 WIDE_SPACING = 72
 
@@ -137,6 +145,19 @@ def wide_shapes_near_sides(path, width):
     return found
 
 
+def row_extent(path):
+    """West, south, east and north edges of the slice's rows, from its routed DEF."""
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;",
+                      open(path).read(), re.M)
+    if not rows:
+        sys.exit(f"{path}: no ROW read")
+    x0 = min(int(r[0]) for r in rows)
+    x1 = max(int(r[0]) + int(r[2]) * int(r[4]) for r in rows)
+    y0 = min(int(r[1]) for r in rows)
+    y1 = max(int(r[1]) for r in rows) + 270
+    return x0, y0, x1, y1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
@@ -221,6 +242,14 @@ def main():
             layers[layer] = []
             order.append(layer)
         layers[layer] = layers[layer] + across
+    core = row_extent(args.slice_def)
+    outside, inside = RAIL_BAND
+    rail_bands = [(core[0] - outside, core[1], core[0] + inside, core[3]),
+                  (core[2] - inside, core[1], core[2] + outside, core[3])]
+    if "M2" not in layers:
+        layers["M2"] = []
+        order.append("M2")
+    layers["M2"] = layers["M2"] + [clip(band, width, height) for band in rail_bands]
     for layer in SIDE_LAYERS:
         if layer not in layers:
             layers[layer] = []
