@@ -883,9 +883,10 @@ only, so that they settle before the synchronized request can be seen.
 Slice results
 -------------
 
-The slice was routed and passed sign-off (SIGNOFF PASS) at commit 47ab136,
-with the run records in ``runs/l2_slice/``. Power and drop rest on the
-macros' estimated power from the requirements and on their typical-only
+The slice of this revision's RTL was routed at commit 691d57a and passed its
+whole sign-off run there, and again with ``--release`` (SIGNOFF PASS, 29
+checks), with the run records in ``runs/l2_slice/``. Power and drop rest on
+the macros' estimated power from the requirements and on their typical-only
 timing views, so they and the macro path timing are estimates.
 
 ==================================  =====================================
@@ -893,13 +894,13 @@ figure                              value
 ==================================  =====================================
 die                                 254.88 x 127.44 um
 core                                252.72 x 126.36 um
-utilization                         54.18% placed, 56.0% at sign-off
+utilization                         54.88% placed, 56.8% at sign-off
 power straps                        M5 every 2.16 um, M6 every 5.4 um
-setup slack at SS                   +68.8 ps
-hold slack at FF                    +5.3 ps
-clock insertion delay, skew         274 ps, 20 ps
-static drop, worst rail             0.142% (limit 0.3%)
-power, ``test=stream_nopred``       57.4 mW
+setup slack at SS                   +89.1 ps
+hold slack at FF                    +9.8 ps
+clock insertion delay, skew         313 ps at SS, 23 ps
+static drop, worst rail             0.163% (limit 0.3%)
+power, ``test=stream_nopred``       57.9 mW
 hit latency at the slice port       5 predicted, 7 outside P
 ==================================  =====================================
 

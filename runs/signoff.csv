@@ -20,7 +20,7 @@ sumatra_l2,bench_predicted_hit_latency,12
 sumatra_l2,bench_read_gbps,16.001
 sumatra_l2,bench_unpredicted_hit_latency,14
 sumatra_l2,bench_write_gbps,16.001
-sumatra_l2,cell_area_um2,11663.5
+sumatra_l2,cell_area_um2,11310.2
 sumatra_l2,core_area_um2,331859
 sumatra_l2,die_area_um2,333104
 sumatra_l2,excepted_endpoints,280

@@ -135,11 +135,91 @@ hold +10.1 ps at FF), IR drop, clocks, power (474.9 mW for
   and the router's note ``By the stricter reading: 4405 line ends staggered
   or near a block`` is the only sign of them in the flow's log.
 
-Clearing the abstract's M4 and M6 obstructions over each side pin and 0.06 um
-ahead of it (so that no obstruction corner lies in a line end's keep-out)
-hid the shapes of six other nets that the slice routes 24 nm beside a pin,
-and the top's route then left 221 markers (109 M6 and 44 M2 shorts), so that
-variant was not kept. The cure that the geometry asks for is in the slice:
-no other net's metal within a keep-out's reach of a side pin, and an
-abstract in which each side pin carries its own stub, so that the top's wire
-joins metal of its own net instead of ending beside an obstruction.
+Side pins with their own stub
+-----------------------------
+
+Three abstracts were tried against these markers, each on the same placement
+and tree with the route stage alone, and judged by OpenROAD's
+``drt::check_drc`` over 1 um strips along the four side edges of the slice
+columns (on the route stage's DEF; 334 markers on the layout of cc9c501):
+
+================================================= ======== ============== ============================
+abstract                                           GR over  WNS / hold     OpenROAD's check over the
+                                                   (gcells) after GR (ps)  side edges
+================================================= ======== ============== ============================
+M4 and M6 obstructions cleared over each side pin  6        -36.3 / +3.4   not run: the route left 221
+and 0.06 um ahead of it                                                    markers (109 M6, 44 M2
+                                                                           shorts); the clearing hid
+                                                                           six other nets' wires that
+                                                                           the slice runs 24 nm beside
+                                                                           a pin
+each side pin redrawn with its own stub to 0.3 um, 0        +8.0 / +10.3   2, between top nets; but the
+the obstructions round it cleared and other nets'                          cleared space ahead of each
+exact shapes put back                                                      pin let a top net in
+the same, each pin cut where no other net's        4        +12.9 / +10.0  20, each a top net's own
+corner lies in a line end's keep-out, a band                               line ends outside the
+0.04 um (M4) or 0.048 um (M6) round it open but                            slices; none at a slice
+for other nets' exact shapes, the rest of a 0.5 um
+strip closed (kept, ``flow/l2_slice/pin_stubs.py``)
+================================================= ======== ============== ============================
+
+The kept abstract draws each side pin with the slice's own metal of its net
+on the pin's track, so the top's wire joins metal of its own net and the
+joined metal ends where the slice's stub turns or at a cut depth with no
+other net's corner in reach (cut depths of the 318 side pins: 83 to 107 nm
+for 246 of them, where the stub turns, 300 nm for 47). A band round each pin
+is narrower than a wire and its spacing, so no other top net can enter it.
+The views stage stops unless ``scripts/abstract_overlap.py`` finds no shape of
+another net hidden by the abstract:
+
+.. code-block:: text
+
+   pin stubs: 318 side pins redrawn, cut depths (nm: pins) 70: 3, 83: 68, 84: 109, 101: 9,
+     107: 69, 119: 1, 120: 1, 124: 4, 147: 2, 156: 3, 204: 1, 252: 1, 300: 47;
+     652 obstructions in the side strips
+   PASS: 0 shapes of nets other than the pins' lie in the abstract's open area (none)
+
+The flow at commit abe48bf (placement and tree unchanged):
+
+.. code-block:: text
+
+   route: 4 gcells over capacity at global route
+   route: 0 design rule violations after fill
+   eco: setup -22.9 ps, hold 7.3 ps, 0 slew and 0 load violations
+   eco: input port rst_n buffered by rst_n_port_buffer26078
+   eco: setup 9.8 ps, hold 10.8 ps, 0 slew and 0 load violations
+
+OpenROAD's check over the side edges of that final DEF gives the same 20
+markers, all of five top nets alone (Lef58EolKeepOut 15, Lef58SpacingEndOfLine
+2, Metal Spacing 3). On the layout of cc9c501 the same check found 10 such
+single-net markers besides the 324 at the slices, and sign-off's routing check
+listed only the 324.
+
+Whole sign-off run of the layout of commit abe48bf
+--------------------------------------------------
+
+``signoff run signoff/sumatra_l2.toml --release -j 10`` on that layout (101
+minutes, ``runs/sumatra_l2/signoff_pin_stubs.txt``) passed 28 checks: the
+routing check now passes (no end-of-line keep-out at the slices), and so does
+the port buffer item. It failed two:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' at
+              (268.83, 198.71) in sumatra_l2, (535.67, 160.91) in sumatra_l2, (535.67, 167.39) ...
+   FAIL  record       21 of 22 items passed
+         fail cell_area_um2: 11347, recorded as 11664 (within 233)
+
+* The M2 markers lie 1.07 um inside the east edge of a slice (253.81 um in
+  slice coordinates), at the end of the slice's M2 rails on its core's edge,
+  where top M2 runs into the slice's margin to reach the top's own M3 there.
+  The deck's M2 corner rule is not one that the router knows. The abstract now
+  closes M2 from 0.25 um outside to 0.03 um inside the core's west and east
+  edges over the rows' height (commit b17f897); on the same placement and tree
+  the route stage gave 4 gcells over, +8.9 ps and +10.1 ps after its repair,
+  and no marker.
+* The standard-cell area after the ECO stage came out 2.7% under the figure
+  recorded from the layout of cc9c501, beyond the record's 2%: the repair of
+  this layout added fewer cells. The figure was recorded again from the layout
+  of b17f897 by ``signoff run signoff/sumatra_l2.toml --only placement --record``.
