@@ -40,6 +40,7 @@ proc report_eco {name} {
 }
 
 set port_buffer_cell BUFx4_ASAP7_75t_L
+set eco_slew_margin 12
 
 # Input ports whose net reaches a cell other than a buffer. The placement stage buffers every
 # port, but its timing repair can take a port buffer out again and hang the loads on the port
@@ -103,7 +104,9 @@ proc repair_routed {bare} {
   remove_fillers
   global_route -start_incremental
   buffer_bare_ports $bare
-  repair_design
+  # Sign-off's extraction read the slow-corner slew of a few long nets up to 10% above the
+  # flow's (350 against 320 ps on the layout of b17f897), so the repair keeps that in hand.
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
