@@ -9,9 +9,11 @@ edge, and to the system's APB, clocks, resets and scan through its south edge.
 Its supply comes from a bump array over the whole outline. The port behaviour
 is given in the interface specification and the design in the specification.
 
-Figures come from the views handed off for the layouts of commit e595fd9 (top)
-and 47ab136 (slice), unless the text names another run. Sign-off figures are
-those of each level's last whole sign-off run, as the README states them.
+The pin, clock and supply tables below were read from the views handed off for
+the layouts of commit e595fd9 (top) and 47ab136 (slice), and have not been read
+again from the present layouts (top b17f897, slice 691d57a), whose pin
+placement comes from the same scripts. Sign-off figures are those of each
+level's last whole sign-off run, as the README states them.
 Figures that rest on the SRAM macros' typical-only timing views or on their
 estimated power are estimates.
 
@@ -528,20 +530,13 @@ the target fails unless ``HANDOFF_ALLOW_UNSIGNED=1`` is given, in which case
 the manifest states that the level is handed off not signed off. A missing
 input, or a stamped source that differs from the commit, also fails.
 
-For the layouts named at the top of this document, the manifests give the
-slice as signed off (SIGNOFF PASS, 34 checks) and the top as not signed off
-(SIGNOFF FAIL on the DRC deck).
+For the layouts named at the top of this document, the manifests give
+the slice as signed off and the top as not signed off, as long as the top's last whole run is the failing one of b17f897 (``make handoff HANDOFF_ALLOW_UNSIGNED=1`` hands the top over with that statement).
 
 Open items and known weaknesses
 -------------------------------
 
-The design is **not signed off**. The slice of this revision's RTL passes its
-whole sign-off run (layout of commit 691d57a). The top of this revision's RTL
-has no routed database: its best layout met setup and hold after the ECO
-stage but kept five shorts at the slices' side pins, so it has no GDS, SPEF
-or timing views, and ``make handoff`` cannot hand the top over. The top's
-last whole sign-off run is of the layout of commit e595fd9 on the earlier
-RTL, and fails the DRC deck alone.
+The design is **not signed off**. The slice of this revision's RTL passes its whole sign-off run, plain and with ``--release`` (layout of commit 691d57a). The top of this revision's RTL is routed and streamed (layout of commit b17f897); its whole run with ``--release`` passed 29 checks and failed one, seven pins over the slew limit at SS in sign-off's extraction, for which the ECO stage now keeps a margin (commit c4c00d8).
 
 .. list-table::
    :header-rows: 1
@@ -550,45 +545,41 @@ RTL, and fails the DRC deck alone.
    * - item
      - figure
      - source
-   * - routed top of this RTL
-     - none; 42 router markers with 5 shorts after the ECO stage, setup
-       +7.7 ps and hold +10.4 ps in the flow's own timing
-     - ``runs/sumatra_l2/port_rtl_layout.rst``, 691d57a
    * - input port paths
      - +52.9 ps after placement and +7.1 ps after the tree against a target
-       of 100 ps; outputs +162 ps and +127 ps
-     - ``make top-port-slack``, 691d57a
-   * - top DRC, V5 spacing
-     - 4 markers at the slices' ``rsp_valid`` pins in the layout of e595fd9.
-       Cut keep-outs in the slice fixed the cause but broke the top's route,
-       and ``make check-pin-vias`` fails on the slice of this revision
-     - ``runs/l2_slice/pin_vias.rst``
-   * - top DRC, M2 corner spacing
-     - 1 marker at (535.67, 168.74) um in the layout of e595fd9; five
-       abstracts closed over the slice or its margin overflowed the centre
-       channel at global route
-     - ``runs/sumatra_l2/abstract_closure.rst``
+       of 100 ps; outputs +162 ps and +127 ps. The port register is clocked
+       95 ps before the tree's mean arrival at SS and 52 ps after it at FF,
+       so hold repair adds eight buffers to each input
+     - ``make top-port-slack``, 691d57a (placement and tree unchanged since)
+   * - slice abstract at the side pins
+     - the abstract that the top routes against is redrawn near the slice's
+       west and east edges: side pins with their own stub, M3 and M5 closed
+       in 0.144 um strips, M4 and M6 closed in 0.5 um strips but for a band
+       round each pin, M2 closed across the ends of the rows. A change of the
+       slice's routing near its edges needs the views stage again, which
+       checks that no other net's shape is hidden
+     - ``runs/sumatra_l2/side_pin_abstract.rst``
    * - DRC sampling
-     - the deck judges a fifth of the windows in a run; the top's other
-       windows were not drawn
-     - sign-off runs
-   * - timing margins of the earlier top
-     - setup +13.1 ps at SS and hold +6.3 ps at FF (sign-off); flat timing
-       with the routed slices +13.3 ps and +4.5 ps
-     - top sign-off and ``make check-flat-timing``, e595fd9
+     - the deck judges a fifth of the windows in a run (673 of the top's
+       3,364, 68 of the slice's 338). Nine slice seeds judged 171 of 338
+       windows (50.6%), never those over the memory macros; no other seed of
+       this revision's top was run, against a target of 90% of each level
+     - ``runs/l2_slice/drc_windows.rst``, ``signoff/pending``
+   * - timing margins
+     - setup +11.3 ps at SS and hold +11.1 ps at FF (sign-off, b17f897); flat timing with the routed slices +6.7 ps and +9.3 ps
+     - top sign-off and ``make check-flat-timing``
    * - idle power
-     - 9.01% of full load at TT against 15% on the earlier top, measured
-       without glitches and at the typical corner only
-     - ``make check-idle-power``, e595fd9
+     - 9.08% of full load at TT against 15%, measured without glitches
+       and at the typical corner only
+     - ``make check-idle-power``
    * - macro views and power
      - typical-only timing views and estimated power per macro, so macro
        path timing, power and IR drop are estimates
      - specification
    * - IR drop of both levels together
-     - not measured in one run; slice 0.163% (691d57a) and top 2.01% on VSS
-       (1c5e4bd, earlier RTL) add to about 2.17% at the streaming power,
-       within the 2.4% that 3% at 1.25 times that power leaves
+     - not measured in one run; slice 0.163% (691d57a) and top 2.02% on
+       VSS add to about 2.19% at the streaming power, within the 2.4% that
+       3% at 1.25 times that power leaves
      - this document
 
-``make signoff`` chains the whole build, both sign-off runs and the checks, but
-has not been run in one go from a clean checkout.
+``make signoff`` chains the whole build, both sign-off runs and the checks (``SIGNOFF_FLAGS=--release`` holds both runs to the release bars), but has not been run in one go from a clean checkout of this revision.

@@ -904,11 +904,15 @@ power, ``test=stream_nopred``       57.9 mW
 hit latency at the slice port       5 predicted, 7 outside P
 ==================================  =====================================
 
-The top is routed to GDS on the slice abstract with pin keep-outs, and its
-whole sign-off run fails only on the DRC deck (four V5 markers at the slices'
-``rsp_valid`` pins and one M2 corner spacing over a slice's edge), with setup
-+13.1 ps at SS, hold +6.3 ps at FF and a static drop of 1.90% against 2.1%.
-The run records are in ``runs/sumatra_l2/``.
+The top is routed to GDS on a slice abstract that is redrawn near the slice's
+edges from its routed DEF: side pins that carry their own stub, M3 and M5
+closed beside the side pins, M4 and M6 closed round the south pins and in
+strips along the side edges but for a band round each pin, and M2 closed
+across the ends of the rows. Its whole sign-off run with ``--release`` on the
+layout of commit b17f897 passed 29 checks, with setup +11.3 ps at SS, hold
++11.1 ps at FF, a static drop of 2.02% against 2.1% and the DRC deck clean in
+its windows, and failed on seven pins over the slew limit at SS. The run
+records are in ``runs/sumatra_l2/``.
 
 Verification
 ------------

@@ -212,3 +212,37 @@ only the APB clock's phase and the three figures agree. With the predictor
 at ``ADD_AFTER`` = 3 the routed slice netlist of commit 691d57a gives 1.198
 per access, every slice between 1.190 and 1.203
 (``runs/l2_slice/netlist_checks.rst``).
+
+Running the workloads and their figures
+---------------------------------------
+
+Each workload is a run of a bench; the make targets below run it and turn its
+activity into the figure. The figures of this revision come from the final
+routed netlists of the layouts named beside them.
+
+=======================  ===============================  ================================  ==========================
+workload                 how to run                       figure                            layout, run
+=======================  ===============================  ================================  ==========================
+``test=stream_nopred``   the top's sign-off run (bench,   read stream 16.0 GB/s; power  top b17f897, sign-off
+                         power and IR checks), or         474.7 mW, of which the        ``--release`` run
+                         ``make bench-top`` for the run   slices 57.9 mW each; IR     
+                         alone                            drop at 1.25 times that power
+                                                          1.78% on VDD and 2.02%
+                                                          on VSS (limit 2.1% at the top)
+``test=write_stream``    the top's sign-off run, or       write stream 16.0 GB/s       top b17f897
+                         ``make bench-top``
+``test=half_workload``   ``make check-enables``           1.198 data-macro enables per      routed slice of 691d57a,
+                                                          access, worst of seeds 1 to 3,    ``runs/l2_slice/``
+                                                          every slice 1.190 to 1.203        ``netlist_checks.rst``
+``test=idle``            ``make check-idle-power``        idle standard-cell power 9.04%    top abe48bf,
+                                                          of full load at TT (3.88 mW       ``runs/sumatra_l2/``
+                                                          against 42.91 mW)                 ``netlist_checks.rst``
+``test=latency``         ``make bench-top``,              12 and 14 cycles at the cache     top and slice RTL of this
+                         ``make bench-slice``             ports, 5 and 7 at the slice port  revision (sign-off bench)
+=======================  ===============================  ================================  ==========================
+
+Power is the sign-off power check's figure for the measured phase of
+``test=stream_nopred`` at the typical corner, with each slice counted at the
+power of its own run and the macros at the per-macro figures of the
+requirements, so it is an estimate. The idle figure leaves macros and glitches
+out, as stated above.

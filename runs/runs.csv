@@ -52,3 +52,11 @@ south_keepouts,sumatra_l2,cc9c501,global_route,0.0116,0.0,0.0100,2,,
 south_keepouts,sumatra_l2,cc9c501,route,,,,0,0,
 south_keepouts,sumatra_l2,cc9c501,eco,0.0100,0.0,0.0102,,0,271975
 south_keepouts,sumatra_l2,cc9c501,signoff,0.0106,0.0,0.0101,,0,271975
+pin_stubs,sumatra_l2,abe48bf,global_route,0.0129,0.0,0.0100,4,,
+pin_stubs,sumatra_l2,abe48bf,route,,,,0,0,
+pin_stubs,sumatra_l2,abe48bf,eco,0.0098,0.0,0.0108,,0,
+pin_stubs,sumatra_l2,abe48bf,signoff,0.0110,0.0,0.0102,,3,
+rail_band,sumatra_l2,b17f897,global_route,0.0089,0.0,0.0101,4,,
+rail_band,sumatra_l2,b17f897,route,,,,0,0,
+rail_band,sumatra_l2,b17f897,eco,0.0114,0.0,0.0114,,0,
+rail_band,sumatra_l2,b17f897,signoff,0.0113,0.0,0.0111,,0,

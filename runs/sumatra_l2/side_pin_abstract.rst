@@ -223,3 +223,26 @@ the port buffer item. It failed two:
   recorded from the layout of cc9c501, beyond the record's 2%: the repair of
   this layout added fewer cells. The figure was recorded again from the layout
   of b17f897 by ``signoff run signoff/sumatra_l2.toml --only placement --record``.
+
+Whole sign-off run of the layout of commit b17f897
+--------------------------------------------------
+
+``signoff run signoff/sumatra_l2.toml --release -j 8`` on that layout (107
+minutes, ``runs/sumatra_l2/signoff_rail_band.txt``) passed 29 checks: the DRC
+deck found no marker in its 673 windows (the M2 band worked), the routing
+check, LVS, slack (setup +11.3 ps at SS, hold +11.1 ps at FF), IR drop (1.78%
+on VDD, 2.02% on VSS against 2.1%), power (474.7 mW, 463.6 mW of it in the
+macros), clocks and the record passed. It failed one:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 7 pins over; worst load_slew17/A 0.3504 ns (at most 0.32),
+              _37416_/A 0.3495 ns (at most 0.32)
+         fail slew/scan_shift/SS: 7 pins over; ...
+
+The flow's own extraction had found no slew violation there: sign-off's reads
+a few long nets slower. The ECO stage's repair now keeps 12% of each slew and
+load limit in hand (commit c4c00d8); on the same routed top it added 13
+buffers and resized 13 cells, and setup and hold stayed at +11.4 ps in the
+flow's timing.

@@ -13,43 +13,38 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit e595fd9, on the RTL before the
-port handshakes were registered (the layout of cc9c501 is not drawn yet): two columns of four slices, all R0, with
-the request bands on the west edge, the return queues and arbiter on the east
-edge, and the buses crossing in the 12 um channels (M6 blue, M7 red). The
-routed slice alone, as built at commit 691d57a, is in
+The routed top of the layout built at commit b17f897: two columns of four
+slices, all R0, with the request bands on the west edge, the return queues and
+arbiter on the east edge, and the buses crossing in the 12 um channels (M6
+blue, M7 red). The routed slice alone, as built at commit 691d57a, is in
 `doc/images/l2_slice.png`.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: the slice is, and the top's last whole sign-off run failed one check.
 
-- The slice is signed off on the RTL of this revision:
-  `signoff run signoff/l2_slice.toml` gives SIGNOFF PASS on the layout built
-  at commit 691d57a (`runs/l2_slice/signoff_inputs.txt`), and again with
-  `--release` on the same layout (29 checks passing, about 10 minutes).
-- The top of this revision's RTL now routes clean in the flow (0 router
-  markers after fill, setup +10.0 ps and hold +10.2 ps after the ECO stage):
-  the slice abstract that the top routes against closes M3 and M5 along the
-  slice's side edges, gives the obstructions near those edges the width of
-  the wires they stand for, and closes M4 and M6 over each south pin
-  (`runs/sumatra_l2/side_pin_abstract.rst`).
-- The top's whole sign-off run of the layout built at commit cc9c501 passed
-  26 checks, the DRC deck with no marker in its 673 windows, LVS, timing, IR
-  drop and power among them, and failed three
-  (`runs/sumatra_l2/signoff_side_pins.txt`): two stale pending rows (the V5
-  and M2 markers are gone, and so are the rows), one port without a buffer
-  (`rst_n`, buffered by the ECO stage since commit 35d8af2, not yet judged by
-  a whole run), and 324 end-of-line keep-out markers at the slices' side pins
-  in OpenROAD's router check, which the flow's own check does not count.
-  These stand on the pending list.
-- The project's checks ran on that layout and all pass: SLVT share, pin vias,
-  clock report, four-state check, scan shift through all 17 chains, BIST at
-  both levels, idle power, flat timing at every corner and mode, floorplan
-  (`runs/sumatra_l2/netlist_checks.rst`).
-- `make signoff` has not been run in one go from a clean checkout: a clean
-  clone of commit cc9c501 rebuilt the slice and passed its sign-off run, and
-  was stopped before the top, once the top's run had found the failures above.
+- The slice is signed off: `signoff run signoff/l2_slice.toml --release`
+  gives SIGNOFF PASS (29 checks) on the layout built at commit 691d57a, as
+  the plain run did (`runs/l2_slice/signoff_inputs.txt`).
+- The top's whole sign-off run with `--release` on the layout built at commit b17f897 passed 29 checks, among them the DRC deck with no marker in its 673 windows, LVS, the router check, slack (setup +11.3 ps at SS, hold +11.1 ps at FF), IR drop, power, clocks, crossings and the record, and failed one: seven pins over the 320 ps slew limit at SS (350 ps worst) in sign-off's extraction, where the flow's own extraction found none (`runs/sumatra_l2/signoff_rail_band.txt`). The ECO stage keeps 12% of the slew limit in hand since commit c4c00d8; `signoff run --only slack,electrical` on that layout was running when these figures were written, and no whole run has judged it.
+- The top routes clean in the flow (no router marker after fill, setup and
+  hold met after the ECO stage) against a slice abstract redrawn near the
+  slice's side edges: side pins that carry their own stub, M3 and M5 closed
+  beside the side pins, M4 and M6 closed round the south pins, M2 closed across
+  the ends of the rows (`runs/sumatra_l2/side_pin_abstract.rst`). The earlier
+  runs of this session failed on the router's end-of-line keep-outs at the
+  side pins (324 markers, layout of cc9c501), a bare `rst_n` port, and three
+  M2 corner markers at the rows' ends (layout of abe48bf); each was fixed at
+  its cause and judged again.
+- The project's checks pass on the top's final layout (b17f897): SLVT share,
+  pin vias, clock report, four-state check, scan shift through all 17 chains,
+  BIST at both levels, idle power, flat timing at every corner and mode,
+  floorplan (`runs/sumatra_l2/netlist_checks.rst`).
+- Not done: `make signoff` in one go from a clean checkout (a clean clone of
+  commit cc9c501 rebuilt the slice and passed its sign-off run, and was
+  stopped before the top), the DRC window coverage of 90% of each level, and
+  100 ps on the input port paths. These are listed below and in
+  `signoff/pending`.
 
 ## Targets and results
 
@@ -61,25 +56,26 @@ The design is **not signed off**.
 | slice DRC (68 of 338 windows), LVS, routing | clean | clean | slice sign-off, 691d57a |
 | slice outline, frozen with the RTL | 32,482 um2 | 32,482 um2 | slice sign-off goals, 691d57a |
 | slice utilization | 54% | 54.88% placed, 56.8% routed | `make check-floorplan-slice`, slice sign-off, 691d57a |
-| half-capacity data-macro enables per access | at most 1.25 | 1.198, worst of seeds 1 to 3, slices 1.190 to 1.203 | `make check-enables`, routed slice of 0b5f8f1 in the top RTL |
+| half-capacity data-macro enables per access | at most 1.25 | 1.198, worst of seeds 1 to 3, slices 1.190 to 1.203 | `make check-enables`, routed slice of 691d57a |
 | predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice bench `+test=latency`, 691d57a |
 | predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top bench `+test=latency`, 691d57a |
-| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.80% | sign-off `coverage`, 691d57a |
-| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, 691d57a |
-| memory BIST through APB on the final netlist | passes | passes in all eight slices; a stuck cell fails its own slice | `make check-bist`, `runs/l2_slice/bist_netlist.rst` |
+| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.80% | sign-off `coverage`, slice 691d57a, top b17f897 |
+| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, slice 691d57a, top b17f897 |
+| memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels; a stuck cell fails its own slice | `make check-bist`, (b17f897); `make check-selftest` |
 | top port paths after placement and after the tree | at least 100 ps | outputs +162 and +127 ps, inputs +52.9 and +7.1 ps (**open**) | `make top-port-slack`, 691d57a, `runs/sumatra_l2/port_paths.rst` |
-| top setup at SS, every mode | slack at least 0 | +10.6 ps | top sign-off, cc9c501 |
-| top hold at FF | slack at least 0 | +10.1 ps | top sign-off, cc9c501 |
-| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD, 2.02% VSS (14.2 mV) with 1.5 um M8 and M9 straps | top sign-off, cc9c501 |
-| top DRC deck | clean | clean in 673 of 3,364 windows | top sign-off, cc9c501 |
-| top routing (router's check) and LVS | clean | LVS clean; **324 end-of-line keep-out markers** at the slices' side pins | top sign-off, cc9c501 |
-| top port buffers | every port buffered | **`rst_n` bare** (buffered by the ECO stage since 35d8af2, not yet judged) | top sign-off, cc9c501 |
-| power, `test=stream_nopred` | none | 474.9 mW (estimate; macros at the requirements' per-macro figures) | top sign-off, cc9c501 |
+| top setup at SS, every mode | slack at least 0 | +11.3 ps | top sign-off, b17f897 |
+| top hold at FF | slack at least 0 | +11.1 ps | top sign-off, b17f897 |
+| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD, 2.02% VSS with 1.5 um M8 and M9 straps | top sign-off, b17f897 |
+| top DRC deck | clean | clean in 673 of 3,364 windows | top sign-off, b17f897 |
+| top routing (router's check) and LVS | clean | clean; LVS clean | top sign-off, b17f897 |
+| top port buffers | every port buffered | every port buffered | top sign-off, b17f897 |
+| top slew and load at every corner and mode | within the Liberty limits | **7 pins over the 320 ps slew limit at SS** (350 ps worst); the ECO stage keeps 12% in hand since c4c00d8, not yet judged | top sign-off, b17f897 |
+| power, `test=stream_nopred` | none | 474.7 mW (estimate; macros at the requirements' per-macro figures) | top sign-off, b17f897 |
 | read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
-| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, cc9c501 |
-| SLVT share of cells | at most 28% | 5.51% | `make check-slvt`, cc9c501 |
-| idle standard-cell power against full load | at most 15% | 9.30% at TT | `make check-idle-power`, cc9c501 |
-| flat timing, top with its routed slices | slack at least 0 | +5.8 ps setup at SS, +9.3 ps hold at FF | `make check-flat-timing`, cc9c501 |
+| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, (b17f897) |
+| SLVT share of cells | at most 28% | 4.91% | `make check-slvt`, (b17f897) |
+| idle standard-cell power against full load | at most 15% | 9.08% at TT | `make check-idle-power`, (b17f897) |
+| flat timing, top with its routed slices | slack at least 0 | +6.7 ps setup at SS, +9.3 ps hold at FF | `make check-flat-timing`, (b17f897) |
 
 Figures that rest on the macros' typical-only timing views or on the
 per-macro power figures of the requirements (3.0 mW per enabled 256x128,
@@ -87,41 +83,30 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Top routing check, end-of-line keep-outs.** OpenROAD's router check finds
-  324 markers where a top wire ends inside a slice's side pin and a corner of
-  the abstract's obstruction round the pin lies in the line end's keep-out
-  (the M6 pins are 0.070 um deep in an obstruction 0.083 um deep). The flow's
-  own router check does not count them. Clearing the obstruction round each
-  pin hid six other nets' wires that the slice runs 24 nm beside a pin, and
-  the top's route then left 221 markers. The cure is in the slice: room round
-  each side pin, and an abstract in which each pin carries its own stub
-  (`runs/sumatra_l2/side_pin_abstract.rst`).
-- **Port buffer of `rst_n`.** The placement stage's repair takes the port
-  buffer out; the ECO stage puts one back since commit 35d8af2, which no
-  whole sign-off run has judged yet.
+- **Top slew at SS.** Sign-off's extraction reads seven pins of the top over the 320 ps slew limit (350 ps worst) on the layout of b17f897, which the flow's extraction had within it. The ECO stage now repairs with 12% of the limit in hand (commit c4c00d8); `signoff run --only slack,electrical` on that layout was running when these figures were written, and no whole run has judged it. This is the only check that the top's last whole run failed.
+- **Input port paths.** After the tree the request inputs keep +7.1 ps, short
+  of 100 ps, and `rsp_ready` +52.2 ps: the port register is clocked 95 ps
+  before the tree's mean arrival at SS and 52 ps after it at FF, so hold
+  repair adds eight buffers to each input (`runs/sumatra_l2/port_paths.rst`).
+  The top's worst path is not yet a register path inside a band.
 - **Top placement is chaotic.** A change of the slice abstract or of the
   RTL moves the top's worst paths between four classes: gates clocked about
   460 ps before their registers (the route stage's), hold multiplexers whose
   select comes from a slice pin far from its bank, the control words that
   reach all eight slices in a cycle, and the core reset synchronizer's
-  synchronous resets across the die.
-- **Input port paths.** After the tree the request inputs keep +7.1 ps, short
-  of 100 ps: the port register is clocked 95 ps before the tree's mean arrival
-  at SS and 52 ps after it at FF, so hold repair adds eight buffers to each
-  input (`runs/sumatra_l2/port_paths.rst`).
-- **Pending list.** `signoff/pending` holds the two routing rows, the port
-  buffer row and the DRC window coverage.
-- **Top DRC, M2 and V5.** The layout of cc9c501 showed neither the V5 nor the
-  M2 marker of the earlier layouts in its 673 windows; the side strips keep
-  top vias off the side pins, and `make check-pin-vias` passes against the
-  abstract. The M2 corner spacing was seen once at a slice's edge and its
-  cause (top M2 through gaps of the abstract's M2 obstruction) is unchanged,
-  so a window that the deck did not draw may still hold it.
+  synchronous resets across the die. This session kept the placement and tree
+  of commit 691d57a and changed only the abstract that routing reads.
+- **Abstract near the side edges.** The abstract that the top routes against
+  is redrawn from the slice's routed DEF; the views stage stops if it hides
+  another net's shape, or if a wide shape lies where the narrow obstructions
+  stand (`flow/l2_slice/pin_keepout.py`, `flow/l2_slice/pin_stubs.py`).
 - **DRC sampling.** The deck judges a fifth of the windows in a run. Nine
   seeds on the slice of 691d57a judged 171 of its 338 windows (50.6%) with no
   marker, against a target of 90%: the windows over the memory macros were
-  never drawn (`runs/l2_slice/drc_windows.rst`). The top's other windows were
-  not drawn.
+  never drawn (`runs/l2_slice/drc_windows.rst`). No other seed of this
+  revision's top was finished.
+- **Clean checkout.** `make signoff` has not been run in one go from a clean
+  checkout of this revision; it takes about three and a half hours.
 - **Mutants.** One slice survivor and two top survivors of the main draw
   (the BIST shift register's reset, one pseudo-LRU reset bit) are argued
   equivalent at the ports and registers in the specification's verification
