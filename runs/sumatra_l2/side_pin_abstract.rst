@@ -246,3 +246,16 @@ a few long nets slower. The ECO stage's repair now keeps 12% of each slew and
 load limit in hand (commit c4c00d8); on the same routed top it added 13
 buffers and resized 13 cells, and setup and hold stayed at +11.4 ps in the
 flow's timing.
+
+``signoff run signoff/sumatra_l2.toml --only slack,electrical`` on the layout
+of c4c00d8 (its own ``--out``) gave the same seven pins, with the same worst
+slews (``load_slew17/A`` 350.4 ps, ``_37416_/A`` 349.5 ps) and the same slack:
+the margin did not touch them. Both pins hang on net ``_16618_``, driven by an
+``INVx1_ASAP7_75t_R`` over about 80 um (19.8 fF of wire, six loads between
+(272, 20), (272, 68) and (304, 3) um), which the flow's own extraction reads
+well inside the limit: its worst slew in the whole top at SS is 170.9 ps
+(``ctl_words_leaf_9/A``). The two extractions differ by about a factor of two
+on that net, so a margin on the flow's figure cannot close it; the next step
+is to find where the wire of ``_16618_`` runs (over a slice, where sign-off's
+extraction may count more load than the flow's) and to size its driver or
+buffer it on that reading. The slew rows stay on the pending list.
