@@ -259,3 +259,10 @@ on that net, so a margin on the flow's figure cannot close it; the next step
 is to find where the wire of ``_16618_`` runs (over a slice, where sign-off's
 extraction may count more load than the flow's) and to size its driver or
 buffer it on that reading. The slew rows stay on the pending list.
+
+Read in the flow's timer with sign-off's own parasitics of that layout
+(``parasitics/SS.spef`` and ``FF.spef`` of the ``--only slack,electrical``
+run), the top's worst slew at SS is 210.4 ps (``ctl_words_leaf_9/A``), and
+``_16618_`` carries 19.1 fF of wire: the parasitics agree, and the factor of
+two lies in how the two timers read the slew of that net's driver and loads.
+That is where the next session starts.
