@@ -41,6 +41,11 @@ proc report_eco {name} {
 
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set eco_slew_margin 12
+# Drivers that sign-off's timer reads over the slew limit at SS, where the flow's reads them
+# well inside it, each with the cell it takes: on the layout of c4c00d8 sign-off read 349 ps
+# at _37413_/Y (INVx1, net _16618_, about 80 um and 19 fF of wire) and the flow 210 ps at most
+# anywhere, with sign-off's own parasitics.
+set eco_upsize {_37413_ INVx3_ASAP7_75t_R}
 
 # Input ports whose net reaches a cell other than a buffer. The placement stage buffers every
 # port, but its timing repair can take a port buffer out again and hang the loads on the port
@@ -104,6 +109,14 @@ proc repair_routed {bare} {
   remove_fillers
   global_route -start_incremental
   buffer_bare_ports $bare
+  foreach {name cell} $::eco_upsize {
+    set inst [get_cells $name]
+    if {![llength $inst] || ![replace_cell $inst [get_lib_cells */$cell]]} {
+      error "eco: $name could not take $cell"
+    }
+    set_dont_touch $inst
+    utl::report "eco: $name now $cell"
+  }
   # Sign-off's extraction read the slow-corner slew of a few long nets up to 10% above the
   # flow's (350 against 320 ps on the layout of b17f897), so the repair keeps that in hand.
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
