@@ -536,7 +536,7 @@ the slice as signed off and the top as not signed off, as long as the top's last
 Open items and known weaknesses
 -------------------------------
 
-The design is **not signed off**. The slice of this revision's RTL passes its whole sign-off run, plain and with ``--release`` (layout of commit 691d57a). The top of this revision's RTL is routed and streamed (layout of commit b17f897); its whole run with ``--release`` passed 29 checks and failed one, seven pins over the slew limit at SS in sign-off's extraction. A 12% slew margin in the ECO stage (commit c4c00d8) did not touch them: the worst hang on one net (``_16618_``) that the flow's extraction reads at about half of sign-off's slew.
+The design is **not signed off**. The slice of this revision's RTL passes its whole sign-off run, plain and with ``--release`` (layout of commit 691d57a). The top of this revision's RTL is routed and streamed (layout of commit b17f897); its whole run with ``--release`` passed 29 checks and failed one, seven pins over the slew limit at SS in sign-off's extraction. All seven lie on one net (``_16618_``) whose driver's slew the flow's timer reads at about half of sign-off's; the ECO stage now upsizes that driver (commit 1e29307), and a partial run (``--only slack,electrical``) of that layout passes, but no whole run has judged it.
 
 .. list-table::
    :header-rows: 1

@@ -266,3 +266,12 @@ run), the top's worst slew at SS is 210.4 ps (``ctl_words_leaf_9/A``), and
 ``_16618_`` carries 19.1 fF of wire: the parasitics agree, and the factor of
 two lies in how the two timers read the slew of that net's driver and loads.
 That is where the next session starts.
+
+The ECO stage now takes ``INVx3_ASAP7_75t_R`` for that driver, ``_37413_``,
+and holds it there (commit 1e29307); the route stayed clean and the flow's
+setup and hold stayed at +11.4 ps. ``signoff run signoff/sumatra_l2.toml
+--only slack,electrical`` on that layout (``runs/sumatra_l2/signoff_slew_upsize.txt``)
+found no pin over a slew or load limit, and failed only on the two pending
+slew rows, which had nothing left under them and were taken off; slack passed
+with setup +11.0 ps and hold +11.1 ps. No whole run has judged the layout of
+1e29307 yet (about 107 minutes).

@@ -21,12 +21,12 @@ blue, M7 red). The routed slice alone, as built at commit 691d57a, is in
 
 ## Status
 
-The design is **not signed off**: the slice is, and the top's last whole sign-off run failed one check.
+The design is **not signed off**: the slice is; the top's last whole sign-off run failed one check, which a later layout passes in a partial run, and no whole run has judged that layout yet.
 
 - The slice is signed off: `signoff run signoff/l2_slice.toml --release`
   gives SIGNOFF PASS (29 checks) on the layout built at commit 691d57a, as
   the plain run did (`runs/l2_slice/signoff_inputs.txt`).
-- The top's whole sign-off run with `--release` on the layout built at commit b17f897 passed 29 checks, among them the DRC deck with no marker in its 673 windows, LVS, the router check, slack (setup +11.3 ps at SS, hold +11.1 ps at FF), IR drop, power, clocks, crossings and the record, and failed one: seven pins over the 320 ps slew limit at SS (350 ps worst) in sign-off's extraction, where the flow's own extraction found none (`runs/sumatra_l2/signoff_rail_band.txt`). The ECO stage keeps 12% of the slew limit in hand since commit c4c00d8, but `signoff run --only slack,electrical` on that layout found the same seven pins: both worst ones hang on one net that the flow's extraction reads at about half sign-off's slew (`runs/sumatra_l2/side_pin_abstract.rst`).
+- The top's whole sign-off run with `--release` on the layout built at commit b17f897 passed 29 checks, among them the DRC deck with no marker in its 673 windows, LVS, the router check, slack (setup +11.3 ps at SS, hold +11.1 ps at FF), IR drop, power, clocks, crossings and the record, and failed one: seven pins over the 320 ps slew limit at SS (350 ps worst) in sign-off's extraction, where the flow's own extraction found none (`runs/sumatra_l2/signoff_rail_band.txt`). All seven hang on one net, `_16618_`, whose driver's slew the flow's timer reads at about half of sign-off's, with either's parasitics. A 12% slew margin in the ECO stage (commit c4c00d8) did not touch it; the ECO stage now takes INVx3 for that driver (commit 1e29307), and `signoff run --only slack,electrical` on that layout passes: no pin over a limit, setup +11.0 ps, hold +11.1 ps (`runs/sumatra_l2/signoff_slew_upsize.txt`). **No whole run has judged the layout of 1e29307**; it is the next step, about 107 minutes.
 - The top routes clean in the flow (no router marker after fill, setup and
   hold met after the ECO stage) against a slice abstract redrawn near the
   slice's side edges: side pins that carry their own stub, M3 and M5 closed
@@ -40,7 +40,7 @@ The design is **not signed off**: the slice is, and the top's last whole sign-of
   pin vias, clock report, four-state check, scan shift through all 17 chains,
   BIST at both levels, idle power, flat timing at every corner and mode,
   floorplan (`runs/sumatra_l2/netlist_checks.rst`).
-- Not done: `make signoff` in one go from a clean checkout (a clean clone of
+- Not done: a whole sign-off run of the top's final layout (1e29307), `make signoff` in one go from a clean checkout (a clean clone of
   commit cc9c501 rebuilt the slice and passed its sign-off run, and was
   stopped before the top), the DRC window coverage of 90% of each level, and
   100 ps on the input port paths. These are listed below and in
@@ -69,7 +69,7 @@ The design is **not signed off**: the slice is, and the top's last whole sign-of
 | top DRC deck | clean | clean in 673 of 3,364 windows | top sign-off, b17f897 |
 | top routing (router's check) and LVS | clean | clean; LVS clean | top sign-off, b17f897 |
 | top port buffers | every port buffered | every port buffered | top sign-off, b17f897 |
-| top slew and load at every corner and mode | within the Liberty limits | **7 pins over the 320 ps slew limit at SS** (350 ps worst); the same with the ECO stage's 12% margin (c4c00d8, `--only slack,electrical`) | top sign-off, b17f897 |
+| top slew and load at every corner and mode | within the Liberty limits | **7 pins over the 320 ps slew limit at SS** (350 ps worst, one net) on b17f897; none on 1e29307 with the net's driver upsized | top sign-off, b17f897; `--only slack,electrical`, 1e29307 |
 | power, `test=stream_nopred` | none | 474.7 mW (estimate; macros at the requirements' per-macro figures) | top sign-off, b17f897 |
 | read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
 | top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, (b17f897) |
@@ -83,7 +83,7 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Top slew at SS.** Sign-off's extraction reads seven pins of the top over the 320 ps slew limit (350 ps worst) on the layout of b17f897, which the flow's extraction had within it. The ECO stage now repairs with 12% of the limit in hand (commit c4c00d8), which did not touch these pins: the worst hang on net `_16618_` (an `INVx1` driving about 80 um of wire), whose slew the flow's extraction reads at about half of sign-off's. This is the only check that the top's last whole run failed.
+- **No whole top run of the final layout.** The top's last whole run (b17f897) failed only on seven pins over the slew limit at SS, all on net `_16618_`, whose driver's slew the flow's timer reads at about half of sign-off's. The ECO stage now upsizes that driver (commit 1e29307), and a partial run (`--only slack,electrical`) of that layout passes; the whole run that would sign the top off has not been made. The flow's timer and sign-off's disagree on that one net, so another such net can appear after any change: the ECO stage's upsizing list is fixed by hand from sign-off's report.
 - **Input port paths.** After the tree the request inputs keep +7.1 ps, short
   of 100 ps, and `rsp_ready` +52.2 ps: the port register is clocked 95 ps
   before the tree's mean arrival at SS and 52 ps after it at FF, so hold
