@@ -55,3 +55,14 @@ macro's model of slice 5, run on the slice netlist of 691d57a at commit
 cc9c501) made only that slice's BIST fail: ``FAIL slices: BENCH FAIL BIST
 reports fail 20, expected 00``; all 40 bad inputs of the self-test failed as
 they must.
+
+The layout of commit 1e29307
+----------------------------
+
+After the ECO stage upsized ``_37413_`` (one cell changed), the same checks ran
+again on the final databases of commit 1e29307 (logs under
+``build/checks_s5f/``) and all passed: SLVT 4.91% of 304,267 cells, pin vias,
+clock report, four-state check at both levels, scan shift through all 17
+chains, BIST at both levels, floorplan, idle standard-cell power 9.08% of full
+load at TT (3.9015 against 42.9604 mW), and flat timing with setup +5.7 ps at
+SS and hold +9.3 ps at FF in ``func``.

@@ -36,7 +36,7 @@ The design is **not signed off**: the slice is; the top's last whole sign-off ru
   side pins (324 markers, layout of cc9c501), a bare `rst_n` port, and three
   M2 corner markers at the rows' ends (layout of abe48bf); each was fixed at
   its cause and judged again.
-- The project's checks pass on the top's final layout (b17f897): SLVT share,
+- The project's checks pass on the top's layouts of b17f897 and 1e29307: SLVT share,
   pin vias, clock report, four-state check, scan shift through all 17 chains,
   BIST at both levels, idle power, flat timing at every corner and mode,
   floorplan (`runs/sumatra_l2/netlist_checks.rst`).
@@ -75,7 +75,7 @@ The design is **not signed off**: the slice is; the top's last whole sign-off ru
 | top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, (b17f897) |
 | SLVT share of cells | at most 28% | 4.91% | `make check-slvt`, (b17f897) |
 | idle standard-cell power against full load | at most 15% | 9.08% at TT | `make check-idle-power`, (b17f897) |
-| flat timing, top with its routed slices | slack at least 0 | +6.7 ps setup at SS, +9.3 ps hold at FF | `make check-flat-timing`, (b17f897) |
+| flat timing, top with its routed slices | slack at least 0 | +6.7 ps setup at SS, +9.3 ps hold at FF (+5.7 and +9.3 ps on 1e29307) | `make check-flat-timing`, (b17f897) |
 
 Figures that rest on the macros' typical-only timing views or on the
 per-macro power figures of the requirements (3.0 mW per enabled 256x128,
