@@ -60,3 +60,8 @@ rail_band,sumatra_l2,b17f897,global_route,0.0089,0.0,0.0101,4,,
 rail_band,sumatra_l2,b17f897,route,,,,0,0,
 rail_band,sumatra_l2,b17f897,eco,0.0114,0.0,0.0114,,0,
 rail_band,sumatra_l2,b17f897,signoff,0.0113,0.0,0.0111,,0,
+port_clock_retap,sumatra_l2,b36d5e9,cts,0.0013,0.0,0.0100,,,
+port_clock_chains_b,sumatra_l2,b36d5e9,cts,0.0024,0.0,0.0098,,,
+port_clock_chains_c,sumatra_l2,b36d5e9,cts,0.0003,0.0,0.0100,,,
+port_clock_chains_d,sumatra_l2,b36d5e9,cts,-0.0050,-0.0248,0.0014,,,
+port_clock_chains_e,sumatra_l2,b36d5e9,cts,-0.0620,-7.0341,0.0011,,,
