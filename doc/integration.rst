@@ -9,11 +9,11 @@ edge, and to the system's APB, clocks, resets and scan through its south edge.
 Its supply comes from a bump array over the whole outline. The port behaviour
 is given in the interface specification and the design in the specification.
 
-The pin, clock and supply tables below were read from the views handed off for
-the layouts of commit e595fd9 (top) and 47ab136 (slice), and have not been read
-again from the present layouts (top b17f897, slice 691d57a), whose pin
-placement comes from the same scripts. Sign-off figures are those of each
-level's last whole sign-off run, as the README states them.
+The pin and clock tables below were read from the views of the layouts of
+commit 1e29307 (top) and 691d57a (slice), the layouts of release 1.0, with
+``make handoff``'s sources: the top's abstract and timing views and the
+slice's abstract. Sign-off figures are those of each level's last whole
+sign-off run, as the README states them.
 Figures that rest on the SRAM macros' typical-only timing views or on their
 estimated power are estimates.
 
@@ -36,13 +36,13 @@ and spans below are read from the top's abstract in the hand-off folder.
    * - west
      - M4
      - 180
-     - y 257.820 to 316.956 um
+     - y 261.372 to 315.228 um
      - ``req_valid``, ``req_ready``, ``req_addr[39:0]``,
        ``req_opcode[3:0]``, ``req_id[5:0]``, ``req_data[127:0]``
    * - east
      - M4
      - 138
-     - y 179.964 to 287.196 um
+     - y 175.068 to 269.724 um
      - ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``, ``rsp_id[5:0]``,
        ``rsp_status[1:0]``
    * - south
@@ -79,13 +79,15 @@ pins                          x (um)                  note
 ============================  ======================  =====================
 ``apb_pwdata[18:16]``         5.052 to 5.244          not stored
 ``scan_in[6:0]``              27.324 to 200.892
-APB, ``scan_in[7]``,          238.812 to 279.516      ``scan_mode`` 269.148,
-``scan_mode``, resets and                             ``presetn`` 270.588,
-``pclk``                                              ``rst_n`` 270.972,
-                                                      ``pclk`` 271.740
-``scan_out[8]``,              285.756, 300.156
+``apb_prdata`` (14 bits),     239.196 to 254.268      ``scan_in[7]`` 243.132
+``scan_in[7]``
+``scan_mode``                 261.660
+APB inputs and outputs,       271.356 to 279.708      ``pclk`` 271.356,
+``pclk``, ``presetn``                                 ``presetn`` 275.868
+``scan_out[8]``,              291.516, 300.156
 ``scan_out[0]``
-``clk``, ``scan_en``          315.132, 316.476
+``clk``, ``scan_en``,         306.972, 312.732,
+``rst_n``                     324.828
 ``scan_out[7:1]``             326.748 to 518.364
 ``apb_pwdata[31:19]``,        570.396 to 571.644      ``apb_pwdata`` not
 ``scan_in[8]``                                        stored

@@ -13,7 +13,7 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit b17f897: two columns of four
+The routed top of the layout built at commit 1e29307: two columns of four
 slices, all R0, with the request bands on the west edge, the return queues and
 arbiter on the east edge, and the buses crossing in the 12 um channels (M6
 blue, M7 red). The routed slice alone, as built at commit 691d57a, is in
@@ -21,30 +21,30 @@ blue, M7 red). The routed slice alone, as built at commit 691d57a, is in
 
 ## Status
 
-The design is **not signed off**: the slice is; the top's last whole sign-off run failed one check, which a later layout passes in a partial run, and no whole run has judged that layout yet.
+Both levels are **signed off** by the project's sign-off command, `signoff`,
+with the release bars (`--release`):
 
-- The slice is signed off: `signoff run signoff/l2_slice.toml --release`
-  gives SIGNOFF PASS (29 checks) on the layout built at commit 691d57a, as
-  the plain run did (`runs/l2_slice/signoff_inputs.txt`).
-- The top's whole sign-off run with `--release` on the layout built at commit b17f897 passed 29 checks, among them the DRC deck with no marker in its 673 windows, LVS, the router check, slack (setup +11.3 ps at SS, hold +11.1 ps at FF), IR drop, power, clocks, crossings and the record, and failed one: seven pins over the 320 ps slew limit at SS (350 ps worst) in sign-off's extraction, where the flow's own extraction found none (`runs/sumatra_l2/signoff_rail_band.txt`). All seven hang on one net, `_16618_`, whose driver's slew the flow's timer reads at about half of sign-off's, with either's parasitics. A 12% slew margin in the ECO stage (commit c4c00d8) did not touch it; the ECO stage now takes INVx3 for that driver (commit 1e29307), and `signoff run --only slack,electrical` on that layout passes: no pin over a limit, setup +11.0 ps, hold +11.1 ps (`runs/sumatra_l2/signoff_slew_upsize.txt`). **No whole run has judged the layout of 1e29307**; it is the next step, about 107 minutes.
-- The top routes clean in the flow (no router marker after fill, setup and
-  hold met after the ECO stage) against a slice abstract redrawn near the
-  slice's side edges: side pins that carry their own stub, M3 and M5 closed
-  beside the side pins, M4 and M6 closed round the south pins, M2 closed across
-  the ends of the rows (`runs/sumatra_l2/side_pin_abstract.rst`). The earlier
-  runs of this session failed on the router's end-of-line keep-outs at the
-  side pins (324 markers, layout of cc9c501), a bare `rst_n` port, and three
-  M2 corner markers at the rows' ends (layout of abe48bf); each was fixed at
-  its cause and judged again.
-- The project's checks pass on the top's layouts of b17f897 and 1e29307: SLVT share,
+- The top: `signoff run signoff/sumatra_l2.toml --release` gives SIGNOFF PASS
+  (30 checks, none failed) on the layout built at commit 1e29307, in the build
+  of commit b36d5e9, whose flow and design files are those of 1e29307
+  (`runs/sumatra_l2/signoff_release.txt`, 110 minutes). The DRC deck found no
+  marker in its 673 windows; LVS, the router check, setup +11.0 ps at SS, hold
+  +11.1 ps at FF, no pin over a slew or load limit, IR drop 1.78% VDD and
+  2.02% VSS against 2.1%, power 474.7 mW.
+- The slice: `signoff run signoff/l2_slice.toml --release` gives SIGNOFF PASS
+  (29 checks) on the layout built at commit 691d57a
+  (`runs/l2_slice/signoff_inputs.txt`).
+- The project's own checks pass on the top's layout of 1e29307 (SLVT share,
   pin vias, clock report, four-state check, scan shift through all 17 chains,
   BIST at both levels, idle power, flat timing at every corner and mode,
-  floorplan (`runs/sumatra_l2/netlist_checks.rst`).
-- Not done: a whole sign-off run of the top's final layout (1e29307), `make signoff` in one go from a clean checkout (a clean clone of
-  commit cc9c501 rebuilt the slice and passed its sign-off run, and was
-  stopped before the top), the DRC window coverage of 90% of each level, and
-  100 ps on the input port paths. These are listed below and in
-  `signoff/pending`.
+  floorplan; `runs/sumatra_l2/netlist_checks.rst`).
+- `make signoff` from a clean checkout of commit b36d5e9 (a fresh clone with an
+  empty build folder, `SIGNOFF_FLAGS="--release -j 6"`) is running at the time
+  of this commit; its slice part gave SIGNOFF PASS.
+- Open: 100 ps on the input port paths (the request inputs keep +7.1 ps and
+  `rsp_ready` +52.2 ps after the tree; four attempts, the cause and the best
+  figures in `runs/sumatra_l2/port_paths.rst`), and DRC window coverage of
+  90% of each level (`signoff/pending`). Both are listed below.
 
 ## Targets and results
 
@@ -59,23 +59,24 @@ The design is **not signed off**: the slice is; the top's last whole sign-off ru
 | half-capacity data-macro enables per access | at most 1.25 | 1.198, worst of seeds 1 to 3, slices 1.190 to 1.203 | `make check-enables`, routed slice of 691d57a |
 | predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice bench `+test=latency`, 691d57a |
 | predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top bench `+test=latency`, 691d57a |
-| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.80% | sign-off `coverage`, slice 691d57a, top b17f897 |
-| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, slice 691d57a, top b17f897 |
-| memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels; a stuck cell fails its own slice | `make check-bist`, (b17f897); `make check-selftest` |
+| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.80% | sign-off `coverage`, slice 691d57a, top 1e29307 |
+| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, slice 691d57a, top 1e29307 |
+| memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels; a stuck cell fails its own slice | `make check-bist`, (b17f897 and 1e29307); `make check-selftest` |
 | top port paths after placement and after the tree | at least 100 ps | outputs +162 and +127 ps, inputs +52.9 and +7.1 ps (**open**) | `make top-port-slack`, 691d57a, `runs/sumatra_l2/port_paths.rst` |
-| top setup at SS, every mode | slack at least 0 | +11.3 ps | top sign-off, b17f897 |
-| top hold at FF | slack at least 0 | +11.1 ps | top sign-off, b17f897 |
-| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD, 2.02% VSS with 1.5 um M8 and M9 straps | top sign-off, b17f897 |
-| top DRC deck | clean | clean in 673 of 3,364 windows | top sign-off, b17f897 |
-| top routing (router's check) and LVS | clean | clean; LVS clean | top sign-off, b17f897 |
-| top port buffers | every port buffered | every port buffered | top sign-off, b17f897 |
-| top slew and load at every corner and mode | within the Liberty limits | **7 pins over the 320 ps slew limit at SS** (350 ps worst, one net) on b17f897; none on 1e29307 with the net's driver upsized | top sign-off, b17f897; `--only slack,electrical`, 1e29307 |
-| power, `test=stream_nopred` | none | 474.7 mW (estimate; macros at the requirements' per-macro figures) | top sign-off, b17f897 |
+| top setup at SS, every mode | slack at least 0 | +11.0 ps | top sign-off `--release`, 1e29307 |
+| top hold at FF | slack at least 0 | +11.1 ps | top sign-off `--release`, 1e29307 |
+| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD, 2.02% VSS with 1.5 um M8 and M9 straps | top sign-off `--release`, 1e29307 |
+| top DRC deck | clean | clean in 673 of 3,364 windows | top sign-off `--release`, 1e29307 |
+| top routing (router's check) and LVS | clean | clean; LVS clean | top sign-off `--release`, 1e29307 |
+| top port buffers | every port buffered | every port buffered | top sign-off `--release`, 1e29307 |
+| top slew and load at every corner and mode | within the Liberty limits | none over; worst slew 210 ps against 320 ps at SS (seven pins were over on b17f897, before the ECO stage upsized their driver) | top sign-off `--release`, 1e29307 |
+| power, `test=stream_nopred` | none | 474.7 mW (estimate; macros at the requirements' per-macro figures) | top sign-off `--release`, 1e29307 |
+| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 22.7 ps, 31.8 ps | top sign-off `--release`, 1e29307 |
 | read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
-| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, (b17f897) |
-| SLVT share of cells | at most 28% | 4.91% | `make check-slvt`, (b17f897) |
-| idle standard-cell power against full load | at most 15% | 9.08% at TT | `make check-idle-power`, (b17f897) |
-| flat timing, top with its routed slices | slack at least 0 | +6.7 ps setup at SS, +9.3 ps hold at FF (+5.7 and +9.3 ps on 1e29307) | `make check-flat-timing`, (b17f897) |
+| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, (1e29307) |
+| SLVT share of cells | at most 28% | 4.91% | `make check-slvt`, (b17f897 and 1e29307) |
+| idle standard-cell power against full load | at most 15% | 9.08% at TT | `make check-idle-power`, (b17f897 and 1e29307) |
+| flat timing, top with its routed slices | slack at least 0 | +5.7 ps setup at SS, +9.3 ps hold at FF | `make check-flat-timing`, (1e29307) |
 
 Figures that rest on the macros' typical-only timing views or on the
 per-macro power figures of the requirements (3.0 mW per enabled 256x128,
@@ -83,19 +84,29 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **No whole top run of the final layout.** The top's last whole run (b17f897) failed only on seven pins over the slew limit at SS, all on net `_16618_`, whose driver's slew the flow's timer reads at about half of sign-off's. The ECO stage now upsizes that driver (commit 1e29307), and a partial run (`--only slack,electrical`) of that layout passes; the whole run that would sign the top off has not been made. The flow's timer and sign-off's disagree on that one net, so another such net can appear after any change: the ECO stage's upsizing list is fixed by hand from sign-off's report.
+- **Slew read by two timers.** The top's run of b17f897 failed on seven pins
+  over the slew limit at SS, all on net `_16618_`, whose driver's slew the
+  flow's timer reads at about half of sign-off's with either's parasitics. The
+  ECO stage upsizes that driver by a hand-set list (commit 1e29307), so another
+  such net can appear after any change to the top.
 - **Input port paths.** After the tree the request inputs keep +7.1 ps, short
-  of 100 ps, and `rsp_ready` +52.2 ps: the port register is clocked 95 ps
-  before the tree's mean arrival at SS and 52 ps after it at FF, so hold
-  repair adds eight buffers to each input (`runs/sumatra_l2/port_paths.rst`).
-  The top's worst path is not yet a register path inside a band.
+  of 100 ps, and `rsp_ready` +52.2 ps. The port registers are clocked within
+  23 ps of the mean arrival at every corner; the 5% derates on about 760 ps of
+  insertion take about 83 ps of setup at SS and 54 ps of hold at FF from each
+  input, and the hold buffers that follow cost about 2.4 times their
+  fast-corner delay at SS. Four attempts (registered handshakes and
+  register-formed gate enables, cloned gates, gates re-hung by their
+  fast-corner arrival, buffer chains whose delay grows more from FF to SS)
+  and their figures are in `runs/sumatra_l2/port_paths.rst`; the top's worst
+  path is therefore not a register path inside a band.
 - **Top placement is chaotic.** A change of the slice abstract or of the
   RTL moves the top's worst paths between four classes: gates clocked about
   460 ps before their registers (the route stage's), hold multiplexers whose
   select comes from a slice pin far from its bank, the control words that
   reach all eight slices in a cycle, and the core reset synchronizer's
-  synchronous resets across the die. This session kept the placement and tree
-  of commit 691d57a and changed only the abstract that routing reads.
+  synchronous resets across the die. The final layout keeps the placement and
+  tree of commit 691d57a; later commits changed the abstract that routing
+  reads and the ECO stage.
 - **Abstract near the side edges.** The abstract that the top routes against
   is redrawn from the slice's routed DEF; the views stage stops if it hides
   another net's shape, or if a wide shape lies where the narrow obstructions
@@ -103,10 +114,12 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 - **DRC sampling.** The deck judges a fifth of the windows in a run. Nine
   seeds on the slice of 691d57a judged 171 of its 338 windows (50.6%) with no
   marker, against a target of 90%: the windows over the memory macros were
-  never drawn (`runs/l2_slice/drc_windows.rst`). No other seed of this
-  revision's top was finished.
-- **Clean checkout.** `make signoff` has not been run in one go from a clean
-  checkout of this revision; it takes about three and a half hours.
+  never drawn (`runs/l2_slice/drc_windows.rst`). Each whole run of the top
+  judges 673 of its 3,364 windows (20%); further seeds of the final top are
+  recorded in `runs/sumatra_l2/drc_windows.rst` as they finish.
+- **Clean checkout.** `make signoff` in one go from a clean checkout takes
+  about three and a half hours; its run at commit b36d5e9 is recorded in
+  `runs/clean_checkout.rst` once it ends.
 - **Mutants.** One slice survivor and two top survivors of the main draw
   (the BIST shift register's reset, one pseudo-LRU reset bit) are argued
   equivalent at the ports and registers in the specification's verification
