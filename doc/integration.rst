@@ -237,17 +237,19 @@ views rather than with the budgets alone.
 ======  ==================  ==================  =====================
 corner  ``clk``, ps         ``pclk``, ps        view
 ======  ==================  ==================  =====================
-SS      552 to 775          115 to 125          ``sumatra_l2_ss.lib``
-TT      419 to 583          88 to 94            ``sumatra_l2_tt.lib``
-FF      343 to 477          72 to 77            ``sumatra_l2_ff.lib``
+SS      528 to 759          86 to 93            ``sumatra_l2_ss.lib``
+TT      399 to 573          66 to 71            ``sumatra_l2_tt.lib``
+FF      326 to 470          53 to 59            ``sumatra_l2_ff.lib``
 ======  ==================  ==================  =====================
 
 Each range runs from the shortest to the longest clock tree path of the view,
-rising edge, at a sharp clock. At the views' largest input slew, 319 ps at SS,
-the longest ``clk`` path grows to 821 ps. The top's tree is balanced against the slices' insertion delay from
-their timing views, about 280 ps at SS, so the top's own registers sit as far
-down the tree. The top's sign-off run measured 31 ps of port skew and a 33.5 ps
-clock slew at the registers (e595fd9). Inside the slice each
+rising edge, at the sharpest input slew of its table. At the views' largest
+input slew the longest ``clk`` path at SS grows to 881 ps. The top's tree is
+balanced against the slices' insertion delay from their timing views (275 to
+388 ps at SS), so the top's own registers sit as far down the tree. The top's
+sign-off run with ``--release`` measured 22.7 ps from the mean arrival to the
+furthest port register at SS (limit 50 ps) and a 31.8 ps clock slew at the
+registers at TT (limit 60 ps), on the layout of 1e29307. Inside the slice each
 side of every slice port takes 300 ps of the 1.0 ns cycle, which leaves each
 level about 670 ps for its pin wire and register.
 
@@ -349,16 +351,16 @@ between the levels, and each level's sign-off checks its own share.
 ================================  =======  =======================  ==================
 path                              share    measured                 run
 ================================  =======  =======================  ==================
-slice, M6 pins to the cell rails  0.3%     0.142% VDD, 0.133% VSS   slice sign-off,
-                                                                    47ab136
-top, bumps to the slice pins and  2.1%     1.90% (13.3 mV)          top sign-off,
-the top's cells                                                     e595fd9
+slice, M6 pins to the cell rails  0.3%     0.163% (1.14 mV)         slice sign-off,
+                                                                    691d57a
+top, bumps to the slice pins and  2.1%     1.78% VDD, 2.02% VSS     top sign-off,
+the top's cells                                     (14.2 mV)       1e29307
 bumps to the slice's cell rails   2.4%     not measured, about      sum of the two
-                                           2.04%                    rows above
+                                           2.18%                    rows above
 ================================  =======  =======================  ==================
 
-The top's sign-off run gives 468.1 mW for the streaming workload, 459.3 mW of
-it in the macros, and the slice's run 57.4 mW per slice. Both rest on the
+The top's sign-off run (1e29307) gives 474.7 mW for the streaming workload,
+463.6 mW of it in the macros. Both rest on the
 macros' estimated 3.0 mW per enabled data macro and 3.5 mW per tag macro.
 
 Programming
@@ -532,13 +534,15 @@ the target fails unless ``HANDOFF_ALLOW_UNSIGNED=1`` is given, in which case
 the manifest states that the level is handed off not signed off. A missing
 input, or a stamped source that differs from the commit, also fails.
 
-For the layouts named at the top of this document, the manifests give
-the slice as signed off and the top as not signed off, as long as the top's last whole run is the failing one of b17f897 (``make handoff HANDOFF_ALLOW_UNSIGNED=1`` hands the top over with that statement).
+For the layouts named at the top of this document, both manifests give
+the level as signed off (SIGNOFF PASS, runs of the top with ``--release`` on
+1e29307 and of the slice on 691d57a); the manifests of the build of commit
+b51c2cc are kept in ``runs/handoff_manifests.txt``.
 
 Open items and known weaknesses
 -------------------------------
 
-The design is **not signed off**. The slice of this revision's RTL passes its whole sign-off run, plain and with ``--release`` (layout of commit 691d57a). The top of this revision's RTL is routed and streamed (layout of commit b17f897); its whole run with ``--release`` passed 29 checks and failed one, seven pins over the slew limit at SS in sign-off's extraction. All seven lie on one net (``_16618_``) whose driver's slew the flow's timer reads at about half of sign-off's; the ECO stage now upsizes that driver (commit 1e29307), and a partial run (``--only slack,electrical``) of that layout passes, but no whole run has judged it.
+Both levels are signed off: the slice's whole run with ``--release`` passes on the layout of commit 691d57a, and the top's on the layout of commit 1e29307 (30 checks). What remains open or weak is listed below with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -549,10 +553,14 @@ The design is **not signed off**. The slice of this revision's RTL passes its wh
      - source
    * - input port paths
      - +52.9 ps after placement and +7.1 ps after the tree against a target
-       of 100 ps; outputs +162 ps and +127 ps. The port register is clocked
-       95 ps before the tree's mean arrival at SS and 52 ps after it at FF,
-       so hold repair adds eight buffers to each input
-     - ``make top-port-slack``, 691d57a (placement and tree unchanged since)
+       of 100 ps; ``rsp_ready`` +52.2 ps; outputs +162 ps and +127 ps. The
+       port registers sit within 23 ps of the mean arrival, but the 5%
+       derates on about 760 ps of insertion take about 83 ps of setup at SS
+       and 54 ps of hold at FF from each input, and hold repair adds buffers
+       that cost 2.4 times their fast-corner delay at SS. Four attempts are
+       recorded
+     - ``make top-port-slack``, 691d57a (placement and tree unchanged in
+       1e29307), ``runs/sumatra_l2/port_paths.rst``
    * - slice abstract at the side pins
      - the abstract that the top routes against is redrawn near the slice's
        west and east edges: side pins with their own stub, M3 and M5 closed
@@ -564,11 +572,13 @@ The design is **not signed off**. The slice of this revision's RTL passes its wh
    * - DRC sampling
      - the deck judges a fifth of the windows in a run (673 of the top's
        3,364, 68 of the slice's 338). Nine slice seeds judged 171 of 338
-       windows (50.6%), never those over the memory macros; no other seed of
-       this revision's top was run, against a target of 90% of each level
+       windows (50.6%), never those over the memory macros; the top's final
+       layout was judged on the windows of the default seed, against a
+       target of 90% of each level
      - ``runs/l2_slice/drc_windows.rst``, ``signoff/pending``
    * - timing margins
-     - setup +11.3 ps at SS and hold +11.1 ps at FF (sign-off, b17f897); flat timing with the routed slices +6.7 ps and +9.3 ps
+     - setup +11.0 ps at SS and hold +11.1 ps at FF (sign-off ``--release``,
+       1e29307); flat timing with the routed slices +5.7 ps and +9.3 ps
      - top sign-off and ``make check-flat-timing``
    * - idle power
      - 9.08% of full load at TT against 15%, measured without glitches
@@ -580,8 +590,8 @@ The design is **not signed off**. The slice of this revision's RTL passes its wh
      - specification
    * - IR drop of both levels together
      - not measured in one run; slice 0.163% (691d57a) and top 2.02% on
-       VSS add to about 2.19% at the streaming power, within the 2.4% that
+       VSS add to about 2.18% at the streaming power, within the 2.4% that
        3% at 1.25 times that power leaves
      - this document
 
-``make signoff`` chains the whole build, both sign-off runs and the checks (``SIGNOFF_FLAGS=--release`` holds both runs to the release bars), but has not been run in one go from a clean checkout of this revision.
+``make signoff`` chains the whole build, both sign-off runs and the checks (``SIGNOFF_FLAGS=--release`` holds both runs to the release bars); its run from a clean checkout is recorded in ``runs/clean_checkout.rst``.

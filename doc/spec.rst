@@ -909,11 +909,11 @@ edges from its routed DEF: side pins that carry their own stub, M3 and M5
 closed beside the side pins, M4 and M6 closed round the south pins and in
 strips along the side edges but for a band round each pin, and M2 closed
 across the ends of the rows. Its whole sign-off run with ``--release`` on the
-layout of commit b17f897 passed 29 checks, with setup +11.3 ps at SS, hold
+layout of commit b17f897 failed on seven pins over the slew limit at SS, all on
+one net whose driver the ECO stage now upsizes; on the layout of commit
+1e29307 the same run passes all 30 checks, with setup +11.0 ps at SS, hold
 +11.1 ps at FF, a static drop of 2.02% against 2.1% and the DRC deck clean in
-its windows, and failed on seven pins over the slew limit at SS, all on one
-net whose driver the ECO stage now upsizes (commit 1e29307; a partial run of
-slack and electrical checks passes, no whole run yet). The run records are in
+its windows. The run records are in
 ``runs/sumatra_l2/``.
 
 Verification

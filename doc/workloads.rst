@@ -223,20 +223,20 @@ routed netlists of the layouts named beside them.
 =======================  ===============================  ================================  ==========================
 workload                 how to run                       figure                            layout, run
 =======================  ===============================  ================================  ==========================
-``test=stream_nopred``   the top's sign-off run (bench,   read stream 16.0 GB/s; power  top b17f897, sign-off
-                         power and IR checks), or         474.7 mW, of which the        ``--release`` run
-                         ``make bench-top`` for the run   slices 57.9 mW each; IR     
-                         alone                            drop at 1.25 times that power
-                                                          1.78% on VDD and 2.02%
-                                                          on VSS (limit 2.1% at the top)
-``test=write_stream``    the top's sign-off run, or       write stream 16.0 GB/s       top b17f897
+``test=stream_nopred``   the top's sign-off run (bench,   read stream 16.0 GB/s; power      top 1e29307, sign-off
+                         power and IR checks), or         474.7 mW, of which the slices     ``--release`` run
+                         ``make bench-top`` for the run   57.9 mW each; IR drop at 1.25
+                         alone                            times that power 1.78% on VDD
+                                                          and 2.02% on VSS (limit 2.1%
+                                                          at the top)
+``test=write_stream``    the top's sign-off run, or       write stream 16.0 GB/s            top 1e29307
                          ``make bench-top``
 ``test=half_workload``   ``make check-enables``           1.198 data-macro enables per      routed slice of 691d57a,
                                                           access, worst of seeds 1 to 3,    ``runs/l2_slice/``
                                                           every slice 1.190 to 1.203        ``netlist_checks.rst``
-``test=idle``            ``make check-idle-power``        idle standard-cell power 9.04%    top abe48bf,
-                                                          of full load at TT (3.88 mW       ``runs/sumatra_l2/``
-                                                          against 42.91 mW)                 ``netlist_checks.rst``
+``test=idle``            ``make check-idle-power``        idle standard-cell power 9.08%    top 1e29307,
+                                                          of full load at TT (3.90 mW       ``runs/sumatra_l2/``
+                                                          against 42.96 mW)                 ``netlist_checks.rst``
 ``test=latency``         ``make bench-top``,              12 and 14 cycles at the cache     top and slice RTL of this
                          ``make bench-slice``             ports, 5 and 7 at the slice port  revision (sign-off bench)
 =======================  ===============================  ================================  ==========================
