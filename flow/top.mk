@@ -11,7 +11,9 @@ TOP_FLOW := flow/sumatra_l2
 TOP_NETLIST ?= $(TOP)/synth/synth.v
 SLICE_ABSTRACT ?= $(BUILD)/l2_slice/views/l2_slice.abstract.lef
 SLICE_LEF ?= $(BUILD)/l2_slice/views/l2_slice.lef
-SLICE_LIB ?= $(wildcard $(BUILD)/l2_slice/views/l2_slice_ss.lib)
+# The slow view is named outright: a wildcard is read when make starts, before a clean build
+# has made the slice, and the top was then placed without the slice's timing.
+SLICE_LIB ?= $(BUILD)/l2_slice/views/l2_slice_ss.lib
 
 refresh_stamp ?= mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
   { if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi; }
@@ -37,7 +39,7 @@ TOP_PLACE_INPUTS := $(TOP)/stamps/floorplan constraints/sumatra_l2.func.sdc \
   $(wildcard tools/hooks/sumatra_l2_place.tcl tools/hooks/sumatra_l2_place_report.tcl)
 
 # each stamp waits for the stage before it, then records the content of its inputs
-$(TOP)/stamps/floorplan: FORCE $(TOP_NETLIST) $(SLICE_ABSTRACT)
+$(TOP)/stamps/floorplan: FORCE $(TOP_NETLIST) $(SLICE_ABSTRACT) $(SLICE_LIB)
 	@$(call refresh_stamp,$@,$(TOP_FLOORPLAN_INPUTS))
 
 $(TOP)/stamps/place: FORCE $(TOP)/floorplan/floorplan.odb
