@@ -34,6 +34,14 @@ test:
 SIGNOFF_FLAGS ?=
 signoff: slice-signoff top-signoff check-floorplan checks
 
+# The project's checks read the final layouts and views of both levels, so under make -j they
+# wait for them; the sign-off runs and the checks may then run side by side.
+LAYOUT_RESULTS := $(BUILD)/l2_slice/final/final.def $(BUILD)/l2_slice/final/final.gds \
+  $(BUILD)/l2_slice/views/l2_slice.lef $(BUILD)/sumatra_l2/final/final.def \
+  $(BUILD)/sumatra_l2/final/final.gds $(BUILD)/sumatra_l2/views/sumatra_l2.lef
+check-slvt check-x-netlist check-scan check-enables check-bist check-idle-power check-clocks \
+  check-flat-timing check-pin-vias: $(LAYOUT_RESULTS)
+
 # constraints and taps before routing; the top is judged on its synthesized netlist
 signoff-early: slice-early top-early
 
