@@ -7,8 +7,10 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE_SOURCES := $(call design_files,designs/l2_slice.json)
 TOP_SOURCES := $(call design_files,designs/sumatra_l2.json)
 
-# the slow view of the hardened slice for the top; without one the slice stays a black box with guessed times
-SLICE_VIEW_LIB ?= $(wildcard $(BUILD)/l2_slice/views/l2_slice_ss.lib)
+# the slow view of the hardened slice for the top, named outright and built first: a wildcard
+# found no view when a clean build under make -j synthesized the top beside the slice's layout.
+# Set it empty to synthesize the top with the slice as a black box with guessed times.
+SLICE_VIEW_LIB ?= $(BUILD)/l2_slice/views/l2_slice_ss.lib
 
 .PHONY: FORCE synth synth-l2_slice synth-sumatra_l2
 FORCE:
@@ -28,7 +30,7 @@ TOP_SYNTH_INPUTS := $(TOP_SOURCES) tools/synth.tcl constraints/sumatra_l2.func.s
 $(BUILD)/l2_slice/stamps/synth: FORCE
 	@$(call refresh_stamp,$@,$(SLICE_SYNTH_INPUTS))
 
-$(BUILD)/sumatra_l2/stamps/synth: FORCE
+$(BUILD)/sumatra_l2/stamps/synth: FORCE $(SLICE_VIEW_LIB)
 	@$(call refresh_stamp,$@,$(TOP_SYNTH_INPUTS))
 
 $(BUILD)/l2_slice/synth/synth.v: $(BUILD)/l2_slice/stamps/synth
