@@ -38,9 +38,14 @@ with the release bars (`--release`):
   pin vias, clock report, four-state check, scan shift through all 17 chains,
   BIST at both levels, idle power, flat timing at every corner and mode,
   floorplan; `runs/sumatra_l2/netlist_checks.rst`).
-- `make signoff` from a clean checkout of commit b36d5e9 (a fresh clone with an
-  empty build folder, `SIGNOFF_FLAGS="--release -j 6"`) is running at the time
-  of this commit; its slice part gave SIGNOFF PASS.
+- `make signoff` from a clean checkout has **not yet passed in one go**. The
+  first run (commit b36d5e9) signed off the slice and failed the top's record
+  check on wire length, because a clean build placed the top without the
+  slice's timing view; two more runs under `make -j3` found two more
+  build-order faults. All three are fixed (commits 7ea4b8d, 952336f,
+  aaeb395), and a fourth run at aaeb395, whose top netlist, floorplan and
+  placement equal the signed-off build's, was running at the time of this
+  commit (`runs/clean_checkout.rst`).
 - Open: 100 ps on the input port paths (the request inputs keep +7.1 ps and
   `rsp_ready` +52.2 ps after the tree; four attempts, the cause and the best
   figures in `runs/sumatra_l2/port_paths.rst`), and DRC window coverage of
@@ -115,11 +120,13 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   seeds on the slice of 691d57a judged 171 of its 338 windows (50.6%) with no
   marker, against a target of 90%: the windows over the memory macros were
   never drawn (`runs/l2_slice/drc_windows.rst`). Each whole run of the top
-  judges 673 of its 3,364 windows (20%); further seeds of the final top are
-  recorded in `runs/sumatra_l2/drc_windows.rst` as they finish.
-- **Clean checkout.** `make signoff` in one go from a clean checkout takes
-  about three and a half hours; its run at commit b36d5e9 is recorded in
-  `runs/clean_checkout.rst` once it ends.
+  judges 673 of its 3,364 windows (20%); seed 2 on the final top also found no
+  marker; together the two runs judged 20% to 40% of the top's windows, the
+  window script being unable to place eleven sparse windows
+  (`runs/sumatra_l2/drc_windows.rst`).
+- **Clean checkout.** `make signoff` in one go from a clean checkout has not
+  yet given SIGNOFF PASS at both levels; see Status and
+  `runs/clean_checkout.rst`.
 - **Mutants.** One slice survivor and two top survivors of the main draw
   (the BIST shift register's reset, one pseudo-LRU reset bit) are argued
   equivalent at the ports and registers in the specification's verification
