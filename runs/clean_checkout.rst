@@ -18,7 +18,9 @@ run    commit    command                                       result
 3      952336f   ``make -j3 signoff``, ``-j 8``                stopped after the top's placement: the
                                                                top was synthesized without the slice's
                                                                view, so its netlist differed
-4      aaeb395   ``make -j3 signoff``, ``-j 8``                running at the time of this record
+4      aaeb395   ``make -j3 signoff``, ``-j 8``                slice SIGNOFF PASS (29 checks), top
+                                                               SIGNOFF PASS (30 checks), every project
+                                                               check passed (121 minutes)
 =====  ========  ============================================  =========================================
 
 Run 1. The slice rebuilt to the same views (abstract and timing views equal
@@ -50,4 +52,31 @@ at the same four threads, wrote a placement equal by SHA-256 to the signed-off
 one (``placed.def`` 19c55449...), so the stage repeats exactly.
 
 Run 4 (commit aaeb395). The top's synthesized netlist (afaee1de...), its
-floorplan and its placement equal the signed-off build's.
+floorplan, placement, tree and final DEF equal the signed-off build's (DEF
+compared without its header lines; ``final.def`` 1887fff7...), and so do the
+slice's final DEF and views. Both sign-off runs, with the release bars,
+passed, and so did every project check that ``make signoff`` runs. Lines
+from its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sumatra_l2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... synth_cells=35329 ... cell_area_um2=11310 wire_length_um=1.3195e+06 power_mw=474.74
+            period_ns=1 setup_slack_ns=0.011016 hold_slack_ns=0.01113 ...
+   PASS sumatra_l2: SLVT 4.91% of 304267 cells, limit 28%
+   PASS: l2_slice, no control output unknown after reset
+   PASS: sumatra_l2, no control output unknown after reset
+   PASS: 8 chains of l2_slice shift over their traced length
+   PASS: 9 chains of sumatra_l2 shift over their traced length
+   PASS: worst of 3 runs 1.198 per access (seed1), worst slice 1.203 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25
+   PASS slices: BIST done in every slice, failed in none
+   PASS top: BIST done in every slice, failed in none
+   PASS: clock tree reported
+   PASS SS func / PASS SS scan_shift / PASS TT func / PASS TT scan_shift / PASS FF func / PASS FF scan_shift
+   PASS: 526 edge pin shapes keep every slice via on the cut layers beside them at least the cut spacing
+   PASS: idle standard-cell power is 9.08% of full load
+
+The top's figures equal those of the signed-off build's run
+(``runs/sumatra_l2/signoff_release.txt``): setup +11.0 ps, hold +11.1 ps,
+IR drop 2.02%, power 474.7 mW, no DRC marker in the judged windows.

@@ -67,3 +67,4 @@ port_clock_chains_d,sumatra_l2,b36d5e9,cts,-0.0050,-0.0248,0.0014,,,
 port_clock_chains_e,sumatra_l2,b36d5e9,cts,-0.0620,-7.0341,0.0011,,,
 signoff_release,sumatra_l2,1e29307,signoff,0.0110,0.0,0.0111,,0,11310
 top_drc_seed2,sumatra_l2,1e29307,signoff,,,,,0,
+clean_checkout_4,sumatra_l2,aaeb395,signoff,0.0110,0.0,0.0111,,0,11310

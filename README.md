@@ -38,18 +38,43 @@ with the release bars (`--release`):
   pin vias, clock report, four-state check, scan shift through all 17 chains,
   BIST at both levels, idle power, flat timing at every corner and mode,
   floorplan; `runs/sumatra_l2/netlist_checks.rst`).
-- `make signoff` from a clean checkout has **not yet passed in one go**. The
-  first run (commit b36d5e9) signed off the slice and failed the top's record
-  check on wire length, because a clean build placed the top without the
-  slice's timing view; two more runs under `make -j3` found two more
-  build-order faults. All three are fixed (commits 7ea4b8d, 952336f,
-  aaeb395), and a fourth run at aaeb395, whose top netlist, floorplan and
-  placement equal the signed-off build's, was running at the time of this
-  commit (`runs/clean_checkout.rst`).
+- `make signoff` from a clean checkout passes in one go: a fresh clone of
+  commit aaeb395 with an empty build folder, `make -j3 signoff
+  SIGNOFF_FLAGS="--release -j 8"`, rebuilt both levels to layouts equal to
+  the signed-off ones, gave SIGNOFF PASS with the release bars at both levels
+  and passed every project check (121 minutes, `runs/clean_checkout.rst`).
+  Three earlier clean runs found three build-order faults in the makefiles,
+  fixed in commits 7ea4b8d, 952336f and aaeb395.
 - Open: 100 ps on the input port paths (the request inputs keep +7.1 ps and
   `rsp_ready` +52.2 ps after the tree; four attempts, the cause and the best
   figures in `runs/sumatra_l2/port_paths.rst`), and DRC window coverage of
   90% of each level (`signoff/pending`). Both are listed below.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. What is signed off:
+
+- **Both levels, from a clean checkout.** `make -j3 signoff
+  SIGNOFF_FLAGS="--release -j 8"` in a fresh clone of commit aaeb395, with an
+  empty build folder, rebuilt both levels from RTL to GDS and views, gave
+  SIGNOFF PASS with the release bars at both levels (29 checks for
+  the slice, 30 for the top) and passed every project check, in
+  121 minutes (`runs/clean_checkout.rst`). Its top layout equals, DEF for
+  DEF, the one whose figures this README gives (layout of 1e29307, built in
+  the build of b36d5e9), and its slice's views equal those of 691d57a.
+- The commits from aaeb395 to `v1.0` change only documents, run records and
+  the reason text of the one pending row (`git diff --stat aaeb395 v1.0`);
+  the design, constraints, flow, checks and sign-off configuration of `v1.0`
+  are those of aaeb395.
+- `make handoff` builds the hand-off folders of both levels from the
+  signed-off databases, each with a manifest of SHA-256 sums, commit and
+  verdict (`runs/handoff_manifests.txt` for the build of b51c2cc).
+
+What is not signed off or not met: 100 ps on the input port paths (+7.1 ps
+and +52.2 ps), and DRC window coverage of 90% (20% to 40% of the top's
+windows, 50.6% of the slice's); both are listed below and the second in
+`signoff/pending`. Power, IR drop and macro path timing rest on the macros'
+estimated figures and typical-only views.
 
 ## Targets and results
 
@@ -124,9 +149,10 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   marker; together the two runs judged 20% to 40% of the top's windows, the
   window script being unable to place eleven sparse windows
   (`runs/sumatra_l2/drc_windows.rst`).
-- **Clean checkout.** `make signoff` in one go from a clean checkout has not
-  yet given SIGNOFF PASS at both levels; see Status and
-  `runs/clean_checkout.rst`.
+- **Build order.** A clean `make signoff`, under `-j` or not, reproduces
+  the signed-off layouts only since the makefile fixes of commits 7ea4b8d to
+  aaeb395 (`runs/clean_checkout.rst`); the top's synthesis and floorplan now
+  require the slice's slow timing view.
 - **Mutants.** One slice survivor and two top survivors of the main draw
   (the BIST shift register's reset, one pseudo-LRU reset bit) are argued
   equivalent at the ports and registers in the specification's verification
