@@ -59,6 +59,32 @@ check-floorplan-slice: $(BUILD)/l2_slice/place/placed.def
 check-floorplan-top: $(BUILD)/sumatra_l2/place/placed.def
 	python3 scripts/check_floorplan.py sumatra_l2 $<
 
+# The flow's DRC deck over each level's whole layout, hierarchy kept. It stands in for the
+# windows that sign-off's DRC draws leave out (DRC windows records of both levels), and is not
+# part of make signoff: the top takes hours. The self-test runs first: a drawn M2 spacing fault
+# must fail on M2.S.1, and the same wires drawn apart must pass.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+DRC_FULL_DIR   ?= $(BUILD)/checks/drc_full
+DRC_FULL       := python3 scripts/drc_full.py --stock scripts/drc_stock_rules.txt
+
+.PHONY: check-drc-full check-drc-full-selftest check-drc-full-slice check-drc-full-top
+
+check-drc-full: check-drc-full-slice check-drc-full-top
+
+check-drc-full-selftest:
+	$(KLAYOUT_PYTHON) tests/drc_cases.py $(DRC_FULL_DIR)/cases
+	$(DRC_FULL) --gds $(DRC_FULL_DIR)/cases/m2_spacing.gds --work $(DRC_FULL_DIR)/cases/m2_spacing \
+	  > $(DRC_FULL_DIR)/cases/m2_spacing.log; status=$$?; cat $(DRC_FULL_DIR)/cases/m2_spacing.log; \
+	  test $$status = 1 && grep -q '^  JUDGED M2.S.1 ' $(DRC_FULL_DIR)/cases/m2_spacing.log \
+	  || { echo "FAIL: the spacing fault was not found"; exit 1; }
+	$(DRC_FULL) --gds $(DRC_FULL_DIR)/cases/m2_clean.gds --work $(DRC_FULL_DIR)/cases/m2_clean
+
+check-drc-full-slice: check-drc-full-selftest $(BUILD)/l2_slice/final/final.gds
+	$(DRC_FULL) --gds $(BUILD)/l2_slice/final/final.gds --work $(DRC_FULL_DIR)/l2_slice
+
+check-drc-full-top: check-drc-full-selftest $(BUILD)/sumatra_l2/final/final.gds
+	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/sumatra_l2 --timeout 30000
+
 ci:
 	bash .ci/run
 
