@@ -15,10 +15,25 @@ set_dont_use $dont_use_cells
 
 if {[file exists tools/hooks/sumatra_l2_eco.tcl]} { source tools/hooks/sumatra_l2_eco.tcl }
 
+# The functional constraints hold scan_mode at 0, and a constant net has no slew, so the
+# stages before this one never saw slew or load on scan_mode's fanout. Sign-off judges slew and
+# load with the test controls free (a held net still switches when the mode changes): on the
+# layout of c4c00d8 it read 349 ps at SS on the inverted scan_mode (net _16618_, INVx1 driving
+# about 80 um), which the flow, with scan_mode held, read as no slew at all. Slew and load are
+# therefore counted and repaired here with scan_mode free too; setup and hold keep it held.
+proc with_scan_mode_free {script} {
+  unset_case_analysis [get_ports scan_mode]
+  set code [catch {uplevel 1 $script} result]
+  set_case_analysis 0 [get_ports scan_mode]
+  return -code $code $result
+}
+
 proc extracted_violations {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
+  with_scan_mode_free {
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+  }
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   utl::report [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" $setup $hold $slews $caps]
@@ -32,7 +47,9 @@ proc report_eco {name} {
   report_tns -max -digits 1 >> $file
   report_worst_slack -min -digits 1 >> $file
   report_tns -min -digits 1 >> $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  with_scan_mode_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  }
   report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${name}_setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
@@ -41,11 +58,6 @@ proc report_eco {name} {
 
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set eco_slew_margin 12
-# Drivers that sign-off's timer reads over the slew limit at SS, where the flow's reads them
-# well inside it, each with the cell it takes: on the layout of c4c00d8 sign-off read 349 ps
-# at _37413_/Y (INVx1, net _16618_, about 80 um and 19 fF of wire) and the flow 210 ps at most
-# anywhere, with sign-off's own parasitics.
-set eco_upsize {_37413_ INVx3_ASAP7_75t_R}
 
 # Input ports whose net reaches a cell other than a buffer. The placement stage buffers every
 # port, but its timing repair can take a port buffer out again and hang the loads on the port
@@ -109,17 +121,12 @@ proc repair_routed {bare} {
   remove_fillers
   global_route -start_incremental
   buffer_bare_ports $bare
-  foreach {name cell} $::eco_upsize {
-    set inst [get_cells $name]
-    if {![llength $inst] || ![replace_cell $inst [get_lib_cells */$cell]]} {
-      error "eco: $name could not take $cell"
-    }
-    set_dont_touch $inst
-    utl::report "eco: $name now $cell"
+  # Sign-off's extraction reads the slow-corner slew of some long nets above the flow's
+  # (ctl_words_leaf_9/A: 210 against 171 ps on the layout of 1e29307), so the repair keeps a
+  # margin in hand.
+  with_scan_mode_free {
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
   }
-  # Sign-off's extraction read the slow-corner slew of a few long nets up to 10% above the
-  # flow's (350 against 320 ps on the layout of b17f897), so the repair keeps that in hand.
-  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
