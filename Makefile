@@ -65,7 +65,7 @@ check-floorplan-top: $(BUILD)/sumatra_l2/place/placed.def
 # must fail on M2.S.1, and the same wires drawn apart must pass.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 DRC_FULL_DIR   ?= $(BUILD)/checks/drc_full
-DRC_FULL       := python3 scripts/drc_full.py --stock scripts/drc_stock_rules.txt
+DRC_FULL       := $(KLAYOUT_PYTHON) scripts/drc_full.py --stock scripts/drc_stock_rules.txt
 
 .PHONY: check-drc-full check-drc-full-selftest check-drc-full-slice check-drc-full-top
 
@@ -83,7 +83,7 @@ check-drc-full-slice: check-drc-full-selftest $(BUILD)/l2_slice/final/final.gds
 	$(DRC_FULL) --gds $(BUILD)/l2_slice/final/final.gds --work $(DRC_FULL_DIR)/l2_slice
 
 check-drc-full-top: check-drc-full-selftest $(BUILD)/sumatra_l2/final/final.gds
-	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/sumatra_l2 --timeout 30000
+	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/sumatra_l2
 
 ci:
 	bash .ci/run

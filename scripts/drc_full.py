@@ -1,25 +1,37 @@
 #!/usr/bin/env python3
-"""Run the flow's KLayout DRC deck over a whole GDS and judge its markers.
+"""Run the flow's KLayout DRC deck over every window of a layout and judge its markers.
 
-Sign-off's DRC check runs the same deck on a drawn share of the die's 10 um
-windows; its draws never reach the slice's windows over the memory macros and
-reach few of the top's windows over the slices (DRC windows records of both
-levels). This check stands in for the windows that the draws leave out: it
-runs the deck once over the whole layout, hierarchy kept, and fails on every
-marker of a rule that is not in the stock list, the rules that blocks built
-from the kit's own cells break too and that sign-off does not judge.
+Sign-off's DRC check runs the same deck on a drawn share of the die's windows
+of about 10 um; its draws never reach the slice's windows over the memory
+macros and reach few of the top's windows over the slices (DRC windows
+records of both levels). This check stands in for the windows that the draws
+leave out. The deck run over a whole layout at once, hierarchy kept, did not
+end on the slice in 90 minutes and ran out of memory on the top, so the
+layout is cut into the same grid of windows (columns and rows of
+ceil(side / 10 um)), each clipped with a halo, and the deck runs on each clip.
 
-The stock list is written by --stock-from from the violation lists of passing
-sign-off DRC runs, so it holds only rules that sign-off was seen to leave
-unjudged. A rule missing from it counts as judged, so the check errs towards
-failing.
+A marker counts for a window only if the centre of its box lies in the
+window itself; the halo (default 1 um, above every rule's reach in the deck)
+keeps the cut edges of the clip out of the window, so that their markers are
+not counted. Every window is judged by exactly one clip.
 
-The check fails when the deck does not run to its end, when the report is
-missing or cannot be read, or when any judged marker is found.
+Each marker of a rule outside the stock list fails the check. The stock list
+(--stock) holds the rules that blocks built from the kit's own cells break
+too and that sign-off does not judge; --stock-from writes it from the
+violation lists of passing sign-off DRC runs, so it holds only rules that
+sign-off was seen to leave unjudged, and a rule missing from it counts as
+judged.
+
+--skip takes a JSON file of scripts/drc_windows.py and leaves out the windows
+that its runs judged. The check fails when a window's deck does not end, when
+a report is missing or cannot be read, or when any judged marker is found.
 """
 
 import argparse
 import collections
+import concurrent.futures
+import json
+import math
 import os
 import re
 import subprocess
@@ -29,6 +41,7 @@ import xml.etree.ElementTree as ElementTree
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/drc/asap7.lydrc")
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+DIE = (235, 0)
 
 
 def read_stock(path):
@@ -66,111 +79,235 @@ def write_stock(path, runs):
 
 
 def read_report(path):
-    """Markers of the report: a count by rule and the places (um) of each rule's markers."""
-    counts = collections.Counter()
-    places = collections.defaultdict(list)
+    """The markers of a report: (rule, centre x, centre y) in um, and the rules it lists."""
+    markers = []
     categories = set()
     depth = 0
     category = None
+    numbers = []
     for event, element in ElementTree.iterparse(path, events=("start", "end")):
         if event == "start":
             if element.tag == "item":
                 depth += 1
                 category = None
+                numbers = []
             continue
         if element.tag == "name" and depth == 0:
             categories.add((element.text or "").strip())
         elif element.tag == "category" and depth:
             category = (element.text or "").strip().strip("'")
-        elif element.tag == "value" and depth and category is not None:
-            numbers = NUMBER.findall(element.text or "")
-            if len(numbers) >= 2:
-                places[category].append((float(numbers[0]), float(numbers[1])))
+        elif element.tag == "value" and depth:
+            numbers.extend(float(n) for n in NUMBER.findall(element.text or ""))
         elif element.tag == "item":
-            if category is None:
-                raise ValueError(f"{path}: an item without a rule")
-            counts[category] += 1
+            if category is None or len(numbers) < 2:
+                raise ValueError(f"{path}: an item without a rule or a place")
+            xs = numbers[0::2]
+            ys = numbers[1::2]
+            markers.append((category, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
             depth -= 1
             element.clear()
     if not categories:
         raise ValueError(f"{path}: no rule listed")
-    return counts, places, categories
+    return markers, categories
+
+
+def reduce_cell(layout, name, keep):
+    """Strip a cell down to its own shapes on the layers in keep: instances and other shapes go."""
+    cell = layout.cell(name)
+    if cell is None:
+        raise ValueError(f"no cell {name}")
+    top = layout.top_cell()
+    cell.clear_insts()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in keep:
+            cell.shapes(index).clear()
+    # cells that only the stripped cell used are now orphans: prune them with what only they use
+    for orphan in [c.cell_index() for c in layout.top_cells() if c.cell_index() != top.cell_index()]:
+        layout.prune_cell(orphan, -1)
+
+
+def cut_windows(layout, folder, windows, columns, rows, die, halo):
+    """Write one clip for each window; return their paths."""
+    import klayout.db as db
+
+    top = layout.top_cell()
+    left, bottom, right, upper = die
+    width = (right - left) / columns
+    height = (upper - bottom) / rows
+    paths = {}
+    for column, row in windows:
+        box = db.DBox(left + column * width - halo, bottom + row * height - halo,
+                      left + (column + 1) * width + halo, bottom + (row + 1) * height + halo)
+        clip = layout.clip(top, box)
+        clip = clip if isinstance(clip, int) else clip.cell_index()
+        path = os.path.join(folder, f"w{column}_{row}.gds")
+        options = db.SaveLayoutOptions()
+        options.select_cell(clip)
+        layout.write(path, options)
+        layout.prune_cell(clip, -1)
+        paths[(column, row)] = path
+    return paths
+
+
+def die_of(layout):
+    import klayout.db as db
+
+    top = layout.top_cell()
+    index = layout.find_layer(*DIE)
+    region = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
+    box = (region.bbox() if not region.is_empty() else top.bbox()).to_dtype(layout.dbu)
+    return box.left, box.bottom, box.right, box.top
+
+
+def judge_window(path, core, timeout):
+    report = path[:-4] + ".lyrdb"
+    log = path[:-4] + ".log"
+    command = ["klayout", "-b", "-r", DECK, "-rd", f"in_gds={os.path.abspath(path)}",
+               "-rd", f"report_file={os.path.abspath(report)}"]
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None, f"{path}: the deck did not end within {timeout:.0f} s"
+    if result.returncode != 0:
+        return None, f"{path}: the deck stopped with exit {result.returncode} ({log})"
+    if not os.path.isfile(report):
+        return None, f"{path}: no report"
+    try:
+        markers, categories = read_report(report)
+    except (ElementTree.ParseError, ValueError) as error:
+        return None, f"{report}: cannot read: {error}"
+    unknown = {rule for rule, _, _ in markers} - categories
+    if unknown:
+        return None, f"{report}: markers of rules that it does not list: {', '.join(sorted(unknown))}"
+    left, bottom, right, upper = core
+    inside = [(rule, x, y) for rule, x, y in markers if left <= x < right and bottom <= y < upper]
+    return inside, None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", help="layout to judge")
-    parser.add_argument("--work", help="folder for the deck's report and log")
-    parser.add_argument("--stock", help="list of stock rules")
+    parser.add_argument("--work", help="folder for the clips, reports and logs")
+    parser.add_argument("--stock", required=True, help="list of stock rules")
     parser.add_argument("--stock-from", nargs="+", metavar="RUN",
                         help="write --stock from these sign-off drc folders, and run nothing else")
-    parser.add_argument("--timeout", type=float, default=4 * 3600, help="seconds the deck may take")
-    parser.add_argument("--report", help="judge this report of an earlier run instead of running the deck")
+    parser.add_argument("--skip", help="JSON of scripts/drc_windows.py: leave out the windows that its runs judged")
+    parser.add_argument("--inside", metavar="CELL", help="only the windows wholly inside an instance of CELL")
+    parser.add_argument("--outside", metavar="CELL", help="only the windows not wholly inside an instance of CELL")
+    parser.add_argument("--reduce", metavar="CELL:LAYERS",
+                        help="strip CELL to its own shapes on these GDS layers (comma-separated) before cutting")
+    parser.add_argument("--halo", type=float, default=1.0, help="halo of each clip, um (default 1)")
+    parser.add_argument("--jobs", type=int, default=4, help="decks run side by side (default 4)")
+    parser.add_argument("--timeout", type=float, default=900, help="seconds that one window's deck may take")
     args = parser.parse_args()
 
     if args.stock_from:
         write_stock(args.stock, args.stock_from)
         return 0
-    if not args.stock or not (args.gds or args.report):
-        parser.error("--stock and --gds (or --report) are needed")
+    if not args.gds or not args.work:
+        parser.error("--gds and --work are needed")
     stock = read_stock(args.stock)
+    for path, what in ((args.gds, "layout"), (DECK, "deck")):
+        if not os.path.isfile(path):
+            print(f"FAIL: no {what} {path}")
+            return 1
 
-    report = args.report
-    if report is None:
-        if not os.path.isfile(args.gds):
-            print(f"FAIL: no layout {args.gds}")
-            return 1
-        if not os.path.isfile(DECK):
-            print(f"FAIL: no deck {DECK}")
-            return 1
-        os.makedirs(args.work, exist_ok=True)
-        report = os.path.join(args.work, "drc.lyrdb")
-        log = os.path.join(args.work, "drc.log")
-        if os.path.exists(report):
-            os.remove(report)
-        command = ["klayout", "-b", "-r", DECK, "-rd", f"in_gds={os.path.abspath(args.gds)}",
-                   "-rd", f"report_file={os.path.abspath(report)}"]
-        start = time.time()
-        with open(log, "w") as out:
-            out.write(" ".join(command) + "\n")
-            out.flush()
-            try:
-                result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
-            except subprocess.TimeoutExpired:
-                print(f"FAIL: the deck did not end within {args.timeout:.0f} s ({log})")
-                return 1
-        print(f"deck: {args.gds}, {time.time() - start:.0f} s, exit {result.returncode}, log {log}")
-        if result.returncode != 0:
-            print(f"FAIL: the deck stopped with exit {result.returncode}")
-            return 1
-    if not os.path.isfile(report):
-        print(f"FAIL: no report {report}")
-        return 1
-    try:
-        counts, places, categories = read_report(report)
-    except (ElementTree.ParseError, ValueError) as error:
-        print(f"FAIL: cannot read {report}: {error}")
-        return 1
+    import klayout.db as db
 
-    unknown = sorted(set(counts) - categories)
-    if unknown:
-        print(f"FAIL: markers of rules that the report does not list: {', '.join(unknown)}")
-        return 1
-    judged = {rule: count for rule, count in counts.items() if rule not in stock}
-    print(f"{len(categories)} rules, {sum(counts.values())} markers; "
-          f"{sum(counts[r] for r in counts if r in stock)} in {sum(1 for r in counts if r in stock)} stock rules, "
-          f"{sum(judged.values())} in {len(judged)} judged rules")
+    start = time.time()
+    layout = db.Layout()
+    layout.read(args.gds)
+    die = die_of(layout)
+    columns = math.ceil((die[2] - die[0]) / 10)
+    rows = math.ceil((die[3] - die[1]) / 10)
+    windows = [(column, row) for row in range(rows) for column in range(columns)]
+    skipped = set()
+    if args.skip:
+        with open(args.skip) as saved:
+            data = json.load(saved)
+        if (data["columns"], data["rows"]) != (columns, rows):
+            print(f"FAIL: {args.skip}: grid {data['columns']} x {data['rows']}, not {columns} x {rows}")
+            return 1
+        for judged in data["runs"].values():
+            skipped |= {tuple(window) for window in judged}
+        windows = [window for window in windows if window not in skipped]
+    width = (die[2] - die[0]) / columns
+    height = (die[3] - die[1]) / rows
+    selection = ""
+    for name, wanted in ((args.inside, True), (args.outside, False)):
+        if not name:
+            continue
+        cell = layout.cell(name)
+        if cell is None:
+            print(f"FAIL: no cell {name}")
+            return 1
+        boxes = [instance.dbbox() for instance in layout.top_cell().each_inst()
+                 if instance.cell_index == cell.cell_index()]
+        if not boxes:
+            print(f"FAIL: no instance of {name} in the top cell")
+            return 1
+
+        def inside(window):
+            left = die[0] + window[0] * width
+            bottom = die[1] + window[1] * height
+            return any(box.left <= left and left + width <= box.right and
+                       box.bottom <= bottom and bottom + height <= box.top for box in boxes)
+
+        windows = [window for window in windows if inside(window) == wanted]
+        selection += f", {'inside' if wanted else 'outside'} the {len(boxes)} instances of {name}"
+    if args.reduce:
+        name, _, layers = args.reduce.partition(":")
+        try:
+            keep = {int(layer) for layer in layers.split(",") if layer}
+            reduce_cell(layout, name, keep)
+        except ValueError as error:
+            print(f"FAIL: --reduce {args.reduce}: {error}")
+            return 1
+        selection += f"; {name} stripped to its own shapes on GDS layers {sorted(keep)}"
+    os.makedirs(args.work, exist_ok=True)
+    paths = cut_windows(layout, args.work, windows, columns, rows, die, args.halo)
+    print(f"layout {args.gds}: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {columns} x {rows} windows; "
+          f"{len(skipped)} judged by the runs of --skip, {len(windows)} cut here{selection} "
+          f"({time.time() - start:.0f} s)")
+    counts = collections.Counter()
+    judged = []
+    errors = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {}
+        for (column, row), path in paths.items():
+            core = (die[0] + column * width, die[1] + row * height,
+                    die[0] + (column + 1) * width, die[1] + (row + 1) * height)
+            futures[pool.submit(judge_window, path, core, args.timeout)] = (column, row)
+        for future in concurrent.futures.as_completed(futures):
+            window = futures[future]
+            markers, error = future.result()
+            if error:
+                errors.append(error)
+                continue
+            for rule, x, y in markers:
+                counts[rule] += 1
+                if rule not in stock:
+                    judged.append((rule, x, y, window))
+
+    print(f"{len(windows) - len(errors)} of {len(windows)} windows judged in {time.time() - start:.0f} s; "
+          f"{sum(counts.values())} markers inside their windows, "
+          f"{sum(n for r, n in counts.items() if r in stock)} in stock rules")
     for rule in sorted(counts, key=lambda r: (r in stock, -counts[r], r)):
-        kind = "stock" if rule in stock else "JUDGED"
-        print(f"  {kind:6s} {rule:24s} {counts[rule]}")
+        print(f"  {'stock' if rule in stock else 'JUDGED':6s} {rule:24s} {counts[rule]}")
+    status = 0
+    for error in sorted(errors):
+        print(f"FAIL: {error}")
+        status = 1
     if judged:
-        for rule in sorted(judged):
-            for x, y in places[rule][:10]:
-                print(f"  {rule} at ({x:.3f}, {y:.3f}) um")
-        print(f"FAIL: {sum(judged.values())} markers in {len(judged)} judged rules")
-        return 1
-    print("PASS: no marker outside the stock rules")
-    return 0
+        for rule, x, y, (column, row) in sorted(judged)[:40]:
+            print(f"  {rule} at ({x:.3f}, {y:.3f}) um, window {column},{row}")
+        print(f"FAIL: {len(judged)} markers in {len({r for r, _, _, _ in judged})} judged rules")
+        status = 1
+    if status == 0:
+        print(f"PASS: no marker outside the stock rules in {len(windows)} windows")
+    return status
 
 
 if __name__ == "__main__":
