@@ -910,7 +910,9 @@ closed beside the side pins, M4 and M6 closed round the south pins and in
 strips along the side edges but for a band round each pin, and M2 closed
 across the ends of the rows. Its whole sign-off run with ``--release`` on the
 layout of commit b17f897 failed on seven pins over the slew limit at SS, all on
-one net whose driver the ECO stage now upsizes; on the layout of commit
+the inverted ``scan_mode``, a net that the flow's stages held constant and
+never repaired; the ECO stage now repairs slew and load with ``scan_mode``
+free (commit cc195a0). On the layout of commit
 1e29307 the same run passes all 30 checks, with setup +11.0 ps at SS, hold
 +11.1 ps at FF, a static drop of 2.02% against 2.1% and the DRC deck clean in
 its windows. The run records are in

@@ -68,3 +68,7 @@ port_clock_chains_e,sumatra_l2,b36d5e9,cts,-0.0620,-7.0341,0.0011,,,
 signoff_release,sumatra_l2,1e29307,signoff,0.0110,0.0,0.0111,,0,11310
 top_drc_seed2,sumatra_l2,1e29307,signoff,,,,,0,
 clean_checkout_4,sumatra_l2,aaeb395,signoff,0.0110,0.0,0.0111,,0,11310
+top_drc_seed3,sumatra_l2,1e29307,signoff,,,,,0,
+top_drc_seed4,sumatra_l2,1e29307,signoff,,,,,0,
+scan_mode_eco,sumatra_l2,cc195a0,eco,0.0114,0.0,0.0114,,,
+scan_mode_slack_electrical,sumatra_l2,cc195a0,signoff,0.0110,0.0,0.0111,,,

@@ -68,3 +68,9 @@ before the repair       setup -18.4 ps, hold +6.4 ps,       setup -18.4 ps, hold
 after the repair        setup +11.4 ps, hold +11.4 ps,      setup +11.4 ps, hold +11.4 ps,
                         0 slew, 0 load violations           0 slew, 0 load violations
 ======================= =================================== ===================================
+
+``signoff run signoff/sumatra_l2.toml --only slack,electrical`` on the layout
+that the changed stage wrote (``runs/sumatra_l2/signoff_scan_mode_slack.txt``)
+passed both groups: no pin over a slew or load limit in either mode at any
+corner (worst slew 210.3 ps at ``ctl_words_leaf_9/A``), setup +11.0 ps at SS
+and hold +11.1 ps at FF, as on the layout of 1e29307.

@@ -275,3 +275,11 @@ found no pin over a slew or load limit, and failed only on the two pending
 slew rows, which had nothing left under them and were taken off; slack passed
 with setup +11.0 ps and hold +11.1 ps. No whole run has judged the layout of
 1e29307 yet (about 107 minutes).
+
+The factor of two was later traced to the constraints, not to the timers:
+``_16618_`` is the inverted ``scan_mode``, which the top's flow held at 0 in
+every stage, so its timer saw a constant net with no slew. Read with
+``scan_mode`` free, the flow's timer gives 348.6 ps there with sign-off's
+parasitics. The ECO stage now repairs slew and load with ``scan_mode`` free,
+and the upsizing list is gone (commit cc195a0,
+``runs/sumatra_l2/scan_mode_slew.rst``).

@@ -114,11 +114,20 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Slew read by two timers.** The top's run of b17f897 failed on seven pins
-  over the slew limit at SS, all on net `_16618_`, whose driver's slew the
-  flow's timer reads at about half of sign-off's with either's parasitics. The
-  ECO stage upsizes that driver by a hand-set list (commit 1e29307), so another
-  such net can appear after any change to the top.
+- **Slew on the held test control.** The top's sign-off run of b17f897 failed
+  on seven pins of net `_16618_`, the inverted `scan_mode`, which the flow
+  never repaired: every stage of the top reads the functional constraints
+  with `scan_mode` held at 0, and a constant net has no slew to the flow's
+  timer. With `scan_mode` free the router's timer reads 348.6 ps there with
+  sign-off's parasitics, as sign-off did (349 ps). Since commit cc195a0 the
+  ECO stage counts and repairs slew and load with `scan_mode` free, in place
+  of the hand-set upsizing list of 1e29307
+  (`runs/sumatra_l2/scan_mode_slew.rst`). The stages before it still hold
+  `scan_mode`, so its fanout is repaired only on the routed top. The flow's
+  extraction reads some long nets' slew below sign-off's (`ctl_words_leaf_9/A`
+  171 against 210 ps, 23% apart), more than the ECO's slew margin of 12%
+  covers; it matters only while sign-off's worst slew (210 ps) stays well
+  under the limit of 320 ps.
 - **Input port paths.** After the tree the request inputs keep +7.1 ps, short
   of 100 ps, and `rsp_ready` +52.2 ps. The port registers are clocked within
   23 ps of the mean arrival at every corner; the 5% derates on about 760 ps of
