@@ -59,13 +59,18 @@ check-floorplan-slice: $(BUILD)/l2_slice/place/placed.def
 check-floorplan-top: $(BUILD)/sumatra_l2/place/placed.def
 	python3 scripts/check_floorplan.py sumatra_l2 $<
 
-# The flow's DRC deck over each level's whole layout, hierarchy kept. It stands in for the
-# windows that sign-off's DRC draws leave out (DRC windows records of both levels), and is not
-# part of make signoff: the top takes hours. The self-test runs first: a drawn M2 spacing fault
+# The flow's DRC deck on every window of a level that sign-off's DRC draws left out (the DRC
+# windows records of both levels; the windows that they judged are in runs/LEVEL/drc_windows.json).
+# It stands in for those windows and is not part of make signoff: the top takes hours. On the top,
+# the windows wholly inside a slice hold the top's own shapes over the slice and the slice's M6,
+# the slice's own windows judging the rest. ACTIVE.LUP.1 reaches 30 um, past the halo of 1 um, and
+# a clip with a halo of 31 um took over ten minutes a window, so --no-wide leaves the windows with
+# its markers undecided, which fails the check. The self-test runs first: a drawn M2 spacing fault
 # must fail on M2.S.1, and the same wires drawn apart must pass.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 DRC_FULL_DIR   ?= $(BUILD)/checks/drc_full
-DRC_FULL       := $(KLAYOUT_PYTHON) scripts/drc_full.py --stock scripts/drc_stock_rules.txt
+DRC_FULL_JOBS  ?= 6
+DRC_FULL       := $(KLAYOUT_PYTHON) scripts/drc_full.py --stock scripts/drc_stock_rules.txt --jobs $(DRC_FULL_JOBS) --no-wide
 
 .PHONY: check-drc-full check-drc-full-selftest check-drc-full-slice check-drc-full-top
 
@@ -80,10 +85,16 @@ check-drc-full-selftest:
 	$(DRC_FULL) --gds $(DRC_FULL_DIR)/cases/m2_clean.gds --work $(DRC_FULL_DIR)/cases/m2_clean
 
 check-drc-full-slice: check-drc-full-selftest $(BUILD)/l2_slice/final/final.gds
-	$(DRC_FULL) --gds $(BUILD)/l2_slice/final/final.gds --work $(DRC_FULL_DIR)/l2_slice
+	$(DRC_FULL) --gds $(BUILD)/l2_slice/final/final.gds --work $(DRC_FULL_DIR)/l2_slice \
+	  --skip runs/l2_slice/drc_windows.json
 
 check-drc-full-top: check-drc-full-selftest $(BUILD)/sumatra_l2/final/final.gds
-	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/sumatra_l2
+	status=0; \
+	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/top_outside \
+	  --skip runs/sumatra_l2/drc_windows.json --outside l2_slice || status=1; \
+	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/top_inside \
+	  --skip runs/sumatra_l2/drc_windows.json --inside l2_slice --reduce l2_slice:60 || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run

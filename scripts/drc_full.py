@@ -11,9 +11,17 @@ layout is cut into the same grid of windows (columns and rows of
 ceil(side / 10 um)), each clipped with a halo, and the deck runs on each clip.
 
 A marker counts for a window only if the centre of its box lies in the
-window itself; the halo (default 1 um, above every rule's reach in the deck)
-keeps the cut edges of the clip out of the window, so that their markers are
-not counted. Every window is judged by exactly one clip.
+window itself; the halo (default 1 um) keeps the cut edges of the clip out of
+the window, so that their markers are not counted. Every window is judged by
+exactly one clip. The deck reports a marker in the cell where it finds it,
+once, at one placement of that cell, which is carried to the top; a marker
+inside a cell whose reported placement lies in the halo is therefore not
+counted, even where the same cell also stands in the window.
+
+One rule reaches further than the halo: ACTIVE.LUP.1 (a device's active
+within 30 um of a tap). The windows with its markers are judged again for it
+with a halo beyond its reach (--wide), or, with --no-wide, left undecided,
+which fails the check.
 
 Each marker of a rule outside the stock list fails the check. The stock list
 (--stock) holds the rules that blocks built from the kit's own cells break
@@ -33,14 +41,11 @@ import concurrent.futures
 import json
 import math
 import os
-import re
 import subprocess
 import sys
 import time
-import xml.etree.ElementTree as ElementTree
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/drc/asap7.lydrc")
-NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 DIE = (235, 0)
 
 
@@ -79,49 +84,90 @@ def write_stock(path, runs):
 
 
 def read_report(path):
-    """The markers of a report: (rule, centre x, centre y) in um, and the rules it lists."""
-    markers = []
+    """The markers of a report, (rule, centre x, centre y) in um of the top cell, and the rules
+    that it lists. The deck reports a marker in the cell where it is found, in that cell's own
+    coordinates; each is carried to the top through every placement of its cell."""
+    import klayout.db as db
+    import klayout.rdb as rdb
+
+    def rule_of(category):
+        # The deck's name of a rule, as sign-off's violation lists give it; two of the deck's
+        # outputs carry a blank name (the rule then heads the description, before " : ") or the
+        # name twice with the description run on.
+        name = category.name().split(" : ", 1)[0].strip()
+        if not name:
+            name = (category.description or "").split(" : ", 1)[0].strip()
+        half = len(name) // 2
+        if len(name) % 2 == 0 and name[:half] == name[half:]:
+            name = name[:half]
+        return name
+
+    report = rdb.ReportDatabase("")
+    report.load(path)
     categories = set()
-    depth = 0
-    category = None
-    numbers = []
-    for event, element in ElementTree.iterparse(path, events=("start", "end")):
-        if event == "start":
-            if element.tag == "item":
-                depth += 1
-                category = None
-                numbers = []
-            continue
-        if element.tag == "name" and depth == 0:
-            categories.add((element.text or "").strip())
-        elif element.tag == "category" and depth:
-            category = (element.text or "").strip().strip("'")
-        elif element.tag == "value" and depth:
-            numbers.extend(float(n) for n in NUMBER.findall(element.text or ""))
-        elif element.tag == "item":
-            if category is None or len(numbers) < 2:
-                raise ValueError(f"{path}: an item without a rule or a place")
-            xs = numbers[0::2]
-            ys = numbers[1::2]
-            markers.append((category, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
-            depth -= 1
-            element.clear()
+
+    def walk(category):
+        categories.add(rule_of(category))
+        for sub in category.each_sub_category():
+            walk(sub)
+
+    for category in report.each_category():
+        walk(category)
     if not categories:
         raise ValueError(f"{path}: no rule listed")
+
+    placements = {}
+
+    def to_top(cell_id):
+        if cell_id not in placements:
+            cell = report.cell_by_id(cell_id)
+            references = list(cell.each_reference())
+            if not references:
+                placements[cell_id] = [db.DCplxTrans()]
+            else:
+                placements[cell_id] = [above * reference.trans for reference in references
+                                       for above in to_top(reference.parent_cell_id)]
+        return placements[cell_id]
+
+    markers = []
+    for item in report.each_item():
+        rule = rule_of(report.category_by_id(item.category_id()))
+        boxes = []
+        for value in item.each_value():
+            for test, get in (("is_box", "box"), ("is_edge_pair", "edge_pair"), ("is_edge", "edge"),
+                              ("is_polygon", "polygon"), ("is_path", "path")):
+                if getattr(value, test)():
+                    boxes.append(getattr(value, get)().bbox())
+                    break
+        if not boxes:
+            raise ValueError(f"{path}: a marker of {rule} without a shape")
+        box = db.DBox()
+        for part in boxes:
+            box += part
+        for trans in to_top(item.cell_id()):
+            centre = trans * box.center()
+            markers.append((rule, centre.x, centre.y))
     return markers, categories
 
 
 def reduce_cell(layout, name, keep):
-    """Strip a cell down to its own shapes on the layers in keep: instances and other shapes go."""
+    """Strip a cell down to its shapes on the layers in keep, flattened (the landing shapes of its
+    vias, which are cells of their own, included); its instances and other layers go."""
+    import klayout.db as db
+
     cell = layout.cell(name)
     if cell is None:
         raise ValueError(f"no cell {name}")
     top = layout.top_cell()
+    kept = {}
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer in keep:
+            kept[index] = db.Region(cell.begin_shapes_rec(index))
     cell.clear_insts()
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.layer not in keep:
-            cell.shapes(index).clear()
+        cell.shapes(index).clear()
+    for index, region in kept.items():
+        cell.shapes(index).insert(region)
     # cells that only the stripped cell used are now orphans: prune them with what only they use
     for orphan in [c.cell_index() for c in layout.top_cells() if c.cell_index() != top.cell_index()]:
         layout.prune_cell(orphan, -1)
@@ -160,23 +206,24 @@ def die_of(layout):
     return box.left, box.bottom, box.right, box.top
 
 
-def judge_window(path, core, timeout):
+def judge_window(path, core, timeout, run=True):
     report = path[:-4] + ".lyrdb"
     log = path[:-4] + ".log"
     command = ["klayout", "-b", "-r", DECK, "-rd", f"in_gds={os.path.abspath(path)}",
                "-rd", f"report_file={os.path.abspath(report)}"]
-    with open(log, "w") as out:
-        try:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            return None, f"{path}: the deck did not end within {timeout:.0f} s"
-    if result.returncode != 0:
-        return None, f"{path}: the deck stopped with exit {result.returncode} ({log})"
+    if run:
+        with open(log, "w") as out:
+            try:
+                result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+            except subprocess.TimeoutExpired:
+                return None, f"{path}: the deck did not end within {timeout:.0f} s"
+        if result.returncode != 0:
+            return None, f"{path}: the deck stopped with exit {result.returncode} ({log})"
     if not os.path.isfile(report):
         return None, f"{path}: no report"
     try:
         markers, categories = read_report(report)
-    except (ElementTree.ParseError, ValueError) as error:
+    except (RuntimeError, ValueError) as error:
         return None, f"{report}: cannot read: {error}"
     unknown = {rule for rule, _, _ in markers} - categories
     if unknown:
@@ -199,6 +246,13 @@ def main():
     parser.add_argument("--reduce", metavar="CELL:LAYERS",
                         help="strip CELL to its own shapes on these GDS layers (comma-separated) before cutting")
     parser.add_argument("--halo", type=float, default=1.0, help="halo of each clip, um (default 1)")
+    parser.add_argument("--wide", action="append", default=None, metavar="RULE=HALO",
+                        help="a rule that reaches further than --halo: windows with its markers are judged "
+                             "again for it with this halo, um (default ACTIVE.LUP.1=31, whose reach is 30 um)")
+    parser.add_argument("--no-wide", action="store_true",
+                        help="judge no window again: the markers of a --wide rule leave their windows undecided")
+    parser.add_argument("--rejudge", action="store_true",
+                        help="judge the reports already in --work again, running no deck")
     parser.add_argument("--jobs", type=int, default=4, help="decks run side by side (default 4)")
     parser.add_argument("--timeout", type=float, default=900, help="seconds that one window's deck may take")
     args = parser.parse_args()
@@ -265,31 +319,68 @@ def main():
         except ValueError as error:
             print(f"FAIL: --reduce {args.reduce}: {error}")
             return 1
-        selection += f"; {name} stripped to its own shapes on GDS layers {sorted(keep)}"
+        selection += f"; {name} stripped to its shapes on GDS layers {sorted(keep)}"
     os.makedirs(args.work, exist_ok=True)
-    paths = cut_windows(layout, args.work, windows, columns, rows, die, args.halo)
+    wide = {}
+    for entry in args.wide or ["ACTIVE.LUP.1=31"]:
+        rule, _, halo = entry.partition("=")
+        wide[rule] = float(halo)
+    if args.rejudge:
+        paths = {(column, row): os.path.join(args.work, f"w{column}_{row}.gds") for column, row in windows}
+    else:
+        paths = cut_windows(layout, args.work, windows, columns, rows, die, args.halo)
     print(f"layout {args.gds}: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {columns} x {rows} windows; "
-          f"{len(skipped)} judged by the runs of --skip, {len(windows)} cut here{selection} "
+          f"{len(skipped)} judged by the runs of --skip, {len(windows)} {'read again' if args.rejudge else 'cut here'}{selection} "
           f"({time.time() - start:.0f} s)")
+    def core_of(column, row):
+        return (die[0] + column * width, die[1] + row * height,
+                die[0] + (column + 1) * width, die[1] + (row + 1) * height)
+
+    def run_all(paths, run):
+        found = {}
+        errors = []
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = {pool.submit(judge_window, path, core_of(*window), args.timeout, run): window
+                       for window, path in paths.items()}
+            for future in concurrent.futures.as_completed(futures):
+                markers, error = future.result()
+                if error:
+                    errors.append(error)
+                else:
+                    found[futures[future]] = markers
+        return found, errors
+
+    found, errors = run_all(paths, not args.rejudge)
+    # rules that reach past the halo: their markers count only from a clip with a halo beyond their reach
+    undecided = {}
+    for rule, halo in sorted(wide.items()):
+        again = sorted(window for window, markers in found.items() if any(r == rule for r, _, _ in markers))
+        if not again:
+            continue
+        if args.no_wide:
+            undecided[rule] = again
+            for window in again:
+                found[window] = [m for m in found[window] if m[0] != rule]
+            continue
+        folder = os.path.join(args.work, f"wide_{rule}")
+        os.makedirs(folder, exist_ok=True)
+        done = [w for w in again if args.rejudge and os.path.isfile(os.path.join(folder, f"w{w[0]}_{w[1]}.lyrdb"))]
+        wide_found, wide_errors = run_all({w: os.path.join(folder, f"w{w[0]}_{w[1]}.gds") for w in done}, False)
+        fresh = cut_windows(layout, folder, [w for w in again if w not in done], columns, rows, die, halo)
+        more_found, more_errors = run_all(fresh, True)
+        wide_found.update(more_found)
+        errors += wide_errors + more_errors
+        for window, markers in wide_found.items():
+            found[window] = [m for m in found[window] if m[0] != rule] + [m for m in markers if m[0] == rule]
+        print(f"{rule}: {len(again)} windows judged again with a halo of {halo:g} um, "
+              f"{sum(1 for w in wide_found.values() for m in w if m[0] == rule)} markers left")
     counts = collections.Counter()
     judged = []
-    errors = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {}
-        for (column, row), path in paths.items():
-            core = (die[0] + column * width, die[1] + row * height,
-                    die[0] + (column + 1) * width, die[1] + (row + 1) * height)
-            futures[pool.submit(judge_window, path, core, args.timeout)] = (column, row)
-        for future in concurrent.futures.as_completed(futures):
-            window = futures[future]
-            markers, error = future.result()
-            if error:
-                errors.append(error)
-                continue
-            for rule, x, y in markers:
-                counts[rule] += 1
-                if rule not in stock:
-                    judged.append((rule, x, y, window))
+    for window, markers in found.items():
+        for rule, x, y in markers:
+            counts[rule] += 1
+            if rule not in stock:
+                judged.append((rule, x, y, window))
 
     print(f"{len(windows) - len(errors)} of {len(windows)} windows judged in {time.time() - start:.0f} s; "
           f"{sum(counts.values())} markers inside their windows, "
@@ -297,6 +388,10 @@ def main():
     for rule in sorted(counts, key=lambda r: (r in stock, -counts[r], r)):
         print(f"  {'stock' if rule in stock else 'JUDGED':6s} {rule:24s} {counts[rule]}")
     status = 0
+    for rule, windows_left in sorted(undecided.items()):
+        print(f"FAIL: {rule} undecided in {len(windows_left)} windows: its reach ({wide[rule] - 1:g} um) is past "
+              f"the halo of {args.halo:g} um, and --no-wide judged them no further")
+        status = 1
     for error in sorted(errors):
         print(f"FAIL: {error}")
         status = 1
