@@ -13,7 +13,9 @@ The pin and clock tables below were read from the views of the layouts of
 commit 1e29307 (top) and 691d57a (slice), the layouts of release 1.0, with
 ``make handoff``'s sources: the top's abstract and timing views and the
 slice's abstract. Sign-off figures are those of each level's last whole
-sign-off run, as the README states them.
+sign-off run, as the README states them. The top of release 1.1 (commit
+a6bdd1b) keeps the placement, tree and route of 1e29307 and differs by the
+ECO stage's repair of seven nets on ``scan_mode``'s fanout.
 Figures that rest on the SRAM macros' typical-only timing views or on their
 estimated power are estimates.
 
@@ -534,15 +536,15 @@ the target fails unless ``HANDOFF_ALLOW_UNSIGNED=1`` is given, in which case
 the manifest states that the level is handed off not signed off. A missing
 input, or a stamped source that differs from the commit, also fails.
 
-For the layouts named at the top of this document, both manifests give
-the level as signed off (SIGNOFF PASS, runs of the top with ``--release`` on
-1e29307 and of the slice on 691d57a); the manifests of the build of commit
-b51c2cc are kept in ``runs/handoff_manifests.txt``.
+For the layouts of release 1.1 (the top of a6bdd1b, the slice of 691d57a,
+both rebuilt in clean-checkout run 5), both manifests give the level as
+signed off (SIGNOFF PASS, runs with ``--release``); they are kept in
+``runs/handoff_manifests.txt`` with those of release 1.0 (build of b51c2cc).
 
 Open items and known weaknesses
 -------------------------------
 
-Both levels are signed off: the slice's whole run with ``--release`` passes on the layout of commit 691d57a, and the top's on the layout of commit 1e29307 (30 checks). What remains open or weak is listed below with its figure.
+Both levels are signed off: the slice's whole run with ``--release`` passes on the layout of commit 691d57a, and the top's on the layout of commit a6bdd1b (30 checks), both in clean-checkout run 5. What remains open or weak is listed below with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -569,16 +571,20 @@ Both levels are signed off: the slice's whole run with ``--release`` passes on t
        slice's routing near its edges needs the views stage again, which
        checks that no other net's shape is hidden
      - ``runs/sumatra_l2/side_pin_abstract.rst``
-   * - DRC sampling
+   * - DRC coverage
      - the deck judges a fifth of the windows in a run (673 of the top's
-       3,364, 68 of the slice's 338). Nine slice seeds judged 171 of 338
-       windows (50.6%), never those over the memory macros; the top's final
-       layout was judged on the windows of the default seed, against a
-       target of 90% of each level
-     - ``runs/l2_slice/drc_windows.rst``, ``signoff/pending``
+       3,364, 68 of the slice's 338), and its draws never reach the slice's
+       windows over the memory macros. Nine slice seeds judged 176 of 338
+       windows (52.1%), four top seeds 1,448 of 3,364 (43.0%, layout of
+       1e29307), against a target of 90% of each level. The project's
+       stand-in, the same deck on each window left out, found no judged
+       marker but leaves ACTIVE.LUP.1 undecided in some windows (its 30 um
+       reach is past the clips' 1 um halo)
+     - ``runs/l2_slice/drc_windows.rst``, ``runs/sumatra_l2/drc_windows.rst``,
+       ``signoff/pending``
    * - timing margins
      - setup +11.0 ps at SS and hold +11.1 ps at FF (sign-off ``--release``,
-       1e29307); flat timing with the routed slices +5.7 ps and +9.3 ps
+       a6bdd1b); flat timing with the routed slices +5.3 ps and +9.3 ps
      - top sign-off and ``make check-flat-timing``
    * - idle power
      - 9.08% of full load at TT against 15%, measured without glitches

@@ -21,6 +21,10 @@ run    commit    command                                       result
 4      aaeb395   ``make -j3 signoff``, ``-j 8``                slice SIGNOFF PASS (29 checks), top
                                                                SIGNOFF PASS (30 checks), every project
                                                                check passed (121 minutes)
+5      a6bdd1b   ``make -j3 signoff``, ``-j 8``                slice SIGNOFF PASS (29 checks), top
+                                                               SIGNOFF PASS (30 checks), every project
+                                                               check passed (163 minutes beside other
+                                                               work)
 =====  ========  ============================================  =========================================
 
 Run 1. The slice rebuilt to the same views (abstract and timing views equal
@@ -80,3 +84,41 @@ from its log:
 The top's figures equal those of the signed-off build's run
 (``runs/sumatra_l2/signoff_release.txt``): setup +11.0 ps, hold +11.1 ps,
 IR drop 2.02%, power 474.7 mW, no DRC marker in the judged windows.
+
+Run 5 (commit a6bdd1b, the ECO stage that repairs slew and load on
+``scan_mode``'s fanout, ``runs/sumatra_l2/scan_mode_slew.rst``). A first start
+of this run was stopped when the machine ran out of memory in the top's
+floorplan stage, with two whole-layout DRC runs beside it; its build folder
+was emptied and the run started again. The slice's final DEF and views equal
+those of 691d57a; the top's synthesis, floorplan, placement, tree and route
+equal the signed-off build's, and its final DEF differs only by the ECO
+stage's repair (seven more nets), and equals DEF for DEF the one that the
+changed stage wrote on the signed-off build's route. Both sign-off runs, with
+the release bars, passed, and so did every project check; ``make handoff``
+then wrote both manifests with the verdict SIGNOFF PASS
+(``runs/handoff_manifests.txt``). Lines from its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sumatra_l2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... synth_cells=35329 ... cell_area_um2=11311 wire_length_um=1.3195e+06 power_mw=474.74
+            period_ns=1 setup_slack_ns=0.010988 hold_slack_ns=0.01113 ...
+   PASS sumatra_l2: SLVT 4.91% of 304274 cells, limit 28%
+   PASS: l2_slice, no control output unknown after reset
+   PASS: sumatra_l2, no control output unknown after reset
+   PASS: 8 chains of l2_slice shift over their traced length
+   PASS: 9 chains of sumatra_l2 shift over their traced length
+   PASS: worst of 3 runs 1.198 per access (seed1), worst slice 1.203 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25
+   PASS slices: BIST done in every slice, failed in none
+   PASS top: BIST done in every slice, failed in none
+   PASS: clock tree reported
+   PASS SS func / PASS SS scan_shift / PASS TT func / PASS TT scan_shift / PASS FF func / PASS FF scan_shift
+   PASS: 526 edge pin shapes keep every slice via on the cut layers beside them at least the cut spacing
+   PASS: idle standard-cell power is 9.08% of full load
+
+Items of the top's report: IR drop 1.78% VDD and 2.02% VSS (limit 2.1%), no
+pin over a slew or load limit (worst slew 210.3 ps at SS against 320 ps),
+port-register skew 22.7 ps (limit 50), clock slew 31.8 ps at TT (limit 60),
+routing with no open, short or rule violation over 84,652 nets, and the DRC
+deck clean in its 673 windows (the default seed's, as in the release run).

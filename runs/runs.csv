@@ -72,3 +72,4 @@ top_drc_seed3,sumatra_l2,1e29307,signoff,,,,,0,
 top_drc_seed4,sumatra_l2,1e29307,signoff,,,,,0,
 scan_mode_eco,sumatra_l2,cc195a0,eco,0.0114,0.0,0.0114,,,
 scan_mode_slack_electrical,sumatra_l2,cc195a0,signoff,0.0110,0.0,0.0111,,,
+clean_checkout_5,sumatra_l2,a6bdd1b,signoff,0.0110,0.0,0.0111,,0,11311

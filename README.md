@@ -13,7 +13,7 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit 1e29307: two columns of four
+The routed top of the layout built at commit a6bdd1b (clean-checkout run 5): two columns of four
 slices, all R0, with the request bands on the west edge, the return queues and
 arbiter on the east edge, and the buses crossing in the 12 um channels (M6
 blue, M7 red). The routed slice alone, as built at commit 691d57a, is in
@@ -22,37 +22,45 @@ blue, M7 red). The routed slice alone, as built at commit 691d57a, is in
 ## Status
 
 Both levels are **signed off** by the project's sign-off command, `signoff`,
-with the release bars (`--release`):
+with the release bars (`--release`), from a clean checkout:
 
-- The top: `signoff run signoff/sumatra_l2.toml --release` gives SIGNOFF PASS
-  (30 checks, none failed) on the layout built at commit 1e29307, in the build
-  of commit b36d5e9, whose flow and design files are those of 1e29307
-  (`runs/sumatra_l2/signoff_release.txt`, 110 minutes). The DRC deck found no
-  marker in its 673 windows; LVS, the router check, setup +11.0 ps at SS, hold
-  +11.1 ps at FF, no pin over a slew or load limit, IR drop 1.78% VDD and
-  2.02% VSS against 2.1%, power 474.7 mW.
-- The slice: `signoff run signoff/l2_slice.toml --release` gives SIGNOFF PASS
-  (29 checks) on the layout built at commit 691d57a
-  (`runs/l2_slice/signoff_inputs.txt`).
-- The project's own checks pass on the top's layout of 1e29307 (SLVT share,
-  pin vias, clock report, four-state check, scan shift through all 17 chains,
-  BIST at both levels, idle power, flat timing at every corner and mode,
-  floorplan; `runs/sumatra_l2/netlist_checks.rst`).
-- `make signoff` from a clean checkout passes in one go: a fresh clone of
-  commit aaeb395 with an empty build folder, `make -j3 signoff
-  SIGNOFF_FLAGS="--release -j 8"`, rebuilt both levels to layouts equal to
-  the signed-off ones, gave SIGNOFF PASS with the release bars at both levels
-  and passed every project check (121 minutes, `runs/clean_checkout.rst`).
-  Three earlier clean runs found three build-order faults in the makefiles,
-  fixed in commits 7ea4b8d, 952336f and aaeb395.
+- `make -j3 signoff SIGNOFF_FLAGS="--release -j 8"` in a fresh clone of
+  commit a6bdd1b with an empty build folder rebuilt both levels from RTL to
+  GDS and views, gave SIGNOFF PASS at both levels (29 checks for the slice,
+  30 for the top) and passed every project check, in 163 minutes beside
+  other work (run 5 of `runs/clean_checkout.rst`; the top's report in
+  `runs/sumatra_l2/signoff_clean_run5.txt`). `make handoff` in that build
+  wrote both manifests with the verdict SIGNOFF PASS
+  (`runs/handoff_manifests.txt`).
+- The top (layout of a6bdd1b): setup +11.0 ps at SS, hold +11.1 ps at FF, no
+  pin over a slew or load limit (worst 210.3 ps against 320 ps), IR drop
+  1.78% VDD and 2.02% VSS against 2.1%, power 474.7 mW, the DRC deck clean in
+  its 673 windows, LVS and the router check clean. The slice (layout of
+  691d57a, rebuilt equal in that run): setup +89.1 ps, hold +9.8 ps.
+- Against release 1.0 (layout of 1e29307), the top's layout differs only by
+  the ECO stage's repair of slew and load on `scan_mode`'s fanout, which the
+  flow had held constant (commit cc195a0, `runs/sumatra_l2/scan_mode_slew.rst`);
+  the hand-set upsizing list is gone. Every figure above equals release
+  1.0's at the precision given.
 - Open: 100 ps on the input port paths (the request inputs keep +7.1 ps and
   `rsp_ready` +52.2 ps after the tree; four attempts, the cause and the best
   figures in `runs/sumatra_l2/port_paths.rst`), and DRC window coverage of
-  90% of each level (`signoff/pending`). Both are listed below.
+  90% of each level, which sign-off's draws cannot reach and which the
+  project's stand-in check leaves undecided for one rule. Both stand in
+  `signoff/pending` and are listed below.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. Its design, constraints, flow and
+sign-off configuration are those of commit a6bdd1b, signed off by clean run
+5 above; the commits from a6bdd1b to `v1.1` change documents, run records,
+the pending list and the stand-in DRC check (`scripts/drc_full.py` and its
+make targets, which `make signoff` does not run). What is not signed off or
+not met is listed in the status above and below.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. What is signed off:
+Release 1.0 is the commit tagged `v1.0`, the release before 1.1. What was signed off:
 
 - **Both levels, from a clean checkout.** `make -j3 signoff
   SIGNOFF_FLAGS="--release -j 8"` in a fresh clone of commit aaeb395, with an
@@ -60,7 +68,7 @@ Release 1.0 is the commit tagged `v1.0`. What is signed off:
   SIGNOFF PASS with the release bars at both levels (29 checks for
   the slice, 30 for the top) and passed every project check, in
   121 minutes (`runs/clean_checkout.rst`). Its top layout equals, DEF for
-  DEF, the one whose figures this README gives (layout of 1e29307, built in
+  DEF, the one whose figures release 1.0 gave (layout of 1e29307, built in
   the build of b36d5e9), and its slice's views equal those of 691d57a.
 - The commits from aaeb395 to `v1.0` change only documents, run records and
   the reason text of the one pending row (`git diff --stat aaeb395 v1.0`);
@@ -89,24 +97,24 @@ estimated figures and typical-only views.
 | half-capacity data-macro enables per access | at most 1.25 | 1.198, worst of seeds 1 to 3, slices 1.190 to 1.203 | `make check-enables`, routed slice of 691d57a |
 | predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice bench `+test=latency`, 691d57a |
 | predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top bench `+test=latency`, 691d57a |
-| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.80% | sign-off `coverage`, slice 691d57a, top 1e29307 |
-| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, slice 691d57a, top 1e29307 |
-| memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels; a stuck cell fails its own slice | `make check-bist`, (b17f897 and 1e29307); `make check-selftest` |
+| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.80% | sign-off `coverage`, slice 691d57a, top a6bdd1b |
+| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, slice 691d57a, top a6bdd1b |
+| memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels; a stuck cell fails its own slice | `make check-bist`, clean run 5 (a6bdd1b); `make check-selftest` |
 | top port paths after placement and after the tree | at least 100 ps | outputs +162 and +127 ps, inputs +52.9 and +7.1 ps (**open**) | `make top-port-slack`, 691d57a, `runs/sumatra_l2/port_paths.rst` |
-| top setup at SS, every mode | slack at least 0 | +11.0 ps | top sign-off `--release`, 1e29307 |
-| top hold at FF | slack at least 0 | +11.1 ps | top sign-off `--release`, 1e29307 |
-| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD, 2.02% VSS with 1.5 um M8 and M9 straps | top sign-off `--release`, 1e29307 |
-| top DRC deck | clean | clean in 673 of 3,364 windows | top sign-off `--release`, 1e29307 |
-| top routing (router's check) and LVS | clean | clean; LVS clean | top sign-off `--release`, 1e29307 |
-| top port buffers | every port buffered | every port buffered | top sign-off `--release`, 1e29307 |
-| top slew and load at every corner and mode | within the Liberty limits | none over; worst slew 210 ps against 320 ps at SS (seven pins were over on b17f897, before the ECO stage upsized their driver) | top sign-off `--release`, 1e29307 |
-| power, `test=stream_nopred` | none | 474.7 mW (estimate; macros at the requirements' per-macro figures) | top sign-off `--release`, 1e29307 |
-| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 22.7 ps, 31.8 ps | top sign-off `--release`, 1e29307 |
+| top setup at SS, every mode | slack at least 0 | +11.0 ps | top sign-off `--release`, clean run 5, a6bdd1b |
+| top hold at FF | slack at least 0 | +11.1 ps | top sign-off `--release`, clean run 5, a6bdd1b |
+| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD, 2.02% VSS with 1.5 um M8 and M9 straps | top sign-off `--release`, clean run 5, a6bdd1b |
+| top DRC deck | clean | clean in 673 of 3,364 windows (four runs on 1e29307: 1,448 windows, no marker) | top sign-off `--release`, clean run 5, a6bdd1b |
+| top routing (router's check) and LVS | clean | clean; LVS clean | top sign-off `--release`, clean run 5, a6bdd1b |
+| top port buffers | every port buffered | every port buffered | top sign-off `--release`, clean run 5, a6bdd1b |
+| top slew and load at every corner and mode | within the Liberty limits | none over; worst slew 210 ps against 320 ps at SS (seven pins on the inverted `scan_mode` were over on b17f897, before the ECO stage repaired with `scan_mode` free) | top sign-off `--release`, clean run 5, a6bdd1b |
+| power, `test=stream_nopred` | none | 474.7 mW (estimate; macros at the requirements' per-macro figures) | top sign-off `--release`, clean run 5, a6bdd1b |
+| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 22.7 ps, 31.8 ps | top sign-off `--release`, clean run 5, a6bdd1b |
 | read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
-| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, (1e29307) |
-| SLVT share of cells | at most 28% | 4.91% | `make check-slvt`, (b17f897 and 1e29307) |
-| idle standard-cell power against full load | at most 15% | 9.08% at TT | `make check-idle-power`, (b17f897 and 1e29307) |
-| flat timing, top with its routed slices | slack at least 0 | +5.7 ps setup at SS, +9.3 ps hold at FF | `make check-flat-timing`, (1e29307) |
+| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, clean run 5 (a6bdd1b) |
+| SLVT share of cells | at most 28% | 4.91% | `make check-slvt`, clean run 5 (a6bdd1b) |
+| idle standard-cell power against full load | at most 15% | 9.08% at TT | `make check-idle-power`, clean run 5 (a6bdd1b) |
+| flat timing, top with its routed slices | slack at least 0 | +5.3 ps setup at SS, +9.3 ps hold at FF | `make check-flat-timing`, clean run 5 (a6bdd1b) |
 
 Figures that rest on the macros' typical-only timing views or on the
 per-macro power figures of the requirements (3.0 mW per enabled 256x128,
@@ -150,14 +158,26 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   is redrawn from the slice's routed DEF; the views stage stops if it hides
   another net's shape, or if a wide shape lies where the narrow obstructions
   stand (`flow/l2_slice/pin_keepout.py`, `flow/l2_slice/pin_stubs.py`).
-- **DRC sampling.** The deck judges a fifth of the windows in a run. Nine
-  seeds on the slice of 691d57a judged 171 of its 338 windows (50.6%) with no
-  marker, against a target of 90%: the windows over the memory macros were
-  never drawn (`runs/l2_slice/drc_windows.rst`). Each whole run of the top
-  judges 673 of its 3,364 windows (20%); seed 2 on the final top also found no
-  marker; together the two runs judged 20% to 40% of the top's windows, the
-  window script being unable to place eleven sparse windows
-  (`runs/sumatra_l2/drc_windows.rst`).
+- **DRC coverage.** Sign-off's deck judges a fifth of the windows in a run,
+  and its draws never reach the slice's windows over the memory macros and
+  reach about 8% of the top's windows inside the slices a run. Nine seeds
+  judged 176 of the slice's 338 windows (52.1%), four seeds 1,448 of the top's
+  3,364 (43.0%, layout of 1e29307), all without a marker, against a target of
+  90%, which seeds would reach on the top only after about 22 runs of 76 to 97
+  minutes (`runs/l2_slice/drc_windows.rst`, `runs/sumatra_l2/drc_windows.rst`).
+  The pending row's reason therefore starts with `tool:`. `make
+  check-drc-full` stands in: the same deck on each window left out, clipped
+  with a halo of 1 um. It found no marker of a judged rule on the slice's 338
+  windows and the top's 376 undrawn windows outside the slices, but it fails:
+  ACTIVE.LUP.1 (a tap within 30 um of each device) reaches past the halo and
+  stays undecided in 60 windows of the slice and 67 of the top, a wider halo
+  taking over ten minutes a window. On the top's 1,540 undrawn windows
+  inside the slices, judged on the top's own shapes over the slices and the
+  slices' M6, it found no judged marker (`runs/sumatra_l2/drc_windows.rst`).
+  The stand-in judged the top of 1e29307, which release 1.1 changes in seven
+  nets. It reads a marker inside a cell at one placement of that cell, so
+  such a marker is missed when that placement falls in a clip's halo
+  (`runs/l2_slice/drc_windows.rst`).
 - **Build order.** A clean `make signoff`, under `-j` or not, reproduces
   the signed-off layouts only since the makefile fixes of commits 7ea4b8d to
   aaeb395 (`runs/clean_checkout.rst`); the top's synthesis and floorplan now
@@ -203,5 +223,6 @@ inputs changes.
 | `make slice-signoff`, `make top-signoff` | the whole sign-off run of a level (the slice's takes about 11 minutes, the top's about 100) |
 | `make checks`, `make check-floorplan`, `make check-selftest` | the project's own checks on the final netlists, and each check seen failing on a bad input |
 | `make handoff` | the hand-off views of both levels with a manifest of their hashes, commit and verdict |
+| `make check-drc-full` | the DRC deck on every window that sign-off's draws left out (the stand-in for DRC coverage; about 1.5 hours for the slice and 2.5 for the top with six decks side by side, and not part of `make signoff`) |
 | `make signoff` | every level to GDS, its sign-off run, then the project's checks |
 | `make ci` | the landing checks (`.ci/run`) |
