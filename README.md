@@ -55,8 +55,10 @@ Release 1.1 is the commit tagged `v1.1`. Its design, constraints, flow and
 sign-off configuration are those of commit a6bdd1b, signed off by clean run
 5 above; the commits from a6bdd1b to `v1.1` change documents, run records,
 the pending list and the stand-in DRC check (`scripts/drc_full.py` and its
-make targets, which `make signoff` does not run). What is not signed off or
-not met is listed in the status above and below.
+make targets, which `make signoff` does not run). The landing checks
+(`.ci/run`) on a clean clone of commit 677371b with an empty `HOME` passed
+8 of 8 in 15.5 minutes. What is not signed off or not met is listed in the
+status above and below.
 
 ## Release 1.0
 
