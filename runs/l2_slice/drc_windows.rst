@@ -116,3 +116,18 @@ they stand in the report, which are those of the cell where the deck found
 it, and so counted clip-edge markers of clipped cells inside windows; the
 script now carries each marker to the top through its cell's placement. A
 drawn M2 spacing fault fails the check (``make check-drc-full-selftest``).
+
+``make check-drc-full-slice`` (the committed target: ``--skip
+runs/l2_slice/drc_windows.json``, six decks side by side, ``--no-wide``), run
+afterwards on the same layout with its own folder, judged the 162 windows that
+the nine runs did not draw in 10 minutes:
+
+.. code-block:: text
+
+   layout build/l2_slice/final/final.gds: die 254.880 x 127.440 um, 26 x 13 windows; 176 judged by the runs of --skip, 162 cut here (31 s)
+   162 of 162 windows judged in 601 s; 770 markers inside their windows, 770 in stock rules
+   FAIL: ACTIVE.LUP.1 undecided in 10 windows: its reach (30 um) is past the halo of 1 um, ...
+
+So of the 60 windows where the 1 um clips leave ACTIVE.LUP.1 undecided, 50
+were drawn and judged clean by sign-off's own runs, and 10 are judged by
+neither.

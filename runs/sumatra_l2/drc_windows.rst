@@ -189,7 +189,7 @@ the reduction now keeps them, and that run is not counted.
 
 Together with the four runs, every window of the top was judged by the deck
 or by its stand-in: no marker of a judged rule was found, but ACTIVE.LUP.1
-stays undecided in 67 windows outside the slices (and in 60 of the slice's
-own windows). The stand-in judged the layout of 1e29307; the top of release
+stays undecided in 67 windows outside the slices (and in 10 undrawn windows
+of the slice's own grid). The stand-in judged the layout of 1e29307; the top of release
 1.1 (a6bdd1b) differs from it by the ECO stage's repair of seven nets, whose
 windows only its own sign-off run's default draw judged.

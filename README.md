@@ -172,8 +172,9 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   with a halo of 1 um. It found no marker of a judged rule on the slice's 338
   windows and the top's 376 undrawn windows outside the slices, but it fails:
   ACTIVE.LUP.1 (a tap within 30 um of each device) reaches past the halo and
-  stays undecided in 60 windows of the slice and 67 of the top, a wider halo
-  taking over ten minutes a window. On the top's 1,540 undrawn windows
+  stays undecided in 10 of the slice's undrawn windows (60 of all its
+  windows) and in 67 of the top's, a wider halo taking over ten minutes a
+  window. On the top's 1,540 undrawn windows
   inside the slices, judged on the top's own shapes over the slices and the
   slices' M6, it found no judged marker (`runs/sumatra_l2/drc_windows.rst`).
   The stand-in judged the top of 1e29307, which release 1.1 changes in seven
