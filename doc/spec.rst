@@ -615,12 +615,100 @@ The router opens the gate one cycle before a request reaches the slice.
 Clocks and resets
 -----------------
 
-``clk`` enters on the south edge and its tree reaches the top's registers and
-the eight slice clock gates, which are placed at the south edge of each slice
-next to its clock pin. The top tree is balanced against the slices' insertion
-delay taken from their timing views, so that the top's slice-edge registers
-and the slices' port registers see the same clock within the uncertainty.
-``pclk`` has a small tree in the south band.
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The clock network is planned so that the cache ports see as little insertion
+delay as the slices allow. The port budgets refer to the mean arrival at the
+top's registers, and the 5% derates act on the whole insertion, so every
+100 ps of insertion costs each input port path about 10 ps of setup at SS and
+about 7 ps of hold at FF, which the hold repair pays back with buffers. In
+release 1.1 the stock tree of the top started at the middle of the die, went
+back out to the slice gates through ten buffers, and then delayed the top's own
+registers by a further 280 ps to match the slices' trees (mean 747 ps at SS).
+
+``clk`` enters the top on M5 at the south edge, below the middle of the centre
+channel. A trunk, placed by the flow before the tree is built, carries it to
+the eight slice clock gates:
+
+* a root buffer at the pin and a riser buffer halfway up the centre channel,
+* a centre node in the centre channel at the middle height of the four row
+  nodes, feeding a south node and a north node, each midway between two row
+  nodes,
+* one row node in the channel below each slice row (the south band for the
+  first row), midway between the row's two slice gates,
+* the slice gate (``ICGx4`` of the super-low threshold flavour), placed two
+  rows below its slice's clock pin.
+
+Every slice gate is behind five ``BUFx16f`` super-low threshold buffers and
+the same wire, so the eight slice clock pins are balanced by construction.
+The centre node's net is the longest, 140 um each way to the south and north
+nodes. The trunk nets carry a
+non-default rule of twice the width and spacing on M4 to M7, which halves the
+resistance per um of the long wires and keeps the buses that run beside them
+in the centre channel and the row channels one track further away, since the
+router has no shielding. The trunk buffers are marked so that no later step
+resizes or moves them.
+
+A tap beside the centre node feeds the tree of the top's own registers,
+which the tree builder builds over the 116 gates of the top and the registers
+that are not gated. The builder keeps the trunk and balances the top's
+registers against the slice clock pins through the slices' insertion delay
+from their timing views, so that the top's slice-edge registers and the slices'
+port registers see the same clock. The control words keep their own small
+tree on an early tap, as below. ``pclk`` has a small tree in the south band.
+
+Inside the slice, ``clk`` enters on M5 at the south edge, 99 um from the west
+edge, below the line buffers and beside the input stage. The tree builder
+builds one tree from the pin with super-low threshold buffers from ``BUFx8``
+to ``BUFx16f``, which cross the 127 um from the pin to the memories in fewer
+levels than low threshold buffers from ``BUFx4`` do (seven levels against
+eight, and about 140 ps less at SS on the same placement). The slice has 183 clock gates: 128 predictor
+set gates, 17 line buffer and 16 write buffer beat gates, 8 way and 8 pin
+channel gates, and 6 single gates of the tag, input, write data and response
+stages. Each gate sits at its bank, with the leaf buffers that the bank needs
+below it. Each memory's clock pin is the only load of its way gate or of the
+tag gate, and is balanced with the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - quantity
+     - target
+     - how it is met
+   * - mean arrival at the top's registers, SS
+     - at most 560 ps
+     - trunk of five buffers to the slice pins, slice tree of seven levels
+   * - longest path from the slice's clock pin to a sink, SS
+     - at most 290 ps
+     - slice tree as above
+   * - clock slew at every clock pin, every corner
+     - at most 60 ps
+     - tree built for 45 ps at the registers at SS
+   * - skew within a tree, as built
+     - at most 25 ps
+     - tree builder's limit
+   * - port register from the mean arrival
+     - within 50 ps
+     - balanced tree, ports' registers at its leaves
+   * - clock network power, ``test=stream_nopred``
+     - no higher than release 1.1 at either level
+     - fewer and larger buffers, shorter wire
+
+There is one skew group a clock and level. At the top the slice clock pins,
+taken with their views' insertion delay, are balanced against the top's
+registers and gates. Inside the slice the registers, the gates' subtrees and
+the memories' clock pins are balanced together. The clock report of each
+level (``make check-clocks``) measures these figures on the final layout at
+SS, TT and FF, and fails where a clock pin's slew is over 60 ps or an
+insertion target is missed.
+
+At the input ports, less insertion means smaller derate terms at both
+corners. The hold repair after the tree therefore needs fewer buffers on the
+request inputs, and each of those buffers costs about 2.4 times its FF delay
+at SS, so the setup slack of the input paths grows by more than the derate
+alone.
 
 Each reset is asserted asynchronously and released by ``l2_reset_sync`` in
 its own domain after two edges. The synchronized ``rst_n`` resets the top
