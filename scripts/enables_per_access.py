@@ -111,7 +111,7 @@ def label_of(argument):
     return os.path.splitext(os.path.basename(argument))[0], argument
 
 
-def judge(label, path, limit):
+def judge(label, path, limit, held=True):
     try:
         rows, unknown = count(path)
     except (OSError, ValueError) as error:
@@ -135,17 +135,25 @@ def judge(label, path, limit):
     ratio = total_enables / total_accesses
     worst = max(ratios)
     over = [(value, name) for value, name in ratios if value > limit]
+
+    # a further stream over the limit is printed as OVER, so that it shows without failing the check
+    mark = "FAIL" if held else "OVER"
     for value, name in over:
-        print(f"FAIL {label}: slice {name} {value:.3f} per access, limit {limit:g}")
-    verdict = "PASS" if ratio <= limit and not over else "FAIL"
+        print(f"{mark} {label}: slice {name} {value:.3f} per access, limit {limit:g}")
+    if held:
+        verdict = "PASS" if ratio <= limit and not over else "FAIL"
+    else:
+        verdict = "OVER" if ratio > limit or over else "UNDER"
     print(f"{verdict} {label}: {total_enables} enables at beat 0 over {total_accesses} accesses = {ratio:.3f} per access, "
-          f"slices {min(ratios)[0]:.3f} to {worst[0]:.3f}, limit {limit:g}")
+          f"slices {min(ratios)[0]:.3f} to {worst[0]:.3f}, limit {limit:g}" + ("" if held else " (reported, not held)"))
     return ratio, worst
 
 
 def main():
     parser = argparse.ArgumentParser(description="data-macro enables at beat 0 per accepted request, one dump per run")
-    parser.add_argument("vcd", nargs="+", help="PATH or LABEL=PATH")
+    parser.add_argument("vcd", nargs="+", help="PATH or LABEL=PATH, held to the limit")
+    parser.add_argument("--beside", action="append", default=[], metavar="LABEL=PATH",
+                        help="a run of a further stream, counted and reported but not held to the limit")
     parser.add_argument("--limit", type=float, default=LIMIT)
     args = parser.parse_args()
 
@@ -153,16 +161,27 @@ def main():
     for argument in args.vcd:
         label, path = label_of(argument)
         results.append((label, judge(label, path, args.limit)))
+    further = []
+    for argument in args.beside:
+        label, path = label_of(argument)
+        further.append((label, judge(label, path, args.limit, held=False)))
 
-    failed = [label for label, result in results if result is None]
+    failed = [label for label, result in results + further if result is None]
     if failed:
-        print(f"FAIL: {len(failed)} of {len(results)} runs could not be counted ({', '.join(failed)})")
+        print(f"FAIL: {len(failed)} of {len(results) + len(further)} runs could not be counted ({', '.join(failed)})")
         return 1
+    beside = ""
+    if further:
+        listed = ", ".join(f"{label} {ratio:.3f} (worst slice {worst:.3f})" for label, (ratio, (worst, _)) in further)
+        over = [label for label, (ratio, (worst, _)) in further if ratio > args.limit or worst > args.limit]
+        print(f"further streams, reported and not held to {args.limit:g}: {listed}")
+        beside = (f"; further streams not held, {len(over)} of {len(further)} over the limit"
+                  + (f" ({', '.join(over)})" if over else ""))
     worst_label, (worst_ratio, _) = max(results, key=lambda item: item[1][0])
     slice_label, (_, (slice_ratio, slice_name)) = max(results, key=lambda item: item[1][1][0])
     verdict = "PASS" if worst_ratio <= args.limit and slice_ratio <= args.limit else "FAIL"
     print(f"{verdict}: worst of {len(results)} runs {worst_ratio:.3f} per access ({worst_label}), "
-          f"worst slice {slice_ratio:.3f} ({slice_name}, {slice_label}), limit {args.limit:g}")
+          f"worst slice {slice_ratio:.3f} ({slice_name}, {slice_label}), limit {args.limit:g}{beside}")
     return 0 if verdict == "PASS" else 1
 
 
