@@ -72,27 +72,62 @@ check-scan: $(CHECKS_DIR)/cells/models.f
 # Half-capacity workload at each seed of ENABLES_SEEDS, with every slice as its routed netlist
 # inside the top's RTL; check-enables-rtl runs the slice's RTL instead and also counts the READ
 # hits outside the prediction. The worst seed and every slice of every seed must meet the limit.
+# The bench's +seed moves only the phase of pclk, so every seed replays the workload's one stream.
 ENABLES_DIR     ?= $(CHECKS_DIR)/enables
 ENABLES_RTL_DIR ?= $(CHECKS_DIR)/enables-rtl
 ENABLES_SEEDS   ?= 1 2 3
 ENABLES_RTL     ?= $(SIM_MODELS) $(call top_rtl,)
 
-enables_runs = status=0; \
+enables_seed_runs = status=0; \
   for seed in $(ENABLES_SEEDS); do \
+    start=$$(date +%s); \
     $(SIM) sim -nospecify -f $(1)/files.f --top sumatra_l2_tb +test=half_workload +seed=$$seed \
       +vcd=$(1)/seed$$seed.vcd > $(1)/seed$$seed.log 2>&1; \
+    echo "seed$$seed: run $$(($$(date +%s) - start)) s"; \
     grep -q '^BENCH PASS' $(1)/seed$$seed.log || { tail -3 $(1)/seed$$seed.log; echo "FAIL: seed $$seed run"; status=1; }; \
   done; \
-  test $$status = 0 || exit 1; \
-  $(CHECK_PYTHON) scripts/enables_per_access.py $(foreach seed,$(ENABLES_SEEDS),seed$(seed)=$(1)/seed$(seed).vcd)
+  test $$status = 0 || exit 1
+enables_count = $(CHECK_PYTHON) scripts/enables_per_access.py $(foreach seed,$(ENABLES_SEEDS),seed$(seed)=$(1)/seed$(seed).vcd) $(2)
+enables_runs  = $(call enables_seed_runs,$(1)); $(call enables_count,$(1))
+
+# Further streams of the workload's generator, one for each seed of ENABLES_STREAMS, are run on
+# the same netlists and reported beside the workload but not held to the limit, because the
+# requirement names the workload and its stream was fixed before the predictor was tuned. The
+# bench opens tests/cases/half_workload.txt where it runs, so each stream runs in a folder of its
+# own with a copy there, and its log must show the stream's own number of requests.
+ENABLES_STREAMS     ?= 4 5 6
+enables_stream_file  = tests/cases/half_workload_seed$(1).txt
+enables_stream_dir   = $(abspath $(ENABLES_DIR))/stream$(1)
 
 check-enables: $(CHECKS_DIR)/cells/models.f
 	test -n "$(ENABLES_SEEDS)" || { echo "FAIL: no seeds"; exit 1; }
+	test -n "$(ENABLES_STREAMS)" || { echo "FAIL: no further streams"; exit 1; }
+	for stream in $(ENABLES_STREAMS); do \
+	  test -s $(call enables_stream_file,$$stream) || { echo "FAIL: missing $(call enables_stream_file,$$stream)"; exit 1; }; \
+	done
 	mkdir -p $(ENABLES_DIR)
 	test -f $(SLICE_FINAL).v || { echo "FAIL: missing $(SLICE_FINAL).v"; exit 1; }
+	sha256sum $(SLICE_FINAL).v
 	{ cat $<; printf '%s\n' $(call top_rtl,rtl/l2_slice.sv) $(SLICE_FINAL).v tb/sumatra_l2_tb.sv tests/enable_probe.sv; } \
 	  > $(ENABLES_DIR)/files.f
-	$(call enables_runs,$(ENABLES_DIR))
+	awk -v root=$(CURDIR) '/^[^\/+-]/ {$$0 = root "/" $$0} {print}' $(ENABLES_DIR)/files.f > $(ENABLES_DIR)/streams.f
+	$(call enables_seed_runs,$(ENABLES_DIR))
+	status=0; \
+	for stream in $(ENABLES_STREAMS); do \
+	  folder=$(call enables_stream_dir,$$stream); \
+	  rm -rf $$folder; mkdir -p $$folder/tests/cases; \
+	  cp $(call enables_stream_file,$$stream) $$folder/tests/cases/half_workload.txt; \
+	  requests=$$(grep -vc '^#' $$folder/tests/cases/half_workload.txt); \
+	  start=$$(date +%s); \
+	  ( cd $$folder && $(SIM) sim -nospecify -f $(abspath $(ENABLES_DIR))/streams.f --top sumatra_l2_tb \
+	    +test=half_workload +seed=1 +vcd=$$folder/run.vcd > $$folder/run.log 2>&1 ); \
+	  echo "stream$$stream: $(call enables_stream_file,$$stream), $$requests requests, run $$(($$(date +%s) - start)) s"; \
+	  grep -q '^BENCH PASS' $$folder/run.log || { tail -3 $$folder/run.log; echo "FAIL: stream $$stream run"; status=1; }; \
+	  grep -q "^vectors: tests/cases/half_workload.txt, $$requests requests$$" $$folder/run.log || \
+	    { echo "FAIL: stream $$stream: the bench did not read its $$requests requests"; status=1; }; \
+	done; \
+	test $$status = 0
+	$(call enables_count,$(ENABLES_DIR),$(foreach stream,$(ENABLES_STREAMS),--beside stream$(stream)=$(call enables_stream_dir,$(stream))/run.vcd))
 
 check-enables-rtl:
 	test -n "$(ENABLES_SEEDS)" || { echo "FAIL: no seeds"; exit 1; }
@@ -295,6 +330,15 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py tests/cases/enables_slice_over.vcd,enables_slice,^FAIL enables_slice_over: slice tb.dut.u_slice0 1.500 per access); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py seed1=tests/cases/enables_under.vcd \
 	  seed2=tests/cases/enables_over.vcd,enables_seeds,^FAIL: worst of 2 runs 1.500 per access \(seed2\)); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/enables_per_access.py seed1=tests/cases/enables_under.vcd \
+	  --beside stream4=$(SELFTEST_DIR)/absent.vcd,enables_stream_unread,^FAIL: 1 of 2 runs could not be counted \(stream4\)); \
+	$(call expect_fail,$(MAKE) --no-print-directory check-enables ENABLES_STREAMS="4 9" \
+	  ENABLES_DIR=$(SELFTEST_DIR)/enables_streams,enables_stream_missing,^FAIL: missing tests/cases/half_workload_seed9.txt); \
+	$(CHECK_PYTHON) scripts/enables_per_access.py seed1=tests/cases/enables_under.vcd \
+	  --beside stream4=tests/cases/enables_over.vcd > $(SELFTEST_DIR)/enables_stream_over.log 2>&1 && \
+	  grep -q '^PASS: .* 1 of 1 over the limit (stream4)$$' $(SELFTEST_DIR)/enables_stream_over.log && \
+	  echo "enables_stream_over: passed and shows the stream over the limit" || \
+	  { echo "enables_stream_over: a stream over the limit is not shown, see $(SELFTEST_DIR)/enables_stream_over.log"; status=1; }; \
 	mkdir -p $(SELFTEST_DIR)/enables; \
 	sed -E 's/parameter int ADD_AFTER = [0-9]+,/parameter int ADD_AFTER = 1,/' rtl/l2_way_pred.sv > $(SELFTEST_DIR)/enables/l2_way_pred.sv; \
 	$(call expect_fail,$(MAKE) --no-print-directory check-enables-rtl ENABLES_SEEDS="1 2" ENABLES_RTL_DIR=$(SELFTEST_DIR)/enables \
