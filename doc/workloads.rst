@@ -168,10 +168,13 @@ A READ or WRITE that misses is followed, as the same core's next request, by
 a FILL of that line with the data of the testbench's memory image, and a WRITE
 that missed is then sent again. Dirty victims and EVICT data are written back
 to the memory image. The stream has 40,000 requests before the FILLs are
-added. It is generated once with a fixed seed by a script in model/, which
-runs the reference model to place the FILLs, and kept in tests/cases/, so
-that every run and every netlist sees the same requests. The run includes the
-warm-up, since the 1,536 cold misses are under 5% of the accesses.
+added. It is generated once by a script in model/ with the generator's seed
+at 1, which sets the lines chosen, their opcodes, the order of the requests,
+the coherence traffic and the data. The script runs the reference model to
+place the FILLs. The stream is kept in tests/cases/ as
+``half_workload.txt``, so that every run and every netlist sees the same
+requests. The run includes the warm-up, since the 1,536 cold misses are
+under 5% of the accesses.
 
 Counting enables
 ~~~~~~~~~~~~~~~~
@@ -205,13 +208,63 @@ has three lines per set touched in the order that its reuse pattern gives,
 and whatever figure it yields stands. If per-set MRU prediction cannot meet
 1.25 on it, the figure stays on the pending list with its cause.
 
-The check (``make check-enables``) runs the workload on seeds 1, 2 and 3
-(``ENABLES_SEEDS``) and fails when the worst seed or any slice of any seed is
-over 1.25. The workload's request stream is a fixed file, so the seeds move
-only the APB clock's phase and the three figures agree. With the predictor
-at ``ADD_AFTER`` = 3 the routed slice netlist of commit 691d57a gives 1.198
-per access, every slice between 1.190 and 1.203
-(``runs/l2_slice/netlist_checks.rst``).
+Check and further streams
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-enables`` runs the workload with every slice as its routed
+netlist inside the top's RTL, once for each testbench seed of
+``ENABLES_SEEDS`` (1, 2 and 3). The testbench's ``+seed`` sets only the phase
+of ``pclk`` against ``clk``. The requests, their order and their data come
+from the stream file, so the three runs replay the one stream and give the
+same counts, which shows that the figure does not depend on where the APB
+clock's edges fall. The check fails when a run does not end with
+``BENCH PASS``, when a dump cannot be counted, or when any run or any slice
+of any run is over 1.25.
+
+The generator's seed is what changes the stream. Three further streams,
+generated with seeds 4, 5 and 6 (``ENABLES_STREAMS``), are kept beside the
+workload's stream as ``half_workload_seed4.txt`` to
+``half_workload_seed6.txt``, and the reference model's tests regenerate all
+four files and compare them. The check runs each further stream on the same
+netlists with the testbench's seed at 1, in a folder of its own that holds a
+copy of the stream under the workload's file name, because the testbench
+opens that name in the folder where it runs. The log of each run must show
+the stream's own number of requests.
+
+The further streams are reported beside the workload and are not held to the
+limit. The requirement holds the half-capacity workload to 1.25, the workload
+is its committed stream, and that stream was fixed before the predictor's
+threshold was chosen on it. The further streams show how far the figure
+depends on that one draw of the generator. A further stream over 1.25 is
+printed as ``OVER``, together with each of its slices over the limit, and the
+check's verdict line gives the number of further streams over the limit. A
+further stream that does not run, whose log lacks its request count or whose
+dump cannot be counted fails the check.
+
+The figures below are from ``make check-enables`` at commit 6cdee20 on the
+routed slice netlist of release 1.1 (the layout of commit a6bdd1b, sha256
+9151c0afbda15bdd..., the same netlist as that of commit 691d57a), with the
+predictor at ``ADD_AFTER`` = 3. The run is recorded in the record of the way
+predictor threshold on the half-capacity workload, section Further streams
+on the release 1.1 slice.
+
+===========  =========  ========  ========  ==========  ====================
+stream       generator  accesses  enables   per access  slices, worst
+             seed
+===========  =========  ========  ========  ==========  ====================
+workload     1          42,425    50,808    1.198       1.190 to 1.203
+                                                        (``u_slice5``)
+further      4          42,451    49,841    1.174       1.168 to 1.183
+                                                        (``u_slice4``)
+further      5          42,439    51,010    1.202       1.197 to 1.207
+                                                        (``u_slice2``)
+further      6          42,442    49,835    1.174       1.167 to 1.180
+                                                        (``u_slice1``)
+===========  =========  ========  ========  ==========  ====================
+
+The workload's figure is the same at testbench seeds 1, 2 and 3. Seed 5 of
+the generator gives 0.004 more than the workload, in total and in its worst
+slice, and stays 0.043 under the limit.
 
 Running the workloads and their figures
 ---------------------------------------
@@ -231,9 +284,13 @@ workload                 how to run                       figure                
                                                           at the top)
 ``test=write_stream``    the top's sign-off run, or       write stream 16.0 GB/s            top 1e29307
                          ``make bench-top``
-``test=half_workload``   ``make check-enables``           1.198 data-macro enables per      routed slice of 691d57a,
-                                                          access, worst of seeds 1 to 3,    ``runs/l2_slice/``
-                                                          every slice 1.190 to 1.203        ``netlist_checks.rst``
+``test=half_workload``   ``make check-enables``           1.198 data-macro enables per      routed slice of 691d57a
+                                                          access on the workload's stream,  (release 1.1), section
+                                                          every slice 1.190 to 1.203,       Check and further streams
+                                                          equal at testbench seeds 1 to 3.
+                                                          Further streams (generator seeds
+                                                          4 to 6) 1.174 to 1.202, not held
+                                                          to the limit
 ``test=idle``            ``make check-idle-power``        idle standard-cell power 9.08%    top 1e29307,
                                                           of full load at TT (3.90 mW       ``runs/sumatra_l2/``
                                                           against 42.96 mW)                 ``netlist_checks.rst``
