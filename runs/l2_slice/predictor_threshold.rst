@@ -194,3 +194,84 @@ describe the design at 1 and were not changed here: the workloads
 specification, section Latency, which names the seventh line read in the
 top's run a predicted hit, the specification's Storage section with the cell
 and register counts of the slice, and the README.
+
+Further streams on the release 1.1 slice
+----------------------------------------
+
+The enables check's seeds 1, 2 and 3 gave the same counts because the
+testbench's ``+seed`` sets only the phase of ``pclk``, while every run replays
+the one committed stream, the stream on which ``ADD_AFTER`` was chosen. The
+streams of generator seeds 2 and 3 above were run at RTL only and not kept.
+
+The generator now takes ``--seed`` and writes ``half_workload_seed<N>.txt``
+beside the workload's stream, with its command in the first line, and the
+streams of seeds 4, 5 and 6 are committed. Seeds 2 and 3 were left out
+because their figures were seen while the threshold was chosen. A generator
+seed changes the lines chosen, their opcodes, the order of the requests and
+the data. ``make check-enables`` runs each further stream on the routed
+netlists in a folder of its own and reports it beside the workload, not held
+to the limit, for the reasons given in the workloads specification, section
+Check and further streams. The workload's stream at seed 1 is unchanged, and
+so is its figure of record.
+
+The run used commit 6cdee20 and the routed slice netlist of release 1.1
+(layout of commit a6bdd1b, sha256 9151c0afbda15bdd..., the netlist of commit
+691d57a), inside the top's RTL:
+
+.. code-block:: text
+
+   make check-enables LAYOUT_RESULTS= SLICE_FINAL=/var/cache/sumatra_clean/l2_slice/final/final
+
+======== ========= ======== ======== ========== ===================== ========
+run      generator accesses enables  per access worst slice           run
+         seed                                                         time
+======== ========= ======== ======== ========== ===================== ========
+seed1    1         42,425   50,808   1.198      1.203 (``u_slice5``)  45 s
+seed2    1         42,425   50,808   1.198      1.203 (``u_slice5``)  44 s
+seed3    1         42,425   50,808   1.198      1.203 (``u_slice5``)  43 s
+stream4  4         42,451   49,841   1.174      1.183 (``u_slice4``)  48 s
+stream5  5         42,439   51,010   1.202      1.207 (``u_slice2``)  44 s
+stream6  6         42,442   49,835   1.174      1.180 (``u_slice1``)  48 s
+======== ========= ======== ======== ========== ===================== ========
+
+The seed runs use the testbench's seed on the workload's stream, and the
+stream runs use testbench seed 1. Each run's accesses equal the requests of
+its stream. The whole target took 296 s, counting included.
+
+.. code-block:: text
+
+   UNDER stream5: 51010 enables at beat 0 over 42439 accesses = 1.202 per access, slices 1.197 to 1.207, limit 1.25 (reported, not held)
+   further streams, reported and not held to 1.25: stream4 1.174 (worst slice 1.183), stream5 1.202 (worst slice 1.207), stream6 1.174 (worst slice 1.180)
+   PASS: worst of 3 runs 1.198 per access (seed1), worst slice 1.203 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25; further streams not held, 0 of 3 over the limit
+
+The four streams were also run by hand in the slice's RTL inside the top's
+RTL, with the file list of ``make check-enables-rtl`` and each stream in a
+folder of its own. The enables and accesses equal the netlist's in every
+slice of every stream, and each run took 3 to 4 s.
+
+========= ========== ============== ================
+generator per access READ hits      READs with two
+seed                 outside the    ways predicted
+                     prediction
+========= ========== ============== ================
+1         1.198      8,979 (27.0%)  172
+4         1.174      8,031 (24.2%)  138
+5         1.202      9,120 (27.4%)  222
+6         1.174      8,073 (24.2%)  106
+========= ========== ============== ================
+
+``make check-selftest``, run with the release 1.1 views and routed netlists
+(596 s), passed. Its 20 earlier cases still fail as they must, and it adds an
+uncounted further stream, a missing stream file and a further stream over
+the limit that must show on the verdict line:
+
+.. code-block:: text
+
+   enables_stream_unread: failed as it must: FAIL: 1 of 2 runs could not be counted (stream4)
+   enables_stream_missing: failed as it must: FAIL: missing tests/cases/half_workload_seed9.txt
+   enables_stream_over: passed and shows the stream over the limit
+
+Not checked: ``make check-enables-rtl`` still runs the workload's stream
+alone, so the table above is not repeated by a target. No self-test case
+feeds the check a run whose log shows another request count than its
+stream's. The further streams were run at ``ADD_AFTER`` = 3 only.
