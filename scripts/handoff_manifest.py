@@ -109,9 +109,16 @@ def read_verdict(report_path, config, handed):
             return False, f"not signed off: the last whole run judged another {judged} than {path.name}"
 
     failed = sorted(name for name, check in checks.items() if check.get("status") == "fail")
-    summary = f"SIGNOFF {verdict}, {len(checks)} checks"
+    passed = [name for name, check in checks.items() if check.get("status") == "pass"]
+    inapplicable = sorted(name for name, check in checks.items() if check.get("status") == "n/a")
+    others = sorted(set(checks) - set(failed) - set(passed) - set(inapplicable))
+    summary = f"SIGNOFF {verdict}, {len(passed)} checks passed"
+    if inapplicable:
+        summary += f", not applicable: {', '.join(inapplicable)}"
     if failed:
         summary += f", failed: {', '.join(failed)}"
+    if others:
+        return False, f"not signed off: {summary}, status unknown: {', '.join(others)}"
     if verdict != "PASS":
         return False, f"not signed off: {summary}"
     return True, f"signed off: {summary}"
