@@ -6,7 +6,9 @@ work began. R1 to R16 are the findings of the plan review, and S1 to S3 came
 from a later reading of the plan. P1 to P5 come from the review of the
 change to the port handshakes, port reset stages and clock-gate enables,
 which was reviewed against the requirements and the specification before
-its RTL was written. Each row gives the failing case, the fix now
+its RTL was written. C1 to C7 come from the review of the clock distribution
+plan of release 1.2, read against the requirements alone before its scripts
+were committed. Each row gives the failing case, the fix now
 in the specification, and the bench run or check that covers it. The figures
 in the failing cases are estimates from the kit's views, not results of a run.
 
@@ -248,3 +250,71 @@ in the failing cases are estimates from the kit's views, not results of a run.
      - Fixed in the specification. Idle power stays within the limit, about
        10.1% of full load by estimate.
      - make check-idle-power
+   * - C1
+     - moderate
+     - The plan placed the riser halfway up the centre channel, above the
+       centre node, so the root would drive about 290 um (about 88 ps of slew
+       at SS on M7) and the trunk could not be repaired. It also put the south
+       and north nodes midway between row nodes, inside slices 0 and 2.
+     - The specification gives every trunk node's place: the riser halfway
+       between the pin and the centre node, the centre, south and north nodes
+       in the centre channel. The trunk script stops if a buffer would fall
+       inside a slice.
+     - make check-clocks (slew at every clock pin at SS, TT and FF); the tree
+       stage's ``trunk:`` line
+   * - C2
+     - moderate
+     - Sinks reached mostly through padding, through the trunk and the slice
+       tree, or through long wire scale differently from SS to FF, so a tree
+       balanced at SS could leave the request edge registers and the slices'
+       port and response registers 30 to 60 ps short of hold at FF.
+     - The tree, its padding, the trunk and the slice's tree are all of the
+       super-low threshold flavour. Hold across the slice edge is timed at FF
+       with the slice's FF view in the top's flow and sign-off, and with both
+       netlists together in flat timing. No further budget was added.
+     - make check-flat-timing (FF, func and scan_shift); sign-off's slack
+       check at FF
+   * - C3
+     - moderate
+     - A path across the slice edge that uses 300 ps at the top and 655 ps
+       in the slice fails by about 30 ps once the derates on the two levels'
+       unshared clock paths are counted.
+     - None. The 300 ps are each level's own constraint on the other side.
+       The top times every crossing with the slice's view, whose arcs hold
+       the slice's real path and derated tree, and flat timing times both
+       levels together.
+     - make check-flat-timing
+   * - C4
+     - moderate
+     - The plan left the control words' early tap undefined, and a register
+       clocked well before the slices has a hold deficit into a near slice
+       input and into the next register of its scan chain.
+     - The specification defines the tap (the trunk's centre node), its lead
+       on the slice pins, and that the hold repair after the tree covers the
+       near and scan paths.
+     - sign-off's slack check at FF in func and scan_shift; make check-scan
+   * - C5
+     - minor
+     - The Ports section still kept the east-band clock branch short and gave
+       the output register 420 ps, while the new tree clocks the output
+       registers within 50 ps of the mean.
+     - Fixed in the specification, about 340 ps at SS.
+     - sign-off's port budget and port skew checks
+   * - C6
+     - minor
+     - Taken as both the maximum and the minimum input delay, the 500 ps
+       leaves the request inputs about 400 ps of hold at FF, so lower
+       insertion would save no hold buffers.
+     - None. The limits give the ports a minimum input delay of 0, so hold at
+       FF applies to every input. The ratio of a hold buffer's delay from FF
+       to SS is given as about two.
+     - make top-port-slack, with the hold buffers on the input paths
+   * - C7
+     - minor
+     - The plan balanced the slice pins against the top's registers and
+       gates, which would clock every gated top register an ICG and a leaf
+       level (60 to 80 ps at SS) after the slices.
+     - Fixed in the specification: the skew group holds the registers,
+       those below the gates included.
+     - make check-clocks (arrivals by kind of sink); sign-off's port skew
+       check

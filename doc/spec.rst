@@ -631,19 +631,21 @@ registers by a further 280 ps to match the slices' trees (mean 747 ps at SS).
 channel. A trunk, placed by the flow before the tree is built, carries it to
 the eight slice clock gates:
 
-* a root buffer at the pin and a riser buffer halfway up the centre channel,
+* a root buffer at the pin (x = 275.9 um) and a riser buffer in the centre
+  channel halfway between the pin and the centre node (y = 114 um),
 * a centre node in the centre channel at the middle height of the four row
-  nodes, feeding a south node and a north node, each midway between two row
-  nodes,
+  nodes (y = 229 um), feeding a south node and a north node, also in the
+  centre channel, each at the middle height of two row nodes (y = 89 and
+  368 um),
 * one row node in the channel below each slice row (the south band for the
-  first row), midway between the row's two slice gates,
+  first row), midway between the row's two slice gates (x = 247 um),
 * the slice gate (``ICGx4`` of the super-low threshold flavour), placed two
-  rows below its slice's clock pin.
+  rows below its slice's clock pin (x = 114 and 381 um).
 
 Every slice gate is behind five ``BUFx16f`` super-low threshold buffers and
 the same wire, so the eight slice clock pins are balanced by construction.
 The centre node's net is the longest, 140 um each way to the south and north
-nodes. The trunk nets carry a
+nodes. The trunk script stops if a trunk buffer would fall inside a slice. The trunk nets carry a
 non-default rule of twice the width and spacing on M4 to M7, which halves the
 resistance per um of the long wires and keeps the buses that run beside them
 in the centre channel and the row channels one track further away, since the
@@ -655,8 +657,19 @@ which the tree builder builds over the 116 gates of the top and the registers
 that are not gated. The builder keeps the trunk and balances the top's
 registers against the slice clock pins through the slices' insertion delay
 from their timing views, so that the top's slice-edge registers and the slices'
-port registers see the same clock. The control words keep their own small
-tree on an early tap, as below. ``pclk`` has a small tree in the south band.
+port registers see the same clock. The tree's buffers and its delay padding
+are of the super-low threshold flavour, like the trunk and the slice's tree,
+so that the balance moves little from SS to FF.
+
+The 87 control word registers (``u_apb_regs.ctl_*``) drive all eight slices
+from the centre channel, up to 400 um away. They hang on a small tree of their
+own, a trunk buffer at their middle and one leaf buffer for each group of up to
+twelve, fed from the centre node of the trunk, so that they are clocked about
+180 ps before the slice clock pins at SS. Their far paths need that lead,
+because the slices' short trees make the slice inputs ask for their data
+earlier. Their near paths and their scan paths then need hold buffers, which
+the hold repair after the tree inserts at FF. ``pclk`` has a small tree in
+the south band.
 
 Inside the slice, ``clk`` enters on M5 at the south edge, 99 um from the west
 edge, below the line buffers and beside the input stage. The tree builder
@@ -698,17 +711,19 @@ tag gate, and is balanced with the registers.
 
 There is one skew group a clock and level. At the top the slice clock pins,
 taken with their views' insertion delay, are balanced against the top's
-registers and gates. Inside the slice the registers, the gates' subtrees and
+registers, those below the gates included, and the control words are left
+out on purpose. Inside the slice the registers, the gates' subtrees and
 the memories' clock pins are balanced together. The clock report of each
 level (``make check-clocks``) measures these figures on the final layout at
 SS, TT and FF, and fails where a clock pin's slew is over 60 ps or an
 insertion target is missed.
 
 At the input ports, less insertion means smaller derate terms at both
-corners. The hold repair after the tree therefore needs fewer buffers on the
-request inputs, and each of those buffers costs about 2.4 times its FF delay
-at SS, so the setup slack of the input paths grows by more than the derate
-alone.
+corners. The ports' minimum input delay is 0 (Clocks and port budgets in the
+integration notes), so hold at FF applies to every input, and the hold repair
+after the tree therefore needs fewer buffers on the request inputs. Each of
+those buffers costs about twice its FF delay at SS, so the setup slack of the
+input paths grows by more than the derate alone.
 
 Each reset is asserted asynchronously and released by ``l2_reset_sync`` in
 its own domain after two edges. The synchronized ``rst_n`` resets the top
@@ -953,9 +968,10 @@ Ports
 At the top, requests arrive 500 ps after the clock and responses must leave
 550 ps before the next one. The port register must take a request within
 470 ps of the clock edge less the uncertainty, so it sits in the west band
-next to the request pins. The output register launches with the clock latency
-of the east band and must reach its pins within 420 ps, so the east-band clock
-branch is kept short and the output registers sit next to the response pins.
+next to the request pins. The output register is clocked within 50 ps of the
+mean arrival and must reach its pins within 1,000 - 550 - 30 - 50 ps less the
+derates on its clock path, about 340 ps at SS, so the output registers sit
+next to the response pins.
 APB inputs and outputs have 4 ns of the 10 ns ``pclk`` period, which the
 south band meets easily.
 
