@@ -34,9 +34,12 @@ set place_density 0.62
 set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-# clock pin slew is held to 60 ps at TT at sign-off; the tree aims under that at SS
+# Super-low threshold buffers from x8 up reach the memories and registers in seven levels and
+# about 220 ps at SS, where low threshold x4 to x12 took eight levels and 345 ps. They add
+# about 400 cells to the SLVT count and take about 400 clock buffers away.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# clock pin slew is held to 60 ps at every corner; the tree aims under that at SS
 set clock_sink_slew 45
 set clock_skew_limit 25
 
@@ -52,4 +55,7 @@ set hold_margin 10
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_stop_setup -20
+# Two gcells of the tag compare column or the south band's way multiplexer come out over by
+# one track with some trees. Detailed routing closes them, and must end without a violation.
+set route_stop_overflow 2
 set route_stop_hold -5

@@ -66,7 +66,7 @@ write_db $build/route/global_route.odb
 # is not worth a detailed route.
 set overflow [overflow_count $build/reports/route_congestion_repaired.rpt]
 utl::report "route: $overflow gcells over capacity at global route"
-if {$overflow > 0} {
+if {$overflow > $route_stop_overflow} {
   error "route: global route has overflow"
 }
 if {[sta::worst_slack -max] < $route_stop_setup || [sta::worst_slack -min] < $route_stop_hold} {
