@@ -85,7 +85,7 @@ top-views: $(TOP)/views/sumatra_l2.lef $(TOP)/views/sumatra_l2_ss.lib \
 
 TOP_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/,l2_slice.abstract.lef l2_slice_ss.lib l2_slice_ff.lib)
 TOP_CTS_INPUTS := $(TOP)/stamps/place constraints/sumatra_l2.func.sdc $(TOP_SLICE_VIEWS) \
-  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl cts.tcl) \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl cts.tcl clock_trunk.tcl) \
   $(wildcard tools/hooks/sumatra_l2_cts.tcl)
 TOP_ROUTE_INPUTS := $(TOP)/stamps/cts constraints/sumatra_l2.func.sdc $(SLICE_LEF) \
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl route.tcl supplies.tcl) \

@@ -27,10 +27,13 @@ set place_density 0.55
 set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # clock tree
-# The slices' clock pins are balanced through their models' insertion delay, about 280 ps at
-# the slow corner, so the top's own registers sit that far down the tree as well.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# The trunk reaches the eight slice gates through five buffers each. The tree below it
+# balances the slices' clock pins through their models' insertion delay against the top's
+# own registers, which therefore sit that far down the tree.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_slice_gate ICGx4_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_sink_slew 45
 set clock_skew_limit 25
 set clock_tree_options {}

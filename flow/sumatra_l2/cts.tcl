@@ -21,6 +21,8 @@ proc free_scan_enable {} {
 }
 free_scan_enable
 
+source flow/sumatra_l2/clock_trunk.tcl
+
 if {[file exists tools/hooks/sumatra_l2_cts.tcl]} { source tools/hooks/sumatra_l2_cts.tcl }
 
 clock_tree_synthesis \
@@ -34,10 +36,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # control words on an early tap
-# The core-side control registers feed all eight slices from the centre channel, and the
-# balanced tree clocks them about 350 ps after the slices' clock pins, which their far paths
-# cannot afford. They move to a small tree of their own, hung on the tree net nearest them
-# whose arrival plus that tree's two stages matches the slices' pins.
+# The core-side control registers feed all eight slices from the centre channel. Balanced with
+# the top's registers, they would be clocked about 170 ps after the slices' clock pins, and
+# even at the pins' own arrival their far paths missed by 150 ps, because the slices' inputs
+# now need their data that much earlier against the shorter slice tree. They move to a small
+# tree of their own on the trunk's centre node, which lies beside them, so that they are
+# clocked about 100 ps before the slice pins. The centre node feeds all eight slice gates alike.
 proc late_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
   if {![regexp {\((\w+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} { return {} }
@@ -68,29 +72,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == l2_slice"] -fi
   lappend slice_arrivals [lindex [late_arrival $pin] 1]
 }
 set target [expr {([tcl::mathop::+ {*}$slice_arrivals]) / [llength $slice_arrivals]}]
-set tap_target [expr {$target - 40}]
-
-set tap ""
-set best 1e9
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set box [[$driver getInst] getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
-  if {$distance > 100 * $dbu} continue
-  set arrival [late_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-  if {[lindex $arrival 0] ne "clk"} continue
-  set cost [expr {abs([lindex $arrival 1] - $tap_target) + 0.2 * $distance / $dbu}]
-  if {$cost < $best} {
-    set best $cost
-    set tap $net
-  }
-}
-if {$tap eq ""} { error "cts: no tree net near the control words" }
+set tap $trunk_centre
 
 # A trunk buffer at the middle of the registers drives one leaf buffer for each group of up
 # to a dozen, taken up the channel and within 20 um of each other. A single buffer over the

@@ -46,7 +46,22 @@ set bus_high [expr {[lindex $rows_y 2] + $slice_height}]
 
 set_io_pin_constraint -pin_names [get_ports {req_*}] -region left:$bus_low-$bus_high
 set_io_pin_constraint -pin_names [get_ports {rsp_*}] -region right:$bus_low-$bus_high
-set_io_pin_constraint -pin_names [get_ports {apb_* clk rst_n pclk presetn scan_*}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports {apb_* rst_n pclk presetn scan_*}] -region bottom:*
+
+# The clock pin sits below the centre channel, where the clock trunk rises.
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set column_west 0
+set column_east [[$block getDieArea] xMax]
+foreach inst $slices {
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    set column_west [expr {max($column_west, [$box xMax])}]
+  } else {
+    set column_east [expr {min($column_east, [$box xMin])}]
+  }
+}
+place_pin -pin_name clk -layer $pin_layer_south -force_to_die_boundary \
+  -location [list [expr {($column_west + $column_east) / 2.0 / $dbu}] 0.0]
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -corner_avoidance 5 \
   -min_distance 2 -min_distance_in_tracks
 
