@@ -72,6 +72,51 @@ DRC_FULL_DIR   ?= $(BUILD)/checks/drc_full
 DRC_FULL_JOBS  ?= 6
 DRC_FULL       := $(KLAYOUT_PYTHON) scripts/drc_full.py --stock scripts/drc_stock_rules.txt --jobs $(DRC_FULL_JOBS) --no-wide
 
+# ACTIVE.LUP.1 over each whole level: every device within 30 um of a tap, from the final DEF's
+# placements and the layers of each master. The top's slices are expanded from the slice's DEF.
+# The memories have no layout in the kit and stand as empty cells in the slice's GDS, which is
+# read for them. The self-test takes the middle tap out of a generated two-row block, alone and
+# placed mirrored in a top, and must fail naming the device farthest from the remaining taps;
+# the intact cases must pass.
+ASAP7_DIR      ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+SLICE_FINAL    ?= $(BUILD)/l2_slice/final/final
+TOP_FINAL      ?= $(BUILD)/sumatra_l2/final/final
+SLICE_LEF      ?= $(BUILD)/l2_slice/views/l2_slice.lef
+TAP_REACH_DIR  ?= $(BUILD)/checks/tap_reach
+TAP_REACH      := $(KLAYOUT_PYTHON) scripts/tap_reach.py \
+  $(foreach flavour,R L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef \
+  --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  --lef $(ASAP7_DIR)/lef/fakeram_256x128.lef --lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef
+TAP_CASE_DIR   := $(TAP_REACH_DIR)/cases
+TAP_CASE_TOP   := --lef tests/cases/tap_reach_block.lef --block tap_case=tests/cases/tap_reach_block.def
+
+# command $(1) must exit 1 with a line of $(2) matching $(3)
+expect_fail = $(1) > $(2); status=$$?; cat $(2); \
+  test $$status = 1 && grep -q -- '$(3)' $(2) || { echo "FAIL: no failure matching '$(3)' in $(2)"; exit 1; }
+
+.PHONY: check-tap-reach check-tap-reach-selftest check-tap-reach-slice check-tap-reach-top
+
+check-tap-reach: check-tap-reach-slice check-tap-reach-top
+
+check-tap-reach-selftest:
+	mkdir -p $(TAP_CASE_DIR)
+	$(TAP_REACH) tests/cases/tap_reach_block.def > $(TAP_CASE_DIR)/block.txt || { cat $(TAP_CASE_DIR)/block.txt; exit 1; }
+	cat $(TAP_CASE_DIR)/block.txt
+	$(call expect_fail,$(TAP_REACH) tests/cases/tap_reach_block.def --drop TAP_0_MID,$(TAP_CASE_DIR)/block_drop.txt,^  beyond reach: u_row1_828 )
+	$(TAP_REACH) tests/cases/tap_reach_top.def $(TAP_CASE_TOP) > $(TAP_CASE_DIR)/top.txt || { cat $(TAP_CASE_DIR)/top.txt; exit 1; }
+	cat $(TAP_CASE_DIR)/top.txt
+	$(call expect_fail,$(TAP_REACH) tests/cases/tap_reach_top.def $(TAP_CASE_TOP) --drop TAP_0_MID,$(TAP_CASE_DIR)/top_drop.txt,^  beyond reach: u_b0/u_row1_828 )
+	$(call expect_fail,$(KLAYOUT_PYTHON) scripts/tap_reach.py tests/cases/tap_reach_block.def --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds,$(TAP_CASE_DIR)/block_unread.txt,^FAIL: cannot read the inputs: .* no layout of )
+
+check-tap-reach-slice: check-tap-reach-selftest $(SLICE_FINAL).def $(SLICE_FINAL).gds
+	$(TAP_REACH) $(SLICE_FINAL).def --gds $(SLICE_FINAL).gds > $(TAP_REACH_DIR)/l2_slice.txt; \
+	  status=$$?; cat $(TAP_REACH_DIR)/l2_slice.txt; exit $$status
+
+check-tap-reach-top: check-tap-reach-selftest $(TOP_FINAL).def $(SLICE_FINAL).def $(SLICE_FINAL).gds $(SLICE_LEF)
+	$(TAP_REACH) $(TOP_FINAL).def --lef $(SLICE_LEF) --gds $(SLICE_FINAL).gds \
+	  --block l2_slice=$(SLICE_FINAL).def > $(TAP_REACH_DIR)/sumatra_l2.txt; \
+	  status=$$?; cat $(TAP_REACH_DIR)/sumatra_l2.txt; exit $$status
+
 .PHONY: check-drc-full check-drc-full-selftest check-drc-full-slice check-drc-full-top
 
 check-drc-full: check-drc-full-slice check-drc-full-top
