@@ -10,7 +10,7 @@ all. This check holds each device to the rule of the design rule manual
 instead, which implies the deck's: the gap between the device's active and the
 nearest tap's active, the larger of its horizontal and vertical parts, must not
 exceed 30 um. The p-channel devices are held to the n-well taps (active inside
-nselect and nwell) by the same distance; the manual asks for a tap in the same
+nselect and nwell) by the same distance. The manual asks for a tap in the same
 well, which is not checked here.
 
 Placements come from the level's DEF, cell sizes from the LEFs and the layers
@@ -23,7 +23,6 @@ other, as they do in the flattened layout that the deck reads.
 import argparse
 import collections
 import fnmatch
-import math
 import re
 import sys
 import time
@@ -257,7 +256,6 @@ def build(path, sizes, masters, blocks, drop, used, notes, depth=0):
             used[pattern] += 1
         if not dropped:
             kept.append(component)
-    level.dropped = len(components) - len(kept)
     by_master = collections.defaultdict(list)
     for component in kept:
         by_master[component[1]].append(component)
@@ -285,7 +283,9 @@ def build(path, sizes, masters, blocks, drop, used, notes, depth=0):
                     moved = place(boxes, orient, sizes[master], np.array([x]), np.array([y]))[0]
                     level.add(key, moved, cells + base, devices + next_device[key])
                     next_device[key] += int(devices.max()) + 1
-            notes.setdefault(f"block {master}", f"{master}: expanded from {inner.path} at {len(placed)} placement{'s' if len(placed) > 1 else ''}")
+            plural = "s" if len(placed) > 1 else ""
+            notes.setdefault(f"block {master}",
+                             f"{master}: expanded from {inner.path} at {len(placed)} placement{plural}")
             continue
         if master not in sizes:
             raise Unread(f"{path}: no LEF size for {master}")
@@ -358,9 +358,9 @@ def nearest(devices, taps, reach):
                 continue
             index = np.flatnonzero(keep) + first
             near = taps[index]
-            gap_x = np.maximum(np.maximum(near[None, :, 0] - group[:, None, 2], group[:, None, 0] - near[None, :, 2]), 0)
-            gap_y = np.maximum(np.maximum(near[None, :, 1] - group[:, None, 3], group[:, None, 1] - near[None, :, 3]), 0)
-            gap = np.maximum(gap_x, gap_y)
+            gap_x = np.maximum(near[None, :, 0] - group[:, None, 2], group[:, None, 0] - near[None, :, 2])
+            gap_y = np.maximum(near[None, :, 1] - group[:, None, 3], group[:, None, 1] - near[None, :, 3])
+            gap = np.maximum(np.maximum(gap_x, gap_y), 0)
             pick = gap.argmin(axis=1)
             value = gap[np.arange(len(group)), pick]
             found = value <= search
@@ -414,7 +414,8 @@ def compare(level, path, windows):
             boxes, _, _ = level.arrays(key)
             low = np.array([box.left, box.bottom]) * factor
             high = np.array([box.right, box.top]) * factor
-            inside = (boxes[:, 2] >= low[0]) & (boxes[:, 0] <= high[0]) & (boxes[:, 3] >= low[1]) & (boxes[:, 1] <= high[1])
+            inside = ((boxes[:, 2] >= low[0]) & (boxes[:, 0] <= high[0]) &
+                      (boxes[:, 3] >= low[1]) & (boxes[:, 1] <= high[1]))
             model = db.Region()
             for x0, y0, x1, y1 in boxes[inside] // factor:
                 model.insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
