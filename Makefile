@@ -64,9 +64,10 @@ check-floorplan-top: $(BUILD)/sumatra_l2/place/placed.def
 # It stands in for those windows and is not part of make signoff: the top takes hours. On the top,
 # the windows wholly inside a slice hold the top's own shapes over the slice and the slice's M6,
 # the slice's own windows judging the rest. ACTIVE.LUP.1 reaches 30 um, past the halo of 1 um, and
-# a clip with a halo of 31 um took over ten minutes a window, so --no-wide leaves the windows with
-# its markers undecided, which fails the check. The self-test runs first: a drawn M2 spacing fault
-# must fail on M2.S.1, and the same wires drawn apart must pass.
+# a clip with a halo of 31 um took over ten minutes a window, so the rule is left to the tap reach
+# check of the whole level below, whose report must pass; the windows with its markers are listed
+# as judged by it. The self-test runs first: a drawn M2 spacing fault must fail on M2.S.1, and the
+# same wires drawn apart must pass.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 DRC_FULL_DIR   ?= $(BUILD)/checks/drc_full
 DRC_FULL_JOBS  ?= 6
@@ -77,7 +78,7 @@ DRC_FULL       := $(KLAYOUT_PYTHON) scripts/drc_full.py --stock scripts/drc_stoc
 # The memories have no layout in the kit and stand as empty cells in the slice's GDS, which is
 # read for them. The self-test takes the middle tap out of a generated two-row block, alone and
 # placed mirrored in a top, and must fail naming the device farthest from the remaining taps;
-# the intact cases must pass.
+# the intact cases must pass, and the DRC stand-in must take the rule from their reports.
 ASAP7_DIR      ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SLICE_FINAL    ?= $(BUILD)/l2_slice/final/final
 TOP_FINAL      ?= $(BUILD)/sumatra_l2/final/final
@@ -100,6 +101,7 @@ check-tap-reach: check-tap-reach-slice check-tap-reach-top
 
 check-tap-reach-selftest:
 	mkdir -p $(TAP_CASE_DIR)
+	$(KLAYOUT_PYTHON) tests/tap_cases.py --gds $(TAP_CASE_DIR)/tap_case.gds
 	$(TAP_REACH) tests/cases/tap_reach_block.def > $(TAP_CASE_DIR)/block.txt || { cat $(TAP_CASE_DIR)/block.txt; exit 1; }
 	cat $(TAP_CASE_DIR)/block.txt
 	$(call expect_fail,$(TAP_REACH) tests/cases/tap_reach_block.def --drop TAP_0_MID,$(TAP_CASE_DIR)/block_drop.txt,^  beyond reach: u_row1_828 )
@@ -107,6 +109,11 @@ check-tap-reach-selftest:
 	cat $(TAP_CASE_DIR)/top.txt
 	$(call expect_fail,$(TAP_REACH) tests/cases/tap_reach_top.def $(TAP_CASE_TOP) --drop TAP_0_MID,$(TAP_CASE_DIR)/top_drop.txt,^  beyond reach: u_b0/u_row1_828 )
 	$(call expect_fail,$(KLAYOUT_PYTHON) scripts/tap_reach.py tests/cases/tap_reach_block.def --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds,$(TAP_CASE_DIR)/block_unread.txt,^FAIL: cannot read the inputs: .* no layout of )
+	$(DRC_FULL) --gds $(TAP_CASE_DIR)/tap_case.gds --work $(TAP_CASE_DIR)/drc \
+	  --judged-by ACTIVE.LUP.1=$(TAP_CASE_DIR)/block.txt > $(TAP_CASE_DIR)/drc.txt; status=$$?; cat $(TAP_CASE_DIR)/drc.txt; \
+	  test $$status = 0 && grep -q '^ACTIVE.LUP.1: [1-9][0-9]* markers in [1-9][0-9]* windows, judged by ' $(TAP_CASE_DIR)/drc.txt \
+	  || { echo "FAIL: the DRC stand-in did not leave ACTIVE.LUP.1 to the tap reach report"; exit 1; }
+	$(call expect_fail,$(DRC_FULL) --gds $(TAP_CASE_DIR)/tap_case.gds --work $(TAP_CASE_DIR)/drc --rejudge --judged-by ACTIVE.LUP.1=$(TAP_CASE_DIR)/block_drop.txt,$(TAP_CASE_DIR)/drc_drop.txt,^FAIL: ACTIVE.LUP.1 is left to a check of the whole level)
 
 check-tap-reach-slice: check-tap-reach-selftest $(SLICE_FINAL).def $(SLICE_FINAL).gds
 	$(TAP_REACH) $(SLICE_FINAL).def --gds $(SLICE_FINAL).gds > $(TAP_REACH_DIR)/l2_slice.txt; \
@@ -129,16 +136,18 @@ check-drc-full-selftest:
 	  || { echo "FAIL: the spacing fault was not found"; exit 1; }
 	$(DRC_FULL) --gds $(DRC_FULL_DIR)/cases/m2_clean.gds --work $(DRC_FULL_DIR)/cases/m2_clean
 
-check-drc-full-slice: check-drc-full-selftest $(BUILD)/l2_slice/final/final.gds
-	$(DRC_FULL) --gds $(BUILD)/l2_slice/final/final.gds --work $(DRC_FULL_DIR)/l2_slice \
-	  --skip runs/l2_slice/drc_windows.json
+check-drc-full-slice: check-drc-full-selftest check-tap-reach-slice $(SLICE_FINAL).gds
+	$(DRC_FULL) --gds $(SLICE_FINAL).gds --work $(DRC_FULL_DIR)/l2_slice \
+	  --skip runs/l2_slice/drc_windows.json --judged-by ACTIVE.LUP.1=$(TAP_REACH_DIR)/l2_slice.txt
 
-check-drc-full-top: check-drc-full-selftest $(BUILD)/sumatra_l2/final/final.gds
+check-drc-full-top: check-drc-full-selftest check-tap-reach-top $(TOP_FINAL).gds
 	status=0; \
-	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/top_outside \
-	  --skip runs/sumatra_l2/drc_windows.json --outside l2_slice || status=1; \
-	$(DRC_FULL) --gds $(BUILD)/sumatra_l2/final/final.gds --work $(DRC_FULL_DIR)/top_inside \
-	  --skip runs/sumatra_l2/drc_windows.json --inside l2_slice --reduce l2_slice:60 || status=1; \
+	$(DRC_FULL) --gds $(TOP_FINAL).gds --work $(DRC_FULL_DIR)/top_outside \
+	  --skip runs/sumatra_l2/drc_windows.json --outside l2_slice \
+	  --judged-by ACTIVE.LUP.1=$(TAP_REACH_DIR)/sumatra_l2.txt || status=1; \
+	$(DRC_FULL) --gds $(TOP_FINAL).gds --work $(DRC_FULL_DIR)/top_inside \
+	  --skip runs/sumatra_l2/drc_windows.json --inside l2_slice --reduce l2_slice:60 \
+	  --judged-by ACTIVE.LUP.1=$(TAP_REACH_DIR)/sumatra_l2.txt || status=1; \
 	exit $$status
 
 ci:

@@ -21,7 +21,10 @@ counted, even where the same cell also stands in the window.
 One rule reaches further than the halo: ACTIVE.LUP.1 (a device's active
 within 30 um of a tap). The windows with its markers are judged again for it
 with a halo beyond its reach (--wide), or, with --no-wide, left undecided,
-which fails the check.
+which fails the check. With --judged-by, a rule is left to a check of the
+whole level instead (scripts/tap_reach.py for ACTIVE.LUP.1): the windows with
+its markers are listed as judged by that check's report, which must hold its
+PASS for the same design and be newer than the layout.
 
 Each marker of a rule outside the stock list fails the check. The stock list
 (--stock) holds the rules that blocks built from the kit's own cells break
@@ -206,6 +209,26 @@ def die_of(layout):
     return box.left, box.bottom, box.right, box.top
 
 
+def read_verdict(path, rule, design, layout_path):
+    """None if the report of a whole-level check passes rule on design, else the reason."""
+    try:
+        with open(path) as report:
+            lines = [line.rstrip("\n") for line in report]
+    except OSError as error:
+        return f"{path}: {error.strerror}"
+    if os.path.getmtime(path) < os.path.getmtime(layout_path):
+        return f"{path} is older than {layout_path}"
+    levels = [line.split()[1].rstrip(":") for line in lines if line.startswith("level ")]
+    if levels != [design]:
+        return f"{path} judges {' '.join(levels) or 'no level'}, not {design}"
+    failures = [line for line in lines if line.startswith("FAIL")]
+    if failures:
+        return f"{path}: {failures[0]}" + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else "")
+    if not any(line.startswith(f"PASS: {rule} on {design}:") for line in lines):
+        return f"{path} holds no PASS of {rule} on {design}"
+    return None
+
+
 def judge_window(path, core, timeout, run=True):
     report = path[:-4] + ".lyrdb"
     log = path[:-4] + ".log"
@@ -251,6 +274,8 @@ def main():
                              "again for it with this halo, um (default ACTIVE.LUP.1=31, whose reach is 30 um)")
     parser.add_argument("--no-wide", action="store_true",
                         help="judge no window again: the markers of a --wide rule leave their windows undecided")
+    parser.add_argument("--judged-by", action="append", default=[], metavar="RULE=REPORT",
+                        help="leave a rule to a check of the whole level, whose report must hold its PASS")
     parser.add_argument("--rejudge", action="store_true",
                         help="judge the reports already in --work again, running no deck")
     parser.add_argument("--jobs", type=int, default=4, help="decks run side by side (default 4)")
@@ -273,6 +298,16 @@ def main():
     start = time.time()
     layout = db.Layout()
     layout.read(args.gds)
+    judged_by = {}
+    for entry in args.judged_by:
+        rule, _, report = entry.partition("=")
+        if not report:
+            parser.error(f"--judged-by {entry}: RULE=REPORT")
+        judged_by[rule] = report
+        reason = read_verdict(report, rule, layout.top_cell().name, args.gds)
+        if reason:
+            print(f"FAIL: {rule} is left to a check of the whole level, but {reason}")
+            return 1
     die = die_of(layout)
     columns = math.ceil((die[2] - die[0]) / 10)
     rows = math.ceil((die[3] - die[1]) / 10)
@@ -351,9 +386,19 @@ def main():
         return found, errors
 
     found, errors = run_all(paths, not args.rejudge)
+    for rule, report in sorted(judged_by.items()):
+        windows_of = sorted(window for window, markers in found.items() if any(r == rule for r, _, _ in markers))
+        count = sum(1 for window in windows_of for r, _, _ in found[window] if r == rule)
+        for window in windows_of:
+            found[window] = [m for m in found[window] if m[0] != rule]
+        print(f"{rule}: {count} markers in {len(windows_of)} windows, judged by the whole-level check of {report} (PASS)")
+        for first in range(0, len(windows_of), 16):
+            print("  windows " + " ".join(f"{column},{row}" for column, row in windows_of[first:first + 16]))
     # rules that reach past the halo: their markers count only from a clip with a halo beyond their reach
     undecided = {}
     for rule, halo in sorted(wide.items()):
+        if rule in judged_by:
+            continue
         again = sorted(window for window, markers in found.items() if any(r == rule for r, _, _ in markers))
         if not again:
             continue
@@ -401,7 +446,8 @@ def main():
         print(f"FAIL: {len(judged)} markers in {len({r for r, _, _, _ in judged})} judged rules")
         status = 1
     if status == 0:
-        print(f"PASS: no marker outside the stock rules in {len(windows)} windows")
+        left = "".join(f"; {rule} judged by {report}" for rule, report in sorted(judged_by.items()))
+        print(f"PASS: no marker outside the stock rules in {len(windows)} windows{left}")
     return status
 
 
