@@ -13,8 +13,9 @@ only, and no timing, power or SLVT figure of this top exists.
 ========================== ======================================================== ========
 check                      result                                                   level
 ========================== ======================================================== ========
-``make check-enables``     1.198 per access, worst of seeds 1 to 3, slices 1.190 to  slice in
-                           1.203, limit 1.25                                        top RTL
+``make check-enables``     1.198 per access on the workload's one committed stream  slice in
+                           (bench seeds 1 to 3, which move only the phase of        top RTL
+                           ``pclk``), slices 1.190 to 1.203, limit 1.25
 ``make check-bist``        BIST started through APB, done and passing in all eight   slice,
                            slices, at both levels                                   top
 ``make check-x-netlist``   no control output unknown after reset                    slice,
