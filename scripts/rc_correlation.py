@@ -379,6 +379,9 @@ def main():
             ["slew difference, ps", f"{numpy.median(slew_differences):+.1f}",
              f"{percentile(slew_differences, 0.9):+.1f}", f"{max(slew_differences):+.1f}",
              f"{min(slew_differences):+.1f}"]]
+    resistance = [signoff_rc[row["net"]]["res"] / flow_rc[row["net"]]["res"] for row in net_rows]
+    rows.append(["net resistance ratio, sign-off / flow", f"{numpy.median(resistance):.3f}",
+                 f"{percentile(resistance, 0.9):.3f}", f"{max(resistance):.3f}", f"{min(resistance):.3f}"])
     capacitance = [signoff_rc[row["net"]]["total"] / flow_rc[row["net"]]["total"] for row in net_rows]
     rows.append(["net capacitance ratio, sign-off / flow", f"{numpy.median(capacitance):.3f}",
                  f"{percentile(capacitance, 0.9):.3f}", f"{max(capacitance):.3f}", f"{min(capacitance):.3f}"])
