@@ -38,6 +38,8 @@ proc report_eco {name} {
     -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${name}_hold.rpt
 }
 
+set eco_slew_margin 20
+
 # repair of the extracted slice, routing again only the nets that it touched
 proc repair_routed {} {
   global build setup_margin hold_margin filler_cells
@@ -48,7 +50,10 @@ proc repair_routed {} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  # Sign-off reads the slice's load pin slew up to 1.20 times and wire load up to 1.22 times
+  # the flow's extraction (Parasitic correlation of the slice's ECO stage with sign-off,
+  # Margins), so the repair keeps 20% of each limit in hand.
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 

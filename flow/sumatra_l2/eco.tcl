@@ -57,7 +57,11 @@ proc report_eco {name} {
 }
 
 set port_buffer_cell BUFx4_ASAP7_75t_L
-set eco_slew_margin 12
+set eco_slew_margin 30
+# Sign-off reads the release top's 200 worst setup endpoints up to 10.5 ps below this stage
+# (Parasitic correlation of the ECO stage with sign-off, Margins), so setup is repaired to
+# 15 ps here, not the top's 10.
+set setup_margin 15
 
 # Input ports whose net reaches a cell other than a buffer. The placement stage buffers every
 # port, but its timing repair can take a port buffer out again and hang the loads on the port
@@ -121,9 +125,10 @@ proc repair_routed {bare} {
   remove_fillers
   global_route -start_incremental
   buffer_bare_ports $bare
-  # Sign-off's extraction reads the slow-corner slew of some long nets above the flow's
-  # (ctl_words_leaf_9/A: 210 against 171 ps on the layout of 1e29307), so the repair keeps a
-  # margin in hand.
+  # Sign-off's extraction lumps the coupling of a long straight run at one end of it, and on
+  # the release top reads load pin slew up to 1.42 times and wire load up to 1.32 times the
+  # flow's (Parasitic correlation of the ECO stage with sign-off, Margins), so the repair
+  # keeps 30% of each limit in hand.
   with_scan_mode_free {
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
   }
