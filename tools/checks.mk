@@ -213,18 +213,6 @@ check-idle-power: $(CHECKS_DIR)/cells/models.f
 	  --idle $(POWER_DIR)/idle.vcd --load $(POWER_DIR)/stream_nopred.vcd; \
 	status=$$?; echo "power analysis $$(($$(date +%s) - start)) s"; exit $$status
 
-# insertion delay and skew of each level, for the record
-check-clocks:
-	CLOCK_DEF=$(SLICE_FINAL).def CLOCK_SPEF=$(SLICE_FINAL).spef CLOCK_SDC=constraints/l2_slice.func.sdc \
-	  $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl > $(CHECKS_DIR)/clocks_l2_slice.log 2>&1; \
-	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_l2_slice.log; grep '^FAIL' $(CHECKS_DIR)/clocks_l2_slice.log; \
-	  exit $$status
-	CLOCK_DEF=$(TOP_FINAL).def CLOCK_SPEF=$(TOP_FINAL).spef CLOCK_SDC=constraints/sumatra_l2.func.sdc \
-	  CLOCK_LEF=$(SLICE_LEF) CLOCK_LIB_SLOW=$(SLICE_LIB_SLOW) CLOCK_LIB_FAST=$(SLICE_LIB_FAST) \
-	  $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl > $(CHECKS_DIR)/clocks_sumatra_l2.log 2>&1; \
-	  status=$$?; sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks_sumatra_l2.log; grep '^FAIL' $(CHECKS_DIR)/clocks_sumatra_l2.log; \
-	  exit $$status
-
 # slice vias beside the edge pins, where the top can land its own past the abstract's obstructions
 check-pin-vias:
 	$(CHECK_PYTHON) scripts/check_pin_vias.py $(SLICE_FINAL).def --abstract $(BUILD)/l2_slice/views/l2_slice.lef
@@ -319,8 +307,12 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/idle_power.py --work $(SELFTEST_DIR)/power_unread \
 	  --part tests/cases/power_case.v power_case $(SELFTEST_DIR)/power_unread/absent.spef tests/cases/power_case.sdc tb.dut \
 	  --idle tests/cases/power_case_idle.vcd --load tests/cases/power_case_load.vcd,idle_power_unread,^FAIL: missing .*absent.spef); \
-	$(call expect_fail,env CLOCK_NETLIST=tests/cases/scan_stuck.v CLOCK_TOP=scan_stuck \
-	  CLOCK_SDC=tests/cases/clock_unreached.sdc $(OPENROAD) -no_splash -exit scripts/clock_tree_report.tcl,clocks,^FAIL: clock clk reaches no register); \
+	$(call expect_fail,env CLOCK_CORNER=SS CLOCK_DEF=$(SLICE_FINAL).def CLOCK_SPEF=$(CLOCK_PARASITICS)/l2_slice/parasitics/SS.spef \
+	  CLOCK_SDC=tests/cases/clock_unreached.sdc $(clock_report),clocks,^FAIL: clock clk reaches no register); \
+	$(call expect_fail,env CLOCK_CORNER=SS CLOCK_DEF=$(SLICE_FINAL).def CLOCK_SPEF=$(CLOCK_PARASITICS)/l2_slice/parasitics/SS.spef \
+	  CLOCK_SDC="constraints/l2_slice.func.sdc tests/cases/clock_slew_limit.sdc" $(clock_report),clocks_slew,^FAIL: clk: [0-9]+ pins over the clock slew limit of 40.0 ps); \
+	$(call expect_fail,env CLOCK_CORNER=FF CLOCK_DEF=$(SLICE_FINAL).def CLOCK_SPEF=$(CLOCK_PARASITICS)/l2_slice/parasitics/FF.spef \
+	  CLOCK_SDC=constraints/l2_slice.func.sdc CLOCK_LONGEST_LIMIT=100 $(clock_report),clocks_limit,^FAIL: clk: longest clock path [0-9.]+ ps over the limit of 100 ps); \
 	mkdir -p $(SELFTEST_DIR)/flat; \
 	sed 's/-name clk -period 1000 /-name clk -period 500 /' constraints/sumatra_l2.func.sdc > $(SELFTEST_DIR)/flat/fast_clock.sdc; \
 	$(call flat_netlists,$(SELFTEST_DIR)/flat); \
@@ -344,3 +336,56 @@ check-selftest: $(CHECKS_DIR)/cells/models.f $(FLAT_CELLS)
 	  '     RECT  9.8 4.9 10 5.1 ;' '  END' 'END pin_vias_bad' 'END LIBRARY' > $(SELFTEST_DIR)/pin_vias_bad.lef; \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_pin_vias.py $(SELFTEST_DIR)/pin_vias_bad.def --abstract $(SELFTEST_DIR)/pin_vias_bad.lef,pin_vias_abstract,^FAIL: 1 of 1 edge pin shapes .*worst out$(comma) V5 at 2.0 nm); \
 	exit $$status
+
+# Clock tree of each level, one session for each mode and corner, with that corner's Liberty,
+# slice view and sign-off's extraction (parasitics/CORNER.spef of each sign-off run). The mean
+# arrival at the top's own registers and the slice's longest clock path are held to their
+# limits, in ps, in mode func at CLOCK_LIMIT_CORNER. A session takes one to two minutes and up
+# to 3 GB. The copies of the sequential Liberty that flat timing uses let shift mode reach the
+# registers behind the clock gates.
+CLOCK_DIR                 := $(CHECKS_DIR)/clocks
+CLOCK_MODES               ?= func scan_shift
+CLOCK_CORNERS             ?= SS TT FF
+CLOCK_JOBS                ?= 3
+CLOCK_THREADS             ?= 1
+CLOCK_PARASITICS          ?= $(BUILD)/signoff
+CLOCK_LIMIT_CORNER        ?= SS
+CLOCK_TOP_MEAN_LIMIT      ?= 560
+CLOCK_SLICE_LONGEST_LIMIT ?= 290
+CLOCK_SESSIONS := $(foreach level,l2_slice sumatra_l2,$(foreach mode,$(CLOCK_MODES),\
+  $(foreach corner,$(CLOCK_CORNERS),$(level).$(mode).$(corner))))
+clock_slice_lib_SS = $(SLICE_LIB_SLOW)
+clock_slice_lib_TT = $(SLICE_LIB_TT)
+clock_slice_lib_FF = $(SLICE_LIB_FAST)
+clock_limit        = $(if $(and $(filter func,$(2)),$(filter $(CLOCK_LIMIT_CORNER),$(3))),$(1))
+clock_env_l2_slice = CLOCK_DEF=$(SLICE_FINAL).def CLOCK_SDC=constraints/l2_slice.$(1).sdc \
+  CLOCK_SPEF=$(CLOCK_PARASITICS)/l2_slice/parasitics/$(2).spef \
+  CLOCK_LONGEST_LIMIT=$(call clock_limit,$(CLOCK_SLICE_LONGEST_LIMIT),$(1),$(2))
+clock_env_sumatra_l2 = CLOCK_DEF=$(TOP_FINAL).def CLOCK_SDC=constraints/sumatra_l2.$(1).sdc \
+  CLOCK_SPEF=$(CLOCK_PARASITICS)/sumatra_l2/parasitics/$(2).spef CLOCK_LEF=$(SLICE_LEF) \
+  CLOCK_LIB=$(clock_slice_lib_$(2)) CLOCK_MEAN_LIMIT=$(call clock_limit,$(CLOCK_TOP_MEAN_LIMIT),$(1),$(2))
+clock_report = $(OPENROAD) -no_splash -threads $(CLOCK_THREADS) -exit scripts/clock_tree_report.tcl
+
+# sign-off's extraction is read, so under make signoff the reports wait for both sign-off runs
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+check-clocks: | slice-signoff top-signoff
+endif
+
+check-clocks: $(FLAT_CELLS)
+	mkdir -p $(CLOCK_DIR)
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CLOCK_JOBS) $(addprefix clock-session-,$(CLOCK_SESSIONS)); \
+	echo "clock reports: $$(($$(date +%s) - start)) s"; \
+	status=0; \
+	for session in $(CLOCK_SESSIONS); do \
+	  grep -E '^(summary|session) ' $(CLOCK_DIR)/$$session.log | sed "s/^/$$session: /"; \
+	  grep -E '^(PASS|FAIL)' $(CLOCK_DIR)/$$session.log | sed "s/^/$$session: /" || echo "$$session: FAIL: no verdict"; \
+	  grep -q '^PASS' $(CLOCK_DIR)/$$session.log || status=1; \
+	done; \
+	exit $$status
+
+clock-session-%: $(FLAT_CELLS)
+	mkdir -p $(CLOCK_DIR)
+	env $(call clock_env_$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(word 3,$(subst ., ,$*))) \
+	  CLOCK_CORNER=$(word 3,$(subst ., ,$*)) CLOCK_SEQ_DIR=$(FLAT_DIR)/cells \
+	  /usr/bin/time -f 'session %e s, %M kB' $(clock_report) > $(CLOCK_DIR)/$*.log 2>&1
