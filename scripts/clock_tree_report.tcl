@@ -159,7 +159,10 @@ proc stats {entries} {
 
 proc table_row {widths values} {
   set line ""
-  foreach width $widths value $values { append line [format "%${width}s" $value] }
+  foreach width $widths value $values {
+    append line [format "%${width}s" $value]
+    if {$width < 0 && [string length $value] >= -$width} { append line " " }
+  }
   return $line
 }
 
@@ -489,7 +492,7 @@ foreach clock $clocks {
   # deepest sinks
   puts ""
   puts "deepest $deepest_count sinks, with the clock path cell by cell (the first wire holds the port's driving cell)"
-  set previous_chain {}
+  set printed {}
   foreach sink [lrange [lsort -real -decreasing -index 1 $all_sinks] 0 $deepest_count-1] {
     lassign $sink sink_name sink_arrival
     set chain {}
@@ -502,11 +505,11 @@ foreach clock $clocks {
     set last_time [arrival [dict get $pins [lindex $chain end] object] [dict get $pins [lindex $chain end] sense]]
     puts ""
     puts "$sink_name ([dict get $sink_entry kind] [master_of [dict get $sink_entry object]]), [ps $sink_arrival] ps, level [dict get $sink_entry level]"
-    if {$chain eq $previous_chain} {
-      puts "  same path as the sink above, last wire [ps [expr {$sink_arrival - $last_time}]] ps"
+    if {[dict exists $printed $chain]} {
+      puts "  same path as [dict get $printed $chain], last wire [ps [expr {$sink_arrival - $last_time}]] ps"
       continue
     }
-    set previous_chain $chain
+    dict set printed $chain $sink_name
     puts [table_row {-44 -22 8 8 9 7 9} {"  cell" master "wire" "cell" arrival fanout "net um"}]
     set previous_time 0.0
     set cell_sum 0.0
