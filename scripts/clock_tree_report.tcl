@@ -163,7 +163,7 @@ proc table_row {widths values} {
     append line [format "%${width}s" $value]
     if {$width < 0 && [string length $value] >= -$width} { append line " " }
   }
-  return $line
+  string trimright $line
 }
 
 # The slew limit is read back from the timer's own copy of the constraints.
