@@ -1,0 +1,440 @@
+Clock network of release 1.1
+============================
+
+The core clock ``clk`` (1 GHz) is distributed by the tree builder at both
+levels, with BUFx4, BUFx8 and BUFx12 buffers of the low threshold flavour and
+the synthesized clock gates (ICG) inside the tree. In the slice it reaches the
+registers and the nine memories. At the top it reaches the top's own registers
+and the clock pins of the eight slices, and the builder balances the top's
+registers against the slices' pins through the insertion delay that the slice's
+timing view gives (``max_clock_tree_path``, 309 to 355 ps at SS). A trunk
+buffer and ten leaf buffers built by hand in the top's tree stage
+(``ctl_words_*``) clock the 87 core-side control registers from an early tap.
+The APB clock ``pclk`` (10 ns) has a two-level tree of its own at the top.
+
+The next release rebuilds the tree of both levels, measured against these
+targets:
+
+* the mean arrival of ``clk`` at the top's own registers at most 560 ps at SS,
+* the longest ``clk`` path in the slice, from its clock pin to any sink, at most 290 ps at SS,
+* the clock slew at every pin of each tree at most 60 ps, at every corner and mode.
+
+All figures below are of the layout of commit a6bdd1b, as built by
+clean-checkout run 5, measured by the clock report of commit 87d1324.
+
+Measurement
+-----------
+
+``make check-clocks`` runs ``scripts/clock_tree_report.tcl`` once for each
+level, mode (``func``, ``scan_shift``) and corner (SS, TT, FF), twelve sessions
+in all. Each session loads the kit's Liberty of one corner only (with two
+corners loaded, the timer mixes them in clock arrivals), the memories' typical
+view, at the top the slice's timing view of the same corner, and sign-off's
+extracted parasitics of that corner. Arrivals are the timer's late arrival of
+the rising edge at the clock port, propagated through the extracted tree with
+the constraints' derates (cells and nets 5% late). The delay of the driving
+cell that the constraints put on the clock port is part of the first wire.
+Both modes gave the same arrivals, slews and tree to the last digit, and only
+the top's count of port registers differs, so the tables show ``func``. The
+constraints set no clock-path transition limit yet, so the report compared
+every slew with 60 ps and said so.
+
+The build folder of run 5 was read in place, with the layout results named as
+old files so that make rebuilds none of them (``$RELEASE`` is that folder):
+
+.. code-block:: text
+
+   make check-clocks CLOCK_JOBS=3 CLOCK_THREADS=1 \
+     SLICE_FINAL=$RELEASE/l2_slice/final/final TOP_FINAL=$RELEASE/sumatra_l2/final/final \
+     SLICE_LEF=$RELEASE/l2_slice/views/l2_slice.lef \
+     SLICE_LIB_SLOW=$RELEASE/l2_slice/views/l2_slice_ss.lib \
+     SLICE_LIB_TT=$RELEASE/l2_slice/views/l2_slice_tt.lib \
+     SLICE_LIB_FAST=$RELEASE/l2_slice/views/l2_slice_ff.lib \
+     CLOCK_PARASITICS=$RELEASE/signoff \
+     -o build/l2_slice/final/final.def -o build/l2_slice/final/final.gds \
+     -o build/l2_slice/views/l2_slice.lef -o build/sumatra_l2/final/final.def \
+     -o build/sumatra_l2/final/final.gds -o build/sumatra_l2/views/sumatra_l2.lef
+
+The twelve sessions took 332 s, three at a time on one thread each. A slice
+session took 47 to 55 s in 1.1 GB, a top session 104 to 122 s in 2.5 GB. The
+target failed, as it must on this layout (lines from its log):
+
+.. code-block:: text
+
+   l2_slice.func.SS: FAIL: clk: longest clock path 347.6 ps over the limit of 290 ps (u_data_array.pin_q[25]$_DFF_P_/CLK)
+   l2_slice.func.SS: FAIL: clk: 2 pins over the clock slew limit of 60.0 ps, worst 68.0 ps at clkbuf_2_1__f_clk/A
+   l2_slice.func.TT: PASS: clock report at TT
+   sumatra_l2.func.SS: FAIL: clk: mean arrival at the registers 794.0 ps over the limit of 560 ps
+   sumatra_l2.func.SS: FAIL: clk: 67 pins over the clock slew limit of 60.0 ps, worst 210.3 ps at ctl_words_leaf_9/A
+   sumatra_l2.func.SS: FAIL: pclk: 4 pins over the clock slew limit of 60.0 ps, worst 87.1 ps at clkbuf_0_pclk/A
+   sumatra_l2.func.TT: FAIL: clk: 21 pins over the clock slew limit of 60.0 ps, worst 200.8 ps at ctl_words_leaf_9/A
+
+Insertion delay
+---------------
+
+Late arrival of the rising edge from the clock port, in ps, as shortest, mean
+and longest over each kind of sink. The macros are the memories' clock pins in
+the slice and the eight slices' ``clk`` pins at the top.
+
+============ ====== ======================= ======================= ======================= ========
+level, clock corner registers               clock gates             macros                  longest
+============ ====== ======================= ======================= ======================= ========
+l2_slice clk SS     322.6 / 336.4 / 347.6   208.2 / 285.7 / 311.8   321.2 / 327.4 / 332.8   347.6
+l2_slice clk TT     235.8 / 247.0 / 259.5   153.1 / 210.8 / 232.6   236.2 / 239.3 / 243.9   259.5
+l2_slice clk FF     184.0 / 196.3 / 209.0   121.2 / 168.3 / 187.7   184.9 / 188.8 / 193.1   209.0
+top clk      SS     602.9 / 794.0 / 836.9   429.2 / 668.8 / 806.6   464.2 / 481.8 / 502.5   836.9
+top clk      TT     458.7 / 601.8 / 627.8   328.4 / 509.7 / 606.0   351.7 / 370.2 / 387.1   627.8
+top clk      FF     376.5 / 491.4 / 514.8   270.1 / 418.1 / 492.4   287.1 / 305.8 / 320.4   514.8
+top pclk     SS     153.3 / 155.1 / 160.2   none                    none                    160.2
+top pclk     TT     106.8 / 109.2 / 113.8   none                    none                    113.8
+top pclk     FF      81.5 /  84.5 /  88.6   none                    none                     88.6
+============ ====== ======================= ======================= ======================= ========
+
+The slice has 8,775 registers, 183 clock gates and 9 memories on ``clk``. The
+top has 14,255 registers, 124 clock gates and 8 slices on ``clk``, and 150
+registers on ``pclk``. The sinks at the ends of each range are these (SS;
+TT and FF differ where named):
+
+================================ ==================================================== ==========================================================
+range                            shortest                                             longest
+================================ ==================================================== ==========================================================
+slice registers                  ``u_data_array.chan_row_q[16]`` (TT, FF:             ``u_data_array.pin_q[25]`` (FF: ``pin_q[384]``)
+                                 ``u_tag_lookup.d_tag[5]``)
+slice clock gates                ``u_data_array.g_wbuf[6].u_gate.u_icg``              ``u_way_pred.g_changes.g_set[57].u_gate.u_icg``
+slice memories                   ``u_data_array.g_way[7].u_ram.u_macro``              ``u_data_array.g_way[1].u_ram.u_macro``
+                                 (FF: ``u_tag_lookup.u_tag_ram.u_macro``)
+top registers                    ``u_apb_regs.ctl_capacity_mode[0]``                  ``u_apb_regs.snapshot[14]`` (FF:
+                                                                                      ``u_router.u_port_stage.g_skid[6].skid_q[132]``)
+top clock gates                  ``u_clock_ctrl.g_slice[5].u_slice_gate.u_icg``       ``g_queue[5].u_return_queue.u_expect_gate.u_icg`` (FF:
+                                                                                      ``u_router.u_port_stage.g_skid[6].u_skid_gate.u_icg``)
+top slices                       ``u_slice5``                                         ``u_slice7``
+top ``pclk`` registers           ``u_apb_regs.prdata_q[20]``                          ``u_apb_regs.u_ctl_ack_sync.stage1``
+================================ ==================================================== ==========================================================
+
+Sign-off's own mean arrival is lower (313.4 ps for the slice's registers at SS,
+747.2 ps for the top's). The constraints' helper that sets the port budgets
+takes the midpoint of the early and late arrivals, where this report takes the
+late one.
+
+Tree
+----
+
+A level counts the clock cells between the port and a pin: the root buffer is
+at level 0, a register behind eight cells at level 8. Counts by level at SS
+(the structure is the same at every corner):
+
+====== ============= =========== =============== ============== =========== ========= ============= ==========
+level  slice buffers slice gates slice registers slice memories top buffers top gates top registers top slices
+====== ============= =========== =============== ============== =========== ========= ============= ==========
+0      1             0           0               0              1           0         0             0
+1      1             0           0               0              1           0         0             0
+2      2             0           0               0              1           0         0             0
+3      8             0           0               0              1           0         0             0
+4      18            21          0               0              3           0         0             0
+5      105           38          0               0              3           0         0             0
+6      378           124         0               0              3           0         0             0
+7      280           0           5,755           9              7           0         0             0
+8      0             0           3,020           0              11          0         0             0
+9                                                               10          8         0             0
+10                                                              12          0         0             8
+11                                                              24          1         0             0
+12                                                              17          5         87            0
+13                                                              20          13        0             0
+14                                                              42          0         0             0
+15                                                              73          1         0             0
+16                                                              114         62        0             0
+17                                                              251         22        566           0
+18                                                              586         4         1,830         0
+19                                                              429         6         6,468         0
+20                                                              0           2         5,240         0
+21                                                              0           0         64            0
+====== ============= =========== =============== ============== =========== ========= ============= ==========
+
+No tree holds an inverter. The slice's tree is 8 levels deep, the top's ``clk``
+tree 21 and its ``pclk`` tree 2 (one BUFx12 root driving six leaves). The eight
+slice gates of ``u_clock_ctrl`` sit at level 9 with the slices right below
+them, and the 87 control registers at level 12 on the hand-built trunk.
+
+================== ======================= ================= ===========
+clock cells        l2_slice ``clk``        top ``clk``       top ``pclk``
+================== ======================= ================= ===========
+BUFx4 (L)          296                     935               0
+BUFx8 (L)          428                     509               1
+BUFx12 (L)         69                      165               6
+clock gates        183                     124               0
+total              976                     1,733             7
+================== ======================= ================= ===========
+
+The clock gates are ICGx1 to ICGx8DC of all three flavours, as synthesis and
+the repairs sized them.
+
+Routed wire of every net that the clock reaches, from the final DEF, in um:
+
+======= ================== =============== ===========
+layer   l2_slice ``clk``   top ``clk``     top ``pclk``
+======= ================== =============== ===========
+M2      2,123.1            2,967.7         29.0
+M3      7,036.6            10,339.2        61.1
+M4      8,468.1            9,682.8         57.4
+M5      6,051.8            6,468.8         33.6
+M6      5,212.9            11,288.7        43.1
+M7                         12,126.3        258.3
+total   28,892.5           52,873.5        482.6
+======= ================== =============== ===========
+
+Clock slew
+----------
+
+Worst late slew (rise or fall) over every pin of the tree: buffer and gate
+inputs and outputs, register and macro clock pins. The port's own slew comes
+from the constraints' driving cell and is reported, not judged.
+
+====================== ======================================== ======================================== =======================================
+                       SS                                       TT                                       FF
+====================== ======================================== ======================================== =======================================
+l2_slice ``clk``       68.0 ps at ``clkbuf_2_1__f_clk/A``,      56.1 ps, none over                       50.9 ps, none over
+                       2 pins over 60
+top ``clk``            210.3 ps at ``ctl_words_leaf_9/A``,      200.8 ps at ``ctl_words_leaf_9/A``,      197.1 ps at ``ctl_words_leaf_9/A``,
+                       67 pins over 60                          21 pins over 60                          16 pins over 60
+top ``pclk``           87.1 ps at ``clkbuf_0_pclk/A``,          56.8 ps, none over                       45.8 ps, none over
+                       4 pins over 60
+====================== ======================================== ======================================== =======================================
+
+The worst pins of the top at every corner are the inputs of the far leaves of
+the control-word trunk: ``ctl_words_trunk`` (BUFx12) drives its ten BUFx8
+leaves over 283 um of wire, 257 um of it on M7, and ``ctl_words_leaf_9`` stands
+247 um from it. The next pins at TT are ``clkbuf_leaf_2_clk/A`` (88.3 ps), the
+clock pins of the return queues' gates (``g_queue[3]`` crossing gate 79.2 ps,
+``g_queue[5]`` entry gates 70.8 to 73.0 ps) and buffer inputs of the upper
+tree (``clkbuf_2_0_0__16579_/A`` 76.6 ps, ``clkbuf_4_0_0_clk/A`` 68.2 ps). In
+the slice, the input of ``clkbuf_2_1__f_clk`` is fed over 172.5 um by a BUFx8,
+and ``u_data_array.g_way[2].u_pin_gate.u_icg/CLK`` reads 61.4 ps. ``pclk``
+is over only at SS, on its root's input and three leaf inputs.
+
+Sign-off's slew item judges the register clock pins at TT: 29.5 ps in the slice
+and 31.8 ps at the top, on ``u_data_array.g_wbuf[6].entry_q[13]`` and
+``u_router.g_east[5].u_req_edge.g_main[0].main_q[7]``. The report finds the
+same value on the same pin among its register pins at TT. The pins over 60 ps
+are all buffer and gate inputs, which that item does not read, and sign-off's
+electrical check holds them to the library's 320 ps.
+
+Port registers
+--------------
+
+Registers that an input port reaches through logic alone, or that reach an
+output port so, against the mean late arrival at all the clock's registers.
+These are figures for the record: sign-off judges port skew in its own way.
+
+================ ======== ============ ============ ============
+level, clock     corner   registers    earliest     latest
+================ ======== ============ ============ ============
+l2_slice clk     SS       665          -8.6 ps      +9.8 ps
+l2_slice clk     TT       665          -8.1 ps      +7.9 ps
+l2_slice clk     FF       665          -8.1 ps      +8.9 ps
+top clk          SS       646          -16.5 ps     +25.9 ps
+top clk          TT       646          -10.0 ps     +23.0 ps
+top clk          FF       646          -8.8 ps      +23.4 ps
+top pclk         SS       137          -1.8 ps      +3.1 ps
+top pclk         TT       137          -2.4 ps      +2.8 ps
+top pclk         FF       137          -3.0 ps      +2.4 ps
+================ ======== ============ ============ ============
+
+In shift mode the top counts 644 port registers on ``clk``, with the same
+offsets. The latest at the top are ``u_core_reset_sync.stage2`` (SS) and
+``u_router.u_port_stage.g_skid[6].skid_q[132]`` (TT, FF).
+
+Deepest sinks
+-------------
+
+The ten deepest sinks of the slice at SS are ``u_data_array.pin_q[*]``
+registers of way 0, all on one leaf and at 347.4 to 347.6 ps. Their path, cell
+by cell (wire and cell delay, arrival at the output, in ps):
+
+.. code-block:: text
+
+   u_data_array.pin_q[25]$_DFF_P_/CLK (register SDFHx1_ASAP7_75t_R), 347.6 ps, level 8
+     cell                                      master                    wire    cell  arrival fanout   net um
+     clkbuf_0_clk                              BUFx12_ASAP7_75t_L        12.9    33.0     45.9      1     78.5
+     clkbuf_1_0_0_clk                          BUFx8_ASAP7_75t_L          7.2    43.8     96.9      2    172.5
+     clkbuf_2_1__f_clk                         BUFx12_ASAP7_75t_L        16.0    49.6    162.5      4    191.9
+     clkbuf_leaf_1_clk                         BUFx12_ASAP7_75t_L        14.9    43.6    220.9      3     80.1
+     u_data_array.g_way[0].u_pin_gate.u_icg    ICGx3_ASAP7_75t_SL         3.5    19.8    244.2      1      6.2
+     clkbuf_0__10075_                          BUFx12_ASAP7_75t_L         0.4    29.0    273.6      4     54.3
+     clkbuf_2_2__f__10075_                     BUFx4_ASAP7_75t_L          1.6    32.9    308.1      2     12.6
+     clkbuf_leaf_8__10075_                     BUFx4_ASAP7_75t_L          0.5    38.5    347.1     13      9.8
+     sink                                                                 0.6            347.6
+     8 cells, 1 gates, 2 driving a single load; cells 290.1 ps, wires 57.5 ps over 624.7 um
+
+Cells make 290 ps of the 348. The upper tree spends 221 ps in four buffers over
+523 um, and its third stage runs slow (49.6 ps) on the 68 ps slew that the
+BUFx8 above it leaves over 172.5 um. The way's pin gate sits at level 4, and
+its branch gets a tree of its own below it: three more buffers, whose nets
+hold 77 um of wire, for 103 ps. The deepest sinks thus sit behind a gate,
+below which the builder grew a second tree of three levels under a full upper
+tree of four.
+
+The ten deepest sinks of the top at SS are ``u_apb_regs.snapshot[*]``, at
+835.2 to 836.9 ps on three leaves behind ``u_apb_regs.u_snapshot_gate``:
+
+.. code-block:: text
+
+   u_apb_regs.snapshot[14]$_DFF_P_/CLK (register SDFHx1_ASAP7_75t_R), 836.9 ps, level 20
+     cell                                      master                    wire    cell  arrival fanout   net um
+     clkbuf_0_clk                              BUFx12_ASAP7_75t_L         4.9    29.7     34.5      1    111.0
+     clkbuf_1_0_0_clk                          BUFx12_ASAP7_75t_L        15.9    40.6     91.0      1    112.6
+     clkbuf_2_0_0_clk                          BUFx12_ASAP7_75t_L        16.7    41.8    149.5      1    106.3
+     clkbuf_3_0_0_clk                          BUFx12_ASAP7_75t_L        15.8    47.1    212.4      3    218.7
+     clkbuf_4_1_0_clk                          BUFx12_ASAP7_75t_L         4.8    37.9    255.1      1     77.0
+     clkbuf_5_1_0_clk                          BUFx12_ASAP7_75t_L         8.6    34.9    298.6      1     67.8
+     clkbuf_6_1_0_clk                          BUFx12_ASAP7_75t_L         6.4    40.5    345.4      2    202.5
+     clkbuf_7_2__f_clk                         BUFx8_ASAP7_75t_L          8.9    44.9    399.2      2    158.3
+     clkbuf_8_2_0_clk                          BUFx4_ASAP7_75t_L         14.8    44.1    458.1      1     17.0
+     clkbuf_9_4_0_clk                          BUFx4_ASAP7_75t_L          1.3    28.0    487.4      1      0.1
+     clkbuf_10_4_0_clk                         BUFx4_ASAP7_75t_L          0.0    25.4    512.8      1      0.1
+     clkbuf_11_3_0_clk                         BUFx4_ASAP7_75t_L          0.0    25.4    538.2      1      0.1
+     clkbuf_12_2_0_clk                         BUFx4_ASAP7_75t_L          0.0    25.6    563.9      1      1.1
+     clkbuf_13_3_0_clk                         BUFx4_ASAP7_75t_L          0.1    29.9    593.8      1     17.5
+     clkbuf_14_2_0_clk                         BUFx8_ASAP7_75t_L          1.1    40.3    635.3      3    140.9
+     clkbuf_15_3_0_clk                         BUFx4_ASAP7_75t_L          7.0    47.3    689.7      1     41.9
+     clkbuf_16_6__f_clk                        BUFx12_ASAP7_75t_L         4.2    36.2    730.1      2     49.1
+     clkbuf_leaf_54_clk                        BUFx8_ASAP7_75t_L          1.6    31.1    762.8      1      1.1
+     u_apb_regs.u_snapshot_gate.u_icg          ICGx8DC_ASAP7_75t_SL       0.6    24.4    787.8      5    130.1
+     clkbuf_leaf_1__16606_                     BUFx4_ASAP7_75t_L          7.7    40.6    836.1      3     16.9
+     sink                                                                 0.8            836.9
+     20 cells, 1 gates, 13 driving a single load; cells 715.7 ps, wires 121.1 ps over 1471.0 um
+
+Here cells make 716 ps of the 837, and 13 of the 20 cells drive a single load.
+Five BUFx4 in a row (``clkbuf_9_4_0_clk`` to ``clkbuf_13_3_0_clk``), joined by
+0.1 to 17.5 um of wire, add 136 ps that no distance asks for. They are the
+builder's balancing: every register of the top is held to the slices' pins
+(481.8 ps mean) plus the slice's own insertion as its view gives it, so the
+top's registers sit at 794.0 ps on average, and the mean cannot come down
+while the slices' pins and their inner tree stay where they are. The longest
+path at TT is the same; at FF it is ``u_router.u_port_stage.g_skid[6]``
+(514.8 ps, level 18), where the port stage's gate drives 20 registers.
+
+Power
+-----
+
+Sign-off's power check at ``test=stream_nopred``, mode ``func``, corner TT, in
+mW, as its report gives them. The clock network, register, combinational and
+macro groups add up to the total, and leakage is part of them. At the top each
+slice counts with the 57.944 mW of its own run.
+
+====================== ============= ==============
+group                  l2_slice      sumatra_l2
+====================== ============= ==============
+clock network          2.711         3.750
+registers              5.068         3.770
+combinational          2.070         3.668
+macros                 48.096        463.554
+total                  57.944        474.742
+leakage (within)       1.181         0.211
+====================== ============= ==============
+
+Placed cells
+------------
+
+``python3 scripts/placed_cells.py $RELEASE/LEVEL`` reads the synthesized netlist
+and the DEF of each stage, and sorts the cells by the names that the flow's
+commands give them (5 s for the slice, 22 s for the top). The ECO stage writes
+no DEF, so its changes show between the routed and the final DEF; the
+finishing stage adds no cell. Cells inserted (+) and removed (-) by each stage,
+and the final count:
+
+================================ =========== ======== =========== ============= ============== =========
+top (``sumatra_l2``)             names       final    placement   tree          routing        ECO
+================================ =========== ======== =========== ============= ============== =========
+registers from synthesis                     14,405
+clock gates from synthesis                   124
+logic from synthesis                         18,752   -330        -1,718
+clock tree buffers               clkbuf\_    1,605                +1,605
+control-word clock buffers       ctl_words\_ 11                   +11
+hold buffers                     hold        22,149               +8,618        +8,614 -2      +4,919
+input port buffers               input       219      +218                                     +1
+output port buffers              output      180      +181                      -1
+slew and load buffers            load_slew   15,727   +5,067      +284 -1,217   +12,363 -789   +19
+wire length buffers              max_length  76       +104        +15 -32       +7 -19         +1
+timing buffers                   rebuffer    6,907    +9,526      +1,211 -2,884 +26 -1,012     +40
+logic rebuilt by timing repair   remap       2,151    +466        +1,967 -249   -33
+cells cloned by timing repair    name_N      8        +8
+placed cells                                 82,314
+================================ =========== ======== =========== ============= ============== =========
+
+The top's floorplan places 3,765 tap cells and 11,870 row end caps, routing
+adds 1,996,118 fillers and the ECO stage ends at 1,982,427; the eight slices
+are macros. None of these count as placed cells. Synthesis gave 35,329
+standard cells (14,405 registers, 124 clock gates, 20,800 logic cells); the
+repairs removed 2,048 of its logic cells, and the stages inserted 49,033, of
+which 22,149 are hold buffers and 15,727 slew and load buffers (12,363 of
+those from the repair on global routes). That makes the 82,314 placed cells.
+The ECO stage's single input buffer is ``rst_n_port_buffer24835``.
+
+================================ =========== ======== =========== ============= ============== =========
+slice (``l2_slice``)             names       final    placement   tree          routing        ECO
+================================ =========== ======== =========== ============= ============== =========
+registers from synthesis                     8,775
+clock gates from synthesis                   183
+logic from synthesis                         10,715   -131        -246          -16
+clock tree buffers               clkbuf\_    793                  +793
+hold buffers                     hold        4,081                +2,449        +1,632
+input port buffers               input       256      +256
+output port buffers              output      262      +262
+slew and load buffers            load_slew   42       +19         +3 -8         +28
+timing buffers                   rebuffer    2,282    +2,799      +200 -715     -2
+logic rebuilt by timing repair   remap       351                  +334          +37 -20
+cells cloned by timing repair    name_N      5        +5
+placed cells                                 27,745
+================================ =========== ======== =========== ============= ============== =========
+
+The slice's floorplan places 840 tap cells and 4,096 row end caps, routing adds
+418,538 fillers, and its ECO stage passed the routed database on unchanged.
+Synthesis gave 20,066 standard cells and the nine memories; the repairs removed
+393 logic cells and the stages inserted 8,072. Neither level holds a decap
+cell.
+
+After the rebuild
+-----------------
+
+The same command on the rebuilt layouts fills the right-hand column. Each row
+is held at SS unless it names another corner.
+
+================================================ ====== ================ =================
+figure                                           limit  release 1.1      after the rebuild
+================================================ ====== ================ =================
+top ``clk``, mean arrival at the top's registers 560 ps 794.0 ps
+slice ``clk``, longest path to any sink          290 ps 347.6 ps
+top ``clk``, pins over 60 ps (SS, TT, FF)        0      67, 21, 16
+top ``pclk``, pins over 60 ps (SS, TT, FF)       0      4, 0, 0
+slice ``clk``, pins over 60 ps (SS, TT, FF)      0      2, 0, 0
+top ``clk``, tree depth                                 21
+slice ``clk``, tree depth                               8
+top ``clk``, clock cells and wire                       1,733, 52,874 um
+slice ``clk``, clock cells and wire                     976, 28,893 um
+top ``clk``, port-register skew                         25.9 ps
+clock network power, top and slice (TT)                 3.750, 2.711 mW
+================================================ ====== ================ =================
+
+Open points
+-----------
+
+``make check-clocks`` fails on the release 1.1 layout, and so do ``make
+checks`` and ``make signoff``, which run it, until the rebuilt trees meet the
+targets and the slew limit. The report reads sign-off's extraction
+(``parasitics/CORNER.spef`` of each sign-off run), so under ``make signoff`` it
+waits for both sign-off runs, and on its own it fails while they are missing.
+
+The constraints of both levels do not yet carry ``set_max_transition
+-clock_path 60``. Once they do, the report reads the limit from the timer; the
+self-test shows it failing on a limit of 40 ps read that way:
+
+.. code-block:: text
+
+   clocks: failed as it must: FAIL: clock clk reaches no register
+   clocks_slew: failed as it must: FAIL: clk: 279 pins over the clock slew limit of 40.0 ps, worst 68.0 ps at clkbuf_2_1__f_clk/A
+   clocks_limit: failed as it must: FAIL: clk: longest clock path 209.0 ps over the limit of 100 ps (u_data_array.pin_q[384]$_DFF_P_/CLK)
+
+The three self-test lines of the clock report were run on their own (161 s),
+each failing as it must; the whole ``make check-selftest`` was not run. The
+port-register set is the report's own and is not compared with sign-off's,
+which counts 644 at the top in ``func``.
