@@ -95,6 +95,16 @@ proc arrival {pin sense} {
   expr {$value - $::edge_time}
 }
 
+# midway between the early and the late arrival, as sign-off's port budgets take a register
+proc middle_arrival {pin sense} {
+  set late [get_property $pin arrival_max_$sense]
+  set early [get_property $pin arrival_min_$sense]
+  foreach value [list $late $early] {
+    if {![string is double -strict $value] || abs($value) > 1e9} { return "" }
+  }
+  expr {($late + $early) / 2 - $::edge_time}
+}
+
 proc worst_slew {pin} {
   set rise [get_property $pin slew_max_rise]
   set fall [get_property $pin slew_max_fall]
@@ -274,6 +284,7 @@ foreach clock $clocks {
 
   # arrivals at the sinks
   set sinks {register {} gate {} macro {}}
+  set middles {}
   set missing {}
   set depth 0
   dict for {pin_name entry} $pins {
@@ -286,6 +297,14 @@ foreach clock $clocks {
     }
     dict set pins $pin_name arrival $time
     dict lappend sinks $kind [list $pin_name $time]
+    if {$kind eq "register"} {
+      set middle [middle_arrival [dict get $entry object] [dict get $entry sense]]
+      if {$middle eq ""} {
+        lappend missing $pin_name
+        continue
+      }
+      lappend middles $middle
+    }
     if {$kind ne "gate"} { set depth [expr {max($depth, [dict get $entry level])}] }
   }
   if {[llength $missing]} {
@@ -321,11 +340,13 @@ foreach clock $clocks {
   lassign [stats [dict get $sinks register]] register_low register_mean register_high
   set longest [lindex $high 1]
   puts ""
-  set line "mean arrival at the registers [ps $register_mean] ps"
+  puts "mean late arrival at the registers [ps $register_mean] ps"
+  set middle_mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set line "mean arrival at the registers, midway between early and late as sign-off takes it, [ps $middle_mean] ps"
   if {$name eq $limited_clock && $mean_limit ne ""} {
     append line ", limit $mean_limit ps"
-    if {$register_mean > $mean_limit} {
-      lappend failures "$name: mean arrival at the registers [ps $register_mean] ps over the limit of $mean_limit ps"
+    if {$middle_mean > $mean_limit} {
+      lappend failures "$name: mean arrival at the registers [ps $middle_mean] ps over the limit of $mean_limit ps"
     }
   }
   puts $line
@@ -485,7 +506,7 @@ foreach clock $clocks {
   set port_skew [expr {max($early_gap, $late_gap)}]
   puts "port-register skew [ps $port_skew] ps from the mean, a figure only (sign-off judges it)"
 
-  lappend summaries "summary $name: registers mean [ps $register_mean] ps, longest path [ps $longest] ps, depth $depth,\
+  lappend summaries "summary $name: registers mean [ps $middle_mean] ps (late [ps $register_mean]), longest path [ps $longest] ps, depth $depth,\
     [dict size $cells] clock cells, [format %.1f $total] um of wire, worst slew [ps [lindex $worst 1]] ps\
     ([llength $over] pins over [format %.1f $slew_limit]), port-register skew [ps $port_skew] ps"
 
