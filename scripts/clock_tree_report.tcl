@@ -420,14 +420,20 @@ foreach clock $clocks {
   puts [table_row {-6 11} [list total [format %.1f $total]]]
 
   # slew at every pin of the tree
+  # With a clock-path limit in the constraints every pin of the tree is judged against it.
+  # Without one, the sinks (register and memory clock pins) are judged against sign-off's
+  # limit and the tree's own pins over it are listed as a figure.
   if {[dict exists $slew_limits $name]} {
     set slew_limit [dict get $slew_limits $name]
-    set limit_source "the constraints' clock-path limit"
+    set limit_source "the constraints' clock-path limit, at every pin"
+    set judged_kinds {"cell input" "cell output" register macro other}
   } else {
     set slew_limit $default_slew_limit
-    set limit_source "the constraints set no clock-path limit for $name, so the default"
+    set limit_source "the constraints set no clock-path limit for $name, so sign-off's limit at the sinks"
+    set judged_kinds {register macro other}
   }
   set over {}
+  set tree_over {}
   set worst {"" -1}
   set worst_by_kind {}
   dict for {pin_name entry} $pins {
@@ -440,6 +446,10 @@ foreach clock $clocks {
       dict set worst_by_kind $kind [list $pin_name $slew]
     }
     if {$kind eq "port"} continue
+    if {$kind ni $judged_kinds} {
+      if {$slew > $slew_limit} { lappend tree_over [list $pin_name $slew] }
+      continue
+    }
     if {$slew > [lindex $worst 1]} { set worst [list $pin_name $slew] }
     if {$slew > $slew_limit} { lappend over [list $pin_name $slew] }
   }
@@ -451,9 +461,15 @@ foreach clock $clocks {
     lassign [dict get $worst_by_kind $kind] pin_name slew
     puts [table_row {-13 8 2 -1} [list $kind [ps $slew] "" $pin_name]]
   }
-  puts "[llength $over] pins over the limit"
+  puts "[llength $over] judged pins over the limit"
   foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
     puts "  [ps [lindex $entry 1]] [lindex $entry 0]"
+  }
+  if {[llength $tree_over]} {
+    puts "[llength $tree_over] pins of the tree's own cells over [format %.1f $slew_limit] ps, a figure only"
+    foreach entry [lrange [lsort -real -decreasing -index 1 $tree_over] 0 19] {
+      puts "  [ps [lindex $entry 1]] [lindex $entry 0]"
+    }
   }
   if {[llength $over]} {
     lappend failures "$name: [llength $over] pins over the clock slew limit of [format %.1f $slew_limit] ps, worst [ps [lindex $worst 1]] ps at [lindex $worst 0]"
@@ -507,8 +523,9 @@ foreach clock $clocks {
   puts "port-register skew [ps $port_skew] ps from the mean, a figure only (sign-off judges it)"
 
   lappend summaries "summary $name: registers mean [ps $middle_mean] ps (late [ps $register_mean]), longest path [ps $longest] ps, depth $depth,\
-    [dict size $cells] clock cells, [format %.1f $total] um of wire, worst slew [ps [lindex $worst 1]] ps\
-    ([llength $over] pins over [format %.1f $slew_limit]), port-register skew [ps $port_skew] ps"
+    [dict size $cells] clock cells, [format %.1f $total] um of wire, worst judged slew [ps [lindex $worst 1]] ps\
+    ([llength $over] pins over [format %.1f $slew_limit], [llength $tree_over] more of the tree's cells),\
+    port-register skew [ps $port_skew] ps"
 
   # deepest sinks
   puts ""
