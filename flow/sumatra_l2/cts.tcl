@@ -74,9 +74,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == l2_slice"] -fi
 set target [expr {([tcl::mathop::+ {*}$slice_arrivals]) / [llength $slice_arrivals]}]
 set tap $trunk_centre
 
-# A trunk buffer at the middle of the registers drives one leaf buffer for each group of up
-# to a dozen, taken up the channel and within 20 um of each other. A single buffer over the
-# 270 um column that they span gave 234 ps of slew at the far registers.
+# A trunk buffer at the middle of the registers drives a section buffer for every four groups
+# and each section one leaf buffer for each group of up to a dozen, taken up the channel and
+# within 20 um of each other. A single buffer over the 270 um column that they span gave 234 ps
+# of slew at the far registers, and one trunk over ten leaves 210 ps at its far leaves.
 proc clock_buffer {master name input x y} {
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create [ord::get_db_block] ${name}_clk]
@@ -86,6 +87,17 @@ proc clock_buffer {master name input x y} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $output
+}
+
+proc middle_of {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
 }
 
 set trunk [clock_buffer $clock_root_buffer ctl_words_trunk $tap $centre_x $centre_y]
@@ -108,22 +120,19 @@ lappend groups $group
 
 set old_nets {}
 set index 0
-foreach group $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $group {
-    set box [$inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set leaf [clock_buffer BUFx8_ASAP7_75t_L ctl_words_leaf_$index $trunk \
-    [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-  incr index
-  foreach inst $group {
-    set clock_pin [$inst findITerm CLK]
-    lappend old_nets [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $leaf
+for {set first 0} {$first < [llength $groups]} {incr first 4} {
+  set section_groups [lrange $groups $first [expr {$first + 3}]]
+  set section [clock_buffer $clock_root_buffer ctl_words_section_[expr {$first / 4}] $trunk \
+    {*}[middle_of [concat {*}$section_groups]]]
+  foreach group $section_groups {
+    set leaf [clock_buffer BUFx8_ASAP7_75t_L ctl_words_leaf_$index $section {*}[middle_of $group]]
+    incr index
+    foreach inst $group {
+      set clock_pin [$inst findITerm CLK]
+      lappend old_nets [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+    }
   }
 }
 
