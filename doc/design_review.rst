@@ -260,8 +260,9 @@ in the failing cases are estimates from the kit's views, not results of a run.
        between the pin and the centre node, the centre, south and north nodes
        in the centre channel. The trunk script stops if a buffer would fall
        inside a slice.
-     - make check-clocks (slew at every clock pin at SS, TT and FF); the tree
-       stage's ``trunk:`` line
+     - make check-clocks (slew at every register and memory clock pin at SS,
+       TT and FF, and the trunk's own pins listed); the tree stage's
+       ``trunk:`` line
    * - C2
      - moderate
      - Sinks reached mostly through padding, through the trunk and the slice

@@ -696,7 +696,7 @@ tag gate, and is balanced with the registers.
    * - longest path from the slice's clock pin to a sink, SS
      - at most 290 ps
      - slice tree as above
-   * - clock slew at every clock pin, every corner
+   * - clock slew at every register and memory clock pin, every corner
      - at most 60 ps
      - tree built for 45 ps at the registers at SS
    * - skew within a tree, as built
@@ -715,8 +715,10 @@ registers, those below the gates included, and the control words are left
 out on purpose. Inside the slice the registers, the gates' subtrees and
 the memories' clock pins are balanced together. The clock report of each
 level (``make check-clocks``) measures these figures on the final layout at
-SS, TT and FF, and fails where a clock pin's slew is over 60 ps or an
-insertion target is missed.
+SS, TT and FF, and fails where a register's or memory's clock pin has a slew
+over 60 ps, sign-off's limit, or an insertion target is missed. The
+constraints set no clock-path slew limit, so the inputs of the tree's own
+buffers and gates are listed where they are over 60 ps, and not judged.
 
 At the input ports, less insertion means smaller derate terms at both
 corners. The ports' minimum input delay is 0 (Clocks and port budgets in the
