@@ -22,7 +22,8 @@ top_rtl = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(f for f in jso
 .PHONY: checks check-slvt check-x check-x-rtl check-x-netlist check-scan check-enables check-enables-rtl check-bist \
   check-idle-power check-clocks check-flat-timing check-pin-vias check-selftest
 
-checks: check-slvt check-x check-scan check-enables check-bist check-idle-power check-clocks check-flat-timing check-pin-vias
+checks: check-slvt check-x check-scan check-enables check-bist check-idle-power check-clocks check-flat-timing check-pin-vias \
+  check-tap-reach
 
 # The kit ships cell models of the regular threshold flavour only. The other two flavours have
 # the same function, so their models are renamed copies, kept in the build folder.
