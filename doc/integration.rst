@@ -239,21 +239,24 @@ views rather than with the budgets alone.
 ======  ==================  ==================  =====================
 corner  ``clk``, ps         ``pclk``, ps        view
 ======  ==================  ==================  =====================
-SS      528 to 759          86 to 93            ``sumatra_l2_ss.lib``
-TT      399 to 573          66 to 71            ``sumatra_l2_tt.lib``
-FF      326 to 470          53 to 59            ``sumatra_l2_ff.lib``
+SS      216 to 574          74 to 82            ``sumatra_l2_ss.lib``
+TT      178 to 470          59 to 66            ``sumatra_l2_tt.lib``
+FF      157 to 416          50 to 58            ``sumatra_l2_ff.lib``
 ======  ==================  ==================  =====================
 
 Each range runs from the shortest to the longest clock tree path of the view,
 rising edge, at the sharpest input slew of its table. At the views' largest
-input slew the longest ``clk`` path at SS grows to 881 ps. The top's tree is
-balanced against the slices' insertion delay from their timing views (275 to
-388 ps at SS), so the top's own registers sit as far down the tree. The top's
-sign-off run with ``--release`` measured 22.7 ps from the mean arrival to the
-furthest port register at SS (limit 50 ps) and a 31.8 ps clock slew at the
-registers at TT (limit 60 ps), on the layout of 1e29307. Inside the slice each
-side of every slice port takes 300 ps of the 1.0 ns cycle, which leaves each
-level about 670 ps for its pin wire and register.
+input slew the longest ``clk`` path at SS grows to 598 ps. The shortest paths
+are those of the control word registers, which hang on an early tap of the
+top's clock trunk on purpose. The top's trunk reaches the eight slice clock pins at
+about 340 ps at SS, and its tree balances the top's own registers against the
+slices' insertion delay from their timing views, so the top's registers sit a
+mean of 555 ps after ``clk`` at SS (midway between early and late, in the
+router's extraction of the layout of commit 3be5d06; release 1.1: 747 ps).
+Sign-off's figures for the release layout are in the README.
+
+Inside the slice each side of every slice port takes 300 ps of the 1.0 ns
+cycle, which leaves each level about 670 ps for its pin wire and register.
 
 Resets
 ------

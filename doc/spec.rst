@@ -989,24 +989,25 @@ only, so that they settle before the synchronized request can be seen.
 Slice results
 -------------
 
-The slice of this revision's RTL was routed at commit 691d57a and passed its
-whole sign-off run there, and again with ``--release`` (SIGNOFF PASS, 29
-checks), with the run records in ``runs/l2_slice/``. Power and drop rest on
-the macros' estimated power from the requirements and on their typical-only
-timing views, so they and the macro path timing are estimates.
+The slice of release 1.2 (commit 3be5d06) passed its whole sign-off run with
+``--release`` (SIGNOFF PASS, 29 checks) in clean-checkout run 6, with the run
+records in ``runs/``. Power and drop rest on the macros' estimated power from
+the requirements and on their typical-only timing views, so they and the macro
+path timing are estimates.
 
 ==================================  =====================================
 figure                              value
 ==================================  =====================================
 die                                 254.88 x 127.44 um
 core                                252.72 x 126.36 um
-utilization                         54.88% placed, 56.8% at sign-off
+utilization                         54.88% placed, 56.5% at sign-off
 power straps                        M5 every 2.16 um, M6 every 5.4 um
-setup slack at SS                   +89.1 ps
-hold slack at FF                    +9.8 ps
-clock insertion delay, skew         313 ps at SS, 23 ps
-static drop, worst rail             0.163% (limit 0.3%)
-power, ``test=stream_nopred``       57.9 mW
+setup slack at SS                   +70.6 ps
+hold slack at FF                    +6.0 ps
+clock insertion delay, skew         198 ps at SS (mean), 23 ps
+longest clock path, pin to sink     221 ps at SS
+static drop, worst rail             0.211% (limit 0.3%)
+power, ``test=stream_nopred``       57.8 mW
 hit latency at the slice port       5 predicted, 7 outside P
 ==================================  =====================================
 
@@ -1015,14 +1016,13 @@ edges from its routed DEF: side pins that carry their own stub, M3 and M5
 closed beside the side pins, M4 and M6 closed round the south pins and in
 strips along the side edges but for a band round each pin, and M2 closed
 across the ends of the rows. Its whole sign-off run with ``--release`` on the
-layout of commit b17f897 failed on seven pins over the slew limit at SS, all on
-the inverted ``scan_mode``, a net that the flow's stages held constant and
-never repaired; the ECO stage now repairs slew and load with ``scan_mode``
-free (commit cc195a0). On the layout of commit
-1e29307 the same run passes all 30 checks, with setup +11.0 ps at SS, hold
-+11.1 ps at FF, a static drop of 2.02% against 2.1% and the DRC deck clean in
-its windows. The run records are in
-``runs/sumatra_l2/``.
+layout of commit 3be5d06 passes all 30 checks, with setup +2.8 ps at SS (a
+slice's ``req_ready`` into the top's request edge register), hold +10.1 ps at
+FF and a static drop of 2.02% against 2.1%. The mean arrival of ``clk`` at the
+top's registers is 568.9 ps at SS, over the 560 ps of the Clock distribution
+section, and the top's clock network takes 5.380 mW at ``test=stream_nopred``,
+over release 1.1's 3.750 mW. The run records are in ``runs/sumatra_l2/`` and
+``runs/clock_network.rst``.
 
 Verification
 ------------

@@ -25,6 +25,11 @@ run    commit    command                                       result
                                                                SIGNOFF PASS (30 checks), every project
                                                                check passed (163 minutes beside other
                                                                work)
+6      3be5d06   ``make -j3 signoff``, ``-j 8``                slice SIGNOFF PASS (29 checks), top
+                                                               SIGNOFF PASS (30 checks), every project
+                                                               check passed but the clock report's
+                                                               mean arrival at the top's registers
+                                                               (154 minutes beside other work)
 =====  ========  ============================================  =========================================
 
 Run 1. The slice rebuilt to the same views (abstract and timing views equal
@@ -122,3 +127,38 @@ pin over a slew or load limit (worst slew 210.3 ps at SS against 320 ps),
 port-register skew 22.7 ps (limit 50), clock slew 31.8 ps at TT (limit 60),
 routing with no open, short or rule violation over 84,652 nets, and the DRC
 deck clean in its 673 windows (the default seed's, as in the release run).
+
+Run 6 (commit 3be5d06, release 1.2: the rebuilt clock network of both
+levels, ``runs/clock_network.rst``). A fresh clone with an empty build folder,
+beside a run of the landing checks, DRC stand-ins and two trial builds of the top. Its final
+DEF of each level (without header lines), its final netlists and its slow
+views equal by SHA-256 those of the build in which the release was measured
+(``runs/sumatra_l2/port_paths.rst``, ``runs/clock_network.rst``). Both sign-off
+runs, with the release bars, passed. Every project check passed except
+``make check-clocks``, which failed on the mean arrival at the top's registers,
+a target of this release that is not met and stands in ``signoff/pending``;
+make stopped there with an error. ``make handoff`` then wrote both manifests
+with the verdict SIGNOFF PASS (``runs/handoff_manifests.txt``). Lines from its
+log:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sumatra_l2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS sumatra_l2: SLVT 5.71% of 296665 cells, limit 28%
+   PASS: l2_slice, no control output unknown after reset
+   PASS: sumatra_l2, no control output unknown after reset
+   PASS: 8 chains of l2_slice shift over their traced length
+   PASS: 9 chains of sumatra_l2 shift over their traced length
+   PASS: worst of 3 runs 1.198 per access (seed1), worst slice 1.203 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25; further streams not held, 0 of 3 over the limit
+   PASS slices: BIST done in every slice, failed in none
+   PASS top: BIST done in every slice, failed in none
+   PASS: idle standard-cell power is 11.44% of full load
+   PASS SS func / PASS SS scan_shift / PASS TT func / PASS TT scan_shift / PASS FF func / PASS FF scan_shift
+   PASS: ACTIVE.LUP.1 on l2_slice: every device within 30 um of a tap
+   PASS: ACTIVE.LUP.1 on sumatra_l2: every device within 30 um of a tap
+   PASS: 526 edge pin shapes keep every slice via on the cut layers beside them at least the cut spacing (V3 34, V4 34, V5 34 nm) away; closest req_addr[18], V3 at 36.0 nm
+   sumatra_l2.func.SS: summary clk: registers mean 568.9 ps (late 607.0), longest path 639.0 ps, depth 19, 1578 clock cells, 54733.8 um of wire, worst judged slew 41.5 ps (0 pins over 60.0, 60 more of the tree's cells), port-register skew 26.1 ps
+   sumatra_l2.func.SS: FAIL: clk: mean arrival at the registers 568.9 ps over the limit of 560 ps
+   l2_slice.func.SS: PASS: clock report at SS
+   make: *** [tools/checks.mk:421: check-clocks] Error 1

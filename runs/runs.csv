@@ -73,3 +73,12 @@ top_drc_seed4,sumatra_l2,1e29307,signoff,,,,,0,
 scan_mode_eco,sumatra_l2,cc195a0,eco,0.0114,0.0,0.0114,,,
 scan_mode_slack_electrical,sumatra_l2,cc195a0,signoff,0.0110,0.0,0.0111,,,
 clean_checkout_5,sumatra_l2,a6bdd1b,signoff,0.0110,0.0,0.0111,,0,11311
+clock_rebuild,l2_slice,3be5d06,place,0.0180,0.0,,,,
+clock_rebuild,l2_slice,3be5d06,cts,0.0421,0.0,0.0100,,,
+clock_rebuild,l2_slice,3be5d06,global_route,0.0419,0.0,0.0113,2,,
+clock_rebuild,l2_slice,3be5d06,route,,,,,0,
+clean_checkout_6,l2_slice,3be5d06,signoff,0.0706,0.0,0.0060,,0,
+clock_rebuild,sumatra_l2,3be5d06,place,0.0311,0.0,,,,
+clock_rebuild,sumatra_l2,3be5d06,cts,0.0088,0.0,0.0100,,,
+clock_rebuild,sumatra_l2,3be5d06,global_route,0.0154,0.0,0.0101,1,,
+clock_rebuild,sumatra_l2,3be5d06,eco,0.0151,0.0,0.0101,,0,

@@ -211,4 +211,30 @@ What was not checked
 * ``make check-drc-full-top`` with the new option. Its windows (hours) were
   not run again, so the 67 windows of the top that carry ACTIVE.LUP.1 markers
   were not listed by name.
-* The tap reach check is not part of ``make signoff`` or ``make checks``.
+
+Release 1.2
+-----------
+
+``make checks`` now runs the tap reach check of both levels. On the layouts of
+commit 3be5d06 (clean-checkout run 6, and the build in which the release was
+measured, whose layouts are equal) it passes on both levels, the farthest
+device 12.404 um from a tap on each, as before.
+
+The stand-in was run on the slice of 3be5d06 over all its windows, since the
+windows that sign-off's earlier draws judged were those of the release 1.1
+layout: ``scripts/drc_full.py --no-wide --jobs 3 --judged-by
+ACTIVE.LUP.1=...`` with no ``--skip``, 113 minutes at low priority beside the
+clean run.
+
+.. code-block:: text
+
+   ACTIVE.LUP.1: 120 markers in 60 windows, judged by the whole-level check of build/checks/tap_reach/l2_slice.txt (PASS)
+   338 of 338 windows judged in 6780 s; 5798 markers inside their windows, 5798 in stock rules
+   PASS: no marker outside the stock rules in 338 windows; ACTIVE.LUP.1 judged by build/checks/tap_reach/l2_slice.txt
+
+On the top of 3be5d06 the stand-in was started on the 1,208 windows outside
+the slices (``--outside l2_slice``, no ``--skip``) and had judged {TOPDONE} of
+them when it was stopped for the release; its windows inside the slices were
+not run. The top's DRC coverage on the release layout therefore rests on
+sign-off's own draw of that run and on the stand-in's judgement of the layout
+of 1e29307.

@@ -156,3 +156,50 @@ fix needs less insertion at the port bands (a shallower top tree, or slices
 whose own trees are shorter) or a different hold budget at the inputs. The
 best figure remains +7.1 ps for the request inputs and +52.2 ps for
 ``rsp_ready``, on the layout of 1e29307.
+
+Fifth and sixth attempts: the planned clock distribution
+--------------------------------------------------------
+
+Release 1.2 rebuilds the clock network of both levels (specification, Clock
+distribution; ``runs/clock_network.rst``). The slice's tree of super-low
+threshold buffers brings its clock pin to its registers in 222 ps at SS
+instead of 345 ps, and the top's trunk brings the slice clock pins to about
+340 ps instead of 485 ps, so the top's own registers sit at a mean of 555 ps
+at SS instead of 747 ps (both midway between early and late, as the port
+budgets take them). ``make top-port-slack`` after the tree, in the flow's own
+timing (SS, estimated parasitics), on the layout of commit 3be5d06:
+
+=================================== ============ ============ ============
+run                                 request      ``rsp_       worst path
+                                    inputs       ready``      of the top
+=================================== ============ ============ ============
+1e29307 (release 1.1) as built      +7.1 ps      +52.2 ps     -0.0 ps
+5: trunk, control words on the      +55.8 ps     +95.7 ps     +16.3 ps
+   trunk's centre node (f465df7)
+6: as 5, with the inputs' hold      +6.0 ps      +9.6 ps      +6.0 ps
+   buffers taken out and repaired
+   again after setup repair
+5 with the control words' sections  +72.2 ps     +9.0 ps      +9.0 ps
+   (3be5d06, the release layout)
+=================================== ============ ============ ============
+
+Attempt 5 removed most of the derate terms: the request inputs' worst path
+now carries three hold buffers where release 1.1 carried eight, and the port
+register is clocked at 505 ps (early, SS) against 747 ps. The hold repair of
+the tree stage still places them by the fast corner, at about twice their FF
+delay at SS. Attempt 6 took the 919 hold buffers between the cache inputs and
+their first registers out after setup repair and let hold repair insert them
+again, because setup repair had left up to six more on one skid register than
+hold at FF needed (+77 ps of hold slack there). The second hold repair put as
+many back with setup no longer repaired after it, and the inputs fell to
++6.0 ps, so the step was taken out of the flow again.
+
+On the release layout the request inputs reach +72.2 ps and ``rsp_ready``
++9.0 ps: a hold buffer of the smallest size on the ready select, which fans
+out to the twenty hold multiplexers of the output stage's skid entry, has
+118 ps of slew and 86 ps of delay at SS. The target of 100 ps is therefore
+not met. The request inputs' remaining margin is set by the three hold
+buffers that the inputs need at FF with a minimum input delay of 0, and
+``rsp_ready``'s by where the tree stage's repairs place their buffers on its
+fanout, which changes from one tree to the next (+95.7 ps and +9.0 ps on two
+trees of the same plan).
