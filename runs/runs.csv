@@ -82,3 +82,4 @@ clock_rebuild,sumatra_l2,3be5d06,place,0.0311,0.0,,,,
 clock_rebuild,sumatra_l2,3be5d06,cts,0.0088,0.0,0.0100,,,
 clock_rebuild,sumatra_l2,3be5d06,global_route,0.0154,0.0,0.0101,1,,
 clock_rebuild,sumatra_l2,3be5d06,eco,0.0151,0.0,0.0101,,0,
+clean_checkout_6,sumatra_l2,3be5d06,signoff,0.0028,0.0,0.0101,,0,11487
