@@ -249,11 +249,11 @@ rising edge, at the sharpest input slew of its table. At the views' largest
 input slew the longest ``clk`` path at SS grows to 598 ps. The shortest paths
 are those of the control word registers, which hang on an early tap of the
 top's clock trunk on purpose. The top's trunk reaches the eight slice clock pins at
-about 340 ps at SS, and its tree balances the top's own registers against the
-slices' insertion delay from their timing views, so the top's registers sit a
-mean of 555 ps after ``clk`` at SS (midway between early and late, in the
-router's extraction of the layout of commit 3be5d06; release 1.1: 747 ps).
-Sign-off's figures for the release layout are in the README.
+411 to 423 ps at SS (late arrival), and its tree balances the top's own
+registers against the slices' insertion delay from their timing views, so the
+top's registers sit a mean of 569 ps after ``clk`` at SS, midway between early
+and late (sign-off's extraction of the layout of commit 3be5d06; release 1.1:
+747 ps).
 
 Inside the slice each side of every slice port takes 300 ps of the 1.0 ns
 cycle, which leaves each level about 670 ps for its pin wire and register.

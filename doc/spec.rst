@@ -522,10 +522,11 @@ enable.
      - that entry is loaded, or see below
 
 A gate's enable is formed from registers of its own level, never from a pin.
-At the top a gate sits near the root of the tree and its clock arrives about
-460 ps ahead of the clock of its registers, so an enable that starts at a
-cache port (500 ps of input delay) had almost no margin and its slack moved by
-up to 300 ps with small placement changes. Where the handshake that decides a
+At the top a gate's clock arrives ahead of the clock of its registers (by
+about 460 ps in the tree of release 1.1, and by about 100 ps on average in
+that of release 1.2), so an enable that started at a cache port (500 ps of
+input delay) had almost no margin and its slack moved by up to 300 ps with
+small placement changes. Where the handshake that decides a
 load arrives from a pin, the gate is enabled by what the stage's registers
 already know. On the input side the bank then loads the pin's beat whether or
 not it is valid, and the pin's valid only sets the entry's valid register,
@@ -663,9 +664,9 @@ so that the balance moves little from SS to FF.
 
 The 87 control word registers (``u_apb_regs.ctl_*``) drive all eight slices
 from the centre channel, up to 400 um away. They hang on a small tree of their
-own, a trunk buffer at their middle and one leaf buffer for each group of up to
-twelve, fed from the centre node of the trunk, so that they are clocked about
-180 ps before the slice clock pins at SS. Their far paths need that lead,
+own, a trunk buffer at their middle, a section buffer for every four groups and
+one leaf buffer for each group of up to twelve, fed from the centre node of the
+trunk, so that they are clocked about 160 ps before the slice clock pins at SS. Their far paths need that lead,
 because the slices' short trees make the slice inputs ask for their data
 earlier. Their near paths and their scan paths then need hold buffers, which
 the hold repair after the tree inserts at FF. ``pclk`` has a small tree in
