@@ -94,7 +94,9 @@ of release 1.1, unchanged. What changed against release 1.1:
 - **Hand-off manifests** give the checks that passed and name those not
   applicable.
 
-Release 1.1 stays buildable from its commit (062a5a1, tag `v1.1`).
+The landing checks (`.ci/run`) on a clean clone of commit 3b423ee with an
+empty `HOME` passed 8 of 8 in 15.2 minutes. Release 1.1 stays buildable from
+its commit (062a5a1, tag `v1.1`).
 
 ## Release 1.1
 
