@@ -495,6 +495,28 @@ against 2.09 mW, leakage 0.079 mW against 0.009 mW. Release 1.1's tree held
 release 1.2's holds 993 ``BUFx8``, 362 ``BUFx16f`` and 102 ``BUFx12`` of the
 super-low threshold flavour, larger cells that cross the die in fewer levels.
 
+Power of each level at ``test=stream_nopred`` as sign-off's power check splits
+it, in mW (clean-checkout runs 5 and 6; leakage is also inside the other
+groups):
+
+=============== ============== ============== ============== ==============
+group           slice, 1.1     slice, 1.2     top, 1.1       top, 1.2
+=============== ============== ============== ============== ==============
+clock network   2.711          2.641          3.750          5.380
+registers       5.068          5.046          3.770          3.772
+combinational   2.070          2.024          3.668          3.524
+leakage         1.181          1.197          0.211          0.244
+macros          48.096         48.098         463.554        462.471
+total           57.944         57.809         474.742        475.146
+=============== ============== ============== ============== ==============
+
+At the top the macros are the eight slices, each with its own run's power.
+The placed cells by kind (``scripts/placed_cells.py`` on the layouts of
+3be5d06): the slice places 26,588 cells (27,745 in release 1.1), with 380
+clock buffers (793) and 3,359 hold buffers (4,081); the top places 83,961
+(82,314), with 1,467 clock buffers (1,616; the builder's 1,443 on both clocks, the trunk's 10
+and the control words' 14) and 22,597 hold buffers (22,149).
+
 One further tree was built for power, the release's with ``BUFx4`` of the
 super-low threshold flavour added to the tree builder's cells, on the
 placement of 3be5d06 in a build of its own. Sign-off's power check was not run
