@@ -646,7 +646,11 @@ the eight slice clock gates:
 Every slice gate is behind five ``BUFx16f`` super-low threshold buffers and
 the same wire, so the eight slice clock pins are balanced by construction.
 The centre node's net is the longest, 140 um each way to the south and north
-nodes. The trunk script stops if a trunk buffer would fall inside a slice. The trunk nets carry a
+nodes. The trunk script stops if a trunk buffer would fall inside a slice.
+The tree builder keeps the trunk's buffers and may add delay buffers on its
+nets where the balance with the top's registers needs them; on the layout of
+release 1.2 it put three on the centre node's net, ahead of the south and
+north nodes. The trunk nets carry a
 non-default rule of twice the width and spacing on M4 to M7, which halves the
 resistance per um of the long wires and keeps the buses that run beside them
 in the centre channel and the row channels one track further away, since the
