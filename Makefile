@@ -92,7 +92,7 @@ TAP_CASE_DIR   := $(TAP_REACH_DIR)/cases
 TAP_CASE_TOP   := --lef tests/cases/tap_reach_block.lef --block tap_case=tests/cases/tap_reach_block.def
 
 # command $(1) must exit 1 with a line of $(2) matching $(3)
-expect_fail = $(1) > $(2); status=$$?; cat $(2); \
+tap_expect_fail = $(1) > $(2); status=$$?; cat $(2); \
   test $$status = 1 && grep -q -- '$(3)' $(2) || { echo "FAIL: no failure matching '$(3)' in $(2)"; exit 1; }
 
 .PHONY: check-tap-reach check-tap-reach-selftest check-tap-reach-slice check-tap-reach-top
@@ -104,16 +104,16 @@ check-tap-reach-selftest:
 	$(KLAYOUT_PYTHON) tests/tap_cases.py --gds $(TAP_CASE_DIR)/tap_case.gds
 	$(TAP_REACH) tests/cases/tap_reach_block.def > $(TAP_CASE_DIR)/block.txt || { cat $(TAP_CASE_DIR)/block.txt; exit 1; }
 	cat $(TAP_CASE_DIR)/block.txt
-	$(call expect_fail,$(TAP_REACH) tests/cases/tap_reach_block.def --drop TAP_0_MID,$(TAP_CASE_DIR)/block_drop.txt,^  beyond reach: u_row1_828 )
+	$(call tap_expect_fail,$(TAP_REACH) tests/cases/tap_reach_block.def --drop TAP_0_MID,$(TAP_CASE_DIR)/block_drop.txt,^  beyond reach: u_row1_828 )
 	$(TAP_REACH) tests/cases/tap_reach_top.def $(TAP_CASE_TOP) > $(TAP_CASE_DIR)/top.txt || { cat $(TAP_CASE_DIR)/top.txt; exit 1; }
 	cat $(TAP_CASE_DIR)/top.txt
-	$(call expect_fail,$(TAP_REACH) tests/cases/tap_reach_top.def $(TAP_CASE_TOP) --drop TAP_0_MID,$(TAP_CASE_DIR)/top_drop.txt,^  beyond reach: u_b0/u_row1_828 )
-	$(call expect_fail,$(KLAYOUT_PYTHON) scripts/tap_reach.py tests/cases/tap_reach_block.def --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds,$(TAP_CASE_DIR)/block_unread.txt,^FAIL: cannot read the inputs: .* no layout of )
+	$(call tap_expect_fail,$(TAP_REACH) tests/cases/tap_reach_top.def $(TAP_CASE_TOP) --drop TAP_0_MID,$(TAP_CASE_DIR)/top_drop.txt,^  beyond reach: u_b0/u_row1_828 )
+	$(call tap_expect_fail,$(KLAYOUT_PYTHON) scripts/tap_reach.py tests/cases/tap_reach_block.def --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds,$(TAP_CASE_DIR)/block_unread.txt,^FAIL: cannot read the inputs: .* no layout of )
 	$(DRC_FULL) --gds $(TAP_CASE_DIR)/tap_case.gds --work $(TAP_CASE_DIR)/drc \
 	  --judged-by ACTIVE.LUP.1=$(TAP_CASE_DIR)/block.txt > $(TAP_CASE_DIR)/drc.txt; status=$$?; cat $(TAP_CASE_DIR)/drc.txt; \
 	  test $$status = 0 && grep -q '^ACTIVE.LUP.1: [1-9][0-9]* markers in [1-9][0-9]* windows, judged by ' $(TAP_CASE_DIR)/drc.txt \
 	  || { echo "FAIL: the DRC stand-in did not leave ACTIVE.LUP.1 to the tap reach report"; exit 1; }
-	$(call expect_fail,$(DRC_FULL) --gds $(TAP_CASE_DIR)/tap_case.gds --work $(TAP_CASE_DIR)/drc --rejudge --judged-by ACTIVE.LUP.1=$(TAP_CASE_DIR)/block_drop.txt,$(TAP_CASE_DIR)/drc_drop.txt,^FAIL: ACTIVE.LUP.1 is left to a check of the whole level)
+	$(call tap_expect_fail,$(DRC_FULL) --gds $(TAP_CASE_DIR)/tap_case.gds --work $(TAP_CASE_DIR)/drc --rejudge --judged-by ACTIVE.LUP.1=$(TAP_CASE_DIR)/block_drop.txt,$(TAP_CASE_DIR)/drc_drop.txt,^FAIL: ACTIVE.LUP.1 is left to a check of the whole level)
 
 check-tap-reach-slice: check-tap-reach-selftest $(SLICE_FINAL).def $(SLICE_FINAL).gds
 	$(TAP_REACH) $(SLICE_FINAL).def --gds $(SLICE_FINAL).gds > $(TAP_REACH_DIR)/l2_slice.txt; \
