@@ -233,8 +233,12 @@ clean run.
    PASS: no marker outside the stock rules in 338 windows; ACTIVE.LUP.1 judged by build/checks/tap_reach/l2_slice.txt
 
 On the top of 3be5d06 the stand-in was started on the 1,208 windows outside
-the slices (``--outside l2_slice``, no ``--skip``) and had judged {TOPDONE} of
-them when it was stopped for the release; its windows inside the slices were
-not run. The top's DRC coverage on the release layout therefore rests on
+the slices (``--outside l2_slice``, no ``--skip``, five decks side by side)
+and had judged 367 of them in about 85 minutes when it was stopped for the
+release; its windows inside the slices were not run. Read again with
+``--rejudge`` on a copy of its reports, the 367 windows held no marker outside
+the stock rules (66,832 markers in stock rules, 178 of ACTIVE.LUP.1 in 82
+windows left to the tap reach check); the other 841 windows had no report,
+which the rejudging run lists as failures. The top's DRC coverage on the release layout therefore rests on
 sign-off's own draw of that run and on the stand-in's judgement of the layout
 of 1e29307.

@@ -65,7 +65,9 @@ Release 1.2 is the commit tagged `v1.2`. Its design, constraints, flow and
 sign-off configuration are those of commit 3be5d06, signed off at both levels
 by clean-checkout run 6, with one project check failing on a listed miss (the
 top's mean clock arrival); the commits from 3be5d06 to `v1.2` change documents, run records, the pending
-list and the tools table only. The benches of both levels (`tb/`) are those
+list, the tools table and the name of the tap reach self-test's macro in the
+Makefile, which had replaced the project checks' own (`make check-selftest`
+stopped at its fourth case until then). The benches of both levels (`tb/`) are those
 of release 1.1, unchanged. What changed against release 1.1:
 
 - **Clock network.** The top's clock pin moves below the centre channel and a
@@ -233,7 +235,7 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   `tool:`. ACTIVE.LUP.1, which the stand-in could not decide in 77 windows, is
   now judged over each whole level by `make check-tap-reach` (every device
   within 12.404 um of a tap on both levels of release 1.2), and the stand-in
-  leaves the rule to it. On the slice of release 1.2 the stand-in judged all 338 windows and found no marker outside the stock rules (ACTIVE.LUP.1 left to the tap reach check in 60 of them, 113 minutes). On the top it judged the 1,916 windows that sign-off's draws had left out on the layout of 1e29307, with no judged marker, and on the top of release 1.2 it was started on the windows outside the slices and not finished before the release (`runs/tap_reach.rst`).
+  leaves the rule to it. On the slice of release 1.2 the stand-in judged all 338 windows and found no marker outside the stock rules (ACTIVE.LUP.1 left to the tap reach check in 60 of them, 113 minutes). On the top it judged the 1,916 windows that sign-off's draws had left out on the layout of 1e29307, with no judged marker, and on the top of release 1.2 it judged 367 of the 1,208 windows outside the slices, with no marker outside the stock rules, before it was stopped for the release (`runs/tap_reach.rst`).
 - **Parasitic correlation.** The flow's extraction reads long nets' slew up
   to 1.42 times below sign-off's, because sign-off's extractor lumps a long
   straight run's coupling at one end; the ECO stages keep 30% (top) and 20%
