@@ -302,7 +302,9 @@ registers next to the slice edge.
 The parameter ``LINE_BUFFERS`` (1 to 4, default 4) sets the number of line
 buffers. The top does not override it. It changes timing under load but no
 rule of this document, except that at 1 a slice returns a READ stream at one
-line per 7 cycles instead of 4.
+line per 7 cycles instead of 4, answers READ hits that alternate with one-beat
+requests at one pair per 8 cycles, and takes a WRITE stream at one WRITE per 8
+cycles.
 
 Transfers
 ---------
@@ -324,7 +326,8 @@ FILL carry four beats, in order 0 to 3, each with the same ``req_addr``,
 The sender may stall between beats, either by holding ``req_valid`` low or by
 meeting ``req_ready`` low. Beat k carries bytes 16k to 16k+15 of the line.
 ``req_addr[5:0]`` are ignored, since every request addresses a whole line, and
-a READ returns beats 0, 1, 2 and 3 in that order.
+a READ returns beats 0, 1, 2 and 3 in that order. DIRTY beats carry beats 0
+to 3 of the line in that order.
 
 The beats of one response leave back to back. Once the first beat of a
 response is valid, ``rsp_valid`` stays high until its last beat has moved, and
@@ -337,7 +340,7 @@ may depend on ``rsp_ready``, but ``rsp_valid`` never depends on ``req_valid``
 in the same cycle.
 
 The top counts, per slice, the requests that have passed its request port
-register and whose responses its return queue has not yet finished. A new
+register and whose responses have not begun to enter its return queue. A new
 request to a slice with 16 such requests waits in the port register until one
 of them is answered, and every request behind it waits as well, whatever its
 slice. Flush writebacks are not counted.
@@ -349,9 +352,10 @@ The ``ctl_*`` inputs carry no handshake. The level inputs are sampled at every
 edge of the slice clock and take effect within 2 cycles of a change.
 ``ctl_bist_start`` and ``ctl_parity_inject`` are high for exactly one edge of
 the slice clock per command, so the top keeps that clock running while a
-change or a pulse is pending. The ``sts_*`` outputs are registered levels that
-the top samples at any edge. They hold their value while the slice clock is
-stopped.
+change or a pulse is pending. A change of a level input is pending until 3
+edges after it is driven, and a pulse until 2 edges after it is driven. The
+``sts_*`` outputs are registered levels that the top samples at any edge. They
+hold their value while the slice clock is stopped.
 
 Slice status
 ~~~~~~~~~~~~
@@ -486,7 +490,8 @@ included, and no flush operation. ``sts_hit_count`` and ``sts_miss_count``
 count the requests with a valid opcode that found or did not find their line,
 FILL included. A request that answers ERROR counts as an access only.
 ``sts_parity_errors`` counts one for every request or flush operation that
-finds a parity error, whatever the number of bad entries.
+finds a parity error, whatever the number of bad entries. An unknown opcode
+is answered ERROR without a parity check, so it never counts a parity error.
 
 Tag parity
 ~~~~~~~~~~
@@ -696,11 +701,12 @@ dirty line of all eight ways with flush operations, runs the March test on its
 nine macros, writes every tag row invalid, raises ``sts_bist_done`` and
 ``sts_bist_fail`` as found, and raises ``req_ready`` again. Requests accepted
 before the start see the lines as they were. Later requests wait and then find
-every line invalid. A request that meets the start in the top's request path
-may fall on either side, so the snoop unit quiesces a slice before a BIST when
-it needs the outcome. A start during a capacity flush walk is held until the
-walk ends. A start during a BIST is ignored. A forced capacity change during a
-BIST applies after it. BIST keeps the capacity state.
+every line invalid. A WRITE or FILL whose last beat moves after ``req_ready``
+falls counts as a later request. A request that meets the start in the top's
+request path may fall on either side, so the snoop unit quiesces a slice
+before a BIST when it needs the outcome. A start during a capacity flush walk
+is held until the walk ends. A start during a BIST is ignored. A forced
+capacity change during a BIST applies after it. BIST keeps the capacity state.
 
 Reserved ID 63
 ~~~~~~~~~~~~~~
@@ -742,10 +748,11 @@ applies to the other opcodes or under contention.
 
 Each slice port and each cache port moves one beat per cycle in each
 direction, 16 bytes per ns (16 GB/s). A slice returns one line every 4
-cycles for back-to-back READ hits with prediction on or off. A READ holds no
-younger request, so READ hits to one set that alternate with EVICT or
-INVALIDATE requests for absent lines of that set, or with unknown opcodes, are
-answered at one beat per cycle. The cache
+cycles for back-to-back READ hits in predicted ways, with prediction on or
+off. A hit outside the prediction holds the next READ 2 cycles longer. A READ
+holds no younger request, so READ hits to one set that alternate with EVICT
+or INVALIDATE requests for absent lines of that set, or with unknown opcodes,
+are answered at one beat per cycle. The cache
 sustains 16 GB/s at the response port for a READ stream spread over the
 slices and at the request port for a WRITE stream. The top bench reports
 ``FIGURE read_gbps`` and ``FIGURE write_gbps`` as bytes per ns over at least
@@ -760,9 +767,10 @@ The APB port follows APB3 with wait states. An access has a setup cycle
 ``apb_pready``. Registers are 32 bits wide at word addresses, and writes
 replace the whole word. No register has a field above bit 15 except STATUS
 and the counters, which are read-only, so ``apb_pwdata[31:16]`` is never
-stored. An address with ``apb_paddr[1:0]`` not zero, or not
-in the map, is answered with ``apb_pslverr`` high and read data 0, and a write
-to it has no effect. A write to a read-only register is ignored without error.
+stored. An address not in the map is answered with ``apb_pslverr`` high and
+read data 0, and one with ``apb_paddr[1:0]`` not zero with ``apb_pslverr``
+high and read data that is not defined. A write to either has no effect. A
+write to a read-only register is ignored without error.
 Reserved bits read 0 and ignore writes.
 
 .. list-table::
@@ -858,12 +866,13 @@ both levels, so they are known once ``rst_n`` has been asserted for its
 minimum length. ``rsp_data`` has no reset and is unknown until the first
 response.
 
-=========  ===================  =============================================
-reset      minimum assertion    note
-=========  ===================  =============================================
-rst_n      8 ``clk`` cycles     ``clk`` must run during the assertion
-presetn    4 ``pclk`` cycles    ``pclk`` must run during the assertion
-=========  ===================  =============================================
+===========  ===================  =============================================
+reset        minimum assertion    note
+===========  ===================  =============================================
+rst_n        8 ``clk`` cycles     ``clk`` must run during the assertion
+presetn      4 ``pclk`` cycles    ``pclk`` must run during the assertion
+slice rst_n  4 ``clk`` cycles     ``clk`` must run during the assertion
+===========  ===================  =============================================
 
 When both are asserted, each must meet its own minimum, and they may be
 released in either order. ``scan_mode`` high holds both synchronized resets

@@ -172,9 +172,10 @@ way for all four beats.
 A READ issues only into an empty pipeline: nothing in the enable, tag or
 decide stage (cycles 1 to 3), the beat sequencer idle, and four beats free in
 the outbound FIFO, which the READ claims at issue. A slice therefore returns
-one line every 4 cycles in a stream of hits, with prediction on or off. A READ that misses keeps
-one claimed beat for its MISS and releases three, and the beats read ahead
-from P are dropped when the compare finds a miss or a hit outside P.
+one line every 4 cycles in a stream of predicted hits, with prediction on or
+off. A READ that misses keeps one claimed beat for its MISS and releases
+three, and the beats read ahead from P are dropped when the compare finds a
+miss or a hit outside P.
 
 Beats of WRITE and FILL go into the inbound write buffer as they arrive, and
 the request issues only once all four beats are held there, although the
@@ -377,8 +378,11 @@ rule) the slice returns to full capacity for the hold period, records the
 misses again at the end of every window, and then decides by the full-capacity
 rule (S3).
 
-``ctl_capacity_mode`` 1 forces full capacity and 2 forces half. A forced grow
-happens at once, and a forced shrink starts its walk at once. When the mode
+``ctl_capacity_mode`` 1 forces full capacity and 2 forces half. While no flush
+walk or BIST runs, a forced grow happens at once, and a forced shrink starts
+its walk at once. A change of ``ctl_capacity_mode`` during the flush walk of a
+shrink takes effect when the walk ends, once ``sts_half`` has risen, and a
+forced change during a BIST applies after the BIST. When the mode
 returns to automatic the window counters restart and the recorded
 full-capacity misses are kept. They are 0 after reset, and a full window is
 always recorded before an automatic shrink can happen.

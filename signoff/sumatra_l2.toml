@@ -69,7 +69,7 @@ scheme = "synchroniser"
 from = ["u_apb_regs.sts_ack_q"]
 to = ["u_apb_regs.u_sts_ack_sync.stage1"]
 modes = ["func"]
-reason = "Status read acknowledge, clk to pclk. It rises once the snapshot is held and falls after the request has fallen."
+reason = "Status read acknowledge, clk to pclk. It rises at the clk edge that loads the snapshot and falls after the request has fallen."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,7 +114,7 @@ from = ["u_apb_regs.snapshot"]
 to = ["u_apb_regs.prdata_q"]
 modes = ["func"]
 gated_by = ["u_apb_regs.u_sts_ack_sync.stage2"]
-reason = "Status snapshot, clk to pclk. It is taken one cycle before the acknowledge rises and held until the next request, and prdata_q loads it only when the synchronized acknowledge is seen."
+reason = "Status snapshot, clk to pclk. It is loaded at the clk edge that raises the acknowledge and held until the next request. prdata_q loads it only after the acknowledge has passed its two-flop synchronizer, two or more pclk edges later, and the 1 ns datapath bound settles it well before then."
 
 [[crossing]]
 scheme = "reset"
