@@ -29,6 +29,7 @@
       "+test=hazards",
       "+test=flush",
       "+test=bist",
+      "+test=bist_edge",
       "+test=resets",
       "+test=parity",
       "+test=random +seed=1"

@@ -240,8 +240,9 @@ module l2_req_in (
     end
   end
 
-  // nothing left that could be issued; a request cut off mid-burst is parked
-  assign stopped = !in_valid & (use_in | (head_multi & beats_q[0] != 3'd4 & queue_count == 2'd1));
+  // Nothing left that could be issued, and the port closed, since a beat accepted at the
+  // edge that lowers ready is still on its way in. A request cut off mid-burst is parked.
+  assign stopped = !ready_q & !in_valid & (use_in | (head_multi & beats_q[0] != 3'd4 & queue_count == 2'd1));
   assign busy = in_valid | !use_in | port_burst_q != 2'd0;
 
 endmodule

@@ -2,7 +2,8 @@
 
 module l2_slice_tb #(
   parameter int ADD_AFTER = 3,
-  parameter int DROP_AFTER = 1
+  parameter int DROP_AFTER = 1,
+  parameter int LINE_BUFFERS = 4
 );
 
   localparam int SETS = 64;
@@ -79,7 +80,9 @@ module l2_slice_tb #(
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  l2_slice dut (
+  l2_slice #(
+    .LINE_BUFFERS (LINE_BUFFERS)
+  ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .req_valid         (req_valid),
@@ -1665,6 +1668,256 @@ module l2_slice_tb #(
       fail("BIST status not cleared by reset");
   endtask
 
+  // port log around a BIST start
+  // Both ports are sampled at the falling edge, so every entry carries the number
+  // of the rising edge that moves it, in the numbering of the per-cycle monitor.
+  bit edge_log = 1'b0;
+  longint pulse_edge = 0;
+  longint ready_low_edge = -1;
+  longint accept_edges [$];
+  logic [5:0] accept_ids [$];
+  beat_t log_beats [$];
+  longint beat_edges [$];
+
+  always @(negedge clk) begin
+    if (edge_log && rst_n) begin
+      if (ready_low_edge < 0 && cycle + 1 >= pulse_edge && !req_ready) begin
+        ready_low_edge = cycle + 1;
+        bist_check_ready = 1'b1;
+      end
+      if (req_valid && req_ready) begin
+        accept_edges.push_back(cycle + 1);
+        accept_ids.push_back(req_id);
+      end
+      if (rsp_valid && rsp_ready) begin
+        log_beats.push_back({rsp_id, rsp_status, rsp_data});
+        beat_edges.push_back(cycle + 1);
+      end
+    end
+  end
+
+  function automatic string edge_name(input longint number);
+    if (number < pulse_edge)
+      return $sformatf("P-%0d", pulse_edge - number);
+    return number == pulse_edge ? "P" : $sformatf("P+%0d", number - pulse_edge);
+  endfunction
+
+  function automatic longint port_edge(input logic [5:0] id, input bit last);
+    longint found;
+    found = -1;
+    foreach (accept_ids[index])
+      if (accept_ids[index] == id && (last || found < 0))
+        found = accept_edges[index];
+    return found;
+  endfunction
+
+  // An early request must be answered before the first flush writeback, a late one
+  // after the last.
+  task automatic edge_expect(input string name, input logic [5:0] id, input beat_t want [$], input bit early,
+                             input int first_flush, input int last_flush);
+    int seen;
+    seen = 0;
+    foreach (log_beats[index]) begin
+      if (log_beats[index].id != id)
+        continue;
+      if (early && index > first_flush)
+        fail($sformatf("%s, taken while req_ready was high, answered in edge %s after the first flush writeback in edge %s: %s",
+                       name, edge_name(beat_edges[index]), edge_name(beat_edges[first_flush]), beat_text(log_beats[index])));
+      if (!early && index < last_flush)
+        fail($sformatf("%s, taken after req_ready fell, answered in edge %s before the last flush writeback in edge %s",
+                       name, edge_name(beat_edges[index]), edge_name(beat_edges[last_flush])));
+      if (seen >= want.size())
+        fail($sformatf("%s: extra beat %s", name, beat_text(log_beats[index])));
+      if (log_beats[index] != want[seen])
+        fail($sformatf("%s: expected %s, got %s", name, beat_text(want[seen]), beat_text(log_beats[index])));
+      seen++;
+    end
+    if (seen != want.size())
+      fail($sformatf("%s: %0d beats, expected %0d", name, seen, want.size()));
+  endtask
+
+  // Line L is dirty in way 0 of set 0 and line M clean in way 0 of set 8. A READ of M
+  // meets the port just before the start pulse at edge P, and a request to L meets it
+  // at P + offset (a WRITE's first beat). Crowded adds three more dirty lines, so the
+  // walk has several writebacks to keep together.
+  task automatic bist_edge_case(input logic [3:0] opcode, input int offset, input bit crowded);
+    logic [39:0] line_l;
+    logic [39:0] line_m;
+    logic [127:0] old_data [BEATS];
+    logic [127:0] new_data [BEATS];
+    logic [127:0] m_data [BEATS];
+    logic [127:0] flushed [BEATS];
+    beat_t want [$];
+    longint m_planned;
+    longint l_planned;
+    longint m_edge;
+    longint l_first;
+    longint l_last;
+    longint start;
+    longint done_edge;
+    bit l_early;
+    int first_flush;
+    int last_flush;
+    int flush_count;
+    int l_flush;
+    string l_name;
+    string outcome;
+
+    start_run();
+    line_l = line_of(0, 1);
+    line_m = line_of(8, 2);
+    random_line(old_data);
+    random_line(new_data);
+    random_line(m_data);
+    send_fill(line_l, 10);
+    send(OP_WRITE, line_l, 11, old_data);
+    send(OP_FILL, line_m, 12, m_data);
+    if (crowded) begin
+      send_fill(line_of(1, 3), 13);
+      send_write(line_of(1, 3), 14);
+      send_fill(line_of(9, 4), 15);
+      send_write(line_of(9, 4), 16);
+      send_fill(line_of(63, 5), 17);
+      send_write(line_of(63, 5), 18);
+    end
+    wait_idle();
+    wait_cycles(4);
+
+    // plan the edges
+    @(negedge clk);
+    accept_edges.delete();
+    accept_ids.delete();
+    log_beats.delete();
+    beat_edges.delete();
+    ready_low_edge = -1;
+    pulse_edge = cycle + 8;
+    l_planned = pulse_edge + longint'(offset);
+    m_planned = l_planned <= pulse_edge ? l_planned - 1 : pulse_edge - 1;
+    edge_log = 1'b1;
+    bist_window = 1'b1;
+    writebacks = 0;
+    send(OP_READ, line_m, 1, '{default: 128'd0}, m_planned - 1);
+    send(opcode, line_l, 2, new_data, l_planned - 1);
+
+    // one-edge start pulse
+    while (cycle + 1 != pulse_edge)
+      @(negedge clk);
+    ctl_bist_start = 1'b1;
+    @(negedge clk);
+    ctl_bist_start = 1'b0;
+
+    start = cycle;
+    while (!sts_bist_done) begin
+      @(negedge clk);
+      if (cycle - start > 20000)
+        fail("BIST never reported done");
+    end
+    done_edge = cycle;
+    bist_check_ready = 1'b0;
+    if (sts_bist_fail)
+      fail("BIST reported a failure");
+    if (ready_low_edge < 0)
+      fail("req_ready never fell after the start");
+    if (dirty_lines(0, 7) != 0)
+      fail($sformatf("%0d dirty lines were not written back before BIST", dirty_lines(0, 7)));
+    invalidate_ways(0, 7);
+    bist_window = 1'b0;
+    drain();
+
+    // every line is gone afterwards
+    send(OP_READ, line_m, 3);
+    send(OP_READ, line_l, 4);
+    drain();
+    edge_log = 1'b0;
+
+    // where the requests met the port
+    m_edge = port_edge(1, 1'b0);
+    l_first = port_edge(2, 1'b0);
+    l_last = port_edge(2, 1'b1);
+    if (m_edge != m_planned)
+      fail($sformatf("READ of M taken in edge %s, planned for %s", edge_name(m_edge), edge_name(m_planned)));
+    if (l_first != l_planned && l_planned < ready_low_edge)
+      fail($sformatf("request to L taken in edge %s, planned for %s with req_ready high", edge_name(l_first),
+                     edge_name(l_planned)));
+    l_early = l_last < ready_low_edge;
+    if (opcode == OP_READ)
+      l_name = $sformatf("READ of L taken in edge %s", edge_name(l_last));
+    else
+      l_name = $sformatf("WRITE of L taken in edges %s to %s", edge_name(l_first), edge_name(l_last));
+
+    // flush writebacks stay together
+    first_flush = -1;
+    last_flush = -1;
+    flush_count = 0;
+    l_flush = -1;
+    foreach (log_beats[index])
+      if (log_beats[index].id == FLUSH_ID) begin
+        if (first_flush < 0)
+          first_flush = index;
+        last_flush = index;
+        if (log_beats[index].status == ST_OKAY) begin
+          flush_count++;
+          if (log_beats[index].data[39:15] == line_l[39:15] && log_beats[index].data[14:9] == 6'd0 &&
+              log_beats[index].data[44:42] == 3'd0)
+            l_flush = index;
+        end
+      end
+    if (first_flush < 0 || l_flush < 0)
+      fail("no flush writeback of L seen");
+    for (int index = first_flush; index <= last_flush; index++)
+      if (log_beats[index].id != FLUSH_ID)
+        fail($sformatf("response %s in edge %s between the flush writebacks", beat_text(log_beats[index]),
+                       edge_name(beat_edges[index])));
+    if (flush_count != (crowded ? 4 : 1))
+      fail($sformatf("%0d flush writebacks, expected %0d", flush_count, crowded ? 4 : 1));
+    flushed = (l_early && opcode == OP_WRITE) ? new_data : old_data;
+    for (int index = 0; index < times(BEATS); index++)
+      if (l_flush + 1 + index >= log_beats.size() ||
+          log_beats[l_flush + 1 + index] != {FLUSH_ID, ST_DIRTY, flushed[index]})
+        fail($sformatf("flush writeback of L, beat %0d, does not carry the data of the last WRITE taken", index));
+
+    // requests taken while req_ready was high see the lines as they were
+    if (m_edge >= ready_low_edge)
+      fail("READ of M taken after req_ready fell");
+    want.delete();
+    for (int index = 0; index < times(BEATS); index++)
+      want.push_back({6'd1, ST_OKAY, m_data[index]});
+    edge_expect("READ of M", 1, want, 1'b1, first_flush, last_flush);
+    want.delete();
+    if (!l_early)
+      want.push_back({6'd2, ST_MISS, 128'd0});
+    else if (opcode == OP_WRITE)
+      want.push_back({6'd2, ST_OKAY, 128'd0});
+    else
+      for (int index = 0; index < times(BEATS); index++)
+        want.push_back({6'd2, ST_OKAY, old_data[index]});
+    edge_expect(l_name, 2, want, l_early, first_flush, last_flush);
+
+    // a later request waits for the whole test
+    foreach (log_beats[index])
+      if (!l_early && log_beats[index].id == 6'd2 && beat_edges[index] <= done_edge)
+        fail($sformatf("%s answered in edge %s, before sts_bist_done rose in edge %s", l_name,
+                       edge_name(beat_edges[index]), edge_name(done_edge)));
+
+    outcome = l_early ? "answered before the walk" : "answered after the test";
+    $display("bist_edge: %s, req_ready low from %s, %s, %0d flush writebacks in edges %s to %s",
+             l_name, edge_name(ready_low_edge), outcome,
+             flush_count, edge_name(beat_edges[first_flush]), edge_name(beat_edges[last_flush]));
+    check_counters();
+  endtask
+
+  task automatic test_bist_edge();
+    $display("bist_edge: LINE_BUFFERS %0d", LINE_BUFFERS);
+    for (int crowded = 0; crowded < times(2); crowded++) begin
+      bist_edge_case(OP_READ, 1, crowded[0]);
+      bist_edge_case(OP_READ, 0, crowded[0]);
+      bist_edge_case(OP_READ, 2, crowded[0]);
+      bist_edge_case(OP_WRITE, 1, crowded[0]);
+      bist_edge_case(OP_WRITE, -2, crowded[0]);
+      bist_edge_case(OP_WRITE, -3, crowded[0]);
+    end
+  endtask
+
   task automatic test_resets();
     logic [39:0] address;
     start_run();
@@ -1882,6 +2135,7 @@ module l2_slice_tb #(
       "hazards": test_hazards();
       "flush": test_flush();
       "bist": test_bist();
+      "bist_edge": test_bist_edge();
       "resets": test_resets();
       "parity": test_parity();
       "random": test_random();
