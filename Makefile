@@ -150,6 +150,36 @@ check-drc-full-top: check-drc-full-selftest check-tap-reach-top $(TOP_FINAL).gds
 	  --judged-by ACTIVE.LUP.1=$(TAP_REACH_DIR)/sumatra_l2.txt || status=1; \
 	exit $$status
 
+# No register may take a reset's asynchronously asserted output as data unless that reset clears
+# it. Each reset input, and each flop that a reset clears asynchronously, is asserted alone with
+# the scan inputs at their functional values and every other input and register unknown. Every
+# register whose data the reset moves must then have a known next state, and so must every
+# slice input that it moves. Only a synchronizer's first stage may sample it. The self-test must
+# fail on a register that holds its value while a synchronized reset is asserted, on a memory
+# write enable that the reset leaves unknown and on cells without a library, and must pass on
+# the same netlist without the first two.
+RESET_DATA_DIR     ?= $(BUILD)/checks/reset_data
+RESET_DATA_NETLIST ?= $(TOP_FINAL).v
+SLICE_LIB_SLOW     ?= $(BUILD)/l2_slice/views/l2_slice_ss.lib
+RESET_DATA         := python3 scripts/reset_data.py --hold scan_en=0 --hold scan_mode=0 \
+  $(foreach vt,RVT LVT SLVT,--lib '$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*')
+RESET_DATA_CASE    := $(RESET_DATA) --lib $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib --reset rst_n
+
+.PHONY: check-reset-data check-reset-data-selftest
+
+check-reset-data-selftest:
+	mkdir -p $(RESET_DATA_DIR)
+	$(call tap_expect_fail,$(RESET_DATA_CASE) tests/cases/reset_data_bad.v,$(RESET_DATA_DIR)/case_bad.txt,^    takes it as data: hold_q)
+	$(call tap_expect_fail,$(RESET_DATA_CASE) tests/cases/reset_data_block.v,$(RESET_DATA_DIR)/case_block.txt,^  black-box input takes it as data: u_ram/we_in )
+	$(call tap_expect_fail,python3 scripts/reset_data.py --lib $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib --reset rst_n \
+	  tests/cases/reset_data_good.v,$(RESET_DATA_DIR)/case_unread.txt,^FAIL: cannot judge: unknown cells: )
+	$(RESET_DATA_CASE) tests/cases/reset_data_good.v > $(RESET_DATA_DIR)/case_good.txt; \
+	  status=$$?; cat $(RESET_DATA_DIR)/case_good.txt; exit $$status
+
+check-reset-data: check-reset-data-selftest $(RESET_DATA_NETLIST) $(SLICE_LIB_SLOW)
+	$(RESET_DATA) --reset rst_n --reset presetn --lib $(SLICE_LIB_SLOW) $(RESET_DATA_NETLIST) > $(RESET_DATA_DIR)/sumatra_l2.txt; \
+	  status=$$?; cat $(RESET_DATA_DIR)/sumatra_l2.txt; exit $$status
+
 ci:
 	bash .ci/run
 

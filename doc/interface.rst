@@ -858,10 +858,12 @@ a ``clk`` edge in that first nanosecond may be taken and is then discarded
 by the reset. At the slice ports they are low from the second ``clk`` edge
 after the slice's ``rst_n`` input falls, and a beat that moves at either of
 the first two edges is discarded. While the synchronized ``presetn`` is
-asserted, ``apb_pready`` is low. A core reset reaches the ``pclk`` side at once
-through a synchronizer of its own, so ``apb_pready`` is low after the first
-``pclk`` edge that follows the fall of ``rst_n`` until the refresh after its
-release is done. ``rsp_id`` and ``rsp_status`` are reset to 0 at
+asserted, ``apb_pready`` is low. A core reset reaches the ``pclk`` side
+through a reset synchronizer and then a two-flop synchronizer, both in
+``pclk``, so ``apb_pready`` is low after the third ``pclk`` edge that follows
+the fall of ``rst_n`` (the fourth when the fall meets the first edge's setup
+window) until the refresh after its release is done. An access that completes
+at one of those first edges returns its outcome from before the reset. ``rsp_id`` and ``rsp_status`` are reset to 0 at
 both levels, so they are known once ``rst_n`` has been asserted for its
 minimum length. ``rsp_data`` has no reset and is unknown until the first
 response.
@@ -933,7 +935,8 @@ both signals synchronized. A handshake that a reset meets ends as follows.
        after the tag walk). Lost with the reset if already acknowledged.
      - Taken or not, and not sent again.
    * - status read
-     - The snapshot is taken after the reset and returns post-reset values.
+     - The snapshot is taken after the reset and returns post-reset values,
+       unless the read completes before ``apb_pready`` is held low.
      - Abandoned.
    * - refresh after ``rst_n``
      - Started again after the new release.

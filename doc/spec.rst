@@ -808,8 +808,13 @@ side by a four-phase handshake with both the request and the acknowledge
 passing through ``l2_sync``. The word is held stable while the request is
 high and is taken by the core side when the synchronized request rises.
 Status snapshots use a second handshake pair, and the refresh after a core
-reset a third one from the core side. Reset behaviour of these handshakes is
-given in the interface specification, section Resets.
+reset a third one from the core side. A core reset also reaches the ``pclk``
+side through ``u_core_reset_apb_sync``, an ``l2_reset_sync`` in ``pclk``
+cleared by ``rst_n``. Its output asserts at any moment against ``pclk``, so it
+passes ``u_core_reset_seen_sync`` (``l2_sync``) before it holds APB accesses
+off, and no register that only ``presetn`` resets takes it directly. Reset
+behaviour of these handshakes is given in the interface specification,
+section Resets.
 
 Scan
 ~~~~

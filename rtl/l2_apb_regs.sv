@@ -103,6 +103,7 @@ module l2_apb_regs (
   logic           sts_ack_sync;
   logic           refresh_req_sync;
   logic           core_ready_sync;
+  logic           core_reset_seen_sync;
 
   logic [9:0]     word_address;
   logic           aligned;
@@ -201,6 +202,15 @@ module l2_apb_regs (
     .q     (core_ready_sync)
   );
 
+  // The core reset's own synchronizer asserts at any moment against pclk, so it passes a
+  // second one before it steers the access registers, which only the APB reset clears.
+  l2_sync u_core_reset_seen_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (core_reset_seen_n),
+    .q     (core_reset_seen_sync)
+  );
+
   // address decode
   assign word_address    = apb_paddr[11:2];
   assign aligned         = apb_paddr[1:0] == 2'd0;
@@ -240,8 +250,8 @@ module l2_apb_regs (
   end
 
   // accesses wait while the core side is in reset or takes the control words again
-  // the core reset reaches this side at once through its own synchronizer, before the core can report it
-  assign apb_busy     = resend_active || !core_ready_sync || !core_reset_seen_n;
+  // the core reset reaches this side through its synchronizers, before the core can report it
+  assign apb_busy     = resend_active || !core_ready_sync || !core_reset_seen_sync;
   assign access_start = apb_psel && apb_penable && !pready_q && access_state == ACCESS_IDLE && !apb_busy;
   assign channel_free = !ctl_req_q && !ctl_ack_sync;
 

@@ -121,7 +121,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2"]
 modes = ["func"]
-reason = "Core reset, asserted asynchronously and released through a two-flop reset synchronizer in clk, and through a second one in pclk so that the APB side sees a core reset at once."
+reason = "Core reset, asserted asynchronously and released through a two-flop reset synchronizer in clk, and through a second one in pclk whose output asserts at any moment against pclk and therefore reaches the APB access registers only through the two-flop synchronizer u_apb_regs.u_core_reset_seen_sync."
 
 [[crossing]]
 scheme = "reset"
