@@ -23,7 +23,7 @@ top_rtl = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(f for f in jso
   check-idle-power check-clocks check-flat-timing check-pin-vias check-selftest
 
 checks: check-slvt check-x check-scan check-enables check-bist check-idle-power check-clocks check-flat-timing check-pin-vias \
-  check-tap-reach
+  check-tap-reach check-reset-data
 
 # The kit ships cell models of the regular threshold flavour only. The other two flavours have
 # the same function, so their models are renamed copies, kept in the build folder.
