@@ -44,7 +44,7 @@
       "+test=hazards",
       "+test=capacity",
       "+test=parity",
-      "+test=bist",
+      "+test=bist,bist_stream",
       "+test=resets",
       "+test=port_stall,writeback_hold",
       "+test=idle",

@@ -102,6 +102,14 @@ class sumatra_l2_bench;
   longint       m_parity      [8];
   longint       m_flushes     [8];
 
+  // BIST under a request stream, where the flush writebacks tell on which side of the start a request fell
+  bit           walk_sides;
+  longint       walk_first      [8];
+  longint       walk_last       [8];
+  longint       walk_answered   [8];
+  int           answered_before [8];
+  int           answered_after  [8];
+
   function void model_clear();
     for (int s = 0; s < 8; s++) begin
       for (int set = 0; set < 64; set++)
@@ -474,6 +482,49 @@ class sumatra_l2_bench;
     m_bist_flush[s] = 1'b0;
   endfunction
 
+  function void walk_clear();
+    for (int s = 0; s < 8; s++) begin
+      walk_first[s] = -1;
+      walk_last[s] = -1;
+      walk_answered[s] = -1;
+      answered_before[s] = 0;
+      answered_after[s] = 0;
+    end
+  endfunction
+
+  function void walk_writeback(int s);
+    if (walk_first[s] < 0)
+      walk_first[s] = cycle;
+    walk_last[s] = cycle;
+  endfunction
+
+  // A response before the first flush writeback is to a request placed before the start. A later
+  // one must follow the whole walk, so no dirty line may be left, and it finds every line invalid.
+  function void walk_response(int s, pending_t p);
+    int dirty;
+    if (walk_answered[s] >= 0) begin
+      answered_after[s]++;
+      return;
+    end
+    if (!m_bist_flush[s])
+      return;
+    if (walk_first[s] < 0) begin
+      answered_before[s]++;
+      return;
+    end
+    dirty = 0;
+    for (int set = 0; set < 64; set++)
+      for (int w = 0; w < 8; w++)
+        if (m_valid[s][set][w] && m_dirty[s][set][w] && !m_bad[s][set][w])
+          dirty++;
+    if (dirty != 0)
+      fail($sformatf("slice %0d answered %s ID %0d with %s at cycle %0d, between its BIST flush writebacks (the first at cycle %0d, %0d dirty lines still to come)",
+                     s, opcode_name(p.opcode), p.id, status_name(seen_rsp_status), cycle, walk_first[s], dirty));
+    walk_answered[s] = cycle;
+    answered_after[s]++;
+    model_wipe(s);
+  endfunction
+
   // the shrink walk must leave ways 4 to 7 invalid with every dirty line written back
   function void model_shrink_done(int s);
     for (int set = 0; set < 64; set++)
@@ -666,6 +717,8 @@ class sumatra_l2_bench;
       response_id = seen_rsp_id;
       response_probe = 0;
       if (seen_rsp_id == FLUSH_ID) begin
+        if (walk_sides)
+          walk_writeback(seen_rsp_data[8:6]);
         why = model_flush(seen_rsp_status, seen_rsp_data);
         if (why != "")
           fail(why);
@@ -682,6 +735,8 @@ class sumatra_l2_bench;
         id_count[seen_rsp_id]--;
         if (id_count[seen_rsp_id] == 0)
           id_owner[seen_rsp_id] = -1;
+        if (walk_sides)
+          walk_response(s, p);
         if (p.after_wipe && m_bist_flush[s])
           model_wipe(s);
         why = model_apply(s, p, seen_rsp_status, seen_rsp_data);
@@ -922,22 +977,22 @@ class sumatra_l2_bench;
     cycle++;
   endfunction
 
-  // The core reset reaches the pclk side at once, and its refresh needs at least two pclk
-  // edges after the release. Only the first pclk edge after rst_n falls may still see an
-  // access that finished before it.
+  // The core reset reaches the pclk side through a reset synchronizer and a two-flop
+  // synchronizer, and its refresh needs at least two pclk edges after the release. Only the
+  // first three pclk edges after rst_n falls may still see an access that finished before it.
   int edges_since_rst_n_fell;
   int edges_since_rst_n_rose;
 
   function void pclk_edge();
     if (!drive_presetn && seen_apb_pready !== 1'b0 && $realtime > presetn_fell)
       fail("apb_pready is not low while presetn is asserted");
-    if ($realtime > rst_n_fell && edges_since_rst_n_fell < 2)
+    if ($realtime > rst_n_fell && edges_since_rst_n_fell < 4)
       edges_since_rst_n_fell++;
     if (drive_rst_n !== 1'b1)
       edges_since_rst_n_rose = 0;
     else if (edges_since_rst_n_rose < 3)
       edges_since_rst_n_rose++;
-    if (edges_since_rst_n_fell > 1 && edges_since_rst_n_rose <= 2 && seen_apb_pready === 1'b1)
+    if (edges_since_rst_n_fell > 3 && edges_since_rst_n_rose <= 2 && seen_apb_pready === 1'b1)
       fail("apb_pready rose between a core reset and the refresh after it");
   endfunction
 
@@ -1976,6 +2031,125 @@ class sumatra_l2_bench;
     check_counters(1'b1);
   endtask
 
+  // BIST under a READ and WRITE stream to one set of one slice
+  localparam int STREAM_PHASES   = 16;
+  localparam int STREAM_REQUESTS = 20;
+  localparam int STREAM_SET      = 21;
+  localparam int WRITE_PAUSE     = 2;
+  localparam int READ_PAUSE      = 6;
+
+  // The walk goes way by way, so dirty lines in set 0 way 0 and set 63 way 7 are its first and
+  // last writebacks, and any request served inside the walk is answered between them.
+  task bist_stream_lines(input int s, input int base);
+    issue(OP_FILL, make_address(s, 0, base), -1, random_line());
+    issue(OP_WRITE, make_address(s, 0, base), -1, random_line());
+    for (int w = 0; w < 8; w++)
+      issue(OP_FILL, make_address(s, 63, base + w), -1, random_line());
+    issue(OP_WRITE, make_address(s, 63, base + 7), -1, random_line());
+    for (int w = 0; w < 4; w++)
+      issue(OP_FILL, make_address(s, STREAM_SET, base + w), -1, random_line());
+    issue(OP_WRITE, make_address(s, STREAM_SET, base + 1), -1, random_line());
+    issue(OP_WRITE, make_address(s, STREAM_SET, base + 2), -1, random_line());
+    drain();
+    if (find_way(s, 0, 25'(base)) != 0 || find_way(s, 63, 25'(base + 7)) != 7)
+      fail($sformatf("slice %0d: the lines that open and close the walk are not in set 0 way 0 and set 63 way 7", s));
+  endtask
+
+  // WRITEs and READs alternate, each offered once the one before has been taken and the port has
+  // rested, so that a READ reaches a slice with nothing queued while the WRITE ahead of it is still
+  // in the pipeline. A READ let in at the start then waits for the first turn of the walk. Back to
+  // back, the slice queue stays full and the start never finds the slice port empty.
+  task bist_stream(input int s, input int base);
+    for (int i = 0; i < STREAM_REQUESTS; i++) begin
+      logic [3:0] opcode;
+      opcode = i % 2 == 0 ? OP_WRITE : OP_READ;
+      issue(opcode, make_address(s, STREAM_SET, base + (i + i / 4) % 4), -1, random_line());
+      while (tx_queue.size() != 0)
+        @(request_taken);
+      wait_cycles(opcode == OP_WRITE ? WRITE_PAUSE : READ_PAUSE);
+    end
+  endtask
+
+  // The stream repeats every 15 cycles. It starts one clk cycle later in each of 16 rounds while
+  // the APB write keeps its pclk edge, so that the start pulse meets every position of it. Slice 3
+  // is started alone, slice 6 with all others.
+  task run_bist_stream();
+    logic [7:0] half;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] busy;
+    logic [7:0] mask;
+    logic [7:0] expect_fail;
+    realtime    start;
+
+    expect_fail = '0;
+    void'($value$plusargs("bist_fail=%h", expect_fail));
+    apb_write(REG_CTRL, CTRL_FULL);
+    tx_limit = 16;
+    walk_sides = 1'b1;
+
+    for (int round = 0; round < 2 * STREAM_PHASES; round++) begin
+      int phase;
+      int s;
+      int base;
+      phase = round % STREAM_PHASES;
+      s = round < STREAM_PHASES ? 3 : 6;
+      mask = round < STREAM_PHASES ? 8'(1 << s) : 8'hFF;
+      base = 1100 + 20 * round;
+      bist_stream_lines(s, base);
+      walk_clear();
+
+      pclk_wait();
+      fork
+        begin
+          wait_cycles(phase);
+          bist_stream(s, base);
+        end
+        begin
+          repeat (6) pclk_wait();
+          for (int k = 0; k < 8; k++)
+            if (mask[k])
+              m_bist_flush[k] = 1'b1;
+          apb_write(REG_BIST, mask);
+        end
+      join
+      wait_cycles(100);
+
+      start = $realtime;
+      forever begin
+        read_status(half, done, failed, busy);
+        if ((done & mask) == mask)
+          break;
+        if ($realtime - start > 300000.0)
+          fail($sformatf("BIST done %h after 300 us, started %h", done, mask));
+        repeat (20) pclk_wait();
+      end
+      if ((failed & mask) != (expect_fail & mask))
+        fail($sformatf("BIST reports fail %h, expected %h", failed & mask, expect_fail & mask));
+      drain();
+      if (walk_first[s] < 0)
+        fail($sformatf("slice %0d sent no flush writeback in its BIST", s));
+      if (answered_before[s] == 0 || answered_after[s] == 0)
+        fail($sformatf("phase %0d: slice %0d answered %0d stream requests before its walk and %0d after, so the start did not meet the stream",
+                       phase, s, answered_before[s], answered_after[s]));
+      $display("bist_stream: mask %h phase %0d, slice %0d answered %0d requests before its walk and %0d after, writebacks at cycles %0d to %0d, next answer at %0d",
+               mask, phase, s, answered_before[s], answered_after[s], walk_first[s], walk_last[s], walk_answered[s]);
+      for (int k = 0; k < 8; k++)
+        if (mask[k] && m_bist_flush[k])
+          model_wipe(k);
+      wait_status(8'h00, 8'hFF);
+
+      // every line of the slice is gone
+      issue(OP_READ, make_address(s, 0, base));
+      issue(OP_READ, make_address(s, 63, base + 7));
+      for (int w = 0; w < 4; w++)
+        issue(OP_READ, make_address(s, STREAM_SET, base + w));
+      drain();
+    end
+    walk_sides = 1'b0;
+    check_counters(1'b1);
+  endtask
+
   // idle stretch after traffic
   task run_idle();
     tx_limit = 16;
@@ -2409,6 +2583,7 @@ class sumatra_l2_bench;
       "capacity":      run_capacity();
       "parity":        run_parity();
       "bist":          run_bist();
+      "bist_stream":   run_bist_stream();
       "resets":        run_resets();
       "port_stall":    run_port_stall();
       "writeback_hold": run_writeback_hold();
