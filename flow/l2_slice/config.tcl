@@ -55,7 +55,8 @@ set hold_margin 10
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_stop_setup -20
-# Two gcells of the tag compare column or the south band's way multiplexer come out over by
-# one track with some trees. Detailed routing closes them, and must end without a violation.
-set route_stop_overflow 2
+# A few gcells of the tag compare column or the south band's way multiplexer come out over
+# by one track on M3 with some netlists, while M5 above them is 90% free. Detailed routing
+# closes them, and must end without a violation.
+set route_stop_overflow 4
 set route_stop_hold -5
