@@ -283,8 +283,9 @@ west and east bands (``u_west_reset``, ``u_east_reset``) clear at once and
 add no edge to the assertion.
 
 At the cache ports ``req_ready`` and ``rsp_valid`` fall within 1 ns of the
-fall of ``rst_n``, through an untimed clear path, and stay low until one edge
-after the synchronized ``rst_n`` is released. A transfer that meets a ``clk``
+fall of ``rst_n``, through a clear path that the constraints bound to 1 ns,
+and stay low until one or two edges after the synchronized ``rst_n`` is
+released. A transfer that meets a ``clk``
 edge in that first nanosecond may be taken and is discarded by the reset.
 
 The power-on sequence is the following.

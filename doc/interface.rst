@@ -853,7 +853,7 @@ Resets
 is asserted asynchronously and released through a synchronizer in its own
 domain. At the cache ports ``req_ready`` and ``rsp_valid`` fall
 asynchronously, within 1 ns of the fall of ``rst_n``, and stay low until one
-edge after the release of the synchronized ``rst_n``. A transfer that meets
+or two edges after the release of the synchronized ``rst_n``. A transfer that meets
 a ``clk`` edge in that first nanosecond may be taken and is then discarded
 by the reset. At the slice ports they are low from the second ``clk`` edge
 after the slice's ``rst_n`` input falls, and a beat that moves at either of

@@ -748,6 +748,9 @@ synchronizer.
    * - reset register
      - placed
      - drives
+   * - ``u_port_reset_sync`` (``l2_reset_sync``)
+     - south edge, beside the ``rst_n`` pin
+     - the clear of both port reset stages
    * - ``u_west_reset`` (``l2_reset_stage``)
      - west band, beside ``req_ready``
      - the request port register's reset and the gating of ``req_ready``
@@ -758,17 +761,21 @@ synchronizer.
      - south edge of each slice
      - the slice's ``rst_n``, which the slice registers once more
 
-A reset stage is one register with an asynchronous clear from the
-synchronized ``rst_n`` and that same signal on its data input, so it asserts
-at once and releases one edge after the synchronizer. ``req_ready`` is the
-request port register's ready register ANDed with ``u_west_reset``, and
-``rsp_valid`` the output register's valid register ANDed with
-``u_east_reset``. Both registers of each pair stand beside the pin, so no reset
-release reaches a cache port from across the die within a cycle. On
-assertion the clear passes the synchronizer, the wire to the band and the
-reset stage untimed, about 1 ns at SS, so the handshakes fall within about
-1 ns of the fall of ``rst_n``. The AND stays because the library's scan
-registers have no asynchronous clear. The request port register's ready
+A reset stage is one register with an asynchronous clear from
+``u_port_reset_sync`` and the core's synchronized ``rst_n`` on its data
+input, so it asserts at once and releases one edge after the later of the two
+synchronizers. ``req_ready`` is the request port register's ready register
+ANDed with ``u_west_reset``, and ``rsp_valid`` the output register's valid
+register ANDed with ``u_east_reset``. Both registers of each pair stand beside
+the pin, so no reset release reaches a cache port from across the die within
+a cycle. On assertion the fall runs from the ``rst_n`` pin through the clear
+of ``u_port_reset_sync``, the wire to the band, the clear of the reset stage
+and the AND. The constraints time the clear arcs of these three registers and
+bound the path to 1 ns at every corner, so the handshakes fall within 1 ns of
+the fall of ``rst_n``. The port synchronizer stands apart from the core's,
+whose output reaches every core register of the top through a tree that is
+too slow for the bound. The AND stays because the library's scan registers have no
+asynchronous clear. The request port register's ready
 register also takes the port-open flag of ``l2_clock_ctrl`` on its data input
 and resets to 0, so ``req_ready`` needs no gate from the clock control either.
 

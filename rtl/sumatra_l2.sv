@@ -35,6 +35,7 @@ module sumatra_l2 (
 );
 
   logic                 core_rst_n;
+  logic                 port_clear_n;
   logic                 apb_rst_n;
   logic                 core_reset_seen_n;
   logic [7:0]           slice_rst_n;
@@ -118,19 +119,30 @@ module sumatra_l2 (
     .rst_n     (core_reset_seen_n)
   );
 
+  // The port stages are cleared by a synchronizer of their own beside the reset pin, so that
+  // the fall reaches the cache ports without passing through the core reset's tree.
+  l2_reset_sync u_port_reset_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (port_clear_n)
+  );
+
   // one stage beside each cache port, so that no reset release crosses the die to a port
   l2_reset_stage u_west_reset (
-    .clk       (clk),
-    .arst_n    (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (west_rst_n)
+    .clk        (clk),
+    .arst_n     (port_clear_n),
+    .sync_rst_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (west_rst_n)
   );
 
   l2_reset_stage u_east_reset (
-    .clk       (clk),
-    .arst_n    (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (east_rst_n)
+    .clk        (clk),
+    .arst_n     (port_clear_n),
+    .sync_rst_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (east_rst_n)
   );
 
   // request path

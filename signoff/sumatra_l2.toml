@@ -119,9 +119,9 @@ reason = "Status snapshot, clk to pclk. It is loaded at the clk edge that raises
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_port_reset_sync.stage1", "u_port_reset_sync.stage2", "u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2"]
 modes = ["func"]
-reason = "Core reset, asserted asynchronously and released through a two-flop reset synchronizer in clk, and through a second one in pclk whose output asserts at any moment against pclk and therefore reaches the APB access registers only through the two-flop synchronizer u_apb_regs.u_core_reset_seen_sync."
+reason = "Core reset, asserted asynchronously and released through two-flop reset synchronizers: one in clk for the core, one in clk beside the pin that clears the two port reset stages, and one in pclk whose output asserts at any moment against pclk and therefore reaches the APB access registers only through the two-flop synchronizer u_apb_regs.u_core_reset_seen_sync."
 
 [[crossing]]
 scheme = "reset"

@@ -81,6 +81,23 @@ foreach cell [$block getInsts] {
 utl::report "control_words: [llength [$group getInsts]] registers"
 lappend regions $region $group
 
+# port reset synchronizer beside the reset pin
+# It clears the two port reset stages, whose fall to req_ready and rsp_valid is bounded to 1 ns
+# from the pin, so it sits where the wires to the west and east bands start.
+set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set reach [expr {round($port_reset_reach * $dbu)}]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block port_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$pin_x - $reach}] [$core yMin] [expr {$pin_x + $reach}] [expr {[$core yMin] + $reach}]
+set group [odb::dbGroup_create $region port_reset]
+foreach cell [$block getInsts] {
+  if {[string first "u_port_reset_sync." [string map {\\ {}} [$cell getName]]] == 0} { $group addInst $cell }
+}
+if {[llength [$group getInsts]] != 2} { error "port_reset: expected the two synchronizer flops, found [llength [$group getInsts]]" }
+lappend regions $region $group
+
 global_placement -timing_driven -density $place_density
 
 # chains by location, then placement again with them
