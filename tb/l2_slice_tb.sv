@@ -2,8 +2,7 @@
 
 module l2_slice_tb #(
   parameter int ADD_AFTER = 3,
-  parameter int DROP_AFTER = 1,
-  parameter int LINE_BUFFERS = 4
+  parameter int DROP_AFTER = 1
 );
 
   localparam int SETS = 64;
@@ -80,9 +79,7 @@ module l2_slice_tb #(
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  l2_slice #(
-    .LINE_BUFFERS (LINE_BUFFERS)
-  ) dut (
+  l2_slice dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .req_valid         (req_valid),
@@ -1907,7 +1904,6 @@ module l2_slice_tb #(
   endtask
 
   task automatic test_bist_edge();
-    $display("bist_edge: LINE_BUFFERS %0d", LINE_BUFFERS);
     for (int crowded = 0; crowded < times(2); crowded++) begin
       bist_edge_case(OP_READ, 1, crowded[0]);
       bist_edge_case(OP_READ, 0, crowded[0]);
