@@ -81,16 +81,3 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # no hold relation to either clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# reset fall at the cache ports
-# req_ready and rsp_valid fall through the clear arcs of u_port_reset_sync and of the two port
-# reset stages, which the timer leaves out unless told. Those arcs are timed, and the fall is
-# bounded to 1 ns from the pin to the driver of each port. A bound to the port itself would
-# also count the port's output delay; the wire from the driver to the pin adds a few ps.
-set ::sta_preset_clear_arcs_enabled 1
-set port_fall_drivers [get_pins -of_objects [get_nets {req_ready rsp_valid}] -filter "direction == output"]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $port_fall_drivers
-# The core and APB reset synchronizers keep their clear arcs off, as by default. Their
-# assertion reaches the registers that they reset as a synchronous reset held for at least
-# four cycles, which has no delay to meet.
-set_disable_timing -from RESETN -to QN [get_cells -filter "ref_name =~ DFFASRHQN*" {u_core_reset_sync.* u_core_reset_apb_sync.* u_apb_reset_sync.*}]

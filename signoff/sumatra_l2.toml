@@ -15,6 +15,11 @@ sdc = ["constraints/sumatra_l2.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/sumatra_l2.scan_shift.sdc"]
 
+# the fall of req_ready and rsp_valid after rst_n, bounded at the pins
+[[mode]]
+name = "reset_fall"
+sdc = ["constraints/sumatra_l2.func.sdc", "constraints/sumatra_l2.reset_fall.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -47,56 +52,56 @@ reason = "the top's own scan flops are swapped in after the floorplan and stitch
 scheme = "synchroniser"
 from = ["u_apb_regs.ctl_req_q"]
 to = ["u_apb_regs.u_ctl_req_sync.stage1"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Control word request, pclk to clk. It is the request half of a four-phase handshake and stays up until the synchronized acknowledge is seen, so one two-flop synchronizer is enough."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.ctl_ack_q"]
 to = ["u_apb_regs.u_ctl_ack_sync.stage1"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Control word acknowledge, clk to pclk. It rises after the word is applied and falls only after the synchronized request has fallen."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.sts_req_q"]
 to = ["u_apb_regs.u_sts_req_sync.stage1"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Status read request, pclk to clk, the request half of its own four-phase handshake. It is held until the synchronized acknowledge arrives."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.sts_ack_q"]
 to = ["u_apb_regs.u_sts_ack_sync.stage1"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Status read acknowledge, clk to pclk. It rises at the clk edge that loads the snapshot and falls after the request has fallen."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.refresh_req_q"]
 to = ["u_apb_regs.u_refresh_req_sync.stage1"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Refresh request after a core reset, clk to pclk. It is held until the pclk side has sent every control word again and acknowledged."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.refresh_ack_q"]
 to = ["u_apb_regs.u_refresh_ack_sync.stage1"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Refresh acknowledge, pclk to clk. It is held until the synchronized refresh request falls."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.core_ready_q"]
 to = ["u_apb_regs.u_core_ready_sync.stage1"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Core ready level, clk to pclk. It rises once per core reset, after the refresh, and only a core reset clears it."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.send_word", "u_apb_regs.send_value"]
 to = ["u_apb_regs.control_hold"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 gated_by = ["u_apb_regs.u_ctl_req_sync.stage2"]
 reason = "Control word and its index, pclk to clk. They are loaded before the request rises and held until the acknowledge returns, and control_hold takes them through a clock gate that opens only on the synchronized request."
 
@@ -104,7 +109,7 @@ reason = "Control word and its index, pclk to clk. They are loaded before the re
 scheme = "qualified"
 from = ["u_apb_regs.sts_index"]
 to = ["u_apb_regs.status_index"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 gated_by = ["u_apb_regs.u_sts_req_sync.stage2"]
 reason = "Index of the status word to read, pclk to clk. It is held while the status request is up, and status_index takes it through a clock gate that opens only on the synchronized request."
 
@@ -112,7 +117,7 @@ reason = "Index of the status word to read, pclk to clk. It is held while the st
 scheme = "qualified"
 from = ["u_apb_regs.snapshot"]
 to = ["u_apb_regs.prdata_q"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 gated_by = ["u_apb_regs.u_sts_ack_sync.stage2"]
 reason = "Status snapshot, clk to pclk. It is loaded at the clk edge that raises the acknowledge and held until the next request. prdata_q loads it only after the acknowledge has passed its two-flop synchronizer, two or more pclk edges later, and the 1 ns datapath bound settles it well before then."
 
@@ -120,14 +125,14 @@ reason = "Status snapshot, clk to pclk. It is loaded at the clk edge that raises
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_port_reset_sync.stage1", "u_port_reset_sync.stage2", "u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "Core reset, asserted asynchronously and released through two-flop reset synchronizers: one in clk for the core, one in clk beside the pin that clears the two port reset stages, and one in pclk whose output asserts at any moment against pclk and therefore reaches the APB access registers only through the two-flop synchronizer u_apb_regs.u_core_reset_seen_sync."
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
-modes = ["func"]
+modes = ["func", "reset_fall"]
 reason = "APB reset, asserted asynchronously and released through a two-flop reset synchronizer in pclk."
 
 [[crossing]]

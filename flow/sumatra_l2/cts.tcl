@@ -4,6 +4,7 @@ source flow/sumatra_l2/corners.tcl
 
 read_db $build/place/placed.odb
 read_sdc constraints/sumatra_l2.func.sdc
+read_sdc constraints/sumatra_l2.layout.sdc
 source $platform/setRC.tcl
 set_upper_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -168,6 +169,7 @@ close $arrivals
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
+read_sdc constraints/sumatra_l2.layout.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

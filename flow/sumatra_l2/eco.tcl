@@ -5,6 +5,7 @@ source flow/sumatra_l2/corners.tcl
 read_db $build/route/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
+read_sdc constraints/sumatra_l2.layout.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -37,7 +38,8 @@ proc extracted_violations {} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   utl::report [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" $setup $hold $slews $caps]
-  expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}
+  # the stage repairs whatever lies inside its margins, not only what misses
+  expr {$setup < $::setup_margin || $hold < $::hold_margin || $slews > 0 || $caps > 0}
 }
 
 proc report_eco {name} {

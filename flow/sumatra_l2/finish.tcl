@@ -5,6 +5,7 @@ source flow/sumatra_l2/corners.tcl
 read_db $build/eco/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
+read_sdc constraints/sumatra_l2.layout.sdc
 set_propagated_clock [all_clocks]
 set_upper_layer_rc
 

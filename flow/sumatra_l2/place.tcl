@@ -5,6 +5,7 @@ source flow/sumatra_l2/scan.tcl
 
 read_db $build/floorplan/floorplan.odb
 read_sdc constraints/sumatra_l2.func.sdc
+read_sdc constraints/sumatra_l2.layout.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

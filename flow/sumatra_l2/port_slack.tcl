@@ -8,6 +8,7 @@ read_db $build/$stage/[dict get {place placed cts cts} $stage].odb
 # after the tree the SDC takes the port budgets from the tree's mean arrival
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc constraints/sumatra_l2.func.sdc
+read_sdc constraints/sumatra_l2.layout.sdc
 if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -12,6 +12,7 @@ read_def $build/cts/cts.def
 source flow/sumatra_l2/supplies.tcl
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
+read_sdc constraints/sumatra_l2.layout.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
