@@ -1,10 +1,11 @@
 # reset assertion at the cache ports, read after the func constraints
 # req_ready and rsp_valid fall asynchronously after rst_n, and the cluster does not capture
-# that fall against clk, so in this mode both ports take an output delay of 0 and the fall is
-# bounded to 1 ns from the rst_n pin to each port. The func mode keeps their budgets.
+# that fall against clk, so in this mode both ports take an output delay of 1 ps, the least
+# budget that sign-off takes, and the fall is bounded to 1 ns from the rst_n pin to each port
+# less that 1 ps. The func mode keeps their budgets.
 source /opt/signoff/sdc.tcl
 set port_side [at_mean_arrival clk]
-set_output_delay {*}$port_side -max 0 [get_ports {req_ready rsp_valid}]
+set_output_delay {*}$port_side -max 1 [get_ports {req_ready rsp_valid}]
 set_output_delay {*}$port_side -min 0 [get_ports {req_ready rsp_valid}]
 
 # The fall passes the clear arcs of u_port_reset_sync and of the two port reset stages,

@@ -20,6 +20,69 @@ sdc = ["constraints/sumatra_l2.scan_shift.sdc"]
 name = "reset_fall"
 sdc = ["constraints/sumatra_l2.func.sdc", "constraints/sumatra_l2.reset_fall.sdc"]
 
+# The reset_fall mode times the func constraints again, so its clocks and ports take the
+# specification's func limits, except that req_ready and rsp_valid are judged there for their
+# fall after rst_n alone, which the cluster does not capture against clk: their output delay
+# is 1 ps in this mode, the least that a budget may be, while the func mode holds them to the
+# 550 ps budget.
+[[timing.clock]]
+name = "clk"
+modes = ["reset_fall"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["reset_fall"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "req_ready"
+modes = ["reset_fall"]
+output_ns = [0.0, 0.001]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp_valid"
+modes = ["reset_fall"]
+output_ns = [0.0, 0.001]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+modes = ["reset_fall"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["reset_fall"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["reset_fall"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["reset_fall"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
