@@ -2466,6 +2466,117 @@ class sumatra_l2_bench;
       fail($sformatf("the port opened %0d times after a core reset, 65 were expected", port_openings - openings));
   endtask
 
+  // Back-to-back APB accesses while rst_n falls at 16 points a quarter pclk period apart, counted
+  // from the setup of the second, third or fifth access of a round. A core reset leaves the pclk copies
+  // alone, so every read returns what was last written, whether it completes at the first pclk
+  // edges after the fall or after the refresh.
+  task run_reset_apb();
+    logic [11:0] control [5];
+    logic [31:0] written [5];
+    logic [31:0] saved [5];
+    int          lead [3];
+    int          early;
+    int          waited;
+    int          openings;
+    bit          stream_run;
+    int          done;
+    int          fresh;
+    realtime     fell;
+    realtime     released;
+    realtime     point;
+
+    control = '{REG_CTRL, REG_WINDOW, REG_SHRINK, REG_GROW, REG_HOLD};
+    lead = '{1, 2, 4};
+    early = 0;
+    waited = 0;
+    openings = port_openings;
+    apb_write(REG_CTRL, CTRL_FULL);
+    foreach (control[r]) begin
+      apb_read(control[r], saved[r]);
+      written[r] = saved[r];
+    end
+
+    for (int k = 0; k < 48; k++) begin
+      stream_run = 1'b1;
+      done = 0;
+      fresh = 0;
+      fell = 0;
+      released = 0;
+      fork
+        // a write to WINDOW, SHRINK, GROW or HOLD, then reads of WINDOW, CTRL and that register
+        for (int i = 0; stream_run; i++) begin
+          logic [31:0] data;
+          bit          slverr;
+          bit          aborted;
+          bit          write;
+          int          r;
+          realtime     started;
+
+          write = i % 4 == 0;
+          r = (i % 4 == 1) ? 1 : (i % 4 == 2) ? 0 : 1 + (k + i / 4) % 4;
+          if (write)
+            written[r] = (written[r] + 1 + $urandom_range(32'hFFFE)) & 32'hFFFF;
+          started = $realtime;
+          apb_access(write, control[r], written[r], data, slverr, aborted);
+          if (aborted || slverr)
+            fail($sformatf("APB %s of %h around a core reset was %s", write ? "write" : "read", control[r],
+                           aborted ? "abandoned" : "answered PSLVERR"));
+          if (!write && data !== written[r])
+            fail($sformatf("APB read of %h around a core reset returned %h, the register holds %h", control[r], data, written[r]));
+          if (fell != 0 && started < fell && $realtime > fell) begin
+            if (released == 0)
+              early++;
+            else
+              waited++;
+          end
+          if (released != 0 && started > released)
+            fresh++;
+          done++;
+        end
+
+        begin
+          while (done < lead[k / 16])
+            pclk_wait();
+          point = $realtime + (k % 16 + 1) * pclk_period / 4.0;
+
+          // A clk edge between the fall and the next pclk edge clears the core side's ready flag in
+          // time to hold the access off alone, and the reset synchronizer's own path then goes
+          // untested. The fall is therefore placed halfway between the point and the last clk edge
+          // before it.
+          clk_wait();
+          while ($realtime + clk_period < point - 0.01)
+            clk_wait();
+          #((point - $realtime) / 2.0);
+          fell = $realtime;
+          set_rst_n(1'b0);
+          model_clear_all();
+          #(5.0 * pclk_period + (k % 8) * clk_period);
+          release_rst_n();
+          released = $realtime;
+          wait_ready(100);
+
+          // an access started after the release completes only once the refresh is done
+          while (fresh == 0)
+            pclk_wait();
+          stream_run = 1'b0;
+        end
+      join
+
+      foreach (control[r])
+        apb_expect(control[r], written[r]);
+    end
+    $display("reset_apb: core reset swept over 48 points of the APB stream, %0d accesses completed at the first edges, %0d after the refresh",
+             early, waited);
+
+    if (early == 0 || waited == 0)
+      fail($sformatf("of the accesses in flight at a core reset %0d completed at the first edges and %0d after the refresh, both must occur",
+                     early, waited));
+    if (port_openings - openings != 48)
+      fail($sformatf("the port opened %0d times after a core reset, 48 were expected", port_openings - openings));
+    for (int r = 1; r < 5; r++)
+      apb_write(control[r], saved[r]);
+  endtask
+
   // Slice 3 takes three of every four requests while rsp_ready is low, all of them misses whose
   // one-beat answers fit the slice's line buffer, so that it fills its table of expected
   // responses and the next request waits in the skid entry of the port register.
@@ -2585,6 +2696,7 @@ class sumatra_l2_bench;
       "bist":          run_bist();
       "bist_stream":   run_bist_stream();
       "resets":        run_resets();
+      "reset_apb":     run_reset_apb();
       "port_stall":    run_port_stall();
       "writeback_hold": run_writeback_hold();
       "idle":          run_idle();

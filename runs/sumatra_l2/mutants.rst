@@ -88,3 +88,41 @@ The survivors of the control group (90, the reset value of slice 1's
 slice 6's BIST; 104, bit 3 of slice 2's tag walk row inverted) were not looked
 at. No formal proof was run for the three survivors, and their traces were
 compared at seed 1 only.
+
+After the port repairs
+----------------------
+
+The sign-off run of the top on the layout of commit 06d698e, with the bench
+of that commit, left three survivors in the main draw: 8 and 21, which are
+mutants 7 and 20 above under the new numbering, and a new one, mutant 17,
+``rtl/l2_reset_sync.sv`` line 12, ``u_core_reset_apb_sync.stage2`` never
+reset. The core reset then reaches the APB side one ``pclk`` edge late, and
+an access can complete at the fourth ``pclk`` edge after the fall of
+``rst_n``, which the interface specification forbids. No run had an APB
+access completing around a core reset. The top bench gains
+``+test=reset_apb``, chained to the resets run: 48 rounds of back-to-back
+APB writes and reads with ``rst_n`` falling at 16 points a quarter ``pclk``
+period apart, each placed between two ``clk`` edges, since a fall with a
+``clk`` edge before the next ``pclk`` edge lets the core's ready flag hide the
+late synchronizer. Every read must return the value last written, whether it
+completes before the reset or after the refresh. On a copy of the RTL with
+the mutant in that instance alone the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL apb_pready rose between a core reset and the refresh after it (test=resets,reset_apb seed=1 time=90531.103 ns cycle=90531)
+
+``signoff run signoff/sumatra_l2.toml --only lock,design,bench,coverage,mutants``
+with the new bench then gave:
+
+==========================  ============  ==============
+draw at seed 1              before        after
+==========================  ============  ==============
+all modules                 27 of 30      28 of 30
+control logic               17 of 20      17 of 20
+survivors (all modules)     8, 17, 21     8, 21
+survivors (control)         90, 91, 103   90, 91, 103
+==========================  ============  ==============
+
+The control survivors are those listed above (103 was 104) and were not
+looked at again.
