@@ -396,10 +396,16 @@ foreach clock $clocks {
   # routed wire by layer
   set layers {}
   set unrouted {}
+  set unloaded {}
   dict for {net_name entry} $nets {
     set lengths [routed_length [dict get $entry object]]
     if {$lengths eq "unrouted"} {
-      lappend unrouted $net_name
+      # a tree cell left with no load needs no wire
+      if {[dict get $entry fanout] == 0} {
+        lappend unloaded $net_name
+      } else {
+        lappend unrouted $net_name
+      }
       continue
     }
     dict set nets $net_name length [net_total $lengths]
@@ -409,6 +415,7 @@ foreach clock $clocks {
     }
   }
   if {[llength $unrouted]} { fail "clock $name: [llength $unrouted] nets have no routing in $def_file, first [lindex $unrouted 0]" }
+  if {[llength $unloaded]} { puts "clock $name: [llength $unloaded] tree nets drive no load (listed, not judged): [join $unloaded { }]" }
   puts ""
   puts "routed clock wire by layer, um"
   set total 0.0
