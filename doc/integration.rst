@@ -9,13 +9,10 @@ edge, and to the system's APB, clocks, resets and scan through its south edge.
 Its supply comes from a bump array over the whole outline. The port behaviour
 is given in the interface specification and the design in the specification.
 
-The pin and clock tables below were read from the views of the layouts of
-commit 1e29307 (top) and 691d57a (slice), the layouts of release 1.0, with
-``make handoff``'s sources: the top's abstract and timing views and the
-slice's abstract. Sign-off figures are those of each level's last whole
-sign-off run, as the README states them. The top of release 1.1 (commit
-a6bdd1b) keeps the placement, tree and route of 1e29307 and differs by the
-ECO stage's repair of seven nets on ``scan_mode``'s fanout.
+The pin and clock tables below were read from ``make handoff``'s sources of
+the layouts built at commit 06d698e: the top's abstract and timing views and
+the slice's abstract. Sign-off figures are those of each level's last whole
+sign-off run, as the README states them.
 Figures that rest on the SRAM macros' typical-only timing views or on their
 estimated power are estimates.
 
@@ -24,7 +21,7 @@ Pins
 
 The top's signal pins lie on three edges. Pins sit on the die boundary, on the
 layer given, with the supply on M9 straps over the whole outline. The counts
-and spans below are read from the top's abstract in the hand-off folder.
+and spans below are read from the top's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +35,13 @@ and spans below are read from the top's abstract in the hand-off folder.
    * - west
      - M4
      - 180
-     - y 261.372 to 315.228 um
+     - y 265.404 to 318.684 um
      - ``req_valid``, ``req_ready``, ``req_addr[39:0]``,
        ``req_opcode[3:0]``, ``req_id[5:0]``, ``req_data[127:0]``
    * - east
      - M4
      - 138
-     - y 175.068 to 269.724 um
+     - y 159.612 to 290.076 um
      - ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``, ``rsp_id[5:0]``,
        ``rsp_status[1:0]``
    * - south
@@ -65,41 +62,58 @@ and spans below are read from the top's abstract in the hand-off folder.
      - M9
      - 2
      - whole outline
-     - ``VDD`` and ``VSS``, north-south straps 1.6 um wide, each rail every
+     - ``VDD`` and ``VSS``, north-south straps 1.5 um wide, each rail every
        5 um and the two rails 2.5 um apart
 
 The floorplan script keeps the request pins on the west edge and the response
 pins on the east edge between the bottom of the second slice row and the top
 of the third, where the router and the return queues sit, and places the rest
-on the south edge. Within each region the pin placer chooses the order, so the
-buses are interleaved and not in bit order. The abstract is the reference for
-every pin's position. Along the south edge, from west to east, the order is
-as follows.
+on the south edge. It fixes ``clk`` below the centre channel, midway between
+the slice columns, where the clock trunk rises. Within each region the pin
+placer chooses the order, so the buses are interleaved and not in bit order.
+The abstract is the reference for every pin's position. Along the south edge,
+from west to east, the order is as follows.
 
-============================  ======================  =====================
-pins                          x (um)                  note
-============================  ======================  =====================
-``apb_pwdata[18:16]``         5.052 to 5.244          not stored
-``scan_in[6:0]``              27.324 to 200.892
-``apb_prdata`` (14 bits),     239.196 to 254.268      ``scan_in[7]`` 243.132
-``scan_in[7]``
-``scan_mode``                 261.660
-APB inputs and outputs,       271.356 to 279.708      ``pclk`` 271.356,
-``pclk``, ``presetn``                                 ``presetn`` 275.868
-``scan_out[8]``,              291.516, 300.156
-``scan_out[0]``
-``clk``, ``scan_en``,         306.972, 312.732,
-``rst_n``                     324.828
-``scan_out[7:1]``             326.748 to 518.364
-``apb_pwdata[31:19]``,        570.396 to 571.644      ``apb_pwdata`` not
-``scan_in[8]``                                        stored
-============================  ======================  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - pins
+     - x (um)
+     - note
+   * - ``apb_pwdata[20:16]``
+     - 5.052 to 5.436
+     - not stored
+   * - ``scan_in[6:0]``
+     - 27.324 to 200.892
+     -
+   * - ``apb_prdata`` (14 bits), ``scan_in[7]``, ``scan_mode``
+     - 240.828 to 260.412
+     - ``scan_in[7]`` 243.132, ``scan_mode`` 247.356
+   * - ``rst_n``, ``presetn``
+     - 262.044, 264.060
+     -
+   * - APB inputs and outputs, ``pclk``, ``clk``
+     - 271.644 to 279.228
+     - ``pclk`` 271.644, ``clk`` 275.868
+   * - ``scan_out[8]``, ``scan_out[0]``
+     - 286.236, 300.156
+     -
+   * - ``scan_en``
+     - 311.388
+     -
+   * - ``scan_out[7:1]``
+     - 326.748 to 518.364
+     -
+   * - ``apb_pwdata[31:21]``, ``scan_in[8]``
+     - 570.588 to 571.644
+     - ``apb_pwdata`` not stored
 
 ``apb_pwdata[31:16]`` are never stored, because no register has a writable
 field above bit 15. They may be driven or tied.
 
 The block uses every metal layer up to M9, so chip routing does not pass over
-it. The top routes its own signals on M1 to M7 and its supply on M7 to M9.
+it. The top routes its own signals on M2 to M7 and its supply on M7 to M9.
 
 Slice pins
 ~~~~~~~~~~
@@ -172,6 +186,10 @@ clock     mode        period    uncertainty             pins
                                                         chains 0 to 7
 ``pclk``  func        10 ns     30 ps setup, 8 ps hold  APB, scan chain 8
 both      scan_shift  10 ns     30 ps setup, 8 ps hold  every port
+both      reset_fall  as func   as func                 as func, with
+                                                        ``req_ready`` and
+                                                        ``rsp_valid`` at an
+                                                        output delay of 1 ps
 ========  ==========  ========  ======================  =====================
 
 ``clk`` and ``pclk`` need no phase relation. Every crossing between them is
@@ -229,6 +247,11 @@ interface. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs load 10 fF.
      - at most 1.0 ns from the pin to every register it reaches
      -
      - asynchronous, no hold check
+   * - ``rst_n`` to ``req_ready`` and ``rsp_valid``
+     - none
+     - at most 1.0 ns from pin to pin, through the port reset stages' clears
+     -
+     - reset_fall mode
 
 The port delays are counted from the mean arrival of the clock at the block's
 own registers, not from its clock pin. The chip must therefore deliver
@@ -239,21 +262,20 @@ views rather than with the budgets alone.
 ======  ==================  ==================  =====================
 corner  ``clk``, ps         ``pclk``, ps        view
 ======  ==================  ==================  =====================
-SS      216 to 574          74 to 82            ``sumatra_l2_ss.lib``
-TT      178 to 470          59 to 66            ``sumatra_l2_tt.lib``
-FF      157 to 416          50 to 58            ``sumatra_l2_ff.lib``
+SS      208 to 551          74 to 81            ``sumatra_l2_ss.lib``
+TT      170 to 447          59 to 64            ``sumatra_l2_tt.lib``
+FF      149 to 398          51 to 56            ``sumatra_l2_ff.lib``
 ======  ==================  ==================  =====================
 
 Each range runs from the shortest to the longest clock tree path of the view,
 rising edge, at the sharpest input slew of its table. At the views' largest
-input slew the longest ``clk`` path at SS grows to 598 ps. The shortest paths
+input slew the longest ``clk`` path at SS grows to 575 ps. The shortest paths
 are those of the control word registers, which hang on an early tap of the
 top's clock trunk on purpose. The top's trunk reaches the eight slice clock pins at
-411 to 423 ps at SS (late arrival), and its tree balances the top's own
+409 to 418 ps at SS (late arrival), and its tree balances the top's own
 registers against the slices' insertion delay from their timing views, so the
-top's registers sit a mean of 569 ps after ``clk`` at SS, midway between early
-and late (sign-off's extraction of the layout of commit 3be5d06; release 1.1:
-747 ps).
+top's registers sit a mean of 556 ps after ``clk`` at SS, midway between early
+and late (sign-off's extraction of the layout of commit 06d698e).
 
 Inside the slice each side of every slice port takes 300 ps of the 1.0 ns
 cycle, which leaves each level about 670 ps for its pin wire and register.
@@ -283,9 +305,10 @@ west and east bands (``u_west_reset``, ``u_east_reset``) clear at once and
 add no edge to the assertion.
 
 At the cache ports ``req_ready`` and ``rsp_valid`` fall within 1 ns of the
-fall of ``rst_n``, through a clear path that the constraints bound to 1 ns,
-and stay low until one or two edges after the synchronized ``rst_n`` is
-released. A transfer that meets a ``clk``
+fall of ``rst_n``, through a clear path that the constraints bound to 1 ns
+(sign-off's reset_fall mode on the layout of 06d698e: 600 ps to
+``req_ready`` and 628 ps to ``rsp_valid`` at SS), and stay low until one or
+two edges after the synchronized ``rst_n`` is released. A transfer that meets a ``clk``
 edge in that first nanosecond may be taken and is discarded by the reset.
 
 The power-on sequence is the following.
@@ -331,7 +354,7 @@ floorplan into the bump list of the top's sign-off configuration.
      - supply
    * - top
      - M9, M8
-     - a VDD and VSS pair every 5 um, 1.6 um wide, M9 north-south and M8
+     - a VDD and VSS pair every 5 um, 1.5 um wide, M9 north-south and M8
        east-west
    * - top
      - M7
@@ -357,16 +380,16 @@ between the levels, and each level's sign-off checks its own share.
 ================================  =======  =======================  ==================
 path                              share    measured                 run
 ================================  =======  =======================  ==================
-slice, M6 pins to the cell rails  0.3%     0.163% (1.14 mV)         slice sign-off,
-                                                                    691d57a
+slice, M6 pins to the cell rails  0.3%     0.191% (1.34 mV)         slice sign-off,
+                                                                    06d698e
 top, bumps to the slice pins and  2.1%     1.78% VDD, 2.02% VSS     top sign-off,
-the top's cells                                     (14.2 mV)       1e29307
+the top's cells                                     (14.2 mV)       06d698e
 bumps to the slice's cell rails   2.4%     not measured, about      sum of the two
-                                           2.18%                    rows above
+                                           2.21%                    rows above
 ================================  =======  =======================  ==================
 
-The top's sign-off run (1e29307) gives 474.7 mW for the streaming workload,
-463.6 mW of it in the macros. Both rest on the
+The top's sign-off run (06d698e) gives 476.4 mW for the streaming workload,
+463.7 mW of it in the macros. Both rest on the
 macros' estimated 3.0 mW per enabled data macro and 3.5 mW per tag macro.
 
 Programming
@@ -525,7 +548,8 @@ file                       content
 ``LEVEL_ff.lib``
 ``LEVEL.spef``             parasitics
 ``LEVEL.func.sdc``,        constraints of each mode, as the level's
-``LEVEL.scan_shift.sdc``   sign-off configuration names them
+``LEVEL.scan_shift.sdc``,  sign-off configuration names them; the
+``reset_fall.*.sdc``       top's reset_fall mode reads two files
 ``MANIFEST.txt``           list of the files above, with the facts below
 =========================  ==========================================
 
@@ -540,15 +564,17 @@ the target fails unless ``HANDOFF_ALLOW_UNSIGNED=1`` is given, in which case
 the manifest states that the level is handed off not signed off. A missing
 input, or a stamped source that differs from the commit, also fails.
 
-For the layouts of release 1.1 (the top of a6bdd1b, the slice of 691d57a,
-both rebuilt in clean-checkout run 5), both manifests give the level as
-signed off (SIGNOFF PASS, runs with ``--release``); they are kept in
-``runs/handoff_manifests.txt`` with those of release 1.0 (build of b51c2cc).
+For the layouts of commit 06d698e both manifests give the level as signed off
+(SIGNOFF PASS, whole runs made with ``--record``, without the release bars);
+they are kept in ``runs/handoff_manifests.txt`` with those of releases 1.2,
+1.1 and 1.0.
 
 Open items and known weaknesses
 -------------------------------
 
-Both levels are signed off: the slice's whole run with ``--release`` passes on the layout of commit 691d57a, and the top's on the layout of commit a6bdd1b (30 checks), both in clean-checkout run 5. What remains open or weak is listed below with its figure.
+Both levels are signed off: whole runs made with ``--record`` pass on the
+layouts of commit 06d698e. The release bars (``--release``) were not run on
+these layouts. What remains open or weak is listed below with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -558,15 +584,12 @@ Both levels are signed off: the slice's whole run with ``--release`` passes on t
      - figure
      - source
    * - input port paths
-     - +52.9 ps after placement and +7.1 ps after the tree against a target
-       of 100 ps; ``rsp_ready`` +52.2 ps; outputs +162 ps and +127 ps. The
-       port registers sit within 23 ps of the mean arrival, but the 5%
-       derates on about 760 ps of insertion take about 83 ps of setup at SS
-       and 54 ps of hold at FF from each input, and hold repair adds buffers
-       that cost 2.4 times their fast-corner delay at SS. Four attempts are
-       recorded
-     - ``make top-port-slack``, 691d57a (placement and tree unchanged in
-       1e29307), ``runs/sumatra_l2/port_paths.rst``
+     - request inputs -48.5 ps after placement and +4.7 ps after the tree
+       against a target of 100 ps; ``rsp_ready`` +145.5 ps and +59.6 ps.
+       Each request input needs about three hold buffers at FF with a
+       minimum input delay of 0, and each costs about twice its FF delay at
+       SS; the figures move by tens of ps with each placement and tree
+     - ``make top-port-slack``, 06d698e, ``runs/sumatra_l2/port_paths.rst``
    * - slice abstract at the side pins
      - the abstract that the top routes against is redrawn near the slice's
        west and east edges: side pins with their own stub, M3 and M5 closed
@@ -578,20 +601,19 @@ Both levels are signed off: the slice's whole run with ``--release`` passes on t
    * - DRC coverage
      - the deck judges a fifth of the windows in a run (673 of the top's
        3,364, 68 of the slice's 338), and its draws never reach the slice's
-       windows over the memory macros. Nine slice seeds judged 176 of 338
-       windows (52.1%), four top seeds 1,448 of 3,364 (43.0%, layout of
-       1e29307), against a target of 90% of each level. The project's
-       stand-in, the same deck on each window left out, found no judged
-       marker but leaves ACTIVE.LUP.1 undecided in some windows (its 30 um
-       reach is past the clips' 1 um halo)
+       windows over the memory macros, against a target of 90% of each level.
+       The project's stand-in, the same deck on the windows clipped with a
+       1 um halo, found no marker outside the stock rules on all 338 of the
+       slice's windows of 06d698e, and was not run on that top. ACTIVE.LUP.1
+       is judged over each whole level by the tap reach check
      - ``runs/l2_slice/drc_windows.rst``, ``runs/sumatra_l2/drc_windows.rst``,
        ``signoff/pending``
    * - timing margins
-     - setup +11.0 ps at SS and hold +11.1 ps at FF (sign-off ``--release``,
-       a6bdd1b); flat timing with the routed slices +5.3 ps and +9.3 ps
+     - setup +18.6 ps at SS and hold +11.8 ps at FF (top sign-off,
+       06d698e); flat timing with the routed slices +28.0 ps and +9.4 ps
      - top sign-off and ``make check-flat-timing``
    * - idle power
-     - 9.08% of full load at TT against 15%, measured without glitches
+     - 11.04% of full load at TT against 15%, measured without glitches
        and at the typical corner only
      - ``make check-idle-power``
    * - macro views and power
@@ -599,9 +621,9 @@ Both levels are signed off: the slice's whole run with ``--release`` passes on t
        path timing, power and IR drop are estimates
      - specification
    * - IR drop of both levels together
-     - not measured in one run; slice 0.163% (691d57a) and top 2.02% on
-       VSS add to about 2.18% at the streaming power, within the 2.4% that
-       3% at 1.25 times that power leaves
+     - not measured in one run; slice 0.191% and top 2.02% on VSS (06d698e)
+       add to about 2.21% at the streaming power, within the 2.4% that 3% at
+       1.25 times that power leaves
      - this document
 
 ``make signoff`` chains the whole build, both sign-off runs and the checks (``SIGNOFF_FLAGS=--release`` holds both runs to the release bars); its run from a clean checkout is recorded in ``runs/clean_checkout.rst``.

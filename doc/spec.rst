@@ -1007,12 +1007,20 @@ The data buses that cross between ``clk`` and ``pclk`` are held stable by
 their handshakes and are constrained to a maximum delay of 1.0 ns, datapath
 only, so that they settle before the synchronized request can be seen.
 
+The fall of ``req_ready`` and ``rsp_valid`` after ``rst_n`` is timed in a
+mode of its own, ``reset_fall``, which reads the func constraints and then
+gives both ports an output delay of 1 ps, enables the clear arcs and bounds the
+path from the ``rst_n`` pin to each port to 1.0 ns. A bound to the ports in
+the func mode would also count their 550 ps output delay. The layout flow
+times the func mode alone, so it bounds the same path to 1,550 ps against
+that output delay.
+
 Slice results
 -------------
 
-The slice of release 1.2 (commit 3be5d06) passed its whole sign-off run with
-``--release`` (SIGNOFF PASS, 29 checks) in clean-checkout run 6, with the run
-records in ``runs/``. Power and drop rest on the macros' estimated power from
+The slice laid out at commit 06d698e passed its whole sign-off run, made
+with ``--record`` and without the release bars (SIGNOFF PASS, 28 checks),
+with the run records in ``runs/``. Power and drop rest on the macros' estimated power from
 the requirements and on their typical-only timing views, so they and the macro
 path timing are estimates.
 
@@ -1021,14 +1029,14 @@ figure                              value
 ==================================  =====================================
 die                                 254.88 x 127.44 um
 core                                252.72 x 126.36 um
-utilization                         54.88% placed, 56.5% at sign-off
+utilization                         54.86% placed, 56.5% at sign-off
 power straps                        M5 every 2.16 um, M6 every 5.4 um
-setup slack at SS                   +70.6 ps
-hold slack at FF                    +6.0 ps
-clock insertion delay, skew         198 ps at SS (mean), 23 ps
-longest clock path, pin to sink     221 ps at SS
-static drop, worst rail             0.211% (limit 0.3%)
-power, ``test=stream_nopred``       57.8 mW
+setup slack at SS                   +84.3 ps
+hold slack at FF                    +9.2 ps
+clock insertion delay, skew         189 ps at SS (mean), 19 ps
+longest clock path, pin to sink     215 ps at SS
+static drop, worst rail             0.191% (limit 0.3%)
+power, ``test=stream_nopred``       58.0 mW
 hit latency at the slice port       5 predicted, 7 outside P
 ==================================  =====================================
 
@@ -1036,22 +1044,24 @@ The top is routed to GDS on a slice abstract that is redrawn near the slice's
 edges from its routed DEF: side pins that carry their own stub, M3 and M5
 closed beside the side pins, M4 and M6 closed round the south pins and in
 strips along the side edges but for a band round each pin, and M2 closed
-across the ends of the rows. Its whole sign-off run with ``--release`` on the
-layout of commit 3be5d06 passes all 30 checks, with setup +2.8 ps at SS (a
-slice's ``req_ready`` into the top's request edge register), hold +10.1 ps at
-FF and a static drop of 2.02% against 2.1%. The mean arrival of ``clk`` at the
-top's registers is 568.9 ps at SS, over the 560 ps of the Clock distribution
-section, and the top's clock network takes 5.380 mW at ``test=stream_nopred``,
-over release 1.1's 3.750 mW. The run records are in ``runs/sumatra_l2/`` and
+across the ends of the rows. Its whole sign-off run, made with ``--record``
+on the layout of commit 06d698e, passes 29 checks in the func, scan_shift and
+reset_fall modes, with setup +18.6 ps at SS (a control word into a slice's
+``ctl_shrink_hits``), hold +11.8 ps at FF and a static drop of 2.02% against
+2.1%. The mean arrival of ``clk`` at the top's registers is 555.8 ps at SS,
+within the 560 ps of the Clock distribution section, and the top's clock
+network takes 5.251 mW at ``test=stream_nopred``, over release 1.1's
+3.750 mW. The run records are in ``runs/sumatra_l2/`` and
 ``runs/clock_network.rst``.
 
 Verification
 ------------
 
 The slice testbench has the runs smoke, stream_nopred, latency, hazards,
-flush, bist, resets, parity and random, and the top testbench the runs
-stream_nopred, write_stream, latency, random, hazards, capacity, parity, bist,
-resets, idle and half_workload. The design review names the run that covers
+flush, bist, bist_edge, resets, parity and random, and the top testbench the
+runs stream_nopred, write_stream, latency, random, hazards, capacity, parity,
+bist with bist_stream, resets with reset_apb, port_stall with
+writeback_hold, idle and half_workload. The design review names the run that covers
 each finding.
 
 At seed 1 the slice testbench catches all 30 mutants of the sign-off mutant
@@ -1062,15 +1072,15 @@ lasts its specified minimum, because everything that reads that bit in the
 first reset cycle is itself reset or overwritten at the same edge. It stays
 listed as a survivor for that reason.
 
-At seed 1 the top testbench catches 27 of the 30 mutants spread over every
-module and 17 of the 20 in control logic. The three survivors of the first
+At seed 1 the top testbench catches 28 of the 30 mutants spread over every
+module and 17 of the 20 in control logic. The two survivors of the first
 group change no value at a port or in a register that this specification or
 the interface specification defines, for the reasons below. Each was also
-written into a copy of the RTL (mutants 7 and 20 in every slice), and every
-run of the top testbench at seed 1 in the simulator gave the same requests,
-responses and APB accesses in the same cycles as the design.
+written into a copy of the RTL in every slice, and every run of the top
+testbench at seed 1 in the simulator gave the same requests, responses and
+APB accesses in the same cycles as the design.
 
-Mutant 7 lets the BIST's shift register of expected read values
+Mutant 8 lets the BIST's shift register of expected read values
 (``data_value``, ``rtl/l2_bist.sv`` line 156) shift during reset instead of
 clearing. Its last stage is compared with the pin-channel data, and the result
 sets the fail flag only when the matching stage of the shift register of read
@@ -1083,7 +1093,7 @@ not change. The bist run checks that a core reset during the March test
 leaves both status bits 0. That check fails when ``data_check`` keeps its
 value through the reset, and this mutant passes it.
 
-Mutant 20 sets node 6 of set 2's pseudo-LRU to 1 at reset instead of 0. The
+Mutant 21 sets node 6 of set 2's pseudo-LRU to 1 at reset instead of 0. The
 tree decides a victim only for a FILL that finds no allowed way invalid. After
 a reset the tag walk leaves every way invalid, and a way becomes valid only
 through a FILL that takes it, which writes every node on that way's path. In
@@ -1093,25 +1103,6 @@ read. In half capacity node 0 counts as 0 and the walk reads only nodes 1, 3
 and 4, which the FILLs of ways 0 to 3 have written. A FILL that answers ERROR
 makes no way valid. The reset value of the tree thus never decides a victim,
 and the same holds for every node and set.
-
-Mutant 29 makes the count of cycles after the last beat at slice 3's ports
-run 4, 2, 0 instead of 4, 3, 2, 1, 0, so that slice's clock may stop 2 cycles
-after the last beat instead of 4. The other conditions of the slice clock
-already cover every edge at which a slice's state can change. A request keeps
-the clock on from the cycle before it reaches the slice until the last beat of
-its response has entered the return queue and the count of outstanding
-requests has dropped, at least two cycles after that beat left the slice.
-``sts_busy`` rises at the edge that accepts a request beat, so it has no lag
-at the start of work, and its lag at the end only keeps the clock longer.
-Flush writebacks are covered by ``sts_busy`` and by the slice's
-``rsp_valid``, and control changes, pulses and reset by their own conditions.
-A slice whose clock stops 2 cycles after its last beat holds the state that
-it would hold after 4, and its outputs keep their values while it is stopped,
-so the mutant saves a little clock power and changes nothing else. It breaks
-the rule under Clock gating, which governs only the slice clock and is seen at
-no port or register. The 4-cycle hold is margin beyond the other conditions.
-With the hold removed altogether the top testbench passes every run with the
-same port traces as well.
 
 RTL freeze
 ----------

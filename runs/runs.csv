@@ -83,3 +83,23 @@ clock_rebuild,sumatra_l2,3be5d06,cts,0.0088,0.0,0.0100,,,
 clock_rebuild,sumatra_l2,3be5d06,global_route,0.0154,0.0,0.0101,1,,
 clock_rebuild,sumatra_l2,3be5d06,eco,0.0151,0.0,0.0101,,0,
 clean_checkout_6,sumatra_l2,3be5d06,signoff,0.0028,0.0,0.0101,,0,11487
+port_repairs,l2_slice,4aa84c3,place,0.0259,0.0,,,,17663
+port_repairs,l2_slice,4aa84c3,cts,0.0336,0.0,0.0097,,,17905
+port_repairs,l2_slice,4aa84c3,global_route,0.0640,0.0,0.0108,3,,18045
+port_repairs,l2_slice,4aa84c3,eco,0.0740,0.0,0.0094,,0,
+port_repairs,l2_slice,aafbbc6,signoff,0.0843,0.0,0.0092,,0,5109
+port_repairs_run1,sumatra_l2,a16dd6f,place,-0.3230,-17.5004,,,,268964
+port_repairs_run1,sumatra_l2,a16dd6f,cts,-0.0521,-0.4279,0.0053,,,269697
+port_repairs_run1,sumatra_l2,a16dd6f,global_route,-0.0947,-13.6544,0.0072,,,271555
+port_repairs_run2,sumatra_l2,288b2b6,place,-0.1070,-0.4254,,,,268968
+port_repairs_run2,sumatra_l2,288b2b6,cts,0.0110,0.0,0.0100,,,269871
+port_repairs_run2,sumatra_l2,288b2b6,global_route,0.0095,0.0,0.0101,,,271709
+port_repairs_run2,sumatra_l2,288b2b6,eco,0.0103,0.0,0.0101,,0,
+port_repairs_run3,sumatra_l2,uncommitted,place,-0.1510,-5.2432,,,,268925
+port_repairs_run3,sumatra_l2,uncommitted,cts,-0.0332,-0.1862,0.0100,,,
+port_repairs_run3,sumatra_l2,uncommitted,global_route,-0.0348,-1.1568,0.0100,,,
+port_repairs_run3,sumatra_l2,uncommitted,eco,0.0142,0.0,0.0109,,0,
+port_repairs_run4,sumatra_l2,06d698e,place,-0.0766,-1.4683,,,,268933
+port_repairs_run4,sumatra_l2,06d698e,cts,-0.0660,-0.5127,0.0100,,,
+port_repairs_run4,sumatra_l2,06d698e,global_route,0.0156,0.0,0.0100,,,
+port_repairs_run4,sumatra_l2,06d698e,eco,0.0190,0.0,0.0123,,0,

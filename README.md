@@ -13,51 +13,96 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit 3be5d06 (clean-checkout run 6):
-two columns of four slices, all R0, with the request bands on the west edge,
-the return queues and arbiter on the east edge, and the buses crossing in the
-12 um channels (M6 blue, M7 red). The routed slice alone, as built at the same
-commit, is in `doc/images/l2_slice.png`.
+The routed top of the layout built at commit 06d698e: two columns of four
+slices, all R0, with the request bands on the west edge, the return queues
+and arbiter on the east edge, and the buses crossing in the 12 um channels
+(M6 blue, M7 red). The routed slice alone, as built at the same commit, is in
+`doc/images/l2_slice.png`.
 
 ## Status
 
-Release 1.2 rebuilds the clock network of both levels to a plan (the
-specification's Clock distribution section): a trunk of super-low threshold
-buffers from a clock pin below the centre channel to the eight slice clock
-gates, the top's own tree balanced against it, and a slice tree of seven
-levels of super-low threshold buffers. From a clean checkout both levels are
-**signed off** by the project's sign-off command, `signoff`, with the release
-bars (`--release`). Two targets of the rebuild are **not met**: the mean
-arrival at the top's registers (568.9 ps against 560 ps) and the top's clock
-network power (5.380 mW against 3.750 mW); `make check-clocks` fails on the
-first.
+The design after release 1.2 repairs three faults at the ports
+(`runs/port_repairs.rst`): a request taken at the edge after a BIST start is
+now answered before the flush walk, the core reset reaches the APB access
+registers only through a two-flop synchronizer, and the fall of `req_ready`
+and `rsp_valid` within 1 ns of `rst_n` is bounded and timed by sign-off in a
+mode of its own (`reset_fall`). Both levels were laid out again and are
+**signed off** by the project's sign-off command, `signoff`, in whole runs on
+the layouts of commit 06d698e, without the release bars: both runs were made
+with `--record`, which renewed `runs/signoff.csv`, and sign-off refuses to
+record and apply the release bars in one run. No `--release` run and no
+clean-checkout run were made on these layouts, so no release is tagged for
+them; release 1.2 (tag `v1.2`) is the last release.
 
-- `make -j3 signoff SIGNOFF_FLAGS="--release -j 8"` in a fresh clone of
-  commit 3be5d06 with an empty build folder rebuilt both levels from RTL to
-  GDS and views, gave SIGNOFF PASS at both levels (29 checks for the slice,
-  30 for the top), and passed every project check but the clock report's
-  mean arrival at the top's registers, in 154 minutes beside other work (run
-  6 of `runs/clean_checkout.rst`; the top's report in
-  `runs/sumatra_l2/signoff_clean_run6.txt`). `make handoff` in that build
-  wrote both manifests (`runs/handoff_manifests.txt`).
-- The clock targets, measured by the project's clock report on sign-off's
-  extraction at SS: the mean arrival at the top's registers 568.9 ps (at most
-  560 ps; 747.2 ps in release 1.1), the slice's longest path from its clock
-  pin 221.4 ps (at most 290 ps; 347.6 ps), no register or memory clock pin
-  over 60 ps of slew at any corner, and port-register skew 17.4 ps at SS (at
-  most 50 ps, sign-off). Clock network power at `test=stream_nopred`: top
-  5.380 mW (3.750 mW in release 1.1), slice 2.641 mW (2.711 mW); the slice's
-  standard cells 9.71 mW (9.85 mW).
-- The top: setup +2.8 ps at SS, hold +10.1 ps at FF, IR drop 1.78% VDD and
-  2.02% VSS against 2.1%, power 475.1 mW. The slice: setup +70.6 ps, hold
-  +6.0 ps, IR drop 0.211% against 0.3%. Flat timing of the top with its
-  routed slices: +16.2 ps setup at SS and +8.7 ps hold at FF.
-- Open, each in `signoff/pending` with its best figure and the attempts
-  behind it: the top's mean clock arrival and clock network power, the input
-  port paths after the tree (+72.2 ps for the request inputs and +9.0 ps for
-  `rsp_ready`, against 100 ps), and DRC window coverage of 90% of each level,
-  which sign-off's draws cannot reach. They are listed below with what limits
-  them.
+- Sign-off: slice SIGNOFF PASS, 28 checks passed (not applicable: frozen,
+  antenna, rebuilt, levels, faults, record); top SIGNOFF PASS, 29 checks
+  passed (not applicable: frozen, antenna, rebuilt, faults, record), on three
+  modes: func, scan_shift and reset_fall. Excerpts:
+  `runs/l2_slice/signoff_port_repairs.txt`, `runs/sumatra_l2/signoff_port_repairs.txt`.
+- The top: setup +18.6 ps at SS, hold +11.8 ps at FF, IR drop 1.78% VDD and
+  2.02% VSS against 2.1%, power 476.4 mW; the fall of `req_ready` and
+  `rsp_valid` after `rst_n` 600 and 628 ps at SS against 1 ns. The slice:
+  setup +84.3 ps, hold +9.2 ps, IR drop 0.191% against 0.3%. Flat timing of
+  the top with its routed slices: +28.0 ps setup at SS and +9.4 ps hold at FF.
+- Every project check passed on this build (`make checks`, `make
+  check-floorplan`, `make check-selftest`), the clock report's mean arrival at
+  the top's registers included (555.8 ps against 560 ps). The landing checks
+  (`.ci/run`) on a clean clone of commit 28f8077 with an empty `HOME` are
+  given in the closing records below.
+- Not met, each in `signoff/pending` with its figure: the input port paths
+  (+4.7 ps for the request inputs and +59.6 ps for `rsp_ready` after the
+  tree, against 100 ps), clock network power at both levels against release
+  1.1's, the slice's standard-cell power against release 1.1's (by 0.2%), and
+  DRC window coverage of 90% of each level, which sign-off's draws cannot
+  reach.
+
+## Port repairs after release 1.2
+
+The repairs change RTL, constraints and the top's flow, and were laid out once
+more at both levels; no ECO or metal-only change was made. What changed:
+
+- **BIST start against a request in the slice's input.** `l2_req_in` reports
+  its input stopped only once `req_ready` is low, so a request taken at the
+  edge after the start pulse is answered before the flush walk. New tests:
+  `+test=bist_edge` in the slice bench and `+test=bist_stream` in the top
+  bench (chained to `+test=bist`, since the top's bench list is at sign-off's
+  limit of 12 runs). Each failed on the previous RTL and passes.
+- **Core reset into the APB state machines.** The output of
+  `u_core_reset_apb_sync` passes `u_core_reset_seen_sync` (`l2_sync` in
+  `pclk`) before it holds accesses off. `make check-reset-data` (part of `make
+  checks`) fails on any register that takes a reset's asynchronously asserted
+  output as data without being reset by it: 130 such registers in
+  `u_apb_regs` before, none after. The interface specification gives the new
+  rule: `apb_pready` is low after the third `pclk` edge that follows the fall
+  of `rst_n` (the fourth when the fall meets the first edge's setup window),
+  and an access that completes before then returns its outcome from before
+  the reset. The top bench's existing reset check was changed to that rule
+  (three edges where it allowed one); it is the only existing check of either
+  bench that changed.
+- **Reset fall at the cache ports.** The port reset stages are cleared by
+  `u_port_reset_sync`, a reset synchronizer of their own beside the `rst_n`
+  pin, and still release after the core. Sign-off times the fall in the
+  `reset_fall` mode (`constraints/sumatra_l2.reset_fall.sdc` after the func
+  constraints): the clear arcs are timed and the fall is bounded to 1 ns from
+  pin to pin, with the two ports at a 1 ps output delay, the least budget
+  that sign-off takes; the func mode keeps their 550 ps budget. The layout
+  flow reads `constraints/sumatra_l2.layout.sdc`, which bounds the same fall
+  to 1,550 ps against the 550 ps output delay.
+- **Flow.** The top's ECO stage repairs whatever lies inside its margins
+  (setup 15 ps, hold 10 ps), not only what misses; the slice's global route
+  may leave four gcells one track over on M3 to detailed routing, where it
+  allowed two.
+- **Documents.** The interface specification, specification and integration
+  notes were corrected where they were wrong or left a reader to guess (line
+  buffer rates at 1, read data of misaligned addresses, predicted-hit
+  streams, the slice reset's minimum, pending control changes, DIRTY beat
+  order, parity counts of unknown opcodes, the outstanding count, late WRITE
+  beats at BIST, mode changes during a walk, pin tables, strap width, IR and
+  power figures), and two crossing reasons of the top's sign-off
+  configuration now say what the RTL does.
+
+The experiment patch `runs/sumatra_l2/port_clock_chains.patch` is not part of
+the flow and applies to commit b36d5e9.
 
 ## Release 1.2
 
@@ -139,45 +184,48 @@ estimated figures and typical-only views.
 
 ## Targets and results
 
-Every figure below is of release 1.2, from clean-checkout run 6 (fresh clone
-of commit 3be5d06, `make -j3 signoff SIGNOFF_FLAGS="--release -j 8"`), unless
-the run column names another.
+Every figure below is of the layouts of commit 06d698e, from the whole
+sign-off run of each level with `--record` (the slice's on commit aafbbc6's
+bench, the top's on commit 88ea555's sign-off configuration, which changes
+neither layout) and from the project's checks on the same build, unless the
+run column names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +70.6 ps | slice sign-off `--release`, clean run 6 |
-| slice hold at FF, 8 ps uncertainty | slack at least 0 | +6.0 ps | slice sign-off `--release`, clean run 6 |
-| slice static IR drop at 1.25 times the streaming power | 0.3% | 0.211% (1.48 mV) | slice sign-off `--release`, clean run 6 |
-| slice DRC, LVS, routing | clean | clean | slice sign-off `--release`, clean run 6 |
-| slice outline, frozen with the RTL | 32,482 um2 | 32,482 um2 | slice sign-off goals, clean run 6 |
-| slice utilization | 54% | 54.88% placed, 56.5% routed | `make check-floorplan-slice`, slice sign-off, clean run 6 |
-| slice clock: longest path from the clock pin to a sink, SS | at most 290 ps | 221.4 ps (347.6 ps in release 1.1) | `make check-clocks`, clean run 6 |
-| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.641 mW | slice sign-off `power`, clean run 6 |
-| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.71 mW (57.81 mW less 48.10 mW of macros) | slice sign-off `power`, clean run 6 |
-| top clock: mean arrival at the top's registers, SS | at most 560 ps | 568.9 ps (**not met**; 747.2 ps in release 1.1) | `make check-clocks`, clean run 6 |
-| clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 41.5 ps (top, SS), 42.6 ps (slice, SS), on sign-off's extraction | `make check-clocks`, clean run 6 |
-| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 17.4 ps, 29.0 ps | top sign-off `--release`, clean run 6 |
-| top clock network power, `test=stream_nopred` | no higher than release 1.1 (3.750 mW) | 5.380 mW (**not met**) | top sign-off `power`, clean run 6 |
-| half-capacity data-macro enables per access | at most 1.25 | 1.198 on the workload's committed stream (generator seed 1), slices 1.190 to 1.203, the same at bench seeds 1 to 3, which move only the phase of `pclk`; further streams of generator seeds 4 to 6, reported and not held: 1.174 to 1.202, worst slice 1.207 | `make check-enables`, clean run 6 |
-| predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice bench `+test=latency`, clean run 6 |
-| predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top bench `+test=latency`, clean run 6 |
-| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.80% | sign-off `coverage`, clean run 6 |
-| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants`, clean run 6 |
-| memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels | `make check-bist`, clean run 6 |
-| top port paths after placement and after the tree | at least 100 ps | outputs +155.3 and +151.2 ps (`req_ready` +199.8 and +160.7 ps); request inputs +47.3 and +72.2 ps, `rsp_ready` +140.3 and +9.0 ps (**not met**) | `make top-port-slack`, 3be5d06, `runs/sumatra_l2/port_paths.rst` |
-| top setup at SS, every mode | slack at least 0 | +2.8 ps | top sign-off `--release`, clean run 6 |
-| top hold at FF | slack at least 0 | +10.1 ps | top sign-off `--release`, clean run 6 |
-| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD and 2.02% VSS | top sign-off `--release`, clean run 6 |
-| top DRC deck | clean | clean in its windows (no marker outside the stock rules) | top sign-off `--release`, clean run 6 |
-| top routing (router's check) and LVS | clean | clean; LVS clean | top sign-off `--release`, clean run 6 |
-| top slew and load at every corner and mode | within the Liberty limits | none over; worst slew 159.5 ps against 320 ps at SS (`ctl_words_section_2/A`) | top sign-off `--release`, clean run 6 |
-| power, `test=stream_nopred` | none | 475.1 mW (estimate; macros at the requirements' per-macro figures) | top sign-off `--release`, clean run 6 |
-| read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream`, clean run 6 |
-| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top`, clean run 6 |
-| SLVT share of cells | at most 28% | 5.71% of the top's flat cells | `make check-slvt`, clean run 6 |
-| idle standard-cell power against full load | at most 15% | 11.44% at TT (9.08% in release 1.1) | `make check-idle-power`, clean run 6 |
-| flat timing, top with its routed slices | slack at least 0 | +16.2 ps setup at SS and +8.7 ps hold at FF | `make check-flat-timing`, clean run 6 |
-| every device within 30 um of a well tap (ACTIVE.LUP.1) | both levels | 12.404 um at most, both levels | `make check-tap-reach`, clean run 6 |
+| slice setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +84.3 ps | slice sign-off |
+| slice hold at FF, 8 ps uncertainty | slack at least 0 | +9.2 ps | slice sign-off |
+| slice static IR drop at 1.25 times the streaming power | 0.3% | 0.191% (1.34 mV) | slice sign-off |
+| slice DRC, LVS, routing | clean | clean | slice sign-off |
+| slice outline, frozen with the RTL | 32,482 um2 | 32,482 um2 | slice sign-off goals |
+| slice utilization | 54% | 54.86% placed, 56.5% routed | `make check-floorplan-slice`, slice sign-off |
+| slice clock: longest path from the clock pin to a sink, SS | at most 290 ps | 215.2 ps (221.4 ps in release 1.2) | `make check-clocks` |
+| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.812 mW (**not met**; 2.641 mW in release 1.2) | slice sign-off `power` |
+| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.87 mW (57.96 mW less 48.09 mW of macros; **not met** by 0.2%; 9.71 mW in release 1.2) | slice sign-off `power` |
+| top clock: mean arrival at the top's registers, SS | at most 560 ps | 555.8 ps (568.9 ps in release 1.2) | `make check-clocks` |
+| clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 42.2 ps (top, SS), 45.5 ps (slice, SS), on sign-off's extraction | `make check-clocks` |
+| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 13.3 ps, 31.4 ps | top sign-off |
+| top clock network power, `test=stream_nopred` | no higher than release 1.1 (3.750 mW) | 5.251 mW (**not met**; 5.380 mW in release 1.2) | top sign-off `power` |
+| `req_ready` and `rsp_valid` fall after `rst_n`, SS | at most 1 ns | 600 ps to `req_ready`, 628 ps to `rsp_valid` (442 and 460 ps at TT, 353 and 366 ps at FF) | top sign-off, `reset_fall` mode |
+| half-capacity data-macro enables per access | at most 1.25 | 1.198 on the workload's committed stream (generator seed 1), slices 1.190 to 1.203, the same at bench seeds 1 to 3, which move only the phase of `pclk`; further streams of generator seeds 4 to 6, reported and not held: 1.174 to 1.202, worst slice 1.207 | `make check-enables` |
+| predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice bench `+test=latency` |
+| predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top bench `+test=latency` |
+| coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.99% | sign-off `coverage` |
+| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 (27 of 30 in the sign-off run, before `+test=reset_apb`) | sign-off `mutants` |
+| memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels | `make check-bist` |
+| top port paths after placement and after the tree | at least 100 ps | request inputs -48.5 and +4.7 ps, `rsp_ready` +145.5 and +59.6 ps (**not met**) | `make top-port-slack`, 06d698e |
+| top setup at SS, every mode | slack at least 0 | +18.6 ps (func; `reset_fall` the same) | top sign-off |
+| top hold at FF | slack at least 0 | +11.8 ps | top sign-off |
+| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD and 2.02% VSS | top sign-off |
+| top DRC deck | clean | clean in its windows (673 of 3,364 judged; no marker outside the stock rules) | top sign-off |
+| top routing (router's check) and LVS | clean | clean (0 of 83,094 signal nets open, 0 shorts); LVS clean | top sign-off |
+| power, `test=stream_nopred` | none | 476.4 mW (estimate; macros at the requirements' per-macro figures) | top sign-off |
+| read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
+| top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top` |
+| SLVT share of cells | at most 28% | 5.57% of the top's flat cells | `make check-slvt` |
+| idle standard-cell power against full load | at most 15% | 11.04% at TT | `make check-idle-power` |
+| flat timing, top with its routed slices | slack at least 0 | +28.0 ps setup at SS and +9.4 ps hold at FF | `make check-flat-timing` |
+| every device within 30 um of a well tap (ACTIVE.LUP.1) | both levels | 12.404 um at most, both levels | `make check-tap-reach` |
+| no register takes a reset's asynchronously asserted output as data unless that reset clears it | none | none (12 sources judged on the top's final netlist) | `make check-reset-data` |
 
 Figures that rest on the macros' typical-only timing views or on the
 per-macro power figures of the requirements (3.0 mW per enabled 256x128,
@@ -185,72 +233,55 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Input port paths.** After the tree the request inputs keep +72.2 ps and
-  `rsp_ready` +9.0 ps, short of 100 ps (`make top-port-slack` on the placement
-  and tree of 3be5d06). The clock rebuild took the insertion at the top's
-  registers from 747 to about 555 ps, and with it most of the derate terms:
-  the request inputs gained 65 ps. What is left is the hold repair at FF,
-  since the ports' minimum input delay is 0: each request input needs about
-  three hold buffers at FF, which cost about twice their FF delay at SS, and
-  `rsp_ready`'s select into the twenty hold multiplexers of the output stage
-  took a hold buffer of the smallest size at its fanout point (118 ps of slew
-  at SS). Its figure moves with each tree (+95.7 ps and +9.0 ps on two trees
-  of the same plan). Six attempts are in `runs/sumatra_l2/port_paths.rst`.
+- **Release bars not run.** Both layouts are signed off by whole runs made
+  with `--record`, which sign-off does not combine with `--release`. The
+  release bars (nothing open, figures within 2% of the record) were not run
+  on them, and no clean-checkout run rebuilt them; release 1.2's clean runs
+  matched their build by SHA-256, but this build is not shown to.
+- **Input port paths.** After the tree the request inputs keep +4.7 ps and
+  `rsp_ready` +59.6 ps, short of 100 ps (`make top-port-slack` on the
+  placement and tree of 06d698e; release 1.2 read +72.2 ps and +9.0 ps). Each
+  request input needs about three hold buffers at FF with a minimum input
+  delay of 0, and each buffer costs about twice its FF delay at SS; both
+  figures move by tens of ps with each placement and tree of the same plan.
+  Six attempts on earlier layouts are in `runs/sumatra_l2/port_paths.rst`.
   The row stands in `signoff/pending`.
-- **Mean clock arrival at the top (not met).** The mean arrival at the
-  top's registers is 568.9 ps at SS on sign-off's extraction against 560 ps
-  (554.8 ps on the router's). It is set by the depth of the top's own tree,
-  about 430 ps from its tap at the trunk's centre node to the registers at
-  the die's corners; the tree builder pads the trunk's slice branch by about
-  80 ps to match it. Five other trees were built and not taken
-  (`runs/clock_network.rst`): the tap on the riser (534 ps at the tree stage,
-  but the slices were then not balanced and hold repair inserted 9,556
-  buffers), the centre node on the tap's net (657 ps), no own root buffer
-  (583 ps), branch buffers on the trunk (574 ps routed) and a slew aim of
-  55 ps (555.4 ps routed, no gain). A lower mean needs a shallower tree of
-  the top's own registers, for example taps of their own for the bands at
-  the die's corners.
-- **Clock network power at the top (not met).** Sign-off reads 5.380 mW at
-  `test=stream_nopred` against release 1.1's 3.750 mW; the slice's fell from
-  2.711 to 2.641 mW. The top's tree of super-low threshold `BUFx8` to
-  `BUFx16f` has about twice the internal power of release 1.1's low threshold
-  `BUFx4` to `BUFx12` (3.01 against 1.65 mW). A tree that also allows
-  `BUFx4` read 13% less clock power than the release's by the project's own
-  estimate (clocks ungated), still 15% over release 1.1's, and put the slice
-  pins 46 ps later, which the mean cannot afford (`runs/clock_network.rst`,
-  Clock power). Power and latency pull against each other here, and only one
-  attempt at the power was made.
+- **Mean clock arrival at the top.** The mean arrival at the top's registers is 555.8 ps at SS on sign-off's extraction, within 560 ps by 4.2 ps on this layout (568.9 ps on release 1.2's). It is set by the depth of the top's own tree, about 430 ps from its tap at the trunk's centre node to the registers at the die's corners, and moves with each placement and tree, so the margin is small. The tree also left one buffer with no load (`clkbuf_15_1__f_clk_trunk_tap_clk`), which the clock report lists.
+- **Clock network power.** Sign-off reads 5.251 mW for the top's clock network at `test=stream_nopred` against release 1.1's 3.750 mW (5.380 mW in release 1.2), and 2.812 mW for the slice's against 2.711 mW (2.641 mW in release 1.2). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has about twice the internal power of release 1.1's low threshold `BUFx4` to `BUFx12`; one tree that also allowed `BUFx4` read 13% less by the project's own estimate and put the slice pins 46 ps later (`runs/clock_network.rst`, Clock power). The slice's rose with its new layout (below). Both rows stand in `signoff/pending`.
+- **Slice layout moved with a one-gate change.** The mended request input
+  changed one gate of the slice, and its new layout gives its control inputs
+  about 50 to 80 ps more setup in the timing views (for example
+  `ctl_window` 317 to 400 ps, `rsp_ready` 243 to 313 ps at SS), a clock power
+  of 2.812 mW against 2.641 mW and standard-cell power of 9.87 mW against
+  9.71 mW. The top closed against these views.
 - **Slew inside the clock trees.** No register or memory clock pin is over
-  60 ps at any corner, but the inputs of 60 of the top's and 7 of the slice's of the trees' own buffers
-  and gates are, at SS up to 162 ps on the control words' section net and 129
-  ps at the trunk's south node, where the router laid the trunk's long nets
-  at the default width: the DEF shows the trunk's rule of twice the width and
-  spacing tapered to the default on every segment. The clock report lists
-  these pins; the constraints set no clock-path limit, and sign-off judges the
-  register clock pins at TT.
-- **DRC coverage.** Sign-off's deck judges a fifth of the windows in a run,
-  and its draws never reach the slice's windows over the memory macros
+  60 ps at any corner, but some of the trees' own buffer and gate inputs are
+  (55 of the top's and 2 of the slice's tree cell inputs at SS), where the router laid the trunk's long nets at the default
+  width: the DEF shows the trunk's rule of twice the width and spacing tapered
+  to the default. The clock report lists these pins; the constraints set no
+  clock-path limit, and sign-off judges the register clock pins at TT.
+- **DRC coverage.** Sign-off's deck judges a fifth of the windows in a run
+  (68 of the slice's 338 in its run on 06d698e), and its draws never reach
+  the slice's windows over the memory macros
   (`runs/l2_slice/drc_windows.rst`, `runs/sumatra_l2/drc_windows.rst`), so
   90% of each level is out of reach by seeds and the pending row starts with
-  `tool:`. ACTIVE.LUP.1, which the stand-in could not decide in 77 windows, is
-  now judged over each whole level by `make check-tap-reach` (every device
-  within 12.404 um of a tap on both levels of release 1.2), and the stand-in
-  leaves the rule to it. On the slice of release 1.2 the stand-in judged all 338 windows and found no marker outside the stock rules (ACTIVE.LUP.1 left to the tap reach check in 60 of them, 113 minutes). On the top it judged the 1,916 windows that sign-off's draws had left out on the layout of 1e29307, with no judged marker, and on the top of release 1.2 it judged 367 of the 1,208 windows outside the slices, with no marker outside the stock rules, before it was stopped for the release (`runs/tap_reach.rst`).
+  `tool:`. ACTIVE.LUP.1 is judged over each whole level by `make
+  check-tap-reach` (every device within 12.404 um of a tap on both levels).
+  On the slice of 06d698e the stand-in (`scripts/drc_full.py`, run directly and without `make check-drc-full-slice`'s skip list, which names the windows that sign-off's draws judged on an earlier layout) judged all 338 windows with no marker outside the stock rules. The top's stand-in was not run on this layout (`runs/tap_reach.rst` holds its runs on earlier layouts).
 - **Parasitic correlation.** The flow's extraction reads long nets' slew up
   to 1.42 times below sign-off's, because sign-off's extractor lumps a long
   straight run's coupling at one end; the ECO stages keep 30% (top) and 20%
-  (slice) of the slew and load limits in hand for it. The margins act only
-  when the ECO stage finds a violation against the limits themselves, and the
-  offset between the two extractions on setup reaches +30 ps on the control
-  words outside the 200 worst endpoints
+  (slice) of the slew and load limits in hand for it. The top's ECO stage
+  repairs what lies inside its timing margins, but the slice's still acts
+  only when it finds a violation against zero
   (`runs/sumatra_l2/parasitic_correlation.rst`).
-- **Record.** `runs/signoff.csv` still holds release 1.1's figures, which
-  release 1.2's lie within 2% of (sign-off's `record` check).
 - **Top placement is chaotic.** A change of the slice's views or of the RTL
   moves the top's worst paths between the control words that reach all
   eight slices in a cycle, the core reset synchronizer's synchronous resets
   across the die, and hold multiplexers whose select comes from a pin far
-  from its bank.
+  from its bank. In the repair's first run the core reset synchronizer was
+  placed 130 um from the reset pin and far from its loads, and the top's
+  placement read -323 ps (`runs/port_repairs.rst`).
 - **Abstract near the side edges.** The abstract that the top routes against
   is redrawn from the slice's routed DEF; the views stage stops if it hides
   another net's shape, or if a wide shape lies where the narrow obstructions
@@ -259,7 +290,14 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   three seeds of the workload give one figure. The further streams of
   generator seeds 4 to 6 are reported beside it and are not held to 1.25
   (`doc/workloads.rst`).
-- **Mutants.** The main draw's two top survivors (the BIST shift register's reset, one pseudo-LRU reset bit) are argued equivalent at the ports and registers in the specification's verification section.
+- **Mutants.** The main draw's two top survivors (8, the BIST shift register's reset; 21, one pseudo-LRU reset bit) are argued equivalent at the ports and registers in the specification's verification section, as is the slice's control survivor (99, the decide stage's valid reset). The top's control survivors (90, 91, 103) were not looked at. Survivor 17 of the top's sign-off run is caught by `+test=reset_apb`, added after that run; the catch was shown by `signoff run ... --only lock,design,bench,coverage,mutants`, not by a whole run (`runs/sumatra_l2/mutants.rst`).
+- **Bench coverage of the repairs.** `+test=bist_edge` ran at
+  `LINE_BUFFERS` 1 only with the parameter set by hand on the slice; the
+  committed bench runs the default of 4. The split of the APB registers at
+  one `pclk` edge was not simulated, since a zero-delay simulation cannot
+  split an edge; `make check-reset-data` stands for it. The top bench's runs
+  take about 71 s in Verilator against sign-off's 40 s note, which slows
+  gate simulation and mutants.
 - **Checks.** Idle power is measured at the typical corner and without
   glitches. Flat timing reads the router's extraction, not sign-off's.
 
@@ -294,7 +332,7 @@ inputs changes.
 | `make slice-views` | the slice from synthesis to GDS, abstract and timing views (about 2 minutes) |
 | `make top-final top-views` | the top from synthesis to GDS and views on the slice's views (about 12 minutes, 21 GB at the floorplan; the stages from the tree on about 7) |
 | `make top-port-slack` | the cache port paths' slack after placement and after the tree |
-| `make slice-signoff`, `make top-signoff` | the whole sign-off run of a level (the slice's takes about 11 minutes, the top's about 100) |
+| `make slice-signoff`, `make top-signoff` | the whole sign-off run of a level (on this machine beside other work the slice's took 27 minutes and the top's 175, with three timing modes) |
 | `make checks`, `make check-floorplan`, `make check-selftest` | the project's own checks on the final netlists, and each check seen failing on a bad input |
 | `make check-clocks` | the clock report of both levels at SS, TT and FF on sign-off's extraction, with the insertion targets (after both sign-off runs) |
 | `make check-tap-reach` | every device of each whole level within 30 um of a well tap (ACTIVE.LUP.1), about a minute |
