@@ -70,15 +70,15 @@ and measured it at 1,013 ps to ``req_ready``. The fourth
 (commit 06d698e) bounds the fall in the flow to 1,550 ps against the ports'
 550 ps output delay, and its ECO stage repairs what lies inside its margins.
 
-=======================  ============  ============  ============  ============
-stage, top               run 1         run 2         run 3         run 4
-=======================  ============  ============  ============  ============
-placement, setup         -323.0 ps     -107.0 ps     -151.0 ps     -76.6 ps
-after the tree, setup    -52.1 ps      +11.0 ps      -33.2 ps      -66.0 ps
-global route, repaired   -94.7 ps      +9.5 ps       -34.8 ps      +15.6 ps
-routed, setup / hold     stopped       -22.3 / -12.4 -44.1 / +6.3  +14.1 / +0.9
-after the ECO stage      stopped       +10.3 / +10.1 +14.2 / +10.9 +19.0 / +12.3
-=======================  ============  ============  ============  ============
+=======================  ==============  ==============  ==============  ==============
+stage, top               run 1           run 2           run 3           run 4
+=======================  ==============  ==============  ==============  ==============
+placement, setup         -323.0 ps       -107.0 ps       -151.0 ps       -76.6 ps
+after the tree, setup    -52.1 ps        +11.0 ps        -33.2 ps        -66.0 ps
+global route, repaired   -94.7 ps        +9.5 ps         -34.8 ps        +15.6 ps
+routed, setup / hold     stopped         -22.3 / -12.4   -44.1 / +6.3    +14.1 / +0.9
+after the ECO stage      stopped         +10.3 / +10.1   +14.2 / +10.9   +19.0 / +12.3
+=======================  ==============  ==============  ==============  ==============
 
 Figures are the flow's own, at SS for setup and FF for hold. Runs 2 and 3
 are not signed off; run 2's SDC left the ports' output checks out, and run
