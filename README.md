@@ -47,8 +47,9 @@ them; release 1.2 (tag `v1.2`) is the last release.
 - Every project check passed on this build (`make checks`, `make
   check-floorplan`, `make check-selftest`), the clock report's mean arrival at
   the top's registers included (555.8 ps against 560 ps). The landing checks
-  (`.ci/run`) on a clean clone of commit 28f8077 with an empty `HOME` are
-  given in the closing records below.
+  (`.ci/run`) on a clean clone of commit 28f8077 with an empty `HOME` passed
+  8 of 8 in 23 minutes beside other work; the commits after it change
+  documents and records only.
 - Not met, each in `signoff/pending` with its figure: the input port paths
   (+4.7 ps for the request inputs and +59.6 ps for `rsp_ready` after the
   tree, against 100 ps), clock network power at both levels against release
