@@ -46,7 +46,9 @@ them; release 1.2 (tag `v1.2`) is the last release.
   the top with its routed slices: +28.0 ps setup at SS and +9.4 ps hold at FF.
 - Every project check passed on this build (`make checks`, `make
   check-floorplan`, `make check-selftest`), the clock report's mean arrival at
-  the top's registers included (555.8 ps against 560 ps). The landing checks
+  the top's registers included (555.8 ps against 560 ps). The clock report
+  first failed on a tree buffer that drives no load, and now lists such a net
+  (commit 28f8077) instead of taking it for an unrouted one. The landing checks
   (`.ci/run`) on a clean clone of commit 28f8077 with an empty `HOME` passed
   8 of 8 in 23 minutes beside other work; the commits after it change
   documents and records only.
