@@ -45,7 +45,7 @@
       "+test=capacity",
       "+test=parity",
       "+test=bist,bist_stream",
-      "+test=resets,reset_apb",
+      "+test=resets,reset_apb,bist_reset",
       "+test=port_stall,writeback_hold",
       "+test=idle",
       "+test=half_workload"

@@ -931,8 +931,10 @@ both signals synchronized. A handshake that a reset meets ends as follows.
      - The core side may or may not have taken it. The refresh then sets the
        reset value.
    * - BIST or PARITY_INJECT write
-     - Delivered after the reset if not yet acknowledged (the BIST then runs
-       after the tag walk). Lost with the reset if already acknowledged.
+     - Delivered after the reset if not yet acknowledged: the core side takes
+       it when the tag walks have ended, one edge before ``req_ready`` at the
+       cache port rises, and the BIST then runs while the other slices take
+       requests. Lost with the reset if already acknowledged.
      - Taken or not, and not sent again.
    * - status read
      - The snapshot is taken after the reset and returns post-reset values,

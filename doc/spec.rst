@@ -810,6 +810,15 @@ next edge      ``req_ready`` at the cache port rises
 ``rsp_valid`` is low until the first response. The APB side is not delayed by
 the reset stages.
 
+Until the port-open flag is set, only the tag walk holds a slice's
+``req_ready`` low, so every slice ready at once marks the end of the walks.
+This holds because the core side of ``l2_apb_regs`` takes a BIST or
+PARITY_INJECT command only once the flag is set: a command delivered after a
+reset (or written while the walks after power-up run) waits in its handshake
+until then, and its slices start the BIST after their walks while the port is
+open. Control words are taken at once, since none of them lowers
+``req_ready``.
+
 The ``pclk`` side holds every control word and sends each write to the core
 side by a four-phase handshake with both the request and the acknowledge
 passing through ``l2_sync``. The word is held stable while the request is

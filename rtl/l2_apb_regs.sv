@@ -4,6 +4,7 @@ module l2_apb_regs (
   input  logic            pclk,
   input  logic            prst_n,
   input  logic            core_reset_seen_n,
+  input  logic            port_open,
   input  logic            scan_en,
 
   input  logic            apb_psel,
@@ -133,6 +134,7 @@ module l2_apb_regs (
   logic [2:0]     wake_count;
   logic [1:0]     command_step;
   logic           command_bist;
+  logic           command_word;
   logic [7:0]     command_mask;
 
   core_state_t    status_state;
@@ -407,6 +409,7 @@ module l2_apb_regs (
 
   assign control_word  = control_hold[18:16];
   assign control_value = control_hold[15:0];
+  assign command_word  = control_word == WORD_BIST || control_word == WORD_PARITY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -438,7 +441,10 @@ module l2_apb_regs (
             control_state <= CORE_APPLY;
           end
         end
-        CORE_APPLY: begin
+        // A command waits here until the request port has opened after a reset, so that no
+        // slice holds its req_ready low for delivered work before its tag walk has ended;
+        // control words never lower req_ready and are applied at once.
+        CORE_APPLY: if (port_open || !command_word) begin
           control_state <= CORE_ACK;
           ctl_ack_q     <= 1'b1;
           case (control_word)

@@ -36,7 +36,10 @@ module l2_clock_ctrl (
 
   assign slice_rst_n = slice_reset_q | {8{scan_mode}};
 
-  // The request port stays closed until every slice has finished its tag walk. Busy is
+  // The request port stays closed until every slice has finished its tag walk. Before the
+  // port opens only the walk holds a slice's req_ready low: the core side of the registers
+  // holds a BIST or PARITY_INJECT command until port_open (l2_apb_regs), and control words
+  // never lower req_ready, so every req_ready high at once is the end of the walks. Busy is
   // not waited for, because a shrink delivered after the reset keeps it high for hundreds
   // of cycles and the slice takes requests alongside a shrink.
   always_ff @(posedge clk) begin

@@ -250,6 +250,7 @@ module sumatra_l2 (
     .pclk              (pclk),
     .prst_n            (apb_rst_n),
     .core_reset_seen_n (core_reset_seen_n),
+    .port_open         (port_open),
     .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),

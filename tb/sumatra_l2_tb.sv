@@ -2577,6 +2577,96 @@ class sumatra_l2_bench;
       apb_write(control[r], saved[r]);
   endtask
 
+  // A BIST write that a core reset meets before the core side has taken it is delivered after the
+  // reset and runs after the slice's tag walk (interface specification, Handshake in flight). The
+  // port still opens at the end of the walks: wait_ready(100) here, and the reset order check of
+  // every clk edge, which wants req_ready at E + 69. Requests to another slice are then answered
+  // while the BIST runs. rst_n falls 15 to 27 ns after the write's setup cycle, before the core
+  // side has acknowledged the word (the write then completes only after the refresh), and is held
+  // 8 clk cycles.
+  task run_bist_reset();
+    logic [7:0] half;
+    logic [7:0] done;
+    logic [7:0] failed;
+    logic [7:0] busy;
+    logic [7:0] expect_fail;
+    int         slices [4];
+    real        leads [4];
+    int         openings;
+
+    expect_fail = '0;
+    void'($value$plusargs("bist_fail=%h", expect_fail));
+    slices = '{6, 1, 4, 3};
+    leads = '{15.0, 19.0, 23.0, 27.0};
+    openings = port_openings;
+    apb_write(REG_CTRL, CTRL_FULL);
+
+    foreach (slices[k]) begin
+      int      s;
+      int      other;
+      realtime setup;
+      realtime released;
+      realtime write_done;
+      realtime start;
+      s = slices[k];
+      other = (s + 4) % 8;
+      setup = 0;
+      released = 0;
+      write_done = 0;
+      fork
+        begin
+          apb_write(REG_BIST, 32'(1 << s));
+          write_done = $realtime;
+        end
+        begin
+          while (!(drive_apb_psel === 1'b1 && drive_apb_penable === 1'b0))
+            @(pins_changed);
+          setup = $realtime;
+          #(leads[k]);
+          set_rst_n(1'b0);
+          model_clear_all();
+          repeat (8) clk_wait();
+          #(clk_period * 0.4);
+          release_rst_n();
+          released = $realtime;
+          wait_ready(100);
+
+          // another slice serves a fill and a read while the BIST runs
+          issue(OP_FILL, make_address(other, 9, 1400 + k), -1, random_line());
+          issue(OP_READ, make_address(other, 9, 1400 + k));
+          drain();
+        end
+      join
+      if (write_done < released)
+        fail($sformatf("the BIST write met by a core reset %0.1f ns after its setup completed at %0.1f ns, before the release at %0.1f ns",
+                       leads[k], write_done, released));
+      read_status(half, done, failed, busy);
+      if (done[s] !== 1'b0 && busy[s] !== 1'b1)
+        fail($sformatf("slice %0d: BIST delivered after a core reset was already over (STATUS done %h busy %h) when slice %0d had answered",
+                       s, done, busy, other));
+
+      start = $realtime;
+      forever begin
+        read_status(half, done, failed, busy);
+        if (done[s])
+          break;
+        if ($realtime - start > 300000.0)
+          fail($sformatf("slice %0d: BIST delivered after a core reset not done after 300 us, STATUS done %h", s, done));
+        repeat (20) pclk_wait();
+      end
+      if (done != 8'(1 << s) || failed != (8'(1 << s) & expect_fail))
+        fail($sformatf("slice %0d: STATUS done %h fail %h after the BIST delivered after a core reset", s, done, failed));
+      $display("bist_reset: slice %0d, rst_n %0.1f ns after the setup cycle, write completed %0.1f ns after the release, BIST done",
+               s, leads[k], write_done - released);
+      wait_status(8'h00, 8'hFF);
+      issue(OP_READ, make_address(s, 9, 1400 + k));
+      drain();
+    end
+    if (port_openings - openings != 4)
+      fail($sformatf("the port opened %0d times after a core reset, 4 were expected", port_openings - openings));
+    check_counters(1'b1);
+  endtask
+
   // Slice 3 takes three of every four requests while rsp_ready is low, all of them misses whose
   // one-beat answers fit the slice's line buffer, so that it fills its table of expected
   // responses and the next request waits in the skid entry of the port register.
@@ -2697,6 +2787,7 @@ class sumatra_l2_bench;
       "bist_stream":   run_bist_stream();
       "resets":        run_resets();
       "reset_apb":     run_reset_apb();
+      "bist_reset":    run_bist_reset();
       "port_stall":    run_port_stall();
       "writeback_hold": run_writeback_hold();
       "idle":          run_idle();
