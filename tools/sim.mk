@@ -36,5 +36,9 @@ $(BUILD)/sim/verilator/%/bench: $(BUILD)/sim/%.f
 	$(VERILATOR) --binary --timing -Wno-fatal -O2 --top-module $(shell /usr/bin/python3 -c 'import json; print(json.load(open("designs/$*.json"))["bench"]["top"])') \
 	  -f $< --Mdir $(@D)/obj -o ../bench > $(@D)/build.log 2>&1
 
+# each two-state build is redone when a source that its file list names changes
+$(BUILD)/sim/verilator/l2_slice/bench: $(call design_files,l2_slice) $(SIM_MODELS)
+$(BUILD)/sim/verilator/sumatra_l2/bench: $(call design_files,sumatra_l2) $(SIM_MODELS)
+
 verilate-%: $(BUILD)/sim/verilator/%/bench
 	@echo built $<
