@@ -23,8 +23,6 @@ set pin_layer_south M5
 # placement
 set place_density 0.55
 set port_reset_reach 8.0
-# the port regions reach this far past their pins, north and south
-set port_region_reach 20.0
 
 # cells that no stage may add
 set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}

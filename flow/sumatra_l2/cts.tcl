@@ -178,57 +178,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-
-# Hold delay of the request inputs on the skid entry alone
-# A request input feeds the skid entry of its port register directly and the main entry through
-# the entry multiplexer. Hold repair puts the whole chain that the skid entry needs at FF on the
-# pin's net, ahead of both, so the main entry's setup path at SS carried it too (four or six
-# buffers, +6.0 to +22.1 ps after the tree on this plan). The main entry's loads are taken back
-# onto the pin's net, ahead of the chain, and hold repair then gives them only what they lack.
-set block [ord::get_db_block]
-set moved 0
-set removed 0
-foreach port [get_ports {req_valid req_addr[*] req_opcode[*] req_id[*] req_data[*]}] {
-  set pin_net [$block findNet [get_full_name $port]]
-  if {$pin_net eq "NULL"} continue
-  set nets [list $pin_net]
-  set chain {}
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    set net [lindex $nets $i]
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      set inst [$load getInst]
-      set name [string map {\\ {}} [$inst getName]]
-      if {[regexp {^hold\d+$} $name]} {
-        lappend nets [[$inst findITerm Y] getNet]
-        lappend chain [$inst getName]
-      } elseif {$net ne $pin_net && [string first "u_router.u_port_stage.g_skid\[" $name] != 0} {
-        $load disconnect
-        $load connect $pin_net
-        incr moved
-      }
-    }
-  }
-  # buffers of the chain that now drive nothing go
-  set again 1
-  while {$again} {
-    set again 0
-    foreach inst_name $chain {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} continue
-      set out [[$inst findITerm Y] getNet]
-      if {[llength [$out getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out
-        incr removed
-        set again 1
-      }
-    }
-  }
-}
-utl::report "request inputs: $moved loads taken ahead of their hold chains, $removed buffers left without a load removed"
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

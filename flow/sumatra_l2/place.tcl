@@ -99,41 +99,6 @@ foreach cell [$block getInsts] {
 if {[llength [$group getInsts]] != 2} { error "port_reset: expected the two synchronizer flops, found [llength [$group getInsts]]" }
 lappend regions $region $group
 
-# port register beside the request pins
-# The specification puts the port register in the west band, within the band's depth of the
-# request pins, which it must reach within 470 ps of the clock edge. Timing-driven placement alone drew the three
-# slice-select bits of one entry across the die towards their loads (to x = 537 um, 06d698e).
-# The reset stages stay free: held beside their pins, the west stage lay 550 um of wire from
-# the port reset synchronizer, and the fall from rst_n through its clear missed the 1 ns bound
-# after the tree by 101 ps; the output register stays free too: held to such a region, it
-# spread over the band and lost 80 ps on rsp_ready, where alone it packs along the pins.
-proc port_region {name prefixes pins} {
-  global block dbu core west_band port_region_reach regions
-  set low 1e12
-  set high 0
-  foreach bterm [$block getBTerms] {
-    if {![regexp $pins [$bterm getName]]} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set low [expr {min($low, [$box yMin])}]
-    set high [expr {max($high, [$box yMax])}]
-  }
-  set reach [expr {round($port_region_reach * $dbu)}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] [expr {$low - $reach}] \
-    [expr {[[$block getDieArea] xMin] + round($west_band * $dbu)}] [expr {$high + $reach}]
-  set group [odb::dbGroup_create $region $name]
-  foreach cell [$block getInsts] {
-    set cell_name [string map {\\ {}} [$cell getName]]
-    foreach prefix $prefixes {
-      if {[string first $prefix $cell_name] == 0} { $group addInst $cell; break }
-    }
-  }
-  utl::report "$name: [llength [$group getInsts]] cells"
-  lappend regions $region $group
-}
-port_region request_port {u_router.u_port_stage.} {^req_(valid|addr|opcode|id|data|ready)}
-
 global_placement -timing_driven -density $place_density
 
 # chains by location, then placement again with them
@@ -148,25 +113,6 @@ foreach {region group} $regions {
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
-
-# The request inputs and rsp_ready keep no port buffer. Their pins sit beside the port and
-# output registers, and each feeds both entries of its register stage, the main entry through
-# the entry multiplexer and the skid entry directly. Behind a port buffer the pin's net has that
-# buffer as its only load, so the tree stage's hold repair put the delay that the skid entry
-# needs at FF ahead of the buffer, where the main entry's setup path at SS paid for it too
-# (six buffers and -7.0 to +6.0 ps on these inputs after the tree, on this plan).
-set port_buffers {}
-foreach port [get_ports {req_valid req_addr[*] req_opcode[*] req_id[*] req_data[*] rsp_ready}] {
-  set net [$block findNet [get_full_name $port]]
-  set loads [$net getITerms]
-  if {[llength $loads] != 1} continue
-  set inst [[lindex $loads 0] getInst]
-  if {[regexp {^input\d+$} [$inst getName]]} { lappend port_buffers [$inst getName] }
-}
-if {![llength $port_buffers]} { error "port buffers: none found on the request inputs and rsp_ready" }
-remove_buffers {*}$port_buffers
-utl::report "port buffers removed from [llength $port_buffers] inputs"
-
 repair_design
 repair_timing -setup
 detailed_placement
