@@ -103,3 +103,21 @@ port_repairs_run4,sumatra_l2,06d698e,place,-0.0766,-1.4683,,,,268933
 port_repairs_run4,sumatra_l2,06d698e,cts,-0.0660,-0.5127,0.0100,,,
 port_repairs_run4,sumatra_l2,06d698e,global_route,0.0156,0.0,0.0100,,,
 port_repairs_run4,sumatra_l2,06d698e,eco,0.0190,0.0,0.0123,,0,
+bist_reset_slice,l2_slice,21ca207,place,0.0259,0.0,,,,17663
+bist_reset_slice,l2_slice,21ca207,cts,0.0628,0.0,0.0092,,,17916
+bist_reset_slice,l2_slice,21ca207,global_route,0.0547,0.0,0.0105,0,,18068
+bist_reset_slice,l2_slice,21ca207,final,0.0665,0.0,0.0096,,0,18068
+bist_reset_region_unbuffered,sumatra_l2,48d0f95,place,-0.3222,-7.2287,,,,
+bist_reset_region_unbuffered,sumatra_l2,48d0f95,cts,-0.0502,-0.2436,0.0100,,,
+bist_reset_region_unbuffered,sumatra_l2,48d0f95,final,-0.0030,-0.0032,0.0120,,0,
+bist_reset_region_buffered,sumatra_l2,48d0f95+,place,-0.0455,-1.1689,,,,
+bist_reset_region_buffered,sumatra_l2,48d0f95+,cts,-0.0268,-0.0268,0.0100,,,
+bist_reset_region_buffered,sumatra_l2,48d0f95+,global_route,-0.1042,,,20,,
+bist_reset_region_buffered_nosplit,sumatra_l2,48d0f95+,global_route,-0.0928,-10.9920,0.0039,7,,
+bist_reset_region_unbuffered_box,sumatra_l2,48d0f95+,place,-0.0657,-1.6241,,,,
+bist_reset_region_unbuffered_box,sumatra_l2,48d0f95+,cts,-0.0335,-0.3470,0.0100,,,
+bist_reset_region_unbuffered_box,sumatra_l2,48d0f95+,global_route,-0.1045,-8.5926,-0.0126,16,,
+bist_reset_top,sumatra_l2,e11ec41,place,-0.1428,-2.2723,,,,269006
+bist_reset_top,sumatra_l2,e11ec41,cts,0.0145,0.0,0.0100,,,269886
+bist_reset_top,sumatra_l2,e11ec41,global_route,0.0139,0.0,0.0100,2,,271044
+bist_reset_top,sumatra_l2,e11ec41,eco,0.0120,0.0,0.0126,,0,271640

@@ -13,99 +13,79 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit 06d698e: two columns of four
-slices, all R0, with the request bands on the west edge, the return queues
-and arbiter on the east edge, and the buses crossing in the 12 um channels
-(M6 blue, M7 red). The routed slice alone, as built at the same commit, is in
-`doc/images/l2_slice.png`.
+The routed top of the layout built at commit e11ec41, in a build of its own
+with the same commit's flow (the clean-checkout run rebuilds it): two columns
+of four slices, all R0, with the request bands on the west edge, the return
+queues and arbiter on the east edge, and the buses crossing in the 12 um
+channels (M6 blue, M7 red). The routed slice alone, as built at the same
+commit, is in `doc/images/l2_slice.png`.
 
 ## Status
 
-The design after release 1.2 repairs three faults at the ports
-(`runs/port_repairs.rst`): a request taken at the edge after a BIST start is
-now answered before the flush walk, the core reset reaches the APB access
-registers only through a two-flop synchronizer, and the fall of `req_ready`
-and `rsp_valid` within 1 ns of `rst_n` is bounded and timed by sign-off in a
-mode of its own (`reset_fall`). Both levels were laid out again and are
-**signed off** by the project's sign-off command, `signoff`, in whole runs on
-the layouts of commit 06d698e, without the release bars: both runs were made
-with `--record`, which renewed `runs/signoff.csv`, and sign-off refuses to
-record and apply the release bars in one run. No `--release` run and no
-clean-checkout run were made on these layouts, so no release is tagged for
-them; release 1.2 (tag `v1.2`) is the last release.
+The design of commit e11ec41 adds to the port repairs after release 1.2 one
+mend and one change of the slice's clock tree (`runs/bist_reset.rst`):
 
-- Sign-off: slice SIGNOFF PASS, 28 checks passed (not applicable: frozen,
-  antenna, rebuilt, levels, faults, record); top SIGNOFF PASS, 29 checks
-  passed (not applicable: frozen, antenna, rebuilt, faults, record), on three
-  modes: func, scan_shift and reset_fall. Excerpts:
-  `runs/l2_slice/signoff_port_repairs.txt`, `runs/sumatra_l2/signoff_port_repairs.txt`.
-- The top: setup +18.6 ps at SS, hold +11.8 ps at FF, IR drop 1.78% VDD and
-  2.02% VSS against 2.1%, power 476.4 mW; the fall of `req_ready` and
-  `rsp_valid` after `rst_n` 600 and 628 ps at SS against 1 ns. The slice:
-  setup +84.3 ps, hold +9.2 ps, IR drop 0.191% against 0.3%. Flat timing of
-  the top with its routed slices: +28.0 ps setup at SS and +9.4 ps hold at FF.
-- Every project check passed on this build (`make checks`, `make
-  check-floorplan`, `make check-selftest`), the clock report's mean arrival at
-  the top's registers included (555.8 ps against 560 ps). The clock report
-  first failed on a tree buffer that drives no load, and now lists such a net
-  (commit 28f8077) instead of taking it for an unrouted one. The landing checks
-  (`.ci/run`) on a clean clone of commit 28f8077 with an empty `HOME` passed
-  8 of 8 in 23 minutes beside other work; the commits after it change
-  documents and records only.
-- Not met, each in `signoff/pending` with its figure: the input port paths
-  (+4.7 ps for the request inputs and +59.6 ps for `rsp_ready` after the
-  tree, against 100 ps), clock network power at both levels against release
-  1.1's, the slice's standard-cell power against release 1.1's (by 0.2%), and
-  DRC window coverage of 90% of each level, which sign-off's draws cannot
-  reach.
+- The core side of the APB registers takes a BIST or PARITY_INJECT command
+  only once the request port has opened after a reset, so a BIST written
+  across a core reset runs after the tag walks and `req_ready` rises when they
+  end (interface specification, Resets, Handshake in flight). The top bench's
+  `+test=bist_reset`, run after `resets` and `reset_apb`, checks it.
+- The slice's clock tree also uses super-low threshold `BUFx4` and `BUFx6f`,
+  which brings its clock network power at `test=stream_nopred` to 2.554 mW
+  and its standard-cell power to 9.62 mW (sign-off's power check on the routed
+  slice), within release 1.1's 2.711 and 9.85 mW.
 
-## Port repairs after release 1.2
+**Not signed off at this commit.** A clean-checkout run of commit e11ec41
+(`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone with an
+empty build folder, which rebuilds both levels to GDS and runs sign-off and the
+project's checks) was started and had not ended when this README was written.
+The layouts that it builds have not passed a sign-off run. The figures of the
+table below are of the layouts of commit 06d698e unless a row names e11ec41.
+Release 1.2 (tag `v1.2`) is the last release.
 
-The repairs change RTL, constraints and the top's flow, and were laid out once
-more at both levels; no ECO or metal-only change was made. What changed:
+- Not met, each in `signoff/pending` with its figure: the cache port paths
+  against 100 ps (after the tree the request inputs keep +31.8 ps, against
+  release 1.2's +72.2 ps, which is not restored), the top's clock network
+  power against release 1.1's, and DRC window coverage of 90% of each level,
+  which sign-off's draws cannot reach.
 
-- **BIST start against a request in the slice's input.** `l2_req_in` reports
-  its input stopped only once `req_ready` is low, so a request taken at the
-  edge after the start pulse is answered before the flush walk. New tests:
-  `+test=bist_edge` in the slice bench and `+test=bist_stream` in the top
-  bench (chained to `+test=bist`, since the top's bench list is at sign-off's
-  limit of 12 runs). Each failed on the previous RTL and passes.
-- **Core reset into the APB state machines.** The output of
-  `u_core_reset_apb_sync` passes `u_core_reset_seen_sync` (`l2_sync` in
-  `pclk`) before it holds accesses off. `make check-reset-data` (part of `make
-  checks`) fails on any register that takes a reset's asynchronously asserted
-  output as data without being reset by it: 130 such registers in
-  `u_apb_regs` before, none after. The interface specification gives the new
-  rule: `apb_pready` is low after the third `pclk` edge that follows the fall
-  of `rst_n` (the fourth when the fall meets the first edge's setup window),
-  and an access that completes before then returns its outcome from before
-  the reset. The top bench's existing reset check was changed to that rule
-  (three edges where it allowed one); it is the only existing check of either
-  bench that changed.
-- **Reset fall at the cache ports.** The port reset stages are cleared by
-  `u_port_reset_sync`, a reset synchronizer of their own beside the `rst_n`
-  pin, and still release after the core. Sign-off times the fall in the
-  `reset_fall` mode (`constraints/sumatra_l2.reset_fall.sdc` after the func
-  constraints): the clear arcs are timed and the fall is bounded to 1 ns from
-  pin to pin, with the two ports at a 1 ps output delay, the least budget
-  that sign-off takes; the func mode keeps their 550 ps budget. The layout
-  flow reads `constraints/sumatra_l2.layout.sdc`, which bounds the same fall
-  to 1,550 ps against the 550 ps output delay.
-- **Flow.** The top's ECO stage repairs whatever lies inside its margins
-  (setup 15 ps, hold 10 ps), not only what misses; the slice's global route
-  may leave four gcells one track over on M3 to detailed routing, where it
-  allowed two.
-- **Documents.** The interface specification, specification and integration
-  notes were corrected where they were wrong or left a reader to guess (line
-  buffer rates at 1, read data of misaligned addresses, predicted-hit
-  streams, the slice reset's minimum, pending control changes, DIRTY beat
-  order, parity counts of unknown opcodes, the outstanding count, late WRITE
-  beats at BIST, mode changes during a walk, pin tables, strap width, IR and
-  power figures), and two crossing reasons of the top's sign-off
-  configuration now say what the RTL does.
+## Changes since release 1.2
+
+What the design does now, with the records that decided it
+(`runs/port_repairs.rst`, `runs/bist_reset.rst`):
+
+- `l2_req_in` reports its input stopped only once `req_ready` is low, so a
+  request taken at the edge after a BIST start is answered before the flush
+  walk (slice bench `+test=bist_edge`, top bench `+test=bist_stream`).
+- The core reset reaches the APB access state machines through
+  `u_core_reset_apb_sync` and then `u_core_reset_seen_sync`; `apb_pready` is
+  low from the third `pclk` edge after the fall of `rst_n` (the fourth when the
+  fall meets the first edge's setup window). `make check-reset-data` (part of
+  `make checks`) fails on any register that takes a reset's asynchronously
+  asserted output as data without being reset by it. The top bench's
+  existing reset check follows this rule (three edges where it allowed one),
+  the only existing bench check that changed; `+test=reset_apb` is new.
+- The port reset stages are cleared by `u_port_reset_sync` beside the `rst_n`
+  pin. Sign-off times the fall of `req_ready` and `rsp_valid` in the
+  `reset_fall` mode (`constraints/sumatra_l2.reset_fall.sdc`: 1 ns from pin to
+  pin with the clear arcs timed and the two ports at a 1 ps output delay); the
+  layout flow bounds the same fall to 1,550 ps against their 550 ps output
+  delay (`constraints/sumatra_l2.layout.sdc`).
+- BIST and PARITY_INJECT commands wait for the port to open after a reset
+  (above); `+test=bist_reset` in the top bench.
+- The slice's clock tree takes `BUFx4` to `BUFx16f` of the super-low
+  threshold flavour (above).
+- The top's ECO stage repairs whatever lies inside its margins (setup 15 ps,
+  hold 10 ps); the slice's global route may leave four gcells one track over
+  on M3 to detailed routing.
+- The interface specification, specification and integration notes were
+  corrected where they were wrong or incomplete (list in the commit of
+  1953740).
 
 The experiment patch `runs/sumatra_l2/port_clock_chains.patch` is not part of
-the flow and applies to commit b36d5e9.
+the flow and applies to commit b36d5e9. The top flows tried against the port
+paths in `runs/bist_reset.rst` are in commit 48d0f95 and are not part of the
+flow.
 
 ## Release 1.2
 
@@ -189,9 +169,9 @@ estimated figures and typical-only views.
 
 Every figure below is of the layouts of commit 06d698e, from the whole
 sign-off run of each level with `--record` (the slice's on commit aafbbc6's
-bench, the top's on commit 88ea555's sign-off configuration, which changes
-neither layout) and from the project's checks on the same build, unless the
-run column names another.
+bench, the top's on commit 88ea555's sign-off configuration) and from the
+project's checks on the same build, unless the row names e11ec41. The layouts
+of e11ec41 have not passed a sign-off run at this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -202,8 +182,8 @@ run column names another.
 | slice outline, frozen with the RTL | 32,482 um2 | 32,482 um2 | slice sign-off goals |
 | slice utilization | 54% | 54.86% placed, 56.5% routed | `make check-floorplan-slice`, slice sign-off |
 | slice clock: longest path from the clock pin to a sink, SS | at most 290 ps | 215.2 ps (221.4 ps in release 1.2) | `make check-clocks` |
-| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.812 mW (**not met**; 2.641 mW in release 1.2) | slice sign-off `power` |
-| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.87 mW (57.96 mW less 48.09 mW of macros; **not met** by 0.2%; 9.71 mW in release 1.2) | slice sign-off `power` |
+| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.554 mW (e11ec41) | slice sign-off `power` alone, on the routed slice of 21ca207, which e11ec41 keeps |
+| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.62 mW (57.72 mW less 48.10 mW of macros; e11ec41) | slice sign-off `power` alone, as above |
 | top clock: mean arrival at the top's registers, SS | at most 560 ps | 555.8 ps (568.9 ps in release 1.2) | `make check-clocks` |
 | clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 42.2 ps (top, SS), 45.5 ps (slice, SS), on sign-off's extraction | `make check-clocks` |
 | top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 13.3 ps, 31.4 ps | top sign-off |
@@ -215,7 +195,7 @@ run column names another.
 | coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.99% | sign-off `coverage` |
 | mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 (27 of 30 in the sign-off run, before `+test=reset_apb`) | sign-off `mutants` |
 | memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels | `make check-bist` |
-| top port paths after placement and after the tree | at least 100 ps | request inputs -48.5 and +4.7 ps, `rsp_ready` +145.5 and +59.6 ps (**not met**) | `make top-port-slack`, 06d698e |
+| top port paths after placement and after the tree | at least 100 ps | request inputs +50.5 and +31.8 ps, `rsp_ready` +144.2 and +35.9 ps, to `req_ready` -42.8 and +17.4 ps, to `rsp_valid` -39.5 and +14.3 ps (**not met**; e11ec41) | `make top-port-slack` |
 | top setup at SS, every mode | slack at least 0 | +18.6 ps (func; `reset_fall` the same) | top sign-off |
 | top hold at FF | slack at least 0 | +11.8 ps | top sign-off |
 | top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD and 2.02% VSS | top sign-off |
@@ -236,27 +216,25 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Release bars not run.** Both layouts are signed off by whole runs made
-  with `--record`, which sign-off does not combine with `--release`. The
-  release bars (nothing open, figures within 2% of the record) were not run
-  on them, and no clean-checkout run rebuilt them; release 1.2's clean runs
-  matched their build by SHA-256, but this build is not shown to.
-- **Input port paths.** After the tree the request inputs keep +4.7 ps and
-  `rsp_ready` +59.6 ps, short of 100 ps (`make top-port-slack` on the
-  placement and tree of 06d698e; release 1.2 read +72.2 ps and +9.0 ps). Each
-  request input needs about three hold buffers at FF with a minimum input
-  delay of 0, and each buffer costs about twice its FF delay at SS; both
-  figures move by tens of ps with each placement and tree of the same plan.
-  Six attempts on earlier layouts are in `runs/sumatra_l2/port_paths.rst`.
-  The row stands in `signoff/pending`.
+- **Sign-off of e11ec41 not complete; release bars not run.** The clean-checkout
+  run of e11ec41 had not ended at this commit. It is made with `--record`,
+  which sign-off does not combine with `--release`, so the release bars
+  (nothing open, figures within 2% of the record) are not run on these layouts
+  and no release is tagged.
+- **Port paths.** After the tree the request inputs keep +31.8 ps, `rsp_ready`
+  +35.9 ps, the path to `req_ready` +17.4 ps and to `rsp_valid` +14.3 ps, short
+  of 100 ps; after placement the two output paths read -42.8 and -39.5 ps
+  (`make top-port-slack` on the placement and tree of e11ec41). Release 1.2's
+  +72.2 ps for the request inputs after the tree is not restored. Each request
+  input's skid register is clocked 55 ps after the reference register at FF
+  with the derates, and the tree stage's hold repair puts the four to six
+  buffers that it needs between the pin and the port buffer, where the main
+  entry's setup path carries them too. Seven top flows tried against it are in
+  `runs/bist_reset.rst`: those that kept a buffer at every port either routed
+  with a negative setup slack or stopped at global routing. The flow of
+  06d698e stands, and the row stays in `signoff/pending`.
 - **Mean clock arrival at the top.** The mean arrival at the top's registers is 555.8 ps at SS on sign-off's extraction, within 560 ps by 4.2 ps on this layout (568.9 ps on release 1.2's). It is set by the depth of the top's own tree, about 430 ps from its tap at the trunk's centre node to the registers at the die's corners, and moves with each placement and tree, so the margin is small. The tree also left one buffer with no load (`clkbuf_15_1__f_clk_trunk_tap_clk`), which the clock report lists.
-- **Clock network power.** Sign-off reads 5.251 mW for the top's clock network at `test=stream_nopred` against release 1.1's 3.750 mW (5.380 mW in release 1.2), and 2.812 mW for the slice's against 2.711 mW (2.641 mW in release 1.2). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has about twice the internal power of release 1.1's low threshold `BUFx4` to `BUFx12`; one tree that also allowed `BUFx4` read 13% less by the project's own estimate and put the slice pins 46 ps later (`runs/clock_network.rst`, Clock power). The slice's rose with its new layout (below). Both rows stand in `signoff/pending`.
-- **Slice layout moved with a one-gate change.** The mended request input
-  changed one gate of the slice, and its new layout gives its control inputs
-  about 50 to 80 ps more setup in the timing views (for example
-  `ctl_window` 317 to 400 ps, `rsp_ready` 243 to 313 ps at SS), a clock power
-  of 2.812 mW against 2.641 mW and standard-cell power of 9.87 mW against
-  9.71 mW. The top closed against these views.
+- **Clock network power.** Sign-off read 5.251 mW for the top's clock network at `test=stream_nopred` on the layout of 06d698e against release 1.1's 3.750 mW (5.380 mW in release 1.2). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has about twice the internal power of release 1.1's low threshold `BUFx4` to `BUFx12`; one tree that also allowed `BUFx4` read 13% less by the project's own estimate and put the slice pins 46 ps later (`runs/clock_network.rst`, Clock power). The row stands in `signoff/pending`. The slice's clock network now reads 2.554 mW against its 2.711 mW.
 - **Slew inside the clock trees.** No register or memory clock pin is over
   60 ps at any corner, but some of the trees' own buffer and gate inputs are
   (55 of the top's and 2 of the slice's tree cell inputs at SS), where the router laid the trunk's long nets at the default
