@@ -10,7 +10,7 @@ Its supply comes from a bump array over the whole outline. The port behaviour
 is given in the interface specification and the design in the specification.
 
 The pin and clock tables below were read from ``make handoff``'s sources of
-the layouts built at commit 06d698e: the top's abstract and timing views and
+the layouts built at commit e11ec41: the top's abstract and timing views and
 the slice's abstract. Sign-off figures are those of each level's last whole
 sign-off run, as the README states them.
 Figures that rest on the SRAM macros' typical-only timing views or on their
@@ -35,13 +35,13 @@ and spans below are read from the top's abstract.
    * - west
      - M4
      - 180
-     - y 265.404 to 318.684 um
+     - y 256.284 to 314.748 um
      - ``req_valid``, ``req_ready``, ``req_addr[39:0]``,
        ``req_opcode[3:0]``, ``req_id[5:0]``, ``req_data[127:0]``
    * - east
      - M4
      - 138
-     - y 159.612 to 290.076 um
+     - y 167.388 to 277.212 um
      - ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``, ``rsp_id[5:0]``,
        ``rsp_status[1:0]``
    * - south
@@ -87,20 +87,20 @@ from west to east, the order is as follows.
    * - ``scan_in[6:0]``
      - 27.324 to 200.892
      -
-   * - ``apb_prdata`` (14 bits), ``scan_in[7]``, ``scan_mode``
-     - 240.828 to 260.412
-     - ``scan_in[7]`` 243.132, ``scan_mode`` 247.356
+   * - ``apb_prdata`` (15 bits), ``scan_in[7]``, ``scan_mode``
+     - 210.588 to 258.780
+     - ``scan_in[7]`` 243.132, ``scan_mode`` 252.636
    * - ``rst_n``, ``presetn``
-     - 262.044, 264.060
+     - 261.084, 262.140
      -
-   * - APB inputs and outputs, ``pclk``, ``clk``
-     - 271.644 to 279.228
-     - ``pclk`` 271.644, ``clk`` 275.868
+   * - ``pclk``, APB inputs and outputs, ``clk``
+     - 268.572 to 278.268
+     - ``pclk`` 268.572, ``clk`` 275.868
    * - ``scan_out[8]``, ``scan_out[0]``
-     - 286.236, 300.156
+     - 284.988, 300.156
      -
    * - ``scan_en``
-     - 311.388
+     - 313.404
      -
    * - ``scan_out[7:1]``
      - 326.748 to 518.364
@@ -262,20 +262,21 @@ views rather than with the budgets alone.
 ======  ==================  ==================  =====================
 corner  ``clk``, ps         ``pclk``, ps        view
 ======  ==================  ==================  =====================
-SS      208 to 551          74 to 81            ``sumatra_l2_ss.lib``
-TT      170 to 447          59 to 64            ``sumatra_l2_tt.lib``
-FF      149 to 398          51 to 56            ``sumatra_l2_ff.lib``
+SS      208 to 554          57 to 69            ``sumatra_l2_ss.lib``
+TT      169 to 456          44 to 57            ``sumatra_l2_tt.lib``
+FF      148 to 408          38 to 50            ``sumatra_l2_ff.lib``
 ======  ==================  ==================  =====================
 
 Each range runs from the shortest to the longest clock tree path of the view,
 rising edge, at the sharpest input slew of its table. At the views' largest
-input slew the longest ``clk`` path at SS grows to 575 ps. The shortest paths
+input slew the longest ``clk`` path at SS grows to 578 ps. The shortest paths
 are those of the control word registers, which hang on an early tap of the
-top's clock trunk on purpose. The top's trunk reaches the eight slice clock pins at
-409 to 418 ps at SS (late arrival), and its tree balances the top's own
-registers against the slices' insertion delay from their timing views, so the
-top's registers sit a mean of 556 ps after ``clk`` at SS, midway between early
-and late (sign-off's extraction of the layout of commit 06d698e).
+top's clock trunk on purpose. The top's trunk reaches the eight slice clock
+pins first, and its tree balances the top's own registers against the slices'
+insertion delay from their timing views, so the top's registers sit well after
+``clk``: the specification holds their mean arrival at SS, midway between
+early and late, to at most 560 ps, and ``make check-clocks`` reports it on
+sign-off's extraction (the README gives the figure).
 
 Inside the slice each side of every slice port takes 300 ps of the 1.0 ns
 cycle, which leaves each level about 670 ps for its pin wire and register.
@@ -306,8 +307,7 @@ add no edge to the assertion.
 
 At the cache ports ``req_ready`` and ``rsp_valid`` fall within 1 ns of the
 fall of ``rst_n``, through a clear path that the constraints bound to 1 ns
-(sign-off's reset_fall mode on the layout of 06d698e: 600 ps to
-``req_ready`` and 628 ps to ``rsp_valid`` at SS), and stay low until one or
+(sign-off's reset_fall mode; the README gives the figures), and stay low until one or
 two edges after the synchronized ``rst_n`` is released. A transfer that meets a ``clk``
 edge in that first nanosecond may be taken and is discarded by the reset.
 
@@ -377,20 +377,19 @@ The specification's limit is 3% per rail at 1.25 times the power of the
 prediction-off streaming workload, which is 2.4% at that power. It is shared
 between the levels, and each level's sign-off checks its own share.
 
-================================  =======  =======================  ==================
-path                              share    measured                 run
-================================  =======  =======================  ==================
-slice, M6 pins to the cell rails  0.3%     0.191% (1.34 mV)         slice sign-off,
-                                                                    06d698e
-top, bumps to the slice pins and  2.1%     1.78% VDD, 2.02% VSS     top sign-off,
-the top's cells                                     (14.2 mV)       06d698e
-bumps to the slice's cell rails   2.4%     not measured, about      sum of the two
-                                           2.21%                    rows above
-================================  =======  =======================  ==================
+================================  =======  ==================================
+path                              share    judged by
+================================  =======  ==================================
+slice, M6 pins to the cell rails  0.3%     slice sign-off, ``ir``
+top, bumps to the slice pins and  2.1%     top sign-off, ``ir``
+the top's cells
+bumps to the slice's cell rails   2.4%     not measured in one run: the sum
+                                           of the two rows above
+================================  =======  ==================================
 
-The top's sign-off run (06d698e) gives 476.4 mW for the streaming workload,
-463.7 mW of it in the macros. Both rest on the
-macros' estimated 3.0 mW per enabled data macro and 3.5 mW per tag macro.
+The README gives the measured drops, and the top's power for the streaming
+workload from its sign-off run. Both rest on the macros' estimated 3.0 mW per
+enabled data macro and 3.5 mW per tag macro.
 
 Programming
 -----------
@@ -564,66 +563,16 @@ the target fails unless ``HANDOFF_ALLOW_UNSIGNED=1`` is given, in which case
 the manifest states that the level is handed off not signed off. A missing
 input, or a stamped source that differs from the commit, also fails.
 
-For the layouts of commit 06d698e both manifests give the level as signed off
-(SIGNOFF PASS, whole runs made with ``--record``, without the release bars);
-they are kept in ``runs/handoff_manifests.txt`` with those of releases 1.2,
-1.1 and 1.0.
+``runs/handoff_manifests.txt`` keeps the manifests of releases 1.2, 1.1 and
+1.0 and of the layouts of commit 06d698e; none was written for the layouts of
+commit e11ec41.
 
 Open items and known weaknesses
 -------------------------------
 
-Both levels are signed off: whole runs made with ``--record`` pass on the
-layouts of commit 06d698e. The release bars (``--release``) were not run on
-these layouts. What remains open or weak is listed below with its figure.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 44 34
-
-   * - item
-     - figure
-     - source
-   * - input port paths
-     - request inputs -48.5 ps after placement and +4.7 ps after the tree
-       against a target of 100 ps; ``rsp_ready`` +145.5 ps and +59.6 ps.
-       Each request input needs about three hold buffers at FF with a
-       minimum input delay of 0, and each costs about twice its FF delay at
-       SS; the figures move by tens of ps with each placement and tree
-     - ``make top-port-slack``, 06d698e, ``runs/sumatra_l2/port_paths.rst``
-   * - slice abstract at the side pins
-     - the abstract that the top routes against is redrawn near the slice's
-       west and east edges: side pins with their own stub, M3 and M5 closed
-       in 0.144 um strips, M4 and M6 closed in 0.5 um strips but for a band
-       round each pin, M2 closed across the ends of the rows. A change of the
-       slice's routing near its edges needs the views stage again, which
-       checks that no other net's shape is hidden
-     - ``runs/sumatra_l2/side_pin_abstract.rst``
-   * - DRC coverage
-     - the deck judges a fifth of the windows in a run (673 of the top's
-       3,364, 68 of the slice's 338), and its draws never reach the slice's
-       windows over the memory macros, against a target of 90% of each level.
-       The project's stand-in, the same deck on the windows clipped with a
-       1 um halo, found no marker outside the stock rules on all 338 of the
-       slice's windows of 06d698e, and was not run on that top. ACTIVE.LUP.1
-       is judged over each whole level by the tap reach check
-     - ``runs/l2_slice/drc_windows.rst``, ``runs/sumatra_l2/drc_windows.rst``,
-       ``signoff/pending``
-   * - timing margins
-     - setup +18.6 ps at SS and hold +11.8 ps at FF (top sign-off,
-       06d698e); flat timing with the routed slices +28.0 ps and +9.4 ps
-     - top sign-off and ``make check-flat-timing``
-   * - idle power
-     - 11.04% of full load at TT against 15%, measured without glitches
-       and at the typical corner only
-     - ``make check-idle-power``
-   * - macro views and power
-     - typical-only timing views and estimated power per macro, so macro
-       path timing, power and IR drop are estimates
-     - specification
-   * - IR drop of both levels together
-     - not measured in one run; slice 0.191% and top 2.02% on VSS (06d698e)
-       add to about 2.21% at the streaming power, within the 2.4% that 3% at
-       1.25 times that power leaves
-     - this document
+The README states what is signed off and lists what remains open or weak, each
+with its figure and source (sections Status, Targets and results, and Open
+items and known weaknesses); ``signoff/pending`` holds a row for each target
+that is not met.
 
 ``make signoff`` chains the whole build, both sign-off runs and the checks (``SIGNOFF_FLAGS=--release`` holds both runs to the release bars); its run from a clean checkout is recorded in ``runs/clean_checkout.rst``.

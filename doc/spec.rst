@@ -682,10 +682,13 @@ the south band.
 
 Inside the slice, ``clk`` enters on M5 at the south edge, 99 um from the west
 edge, below the line buffers and beside the input stage. The tree builder
-builds one tree from the pin with super-low threshold buffers from ``BUFx8``
-to ``BUFx16f``, which cross the 127 um from the pin to the memories in fewer
-levels than low threshold buffers from ``BUFx4`` do (seven levels against
-eight, and about 140 ps less at SS on the same placement). The slice has 183 clock gates: 128 predictor
+builds one tree from the pin with super-low threshold buffers from ``BUFx4``
+to ``BUFx16f``. The super-low threshold cross the 127 um from the pin to the
+memories in fewer levels than low threshold buffers from ``BUFx4`` do (seven
+levels against eight, and about 140 ps less at SS on the same placement), and
+the x4 and x6f sizes take the small leaves and the delay steps that balance the
+free registers against the gated branches, which toggle every cycle and cost
+the most power in x8 and larger. The slice has 183 clock gates: 128 predictor
 set gates, 17 line buffer and 16 write buffer beat gates, 8 way and 8 pin
 channel gates, and 6 single gates of the tag, input, write data and response
 stages. Each gate sits at its bank, with the leaf buffers that the bank needs
@@ -1027,25 +1030,18 @@ that output delay.
 Slice results
 -------------
 
-The slice laid out at commit 06d698e passed its whole sign-off run, made
-with ``--record`` and without the release bars (SIGNOFF PASS, 28 checks),
-with the run records in ``runs/``. Power and drop rest on the macros' estimated power from
-the requirements and on their typical-only timing views, so they and the macro
-path timing are estimates.
+The README gives the sign-off figures of the current layouts of both levels
+and says which run made each; the run records are in ``runs/``. Power and drop
+rest on the macros' estimated power from the requirements and on their
+typical-only timing views, so they and the macro path timing are estimates.
+The slice's frame:
 
 ==================================  =====================================
 figure                              value
 ==================================  =====================================
 die                                 254.88 x 127.44 um
 core                                252.72 x 126.36 um
-utilization                         54.86% placed, 56.5% at sign-off
 power straps                        M5 every 2.16 um, M6 every 5.4 um
-setup slack at SS                   +84.3 ps
-hold slack at FF                    +9.2 ps
-clock insertion delay, skew         189 ps at SS (mean), 19 ps
-longest clock path, pin to sink     215 ps at SS
-static drop, worst rail             0.191% (limit 0.3%)
-power, ``test=stream_nopred``       58.0 mW
 hit latency at the slice port       5 predicted, 7 outside P
 ==================================  =====================================
 
@@ -1053,15 +1049,7 @@ The top is routed to GDS on a slice abstract that is redrawn near the slice's
 edges from its routed DEF: side pins that carry their own stub, M3 and M5
 closed beside the side pins, M4 and M6 closed round the south pins and in
 strips along the side edges but for a band round each pin, and M2 closed
-across the ends of the rows. Its whole sign-off run, made with ``--record``
-on the layout of commit 06d698e, passes 29 checks in the func, scan_shift and
-reset_fall modes, with setup +18.6 ps at SS (a control word into a slice's
-``ctl_shrink_hits``), hold +11.8 ps at FF and a static drop of 2.02% against
-2.1%. The mean arrival of ``clk`` at the top's registers is 555.8 ps at SS,
-within the 560 ps of the Clock distribution section, and the top's clock
-network takes 5.251 mW at ``test=stream_nopred``, over release 1.1's
-3.750 mW. The run records are in ``runs/sumatra_l2/`` and
-``runs/clock_network.rst``.
+across the ends of the rows.
 
 Verification
 ------------
@@ -1069,7 +1057,7 @@ Verification
 The slice testbench has the runs smoke, stream_nopred, latency, hazards,
 flush, bist, bist_edge, resets, parity and random, and the top testbench the
 runs stream_nopred, write_stream, latency, random, hazards, capacity, parity,
-bist with bist_stream, resets with reset_apb, port_stall with
+bist with bist_stream, resets with reset_apb and bist_reset, port_stall with
 writeback_hold, idle and half_workload. The design review names the run that covers
 each finding.
 

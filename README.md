@@ -103,7 +103,8 @@ of release 1.1, unchanged. What changed against release 1.1:
   slice gates, each moved below its slice's clock pin; the top's own tree
   hangs on a tap at the trunk's centre node and is balanced against it; the
   control words hang on the centre node through section buffers. The slice's
-  tree uses super-low threshold `BUFx8` to `BUFx16f` from its pin. The plan
+  tree used super-low threshold `BUFx8` to `BUFx16f` from its pin (since
+  21ca207, `BUFx4` to `BUFx16f`). The plan
   and its review are in the specification (Clock distribution) and the design
   review (C1 to C7); the measurements before and after are in
   `runs/clock_network.rst`.
