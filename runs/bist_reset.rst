@@ -37,14 +37,17 @@ check of every ``clk`` edge) and within 100 cycles, a fill and a read to another
 slice are answered while the BIST still runs, and the BIST ends with its done
 bit and no fail.
 
-==================================  ==================================================
-run (Verilator, two-state)          result
-==================================  ==================================================
-RTL of b77a80f, +test=bist_reset    BENCH FAIL req_ready still low 100 cycles after
-                                    reset (cycle 1,791, the first point)
-RTL of 0184010, seeds 1, 2, 3,      BENCH PASS, each
-+test=resets,reset_apb,bist_reset
-==================================  ==================================================
+=========================================  ==============================================
+run                                        result
+=========================================  ==============================================
+RTL of b77a80f, Verilator                  ``+test=bist_reset``: BENCH FAIL req_ready
+                                           still low 100 cycles after reset (cycle
+                                           1,791, the first point)
+RTL of 0184010, Verilator, seeds 1 to 3    ``+test=resets,reset_apb,bist_reset``: BENCH
+                                           PASS at each seed
+RTL of 0184010, four-state simulator       ``make bench-top-resets,reset_apb,bist_reset``:
+                                           BENCH PASS (139,988 cycles)
+=========================================  ==============================================
 
 The two-state bench build depended on its file list alone and kept an old binary
 when a source changed; it now depends on the sources (commit 8f3b5ae).
@@ -53,8 +56,8 @@ when a source changed; it now depends on the sources (commit 8f3b5ae).
 -------------------------
 
 The layouts of 06d698e had lost figures that release 1.2 met or stated. The
-columns are release 1.2, the layouts of 06d698e, and the layout that is signed
-off here, whose top flow is again that of 06d698e (commit e11ec41):
+columns are release 1.2, the layouts of 06d698e, and the layouts of commit
+e11ec41, whose top flow is again that of 06d698e:
 
 ==================================  ============  ============  ============
 figure                              release 1.2   06d698e       e11ec41
