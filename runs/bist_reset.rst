@@ -32,7 +32,13 @@ Test: ``+test=bist_reset`` in the top bench, run after ``resets`` and
 runs). rst_n falls 15, 19, 23 and 27 ns after the setup cycle of a BIST write
 to slices 6, 1, 4 and 3; at each point the write completes only after the refresh
 (433 to 440 ns after the release), which shows that the core side had not
-acknowledged it before the reset. The port must open at E + 69 (the reset order
+acknowledged it before the reset. A first form of the test also took 29 and
+35 ns: at 35 ns the write completed 16 ns after the release, because the core
+side had acknowledged the word before the fall and the ``pclk`` side saw that
+acknowledge; the core side took the word a second time after the reset, as the
+interface specification allows for a command whose acknowledge a reset meets,
+so that point tests another case and depends on the phase of ``pclk``. The
+committed points stop at 27 ns. The port must open at E + 69 (the reset order
 check of every ``clk`` edge) and within 100 cycles, a fill and a read to another
 slice are answered while the BIST still runs, and the BIST ends with its done
 bit and no fail.
