@@ -34,15 +34,10 @@ set place_density 0.62
 set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # clock tree
-# Super-low threshold buffers reach the memories and registers in about 220 ps at SS, where low
-# threshold x4 to x12 took eight levels and 345 ps. The x4 and x6f sizes serve the small
-# leaves and the delay steps that balance the free registers against the gated branches:
-# without them those steps took x8 and larger, and the free part of the tree, which toggles
-# every cycle, drew 64% of the tree's power. On the placement of 06d698e they brought the
-# project's estimate of the clock network at test=stream_nopred from 2.914 to 2.664 mW at the
-# tree stage (505 buffers for 326), with the latency within 4 ps of the old tree's, and
-# sign-off's power check read 2.554 mW on the routed slice, against 2.812 mW before.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Super-low threshold buffers from x8 up reach the memories and registers in seven levels and
+# about 220 ps at SS, where low threshold x4 to x12 took eight levels and 345 ps. They add
+# about 400 cells to the SLVT count and take about 400 clock buffers away.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 # clock pin slew is held to 60 ps at every corner; the tree aims under that at SS
 set clock_sink_slew 45
