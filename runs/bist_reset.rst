@@ -62,33 +62,35 @@ when a source changed; it now depends on the sources (commit 8f3b5ae).
 -------------------------
 
 The layouts of 06d698e had lost figures that release 1.2 met or stated. The
-columns are release 1.2, the layouts of 06d698e, and the layouts of commit
-e11ec41, whose top flow is again that of 06d698e:
+columns are release 1.2, the layouts of 06d698e, and those of commit 228a703,
+which are signed off here: its slice is that of 06d698e again (the same netlist
+and parasitics, SHA-256 equal to the hand-off manifest of 06d698e) and its top
+flow that of 06d698e, on the RTL of 0184010:
 
 ==================================  ============  ============  ============
-figure                              release 1.2   06d698e       e11ec41
+figure                              release 1.2   06d698e       228a703
 ==================================  ============  ============  ============
-request inputs, after placement     +47.3 ps      -48.5 ps      +50.5 ps
-request inputs, after the tree      +72.2 ps      +4.7 ps       +31.8 ps
-``rsp_ready``, after placement      +140.3 ps     +145.5 ps     +144.2 ps
-``rsp_ready``, after the tree       +9.0 ps       +59.6 ps      +35.9 ps
-slice clock network power           2.641 mW      2.812 mW      2.554 mW
-slice standard-cell power           9.71 mW       9.87 mW       9.62 mW
+request inputs, after placement     +47.3 ps      -48.5 ps      +123.2 ps
+request inputs, after the tree      +72.2 ps      +4.7 ps       +8.0 ps
+``rsp_ready``, after placement      +140.3 ps     +145.5 ps     +172.1 ps
+``rsp_ready``, after the tree       +9.0 ps       +59.6 ps      +22.6 ps
+slice clock network power           2.641 mW      2.812 mW      2.812 mW
+slice standard-cell power           9.71 mW       9.87 mW       9.87 mW
 ==================================  ============  ============  ============
 
 Port figures are ``make top-port-slack`` (the flow's own timing at SS on
 estimated parasitics) of the top's placement and tree; power is sign-off's power
-check at ``test=stream_nopred`` on the routed slice (``signoff run
-signoff/l2_slice.toml --only power``, layout of 21ca207, which e11ec41 keeps),
-standard cells being the total less the macros. The request inputs' figure after
-the tree is not restored.
+check at ``test=stream_nopred`` on the routed slice, standard cells being the
+total less the macros. The request inputs' figure after the tree and both slice
+power figures are not restored. The slice tree that restored the power figures
+failed sign-off's IR drop (below).
 
 Request inputs after placement. On 06d698e the worst path ran from ``req_addr[7]``
 to ``u_router.u_port_stage.g_main[7].main_q[145]``, through five buffers: the
 three slice-select bits of one entry of the port register (``main_q[144..146]``,
 address bits 6 to 8) had been placed at x = 537 um, across the die, towards their
-loads; in release 1.2 they lay at x = 271 um. On e11ec41 the same bits decide the
-figure again (+50.5 ps). A region holding the port register in the west band
+loads; in release 1.2 they lay at x = 271 um. The same bits decide the figure on
+e11ec41 (+50.5 ps) and on 228a703 (+123.2 ps), which keep the flow of 06d698e. A region holding the port register in the west band
 within 20 um of the request pins, as the specification places it, gave +172.9 to
 +245.0 ps in every run that had it, but no run with it gave a routed layout that
 meets timing with a buffer at every port (below), so it is not in the flow.
@@ -128,14 +130,19 @@ Each item gives the request inputs after placement and after the tree, then
   setup -92.8 ps; stopped.
 - As above with the inputs unbuffered and the loads moved: global routing 16
   gcells over, setup -104.5 ps; stopped.
-- e11ec41, the flow of 06d698e: +50.5 / +31.8 ps; +144.2 / +35.9 ps; global
-  routing 2 gcells over, setup +13.9 ps and hold +10.0 ps after its repair.
+- e11ec41, the flow of 06d698e, on the slice of 21ca207: +50.5 / +31.8 ps;
+  +144.2 / +35.9 ps; global routing 2 gcells over, setup +13.9 ps and hold
+  +10.0 ps after its repair; final timing +12.0 ps and +12.6 ps after the ECO.
+- 228a703, the flow of 06d698e, on the slice of 06d698e: +123.2 / +8.0 ps;
+  +172.1 / +22.6 ps; to ``req_ready`` -8.8 / -6.1 ps and to ``rsp_valid``
+  -19.5 / +2.7 ps; global routing clean, final timing +16.6 ps and +10.5 ps
+  after the ECO (the flow's extraction).
 
 In ``runs/runs.csv`` these runs are ``bist_reset_region_unbuffered`` (48d0f95),
 ``bist_reset_region_buffered``, ``bist_reset_region_buffered_nosplit`` and
 ``bist_reset_region_unbuffered_box`` (the last three uncommitted variants of
 48d0f95's flow, as described above, whose commit column reads ``48d0f95+``) and
-``bist_reset_top`` (e11ec41); the first three items were stopped or judged at
+``bist_reset_top`` (e11ec41) and ``bist_reset_final`` (228a703); the first three items were stopped or judged at
 placement and the tree and have no rows.
 
 In 48d0f95 the figures before the ECO stage were of a netlist that the layout
@@ -167,9 +174,21 @@ as built (x8, x12, x16f)         326       202.2-218.6 ps   2.914 mW
 x4 and x6f added                 505       203.3-222.6 ps   2.664 mW
 ===============================  ========  ===============  =========================
 
-The third is the slice's tree now (commit 21ca207). On the routed slice the
-estimate and sign-off's power check both read 2.554 mW; the slice places 3,979
-hold buffers (3,398 before) and its standard cells take 9.62 mW.
+The third was the slice's tree in commits 21ca207 to e11ec41. On the routed
+slice the estimate and sign-off's power check (``--only power``) both read
+2.554 mW; the slice placed 3,979 hold buffers (3,398 before) and its standard
+cells took 9.62 mW. The clean-checkout run of e11ec41 then failed the slice's
+ir check (``runs/l2_slice/signoff_e11ec41_clean.txt``): VDD 0.301% against at
+most 0.3%, 2.11 mV at ``rebuffer3796`` (74.655 um, 56.43 um); VSS 0.208%. The
+drop is a spike: nine cells lie over 95% of the limit, all in one 10 x 5 um
+bin at the east end of a row segment beside a memory, where the tree's
+``clkbuf_2_0__f_clk`` (``BUFx16f``, 26 uW) and five ``BUFx6f`` leaves of the pin
+channel registers sit, 1,442 cells and 0.28 mW within 6 um; elsewhere on that
+row band the drop is at most 1.3 mV. With no run left in the session for a
+second slice layout, its sign-off and the top's on it, commit 228a703 returns
+the slice's configuration to that of 06d698e, whose layout passed the ir check
+at 0.191%. The tree with x4 and x6f, and a guard against a large clock buffer
+at a row end beside a memory, are left for a later layout.
 
 3. Sign-off by a clean-checkout run
 -----------------------------------

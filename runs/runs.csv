@@ -121,3 +121,7 @@ bist_reset_top,sumatra_l2,e11ec41,place,-0.1428,-2.2723,,,,269006
 bist_reset_top,sumatra_l2,e11ec41,cts,0.0145,0.0,0.0100,,,269886
 bist_reset_top,sumatra_l2,e11ec41,global_route,0.0139,0.0,0.0100,2,,271044
 bist_reset_top,sumatra_l2,e11ec41,eco,0.0120,0.0,0.0126,,0,271640
+bist_reset_final,sumatra_l2,228a703,place,-0.0893,-0.7755,,,,268949
+bist_reset_final,sumatra_l2,228a703,cts,-0.0065,-0.0065,0.0100,,,269834
+bist_reset_final,sumatra_l2,228a703,global_route,0.0076,0.0,0.0102,0,,271634
+bist_reset_final,sumatra_l2,228a703,eco,0.0166,0.0,0.0105,,0,272041

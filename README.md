@@ -13,8 +13,8 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit e11ec41, in a build of its own
-with the same commit's flow (the clean-checkout run rebuilds it): two columns
+The routed top of the layout built at commit 228a703, in a build of its own
+with the same commit's flow: two columns
 of four slices, all R0, with the request bands on the west edge, the return
 queues and arbiter on the east edge, and the buses crossing in the 12 um
 channels (M6 blue, M7 red). The routed slice alone, as built at the same
@@ -22,32 +22,30 @@ commit, is in `doc/images/l2_slice.png`.
 
 ## Status
 
-The design of commit e11ec41 adds to the port repairs after release 1.2 one
-mend and one change of the slice's clock tree (`runs/bist_reset.rst`):
+The design of commit 228a703 adds one mend to the port repairs after release
+1.2 (`runs/bist_reset.rst`): the core side of the APB registers takes a BIST or
+PARITY_INJECT command only once the request port has opened after a reset, so
+a BIST written across a core reset runs after the tag walks and `req_ready`
+rises when they end (interface specification, Resets, Handshake in flight).
+The top bench's `+test=bist_reset`, run after `resets` and `reset_apb`, checks
+it. The slice's layout is that of 06d698e again; the top is laid out once more
+with the flow of 06d698e.
 
-- The core side of the APB registers takes a BIST or PARITY_INJECT command
-  only once the request port has opened after a reset, so a BIST written
-  across a core reset runs after the tag walks and `req_ready` rises when they
-  end (interface specification, Resets, Handshake in flight). The top bench's
-  `+test=bist_reset`, run after `resets` and `reset_apb`, checks it.
-- The slice's clock tree also uses super-low threshold `BUFx4` and `BUFx6f`,
-  which brings its clock network power at `test=stream_nopred` to 2.554 mW
-  and its standard-cell power to 9.62 mW (sign-off's power check on the routed
-  slice), within release 1.1's 2.711 and 9.85 mW.
-
-**Not signed off at this commit.** A clean-checkout run of commit e11ec41
+**Not signed off at this commit.** A clean-checkout run of commit 228a703
 (`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone with an
 empty build folder, which rebuilds both levels to GDS and runs sign-off and the
 project's checks) was started and had not ended when this README was written.
-The layouts that it builds have not passed a sign-off run. The figures of the
-table below are of the layouts of commit 06d698e unless a row names e11ec41.
-Release 1.2 (tag `v1.2`) is the last release.
+The first such run, of commit e11ec41, failed the slice's IR drop (VDD 0.301%
+against 0.3%, `runs/l2_slice/signoff_e11ec41_clean.txt`) on a slice clock tree
+that had restored its power figures, and that tree was taken out again. The
+figures of the table below are of the layouts of 06d698e unless a row names
+another commit. Release 1.2 (tag `v1.2`) is the last release.
 
 - Not met, each in `signoff/pending` with its figure: the cache port paths
-  against 100 ps (after the tree the request inputs keep +31.8 ps, against
-  release 1.2's +72.2 ps, which is not restored), the top's clock network
-  power against release 1.1's, and DRC window coverage of 90% of each level,
-  which sign-off's draws cannot reach.
+  against 100 ps (after the tree the request inputs keep +8.0 ps, against
+  release 1.2's +72.2 ps, which is not restored), clock network power at both
+  levels and the slice's standard-cell power against release 1.1's, and DRC
+  window coverage of 90% of each level, which sign-off's draws cannot reach.
 
 ## Changes since release 1.2
 
@@ -73,8 +71,6 @@ What the design does now, with the records that decided it
   delay (`constraints/sumatra_l2.layout.sdc`).
 - BIST and PARITY_INJECT commands wait for the port to open after a reset
   (above); `+test=bist_reset` in the top bench.
-- The slice's clock tree takes `BUFx4` to `BUFx16f` of the super-low
-  threshold flavour (above).
 - The top's ECO stage repairs whatever lies inside its margins (setup 15 ps,
   hold 10 ps); the slice's global route may leave four gcells one track over
   on M3 to detailed routing.
@@ -103,8 +99,7 @@ of release 1.1, unchanged. What changed against release 1.1:
   slice gates, each moved below its slice's clock pin; the top's own tree
   hangs on a tap at the trunk's centre node and is balanced against it; the
   control words hang on the centre node through section buffers. The slice's
-  tree used super-low threshold `BUFx8` to `BUFx16f` from its pin (since
-  21ca207, `BUFx4` to `BUFx16f`). The plan
+  tree uses super-low threshold `BUFx8` to `BUFx16f` from its pin. The plan
   and its review are in the specification (Clock distribution) and the design
   review (C1 to C7); the measurements before and after are in
   `runs/clock_network.rst`.
@@ -171,8 +166,8 @@ estimated figures and typical-only views.
 Every figure below is of the layouts of commit 06d698e, from the whole
 sign-off run of each level with `--record` (the slice's on commit aafbbc6's
 bench, the top's on commit 88ea555's sign-off configuration) and from the
-project's checks on the same build, unless the row names e11ec41. The layouts
-of e11ec41 have not passed a sign-off run at this commit.
+project's checks on the same build, unless the row names another commit. The layouts
+of 228a703 have not passed a sign-off run at this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -183,8 +178,8 @@ of e11ec41 have not passed a sign-off run at this commit.
 | slice outline, frozen with the RTL | 32,482 um2 | 32,482 um2 | slice sign-off goals |
 | slice utilization | 54% | 54.86% placed, 56.5% routed | `make check-floorplan-slice`, slice sign-off |
 | slice clock: longest path from the clock pin to a sink, SS | at most 290 ps | 215.2 ps (221.4 ps in release 1.2) | `make check-clocks` |
-| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.554 mW (e11ec41) | slice sign-off `power` alone, on the routed slice of 21ca207, which e11ec41 keeps |
-| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.62 mW (57.72 mW less 48.10 mW of macros; e11ec41) | slice sign-off `power` alone, as above |
+| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.812 mW (**not met**; 2.641 mW in release 1.2; 2.554 mW on the slice of 21ca207, which failed the IR drop) | slice sign-off `power` |
+| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.87 mW (57.96 mW less 48.09 mW of macros; **not met** by 0.2%; 9.71 mW in release 1.2; 9.62 mW on the slice of 21ca207) | slice sign-off `power` |
 | top clock: mean arrival at the top's registers, SS | at most 560 ps | 555.8 ps (568.9 ps in release 1.2) | `make check-clocks` |
 | clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 42.2 ps (top, SS), 45.5 ps (slice, SS), on sign-off's extraction | `make check-clocks` |
 | top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 13.3 ps, 31.4 ps | top sign-off |
@@ -196,7 +191,7 @@ of e11ec41 have not passed a sign-off run at this commit.
 | coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.99% | sign-off `coverage` |
 | mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 (27 of 30 in the sign-off run, before `+test=reset_apb`) | sign-off `mutants` |
 | memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels | `make check-bist` |
-| top port paths after placement and after the tree | at least 100 ps | request inputs +50.5 and +31.8 ps, `rsp_ready` +144.2 and +35.9 ps, to `req_ready` -42.8 and +17.4 ps, to `rsp_valid` -39.5 and +14.3 ps (**not met**; e11ec41) | `make top-port-slack` |
+| top port paths after placement and after the tree | at least 100 ps | request inputs +123.2 and +8.0 ps, `rsp_ready` +172.1 and +22.6 ps, to `req_ready` -8.8 and -6.1 ps, to `rsp_valid` -19.5 and +2.7 ps (**not met**; 228a703) | `make top-port-slack` |
 | top setup at SS, every mode | slack at least 0 | +18.6 ps (func; `reset_fall` the same) | top sign-off |
 | top hold at FF | slack at least 0 | +11.8 ps | top sign-off |
 | top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD and 2.02% VSS | top sign-off |
@@ -217,25 +212,33 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Sign-off of e11ec41 not complete; release bars not run.** The clean-checkout
-  run of e11ec41 had not ended at this commit. It is made with `--record`,
-  which sign-off does not combine with `--release`, so the release bars
-  (nothing open, figures within 2% of the record) are not run on these layouts
-  and no release is tagged.
-- **Port paths.** After the tree the request inputs keep +31.8 ps, `rsp_ready`
-  +35.9 ps, the path to `req_ready` +17.4 ps and to `rsp_valid` +14.3 ps, short
-  of 100 ps; after placement the two output paths read -42.8 and -39.5 ps
-  (`make top-port-slack` on the placement and tree of e11ec41). Release 1.2's
-  +72.2 ps for the request inputs after the tree is not restored. Each request
-  input's skid register is clocked 55 ps after the reference register at FF
-  with the derates, and the tree stage's hold repair puts the four to six
-  buffers that it needs between the pin and the port buffer, where the main
-  entry's setup path carries them too. Seven top flows tried against it are in
-  `runs/bist_reset.rst`: those that kept a buffer at every port either routed
-  with a negative setup slack or stopped at global routing. The flow of
-  06d698e stands, and the row stays in `signoff/pending`.
+- **Sign-off of 228a703 not complete; release bars not run.** The
+  clean-checkout run of 228a703 had not ended at this commit. It is made with
+  `--record`, which sign-off does not combine with `--release`, so the release
+  bars (nothing open, figures within 2% of the record) are not run on these
+  layouts and no release is tagged.
+- **Port paths.** After the tree the request inputs keep +8.0 ps, `rsp_ready`
+  +22.6 ps, the path to `req_ready` -6.1 ps and to `rsp_valid` +2.7 ps, short
+  of 100 ps; after placement the two output paths read -8.8 and -19.5 ps
+  (`make top-port-slack` on the placement and tree of 228a703; the later
+  stages repair them). Release 1.2's +72.2 ps for the request inputs after the
+  tree is not restored. Each request input's skid register is clocked 55 ps
+  after the reference register at FF with the derates, and the tree stage's
+  hold repair puts the four to six buffers that it needs between the pin and
+  the port buffer, where the main entry's setup path carries them too. Seven
+  top flows tried against it are in `runs/bist_reset.rst`: those that kept a
+  buffer at every port either routed with a negative setup slack or stopped
+  at global routing. The flow of 06d698e stands, and the row stays in
+  `signoff/pending`.
+- **Slice power and IR drop.** A slice clock tree with `BUFx4` and `BUFx6f`
+  added brought the slice's clock network to 2.554 mW and its standard cells
+  to 9.62 mW, within release 1.1's figures, but failed sign-off's IR drop by
+  0.001% at one spot, a `BUFx16f` and five `BUFx6f` of the tree at a row end
+  beside a memory (`runs/bist_reset.rst`). The slice is that of 06d698e again,
+  whose 2.812 and 9.87 mW miss those figures; both rows stand in
+  `signoff/pending`.
 - **Mean clock arrival at the top.** The mean arrival at the top's registers is 555.8 ps at SS on sign-off's extraction, within 560 ps by 4.2 ps on this layout (568.9 ps on release 1.2's). It is set by the depth of the top's own tree, about 430 ps from its tap at the trunk's centre node to the registers at the die's corners, and moves with each placement and tree, so the margin is small. The tree also left one buffer with no load (`clkbuf_15_1__f_clk_trunk_tap_clk`), which the clock report lists.
-- **Clock network power.** Sign-off read 5.251 mW for the top's clock network at `test=stream_nopred` on the layout of 06d698e against release 1.1's 3.750 mW (5.380 mW in release 1.2). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has about twice the internal power of release 1.1's low threshold `BUFx4` to `BUFx12`; one tree that also allowed `BUFx4` read 13% less by the project's own estimate and put the slice pins 46 ps later (`runs/clock_network.rst`, Clock power). The row stands in `signoff/pending`. The slice's clock network now reads 2.554 mW against its 2.711 mW.
+- **Clock network power.** Sign-off read 5.251 mW for the top's clock network at `test=stream_nopred` on the layout of 06d698e against release 1.1's 3.750 mW (5.380 mW in release 1.2). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has about twice the internal power of release 1.1's low threshold `BUFx4` to `BUFx12`; one tree that also allowed `BUFx4` read 13% less by the project's own estimate and put the slice pins 46 ps later (`runs/clock_network.rst`, Clock power). The slice's reads 2.812 mW against 2.711 mW (below). Both stand in `signoff/pending`.
 - **Slew inside the clock trees.** No register or memory clock pin is over
   60 ps at any corner, but some of the trees' own buffer and gate inputs are
   (55 of the top's and 2 of the slice's tree cell inputs at SS), where the router laid the trunk's long nets at the default
