@@ -10,7 +10,7 @@ Its supply comes from a bump array over the whole outline. The port behaviour
 is given in the interface specification and the design in the specification.
 
 The pin and clock tables below were read from ``make handoff``'s sources of
-the layouts built at commit e11ec41: the top's abstract and timing views and
+the layouts built at commit 228a703: the top's abstract and timing views and
 the slice's abstract. Sign-off figures are those of each level's last whole
 sign-off run, as the README states them.
 Figures that rest on the SRAM macros' typical-only timing views or on their
@@ -35,13 +35,13 @@ and spans below are read from the top's abstract.
    * - west
      - M4
      - 180
-     - y 256.284 to 314.748 um
+     - y 264.444 to 318.684 um
      - ``req_valid``, ``req_ready``, ``req_addr[39:0]``,
        ``req_opcode[3:0]``, ``req_id[5:0]``, ``req_data[127:0]``
    * - east
      - M4
      - 138
-     - y 167.388 to 277.212 um
+     - y 165.276 to 254.556 um
      - ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``, ``rsp_id[5:0]``,
        ``rsp_status[1:0]``
    * - south
@@ -84,23 +84,23 @@ from west to east, the order is as follows.
    * - ``apb_pwdata[20:16]``
      - 5.052 to 5.436
      - not stored
-   * - ``scan_in[6:0]``
-     - 27.324 to 200.892
+   * - ``scan_in[7:0]``
+     - 27.324 to 243.132
      -
-   * - ``apb_prdata`` (15 bits), ``scan_in[7]``, ``scan_mode``
-     - 210.588 to 258.780
-     - ``scan_in[7]`` 243.132, ``scan_mode`` 252.636
-   * - ``rst_n``, ``presetn``
-     - 261.084, 262.140
-     -
-   * - ``pclk``, APB inputs and outputs, ``clk``
-     - 268.572 to 278.268
-     - ``pclk`` 268.572, ``clk`` 275.868
+   * - ``apb_prdata`` (10 bits), ``scan_mode``
+     - 244.476 to 249.660
+     - ``scan_mode`` 246.972
+   * - ``rst_n``, ``apb_prdata[18]``, ``presetn``
+     - 264.156 to 270.972
+     - ``rst_n`` 264.156, ``presetn`` 270.972
+   * - APB inputs and outputs, ``pclk``, ``clk``
+     - 272.124 to 279.420
+     - ``pclk`` 272.604, ``clk`` 275.868
    * - ``scan_out[8]``, ``scan_out[0]``
-     - 284.988, 300.156
+     - 288.732, 300.156
      -
    * - ``scan_en``
-     - 313.404
+     - 318.396
      -
    * - ``scan_out[7:1]``
      - 326.748 to 518.364
@@ -262,14 +262,14 @@ views rather than with the budgets alone.
 ======  ==================  ==================  =====================
 corner  ``clk``, ps         ``pclk``, ps        view
 ======  ==================  ==================  =====================
-SS      208 to 554          57 to 69            ``sumatra_l2_ss.lib``
-TT      169 to 456          44 to 57            ``sumatra_l2_tt.lib``
-FF      148 to 408          38 to 50            ``sumatra_l2_ff.lib``
+SS      211 to 680          54 to 66            ``sumatra_l2_ss.lib``
+TT      172 to 542          41 to 54            ``sumatra_l2_tt.lib``
+FF      151 to 470          34 to 48            ``sumatra_l2_ff.lib``
 ======  ==================  ==================  =====================
 
 Each range runs from the shortest to the longest clock tree path of the view,
 rising edge, at the sharpest input slew of its table. At the views' largest
-input slew the longest ``clk`` path at SS grows to 578 ps. The shortest paths
+input slew the longest ``clk`` path at SS grows to 704 ps. The shortest paths
 are those of the control word registers, which hang on an early tap of the
 top's clock trunk on purpose. The top's trunk reaches the eight slice clock
 pins first, and its tree balances the top's own registers against the slices'
