@@ -162,3 +162,33 @@ log:
    sumatra_l2.func.SS: FAIL: clk: mean arrival at the registers 568.9 ps over the limit of 560 ps
    l2_slice.func.SS: PASS: clock report at SS
    make: *** [tools/checks.mk:421: check-clocks] Error 1
+
+Run 7 (commit e11ec41: the BIST-across-reset mend, the slice's clock tree with
+``BUFx4`` and ``BUFx6f``, the top flow of 06d698e). ``make -j3 signoff
+SIGNOFF_FLAGS="--record -j 8"`` in a fresh clone with an empty build folder.
+The slice's sign-off failed its IR drop, and the run was stopped during the
+top's sign-off (``runs/l2_slice/signoff_e11ec41_clean.txt``,
+``runs/bist_reset.rst``). Its slice and top layouts equalled, DEF for DEF, those
+of the working builds of the same commit. Sign-off's lock check had nothing to
+judge in the clone, whose folder has no locked copy beside it.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1446 s
+           fail drop/VDD: 0.301 % (at most 0.3), 2.11 mV at rebuffer3796 (74.655, 56.43)
+   SIGNOFF FAIL l2_slice (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Run 8 (commit 228a703: the slice's configuration of 06d698e again). The same
+command in a fresh clone. The slice's sign-off passed (27 checks), but the
+top's floorplan stage was killed by the kernel for want of memory while a
+working build of the top and a timing session ran beside it on the same
+machine, and make stopped with exit 2; the run gives no verdict for the top.
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   make: *** [flow/top.mk:52: build/sumatra_l2/floorplan/floorplan.odb] Killed
+
+Run 9 (commit 228a703), the same command in a fresh clone, with nothing else
+of the size of a top layout on the machine, started at 04:46 UTC.
+

@@ -38,6 +38,9 @@ project's checks) was started and had not ended when this README was written.
 The first such run, of commit e11ec41, failed the slice's IR drop (VDD 0.301%
 against 0.3%, `runs/l2_slice/signoff_e11ec41_clean.txt`) on a slice clock tree
 that had restored its power figures, and that tree was taken out again. The
+first run of 228a703 passed the slice's sign-off and was stopped when the
+kernel killed the top's floorplan stage for want of memory
+(`runs/clean_checkout.rst`, runs 7 to 9). The
 figures of the table below are of the layouts of 06d698e unless a row names
 another commit. Release 1.2 (tag `v1.2`) is the last release.
 
