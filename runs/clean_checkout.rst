@@ -190,5 +190,13 @@ machine, and make stopped with exit 2; the run gives no verdict for the top.
    make: *** [flow/top.mk:52: build/sumatra_l2/floorplan/floorplan.odb] Killed
 
 Run 9 (commit 228a703), the same command in a fresh clone, with nothing else
-of the size of a top layout on the machine, started at 04:46 UTC.
+of the size of a top layout on the machine, started at 04:46 UTC. Its slice and
+top layouts equal, DEF for DEF, those of the working build of 228a703, and its
+slice's netlist and parasitics those of the hand-off manifest of 06d698e. The
+slice's sign-off passed; at 08:36 UTC the top's had passed every check it had
+reported and had not given its verdict.
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 

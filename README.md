@@ -40,7 +40,14 @@ against 0.3%, `runs/l2_slice/signoff_e11ec41_clean.txt`) on a slice clock tree
 that had restored its power figures, and that tree was taken out again. The
 first run of 228a703 passed the slice's sign-off and was stopped when the
 kernel killed the top's floorplan stage for want of memory
-(`runs/clean_checkout.rst`, runs 7 to 9). The
+(`runs/clean_checkout.rst`, runs 7 to 9). Run 9, of 228a703 in a fresh clone,
+gave SIGNOFF PASS for the slice (27 checks; lock not applicable in a clone with
+no locked copy beside it); at 08:36 UTC the top's sign-off had passed every
+check that it had reported (timing in all three modes, DRC, LVS, IR, power,
+crossings, mutants, clocks and others) and had not yet given its verdict, so
+the design is not called signed off here. Its layouts equal, DEF for DEF, those
+of the working build whose figures this README gives. The landing checks
+(`.ci/run`) on a clean clone of 228a703 with an empty `HOME` passed 8 of 8. The
 figures of the table below are of the layouts of 06d698e unless a row names
 another commit. Release 1.2 (tag `v1.2`) is the last release.
 
