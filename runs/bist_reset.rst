@@ -196,5 +196,4 @@ at a row end beside a memory, are left for a later layout.
 Runs 7 to 9 of ``runs/clean_checkout.rst``: run 7 (e11ec41) failed the slice's
 IR drop (section 2); run 8 (228a703) passed the slice's sign-off and was then
 stopped by a kill of the top's floorplan stage for want of memory; run 9
-(228a703) passed the slice's sign-off, and at 08:36 UTC the top's had passed
-every check it had reported without a verdict yet.
+(228a703) gave SIGNOFF PASS at both levels (slice 27 checks, top 28).

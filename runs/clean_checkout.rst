@@ -193,10 +193,11 @@ Run 9 (commit 228a703), the same command in a fresh clone, with nothing else
 of the size of a top layout on the machine, started at 04:46 UTC. Its slice and
 top layouts equal, DEF for DEF, those of the working build of 228a703, and its
 slice's netlist and parasitics those of the hand-off manifest of 06d698e. The
-slice's sign-off passed; at 08:36 UTC the top's had passed every check it had
-reported and had not given its verdict.
+slice's and the top's sign-off passed; the project's checks had not all ended
+when this record was written.
 
 .. code-block:: text
 
    SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumatra_l2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 

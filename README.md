@@ -31,25 +31,25 @@ The top bench's `+test=bist_reset`, run after `resets` and `reset_apb`, checks
 it. The slice's layout is that of 06d698e again; the top is laid out once more
 with the flow of 06d698e.
 
-**Not signed off at this commit.** A clean-checkout run of commit 228a703
-(`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone with an
-empty build folder, which rebuilds both levels to GDS and runs sign-off and the
-project's checks) was started and had not ended when this README was written.
-The first such run, of commit e11ec41, failed the slice's IR drop (VDD 0.301%
-against 0.3%, `runs/l2_slice/signoff_e11ec41_clean.txt`) on a slice clock tree
-that had restored its power figures, and that tree was taken out again. The
-first run of 228a703 passed the slice's sign-off and was stopped when the
-kernel killed the top's floorplan stage for want of memory
-(`runs/clean_checkout.rst`, runs 7 to 9). Run 9, of 228a703 in a fresh clone,
-gave SIGNOFF PASS for the slice (27 checks; lock not applicable in a clone with
-no locked copy beside it); at 08:36 UTC the top's sign-off had passed every
-check that it had reported (timing in all three modes, DRC, LVS, IR, power,
-crossings, mutants, clocks and others) and had not yet given its verdict, so
-the design is not called signed off here. Its layouts equal, DEF for DEF, those
-of the working build whose figures this README gives. The landing checks
-(`.ci/run`) on a clean clone of 228a703 with an empty `HOME` passed 8 of 8. The
-figures of the table below are of the layouts of 06d698e unless a row names
-another commit. Release 1.2 (tag `v1.2`) is the last release.
+**Signed off by a clean-checkout run.** Run 9 of `runs/clean_checkout.rst`
+(`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit
+228a703 with an empty build folder, which rebuilt both levels to GDS and ran
+sign-off) gave SIGNOFF PASS l2_slice (27 checks passed) and SIGNOFF PASS
+sumatra_l2 (28 checks passed; func, scan_shift and reset_fall modes); lock was
+not applicable in the clone, which has no locked copy beside it. Top: setup
++19.5 ps at SS, hold +5.5 ps at FF, IR drop 2.02% against 2.1%, power
+476.3 mW, clock network 5.231 mW, port skew 23.3 ps, fall of `req_ready` and
+`rsp_valid` after `rst_n` 612.9 and 617.4 ps at SS, mutants 93.3% and 85%.
+Slice: setup +84.3 ps, hold +9.2 ps, IR drop 0.191%. The run was made with
+`--record` (it renewed `runs/signoff.csv`), so the release bars were not run
+and no release is tagged. The project's checks of that run had not all ended
+when this README was written (the clock report waits for both sign-off runs);
+those that had reported passed. The first runs are in `runs/clean_checkout.rst`
+(run 7, e11ec41: slice IR drop 0.301% against 0.3% on a clock tree that had
+restored its power figures, taken out again; run 8: top floorplan killed for
+want of memory). The table below keeps the figures of 06d698e where a row
+names no other commit; the layouts of 228a703 equal those of the working build
+DEF for DEF. Release 1.2 (tag `v1.2`) is the last release.
 
 - Not met, each in `signoff/pending` with its figure: the cache port paths
   against 100 ps (after the tree the request inputs keep +8.0 ps, against
@@ -222,11 +222,9 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Sign-off of 228a703 not complete; release bars not run.** The
-  clean-checkout run of 228a703 had not ended at this commit. It is made with
-  `--record`, which sign-off does not combine with `--release`, so the release
-  bars (nothing open, figures within 2% of the record) are not run on these
-  layouts and no release is tagged.
+- **Release bars not run.** The clean-checkout run of 228a703 was made with
+  `--record`, which sign-off does not combine with `--release`; no release is
+  tagged.
 - **Port paths.** After the tree the request inputs keep +8.0 ps, `rsp_ready`
   +22.6 ps, the path to `req_ready` -6.1 ps and to `rsp_valid` +2.7 ps, short
   of 100 ps; after placement the two output paths read -8.8 and -19.5 ps
