@@ -34,14 +34,21 @@ set place_density 0.62
 set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # clock tree
-# Super-low threshold buffers from x8 up reach the memories and registers in seven levels and
-# about 220 ps at SS, where low threshold x4 to x12 took eight levels and 345 ps. They add
-# about 400 cells to the SLVT count and take about 400 clock buffers away.
-set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Super-low threshold buffers reach the memories and registers in about 220 ps at SS, where low
+# threshold x4 to x12 took eight levels and 345 ps. The x4 and x6f sizes serve the small
+# leaves and the delay steps that balance the free registers against the gated branches:
+# without them those steps took x8 and larger, and the free part of the tree, which toggles
+# every cycle, drew 64% of the tree's power.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 # clock pin slew is held to 60 ps at every corner; the tree aims under that at SS
 set clock_sink_slew 45
 set clock_skew_limit 25
+# Where a row ends at a memory or the core edge, its rails run on past their last via stack
+# and are fed from one side only, and that stack can stand up to one M5 pitch from the end.
+# Tree buffers keep out of that stretch: with a BUFx16f and five BUFx6f leaves in it, the
+# VDD drop beside way 1 reached 0.301%.
+set clock_row_end_keepout $strap_pitch_m5
 
 # repair margins, in ps
 set setup_margin 10

@@ -16,6 +16,55 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
+# tree buffers in the stretch of a row past its outermost rail vias, each with the place
+# just inside that stretch
+proc row_end_tree_buffers {} {
+  global clock_buffers clock_row_end_keepout
+  set block [ord::get_db_block]
+  set keepout [ord::microns_to_dbu $clock_row_end_keepout]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} { continue }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$y < [$row_box yMin] || $y >= [$row_box yMax]} { continue }
+      if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} { continue }
+      if {[$box xMin] < [$row_box xMin] + $keepout} {
+        lappend found [list $inst [expr {[$row_box xMin] + $keepout}]]
+      } elseif {[$box xMax] > [$row_box xMax] - $keepout} {
+        lappend found [list $inst [expr {[$row_box xMax] - $keepout - [$box getDX]}]]
+      }
+      break
+    }
+  }
+  return $found
+}
+
+# The legalizer can put a moved buffer back into the stretch when the rows beside it are
+# full, so each round pushes the ones left half a micron further in.
+proc clear_row_ends {} {
+  set found [row_end_tree_buffers]
+  puts "tree buffers at row ends: [llength $found]"
+  for {set round 0} {$round < 4 && [llength $found] > 0} {incr round} {
+    set extra [expr {$round * [ord::microns_to_dbu 0.54]}]
+    foreach entry $found {
+      lassign $entry inst x
+      set box [$inst getBBox]
+      if {$x > [$box xMin]} { incr x $extra } else { incr x -$extra }
+      $inst setLocation $x [$box yMin]
+    }
+    detailed_placement
+    set found [row_end_tree_buffers]
+  }
+  if {[llength $found] > 0} {
+    error "cts: [llength $found] tree buffers left at row ends"
+  }
+}
+
 if {[file exists tools/hooks/l2_slice_cts.tcl]} { source tools/hooks/l2_slice_cts.tcl }
 
 clock_tree_synthesis \
@@ -23,6 +72,8 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -max_slew $clock_sink_slew \
   -max_skew $clock_skew_limit
+
+clear_row_ends
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -56,6 +107,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+clear_row_ends
 check_placement -verbose
 global_connect
 
