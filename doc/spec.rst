@@ -688,10 +688,17 @@ memories in fewer levels than low threshold buffers from ``BUFx4`` do (seven
 levels against eight, and about 140 ps less at SS on the same placement), and
 the x4 and x6f sizes take the small leaves and the delay steps that balance the
 free registers against the gated branches, which toggle every cycle and cost
-the most power in x8 and larger. The slice has 183 clock gates: 128 predictor
-set gates, 17 line buffer and 16 write buffer beat gates, 8 way and 8 pin
-channel gates, and 6 single gates of the tag, input, write data and response
-stages. Each gate sits at its bank, with the leaf buffers that the bank needs
+the most power in x8 and larger. Of the tree's 505 buffers, 216 are ``BUFx4``,
+131 ``BUFx6f``, 35 ``BUFx8``, 23 ``BUFx12`` and 100 ``BUFx16f``. None of them
+stands in the last 2.16 um of a row, one M5 strap pitch, where the row ends at
+a memory or at the core's edge. Past their outermost via stack the rails there
+are fed from one side only, and a ``BUFx16f`` with five leaf buffers at the
+east end of a pin channel row took the VDD drop over the slice's limit of
+0.3%.
+
+The slice has 183 clock gates: 128 predictor set gates, 17 line buffer and
+16 write buffer beat gates, 8 way and 8 pin channel gates, and 6 single gates
+of the tag, input, write data and response stages. Each gate sits at its bank, with the leaf buffers that the bank needs
 below it. Each memory's clock pin is the only load of its way gate or of the
 tag gate, and is balanced with the registers.
 
