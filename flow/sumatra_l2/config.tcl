@@ -37,7 +37,11 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_sink_slew 45
 set clock_skew_limit 25
-set clock_tree_options {}
+# The router's register stages are gated per entry, and each entry's 180 or so bits lie
+# wherever their loads pull them, up to 750 um apart. With one gate for each entry the tree
+# clocked that gate early and balanced every other register to its far bits, which put the
+# mean arrival near 690 ps at SS. The tree may copy a gate beside each cluster of its bits.
+set clock_tree_options {-clone_clock_gates}
 
 # repair margins, in ps
 set setup_margin 10

@@ -99,6 +99,30 @@ foreach cell [$block getInsts] {
 if {[llength [$group getInsts]] != 2} { error "port_reset: expected the two synchronizer flops, found [llength [$group getInsts]]" }
 lappend regions $region $group
 
+# port reset stages beside their ports
+# Each stage gates one output port, and its clear comes from the synchronizer above. Placed
+# by timing alone both stages sat beside that synchronizer, mid-die, and their paths to
+# req_ready and rsp_valid crossed 280 um to the west and east pins. The clear's fall has a
+# nanosecond for that distance, the clock-launched path a fraction of the cycle.
+foreach {stage port} {u_west_reset req_ready u_east_reset rsp_valid} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] <= [$core xMin]} {
+    set low_x [$core xMin]
+  } else {
+    set low_x [expr {[$core xMax] - $reach}]
+  }
+  set region [odb::dbRegion_create $block $stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $low_x [expr {$pin_y - $reach}] [expr {$low_x + $reach}] [expr {$pin_y + $reach}]
+  set group [odb::dbGroup_create $region $stage]
+  foreach cell [$block getInsts] {
+    if {[string first "$stage." [string map {\\ {}} [$cell getName]]] == 0} { $group addInst $cell }
+  }
+  if {[llength [$group getInsts]] != 1} { error "$stage: expected one stage register, found [llength [$group getInsts]]" }
+  lappend regions $region $group
+}
+
 global_placement -timing_driven -density $place_density
 
 # chains by location, then placement again with them
