@@ -10,7 +10,7 @@ Its supply comes from a bump array over the whole outline. The port behaviour
 is given in the interface specification and the design in the specification.
 
 The pin and clock tables below were read from ``make handoff``'s sources of
-the layouts built at commit 228a703: the top's abstract and timing views and
+the layouts built at commit 1b3c31c: the top's abstract and timing views and
 the slice's abstract. Sign-off figures are those of each level's last whole
 sign-off run, as the README states them.
 Figures that rest on the SRAM macros' typical-only timing views or on their
@@ -35,13 +35,13 @@ and spans below are read from the top's abstract.
    * - west
      - M4
      - 180
-     - y 264.444 to 318.684 um
+     - y 263.772 to 318.300 um
      - ``req_valid``, ``req_ready``, ``req_addr[39:0]``,
        ``req_opcode[3:0]``, ``req_id[5:0]``, ``req_data[127:0]``
    * - east
      - M4
      - 138
-     - y 165.276 to 254.556 um
+     - y 171.804 to 259.452 um
      - ``rsp_valid``, ``rsp_ready``, ``rsp_data[127:0]``, ``rsp_id[5:0]``,
        ``rsp_status[1:0]``
    * - south
@@ -84,23 +84,23 @@ from west to east, the order is as follows.
    * - ``apb_pwdata[20:16]``
      - 5.052 to 5.436
      - not stored
-   * - ``scan_in[7:0]``
-     - 27.324 to 243.132
+   * - ``scan_in[6:0]``
+     - 27.324 to 200.892
      -
-   * - ``apb_prdata`` (10 bits), ``scan_mode``
-     - 244.476 to 249.660
-     - ``scan_mode`` 246.972
-   * - ``rst_n``, ``apb_prdata[18]``, ``presetn``
-     - 264.156 to 270.972
-     - ``rst_n`` 264.156, ``presetn`` 270.972
-   * - APB inputs and outputs, ``pclk``, ``clk``
-     - 272.124 to 279.420
-     - ``pclk`` 272.604, ``clk`` 275.868
+   * - ``scan_mode``, ``apb_prdata`` (15 bits), ``scan_in[7]``
+     - 230.172 to 268.668
+     - ``scan_mode`` 230.172, ``scan_in[7]`` 243.132
+   * - ``pclk``, ``rst_n``, ``presetn``
+     - 270.972 to 271.836
+     - ``pclk`` 270.972, ``rst_n`` 271.644, ``presetn`` 271.836
+   * - APB inputs and outputs, ``clk``
+     - 271.932 to 278.076
+     - ``clk`` 275.868
    * - ``scan_out[8]``, ``scan_out[0]``
-     - 288.732, 300.156
+     - 285.756, 300.156
      -
    * - ``scan_en``
-     - 318.396
+     - 316.092
      -
    * - ``scan_out[7:1]``
      - 326.748 to 518.364
@@ -262,14 +262,14 @@ views rather than with the budgets alone.
 ======  ==================  ==================  =====================
 corner  ``clk``, ps         ``pclk``, ps        view
 ======  ==================  ==================  =====================
-SS      211 to 680          54 to 66            ``sumatra_l2_ss.lib``
-TT      172 to 542          41 to 54            ``sumatra_l2_tt.lib``
-FF      151 to 470          34 to 48            ``sumatra_l2_ff.lib``
+SS      214 to 534          76 to 84            ``sumatra_l2_ss.lib``
+TT      175 to 436          61 to 67            ``sumatra_l2_tt.lib``
+FF      155 to 387          52 to 58            ``sumatra_l2_ff.lib``
 ======  ==================  ==================  =====================
 
 Each range runs from the shortest to the longest clock tree path of the view,
 rising edge, at the sharpest input slew of its table. At the views' largest
-input slew the longest ``clk`` path at SS grows to 704 ps. The shortest paths
+input slew the longest ``clk`` path at SS grows to 559 ps. The shortest paths
 are those of the control word registers, which hang on an early tap of the
 top's clock trunk on purpose. The top's trunk reaches the eight slice clock
 pins first, and its tree balances the top's own registers against the slices'
@@ -565,7 +565,7 @@ input, or a stamped source that differs from the commit, also fails.
 
 ``runs/handoff_manifests.txt`` keeps the manifests of releases 1.2, 1.1 and
 1.0 and of the layouts of commit 06d698e; none was written for the layouts of
-commit e11ec41.
+commits e11ec41, 228a703 and 1b3c31c.
 
 Open items and known weaknesses
 -------------------------------

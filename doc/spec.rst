@@ -663,7 +663,13 @@ resizes or moves them.
 
 A tap beside the centre node feeds the tree of the top's own registers,
 which the tree builder builds over the 116 gates of the top and the registers
-that are not gated. The builder keeps the trunk and balances the top's
+that are not gated. Each entry of the router's register stages has one gate
+for about 180 bits, which the placement spreads towards their loads, up to
+750 um apart. The builder may therefore copy a gate beside each cluster of its
+registers, so that no branch below a gate spans the die: the layout has 909
+copies. The copies put the gating at the bottom of the tree, so the buffers
+above them toggle while the gates are off, which raises the top's idle power.
+The builder keeps the trunk and balances the top's
 registers against the slice clock pins through the slices' insertion delay
 from their timing views, so that the top's slice-edge registers and the slices'
 port registers see the same clock. The tree's buffers and its delay padding

@@ -193,11 +193,18 @@ Run 9 (commit 228a703), the same command in a fresh clone, with nothing else
 of the size of a top layout on the machine, started at 04:46 UTC. Its slice and
 top layouts equal, DEF for DEF, those of the working build of 228a703, and its
 slice's netlist and parasitics those of the hand-off manifest of 06d698e. The
-slice's and the top's sign-off passed; the project's checks had not all ended
-when this record was written.
+slice's and the top's sign-off passed. Every project check passed but ``make
+check-clocks``, which failed on the mean clock arrival at the top's registers,
+687.7 ps at SS against at most 560 ps, and make ended with exit 2 after
+4 hours 6 minutes. The run's largest process took 25.8 GB. The design of
+228a703 is therefore not signed off (``runs/port_stages.rst``, section 2).
 
 .. code-block:: text
 
    SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS sumatra_l2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS sumatra_l2: SLVT 5.84% of 301220 cells, limit 28%
+   PASS: idle standard-cell power is 11.09% of full load
+   sumatra_l2.func.SS: summary clk: registers mean 687.7 ps (late 732.1), longest path 753.4 ps, depth 25, 1619 clock cells, 53605.5 um of wire, worst judged slew 42.5 ps (0 pins over 60.0, 46 more of the tree's cells), port-register skew 24.3 ps
+   sumatra_l2.func.SS: FAIL: clk: mean arrival at the registers 687.7 ps over the limit of 560 ps
 

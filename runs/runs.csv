@@ -125,3 +125,19 @@ bist_reset_final,sumatra_l2,228a703,place,-0.0893,-0.7755,,,,268949
 bist_reset_final,sumatra_l2,228a703,cts,-0.0065,-0.0065,0.0100,,,269834
 bist_reset_final,sumatra_l2,228a703,global_route,0.0076,0.0,0.0102,0,,271634
 bist_reset_final,sumatra_l2,228a703,eco,0.0166,0.0,0.0105,,0,272041
+port_stages_slice,l2_slice,5795585,place,0.0259,0.0,,,,17663
+port_stages_slice,l2_slice,5795585,cts,0.0596,0.0,0.0098,,,17910
+port_stages_slice,l2_slice,5795585,global_route,0.0511,0.0,0.0110,1,,18066
+port_stages_slice,l2_slice,5795585,final,0.0600,0.0,0.0082,,0,18066
+port_stages_top,sumatra_l2,1b3c31c,place,-0.1272,-2.8520,,,,268969
+port_stages_top,sumatra_l2,1b3c31c,cts,0.0130,0.0,0.0100,,,269354
+port_stages_top,sumatra_l2,1b3c31c,global_route,0.0166,0.0,0.0100,2,,270649
+port_stages_top,sumatra_l2,1b3c31c,eco,0.0104,0.0,0.0121,,0,
+port_stages_outputs_tight,sumatra_l2,1b3c31c+,place,-0.0675,-1.1604,,,,268979
+port_stages_outputs_tight,sumatra_l2,1b3c31c+,cts,0.0032,0.0,0.0100,,,269487
+port_stages_ports_tight,sumatra_l2,1b3c31c+,place,-0.0343,-0.5927,,,,
+port_stages_ports_tight,sumatra_l2,1b3c31c+,cts,-0.0036,-0.0089,0.0100,,,
+port_stages_region_tight,sumatra_l2,1b3c31c+,place,-0.2451,-3.8077,,,,269109
+port_stages_region_tight,sumatra_l2,1b3c31c+,cts,0.0008,0.0,0.0100,,,269901
+port_stages_region,sumatra_l2,1b3c31c+,place,-0.0953,-1.7829,,,,
+port_stages_region,sumatra_l2,1b3c31c+,cts,0.0013,0.0,0.0100,,,

@@ -31,25 +31,13 @@ The top bench's `+test=bist_reset`, run after `resets` and `reset_apb`, checks
 it. The slice's layout is that of 06d698e again; the top is laid out once more
 with the flow of 06d698e.
 
-**Signed off by a clean-checkout run.** Run 9 of `runs/clean_checkout.rst`
-(`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone of commit
-228a703 with an empty build folder, which rebuilt both levels to GDS and ran
-sign-off) gave SIGNOFF PASS l2_slice (27 checks passed) and SIGNOFF PASS
-sumatra_l2 (28 checks passed; func, scan_shift and reset_fall modes); lock was
-not applicable in the clone, which has no locked copy beside it. Top: setup
-+19.5 ps at SS, hold +5.5 ps at FF, IR drop 2.02% against 2.1%, power
-476.3 mW, clock network 5.231 mW, port skew 23.3 ps, fall of `req_ready` and
-`rsp_valid` after `rst_n` 612.9 and 617.4 ps at SS, mutants 93.3% and 85%.
-Slice: setup +84.3 ps, hold +9.2 ps, IR drop 0.191%. The run was made with
-`--record` (it renewed `runs/signoff.csv`), so the release bars were not run
-and no release is tagged. The project's checks of that run had not all ended
-when this README was written (the clock report waits for both sign-off runs);
-those that had reported passed. The first runs are in `runs/clean_checkout.rst`
-(run 7, e11ec41: slice IR drop 0.301% against 0.3% on a clock tree that had
-restored its power figures, taken out again; run 8: top floorplan killed for
-want of memory). The table below keeps the figures of 06d698e where a row
-names no other commit; the layouts of 228a703 equal those of the working build
-DEF for DEF. Release 1.2 (tag `v1.2`) is the last release.
+**Not signed off.** Clean-checkout run 9 of commit 228a703 gave SIGNOFF PASS
+at both levels, but its project check `make check-clocks` failed on the mean
+clock arrival at the top's registers, 687.7 ps at SS against at most 560 ps
+(`runs/clean_checkout.rst`). Commit 1b3c31c lays both levels out again
+(`runs/port_stages.rst`); its clean-checkout run 10 had not ended when this
+README was written, and its project check `make check-idle-power` failed
+(15.70% against 15%). The figures below are not yet those of 1b3c31c.
 
 - Not met, each in `signoff/pending` with its figure: the cache port paths
   against 100 ps (after the tree the request inputs keep +8.0 ps, against
