@@ -208,3 +208,42 @@ check-clocks``, which failed on the mean clock arrival at the top's registers,
    sumatra_l2.func.SS: summary clk: registers mean 687.7 ps (late 732.1), longest path 753.4 ps, depth 25, 1619 clock cells, 53605.5 um of wire, worst judged slew 42.5 ps (0 pins over 60.0, 46 more of the tree's cells), port-register skew 24.3 ps
    sumatra_l2.func.SS: FAIL: clk: mean arrival at the registers 687.7 ps over the limit of 560 ps
 
+Run 10 (commit 1b3c31c: the port reset stages beside their ports, the top's
+clock gate copies and the slice's tree of ``BUFx4`` to ``BUFx16f`` kept off the
+row ends, ``runs/port_stages.rst``). The same command in a fresh clone,
+started at 16:56 UTC, with trial layouts and a timing session of another build
+beside it for its first 90 minutes. Its slice and top layouts equal, DEF for
+DEF, those of the working build of 1b3c31c. The slice's sign-off passed (27
+checks) and the top's sign-off passed (28 checks). Every project check that make reached passed but
+``make check-idle-power``, which read the idle standard-cell power at 15.70% of
+full load against at most 15%. make stops at a failed check, so it did not
+start the clock report, which waits for both sign-off runs; ``make -k
+check-clocks`` in the same clone and build then ran it on the run's sign-off
+extraction, and it passed (mean arrival at the top's registers 518.1 ps at SS,
+the slice's longest clock path 223.5 ps). The run took 3 hours 14 minutes and ended with
+exit 2; its largest process, the top's floorplan stage, took 25.8 GB.
+Sign-off excerpts are in ``runs/l2_slice/signoff_1b3c31c_clean.txt`` and
+``runs/sumatra_l2/signoff_1b3c31c_clean.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumatra_l2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS sumatra_l2: SLVT 7.33% of 291211 cells, limit 28%
+   PASS: 9 chains of sumatra_l2 shift over their traced length
+   PASS: worst of 3 runs 1.198 per access (seed1), worst slice 1.203 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25; further streams not held, 0 of 3 over the limit
+   PASS top: BIST done in every slice, failed in none
+   PASS SS func / PASS SS scan_shift / PASS TT func / PASS TT scan_shift / PASS FF func / PASS FF scan_shift
+   idle 6.9201 mW, full load 44.0894 mW, ratio 15.70%, limit 15%
+   FAIL: idle standard-cell power is 15.70% of full load
+   make: *** [tools/checks.mk:217: check-idle-power] Error 1
+   sumatra_l2.func.SS: summary clk: registers mean 518.1 ps (late 555.4), longest path 589.1 ps, depth 17, 1339 clock cells, 33013.6 um of wire, worst judged slew 44.0 ps (0 pins over 60.0, 16 more of the tree's cells), port-register skew 22.2 ps
+   sumatra_l2.func.SS: PASS: clock report at SS
+
+Items of the top's report: setup +14.7 ps at SS (func and reset_fall), hold
++11.8 ps at FF, IR drop 1.77% VDD and 2.02% VSS (limit 2.1%), power 475.1 mW,
+clock network 6.018 mW, port-register skew 15.2 ps, clock slew 30.7 ps at TT,
+the fall of ``req_ready`` and ``rsp_valid`` after ``rst_n`` 799.3 and 922.1 ps
+at SS, the DRC deck clean in its 673 windows, and no open, short or rule
+violation over 73,205 signal nets. The landing checks (``.ci/run``) on a clean
+clone of 5171f6d, which has the flow of 1b3c31c, passed 8 of 8.

@@ -30,7 +30,9 @@ Each stage is now held during global placement to an 8 um box at its port's
 pin (``flow/sumatra_l2/place.tcl``), where the specification places it. After
 placement the stages stand at (10.1, 276.8) and (566.0, 253.0) um. The clear's
 fall from ``rst_n`` now crosses the die before the stage instead of after it,
-and keeps its bound (below).
+and keeps its bound: in run 10's ``reset_fall`` mode the two ports fall
+799.3 and 922.1 ps after ``rst_n`` at SS against at most 1 ns (612.9 and
+617.4 ps on 228a703).
 
 ================================  ============  ============  ============
 figure                            release 1.2   228a703       1b3c31c
@@ -87,7 +89,10 @@ check-idle-power`` of run 10 reads the top's own standard cells at 6.59 mW
 idle against 4.79 mW on 228a703 (combinational switching 2.63 against
 1.39 mW), and the ratio of idle to full load at 15.70% against at most 15%
 (11.09% on 228a703). The check fails, and the row ``idle_power`` of
-``signoff/pending`` holds it. Copying only the router's wide gates, by script
+``signoff/pending`` holds it. Sign-off's clock network power at
+``stream_nopred`` rose as well, from 5.231 to 6.018 mW. The idle power was
+not broken down by cell, so the cause above is read from the tree's
+structure, not measured. Copying only the router's wide gates, by script
 after the tree, would keep the lower tree without copying the 800 or so gates
 whose registers already sit together. That is not done here.
 

@@ -13,42 +13,57 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit 228a703, in a build of its own
-with the same commit's flow: two columns
-of four slices, all R0, with the request bands on the west edge, the return
-queues and arbiter on the east edge, and the buses crossing in the 12 um
-channels (M6 blue, M7 red). The routed slice alone, as built at the same
-commit, is in `doc/images/l2_slice.png`.
+The routed top of the layout built at commit 1b3c31c: two columns of four
+slices, all R0, with the request bands on the west edge, the return queues
+and arbiter on the east edge, and the buses crossing in the 12 um channels
+(M6 blue, M7 red). The routed slice of the same commit is in
+`doc/images/l2_slice.png`.
 
 ## Status
 
-The design of commit 228a703 adds one mend to the port repairs after release
-1.2 (`runs/bist_reset.rst`): the core side of the APB registers takes a BIST or
-PARITY_INJECT command only once the request port has opened after a reset, so
-a BIST written across a core reset runs after the tag walks and `req_ready`
-rises when they end (interface specification, Resets, Handshake in flight).
-The top bench's `+test=bist_reset`, run after `resets` and `reset_apb`, checks
-it. The slice's layout is that of 06d698e again; the top is laid out once more
-with the flow of 06d698e.
+**Not signed off.** Commit 1b3c31c was rebuilt from a clean checkout by
+clean-checkout run 10 (`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a
+fresh clone with an empty build folder; `runs/clean_checkout.rst`). Sign-off
+gave SIGNOFF PASS l2_slice (27 checks passed) and SIGNOFF PASS sumatra_l2 (28
+checks passed; func, scan_shift and reset_fall modes). One project
+check failed: `make check-idle-power` read the idle standard-cell power at
+15.70% of full load against at most 15%. make stops at the first failed
+check, so the clock report (`make check-clocks`), which waits for both
+sign-off runs, was run by a second `make -k check-clocks` in the same clone
+and build, and passed. Every other check that `make signoff` runs passed in
+the run itself. The table below gives each result of that run.
 
-**Not signed off.** Clean-checkout run 9 of commit 228a703 gave SIGNOFF PASS
-at both levels, but its project check `make check-clocks` failed on the mean
-clock arrival at the top's registers, 687.7 ps at SS against at most 560 ps
-(`runs/clean_checkout.rst`). Commit 1b3c31c lays both levels out again
-(`runs/port_stages.rst`); its clean-checkout run 10 had not ended when this
-README was written, and its project check `make check-idle-power` failed
-(15.70% against 15%). The figures below are not yet those of 1b3c31c.
+The run took 3 hours 14 minutes, and the clock report 6 more. Its largest process was the top's floorplan stage
+(25.8 GB), which overlaps the slice's sign-off under `make -j3`. Sampled
+every 20 s, the machine's used memory peaked at 34.7 GB during that stage,
+6.6 GB of it a timing session of another build, so the run itself needs
+about 30 GB. On a machine with 23 GB the top's floorplan stage of a clean
+checkout was killed for want of memory.
 
-- Not met, each in `signoff/pending` with its figure: the cache port paths
-  against 100 ps (after the tree the request inputs keep +8.0 ps, against
-  release 1.2's +72.2 ps, which is not restored), clock network power at both
-  levels and the slice's standard-cell power against release 1.1's, and DRC
-  window coverage of 90% of each level, which sign-off's draws cannot reach.
+The layout of 1b3c31c mends three shortfalls of 228a703
+(`runs/port_stages.rst`): the port reset stages stand beside their ports,
+which brings the paths to `req_ready` back over release 1.2's figures; the
+top's tree may copy a clock gate beside each cluster of its registers, which
+brings the mean clock arrival at the top's registers from 687.7 ps (run 9,
+over the 560 ps limit) to 518.1 ps; and the slice's tree keeps `BUFx4` and
+`BUFx6f` with no tree buffer at a row end past the last rail vias, which
+brings the slice's clock network and standard-cell power within release
+1.1's figures with an IR drop of 0.187%. The gate copies raised the top's idle
+power over its limit. Release 1.2 (tag `v1.2`) is the last release.
+
+- Not met, each in `signoff/pending` with its figure: the idle power ratio
+  (15.70% against 15%); the request inputs' port paths (-114.0 and +13.0 ps)
+  and `rsp_ready` after the tree (+90.7 ps) against 100 ps, with release
+  1.2's figures for the request inputs, `rsp_ready` after placement and the
+  response outputs not restored; the top's clock network power against
+  release 1.1's (6.018 mW against 3.750 mW); and DRC window coverage of
+  90% of each level, which sign-off's draws cannot reach (a `tool:` row,
+  tried again in run 10 with the same outcome).
 
 ## Changes since release 1.2
 
 What the design does now, with the records that decided it
-(`runs/port_repairs.rst`, `runs/bist_reset.rst`):
+(`runs/port_repairs.rst`, `runs/bist_reset.rst`, `runs/port_stages.rst`):
 
 - `l2_req_in` reports its input stopped only once `req_ready` is low, so a
   request taken at the edge after a BIST start is answered before the flush
@@ -69,6 +84,12 @@ What the design does now, with the records that decided it
   delay (`constraints/sumatra_l2.layout.sdc`).
 - BIST and PARITY_INJECT commands wait for the port to open after a reset
   (above); `+test=bist_reset` in the top bench.
+- Each port reset stage is held beside its port during the top's global
+  placement (an 8 um box at the pin of `req_ready` or `rsp_valid`).
+- The top's tree may copy a clock gate beside each cluster of its registers
+  (909 copies on the layout of 1b3c31c).
+- The slice's tree takes `BUFx4` to `BUFx16f` and keeps every tree buffer out
+  of the last 2.16 um of a row that ends at a memory or at the core's edge.
 - The top's ECO stage repairs whatever lies inside its margins (setup 15 ps,
   hold 10 ps); the slice's global route may leave four gcells one track over
   on M3 to detailed routing.
@@ -79,7 +100,9 @@ What the design does now, with the records that decided it
 The experiment patch `runs/sumatra_l2/port_clock_chains.patch` is not part of
 the flow and applies to commit b36d5e9. The top flows tried against the port
 paths in `runs/bist_reset.rst` are in commit 48d0f95 and are not part of the
-flow.
+flow; those of `runs/port_stages.rst` are described there and were not
+committed. `scripts/clock_power_estimate.tcl` reads any sign-off run's
+activity and is not part of `make signoff`.
 
 ## Release 1.2
 
@@ -161,46 +184,46 @@ estimated figures and typical-only views.
 
 ## Targets and results
 
-Every figure below is of the layouts of commit 06d698e, from the whole
-sign-off run of each level with `--record` (the slice's on commit aafbbc6's
-bench, the top's on commit 88ea555's sign-off configuration) and from the
-project's checks on the same build, unless the row names another commit. The layouts
-of 228a703 have not passed a sign-off run at this commit.
+Every figure below is of the layouts of commit 1b3c31c, from clean-checkout
+run 10 (`runs/clean_checkout.rst`): its sign-off runs of both levels and its
+project checks, the clock report from the second `make` call in the same
+clone. Port paths are `make top-port-slack` on the working build of the same
+commit, whose final DEFs equal the run's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +84.3 ps | slice sign-off |
-| slice hold at FF, 8 ps uncertainty | slack at least 0 | +9.2 ps | slice sign-off |
-| slice static IR drop at 1.25 times the streaming power | 0.3% | 0.191% (1.34 mV) | slice sign-off |
+| slice setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +71.6 ps | slice sign-off |
+| slice hold at FF, 8 ps uncertainty | slack at least 0 | +8.2 ps | slice sign-off |
+| slice static IR drop at 1.25 times the streaming power | 0.3% | 0.187% VDD (1.31 mV), 0.171% VSS | slice sign-off |
 | slice DRC, LVS, routing | clean | clean | slice sign-off |
 | slice outline, frozen with the RTL | 32,482 um2 | 32,482 um2 | slice sign-off goals |
-| slice utilization | 54% | 54.86% placed, 56.5% routed | `make check-floorplan-slice`, slice sign-off |
-| slice clock: longest path from the clock pin to a sink, SS | at most 290 ps | 215.2 ps (221.4 ps in release 1.2) | `make check-clocks` |
-| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.812 mW (**not met**; 2.641 mW in release 1.2; 2.554 mW on the slice of 21ca207, which failed the IR drop) | slice sign-off `power` |
-| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.87 mW (57.96 mW less 48.09 mW of macros; **not met** by 0.2%; 9.71 mW in release 1.2; 9.62 mW on the slice of 21ca207) | slice sign-off `power` |
-| top clock: mean arrival at the top's registers, SS | at most 560 ps | 555.8 ps (568.9 ps in release 1.2) | `make check-clocks` |
-| clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 42.2 ps (top, SS), 45.5 ps (slice, SS), on sign-off's extraction | `make check-clocks` |
-| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 13.3 ps, 31.4 ps | top sign-off |
-| top clock network power, `test=stream_nopred` | no higher than release 1.1 (3.750 mW) | 5.251 mW (**not met**; 5.380 mW in release 1.2) | top sign-off `power` |
-| `req_ready` and `rsp_valid` fall after `rst_n`, SS | at most 1 ns | 600 ps to `req_ready`, 628 ps to `rsp_valid` (442 and 460 ps at TT, 353 and 366 ps at FF) | top sign-off, `reset_fall` mode |
+| slice utilization | 54% | 54.86% placed, 56.57% routed | `make check-floorplan-slice`, slice sign-off |
+| slice clock: longest path from the clock pin to a sink, SS | at most 290 ps | 223.5 ps | `make check-clocks` |
+| slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.557 mW | slice sign-off `power` |
+| slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.63 mW (57.73 mW less 48.10 mW of macros) | slice sign-off `power` |
+| top clock: mean arrival at the top's registers, SS | at most 560 ps | 518.1 ps | `make check-clocks` |
+| clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 44.0 ps (top, SS), 45.1 ps (slice, SS), on sign-off's extraction | `make check-clocks` |
+| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 15.2 ps, 30.7 ps | top sign-off |
+| top clock network power, `test=stream_nopred` | no higher than release 1.1 (3.750 mW) | 6.018 mW (**not met**) | top sign-off `power` |
+| `req_ready` and `rsp_valid` fall after `rst_n`, SS | at most 1 ns | 799.3 ps to `req_ready`, 922.1 ps to `rsp_valid` (589 and 674 ps at TT, 473 and 537 ps at FF) | top sign-off, `reset_fall` mode |
+| idle standard-cell power against full load | at most 15% | 15.70% at TT (6.92 mW against 44.09 mW; **not met**) | `make check-idle-power` |
 | half-capacity data-macro enables per access | at most 1.25 | 1.198 on the workload's committed stream (generator seed 1), slices 1.190 to 1.203, the same at bench seeds 1 to 3, which move only the phase of `pclk`; further streams of generator seeds 4 to 6, reported and not held: 1.174 to 1.202, worst slice 1.207 | `make check-enables` |
-| predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice bench `+test=latency` |
-| predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top bench `+test=latency` |
+| predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice sign-off `bench` (`+test=latency`) |
+| predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top sign-off `bench` (`+test=latency`) |
 | coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.99% | sign-off `coverage` |
-| mutants caught, main and control draws | 85% and 70% | slice 30 of 30 and 19 of 20, top 28 of 30 and 17 of 20 (27 of 30 in the sign-off run, before `+test=reset_apb`) | sign-off `mutants` |
+| mutants caught, main and control draws | 85% and 70% | slice 100% and 95%, top 93.3% and 85% | sign-off `mutants` |
 | memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels | `make check-bist` |
-| top port paths after placement and after the tree | at least 100 ps | request inputs +123.2 and +8.0 ps, `rsp_ready` +172.1 and +22.6 ps, to `req_ready` -8.8 and -6.1 ps, to `rsp_valid` -19.5 and +2.7 ps (**not met**; 228a703) | `make top-port-slack` |
-| top setup at SS, every mode | slack at least 0 | +18.6 ps (func; `reset_fall` the same) | top sign-off |
+| top port paths after placement and after the tree | at least 100 ps | request inputs -114.0 and +13.0 ps, `rsp_ready` +121.9 and +90.7 ps, to `req_ready` +218.3 and +222.3 ps, response outputs +149.1 and +136.1 ps (**not met** for the request inputs and `rsp_ready` after the tree) | `make top-port-slack` |
+| top setup at SS, every mode | slack at least 0 | +14.7 ps (func), +14.7 ps (reset_fall) | top sign-off |
 | top hold at FF | slack at least 0 | +11.8 ps | top sign-off |
-| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.78% VDD and 2.02% VSS | top sign-off |
-| top DRC deck | clean | clean in its windows (673 of 3,364 judged; no marker outside the stock rules) | top sign-off |
-| top routing (router's check) and LVS | clean | clean (0 of 83,094 signal nets open, 0 shorts); LVS clean | top sign-off |
-| power, `test=stream_nopred` | none | 476.4 mW (estimate; macros at the requirements' per-macro figures) | top sign-off |
-| read and write streams | 16 GB/s each | 16.0 and 16.0 | top bench `+test=stream_nopred`, `+test=write_stream` |
+| top static IR drop, fed at the 12x12 bumps | 2.1% | 1.77% VDD and 2.02% VSS | top sign-off |
+| top DRC deck | clean | clean in its windows (673 of 3,364 judged) | top sign-off |
+| top routing (router's check) and LVS | clean | 0 of 73205 signal nets open, 0 shorts, 0 violations; LVS pass (0 of 73207 nets open) | top sign-off |
+| power, `test=stream_nopred` | none | 475.1 mW (estimate; macros at the requirements' per-macro figures) | top sign-off |
+| read and write streams | 16 GB/s each | 16.0 and 16.0 | top sign-off `bench` (`+test=stream_nopred`, `+test=write_stream`) |
 | top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top` |
-| SLVT share of cells | at most 28% | 5.57% of the top's flat cells | `make check-slvt` |
-| idle standard-cell power against full load | at most 15% | 11.04% at TT | `make check-idle-power` |
-| flat timing, top with its routed slices | slack at least 0 | +28.0 ps setup at SS and +9.4 ps hold at FF | `make check-flat-timing` |
+| SLVT share of cells | at most 28% | 7.33% of the top's flat cells (291,211) | `make check-slvt` |
+| flat timing, top with its routed slices | slack at least 0 | +10.9 ps setup at SS and +8.2 ps hold at FF | `make check-flat-timing` |
 | every device within 30 um of a well tap (ACTIVE.LUP.1) | both levels | 12.404 um at most, both levels | `make check-tap-reach` |
 | no register takes a reset's asynchronously asserted output as data unless that reset clears it | none | none (12 sources judged on the top's final netlist) | `make check-reset-data` |
 
@@ -210,45 +233,53 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Release bars not run.** The clean-checkout run of 228a703 was made with
-  `--record`, which sign-off does not combine with `--release`; no release is
-  tagged.
-- **Port paths.** After the tree the request inputs keep +8.0 ps, `rsp_ready`
-  +22.6 ps, the path to `req_ready` -6.1 ps and to `rsp_valid` +2.7 ps, short
-  of 100 ps; after placement the two output paths read -8.8 and -19.5 ps
-  (`make top-port-slack` on the placement and tree of 228a703; the later
-  stages repair them). Release 1.2's +72.2 ps for the request inputs after the
-  tree is not restored. Each request input's skid register is clocked 55 ps
-  after the reference register at FF with the derates, and the tree stage's
-  hold repair puts the four to six buffers that it needs between the pin and
-  the port buffer, where the main entry's setup path carries them too. Seven
-  top flows tried against it are in `runs/bist_reset.rst`: those that kept a
-  buffer at every port either routed with a negative setup slack or stopped
-  at global routing. The flow of 06d698e stands, and the row stays in
+- **Idle power.** `make check-idle-power` reads the idle standard-cell power
+  at 15.70% of full load against at most 15% (11.09% on 228a703). The top's
+  own cells draw 6.59 mW idle against 4.79 mW before: the tree's 909 copies
+  of clock gates put the gating at the bottom of the tree, so the buffers
+  above the copies toggle while the gates are off. Copying only the router's
+  wide gates would keep the shallower tree at less cost; it is not done
+  (`runs/port_stages.rst`, section 2). The row stands in `signoff/pending`.
+- **Release bars not run.** Run 10 was made with `--record`, which sign-off
+  does not combine with `--release`; no release is tagged.
+- **Port paths.** The request inputs read -114.0 ps after placement and
+  +13.0 ps after the tree, and `rsp_ready` +90.7 ps after the tree, short of
+  100 ps; release 1.2's figures are not restored for the request inputs
+  (+47.3 and +72.2 ps), for `rsp_ready` after placement (+140.3 ps, now
+  +121.9 ps) and for the response outputs (+155.3 and +151.2 ps, now +149.1
+  and +136.1 ps). After placement the slice-select bits of one port register
+  entry are drawn across the die; after the tree the request inputs carry
+  the hold buffers that the skid registers need at FF. A flow with the port
+  register held beside the request pins and the ports timed 100 ps tighter
+  brought every port path but `req_ready` after the tree to its figure, but
+  on a tree 100 ps deeper, which the mean clock arrival does not allow
+  (`runs/port_stages.rst`, section 4). With the stages beside their ports
+  the fall of `rsp_valid` after `rst_n` keeps 78 ps of its 1 ns at SS
+  (922.1 ps), against 383 ps on 228a703.
+- **Top clock tree.** The depth of the top's tree follows the placement of a
+  few far registers: trees on placements that differ only in port
+  constraints came out 95 to 130 ps later than that of 1b3c31c. The mean
+  arrival of 518.1 ps keeps 41.9 ps within its limit on this layout only.
+- **Clock network power.** Sign-off read 6.018 mW for the top's clock
+  network at `test=stream_nopred` against release 1.1's 3.750 mW (5.231 mW
+  on 228a703). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has
+  about twice the internal power of release 1.1's low threshold `BUFx4` to
+  `BUFx12` (`runs/clock_network.rst`, Clock power). The row stands in
   `signoff/pending`.
-- **Slice power and IR drop.** A slice clock tree with `BUFx4` and `BUFx6f`
-  added brought the slice's clock network to 2.554 mW and its standard cells
-  to 9.62 mW, within release 1.1's figures, but failed sign-off's IR drop by
-  0.001% at one spot, a `BUFx16f` and five `BUFx6f` of the tree at a row end
-  beside a memory (`runs/bist_reset.rst`). The slice is that of 06d698e again,
-  whose 2.812 and 9.87 mW miss those figures; both rows stand in
-  `signoff/pending`.
-- **Mean clock arrival at the top.** The mean arrival at the top's registers is 555.8 ps at SS on sign-off's extraction, within 560 ps by 4.2 ps on this layout (568.9 ps on release 1.2's). It is set by the depth of the top's own tree, about 430 ps from its tap at the trunk's centre node to the registers at the die's corners, and moves with each placement and tree, so the margin is small. The tree also left one buffer with no load (`clkbuf_15_1__f_clk_trunk_tap_clk`), which the clock report lists.
-- **Clock network power.** Sign-off read 5.251 mW for the top's clock network at `test=stream_nopred` on the layout of 06d698e against release 1.1's 3.750 mW (5.380 mW in release 1.2). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has about twice the internal power of release 1.1's low threshold `BUFx4` to `BUFx12`; one tree that also allowed `BUFx4` read 13% less by the project's own estimate and put the slice pins 46 ps later (`runs/clock_network.rst`, Clock power). The slice's reads 2.812 mW against 2.711 mW (below). Both stand in `signoff/pending`.
 - **Slew inside the clock trees.** No register or memory clock pin is over
   60 ps at any corner, but some of the trees' own buffer and gate inputs are
-  (55 of the top's and 2 of the slice's tree cell inputs at SS), where the router laid the trunk's long nets at the default
-  width: the DEF shows the trunk's rule of twice the width and spacing tapered
-  to the default. The clock report lists these pins; the constraints set no
+  (16 of the top's and 41 of the slice's tree cell inputs at SS, run 10's
+  clock report). The clock report lists these pins; the constraints set no
   clock-path limit, and sign-off judges the register clock pins at TT.
 - **DRC coverage.** Sign-off's deck judges a fifth of the windows in a run
-  (68 of the slice's 338 in its run on 06d698e), and its draws never reach
-  the slice's windows over the memory macros
+  (68 of the slice's 338 and 673 of the top's 3,364 in run 10), and its
+  draws never reach the slice's windows over the memory macros
   (`runs/l2_slice/drc_windows.rst`, `runs/sumatra_l2/drc_windows.rst`), so
   90% of each level is out of reach by seeds and the pending row starts with
   `tool:`. ACTIVE.LUP.1 is judged over each whole level by `make
   check-tap-reach` (every device within 12.404 um of a tap on both levels).
-  On the slice of 06d698e the stand-in (`scripts/drc_full.py`, run directly and without `make check-drc-full-slice`'s skip list, which names the windows that sign-off's draws judged on an earlier layout) judged all 338 windows with no marker outside the stock rules. The top's stand-in was not run on this layout (`runs/tap_reach.rst` holds its runs on earlier layouts).
+  The stand-in (`scripts/drc_full.py`) was not run on the layouts of 1b3c31c
+  (`runs/tap_reach.rst` holds its runs on earlier layouts).
 - **Parasitic correlation.** The flow's extraction reads long nets' slew up
   to 1.42 times below sign-off's, because sign-off's extractor lumps a long
   straight run's coupling at one end; the ECO stages keep 30% (top) and 20%
@@ -256,13 +287,10 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   repairs what lies inside its timing margins, but the slice's still acts
   only when it finds a violation against zero
   (`runs/sumatra_l2/parasitic_correlation.rst`).
-- **Top placement is chaotic.** A change of the slice's views or of the RTL
-  moves the top's worst paths between the control words that reach all
-  eight slices in a cycle, the core reset synchronizer's synchronous resets
-  across the die, and hold multiplexers whose select comes from a pin far
-  from its bank. In the repair's first run the core reset synchronizer was
-  placed 130 um from the reset pin and far from its loads, and the top's
-  placement read -323 ps (`runs/port_repairs.rst`).
+- **Top placement is chaotic.** A change of the slice's views, the RTL or
+  the constraints moves the top's worst paths and its clock tree. Between
+  228a703 and 1b3c31c the top's pins also moved within their regions (the
+  integration notes give the new order).
 - **Abstract near the side edges.** The abstract that the top routes against
   is redrawn from the slice's routed DEF; the views stage stops if it hides
   another net's shape, or if a wide shape lies where the narrow obstructions
@@ -271,14 +299,14 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   three seeds of the workload give one figure. The further streams of
   generator seeds 4 to 6 are reported beside it and are not held to 1.25
   (`doc/workloads.rst`).
-- **Mutants.** The main draw's two top survivors (8, the BIST shift register's reset; 21, one pseudo-LRU reset bit) are argued equivalent at the ports and registers in the specification's verification section, as is the slice's control survivor (99, the decide stage's valid reset). The top's control survivors (90, 91, 103) were not looked at. Survivor 17 of the top's sign-off run is caught by `+test=reset_apb`, added after that run; the catch was shown by `signoff run ... --only lock,design,bench,coverage,mutants`, not by a whole run (`runs/sumatra_l2/mutants.rst`).
+- **Mutants.** The top's run 10 caught 28 of 30 in the main draw and 17 of 20 in the control draw. The main draw's two survivors (8, the BIST shift register's reset; 21, one pseudo-LRU reset bit) are argued equivalent at the ports and registers in the specification's verification section, as is the slice's one control survivor in run 10 (99, the decide stage's valid reset). The top's control survivors (90, 91, 103) were not looked at.
 - **Bench coverage of the repairs.** `+test=bist_edge` ran at
   `LINE_BUFFERS` 1 only with the parameter set by hand on the slice; the
   committed bench runs the default of 4. The split of the APB registers at
   one `pclk` edge was not simulated, since a zero-delay simulation cannot
   split an edge; `make check-reset-data` stands for it. The top bench's runs
-  take about 71 s in Verilator against sign-off's 40 s note, which slows
-  gate simulation and mutants.
+  took 100 s in Verilator in run 10 against sign-off's 40 s note, which
+  slows gate simulation and mutants.
 - **Checks.** Idle power is measured at the typical corner and without
   glitches. Flat timing reads the router's extraction, not sign-off's.
 
@@ -311,7 +339,7 @@ inputs changes.
 | `make bench-slice`, `make bench-top` | every bench run of a level in the four-state simulator |
 | `make model` | the protocol models (outside CI, about 4 minutes) |
 | `make slice-views` | the slice from synthesis to GDS, abstract and timing views (about 2 minutes) |
-| `make top-final top-views` | the top from synthesis to GDS and views on the slice's views (about 12 minutes, 21 GB at the floorplan; the stages from the tree on about 7) |
+| `make top-final top-views` | the top from synthesis to GDS and views on the slice's views (about 12 minutes, 21 to 26 GB at the floorplan; the stages from the tree on about 7) |
 | `make top-port-slack` | the cache port paths' slack after placement and after the tree |
 | `make slice-signoff`, `make top-signoff` | the whole sign-off run of a level (on this machine beside other work the slice's took 27 minutes and the top's 175, with three timing modes) |
 | `make checks`, `make check-floorplan`, `make check-selftest` | the project's own checks on the final netlists, and each check seen failing on a bad input |
