@@ -34,7 +34,7 @@ top-picture: $(TOP)/reports/placed.png
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(SLICE_ABSTRACT) $(SLICE_LIB) \
   $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl scan.tcl place_blocks.py floorplan.tcl pdn.tcl channels.tcl) \
   $(wildcard tools/hooks/sumatra_l2_floorplan.tcl)
-TOP_PLACE_INPUTS := $(TOP)/stamps/floorplan constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc \
+TOP_PLACE_INPUTS := $(TOP)/stamps/floorplan constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc constraints/sumatra_l2.port_margin.sdc \
   $(addprefix $(TOP_FLOW)/,config.tcl setup.tcl scan.tcl place.tcl) \
   $(wildcard tools/hooks/sumatra_l2_place.tcl tools/hooks/sumatra_l2_place_report.tcl)
 
@@ -84,13 +84,13 @@ top-views: $(TOP)/views/sumatra_l2.lef $(TOP)/views/sumatra_l2_ss.lib \
   $(TOP)/views/sumatra_l2_tt.lib $(TOP)/views/sumatra_l2_ff.lib
 
 TOP_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/,l2_slice.abstract.lef l2_slice_ss.lib l2_slice_ff.lib)
-TOP_CTS_INPUTS := $(TOP)/stamps/place constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc $(TOP_SLICE_VIEWS) \
-  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl cts.tcl clock_trunk.tcl) \
+TOP_CTS_INPUTS := $(TOP)/stamps/place constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc constraints/sumatra_l2.port_margin.sdc $(TOP_SLICE_VIEWS) \
+  $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl cts.tcl gate_copies.tcl clock_trunk.tcl) \
   $(wildcard tools/hooks/sumatra_l2_cts.tcl)
-TOP_ROUTE_INPUTS := $(TOP)/stamps/cts constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc $(SLICE_LEF) \
+TOP_ROUTE_INPUTS := $(TOP)/stamps/cts constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc constraints/sumatra_l2.port_margin.sdc $(SLICE_LEF) \
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl route.tcl supplies.tcl) \
   $(wildcard tools/hooks/sumatra_l2_route.tcl)
-TOP_ECO_INPUTS := $(TOP)/stamps/route constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc \
+TOP_ECO_INPUTS := $(TOP)/stamps/route constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc constraints/sumatra_l2.port_margin.sdc \
   $(addprefix $(TOP_FLOW)/,config.tcl corners.tcl eco.tcl) \
   $(wildcard tools/hooks/sumatra_l2_eco.tcl)
 TOP_FINAL_INPUTS := $(TOP)/stamps/eco constraints/sumatra_l2.func.sdc constraints/sumatra_l2.layout.sdc $(SLICE_GDS) \

@@ -23,6 +23,7 @@ set pin_layer_south M5
 # placement
 set place_density 0.55
 set port_reset_reach 8.0
+set port_register_reach 20.0
 
 # cells that no stage may add
 set dont_use_cells {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -37,11 +38,18 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_sink_slew 45
 set clock_skew_limit 25
-# The router's register stages are gated per entry, and each entry's 180 or so bits lie
-# wherever their loads pull them, up to 750 um apart. With one gate for each entry the tree
+# The router's register stages are gated per entry, and a few entries' 180 or so bits lie
+# wherever their loads pull them, several hundred um apart. With one gate for each entry the tree
 # clocked that gate early and balanced every other register to its far bits, which put the
-# mean arrival near 690 ps at SS. The tree may copy a gate beside each cluster of its bits.
-set clock_tree_options {-clone_clock_gates}
+# mean arrival near 690 ps at SS. A gate whose registers span more than gate_copy_span um
+# (half perimeter) gets a copy beside each part of them of at most gate_copy_part um
+# (gate_copies.tcl); the others stay single, high in the tree, where they stop the most
+# buffers while their registers idle. Parts of 100 um left subtrees of up to four levels
+# below a copy, 40 ps later than the rest of the tree.
+set gate_copy_span 200.0
+set gate_copy_part 60.0
+set clock_gate_master ICGx2_ASAP7_75t_SL
+set clock_tree_options {}
 
 # repair margins, in ps
 set setup_margin 10

@@ -5,6 +5,7 @@ source flow/sumatra_l2/corners.tcl
 read_db $build/place/placed.odb
 read_sdc constraints/sumatra_l2.func.sdc
 read_sdc constraints/sumatra_l2.layout.sdc
+read_sdc constraints/sumatra_l2.port_margin.sdc
 source $platform/setRC.tcl
 set_upper_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,6 +23,7 @@ proc free_scan_enable {} {
 }
 free_scan_enable
 
+source flow/sumatra_l2/gate_copies.tcl
 source flow/sumatra_l2/clock_trunk.tcl
 
 if {[file exists tools/hooks/sumatra_l2_cts.tcl]} { source tools/hooks/sumatra_l2_cts.tcl }
@@ -170,6 +172,7 @@ close $arrivals
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
 read_sdc constraints/sumatra_l2.layout.sdc
+read_sdc constraints/sumatra_l2.port_margin.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ read_db $build/route/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/sumatra_l2.func.sdc
 read_sdc constraints/sumatra_l2.layout.sdc
+read_sdc constraints/sumatra_l2.port_margin.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]

@@ -6,6 +6,7 @@ source flow/sumatra_l2/scan.tcl
 read_db $build/floorplan/floorplan.odb
 read_sdc constraints/sumatra_l2.func.sdc
 read_sdc constraints/sumatra_l2.layout.sdc
+read_sdc constraints/sumatra_l2.port_margin.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -122,6 +123,27 @@ foreach {stage port} {u_west_reset req_ready u_east_reset rsp_valid} {
   if {[llength [$group getInsts]] != 1} { error "$stage: expected one stage register, found [llength [$group getInsts]]" }
   lappend regions $region $group
 }
+
+# port register beside the request pins
+# The router's port stage takes every request bit from the west pins. Placed by timing alone,
+# an entry's slice-select bits were drawn across the die towards their loads, and the input
+# paths to them missed their budget. The stage is held to the west band along the pins.
+set request_pins {}
+foreach port [concat [get_ports {req_valid req_addr[*] req_opcode[*] req_id[*] req_data[*]}] [get_ports req_ready]] {
+  lappend request_pins [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+}
+set request_low [tcl::mathfunc::min {*}[lmap box $request_pins {$box yMin}]]
+set request_high [tcl::mathfunc::max {*}[lmap box $request_pins {$box yMax}]]
+set region [odb::dbRegion_create $block port_register]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $request_low \
+  [expr {[$core xMin] + round($port_register_reach * $dbu)}] $request_high
+set group [odb::dbGroup_create $region port_register]
+foreach cell [$block getInsts] {
+  if {[string first "u_router.u_port_stage." [string map {\\ {}} [$cell getName]]] == 0} { $group addInst $cell }
+}
+utl::report "port_register: [llength [$group getInsts]] cells"
+lappend regions $region $group
 
 global_placement -timing_driven -density $place_density
 
