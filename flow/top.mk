@@ -167,8 +167,9 @@ $(TOP)/reports/final.png: $(TOP)/final/final.def $(TOP_FLOW)/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(TOP_FLOW)/picture.tcl > $(@D)/final_picture.log 2>&1
 
 # slack of the cache port paths after placement and after the tree, beside the top's worst path
+# fails where a path is below release 1.2's figure, after both stages are reported
 .PHONY: top-port-slack
 top-port-slack: $(TOP)/place/placed.def $(TOP)/cts/cts.odb
-	for stage in place cts; do \
-	  $(TOP_ENV) PORT_STAGE=$$stage $(call pnr_stage,$(TOP_FLOW)/port_slack.tcl,$(TOP)/reports/$${stage}_ports.log) || exit 1; \
-	done
+	status=0; for stage in place cts; do \
+	  $(TOP_ENV) PORT_STAGE=$$stage $(call pnr_stage,$(TOP_FLOW)/port_slack.tcl,$(TOP)/reports/$${stage}_ports.log) || status=1; \
+	done; exit $$status
