@@ -34,9 +34,16 @@ foreach {name from to} [list \
     set points [list -to [get_ports $to]]
   }
   report_checks {*}$points -path_delay max -group_path_count 1 -format summary -digits 1 >> $file
-  set path [find_timing_paths {*}$points -path_delay max -group_path_count 1]
-  if {[llength $path] != 1} { error "$name: no timed path" }
-  set slack [format %.1f [get_property $path slack]]
+  # The fall of req_ready and rsp_valid after rst_n is judged in the reset_fall mode, so the
+  # paths from rst_n are left out here.
+  set slacks {}
+  foreach path [find_timing_paths {*}$points -path_delay max -group_path_count 1] {
+    if {[get_full_name [get_property $path startpoint]] ne "rst_n"} {
+      lappend slacks [get_property $path slack]
+    }
+  }
+  if {![llength $slacks]} { error "$name: no timed path" }
+  set slack [format %.1f [tcl::mathfunc::min {*}$slacks]]
   set floor [dict get $floors $name]
   if {$slack < $floor} {
     set verdict FAIL
