@@ -247,3 +247,53 @@ the fall of ``req_ready`` and ``rsp_valid`` after ``rst_n`` 799.3 and 922.1 ps
 at SS, the DRC deck clean in its 673 windows, and no open, short or rule
 violation over 73,205 signal nets. The landing checks (``.ci/run``) on a clean
 clone of 5171f6d, which has the flow of 1b3c31c, passed 8 of 8.
+
+Run 11 (commit 6563ab9: clock gates copied only where their registers span
+more than 200 um, the port register beside the request pins, the ports timed
+100 ps tighter in the layout flow, ``runs/gate_copies.rst``). The same
+command in a fresh clone. The slice's sign-off passed (27 checks) and the
+top's layout finished, its placement and tree equal to those of the trial of
+the same flow. The run was ended by a stop of the machine's session during
+the top's sign-off, so it gives no verdict for the top, and no project check
+ran.
+
+Run 12 (commit 8d2f63b: ``rsp_ready`` timed 150 ps tighter in the layout
+flow, ``make top-port-slack`` failing below release 1.2's figures). The same
+command in a fresh clone, stopped by hand after the top's routing stage.
+``make top-port-slack``, run on its placement and tree, stopped with an error
+at ``req_ready``, where the reset clear's path from ``rst_n`` is a path group
+of its own, so the check was mended (a8feb4e) and the run started again. Its
+placement and tree equal those of run 13.
+
+Run 13 (commit a8feb4e: the flow of run 12 with the mended port check). The
+same command in a fresh clone, started at 15:17 UTC, with the landing checks
+and a rebuild of the top of 1b3c31c to its tree beside it in its first hour. Its placement, tree and routing equal, DEF for DEF, those of run 12,
+and its slice's sign-off figures those of run 10. Both sign-off runs passed
+(the slice's 27 checks, the top's 28) and every project check passed, and
+make ended with exit 0 after 2 hours 22 minutes. Sampled every 60 s, the
+machine's used memory peaked at 37 GB, and the largest process, one of the
+sign-off runs, took 29.5 GB. ``make top-port-slack`` in the same clone and
+build then passed both stages. Sign-off excerpts are in
+``runs/l2_slice/signoff_a8feb4e_clean.txt`` and
+``runs/sumatra_l2/signoff_a8feb4e_clean.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sumatra_l2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS sumatra_l2: SLVT 7.56% of 296106 cells, limit 28%
+   PASS: 9 chains of sumatra_l2 shift over their traced length
+   PASS: worst of 3 runs 1.198 per access (seed1), worst slice 1.203 (sumatra_l2_tb.dut.u_slice5, seed1), limit 1.25; further streams not held, 0 of 3 over the limit
+   PASS top: BIST done in every slice, failed in none
+   PASS SS func / PASS SS scan_shift / PASS TT func / PASS TT scan_shift / PASS FF func / PASS FF scan_shift
+   idle 6.6670 mW, full load 45.0459 mW, ratio 14.80%, limit 15%
+   PASS: idle standard-cell power is 14.80% of full load
+   sumatra_l2.func.SS: summary clk: registers mean 521.6 ps (late 557.7), longest path 585.6 ps, depth 18, 1850 clock cells, 46892.3 um of wire, worst judged slew 44.5 ps (0 pins over 60.0, 43 more of the tree's cells), port-register skew 18.4 ps
+   sumatra_l2.func.SS: PASS: clock report at SS
+
+Items of the top's report: setup +42.6 ps at SS (func and reset_fall), hold
++5.1 ps at FF, IR drop 1.77% VDD and 2.02% VSS (limit 2.1%), power 475.9 mW,
+clock network 6.451 mW, port-register skew 17.9 ps, clock slew 28.8 ps at TT,
+the DRC deck clean in its 673 windows, and no open, short or rule violation
+over 78,100 signal nets. The top's clock network power is over release 1.2's
+5.380 mW (``runs/gate_copies.rst``, section 5).

@@ -8,6 +8,9 @@ and its tree may copy a clock gate beside each cluster of the gate's
 registers. Figures after placement and after the tree are ``make
 top-port-slack`` (the flow's timing at SS on estimated parasitics); sign-off
 figures are those of clean-checkout run 10 (``runs/clean_checkout.rst``).
+From 6563ab9 on, the top's flow copies only the gates whose registers span
+more than 200 um, holds the port register beside the request pins and times
+the ports tighter in its layout stages (``runs/gate_copies.rst``).
 
 1. Output port paths
 --------------------
@@ -94,7 +97,8 @@ idle against 4.79 mW on 228a703 (combinational switching 2.63 against
 not broken down by cell, so the cause above is read from the tree's
 structure, not measured. Copying only the router's wide gates, by script
 after the tree, would keep the lower tree without copying the 800 or so gates
-whose registers already sit together. That is not done here.
+whose registers already sit together. The flow does that from 6563ab9 on
+(``runs/gate_copies.rst``).
 
 3. Slice power
 --------------
@@ -158,7 +162,8 @@ outputs after the tree; tree latency at SS):
 
 The third brings every port path but ``req_ready`` after the tree to its
 figure, on a tree whose depth the next layout must bring down by other means
-than a change of placement. None of these is in the flow.
+than a change of placement. From 6563ab9 on it is the flow, with gate copies
+only where a gate's registers span more than 200 um (``runs/gate_copies.rst``).
 
 5. Runs
 -------

@@ -141,3 +141,15 @@ port_stages_region_tight,sumatra_l2,1b3c31c+,place,-0.2451,-3.8077,,,,269109
 port_stages_region_tight,sumatra_l2,1b3c31c+,cts,0.0008,0.0,0.0100,,,269901
 port_stages_region,sumatra_l2,1b3c31c+,place,-0.0953,-1.7829,,,,
 port_stages_region,sumatra_l2,1b3c31c+,cts,0.0013,0.0,0.0100,,,
+gate_copies_parts100,sumatra_l2,1b3c31c+,cts,-0.0357,-0.1312,0.0100,,,269446
+gate_copies_region_parts100,sumatra_l2,1b3c31c+,place,-0.0412,-1.2207,,,,269082
+gate_copies_region_parts100,sumatra_l2,1b3c31c+,cts,0.0058,0.0,0.0099,,,269508
+gate_copies_region_parts100,sumatra_l2,1b3c31c+,global_route,-0.0153,-0.0681,0.0100,3,,271088
+gate_copies_region_parts100,sumatra_l2,1b3c31c+,eco,0.0115,0.0,0.0114,,0,
+gate_copies_region_least12,sumatra_l2,1b3c31c+,cts,0.0000,0.0,0.0100,,,269863
+gate_copies_region_parts100_slvt,sumatra_l2,1b3c31c+,cts,0.0046,0.0,0.0100,,,269489
+gate_copies_region_parts60_slvt,sumatra_l2,6563ab9,cts,0.0026,0.0,0.0100,,,269574
+gate_copies_top,sumatra_l2,a8feb4e,place,-0.0444,-0.2164,,,,269062
+gate_copies_top,sumatra_l2,a8feb4e,cts,0.0046,0.0,0.0100,,,269562
+gate_copies_top,sumatra_l2,a8feb4e,global_route,-0.0062,-0.0089,0.0102,4,,270985
+gate_copies_top,sumatra_l2,a8feb4e,eco,0.0034,0.0,0.0120,,0,

@@ -20,16 +20,16 @@ sumatra_l2,bench_predicted_hit_latency,12
 sumatra_l2,bench_read_gbps,16.001
 sumatra_l2,bench_unpredicted_hit_latency,14
 sumatra_l2,bench_write_gbps,16.001
-sumatra_l2,cell_area_um2,10501.3
+sumatra_l2,cell_area_um2,10993
 sumatra_l2,core_area_um2,331859
 sumatra_l2,die_area_um2,333104
 sumatra_l2,excepted_endpoints,468
 sumatra_l2,exceptions,19
-sumatra_l2,hold_slack_ns,0.011806
+sumatra_l2,hold_slack_ns,0.005123
 sumatra_l2,max_delays_ns,1
 sumatra_l2,period_ns,1
-sumatra_l2,power_mw,475.05
-sumatra_l2,setup_slack_ns,0.014675
+sumatra_l2,power_mw,475.864
+sumatra_l2,setup_slack_ns,0.042575
 sumatra_l2,synth_cells,35204
-sumatra_l2,timed_endpoints,96181
-sumatra_l2,wire_length_um,1.31369e+06
+sumatra_l2,timed_endpoints,94537
+sumatra_l2,wire_length_um,1.43853e+06
