@@ -10,7 +10,7 @@ Its supply comes from a bump array over the whole outline. The port behaviour
 is given in the interface specification and the design in the specification.
 
 The pin and clock tables below were read from ``make handoff``'s sources of
-the layouts built at commit 1b3c31c: the top's abstract and timing views and
+the layouts built at commit a8feb4e: the top's abstract and timing views and
 the slice's abstract. Sign-off figures are those of each level's last whole
 sign-off run, as the README states them.
 Figures that rest on the SRAM macros' typical-only timing views or on their
@@ -262,9 +262,9 @@ views rather than with the budgets alone.
 ======  ==================  ==================  =====================
 corner  ``clk``, ps         ``pclk``, ps        view
 ======  ==================  ==================  =====================
-SS      214 to 534          76 to 84            ``sumatra_l2_ss.lib``
-TT      175 to 436          61 to 67            ``sumatra_l2_tt.lib``
-FF      155 to 387          52 to 58            ``sumatra_l2_ff.lib``
+SS      228 to 535          74 to 88            ``sumatra_l2_ss.lib``
+TT      186 to 432          60 to 71            ``sumatra_l2_tt.lib``
+FF      164 to 379          52 to 63            ``sumatra_l2_ff.lib``
 ======  ==================  ==================  =====================
 
 Each range runs from the shortest to the longest clock tree path of the view,
@@ -564,8 +564,7 @@ the manifest states that the level is handed off not signed off. A missing
 input, or a stamped source that differs from the commit, also fails.
 
 ``runs/handoff_manifests.txt`` keeps the manifests of releases 1.2, 1.1 and
-1.0 and of the layouts of commit 06d698e; none was written for the layouts of
-commits e11ec41, 228a703 and 1b3c31c.
+1.0 and of the layouts of commits 06d698e and a8feb4e.
 
 Open items and known weaknesses
 -------------------------------

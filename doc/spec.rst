@@ -644,8 +644,8 @@ the eight slice clock gates:
   368 um),
 * one row node in the channel below each slice row (the south band for the
   first row), midway between the row's two slice gates (x = 247 um),
-* the slice gate (``ICGx4`` of the super-low threshold flavour), placed two
-  rows below its slice's clock pin (x = 114 and 381 um).
+* the slice gate, placed two rows below its slice's clock pin (x = 114 and
+  381 um) as ``ICGx4`` of the super-low threshold flavour.
 
 Every slice gate is behind five ``BUFx16f`` super-low threshold buffers and
 the same wire, so the eight slice clock pins are balanced by construction.
@@ -664,11 +664,24 @@ resizes or moves them.
 A tap beside the centre node feeds the tree of the top's own registers,
 which the tree builder builds over the 116 gates of the top and the registers
 that are not gated. Each entry of the router's register stages has one gate
-for about 180 bits, which the placement spreads towards their loads, up to
-750 um apart. The builder may therefore copy a gate beside each cluster of its
-registers, so that no branch below a gate spans the die: the layout has 909
-copies. The copies put the gating at the bottom of the tree, so the buffers
-above them toggle while the gates are off, which raises the top's idle power.
+for about 180 bits, which the placement spreads towards their loads. Where a
+gate's registers span more than 200 um (half perimeter), a single gate would
+be clocked early and every other register balanced to its far bits. Before
+the tree is built, such a gate is therefore copied beside each part of its
+registers, split at the median of the longer side down to 60 um. The layout
+has 361 copies of 26 gates, those of the router's edge and crossing stages
+of ``g_east[4]`` to ``g_east[7]``, of the edge stages of ``g_west[0]`` to
+``g_west[3]`` and of the route stage. The other gates stay single and high in the tree, where they stop
+the most buffers while their registers idle. Every gate of the top and every
+copy is then made ``ICGx2`` of the super-low threshold flavour, because a gate
+at the foot of the tree adds its own delay to the latest branch, to which the
+rest is balanced. Only the trunk's buffers are fixed, so the repairs after the
+tree resize the gates, the slice gates included: on the layout of a8feb4e the
+485 gates and copies range from ``ICGx1`` to ``ICGx8DC`` in all three
+flavours, and the eight slice gates are ``ICGx1`` of the low or regular
+threshold flavour. The slice clock pins behind the three regular threshold
+gates arrive about 10 ps after the other five at SS (239.4 to 250.0 ps, flow
+timing after the tree).
 The builder keeps the trunk and balances the top's
 registers against the slice clock pins through the slices' insertion delay
 from their timing views, so that the top's slice-edge registers and the slices'
@@ -1016,10 +1029,14 @@ Ports
 At the top, requests arrive 500 ps after the clock and responses must leave
 550 ps before the next one. The port register must take a request within
 470 ps of the clock edge less the uncertainty, so it sits in the west band
-next to the request pins. The output register is clocked within 50 ps of the
+next to the request pins, held during global placement to a region 20 um wide
+along them. The output register is clocked within 50 ps of the
 mean arrival and must reach its pins within 1,000 - 550 - 30 - 50 ps less the
 derates on its clock path, about 340 ps at SS, so the output registers sit
-next to the response pins.
+next to the response pins. Placement, the tree, routing and the ECO stage
+time the cache ports 100 ps tighter than these budgets, so that their paths
+keep 100 ps of slack, and ``rsp_ready`` 150 ps tighter, because it fans out
+to the select of every skid register of the output stage.
 APB inputs and outputs have 4 ns of the 10 ns ``pclk`` period, which the
 south band meets easily.
 

@@ -13,7 +13,7 @@ response ports.
 
 ![routed top](doc/images/sumatra_l2.png)
 
-The routed top of the layout built at commit 1b3c31c: two columns of four
+The routed top of the layout built at commit a8feb4e: two columns of four
 slices, all R0, with the request bands on the west edge, the return queues
 and arbiter on the east edge, and the buses crossing in the 12 um channels
 (M6 blue, M7 red). The routed slice of the same commit is in
@@ -21,49 +21,39 @@ and arbiter on the east edge, and the buses crossing in the 12 um channels
 
 ## Status
 
-**Not signed off.** Commit 1b3c31c was rebuilt from a clean checkout by
-clean-checkout run 10 (`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a
-fresh clone with an empty build folder; `runs/clean_checkout.rst`). Sign-off
-gave SIGNOFF PASS l2_slice (27 checks passed) and SIGNOFF PASS sumatra_l2 (28
-checks passed; func, scan_shift and reset_fall modes). One project
-check failed: `make check-idle-power` read the idle standard-cell power at
-15.70% of full load against at most 15%. make stops at the first failed
-check, so the clock report (`make check-clocks`), which waits for both
-sign-off runs, was run by a second `make -k check-clocks` in the same clone
-and build, and passed. Every other check that `make signoff` runs passed in
-the run itself. The table below gives each result of that run.
+**Signed off at both levels; the top's clock network power is not met.**
+Commit a8feb4e was rebuilt from a clean checkout by clean-checkout run 13
+(`make -j3 signoff SIGNOFF_FLAGS="--record -j 8"` in a fresh clone with an
+empty build folder; `runs/clean_checkout.rst`). Sign-off gave SIGNOFF PASS
+l2_slice (27 checks passed) and SIGNOFF PASS sumatra_l2 (28 checks passed;
+func, scan_shift and reset_fall modes). Every project check that `make
+signoff` runs passed, and make ended with exit 0. `make top-port-slack`, run
+in the same clone and build after make, passed: every cache port path keeps
+at least 100 ps and at least release 1.2's figure after placement and after
+the tree. The table below gives each result of that run.
 
-The run took 3 hours 14 minutes, and the clock report 6 more. Its largest process was the top's floorplan stage
-(25.8 GB), which overlaps the slice's sign-off under `make -j3`. Sampled
-every 20 s, the machine's used memory peaked at 34.7 GB during that stage,
-6.6 GB of it a timing session of another build, so the run itself needs
-about 30 GB. On a machine with 23 GB the top's floorplan stage of a clean
-checkout was killed for want of memory.
+The run took 2 hours 22 minutes. Beside it ran the landing checks
+(`.ci/run`, 17 minutes, 8 of 8 passed on a clean clone of the same commit)
+and a rebuild of the top of 1b3c31c to its tree; sampled every 60 s, the
+machine's used memory peaked at 37 GB, and the largest process, one of the
+sign-off runs, took 29.5 GB.
 
-The layout of 1b3c31c mends three shortfalls of 228a703
-(`runs/port_stages.rst`): the port reset stages stand beside their ports,
-which brings the paths to `req_ready` back over release 1.2's figures; the
-top's tree may copy a clock gate beside each cluster of its registers, which
-brings the mean clock arrival at the top's registers from 687.7 ps (run 9,
-over the 560 ps limit) to 518.1 ps; and the slice's tree keeps `BUFx4` and
-`BUFx6f` with no tree buffer at a row end past the last rail vias, which
-brings the slice's clock network and standard-cell power within release
-1.1's figures with an IR drop of 0.187%. The gate copies raised the top's idle
-power over its limit. Release 1.2 (tag `v1.2`) is the last release.
+The top's flow copies only the clock gates whose registers span more than
+200 um, holds the router's port stage beside the request pins, and times
+the cache ports tighter than their budgets in its layout stages
+(`runs/gate_copies.rst`). Release 1.2 (tag `v1.2`) is the last release.
 
-- Not met, each in `signoff/pending` with its figure: the idle power ratio
-  (15.70% against 15%); the request inputs' port paths (-114.0 and +13.0 ps)
-  and `rsp_ready` after the tree (+90.7 ps) against 100 ps, with release
-  1.2's figures for the request inputs, `rsp_ready` after placement and the
-  response outputs not restored; the top's clock network power against
-  release 1.1's (6.018 mW against 3.750 mW); and DRC window coverage of
-  90% of each level, which sign-off's draws cannot reach (a `tool:` row,
-  tried again in run 10 with the same outcome).
+- Not met, each in `signoff/pending` with its figure: the top's clock
+  network power (6.451 mW at `test=stream_nopred`, over release 1.1's
+  3.750 mW and release 1.2's 5.380 mW), and DRC window coverage of 90% of
+  each level, which sign-off's draws cannot reach (a `tool:` row, tried again
+  in run 13 with the same outcome).
 
 ## Changes since release 1.2
 
 What the design does now, with the records that decided it
-(`runs/port_repairs.rst`, `runs/bist_reset.rst`, `runs/port_stages.rst`):
+(`runs/port_repairs.rst`, `runs/bist_reset.rst`, `runs/port_stages.rst`,
+`runs/gate_copies.rst`):
 
 - `l2_req_in` reports its input stopped only once `req_ready` is low, so a
   request taken at the edge after a BIST start is answered before the flush
@@ -86,8 +76,17 @@ What the design does now, with the records that decided it
   (above); `+test=bist_reset` in the top bench.
 - Each port reset stage is held beside its port during the top's global
   placement (an 8 um box at the pin of `req_ready` or `rsp_valid`).
-- The top's tree may copy a clock gate beside each cluster of its registers
-  (909 copies on the layout of 1b3c31c).
+- Before the top's tree is built, each clock gate whose registers span more
+  than 200 um is copied beside each part of them, split down to 60 um (361
+  copies of 26 gates on the layout of a8feb4e). Every gate of the top is
+  then made `ICGx2_ASAP7_75t_SL`, and the repairs after the tree resize them.
+- The router's port stage (`u_router.u_port_stage`) is held within 20 um of
+  the request pins during the top's global placement. Placement, the tree,
+  routing and the ECO stage time the cache ports 100 ps tighter than their
+  budgets and `rsp_ready` 150 ps tighter
+  (`constraints/sumatra_l2.port_margin.sdc`); sign-off keeps the budgets.
+- `make top-port-slack` fails where a port path's slack after placement or
+  after the tree is below the figure that release 1.2 stated for it.
 - The slice's tree takes `BUFx4` to `BUFx16f` and keeps every tree buffer out
   of the last 2.16 um of a row that ends at a memory or at the core's edge.
 - The top's ECO stage repairs whatever lies inside its margins (setup 15 ps,
@@ -98,7 +97,10 @@ What the design does now, with the records that decided it
   1953740).
 
 The experiment patch `runs/sumatra_l2/port_clock_chains.patch` is not part of
-the flow and applies to commit b36d5e9. The top flows tried against the port
+the flow and applies to commit b36d5e9. `runs/sumatra_l2/mean_arrival.tcl`
+and `runs/sumatra_l2/ungated_cap.tcl` read the tree database named by
+`PROBE_DB` in a build of commit 6563ab9 or later; they are not part of the
+flow, the build or CI. The top flows tried against the port
 paths in `runs/bist_reset.rst` are in commit 48d0f95 and are not part of the
 flow; those of `runs/port_stages.rst` are described there and were not
 committed. `scripts/clock_power_estimate.tcl` reads any sign-off run's
@@ -184,11 +186,10 @@ estimated figures and typical-only views.
 
 ## Targets and results
 
-Every figure below is of the layouts of commit 1b3c31c, from clean-checkout
-run 10 (`runs/clean_checkout.rst`): its sign-off runs of both levels and its
-project checks, the clock report from the second `make` call in the same
-clone. Port paths are `make top-port-slack` on the working build of the same
-commit, whose final DEFs equal the run's.
+Every figure below is of the layouts of commit a8feb4e, from clean-checkout
+run 13 (`runs/clean_checkout.rst`): its sign-off runs of both levels and its
+project checks. Port paths are `make top-port-slack`, run in the same clone
+and build after the run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -201,29 +202,29 @@ commit, whose final DEFs equal the run's.
 | slice clock: longest path from the clock pin to a sink, SS | at most 290 ps | 223.5 ps | `make check-clocks` |
 | slice clock network power, `test=stream_nopred` | no higher than release 1.1 (2.711 mW) | 2.557 mW | slice sign-off `power` |
 | slice standard-cell power, `test=stream_nopred` | no higher than release 1.1 (9.85 mW) | 9.63 mW (57.73 mW less 48.10 mW of macros) | slice sign-off `power` |
-| top clock: mean arrival at the top's registers, SS | at most 560 ps | 518.1 ps | `make check-clocks` |
-| clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 44.0 ps (top, SS), 45.1 ps (slice, SS), on sign-off's extraction | `make check-clocks` |
-| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 15.2 ps, 30.7 ps | top sign-off |
-| top clock network power, `test=stream_nopred` | no higher than release 1.1 (3.750 mW) | 6.018 mW (**not met**) | top sign-off `power` |
-| `req_ready` and `rsp_valid` fall after `rst_n`, SS | at most 1 ns | 799.3 ps to `req_ready`, 922.1 ps to `rsp_valid` (589 and 674 ps at TT, 473 and 537 ps at FF) | top sign-off, `reset_fall` mode |
-| idle standard-cell power against full load | at most 15% | 15.70% at TT (6.92 mW against 44.09 mW; **not met**) | `make check-idle-power` |
+| top clock: mean arrival at the top's registers, SS | at most 560 ps | 521.6 ps | `make check-clocks` |
+| clock slew at every register and memory clock pin, every corner and mode | at most 60 ps | worst 44.5 ps (top, SS), 45.1 ps (slice, SS), on sign-off's extraction | `make check-clocks` |
+| top port-register skew from the mean, clock slew at TT | 50 ps, 60 ps | 17.9 ps (worst, at FF), 28.8 ps | top sign-off |
+| top clock network power, `test=stream_nopred` | no higher than release 1.1 (3.750 mW) | 6.451 mW (**not met**; release 1.2 5.380 mW) | top sign-off `power` |
+| `req_ready` and `rsp_valid` fall after `rst_n`, SS | at most 1 ns | 627.2 ps to `req_ready`, 751.9 ps to `rsp_valid` (463.9 and 549.2 ps at TT, 371.9 and 434.9 ps at FF) | top sign-off, `reset_fall` mode; the figures from a timing session on its constraints and extraction of that mode |
+| idle standard-cell power against full load | at most 15% | 14.80% at TT (6.67 mW against 45.05 mW) | `make check-idle-power` |
 | half-capacity data-macro enables per access | at most 1.25 | 1.198 on the workload's committed stream (generator seed 1), slices 1.190 to 1.203, the same at bench seeds 1 to 3, which move only the phase of `pclk`; further streams of generator seeds 4 to 6, reported and not held: 1.174 to 1.202, worst slice 1.207 | `make check-enables` |
 | predicted and non-predicted hit at the slice port | 6 and 8 cycles | 5 and 7 | slice sign-off `bench` (`+test=latency`) |
 | predicted and non-predicted hit at the cache ports | 14 and 16 cycles | 12 and 14 | top sign-off `bench` (`+test=latency`) |
 | coverage, lines and branches | 90% | slice 98.96% and 98.52%, top 99.25% and 97.99% | sign-off `coverage` |
 | mutants caught, main and control draws | 85% and 70% | slice 100% and 95%, top 93.3% and 85% | sign-off `mutants` |
 | memory BIST through APB on the final netlists | passes | passes in all eight slices at both levels | `make check-bist` |
-| top port paths after placement and after the tree | at least 100 ps | request inputs -114.0 and +13.0 ps, `rsp_ready` +121.9 and +90.7 ps, to `req_ready` +218.3 and +222.3 ps, response outputs +149.1 and +136.1 ps (**not met** for the request inputs and `rsp_ready` after the tree) | `make top-port-slack` |
-| top setup at SS, every mode | slack at least 0 | +14.7 ps (func), +14.7 ps (reset_fall) | top sign-off |
-| top hold at FF | slack at least 0 | +11.8 ps | top sign-off |
+| top port paths after placement and after the tree | at least 100 ps and release 1.2's figures | request inputs +250.4 and +101.3 ps (release 1.2: +47.3 and +72.2), `rsp_ready` +192.7 and +150.5 ps (+140.3 and +9.0), to `req_ready` +232.5 and +184.1 ps (+199.8 and +160.7), response outputs +204.4 and +154.8 ps (+155.3 and +151.2) | `make top-port-slack` |
+| top setup at SS, every mode | slack at least 0 | +42.6 ps (func), +42.6 ps (reset_fall) | top sign-off |
+| top hold at FF | slack at least 0 | +5.1 ps | top sign-off |
 | top static IR drop, fed at the 12x12 bumps | 2.1% | 1.77% VDD and 2.02% VSS | top sign-off |
 | top DRC deck | clean | clean in its windows (673 of 3,364 judged) | top sign-off |
-| top routing (router's check) and LVS | clean | 0 of 73205 signal nets open, 0 shorts, 0 violations; LVS pass (0 of 73207 nets open) | top sign-off |
-| power, `test=stream_nopred` | none | 475.1 mW (estimate; macros at the requirements' per-macro figures) | top sign-off |
+| top routing (router's check) and LVS | clean | 0 of 78100 signal nets open, 0 shorts, 0 violations; LVS pass (0 of 78102 nets open) | top sign-off |
+| power, `test=stream_nopred` | none | 475.9 mW (estimate; macros at the requirements' per-macro figures) | top sign-off |
 | read and write streams | 16 GB/s each | 16.0 and 16.0 | top sign-off `bench` (`+test=stream_nopred`, `+test=write_stream`) |
 | top channels between slices | at most 12 um | 11.760 to 11.952 um | `make check-floorplan-top` |
-| SLVT share of cells | at most 28% | 7.33% of the top's flat cells (291,211) | `make check-slvt` |
-| flat timing, top with its routed slices | slack at least 0 | +10.9 ps setup at SS and +8.2 ps hold at FF | `make check-flat-timing` |
+| SLVT share of cells | at most 28% | 7.56% of the top's flat cells (296,106) | `make check-slvt` |
+| flat timing, top with its routed slices | slack at least 0 | +3.6 ps setup at SS and +4.9 ps hold at FF | `make check-flat-timing` |
 | every device within 30 um of a well tap (ACTIVE.LUP.1) | both levels | 12.404 um at most, both levels | `make check-tap-reach` |
 | no register takes a reset's asynchronously asserted output as data unless that reset clears it | none | none (12 sources judged on the top's final netlist) | `make check-reset-data` |
 
@@ -233,53 +234,59 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
 
 ## Open items and known weaknesses
 
-- **Idle power.** `make check-idle-power` reads the idle standard-cell power
-  at 15.70% of full load against at most 15% (11.09% on 228a703). The top's
-  own cells draw 6.59 mW idle against 4.79 mW before: the tree's 909 copies
-  of clock gates put the gating at the bottom of the tree, so the buffers
-  above the copies toggle while the gates are off. Copying only the router's
-  wide gates would keep the shallower tree at less cost; it is not done
-  (`runs/port_stages.rst`, section 2). The row stands in `signoff/pending`.
-- **Release bars not run.** Run 10 was made with `--record`, which sign-off
+- **Idle power.** `make check-idle-power` passes at 14.80% of full load
+  against at most 15%, 0.20 points inside its limit. The top's own cells
+  draw 6.34 mW idle, against 6.59 mW on the layout of 1b3c31c and 4.79 mW on
+  228a703, whose tree had no gate copies; the idle power was not broken down
+  by cell, so the share of the 361 gate copies, the `ICGx2` gates and the
+  clock buffers above them is not known.
+- **Clock network power.** Sign-off reads 6.451 mW for the top's clock
+  network at `test=stream_nopred`, against release 1.1's 3.750 mW and over
+  release 1.2's 5.380 mW (6.018 mW on 1b3c31c, 5.231 mW on 228a703). Of
+  this, the 357 buffers between the clock pin and the gates, which toggle
+  every cycle, draw 4.47 mW, the 1,027 buffers below the gates 1.18 mW and
+  the 485 gates 0.80 mW (sign-off's power per instance). The tree has 1,850
+  clock cells and 46,892 um of wire at SS, against 1,339 cells and 33,014 um
+  on 1b3c31c; its buffers are super-low threshold `BUFx8` to `BUFx16f`
+  (`runs/gate_copies.rst`, section 5). The row stands in `signoff/pending`.
+- **Release bars not run.** Run 13 was made with `--record`, which sign-off
   does not combine with `--release`; no release is tagged.
-- **Port paths.** The request inputs read -114.0 ps after placement and
-  +13.0 ps after the tree, and `rsp_ready` +90.7 ps after the tree, short of
-  100 ps; release 1.2's figures are not restored for the request inputs
-  (+47.3 and +72.2 ps), for `rsp_ready` after placement (+140.3 ps, now
-  +121.9 ps) and for the response outputs (+155.3 and +151.2 ps, now +149.1
-  and +136.1 ps). After placement the slice-select bits of one port register
-  entry are drawn across the die; after the tree the request inputs carry
-  the hold buffers that the skid registers need at FF. A flow with the port
-  register held beside the request pins and the ports timed 100 ps tighter
-  brought every port path but `req_ready` after the tree to its figure, but
-  on a tree 100 ps deeper, which the mean clock arrival does not allow
-  (`runs/port_stages.rst`, section 4). With the stages beside their ports
-  the fall of `rsp_valid` after `rst_n` keeps 78 ps of its 1 ns at SS
-  (922.1 ps), against 383 ps on 228a703.
+- **Port paths.** Every cache port path keeps release 1.2's figure, but the
+  request inputs keep only 1.3 ps more than 100 ps after the tree (+101.3 ps)
+  and the response outputs 3.6 ps more than release 1.2's figure
+  (+154.8 ps against +151.2 ps). The request inputs after the tree carry the
+  hold buffers that the skid registers need at FF. The fall of `rsp_valid`
+  after `rst_n` keeps 247 ps of its 1 ns at SS (751.9 ps).
+- **Thin margins.** The top's hold slack at FF is +5.1 ps in sign-off, and
+  flat timing of the top with its routed slices reads +3.6 ps setup at SS
+  and +4.9 ps hold at FF on the router's extraction.
 - **Top clock tree.** The depth of the top's tree follows the placement of a
-  few far registers: trees on placements that differ only in port
-  constraints came out 95 to 130 ps later than that of 1b3c31c. The mean
-  arrival of 518.1 ps keeps 41.9 ps within its limit on this layout only.
-- **Clock network power.** Sign-off read 6.018 mW for the top's clock
-  network at `test=stream_nopred` against release 1.1's 3.750 mW (5.231 mW
-  on 228a703). The top's tree of super-low threshold `BUFx8` to `BUFx16f` has
-  about twice the internal power of release 1.1's low threshold `BUFx4` to
-  `BUFx12` (`runs/clock_network.rst`, Clock power). The row stands in
-  `signoff/pending`.
+  few far registers, and a change of placement moves it: trees on
+  placements that differed only in port constraints came out 95 to 130 ps
+  apart (`runs/port_stages.rst`). The mean arrival of 521.6 ps keeps
+  38.4 ps within its limit on this layout only.
+- **Clock gate sizes.** The flow makes every top gate `ICGx2` of the
+  super-low threshold flavour and the slice gates `ICGx4`, but only the
+  trunk's buffers are fixed, so the repairs after the tree resize the gates:
+  on the layout of a8feb4e they range from `ICGx1` to `ICGx8DC` in all three
+  flavours, and the eight slice gates are `ICGx1` of the low or regular
+  threshold flavour, whose slice clock pins arrive 239.4 to 250.0 ps after
+  `clk` at SS (flow timing after the tree) where the trunk is built to
+  balance them.
 - **Slew inside the clock trees.** No register or memory clock pin is over
   60 ps at any corner, but some of the trees' own buffer and gate inputs are
-  (16 of the top's and 41 of the slice's tree cell inputs at SS, run 10's
+  (43 of the top's and 41 of the slice's tree cell inputs at SS, run 13's
   clock report). The clock report lists these pins; the constraints set no
   clock-path limit, and sign-off judges the register clock pins at TT.
 - **DRC coverage.** Sign-off's deck judges a fifth of the windows in a run
-  (68 of the slice's 338 and 673 of the top's 3,364 in run 10), and its
+  (68 of the slice's 338 and 673 of the top's 3,364 in run 13), and its
   draws never reach the slice's windows over the memory macros
   (`runs/l2_slice/drc_windows.rst`, `runs/sumatra_l2/drc_windows.rst`), so
   90% of each level is out of reach by seeds and the pending row starts with
   `tool:`. ACTIVE.LUP.1 is judged over each whole level by `make
   check-tap-reach` (every device within 12.404 um of a tap on both levels).
-  The stand-in (`scripts/drc_full.py`) was not run on the layouts of 1b3c31c
-  (`runs/tap_reach.rst` holds its runs on earlier layouts).
+  The stand-in (`scripts/drc_full.py`) was not run on the layouts of
+  a8feb4e (`runs/tap_reach.rst` holds its runs on earlier layouts).
 - **Parasitic correlation.** The flow's extraction reads long nets' slew up
   to 1.42 times below sign-off's, because sign-off's extractor lumps a long
   straight run's coupling at one end; the ECO stages keep 30% (top) and 20%
@@ -288,9 +295,7 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   only when it finds a violation against zero
   (`runs/sumatra_l2/parasitic_correlation.rst`).
 - **Top placement is chaotic.** A change of the slice's views, the RTL or
-  the constraints moves the top's worst paths and its clock tree. Between
-  228a703 and 1b3c31c the top's pins also moved within their regions (the
-  integration notes give the new order).
+  the constraints moves the top's worst paths and its clock tree.
 - **Abstract near the side edges.** The abstract that the top routes against
   is redrawn from the slice's routed DEF; the views stage stops if it hides
   another net's shape, or if a wide shape lies where the narrow obstructions
@@ -299,14 +304,12 @@ per-macro power figures of the requirements (3.0 mW per enabled 256x128,
   three seeds of the workload give one figure. The further streams of
   generator seeds 4 to 6 are reported beside it and are not held to 1.25
   (`doc/workloads.rst`).
-- **Mutants.** The top's run 10 caught 28 of 30 in the main draw and 17 of 20 in the control draw. The main draw's two survivors (8, the BIST shift register's reset; 21, one pseudo-LRU reset bit) are argued equivalent at the ports and registers in the specification's verification section, as is the slice's one control survivor in run 10 (99, the decide stage's valid reset). The top's control survivors (90, 91, 103) were not looked at.
+- **Mutants.** The top's run 13 caught 28 of 30 in the main draw and 17 of 20 in the control draw. The main draw's two survivors (8, the BIST shift register's reset; 21, one pseudo-LRU reset bit) are argued equivalent at the ports and registers in the specification's verification section, as is the slice's one control survivor in run 13 (99, the decide stage's valid reset). The top's control survivors (90, 91, 103) were not looked at, and no test was added for them.
 - **Bench coverage of the repairs.** `+test=bist_edge` ran at
   `LINE_BUFFERS` 1 only with the parameter set by hand on the slice; the
   committed bench runs the default of 4. The split of the APB registers at
   one `pclk` edge was not simulated, since a zero-delay simulation cannot
-  split an edge; `make check-reset-data` stands for it. The top bench's runs
-  took 100 s in Verilator in run 10 against sign-off's 40 s note, which
-  slows gate simulation and mutants.
+  split an edge; `make check-reset-data` stands for it.
 - **Checks.** Idle power is measured at the typical corner and without
   glitches. Flat timing reads the router's extraction, not sign-off's.
 
@@ -340,7 +343,7 @@ inputs changes.
 | `make model` | the protocol models (outside CI, about 4 minutes) |
 | `make slice-views` | the slice from synthesis to GDS, abstract and timing views (about 2 minutes) |
 | `make top-final top-views` | the top from synthesis to GDS and views on the slice's views (about 12 minutes, 21 to 26 GB at the floorplan; the stages from the tree on about 7) |
-| `make top-port-slack` | the cache port paths' slack after placement and after the tree |
+| `make top-port-slack` | the cache port paths' slack after placement and after the tree; fails where a path is below release 1.2's figure |
 | `make slice-signoff`, `make top-signoff` | the whole sign-off run of a level (on this machine beside other work the slice's took 27 minutes and the top's 175, with three timing modes) |
 | `make checks`, `make check-floorplan`, `make check-selftest` | the project's own checks on the final netlists, and each check seen failing on a bad input |
 | `make check-clocks` | the clock report of both levels at SS, TT and FF on sign-off's extraction, with the insertion targets (after both sign-off runs) |
